@@ -298,8 +298,8 @@ module beam_former #(
 
   // ================================================================ lanes and beam sums
   // Control leaves the stream counter with its stream cycle and reaches each
-  // beam's accumulator with the sum of that cycle, twelve cycles later.
-  localparam int CONTROL_DELAY = 11;
+  // beam's accumulator with the sum of that cycle, thirteen cycles later.
+  localparam int CONTROL_DELAY = 12;
 
   logic [CONTROL_DELAY-1:0] control_valid;
   logic [CONTROL_DELAY-1:0] control_first;
@@ -411,6 +411,10 @@ module beam_former #(
   logic [2:0]             pick_beam;
   logic signed [SUM_TOP:0] pick_re, pick_im;
   logic [SUM_TOP:0]        tail_re, tail_im;
+  logic                   coarse_valid;
+  logic [2:0]             coarse_beam;
+  logic signed [SUM_TOP:0] coarse_re, coarse_im;
+  logic                   coarse_up_re, coarse_up_im;
   logic                   shifted_valid;
   logic [2:0]             shifted_beam;
   logic signed [SUM_TOP:0] shifted_re, shifted_im;
@@ -438,12 +442,22 @@ module beam_former #(
   // Round half to even: up when the dropped bits exceed one half, or equal it
   // with an odd quotient.
   always_ff @(posedge clk) begin
-    shifted_valid <= pick_valid & ~rst;
-    shifted_beam  <= pick_beam;
-    shifted_re    <= pick_re >>> shift;
-    shifted_im    <= pick_im >>> shift;
-    up_re         <= |(tail_re & half_mask) && (|(tail_re & low_mask) || |(tail_re & odd_mask));
-    up_im         <= |(tail_im & half_mask) && (|(tail_im & low_mask) || |(tail_im & odd_mask));
+    coarse_valid <= pick_valid & ~rst;
+    coarse_beam  <= pick_beam;
+    coarse_re    <= pick_re >>> {shift[4:3], 3'b000};
+    coarse_im    <= pick_im >>> {shift[4:3], 3'b000};
+    coarse_up_re <= |(tail_re & half_mask) && (|(tail_re & low_mask) || |(tail_re & odd_mask));
+    coarse_up_im <= |(tail_im & half_mask) && (|(tail_im & low_mask) || |(tail_im & odd_mask));
+  end
+
+  // The shift is split in two to keep each stage within a cycle.
+  always_ff @(posedge clk) begin
+    shifted_valid <= coarse_valid & ~rst;
+    shifted_beam  <= coarse_beam;
+    shifted_re    <= coarse_re >>> shift[2:0];
+    shifted_im    <= coarse_im >>> shift[2:0];
+    up_re         <= coarse_up_re;
+    up_im         <= coarse_up_im;
   end
 
   always_ff @(posedge clk) begin

@@ -67,9 +67,9 @@ module beam_health (
     (* ram_style = "distributed" *) logic [31:0] accumulator [32];
     (* ram_style = "distributed" *) logic [31:0] latched     [32];
 
-    logic [4:0]      valid;
-    logic [4:0][4:0] position;
-    logic [4:0]      restart;
+    logic [5:0]      valid;
+    logic [5:0][4:0] position;
+    logic [5:0]      restart;
     logic [4:0]      clear;
     logic [7:0]      magnitude_i, magnitude_q;
     logic [3:0][14:0] pairs_i, pairs_q;
@@ -77,12 +77,14 @@ module beam_health (
     logic [14:0]     square_i, square_q;
     logic [15:0]     energy;
     logic [31:0]     previous;
+    logic [31:0]     published_value;
     logic [32:0]     total;
+    logic [31:0]     next_value;
 
     always_ff @(posedge clk) begin
-      valid    <= {valid[3:0], power_valid[link]} & {5{~rst}};
-      position <= {position[3:0], power_position[link]};
-      restart  <= {restart[3:0], power_restart};
+      valid    <= {valid[4:0], power_valid[link]} & {6{~rst}};
+      position <= {position[4:0], power_position[link]};
+      restart  <= {restart[4:0], power_restart};
       clear    <= {clear[3:0], power_clear};
     end
 
@@ -106,19 +108,22 @@ module beam_health (
 
     assign total = 33'(previous) + 33'(energy);
 
-    // Writes to one address are a sample period apart, so the read a stage
-    // ahead of the write never meets a write in flight.
+    always_ff @(posedge clk) begin
+      published_value <= previous;
+      if (restart[4] || clear[4]) next_value <= 32'(energy);
+      else if (total[32])         next_value <= 32'hFFFF_FFFF;
+      else                        next_value <= total[31:0];
+    end
+
+    // Writes to one address are a sample period apart, so the read two
+    // stages ahead of the write never meets a write in flight.
     always_ff @(posedge clk)
-      if (valid[4]) begin
-        if (restart[4] || clear[4])
-          accumulator[position[4]] <= 32'(energy);
-        else
-          accumulator[position[4]] <= total[32] ? 32'hFFFF_FFFF : total[31:0];
-      end
+      if (valid[5])
+        accumulator[position[5]] <= next_value;
 
     always_ff @(posedge clk)
-      if (valid[4] && restart[4])
-        latched[position[4]] <= previous;
+      if (valid[5] && restart[5])
+        latched[position[5]] <= published_value;
 
     // A sys read that meets the latch of the same word may see a mix of old
     // and new bits. The latch is one write per element per code cycle.

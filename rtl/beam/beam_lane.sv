@@ -7,7 +7,7 @@ module beam_lane (
   input  wire                clk,
   input  wire  [31:0]        element,      // {I, Q}
   input  wire  [31:0]        weight,       // {I, Q}
-  output logic signed [32:0] product_re,   // 4 cycles after the inputs
+  output logic signed [32:0] product_re,   // 5 cycles after the inputs
   output logic signed [32:0] product_im
 );
 
@@ -19,6 +19,9 @@ module beam_lane (
   logic signed [17:0] element_sum;        // a + b
   logic signed [17:0] weight_difference;  // d - c
   logic signed [17:0] weight_sum;         // c + d
+  logic signed [17:0] operand_i;
+  logic signed [17:0] operand_q;
+  logic signed [17:0] operand_weight_i;
 
   logic signed [35:0] product_sum;        // c (a + b)
   logic signed [35:0] product_difference; // a (d - c)
@@ -33,16 +36,23 @@ module beam_lane (
     weight_q  <= weight[15:0];
   end
 
-  assign element_sum       = 18'(element_i) + 18'(element_q);
-  assign weight_difference = 18'(weight_q) - 18'(weight_i);
-  assign weight_sum        = 18'(weight_i) + 18'(weight_q);
+  // The pre-added operands are registered in the fabric as well as in the
+  // cell, because the route into a multiplier alone can take half a cycle.
+  (* keep *) always_ff @(posedge clk) begin
+    element_sum       <= 18'(element_i) + 18'(element_q);
+    weight_difference <= 18'(weight_q) - 18'(weight_i);
+    weight_sum        <= 18'(weight_i) + 18'(weight_q);
+    operand_i         <= 18'(element_i);
+    operand_q         <= 18'(element_q);
+    operand_weight_i  <= 18'(weight_i);
+  end
 
   beam_multiplier multiply_sum (
-    .clk(clk), .a(element_sum), .b(18'(weight_i)), .product(product_sum));
+    .clk(clk), .a(element_sum), .b(operand_weight_i), .product(product_sum));
   beam_multiplier multiply_difference (
-    .clk(clk), .a(weight_difference), .b(18'(element_i)), .product(product_difference));
+    .clk(clk), .a(weight_difference), .b(operand_i), .product(product_difference));
   beam_multiplier multiply_cross (
-    .clk(clk), .a(weight_sum), .b(18'(element_q)), .product(product_cross));
+    .clk(clk), .a(weight_sum), .b(operand_q), .product(product_cross));
 
   // Both parts are within 2^31 in magnitude, so 33 bits of each sum are
   // exact.

@@ -4,10 +4,10 @@
 // ============================================================================
 
 // The cell is instantiated for its input and output registers, which Yosys
-// does not infer. Its second to fourth clock, enable and reset, shift inputs
-// and cascade outputs are left open, as in the cells Yosys maps itself. Without them the multiplier array and the fabric routing
-// into and out of the cell share one cycle, and beam_clk closed at 138 to
-// 146 MHz.
+// does not infer. Without them the multiplier array and the routing into and
+// out of the cell share one beam_clk cycle, which they do not fit. The other
+// clocks, enables and resets, the shift inputs and the cascade outputs are
+// left open, as in the cells Yosys maps itself.
 module beam_multiplier (
   input  wire                clk,
   input  wire  signed [17:0] a,

@@ -133,7 +133,6 @@ module beam_pulse #(
 
   assign watching     = (state == SETTLE) || (state == WATCH) || (state == TRIGGER_TEST) ||
                         (state == TRIGGER_ACT) || (state == LATE_TEST) || (state == LATE_ACT);
-  assign stop_request = !cfg.run || cfg.arm_epoch != arm_epoch;
   assign active       = running & started;
 
   // Accepted or missing pulse p_next: report it once the cycles have started,
@@ -189,6 +188,7 @@ module beam_pulse #(
       started              <= 1'b0;
       trigger_pending      <= 1'b0;
       check_due            <= 1'b0;
+      stop_request         <= 1'b0;
       event_valid          <= 1'b0;
       boundary             <= 1'b0;
       extra_trigger        <= 1'b0;
@@ -206,6 +206,10 @@ module beam_pulse #(
       extra_trigger <= 1'b0;
       scale_start   <= 1'b0;
       divide_start  <= 1'b0;
+
+      // A cycle late, which is harmless: arming and restarting take many
+      // cycles before pulses are watched.
+      stop_request <= !cfg.run || cfg.arm_epoch != arm_epoch;
 
       case (state)
         IDLE: begin

@@ -39,13 +39,11 @@ package tb_pkg;
   longint        frame_times [4][$];
 
   // ---------------------------------------------------------------- logging
-  function automatic string stamp();
-    return $sformatf("%12.3f us", $realtime / 1.0e6);
-  endfunction
-
+  // The time is formatted in place. A string returned by a function would become a
+  // temporary of every block that calls note, built and freed each time the block runs.
   function automatic void note(string message);
-    $display("[%s] %s", stamp(), message);
-    if (log_file != 0) $fdisplay(log_file, "[%s] %s", stamp(), message);
+    $display("[%12.3f us] %s", $realtime / 1.0e6, message);
+    if (log_file != 0) $fdisplay(log_file, "[%12.3f us] %s", $realtime / 1.0e6, message);
   endfunction
 
   function automatic void pass();
