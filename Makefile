@@ -55,15 +55,22 @@ shell: $(BUILD)/shell/shell.json
 
 correlator: $(BUILD)/$(VARIANT)/correlator.json
 
+# Packs each variant and stops before placement, after flow/check_globals.py
+# has checked that every global buffer gets a global network. The script ends
+# the run itself, so the log is taken from standard error.
 pack: $(BUILD)/S/tarpon.json $(BUILD)/L/tarpon.json
 	for v in S L; do \
+	  GLOBALS_REPORT=$(BUILD)/$$v/globals.txt GLOBALS_STOP=1 \
 	  nextpnr-ecp5 --85k --package CABGA554 --speed 8 --lpf constraints/tarpon.lpf \
-	    --json $(BUILD)/$$v/tarpon.json --pack-only -l $(BUILD)/$$v/pack.log -q || exit 1; \
+	    --json $(BUILD)/$$v/tarpon.json --pre-place flow/check_globals.py \
+	    > $(BUILD)/$$v/pack.out 2> $(BUILD)/$$v/pack.log \
+	    || { tail -n 20 $(BUILD)/$$v/pack.log; exit 1; }; \
+	  grep -q "buffers, 0 without a global" $(BUILD)/$$v/globals.txt || exit 1; \
 	  python3 flow/report.py pack $(BUILD)/$$v/pack.log || exit 1; \
 	done
 
 # ---------------------------------------------------------------- full size
-REGIONS ?= flow/regions.py
+REGIONS ?=
 ROUTER  ?= router2
 PLACER  ?= static
 RUN     ?= seed$(SEED)
@@ -71,8 +78,9 @@ FULL    := $(BUILD)/$(VARIANT)/$(RUN)
 
 fullsize: $(BUILD)/$(VARIANT)/tarpon.json
 	mkdir -p $(FULL)
-	PLACEMENT_PNG=$(FULL)/placement.png nextpnr-ecp5 --85k --package CABGA554 --speed 8 --lpf constraints/tarpon.lpf \
-	  --json $< --placer $(PLACER) --router $(ROUTER) --seed $(SEED) $(if $(REGIONS),--pre-place $(REGIONS)) \
+	GLOBALS_REPORT=$(FULL)/globals.txt PLACEMENT_PNG=$(FULL)/placement.png nextpnr-ecp5 --85k --package CABGA554 --speed 8 --lpf constraints/tarpon.lpf \
+	  --json $< --placer $(PLACER) --router $(ROUTER) --seed $(SEED) \
+	  --pre-place flow/check_globals.py $(if $(REGIONS),--pre-place $(REGIONS)) \
 	  --pre-route flow/placement.py --report $(FULL)/report.json \
 	  --textcfg $(FULL)/tarpon.config -l $(FULL)/nextpnr.log || true
 	test -f $(FULL)/tarpon.config && ecppack --compress $(FULL)/tarpon.config $(FULL)/tarpon.bit || true

@@ -89,10 +89,8 @@ beam_clk            PLL A CLKOP                     120 MHz    60          frame
 acc_clk             PLL A CLKOS                     90 MHz     45          correlator region
 sys_clk             PLL B CLKOP                     125 MHz    62.5        register file and bridge, MAC transmit,
                                                                            long-term accumulator, SDRAM controller
-sdram_clk_shift     PLL B CLKOS, 180 degrees        125 MHz    62.5        forwarded SDRAM clock (ODDRX1F)
-sdram_capture_clk   PLL B CLKOS2, 270 degrees       125 MHz    62.5        generated and not used (section 5.6)
 rgmii_rxc           PHY                             125 MHz    62.5        RGMII capture and receive crossing
-osc_clk             25 MHz oscillator pin           25 MHz     12.5        reset controller, clock monitors
+osc_clk             25 MHz oscillator pin, DCCA     25 MHz     12.5        reset controller, clock monitors
 ==================  ==============================  =========  ==========  =========================================
 
 2.2 PLL Settings
@@ -101,10 +99,11 @@ osc_clk             25 MHz oscillator pin           25 MHz     12.5        reset
 Both PLLs take their feedback from CLKOP, so CLKOP runs at CLKI times
 CLKFB_DIV and the VCO at CLKOP times CLKOP_DIV. PLL A gives 10 MHz x 12 =
 120 MHz and a VCO of 120 MHz x 6 = 720 MHz, and CLKOS divides the VCO by 8 to
-90 MHz. PLL B gives 25 MHz x 5 = 125 MHz and a VCO of 125 MHz x 5 = 625 MHz. A
-CPHASE step is one VCO period (1.6 ns in PLL B) and an FPHASE step is an eighth
-of one. CLKOS of PLL B is set 2.5 steps after CLKOP (4 ns, 180 degrees) and
-CLKOS2 3.75 steps after it (6 ns, 270 degrees). The settings are given below.
+90 MHz. PLL B gives 25 MHz x 5 = 125 MHz and a VCO of 125 MHz x 5 = 625 MHz,
+and only its CLKOP is used. The forwarded SDRAM clock is sys_clk itself, sent
+inverted by its output register (section 5.6), so it lags sys_clk by half a
+period (4 ns, 180 degrees) without a clock of its own. The settings are given
+below.
 
 =====  ======  ========  =========  =======  ======  ======  ======  ================
 PLL    CLKI    CLKI_DIV  CLKFB_DIV  VCO      Output  DIV     CPHASE  FPHASE
@@ -112,14 +111,47 @@ PLL    CLKI    CLKI_DIV  CLKFB_DIV  VCO      Output  DIV     CPHASE  FPHASE
 A      10 MHz  1         12         720 MHz  CLKOP   6       5       0
 A                                            CLKOS   8       7       0
 B      25 MHz  1         5          625 MHz  CLKOP   5       4       0
-B                                            CLKOS   5       6       4
-B                                            CLKOS2  5       7       6
 =====  ======  ========  =========  =======  ======  ======  ======  ================
 
 PLL A takes the reference on A2, the dedicated input of the upper-left PLL, and
 PLL B takes the oscillator on A24, the input of the upper-right PLL.
 
-2.3 Clock Crossings
+2.3 Global Clock Networks
+-------------------------
+
+The device has sixteen global clock networks, each driven by a DCCA buffer.
+nextpnr-ecp5 0.11 gives a net only globals 0 to 7 when any of its users is
+other than a flip-flop clock, a distributed-RAM write clock or an I/O register
+clock; block RAM and multiplier clocks and PLL inputs count as such users.
+It assigns the globals in the order of its cell list and leaves a buffer
+that finds none of its globals free off the global network without a message,
+so that net is routed through the general fabric. With ten buffers, beam_clk
+and acc_clk (18,000 and 12,000 to 14,000 loads) were left out in this way and
+no full-size run routed (run record of the first full-size runs).
+
+The design therefore has nine buffers, listed below. Eight nets reach block
+RAM or multiplier clocks. osc_clk takes its own DCCA in ``clocks.sv`` while
+PLL B takes the pin directly, so its global serves flip-flop clocks only and
+may be one of globals 8 to 15. The forwarded SDRAM clock needs no global
+(section 2.2).
+
+==============  ===========================  ========================
+Net             Users beyond flip-flops      Globals it may take
+==============  ===========================  ========================
+beam_clk        block RAM, multipliers       0 to 7
+acc_clk         block RAM                    0 to 7
+sys_clk         block RAM                    0 to 7
+link_sclk[l]    block RAM (frame store)      0 to 7
+rgmii_rxc       none                         0 to 15
+osc_clk         none                         0 to 15
+==============  ===========================  ========================
+
+``flow/check_globals.py`` repeats the assignment after packing, in CI and
+before every full-size placement, and stops the run when a buffer would be
+left out. The full-size report also counts the nets routed on globals
+against the buffers.
+
+2.4 Clock Crossings
 -------------------
 
 Each crossing uses one of the five structures of ``rtl/cdc``, the clock
@@ -168,7 +200,6 @@ pps_in                sys_clk          two-flop synchronizer and   PPS edge     
 osc_clk               beam_clk         two-flop synchronizer       link clock present (4 bits)  bits used independently
 several               sys_clk          two-flop synchronizers      domain up, reset levels,     bits used independently
                                                                    reference lost
-sys_clk               sdram_clk_shift  two-flop synchronizer       forwarded clock enable       set once after configuration
 ====================  ===============  ==========================  ===========================  ==================================
 
 The index table of a frame store is written in link_sclk and read without a
@@ -550,7 +581,10 @@ buffer is 384 rows (416 after the change). Each update job opens one row,
 moves its 512 words in bursts of 8 and closes it again. A refresh is owed
 every 7.5 us and paid between jobs. Refresh comes first, then the cycle-end
 update, then the readout. Read data are captured by IDDRX1F on sys_clk, using
-the falling-edge sample, and the 270-degree output of PLL B is not used.
+the falling-edge sample. The forwarded clock leaves through an ODDRX1F on
+sys_clk that sends 0 in the high half of each cycle and 1 in the low half, so
+it rises at the falling edge of sys_clk, half a period after the command and
+address registers launch.
 
 The rules below govern the long-term accumulator and the readout.
 

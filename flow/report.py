@@ -27,6 +27,7 @@ TARGETS = {            # net name fragment -> MHz
 }
 
 USAGE = re.compile(r"Info:\s+(\w+):\s+(\d+)/\s*(\d+)\s+(\d+)%")
+GLOBAL_ROUTE = re.compile(r"routing clock net (\S+) using global (\d+)")
 FMAX = re.compile(r"Max frequency for clock\s+'([^']+)':\s+([\d.]+) MHz \((PASS|FAIL) at ([\d.]+) MHz\)")
 
 
@@ -87,6 +88,21 @@ def full(arguments):
         verdict = "met" if achieved >= target else "MISSED"
         failed |= achieved < target
         lines.append(f"{clock:<40} {achieved:8.2f} MHz  target {target:7.2f}  {verdict}")
+
+    # Every global buffer must have been routed on a global network: nextpnr
+    # drops a buffer it has no global for without a message (check_globals.py).
+    buffers = table.get("DCCA", (None, 0))[0]
+    routed = GLOBAL_ROUTE.findall(text)
+    if buffers is None:
+        lines.append("global buffers: utilization line missing")
+        failed = True
+    elif "Routing globals" not in text:
+        lines.append("global routing: section missing")
+        failed = True
+    else:
+        verdict = "met" if len(routed) == buffers else "MISSED"
+        failed |= len(routed) != buffers
+        lines.append(f"global buffers {buffers}, routed on globals {len(routed)}  {verdict}")
 
     errors = [line for line in text.splitlines() if line.startswith("ERROR")]
     for line in errors:

@@ -17,15 +17,12 @@ module long_term #(
   parameter int REFRESH_PS    = 7_500_000,
   // Read capture, set by the board timing budget
   parameter int CAPTURE_DELAY = 3,
-  parameter bit CAPTURE_FALL  = 1'b1
+  parameter bit CAPTURE_FALL  = 1'b1,
+  // Forwarded clock rising at the falling edge of sys_clk (180 degrees)
+  parameter bit CLOCK_FALL    = 1'b1
 ) (
   input  wire          sys_clk,
   input  wire          sys_rst,
-  input  wire          sdram_clk_shift,
-  // Read data is captured on sys_clk edges, so the capture phase is not used.
-  /* verilator lint_off UNUSEDSIGNAL */
-  input  wire          sdram_capture_clk,
-  /* verilator lint_on UNUSEDSIGNAL */
 
   input  wire          dump_valid,
   input  wire  [73:0]  dump_data,
@@ -258,10 +255,10 @@ module long_term #(
 
   // ---------------------------------------------------------------- pins
   lta_sdram_io #(
-    .CAPTURE_FALL (CAPTURE_FALL)
+    .CAPTURE_FALL (CAPTURE_FALL),
+    .CLOCK_FALL   (CLOCK_FALL)
   ) pins (
     .sys_clk     (sys_clk),
-    .clk_shift   (sdram_clk_shift),
     .cke         (sd_cke),
     .cs_n        (sd_cs_n),
     .ras_n       (sd_ras_n),

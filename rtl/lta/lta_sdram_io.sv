@@ -8,10 +8,13 @@
 module lta_sdram_io #(
   // Use the falling-edge sample of each read word, which suits a forwarded
   // clock lagging sys_clk by 3 to 4 ns
-  parameter bit CAPTURE_FALL = 1'b1
+  parameter bit CAPTURE_FALL = 1'b1,
+  // The forwarded clock rises at the falling edge of sys_clk (180 degrees):
+  // its output register sends 0 in the high half of sys_clk and 1 in the low
+  // half. Clear, it rises with sys_clk (a planted fault in the unit test).
+  parameter bit CLOCK_FALL   = 1'b1
 ) (
   input  wire         sys_clk,
-  input  wire         clk_shift,
 
   input  wire         cke,
   input  wire         cs_n,
@@ -39,12 +42,16 @@ module lta_sdram_io #(
 );
 
   // ---------------------------------------------------------------- forwarded clock
+  // clock_enable is a sys_clk level; one register keeps the enable off the
+  // fabric path into the output register.
   logic clock_run;
   wire  clock_q;
 
-  sync_bit clock_start (.clk(clk_shift), .rst(1'b0), .d(clock_enable), .q(clock_run));
+  always_ff @(posedge sys_clk) clock_run <= clock_enable;
 
-  ODDRX1F clock_ddr (.SCLK(clk_shift), .RST(1'b0), .D0(clock_run), .D1(1'b0), .Q(clock_q));
+  ODDRX1F clock_ddr (.SCLK(sys_clk), .RST(1'b0),
+                     .D0(CLOCK_FALL ? 1'b0 : clock_run), .D1(CLOCK_FALL ? clock_run : 1'b0),
+                     .Q(clock_q));
   OB      clock_pad (.I(clock_q), .O(sdram_clk));
 
   // ---------------------------------------------------------------- command, address, mask

@@ -10,10 +10,16 @@ module clocks (
   output wire  acc_clk,               // 90 MHz
   output wire  pll_a_locked,
   output wire  sys_clk,               // 125 MHz
-  output wire  sdram_clk_shift,       // 125 MHz, 180 degrees
-  output wire  sdram_capture_clk,     // 125 MHz, 270 degrees
-  output wire  pll_b_locked
+  output wire  pll_b_locked,
+  output wire  osc_clk                // 25 MHz, oscillator on its own global buffer
 );
+
+  // ---------------------------------------------------------------- oscillator
+  // PLL B takes the pin directly and the fabric takes it through its own
+  // buffer, so the global that serves osc_clk reaches clock inputs only and
+  // can be one of the eight that the placer reserves for such nets
+  // (specification, section 2.3).
+  DCCA osc_buffer (.CLKI(osc_25mhz), .CE(1'b1), .CLKO(osc_clk));
 
   // ---------------------------------------------------------------- PLL A
   // VCO 720 MHz: 10 MHz x 12 feedback x 6 output divide.
@@ -65,10 +71,10 @@ module clocks (
   );
 
   // ---------------------------------------------------------------- PLL B
-  // VCO 625 MHz: 25 MHz x 5 x 5. One CPHASE step is one VCO period (1.6 ns),
-  // one FPHASE step an eighth of it, so 180 degrees is 2.5 steps and 270 is 3.75.
-  (* FREQUENCY_PIN_CLKI = "25", FREQUENCY_PIN_CLKOP = "125", FREQUENCY_PIN_CLKOS = "125",
-     FREQUENCY_PIN_CLKOS2 = "125", ICP_CURRENT = "12", LPF_RESISTOR = "8" *)
+  // VCO 625 MHz: 25 MHz x 5 x 5. Only CLKOP is used: the forwarded SDRAM
+  // clock is sys_clk inverted in its output register (lta_sdram_io).
+  (* FREQUENCY_PIN_CLKI = "25", FREQUENCY_PIN_CLKOP = "125",
+     ICP_CURRENT = "12", LPF_RESISTOR = "8" *)
   EHXPLLL #(
     .PLLRST_ENA       ("DISABLED"),
     .INTFB_WAKE       ("DISABLED"),
@@ -85,20 +91,14 @@ module clocks (
     .CLKOP_DIV        (5),
     .CLKOP_CPHASE     (4),
     .CLKOP_FPHASE     (0),
-    .CLKOS_ENABLE     ("ENABLED"),
-    .CLKOS_DIV        (5),
-    .CLKOS_CPHASE     (6),
-    .CLKOS_FPHASE     (4),
-    .CLKOS2_ENABLE    ("ENABLED"),
-    .CLKOS2_DIV       (5),
-    .CLKOS2_CPHASE    (7),
-    .CLKOS2_FPHASE    (6)
+    .CLKOS_ENABLE     ("DISABLED"),
+    .CLKOS2_ENABLE    ("DISABLED")
   ) pll_b (
     .CLKI         (osc_25mhz),
     .CLKFB        (sys_clk),
     .CLKOP        (sys_clk),
-    .CLKOS        (sdram_clk_shift),
-    .CLKOS2       (sdram_capture_clk),
+    .CLKOS        (),
+    .CLKOS2       (),
     .CLKOS3       (),
     .LOCK         (pll_b_locked),
     .INTLOCK      (),

@@ -61,8 +61,7 @@ module tarpon_shell #(
   wire beam_clk;
   wire pll_a_locked;
   wire pll_b_locked;
-  wire sdram_clk_shift;
-  wire sdram_capture_clk;
+  wire osc_clk;
 
   clocks clocks (
     .ref_10mhz         (ref_10mhz),
@@ -71,12 +70,9 @@ module tarpon_shell #(
     .acc_clk           (acc_clk),
     .pll_a_locked      (pll_a_locked),
     .sys_clk           (sys_clk),
-    .sdram_clk_shift   (sdram_clk_shift),
-    .sdram_capture_clk (sdram_capture_clk),
-    .pll_b_locked      (pll_b_locked)
+    .pll_b_locked      (pll_b_locked),
+    .osc_clk           (osc_clk)
   );
-
-  wire osc_clk = osc_25mhz;
 
   // ---------------------------------------------------------------- presence monitors
   logic       osc_rst;
@@ -445,8 +441,6 @@ module tarpon_shell #(
   long_term long_term (
     .sys_clk           (sys_clk),
     .sys_rst           (sys_rst),
-    .sdram_clk_shift   (sdram_clk_shift),
-    .sdram_capture_clk (sdram_capture_clk),
     .dump_valid        (dump_rd_valid),
     .dump_data         (dump_rd_data),
     .dump_read         (dump_read),

@@ -69,11 +69,11 @@ G_refresh  := -GRTL_REFRESH_PS=20000000
 G_powerup  := -GRTL_POWER_UP_PS=100000000
 G_cas      := -GRTL_CAS_LATENCY=2
 G_capture  := -GRTL_CAPTURE_FALL=0
-G_shift    := -GSHIFT_PS=500
+G_clock    := -GRTL_CLOCK_FALL=0
 G_tras     := -GMODEL_T_RAS=10000000
 G_trc      := -GMODEL_T_RC=10000000
 G_trasmax  := -GMODEL_T_RAS_MAX=2000000
-BUILD_PLANTS := trcd trp twr trfc tmrd refresh powerup cas capture shift tras trc trasmax
+BUILD_PLANTS := trcd trp twr trfc tmrd refresh powerup cas capture clock tras trc trasmax
 
 $(BUILD)/obj_%/tb: $(RTL) $(TB)
 	@mkdir -p $(BUILD)

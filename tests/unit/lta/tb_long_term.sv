@@ -20,22 +20,16 @@ module tb_long_term
   parameter longint MODEL_T_RC         = 60_000,
   parameter longint MODEL_T_RAS_MAX    = 120_000_000,
   // The shell forwards the SDRAM clock at 180 degrees.
-  parameter int     SHIFT_PS           = 4_000
+  parameter bit     RTL_CLOCK_FALL     = 1'b1
 );
 
   localparam int     CLOCK_PS      = 8_000;
   localparam longint DEAD_TIME_PS  = 64'd7_760_000_000;
 
   // ---------------------------------------------------------------- clocks
-  logic sys_clk         = 1'b0;
-  logic sdram_clk_shift = 1'b0;
+  logic sys_clk = 1'b0;
 
   always #(CLOCK_PS / 2) sys_clk = ~sys_clk;
-
-  initial begin
-    #(SHIFT_PS);
-    forever #(CLOCK_PS / 2) sdram_clk_shift = ~sdram_clk_shift;
-  end
 
   // ---------------------------------------------------------------- unit
   logic          sys_rst = 1'b1;
@@ -80,12 +74,11 @@ module tb_long_term
     .CAS_LATENCY  (RTL_CAS_LATENCY),
     .POWER_UP_PS  (RTL_POWER_UP_PS),
     .REFRESH_PS   (RTL_REFRESH_PS),
-    .CAPTURE_FALL (RTL_CAPTURE_FALL)
+    .CAPTURE_FALL (RTL_CAPTURE_FALL),
+    .CLOCK_FALL   (RTL_CLOCK_FALL)
   ) dut (
     .sys_clk           (sys_clk),
     .sys_rst           (sys_rst),
-    .sdram_clk_shift   (sdram_clk_shift),
-    .sdram_capture_clk (sys_clk),
     .dump_valid        (dump_valid),
     .dump_data         (dump_data),
     .dump_read         (dump_read),

@@ -4,7 +4,6 @@
 # ============================================================================
 
 ctx.addClock("sys_clk", 167)
-ctx.addClock("sdram_clk_shift", 167)
 
 # Bank 1 pins in column order, less A24 which takes the 25 MHz oscillator.
 # The board pin plan decides the real order.
