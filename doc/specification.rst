@@ -474,9 +474,9 @@ Word   Kind                          Contents
 Pulse, numbers and time fields are zero unless the record starts a window or
 reports a missing pulse. The window start is set in the record of sample
 W = T + D, and a missing pulse in the record being formed when it is declared.
-The causes are those seen in that period. The pulse word keeps the field order
-of ``rec_pulse_t`` with a 3-bit reserved field, since the package record adds
-up to 38 bits and cannot travel in a 36-bit word.
+The causes are those seen in that period. The pulse word is the package
+record ``rec_pulse_t`` (36 bits, with a 3-bit reserved field), written by the
+beamformer and read by the sequencer.
 
 5.4 Delay Lines and Lag Lanes
 -----------------------------

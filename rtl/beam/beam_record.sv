@@ -116,7 +116,12 @@ module beam_record (
     end
 
   // ---------------------------------------------------------------- packer
-  logic [35:0]           pulse_word;
+  rec_pulse_t            pulse_word;
+
+  // The pulse record must fill exactly one record word.
+  if ($bits(rec_pulse_t) != 36) begin : pulse_width_check
+    $error("rec_pulse_t is %0d bits, not 36", $bits(rec_pulse_t));
+  end
   rec_numbers_t          numbers_word;
   // The window time of the event taken is spent in the head test.
   /* verilator lint_off UNUSEDSIGNAL */
@@ -140,11 +145,17 @@ module beam_record (
     causes[CAUSE_SATURATED]  = saturated;
     causes[CAUSE_WEIGHTS]    = weights_seen;
 
-    // rec_pulse_t adds up to 38 bits, so the word is built by hand with its
-    // fields in the same order and three reserved bits, which is 36.
-    pulse_word = {REC_PULSE, taken.window_start, taken.missing, taken.row,
-                  taken.first_pulse, taken.last_pulse, taken.first_cycle,
-                  taken.last_cycle, taken.stop, 3'b000, causes};
+    pulse_word              = '0;
+    pulse_word.kind         = REC_PULSE;
+    pulse_word.window_start = taken.window_start;
+    pulse_word.missing      = taken.missing;
+    pulse_word.row          = taken.row;
+    pulse_word.first_pulse  = taken.first_pulse;
+    pulse_word.last_pulse   = taken.last_pulse;
+    pulse_word.first_cycle  = taken.first_cycle;
+    pulse_word.last_cycle   = taken.last_cycle;
+    pulse_word.stop         = taken.stop;
+    pulse_word.causes       = causes;
 
     numbers_word             = '0;
     numbers_word.kind        = REC_NUMBERS;

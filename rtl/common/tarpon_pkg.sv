@@ -72,7 +72,7 @@ package tarpon_pkg;
     logic        stop;            // discard the cycle in progress
     logic [2:0]  reserved;
     logic [15:0] causes;          // seen during this sample period
-  } rec_pulse_t;
+  } rec_pulse_t;                  // 36 bits, one record word
 
   typedef struct packed {
     logic [3:0]  kind;            // REC_NUMBERS

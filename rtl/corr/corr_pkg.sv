@@ -32,27 +32,6 @@ package corr_pkg;
     return (bank_bins(gates, lags) + RAM_WORDS - 1) / RAM_WORDS;
   endfunction
 
-  // ---------------------------------------------------------------- pulse word
-  // tarpon_pkg::rec_pulse_t adds up to 38 bits and cannot travel in a 36-bit
-  // record word. The same fields in the same order, with a 3-bit reserved
-  // field, are decoded here.
-  typedef struct packed {
-    logic [3:0]  kind;
-    logic        window_start;
-    logic        missing;
-    logic [5:0]  row;
-    logic        first_pulse;
-    logic        last_pulse;
-    logic        first_cycle;
-    logic        last_cycle;
-    /* verilator lint_off SYMRSVDWORD */
-    // Named as in the shared record.
-    logic        abort;
-    /* verilator lint_on SYMRSVDWORD */
-    logic [2:0]  reserved;
-    logic [15:0] causes;
-  } pulse_word_t;
-
   // ---------------------------------------------------------------- lane job
   // Position of the newest sample m, in gate h of its window.
   typedef struct packed {

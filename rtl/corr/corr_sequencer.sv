@@ -41,7 +41,7 @@ module corr_sequencer
   localparam int JOB_DEPTH  = 4;
 
   // ---------------------------------------------------------------- word decode
-  pulse_word_t  word_pulse;
+  rec_pulse_t   word_pulse;
   /* verilator lint_off UNUSEDSIGNAL */
   // The kind field is decoded from the live word.
   rec_numbers_t word_numbers;
@@ -51,7 +51,7 @@ module corr_sequencer
   logic         is_beam;
   logic [2:0]   beam;
 
-  assign word_pulse   = pulse_word_t'(rec_data);
+  assign word_pulse   = rec_pulse_t'(rec_data);
   assign word_numbers = rec_numbers_t'(rec_data);
   assign is_pulse     = rec_valid && rec_data[35:32] == REC_PULSE;
   assign is_numbers   = rec_valid && rec_data[35:32] == REC_NUMBERS;
@@ -62,7 +62,7 @@ module corr_sequencer
   logic             synced;
   /* verilator lint_off UNUSEDSIGNAL */
   // Kind and row are taken from the live word, reserved is ignored.
-  pulse_word_t      pulse;
+  rec_pulse_t       pulse;
   /* verilator lint_on UNUSEDSIGNAL */
   logic [15:0]      integration;
   logic [15:0]      cycle_number;
@@ -109,7 +109,7 @@ module corr_sequencer
     if (rst) begin
       window_active <= 1'b0;
     end else if (is_pulse) begin
-      if (word_pulse.abort) begin
+      if (word_pulse.stop) begin
         window_active <= 1'b0;
       end else if (word_pulse.window_start) begin
         window_active <= 1'b1;
@@ -224,7 +224,7 @@ module corr_sequencer
     if (record_done) begin
       causes_next = causes | pulse.causes;
 
-      if (pulse.abort) begin
+      if (pulse.stop) begin
         clear_banks = state == ACTIVE;
         state_next  = IDLE;
         causes_next = '0;
