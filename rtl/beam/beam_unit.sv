@@ -39,15 +39,20 @@ module beam_unit #(
   logic       trigger_sync, trigger_last, trigger_edge;
   logic [3:0] clock_ok;
 
-  sync_bit pps_synchronizer     (.clk(beam_clk), .rst(beam_rst), .d(pps_in),     .q(pps_sync));
-  sync_bit trigger_synchronizer (.clk(beam_clk), .rst(beam_rst), .d(trigger_in), .q(trigger_sync));
+  // The edge detectors leave reset as if both inputs were high, so a reset
+  // that ends while PPS or the trigger is high does not make an edge of the
+  // level; the next rising edge is the first one seen (design review R16).
+  sync_bit #(.RESET_VALUE(1'b1)) pps_synchronizer (
+    .clk(beam_clk), .rst(beam_rst), .d(pps_in), .q(pps_sync));
+  sync_bit #(.RESET_VALUE(1'b1)) trigger_synchronizer (
+    .clk(beam_clk), .rst(beam_rst), .d(trigger_in), .q(trigger_sync));
   sync_bit #(.WIDTH(4)) clock_ok_synchronizer (
     .clk(beam_clk), .rst(beam_rst), .d(link_clock_ok), .q(clock_ok));
 
   always_ff @(posedge beam_clk)
     if (beam_rst) begin
-      pps_last     <= 1'b0;
-      trigger_last <= 1'b0;
+      pps_last     <= 1'b1;
+      trigger_last <= 1'b1;
       pps_edge     <= 1'b0;
       trigger_edge <= 1'b0;
     end else begin

@@ -361,7 +361,8 @@ module tarpon_shell #(
   logic pps_last_sys;
   logic pps_sys;
 
-  sync_bit pps_sync (.clk(sys_clk), .rst(sys_rst), .d(pps_in), .q(pps_sync_sys));
+  // Leaves reset as if PPS were high, as in the beam unit (design review R16).
+  sync_bit #(.RESET_VALUE(1'b1)) pps_sync (.clk(sys_clk), .rst(sys_rst), .d(pps_in), .q(pps_sync_sys));
 
   // The edge register leaves reset high, so a PPS that is still high when the
   // reset ends is not counted a second time.
