@@ -193,9 +193,12 @@ The findings are listed below.
        zero until the next PPS, which raises cause 7. The data are marked bad,
        but up to a second of cycles is lost.
      - minor
-     - The beam_clk edge register leaves reset as if PPS were high, so the time
-       base waits for the next real edge. Not yet in the RTL.
-     - planned: beam_reset_during_pps
+     - The PPS synchronizer and edge register leave reset as if PPS were high,
+       in beam_clk and in sys_clk, so the time base waits for the next real
+       edge; the beam_clk trigger detector follows the same rule. Fixed in the
+       RTL.
+     - testbench case beam_reset_pps (it fails on the RTL before the fix:
+       24,574 bins of 2 integrations differ in S)
    * - R17
      - C = 1 and N = 1. Link 2 is lost in integration 0 and relocks during
        integration 1, and is included again at the trigger of integration 1.

@@ -933,6 +933,7 @@ trigger_faults  missing pulse 0, triggers on the PPS edge, extra and early
 weights_swap    weight swap pending across a sys_clk reset, refused writes, a
                 second swap request
 domain_reset    acc_clk and beam_clk resets inside windows
+beam_reset_pps  beam_clk reset that ends while PPS is high
 link_burst      link loss, retrain and rejoin at a boundary, and a short error
                 burst below the limit
 ==============  ==================================================================
@@ -1013,7 +1014,7 @@ R12    testbench case weights_swap, model test test_swap_survives_sys_reset, pla
 R13    model tests test_lost_and_reordered and test_compare_finds_lost_and_reordered_datagrams
 R14    planned: shell lock check
 R15    planned: case sys_reset_during_pps
-R16    planned: case beam_reset_during_pps
+R16    testbench case beam_reset_pps
 R17    planned: case link_rejoin_integration
 R18    planned: shell netlist comparison across two build identifiers
 R19    planned: model test of the second count limit
