@@ -55,32 +55,39 @@ shell: $(BUILD)/shell/shell.json
 
 correlator: $(BUILD)/$(VARIANT)/correlator.json
 
-# Packs each variant and stops before placement, after flow/check_globals.py
-# has checked that every global buffer gets a global network. The script ends
+# Packs each variant and stops before placement, after flow/hardblocks.py has
+# given every multiplier and block RAM its site and flow/check_globals.py has
+# checked that every global buffer gets a global network. The last script ends
 # the run itself, so the log is taken from standard error.
 pack: $(BUILD)/S/tarpon.json $(BUILD)/L/tarpon.json
 	for v in S L; do \
-	  GLOBALS_REPORT=$(BUILD)/$$v/globals.txt GLOBALS_STOP=1 \
+	  GLOBALS_REPORT=$(BUILD)/$$v/globals.txt HARDBLOCKS_REPORT=$(BUILD)/$$v/hardblocks.txt GLOBALS_STOP=1 \
 	  nextpnr-ecp5 --85k --package CABGA554 --speed 8 --lpf constraints/tarpon.lpf \
-	    --json $(BUILD)/$$v/tarpon.json --pre-place flow/check_globals.py \
+	    --json $(BUILD)/$$v/tarpon.json --pre-place flow/hardblocks.py --pre-place flow/check_globals.py \
 	    > $(BUILD)/$$v/pack.out 2> $(BUILD)/$$v/pack.log \
 	    || { tail -n 20 $(BUILD)/$$v/pack.log; exit 1; }; \
 	  grep -q "buffers, 0 without a global" $(BUILD)/$$v/globals.txt || exit 1; \
+	  grep -q "MULT Y58: " $(BUILD)/$$v/hardblocks.txt || exit 1; \
 	  python3 flow/report.py pack $(BUILD)/$$v/pack.log || exit 1; \
 	done
 
 # ---------------------------------------------------------------- full size
 REGIONS ?=
+HARDBLOCKS ?= flow/hardblocks.py
 ROUTER  ?= router2
 PLACER  ?= static
 RUN     ?= seed$(SEED)
+PNR_OPTS ?=
 FULL    := $(BUILD)/$(VARIANT)/$(RUN)
 
 fullsize: $(BUILD)/$(VARIANT)/tarpon.json
 	mkdir -p $(FULL)
-	GLOBALS_REPORT=$(FULL)/globals.txt PLACEMENT_PNG=$(FULL)/placement.png nextpnr-ecp5 --85k --package CABGA554 --speed 8 --lpf constraints/tarpon.lpf \
-	  --json $< --placer $(PLACER) --router $(ROUTER) --seed $(SEED) \
-	  --pre-place flow/check_globals.py $(if $(REGIONS),--pre-place $(REGIONS)) \
+	GLOBALS_REPORT=$(FULL)/globals.txt HARDBLOCKS_REPORT=$(FULL)/hardblocks.txt \
+	PLACEMENT_PNG=$(FULL)/placement.png CONGESTION_PNG=$(FULL)/congestion.png \
+	CONGESTION_REPORT=$(FULL)/congestion.txt nextpnr-ecp5 --85k --package CABGA554 --speed 8 --lpf constraints/tarpon.lpf \
+	  --json $< --placer $(PLACER) --router $(ROUTER) --seed $(SEED) $(PNR_OPTS) \
+	  $(if $(HARDBLOCKS),--pre-place $(HARDBLOCKS)) --pre-place flow/check_globals.py \
+	  $(if $(REGIONS),--pre-place $(REGIONS)) \
 	  --pre-route flow/placement.py --report $(FULL)/report.json \
 	  --textcfg $(FULL)/tarpon.config -l $(FULL)/nextpnr.log || true
 	test -f $(FULL)/tarpon.config && ecppack --compress $(FULL)/tarpon.config $(FULL)/tarpon.bit || true

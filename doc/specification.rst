@@ -813,33 +813,54 @@ The Tarpon ISR Correlator Design Review records this as R17.
 -------------
 
 The device database gives multiplier rows at 10, 34 and 58 and block RAM rows
-at 22, 46, 70 and 82. The correlator takes the lower half, with its lag lanes
-on row 58 and two banks on each of rows 46, 70 and 82, so each bank stays on
-one row and the 18-RAM banks of the change fit. The delay lines and code table
-share row 46. The bank read-modify-write depth is set by the longest path,
-from row 58 to a bank on row 82 or 46. The beamformer takes the upper centre
-between multiplier rows 10 and 34, with its weights on row 22. All signals
-between the shell and the correlator region are registered on both sides. The
-one exception is acc_rst, which also stops the correlator's dump output
-directly, so that no dump word leaves after the reset is asserted. The
-regions of ``flow/regions.py`` are given below, in nextpnr tile columns and
-rows.
+at 22, 46, 70 and 82, each of 52 sites. The design uses 81 (S) or 90 (L) of
+the 156 multipliers and 143 (S) or 149 (L) of the 208 block RAMs, and the
+routing around a hard-block row is the scarce resource: every multiplier has
+about 75 signal pins and every bank RAM about 110. Without a floorplan the
+placer put about 50 of the beamformer's multipliers on the right halves of
+rows 34 and 58 and filled row 22 with bank RAMs. The wire-density estimate of
+``flow/placement.py`` (RUDY) for that placement peaked at 360 wires per tile on
+row 58, with a 99th percentile of 233, and router2 could not bring the
+overused wires below about 23,000 (run record of the global clock and
+hard-block fixes).
 
-===========  ==========  ========  ===============
-Region       Columns     Rows      Cells
-===========  ==========  ========  ===============
-correlator   8 to 118    40 to 93  correlator
-beam         8 to 118    1 to 39   shell.beam
-ethernet     1 to 45     1 to 24   shell.eth
-long_term    81 to 125   1 to 24   shell.long_term
-link_0       1 to 7      1 to 46   shell.link[0]
-link_1       1 to 7      46 to 94  shell.link[1]
-link_2       119 to 125  1 to 46   shell.link[2]
-link_3       119 to 125  46 to 94  shell.link[3]
-===========  ==========  ========  ===============
+``flow/hardblocks.py`` therefore gives every multiplier and block RAM a site
+before placement, so that each hard-block row is used to about two thirds,
+spread over its whole width, and each unit keeps its blocks together. The
+placer then places the logic around them. CI runs the script after packing
+both variants, so a RAM that no rule covers or a row that overflows fails the
+build.
 
-The region file confines the correlator to the lower half but does not yet
-assign banks to rows.
+======================  ==========  =============================================
+Blocks                  Row         Sites
+======================  ==========  =============================================
+beams 0 to 2 (27)       MULT Y58    spread over the row
+beams 3 to 5 (27)       MULT Y34    spread over the row
+beams 6 and 7 (18)      MULT Y10    right part of the row
+correlator lanes        MULT Y10    left part of the row (9 in S, 18 in L)
+beam weights            EBR Y70,    the RAM row next to the beam's multipliers,
+                        Y46, Y22    under their columns
+link frame stores       EBR Y82     links 0 and 1 at the left, 2 and 3 at the
+                                    right, next to banks 6 and 3
+beam readout banks      EBR Y82     columns 50 to 78
+Ethernet buffers        EBR Y22     columns 0 to 24 (bank 0 side)
+long-term RAMs          EBR Y22     columns 103 to 127 (SDRAM side)
+correlator RAMs         EBR all     delay lines and code table first, then the
+                                    banks in order, spread over the sites left
+                                    in rows 22, 46, 70 and 82 in serpentine
+                                    order, so each bank stays together
+======================  ==========  =============================================
+
+The rows then hold 38, 35, 36 and 34 RAMs (S) and 39, 37, 37 and 36 (L), and
+27 multipliers each (36 on row 10 in L). With these sites the estimate for
+the same seed falls to a peak of 268 and a 99th percentile of 180. All signals between the shell and the
+correlator region are registered on both sides. The one exception is acc_rst,
+which also stops the correlator's dump output directly, so that no dump word
+leaves after the reset is asserted.
+
+The rectangular regions of ``flow/regions.py`` (correlator in the lower half,
+beamformer in the upper centre, a strip per link) over-constrained the
+legaliser and are not used (``make fullsize REGIONS=`` is the default).
 
 8.3 Shell
 ---------
