@@ -8,26 +8,32 @@
 # the beamformer's 72 multipliers into two rows and the correlator's bank RAMs
 # into one, and the routing around those rows cannot be completed
 # (specification, section 8.2). This script gives every multiplier and block
-# RAM a site before placement so that each hard-block row is used to about
-# two thirds, spread over its width, and each unit keeps its blocks together:
+# RAM a site before placement. It has two plans, chosen by HARDBLOCKS_PLAN.
 #
-#   MULT18X18D  Y58  beams 0 to 2 (27)
-#               Y34  beams 3 to 5 (27)
-#               Y10  beams 6 and 7 (18), then the correlator lanes
-#   DP16KD      weight RAMs of each beam in the RAM row next to its multipliers
-#               (Y70 for beams 0 to 2, Y46 for 3 to 5, Y22 for 6 and 7), under
-#               the x range of its multipliers; frame stores of links 0 and 1
-#               at the left of Y82 and of links 2 and 3 at its right; the
-#               Ethernet buffers at the left of Y22 and the long-term RAMs at
-#               its right; the beamformer's readout banks in the middle of Y82;
-#               the correlator's RAMs spread in order (delay lines and code
-#               table first, then the banks) over the sites left in Y22, Y46,
-#               Y70 and Y82 (serpentine, so a bank stays together).
+# clusters (default): each unit's blocks sit on consecutive sites (a beam's
+# nine multipliers, a bank's RAMs) and the blocks of a row are spaced evenly
+# over its width, so every row keeps free sites between the clusters:
+#
+#   MULT18X18D  Y10  beams 5, 6, 7
+#               Y34  beam 3, correlator lanes, beam 4
+#               Y58  beams 0, 1, 2
+#   DP16KD      Y22  Ethernet, correlator delay lines and code table, weights
+#                    of beams 5 to 7, long-term RAMs
+#               Y46  bank 0, weights of beams 3 and 4, bank 1
+#               Y70  bank 2, weights of beams 0 to 2, bank 3
+#               Y82  frame stores of links 0 and 1, bank 4, beamformer
+#                    readout banks, bank 5, frame stores of links 2 and 3
+#
+# spread: every row is used to about two thirds with its blocks spaced evenly
+# site by site (beams 0 to 2 on Y58, 3 to 5 on Y34, 6 and 7 and the
+# correlator lanes on Y10; weights next to their beam; the correlator RAMs
+# spread in order over the sites left in all four RAM rows).
 #
 # A multiplier or block RAM that matches no rule stops the run, so a new RAM
 # cannot go unplaced without notice.
 #
 # Environment:
+#   HARDBLOCKS_PLAN    clusters (default) or spread
 #   HARDBLOCKS_REPORT  file to write the assignment to (optional)
 
 import os
@@ -127,43 +133,110 @@ def beam_cells(beams):
     return [n for _, _, _, n in sorted(cells)]
 
 
-# ---------------------------------------------------------------- multipliers
-beam_span = {}
-for row, beams in ((58, (0, 1, 2)), (34, (3, 4, 5))):
-    cells = beam_cells(beams)
-    xs = spread(cells, "MULT18X18D", row)
-    for b in beams:
-        span = [x for n, x in zip(cells, xs) if ("beams[%d]" % b) in n]
-        beam_span[b] = (row, min(span), max(span))
-corr_mult = [n for n, _ in sorted(groups["corr_mult"], key=lambda c: natural_key(c[0]))]
-top = beam_cells((6, 7)) + corr_mult
-xs = spread(top, "MULT18X18D", 10, reverse=True)
-for b in (6, 7):
-    span = [x for n, x in zip(top, xs) if ("beams[%d]" % b) in n]
-    beam_span[b] = (10, min(span), max(span))
+def plan_spread():
+    # ---------------------------------------------------------------- multipliers
+    beam_span = {}
+    for row, beams in ((58, (0, 1, 2)), (34, (3, 4, 5))):
+        cells = beam_cells(beams)
+        xs = spread(cells, "MULT18X18D", row)
+        for b in beams:
+            span = [x for n, x in zip(cells, xs) if ("beams[%d]" % b) in n]
+            beam_span[b] = (row, min(span), max(span))
+    corr_mult = [n for n, _ in sorted(groups["corr_mult"], key=lambda c: natural_key(c[0]))]
+    top = beam_cells((6, 7)) + corr_mult
+    xs = spread(top, "MULT18X18D", 10, reverse=True)
+    for b in (6, 7):
+        span = [x for n, x in zip(top, xs) if ("beams[%d]" % b) in n]
+        beam_span[b] = (10, min(span), max(span))
 
-# ---------------------------------------------------------------- block RAMs
-NEXT_RAM_ROW = {58: 70, 34: 46, 10: 22}
-weights = {}
-for n, g in groups["beam_weight"]:
-    weights.setdefault(int(g[0]), []).append((int(g[1]), n))
-for b in sorted(weights):
-    row, x0, x1 = beam_span[b]
-    spread([n for _, n in sorted(weights[b])], "DP16KD", NEXT_RAM_ROW[row], x0 - 2, x1 + 2)
+    # ---------------------------------------------------------------- block RAMs
+    NEXT_RAM_ROW = {58: 70, 34: 46, 10: 22}
+    weights = {}
+    for n, g in groups["beam_weight"]:
+        weights.setdefault(int(g[0]), []).append((int(g[1]), n))
+    for b in sorted(weights):
+        row, x0, x1 = beam_span[b]
+        spread([n for _, n in sorted(weights[b])], "DP16KD", NEXT_RAM_ROW[row], x0 - 2, x1 + 2)
 
-links = {}
-for n, g in groups["link_store"]:
-    links.setdefault(int(g[0]), []).append(n)
-spread(sorted(links.get(0, []) + links.get(1, []), key=natural_key), "DP16KD", 82, 0, 30)
-spread(sorted(links.get(2, []) + links.get(3, []), key=natural_key), "DP16KD", 82, 97, 127)
-spread(sorted((n for n, _ in groups["beam_bank"]), key=natural_key), "DP16KD", 82, 50, 78)
-spread(sorted((n for n, _ in groups["eth"]), key=natural_key), "DP16KD", 22, 0, 24)
-spread(sorted((n for n, _ in groups["long_term"]), key=natural_key), "DP16KD", 22, 103, 127)
-# The delay lines and the code table feed the lanes (top left), so they come
-# first, at the left of Y22; the banks follow in order.
-corr_ram = sorted((n for n, _ in groups["corr_ram"]),
-                  key=lambda n: (0 if ("delay_line" in n or "code_table" in n) else 1, natural_key(n)))
-spread_over(corr_ram, "DP16KD", EBR_ROWS)
+    links = {}
+    for n, g in groups["link_store"]:
+        links.setdefault(int(g[0]), []).append(n)
+    spread(sorted(links.get(0, []) + links.get(1, []), key=natural_key), "DP16KD", 82, 0, 30)
+    spread(sorted(links.get(2, []) + links.get(3, []), key=natural_key), "DP16KD", 82, 97, 127)
+    spread(sorted((n for n, _ in groups["beam_bank"]), key=natural_key), "DP16KD", 82, 50, 78)
+    spread(sorted((n for n, _ in groups["eth"]), key=natural_key), "DP16KD", 22, 0, 24)
+    spread(sorted((n for n, _ in groups["long_term"]), key=natural_key), "DP16KD", 22, 103, 127)
+    # The delay lines and the code table feed the lanes (top left), so they come
+    # first, at the left of Y22; the banks follow in order.
+    corr_ram = sorted((n for n, _ in groups["corr_ram"]),
+                      key=lambda n: (0 if ("delay_line" in n or "code_table" in n) else 1, natural_key(n)))
+    spread_over(corr_ram, "DP16KD", EBR_ROWS)
+
+
+
+def row_plan(kind, row, blocks):
+    """Puts blocks (lists of cells) on one row, left to right, each block on
+    consecutive sites, with equal gaps between blocks and at the row ends."""
+    blocks = [b for b in blocks if b]
+    row_sites = sites[kind][row]
+    total = sum(len(b) for b in blocks)
+    if total > len(row_sites):
+        raise RuntimeError("hardblocks: %d %s cells for %d sites in row Y%d"
+                           % (total, kind, len(row_sites), row))
+    gap = (len(row_sites) - total) / (len(blocks) + 1)
+    position = gap
+    for block in blocks:
+        first = int(round(position))
+        for offset, cell in enumerate(block):
+            site = row_sites[first + offset]
+            used.add(site[2])
+            assignment.append((cell, site[2]))
+        position += len(block) + gap
+
+
+def sorted_names(group):
+    return sorted((n for n, _ in groups[group]), key=natural_key)
+
+
+def plan_clusters():
+    def weights_of(beams):
+        cells = [(int(g[0]), int(g[1]), n) for n, g in groups["beam_weight"] if int(g[0]) in beams]
+        return [n for _, _, n in sorted(cells)]
+
+    def bank(k):
+        return [n for n in sorted_names("corr_ram") if n.startswith("correlator.bank[%d]." % k)]
+
+    feed = [n for n in sorted_names("corr_ram") if not n.startswith("correlator.bank[")]
+    links = {}
+    for n, g in groups["link_store"]:
+        links.setdefault(int(g[0]), []).append(n)
+    left_links = sorted(links.get(0, []) + links.get(1, []), key=natural_key)
+    right_links = sorted(links.get(2, []) + links.get(3, []), key=natural_key)
+
+    # multipliers
+    row_plan("MULT18X18D", 10, [beam_cells((5,)), beam_cells((6,)), beam_cells((7,))])
+    row_plan("MULT18X18D", 34, [beam_cells((3,)), sorted_names("corr_mult"), beam_cells((4,))])
+    row_plan("MULT18X18D", 58, [beam_cells((0,)), beam_cells((1,)), beam_cells((2,))])
+
+    # block RAMs
+    row_plan("DP16KD", 22, [sorted_names("eth"), feed, weights_of((5, 6, 7)), sorted_names("long_term")])
+    row_plan("DP16KD", 46, [bank(0), weights_of((3, 4)), bank(1)])
+    row_plan("DP16KD", 70, [bank(2), weights_of((0, 1, 2)), bank(3)])
+    row_plan("DP16KD", 82, [left_links, bank(4), sorted_names("beam_bank"), bank(5), right_links])
+
+
+PLAN = os.environ.get("HARDBLOCKS_PLAN", "clusters")
+if PLAN == "clusters":
+    plan_clusters()
+elif PLAN == "spread":
+    plan_spread()
+else:
+    raise RuntimeError("hardblocks: unknown plan " + PLAN)
+
+placed = set(name for name, _ in assignment)
+missing = [n for group in groups.values() for n, _ in group if n not in placed]
+if missing:
+    raise RuntimeError("hardblocks: no site planned for " + ", ".join(sorted(missing)[:8]))
 
 # ---------------------------------------------------------------- apply
 # (the binding's iterators work in for statements, not in comprehensions)

@@ -6,7 +6,7 @@
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 root=$(pwd)
-jobs=${TB_JOBS:-12}
+jobs=${TB_JOBS:-14}
 cases=${TB_CASES:-$(ls tests/cases)}
 variants=${TB_VARIANTS:-S L}
 
