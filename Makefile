@@ -75,7 +75,7 @@ pack: $(BUILD)/S/tarpon.json $(BUILD)/L/tarpon.json
 REGIONS ?=
 HARDBLOCKS ?= flow/hardblocks.py
 ROUTER  ?= router2
-PLACER  ?= static
+PLACER  ?= heap
 RUN     ?= seed$(SEED)
 PNR_OPTS ?=
 FULL    := $(BUILD)/$(VARIANT)/$(RUN)

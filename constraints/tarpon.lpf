@@ -14,53 +14,53 @@ FREQUENCY PORT "link_clk_p[3]" 256.0 MHZ;
 
 # ---------------------------------------------------------------- pins
 LOCATE COMP "link_clk_p[0]" SITE "H2";
-IOBUF PORT "link_clk_p[0]" IO_TYPE=LVDS25 DIFFRESISTOR=100;
+IOBUF PORT "link_clk_p[0]" IO_TYPE=LVDS DIFFRESISTOR=100;
 LOCATE COMP "link_data_p[0]" SITE "K3";
-IOBUF PORT "link_data_p[0]" IO_TYPE=LVDS25 DIFFRESISTOR=100;
+IOBUF PORT "link_data_p[0]" IO_TYPE=LVDS DIFFRESISTOR=100;
 LOCATE COMP "link_data_p[1]" SITE "K1";
-IOBUF PORT "link_data_p[1]" IO_TYPE=LVDS25 DIFFRESISTOR=100;
+IOBUF PORT "link_data_p[1]" IO_TYPE=LVDS DIFFRESISTOR=100;
 LOCATE COMP "link_data_p[2]" SITE "N3";
-IOBUF PORT "link_data_p[2]" IO_TYPE=LVDS25 DIFFRESISTOR=100;
+IOBUF PORT "link_data_p[2]" IO_TYPE=LVDS DIFFRESISTOR=100;
 LOCATE COMP "link_data_p[3]" SITE "P6";
-IOBUF PORT "link_data_p[3]" IO_TYPE=LVDS25 DIFFRESISTOR=100;
+IOBUF PORT "link_data_p[3]" IO_TYPE=LVDS DIFFRESISTOR=100;
 LOCATE COMP "link_data_p[4]" SITE "R6";
-IOBUF PORT "link_data_p[4]" IO_TYPE=LVDS25 DIFFRESISTOR=100;
+IOBUF PORT "link_data_p[4]" IO_TYPE=LVDS DIFFRESISTOR=100;
 LOCATE COMP "link_clk_p[1]" SITE "H3";
-IOBUF PORT "link_clk_p[1]" IO_TYPE=LVDS25 DIFFRESISTOR=100;
+IOBUF PORT "link_clk_p[1]" IO_TYPE=LVDS DIFFRESISTOR=100;
 LOCATE COMP "link_data_p[5]" SITE "K2";
-IOBUF PORT "link_data_p[5]" IO_TYPE=LVDS25 DIFFRESISTOR=100;
+IOBUF PORT "link_data_p[5]" IO_TYPE=LVDS DIFFRESISTOR=100;
 LOCATE COMP "link_data_p[6]" SITE "L2";
-IOBUF PORT "link_data_p[6]" IO_TYPE=LVDS25 DIFFRESISTOR=100;
+IOBUF PORT "link_data_p[6]" IO_TYPE=LVDS DIFFRESISTOR=100;
 LOCATE COMP "link_data_p[7]" SITE "N1";
-IOBUF PORT "link_data_p[7]" IO_TYPE=LVDS25 DIFFRESISTOR=100;
+IOBUF PORT "link_data_p[7]" IO_TYPE=LVDS DIFFRESISTOR=100;
 LOCATE COMP "link_data_p[8]" SITE "P4";
-IOBUF PORT "link_data_p[8]" IO_TYPE=LVDS25 DIFFRESISTOR=100;
+IOBUF PORT "link_data_p[8]" IO_TYPE=LVDS DIFFRESISTOR=100;
 LOCATE COMP "link_data_p[9]" SITE "R4";
-IOBUF PORT "link_data_p[9]" IO_TYPE=LVDS25 DIFFRESISTOR=100;
+IOBUF PORT "link_data_p[9]" IO_TYPE=LVDS DIFFRESISTOR=100;
 LOCATE COMP "link_clk_p[2]" SITE "H25";
-IOBUF PORT "link_clk_p[2]" IO_TYPE=LVDS25 DIFFRESISTOR=100;
+IOBUF PORT "link_clk_p[2]" IO_TYPE=LVDS DIFFRESISTOR=100;
 LOCATE COMP "link_data_p[10]" SITE "K24";
-IOBUF PORT "link_data_p[10]" IO_TYPE=LVDS25 DIFFRESISTOR=100;
+IOBUF PORT "link_data_p[10]" IO_TYPE=LVDS DIFFRESISTOR=100;
 LOCATE COMP "link_data_p[11]" SITE "K26";
-IOBUF PORT "link_data_p[11]" IO_TYPE=LVDS25 DIFFRESISTOR=100;
+IOBUF PORT "link_data_p[11]" IO_TYPE=LVDS DIFFRESISTOR=100;
 LOCATE COMP "link_data_p[12]" SITE "N24";
-IOBUF PORT "link_data_p[12]" IO_TYPE=LVDS25 DIFFRESISTOR=100;
+IOBUF PORT "link_data_p[12]" IO_TYPE=LVDS DIFFRESISTOR=100;
 LOCATE COMP "link_data_p[13]" SITE "P21";
-IOBUF PORT "link_data_p[13]" IO_TYPE=LVDS25 DIFFRESISTOR=100;
+IOBUF PORT "link_data_p[13]" IO_TYPE=LVDS DIFFRESISTOR=100;
 LOCATE COMP "link_data_p[14]" SITE "R21";
-IOBUF PORT "link_data_p[14]" IO_TYPE=LVDS25 DIFFRESISTOR=100;
+IOBUF PORT "link_data_p[14]" IO_TYPE=LVDS DIFFRESISTOR=100;
 LOCATE COMP "link_clk_p[3]" SITE "H24";
-IOBUF PORT "link_clk_p[3]" IO_TYPE=LVDS25 DIFFRESISTOR=100;
+IOBUF PORT "link_clk_p[3]" IO_TYPE=LVDS DIFFRESISTOR=100;
 LOCATE COMP "link_data_p[15]" SITE "K25";
-IOBUF PORT "link_data_p[15]" IO_TYPE=LVDS25 DIFFRESISTOR=100;
+IOBUF PORT "link_data_p[15]" IO_TYPE=LVDS DIFFRESISTOR=100;
 LOCATE COMP "link_data_p[16]" SITE "L25";
-IOBUF PORT "link_data_p[16]" IO_TYPE=LVDS25 DIFFRESISTOR=100;
+IOBUF PORT "link_data_p[16]" IO_TYPE=LVDS DIFFRESISTOR=100;
 LOCATE COMP "link_data_p[17]" SITE "N26";
-IOBUF PORT "link_data_p[17]" IO_TYPE=LVDS25 DIFFRESISTOR=100;
+IOBUF PORT "link_data_p[17]" IO_TYPE=LVDS DIFFRESISTOR=100;
 LOCATE COMP "link_data_p[18]" SITE "P23";
-IOBUF PORT "link_data_p[18]" IO_TYPE=LVDS25 DIFFRESISTOR=100;
+IOBUF PORT "link_data_p[18]" IO_TYPE=LVDS DIFFRESISTOR=100;
 LOCATE COMP "link_data_p[19]" SITE "R23";
-IOBUF PORT "link_data_p[19]" IO_TYPE=LVDS25 DIFFRESISTOR=100;
+IOBUF PORT "link_data_p[19]" IO_TYPE=LVDS DIFFRESISTOR=100;
 LOCATE COMP "ref_10mhz" SITE "A2";
 IOBUF PORT "ref_10mhz" IO_TYPE=LVCMOS25;
 LOCATE COMP "rgmii_rxc" SITE "A12";

@@ -3,30 +3,30 @@
 =======================  ======  =========  ====  =====  ========  =================
 Port                     Pin     Pair pin   Bank  VCCIO  Standard  Attributes
 =======================  ======  =========  ====  =====  ========  =================
-link_clk_p[0]            H2      H1         6     2.5    LVDS25    DIFFRESISTOR=100
-link_data_p[0]           K3      L3         6     2.5    LVDS25    DIFFRESISTOR=100
-link_data_p[1]           K1      L1         6     2.5    LVDS25    DIFFRESISTOR=100
-link_data_p[2]           N3      M3         6     2.5    LVDS25    DIFFRESISTOR=100
-link_data_p[3]           P6      N4         6     2.5    LVDS25    DIFFRESISTOR=100
-link_data_p[4]           R6      T4         6     2.5    LVDS25    DIFFRESISTOR=100
-link_clk_p[1]            H3      J3         6     2.5    LVDS25    DIFFRESISTOR=100
-link_data_p[5]           K2      J1         6     2.5    LVDS25    DIFFRESISTOR=100
-link_data_p[6]           L2      M1         6     2.5    LVDS25    DIFFRESISTOR=100
-link_data_p[7]           N1      N2         6     2.5    LVDS25    DIFFRESISTOR=100
-link_data_p[8]           P4      P5         6     2.5    LVDS25    DIFFRESISTOR=100
-link_data_p[9]           R4      T5         6     2.5    LVDS25    DIFFRESISTOR=100
-link_clk_p[2]            H25     H26        3     2.5    LVDS25    DIFFRESISTOR=100
-link_data_p[10]          K24     L24        3     2.5    LVDS25    DIFFRESISTOR=100
-link_data_p[11]          K26     L26        3     2.5    LVDS25    DIFFRESISTOR=100
-link_data_p[12]          N24     M24        3     2.5    LVDS25    DIFFRESISTOR=100
-link_data_p[13]          P21     N23        3     2.5    LVDS25    DIFFRESISTOR=100
-link_data_p[14]          R21     T23        3     2.5    LVDS25    DIFFRESISTOR=100
-link_clk_p[3]            H24     J24        3     2.5    LVDS25    DIFFRESISTOR=100
-link_data_p[15]          K25     J26        3     2.5    LVDS25    DIFFRESISTOR=100
-link_data_p[16]          L25     M26        3     2.5    LVDS25    DIFFRESISTOR=100
-link_data_p[17]          N26     N25        3     2.5    LVDS25    DIFFRESISTOR=100
-link_data_p[18]          P23     P22        3     2.5    LVDS25    DIFFRESISTOR=100
-link_data_p[19]          R23     T22        3     2.5    LVDS25    DIFFRESISTOR=100
+link_clk_p[0]            H2      H1         6     2.5    LVDS      DIFFRESISTOR=100
+link_data_p[0]           K3      L3         6     2.5    LVDS      DIFFRESISTOR=100
+link_data_p[1]           K1      L1         6     2.5    LVDS      DIFFRESISTOR=100
+link_data_p[2]           N3      M3         6     2.5    LVDS      DIFFRESISTOR=100
+link_data_p[3]           P6      N4         6     2.5    LVDS      DIFFRESISTOR=100
+link_data_p[4]           R6      T4         6     2.5    LVDS      DIFFRESISTOR=100
+link_clk_p[1]            H3      J3         6     2.5    LVDS      DIFFRESISTOR=100
+link_data_p[5]           K2      J1         6     2.5    LVDS      DIFFRESISTOR=100
+link_data_p[6]           L2      M1         6     2.5    LVDS      DIFFRESISTOR=100
+link_data_p[7]           N1      N2         6     2.5    LVDS      DIFFRESISTOR=100
+link_data_p[8]           P4      P5         6     2.5    LVDS      DIFFRESISTOR=100
+link_data_p[9]           R4      T5         6     2.5    LVDS      DIFFRESISTOR=100
+link_clk_p[2]            H25     H26        3     2.5    LVDS      DIFFRESISTOR=100
+link_data_p[10]          K24     L24        3     2.5    LVDS      DIFFRESISTOR=100
+link_data_p[11]          K26     L26        3     2.5    LVDS      DIFFRESISTOR=100
+link_data_p[12]          N24     M24        3     2.5    LVDS      DIFFRESISTOR=100
+link_data_p[13]          P21     N23        3     2.5    LVDS      DIFFRESISTOR=100
+link_data_p[14]          R21     T23        3     2.5    LVDS      DIFFRESISTOR=100
+link_clk_p[3]            H24     J24        3     2.5    LVDS      DIFFRESISTOR=100
+link_data_p[15]          K25     J26        3     2.5    LVDS      DIFFRESISTOR=100
+link_data_p[16]          L25     M26        3     2.5    LVDS      DIFFRESISTOR=100
+link_data_p[17]          N26     N25        3     2.5    LVDS      DIFFRESISTOR=100
+link_data_p[18]          P23     P22        3     2.5    LVDS      DIFFRESISTOR=100
+link_data_p[19]          R23     T22        3     2.5    LVDS      DIFFRESISTOR=100
 ref_10mhz                A2      -          0     2.5    LVCMOS25  -
 rgmii_rxc                A12     -          0     2.5    LVCMOS25  -
 rgmii_rx_ctl             A13     -          0     2.5    LVCMOS25  -

@@ -117,10 +117,10 @@ def build(pins):
         rows.append((port, pin, pair or "", bank, BANK_VCCIO[bank], standard, extra))
 
     for link, (bank, clock_pin, lanes) in enumerate(LINKS):
-        place(f"link_clk_p[{link}]", clock_pin, bank, "LVDS25", "PCLKT",
+        place(f"link_clk_p[{link}]", clock_pin, bank, "LVDS", "PCLKT",
               "DIFFRESISTOR=100", complement(pins, clock_pin))
         for lane, pin in enumerate(lanes):
-            place(f"link_data_p[{5 * link + lane}]", pin, bank, "LVDS25", None,
+            place(f"link_data_p[{5 * link + lane}]", pin, bank, "LVDS", None,
                   "DIFFRESISTOR=100", complement(pins, pin))
 
     for port, pin, bank, standard, function, extra in PORTS:

@@ -6,6 +6,7 @@ rtl/link/link_pkg.sv
 rtl/cdc/async_fifo.sv
 rtl/cdc/cdc_snapshot.sv
 rtl/cdc/pulse_sync.sv
+rtl/cdc/reset_fanout.sv
 rtl/cdc/reset_sync.sv
 rtl/cdc/sync_bit.sv
 rtl/link/link_align.sv

@@ -34,6 +34,15 @@ module beam_unit #(
   output tarpon_pkg::beam_status_t status
 );
 
+  // ---------------------------------------------------------------- reset copies
+  logic rst_front, rst_timebase, rst_pulse, rst_former, rst_health, rst_record;
+
+  reset_fanout #(.COPIES(6)) resets (
+    .clk    (beam_clk),
+    .rst    (beam_rst),
+    .copies ({rst_front, rst_timebase, rst_pulse, rst_former, rst_health, rst_record})
+  );
+
   // ---------------------------------------------------------------- pad synchronizers
   logic       pps_sync, pps_last, pps_edge;
   logic       trigger_sync, trigger_last, trigger_edge;
@@ -43,14 +52,14 @@ module beam_unit #(
   // that ends while PPS or the trigger is high does not make an edge of the
   // level; the next rising edge is the first one seen (design review R16).
   sync_bit #(.RESET_VALUE(1'b1)) pps_synchronizer (
-    .clk(beam_clk), .rst(beam_rst), .d(pps_in), .q(pps_sync));
+    .clk(beam_clk), .rst(rst_front), .d(pps_in), .q(pps_sync));
   sync_bit #(.RESET_VALUE(1'b1)) trigger_synchronizer (
-    .clk(beam_clk), .rst(beam_rst), .d(trigger_in), .q(trigger_sync));
+    .clk(beam_clk), .rst(rst_front), .d(trigger_in), .q(trigger_sync));
   sync_bit #(.WIDTH(4)) clock_ok_synchronizer (
-    .clk(beam_clk), .rst(beam_rst), .d(link_clock_ok), .q(clock_ok));
+    .clk(beam_clk), .rst(rst_front), .d(link_clock_ok), .q(clock_ok));
 
   always_ff @(posedge beam_clk)
-    if (beam_rst) begin
+    if (rst_front) begin
       pps_last     <= 1'b1;
       trigger_last <= 1'b1;
       pps_edge     <= 1'b0;
@@ -79,7 +88,7 @@ module beam_unit #(
 
   beam_timebase #(.SECOND_SAMPLES(SECOND_SAMPLES)) timebase (
     .clk            (beam_clk),
-    .rst            (beam_rst),
+    .rst            (rst_timebase),
     .pps_edge       (pps_edge),
     .trigger_edge   (trigger_edge),
     .prescaler_phase(cfg.prescaler_phase),
@@ -117,7 +126,7 @@ module beam_unit #(
 
   beam_pulse #(.SECOND_SAMPLES(SECOND_SAMPLES)) pulse (
     .clk                 (beam_clk),
-    .rst                 (beam_rst),
+    .rst                 (rst_pulse),
     .cfg                 (cfg),
     .cfg_valid           (cfg_valid),
     .now                 (now),
@@ -149,7 +158,7 @@ module beam_unit #(
   assign link_up = fs_locked & clock_ok;
 
   always_ff @(posedge beam_clk)
-    if (beam_rst)               included <= '0;
+    if (rst_front)              included <= '0;
     else if (!active || boundary) included <= link_up;
     else                        included <= included & link_up;
 
@@ -175,7 +184,7 @@ module beam_unit #(
 
   beam_former #(.SECOND_SAMPLES(SECOND_SAMPLES)) former (
     .clk                 (beam_clk),
-    .rst                 (beam_rst),
+    .rst                 (rst_former),
     .sample_start        (sample_start),
     .time_valid          (time_valid),
     .now                 (now),
@@ -227,7 +236,7 @@ module beam_unit #(
 
   beam_health health (
     .clk           (beam_clk),
-    .rst           (beam_rst),
+    .rst           (rst_health),
     .power_valid   (power_valid),
     .power_position(power_position),
     .power_sample  (power_sample),
@@ -248,7 +257,7 @@ module beam_unit #(
   // ---------------------------------------------------------------- records
   beam_record record (
     .clk            (beam_clk),
-    .rst            (beam_rst),
+    .rst            (rst_record),
     .event_valid    (event_valid),
     .event_data     (event_data),
     .extra_trigger  (extra_trigger),

@@ -107,14 +107,14 @@ module correlator
   logic [DELAY_WIDTH-1:0] delay_write_address;
   /* verilator lint_on UNUSEDSIGNAL */
   logic [31:0]            delay_write_data;
-  logic                   job_start;
-  job_t                   job;
+  logic [LAG_LANES-1:0]   job_start;
+  job_t                   job [LAG_LANES];
   logic                   jobs_idle;
   logic                   work_valid;
   work_t                  work;
   logic                   banks_busy;
 
-  corr_sequencer #(.GATES(GATES), .LAGS(LAGS)) sequencer (
+  corr_sequencer #(.GATES(GATES), .LAGS(LAGS), .COPIES(LAG_LANES)) sequencer (
     .clk           (acc_clk),
     .rst           (rst),
     .rec_valid     (record_valid),
@@ -172,8 +172,8 @@ module correlator
     ) unit (
       .clk             (acc_clk),
       .rst             (rst),
-      .job_start       (job_start),
-      .job             (job),
+      .job_start       (job_start[l]),
+      .job             (job[l]),
       .delay_address   (lane_delay_address[l]),
       .delay_data_a    (delay_read_data[BANK_A]),
       .delay_data_b    (delay_read_data[BANK_B]),
@@ -234,7 +234,7 @@ module correlator
     for (int b = 0; b < BANKS; b++) transport_busy[b] = product_op[b].valid;
 
   always_ff @(posedge acc_clk)
-    drained <= jobs_idle && !job_start && lane_busy == '0 && transport_busy == '0 &&
+    drained <= jobs_idle && job_start == '0 && lane_busy == '0 && transport_busy == '0 &&
                bank_busy == '0;
 
   corr_dump #(.GATES(GATES), .LAGS(LAGS), .RAMS(RAMS)) dump (

@@ -139,6 +139,9 @@ module link_align
   logic       sync_lost;
   logic       sync_missed;
   logic [2:0] sync_misses;
+  logic       crc_event;
+  logic       sync_event;
+  logic       retrain_event;
 
   assign window_word = window[window_frame[7:2]];
   assign old_bad     = window_word[window_frame[1:0]];
@@ -205,10 +208,13 @@ module link_align
       window_clear    <= '0;
       window_count    <= '0;
       sync_misses     <= '0;
-      crc_errors      <= '0;
-      sync_errors     <= '0;
-      retrains        <= '0;
+      crc_event       <= 1'b0;
+      sync_event      <= 1'b0;
+      retrain_event   <= 1'b0;
     end else begin
+      crc_event     <= 1'b0;
+      sync_event    <= 1'b0;
+      retrain_event <= 1'b0;
       hunt          <= '0;
       skew_load     <= 1'b0;
       delay_move    <= '0;
@@ -302,7 +308,7 @@ module link_align
           if (timer == 12'd7 && !eyes_open) begin
             state    <= LOAD;
             timer    <= '0;
-            retrains <= retrains + 32'd1;
+            retrain_event <= 1'b1;
           end else if (timer == 12'd7) begin
             state <= CENTER_MOVE;
             timer <= '0;
@@ -333,7 +339,7 @@ module link_align
           end else if (timer == 12'(ALIGN_FRAMES * FRAME_NIBBLES - 1)) begin
             state    <= LOAD;
             timer    <= '0;
-            retrains <= retrains + 32'd1;
+            retrain_event <= 1'b1;
           end
 
         DESKEW_CAPTURE: begin
@@ -374,7 +380,7 @@ module link_align
           end else begin
             state    <= LOAD;
             timer    <= '0;
-            retrains <= retrains + 32'd1;
+            retrain_event <= 1'b1;
           end
 
         // The stream jumps a few cycles after the load, so the first frame
@@ -392,12 +398,12 @@ module link_align
             end else begin
               state    <= LOAD;
               timer    <= '0;
-              retrains <= retrains + 32'd1;
+              retrain_event <= 1'b1;
             end
           end else if (timer == 12'(4 * FRAME_NIBBLES)) begin
             state    <= LOAD;
             timer    <= '0;
-            retrains <= retrains + 32'd1;
+            retrain_event <= 1'b1;
           end
 
         // ------------------------------------------------ locked: count and watch
@@ -411,8 +417,8 @@ module link_align
             counted_old   <= old_bad;
             sync_missed   <= !(&sync_good);
             window_frame  <= window_frame + 8'd1;
-            if (!(&crc_good))  crc_errors  <= crc_errors + 32'd1;
-            if (!(&sync_good)) sync_errors <= sync_errors + 32'd1;
+            crc_event     <= !(&crc_good);
+            sync_event    <= !(&sync_good);
           end
 
           count_new <= counted;
@@ -428,12 +434,26 @@ module link_align
             locked   <= 1'b0;
             state    <= LOAD;
             timer    <= '0;
-            retrains <= retrains + 32'd1;
+            retrain_event <= 1'b1;
           end
         end
 
         default: state <= LOAD;
       endcase
+    end
+
+  // ---------------------------------------------------------------- status counters
+  // The counters take their events a cycle late, which keeps their carry
+  // chains and enables off the control paths.
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      crc_errors  <= '0;
+      sync_errors <= '0;
+      retrains    <= '0;
+    end else begin
+      if (crc_event)     crc_errors  <= crc_errors + 32'd1;
+      if (sync_event)    sync_errors <= sync_errors + 32'd1;
+      if (retrain_event) retrains    <= retrains + 32'd1;
     end
 
 endmodule

@@ -32,7 +32,7 @@ module tarpon_shell #(
   output wire  [12:0]  sdram_a,
   output wire  [1:0]   sdram_dqm,
   inout  wire  [15:0]  sdram_dq,
-  output wire  [3:0]   led,
+  output logic [3:0]   led,
 
   // correlator region, registered on both sides
   output wire          acc_clk,
@@ -156,6 +156,18 @@ module tarpon_shell #(
   logic sys_rst;
 
   reset_sync beam_reset (.clk(beam_clk), .rst_async(beam_rst_async), .rst(beam_rst));
+
+  // beam_rst reaches the whole die, so its consumers outside the beam unit take
+  // registered copies, one cycle later like those inside the beam unit.
+  logic [3:0] beam_rst_store;
+  logic       beam_rst_cfg;
+  logic       beam_rst_status;
+
+  reset_fanout #(.COPIES(6)) beam_resets (
+    .clk    (beam_clk),
+    .rst    (beam_rst),
+    .copies ({beam_rst_store, beam_rst_cfg, beam_rst_status})
+  );
   reset_sync acc_reset  (.clk(acc_clk),  .rst_async(acc_rst_async),  .rst(acc_rst));
   reset_sync sys_reset  (.clk(sys_clk),  .rst_async(sys_rst_async),  .rst(sys_rst));
 
@@ -169,7 +181,7 @@ module tarpon_shell #(
     .src_rst    (sys_rst),
     .src_data   (cfg_sys),
     .dst_clk    (beam_clk),
-    .dst_rst    (beam_rst),
+    .dst_rst    (beam_rst_cfg),
     .dst_data   (cfg_beam),
     .dst_valid  (cfg_beam_valid),
     .dst_update ()
@@ -194,7 +206,7 @@ module tarpon_shell #(
       .error_limit (cfg_sys.link_error_limit),
       .status      (link_status_link[l]),
       .beam_clk    (beam_clk),
-      .beam_rst    (beam_rst),
+      .beam_rst    (beam_rst_store[l]),
       .rd_slot     (fs_rd_slot),
       .rd_element  (fs_rd_element),
       .rd_sample   (fs_rd_sample[l]),
@@ -258,7 +270,7 @@ module tarpon_shell #(
 
   cdc_snapshot #(.WIDTH($bits(beam_status_t))) beam_status_crossing (
     .src_clk    (beam_clk),
-    .src_rst    (beam_rst),
+    .src_rst    (beam_rst_status),
     .src_data   (beam_status_beam),
     .dst_clk    (sys_clk),
     .dst_rst    (sys_rst),
@@ -591,23 +603,30 @@ module tarpon_shell #(
   end
 
   // ---------------------------------------------------------------- board outputs
+  // The count comes from the long-term accumulator at the far side of the
+  // die, so it is registered before the compare.
   logic [23:0] sent_stretch;
+  logic [31:0] results_now;
   logic [31:0] results_seen;
+  logic        results_moved;
 
   always_ff @(posedge sys_clk)
     if (sys_rst) begin
-      sent_stretch <= '0;
-      results_seen <= '0;
+      sent_stretch  <= '0;
+      results_now   <= '0;
+      results_seen  <= '0;
+      results_moved <= 1'b0;
     end else begin
-      results_seen <= results_sent;
-      if (results_sent != results_seen) sent_stretch <= '1;
-      else if (sent_stretch != '0)      sent_stretch <= sent_stretch - 1'b1;
+      results_now   <= results_sent;
+      results_seen  <= results_now;
+      results_moved <= results_now != results_seen;
+      if (results_moved)             sent_stretch <= '1;
+      else if (sent_stretch != '0)   sent_stretch <= sent_stretch - 1'b1;
     end
 
-  assign led[0]   = beam_clock_ok_sys;
-  assign led[1]   = cfg_sys.run;
-  assign led[2]   = &link_up_sys;
-  assign led[3]   = sent_stretch != '0;
+  always_ff @(posedge sys_clk)
+    led <= {sent_stretch != '0, &link_up_sys, cfg_sys.run, beam_clock_ok_sys};
+
   assign phy_mdc  = 1'b0;
   assign phy_mdio = 1'bz;
 

@@ -10,7 +10,7 @@ SIM     := $(BUILD)/sim/Vtb_beam_unit
 HERE    := $(ROOT)/tests/unit/beam
 
 RTL := $(ROOT)/rtl/common/tarpon_pkg.sv \
-       $(ROOT)/rtl/cdc/sync_bit.sv \
+       $(ROOT)/rtl/cdc/sync_bit.sv $(ROOT)/rtl/cdc/reset_fanout.sv \
        $(ROOT)/rtl/beam/beam_pkg.sv \
        $(ROOT)/rtl/beam/beam_multiply.sv \
        $(ROOT)/rtl/beam/beam_divide.sv \
