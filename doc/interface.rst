@@ -21,8 +21,8 @@ specification's pin plan (section 4). Every port is shared by both variants.
 ==================  =====  ======  ========================================================
 Port                Dir    Width   Function
 ==================  =====  ======  ========================================================
-link_clk_p          in     4       forwarded 256 MHz clock of link l (LVDS25, 100 ohm)
-link_data_p         in     20      data lane i of link l at index 5l + i (LVDS25, 100 ohm)
+link_clk_p          in     4       forwarded 256 MHz clock of link l (LVDS in a 2.5 V bank, 100 ohm)
+link_data_p         in     20      data lane i of link l at index 5l + i (LVDS in a 2.5 V bank, 100 ohm)
 ref_10mhz           in     1       site 10 MHz reference, PLL A input
 osc_25mhz           in     1       board oscillator, PLL B input and reset controller clock
 pps_in              in     1       1 PPS, rising edge marks the second

@@ -307,8 +307,9 @@ Geared LVDS capture, edge clocks and dynamic input delays exist only in the
 left and right banks, and the cable entry puts two links on each side. Both
 links of a side are placed in one bank (links 0 and 1 in bank 6, links 2 and 3
 in bank 3), and no other signal shares those banks. A link has five data pairs
-and a forwarded clock on a PCLK pair, all LVDS25 with 100 ohm on-die
-differential termination (DIFFRESISTOR=100).
+and a forwarded clock on a PCLK pair, all 2.5 V LVDS inputs with 100 ohm
+on-die differential termination (IO_TYPE=LVDS, DIFFRESISTOR=100). The device
+database has no LVDS25 input type, and ecppack rejects INPUT_LVDS25.
 
 The plan gave each link a bank of its own (banks 7, 6, 2 and 3). Each side has
 two CLKDIVF, and the device database connects CLKDIVF 0 of a side to edge clock
