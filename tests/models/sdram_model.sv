@@ -8,7 +8,34 @@
 // Behavioural models update their state in order within an edge.
 /* verilator lint_off BLKSEQ */
 
-module sdram_model (
+module sdram_model #(
+  // Assumed figures of a -7 class part (143 MHz at CL3), since the board part is not named
+  parameter longint T_CK_MIN         = 7_000,
+  parameter longint T_RCD            = 15_000,
+  parameter longint T_RP             = 15_000,
+  parameter longint T_RAS_MIN        = 37_000,
+  parameter longint T_RAS_MAX        = 120_000_000,
+  parameter longint T_RC             = 60_000,
+  parameter longint T_RRD            = 14_000,
+  parameter longint T_RFC            = 66_000,
+  parameter longint T_WR             = 15_000,         // one clock plus 7 ns at 125 MHz
+  parameter longint T_MRD_CLOCKS     = 2,
+  parameter longint T_AC             = 5_400,
+  parameter longint T_OH             = 2_700,
+  parameter longint T_LZ             = 1_000,
+  parameter longint T_HZ             = 5_400,
+  parameter longint T_SETUP          = 1_500,
+  parameter longint T_HOLD           = 800,
+  parameter longint T_POWER_UP       = 200_000_000,
+  parameter longint T_REFI           = 7_812_500,      // 64 ms over 8192 refreshes
+  parameter longint REFRESH_SLACK    = 8,              // refreshes that may be postponed
+  parameter longint CAS_LATENCY      = 3,
+  // Set when host_drives carries the controller's DQ output enable
+  parameter bit     HOST_DRIVE_WIRED = 1'b0,
+  // Set for a controller that issues only whole aligned bursts of a sequential mode,
+  // without auto precharge or BURST TERMINATE, so that any cut burst is an error
+  parameter bit     WHOLE_BURSTS     = 1'b0
+) (
   input  wire        clk,
   input  wire        cke,
   input  wire        cs_n,
@@ -18,32 +45,11 @@ module sdram_model (
   input  wire [1:0]  ba,
   input  wire [12:0] addr,
   input  wire [1:0]  dqm,
-  inout  wire [15:0] dq
+  inout  wire [15:0] dq,
+  input  wire        host_drives = 1'b0
 );
 
   import tb_pkg::*;
-
-  // ---------------------------------------------------------------- part figures
-  // Assumed figures of a -7 class part (143 MHz at CL3), since the board part is not named.
-  localparam longint T_CK_MIN      = 7_000;
-  localparam longint T_RCD         = 15_000;
-  localparam longint T_RP          = 15_000;
-  localparam longint T_RAS_MIN     = 37_000;
-  localparam longint T_RAS_MAX     = 120_000_000;
-  localparam longint T_RC          = 60_000;
-  localparam longint T_RRD         = 14_000;
-  localparam longint T_RFC         = 66_000;
-  localparam longint T_WR          = 15_000;         // one clock plus 7 ns at 125 MHz
-  localparam longint T_MRD_CLOCKS  = 2;
-  localparam longint T_AC          = 5_400;
-  localparam longint T_OH          = 2_700;
-  localparam longint T_LZ          = 1_000;
-  localparam longint T_SETUP       = 1_500;
-  localparam longint T_HOLD        = 800;
-  localparam longint T_POWER_UP    = 200_000_000;
-  localparam longint T_REFI        = 7_812_500;      // 64 ms over 8192 refreshes
-  localparam longint REFRESH_SLACK = 8;              // refreshes that may be postponed
-  localparam longint CAS_LATENCY   = 3;
 
   // Refresh rule: consecutive AUTO REFRESH commands are at most 9 T_REFI apart, and
   // from the end of initialisation at time t no fewer than (t - t_init) / T_REFI - 8
@@ -72,6 +78,7 @@ module sdram_model (
   longint  last_refresh_ps;
   longint  init_done_ps;
   longint  refreshes;
+  longint  worst_refresh_debt;
   bit      refresh_gap_flagged;
   bit      refresh_debt_flagged;
   longint  last_active_ps;
@@ -81,8 +88,10 @@ module sdram_model (
   int      burst_length;
   bit      interleaved;
   bit      single_write;
+  longint  read_latency;
 
   bit      bank_open [4];
+  bit      row_overdue [4];
   int      bank_row [4];
   longint  active_ps [4];
   longint  precharge_ps [4];
@@ -105,65 +114,85 @@ module sdram_model (
   read_slot_t read_slots [$];
   logic [1:0] dqm_history [4];
 
+  // Read by testbenches only
+  /* verilator lint_off UNUSEDSIGNAL */
+  bit      initialized;
+  longint  read_commands;
+  longint  write_commands;
+  longint  last_write_ps;
+  /* verilator lint_on UNUSEDSIGNAL */
+
   // ---------------------------------------------------------------- data output
   logic [15:0] dq_value;
+  // The contention check watches the enable between edges as well.
+  /* verilator lint_off SYNCASYNCNET */
   logic [1:0]  dq_enable;
+  /* verilator lint_on SYNCASYNCNET */
 
   assign dq[7:0]  = dq_enable[0] ? dq_value[7:0]  : 8'hzz;
   assign dq[15:8] = dq_enable[1] ? dq_value[15:8] : 8'hzz;
 
-  // Between T_OH and T_AC the bus carries the inverted word, so a capture outside the
-  // valid window reads wrong data.
-  task automatic drive_later(longint delay, logic [15:0] value, logic [1:0] enable);
-    #(delay);
-    dq_value  = value;
+  // Output after one edge. Between T_OH and T_AC the bus carries the inverted word, so a
+  // capture outside the valid window reads wrong data. A lane that stops driving is
+  // released only at T_HZ, the latest time the part may float it.
+  task automatic drive_edge(longint onset, logic [15:0] word, logic [1:0] enable);
+    logic [1:0] held;
+    held = dq_enable;
+    #(onset);
+    dq_value  = ~word;
+    dq_enable = held | enable;
+    #(T_AC - onset);
+    if (enable != 2'b00) dq_value = word;
+    if (T_HZ > T_AC) #(T_HZ - T_AC);
     dq_enable = enable;
   endtask
 
   // ---------------------------------------------------------------- pin timing
+  // Every input is held to setup and hold at every rising edge, used by the command or
+  // not. Write data is held to them at every edge while the controller drives DQ.
   longint ctrl_change_ps;
   longint addr_change_ps;
   longint dqm_change_ps;
   longint dq_change_ps;
   longint edge_ps;
-  bit     edge_used_addr;
-  bit     edge_used_data;
-  bit     edge_took_dq;
 
   function automatic void violation(string message);
     violations++;
     fail({"SDRAM ", message});
   endfunction
 
-  function automatic bit checking_pins();
-    return first_clock_ps >= 0 && (now() >= first_clock_ps + T_POWER_UP || init_state != POWER_UP);
+  function automatic bit host_on_dq();
+    return HOST_DRIVE_WIRED ? host_drives : dq_enable == 2'b00;
   endfunction
 
   always @(cke or cs_n or ras_n or cas_n or we_n) begin
-    if (checking_pins() && now() - edge_ps < T_HOLD)
+    if (now() - edge_ps < T_HOLD)
       violation($sformatf("command hold %0d ps", now() - edge_ps));
     ctrl_change_ps = now();
   end
 
   always @(ba or addr) begin
-    if (edge_used_addr && now() - edge_ps < T_HOLD)
+    if (now() - edge_ps < T_HOLD)
       violation($sformatf("address hold %0d ps", now() - edge_ps));
     addr_change_ps = now();
   end
 
   always @(dqm) begin
-    if (edge_used_data && now() - edge_ps < T_HOLD)
+    if (now() - edge_ps < T_HOLD)
       violation($sformatf("DQM hold %0d ps", now() - edge_ps));
     dqm_change_ps = now();
   end
 
   always @(dq) begin
-    if (dq_enable == 2'b00) begin
-      if (edge_took_dq && now() - edge_ps < T_HOLD)
+    if (host_on_dq()) begin
+      if (now() - edge_ps < T_HOLD)
         violation($sformatf("DQ hold %0d ps", now() - edge_ps));
       dq_change_ps = now();
     end
   end
+
+  always @(dq_enable or host_drives)
+    if (dq_enable != 2'b00 && host_drives) violation("DQ driven by both sides");
 
   // ---------------------------------------------------------------- command checks
   function automatic void check_common(command_t command);
@@ -185,19 +214,21 @@ module sdram_model (
     end
   endfunction
 
+  // A PRECHARGE to an idle bank also starts tRP, the stricter reading of the rule.
   function automatic void close_bank(int bank);
-    if (!bank_open[bank]) return;
-    if (now() - active_ps[bank] < T_RAS_MIN)
-      violation($sformatf("PRECHARGE of bank %0d %0d ps after ACTIVE (tRAS)",
-                          bank, now() - active_ps[bank]));
-    if (now() - active_ps[bank] > T_RAS_MAX)
-      violation($sformatf("row of bank %0d open for %0d ps (tRAS max)",
-                          bank, now() - active_ps[bank]));
-    if (now() - write_end_ps[bank] < T_WR)
-      violation($sformatf("PRECHARGE of bank %0d %0d ps after write data (tWR)",
-                          bank, now() - write_end_ps[bank]));
+    if (bank_open[bank]) begin
+      if (now() - active_ps[bank] < T_RAS_MIN)
+        violation($sformatf("PRECHARGE of bank %0d %0d ps after ACTIVE (tRAS)",
+                            bank, now() - active_ps[bank]));
+      if (!row_overdue[bank] && now() - active_ps[bank] > T_RAS_MAX)
+        violation($sformatf("row of bank %0d open for %0d ps (tRAS max)",
+                            bank, now() - active_ps[bank]));
+      if (now() - write_end_ps[bank] < T_WR)
+        violation($sformatf("PRECHARGE of bank %0d %0d ps after write data (tWR)",
+                            bank, now() - write_end_ps[bank]));
+    end
     bank_open[bank] = 0;
-    precharge_ps[bank] = now();
+    if (precharge_ps[bank] < now()) precharge_ps[bank] = now();
   endfunction
 
   function automatic int burst_column(int base, int index);
@@ -219,18 +250,32 @@ module sdram_model (
     single_write = value[9];
     if (value[6:4] != 3'(CAS_LATENCY))
       violation($sformatf("CAS latency %0d, the part is run at %0d", value[6:4], CAS_LATENCY));
+    // Read data follows the programmed latency, as the part does, so a wrong setting is
+    // caught by the check above even when the capture matches it.
+    if (value[6:4] == 3'd2 || value[6:4] == 3'd3) read_latency = longint'(value[6:4]);
     if (value[8:7] != 2'b00 || value[12:10] != 3'b000)
       violation($sformatf("reserved mode register bits in %04h", value));
     if (burst_length == 512 && interleaved)
       violation("full-page burst with interleaved order");
+    if (WHOLE_BURSTS && (interleaved || single_write || burst_length == 512))
+      violation($sformatf("mode %04h has a burst mode the controller never uses", value));
+  endfunction
+
+  function automatic bit reads_due(longint from_edge, int bank);
+    foreach (read_slots[i])
+      if (read_slots[i].due_edge >= from_edge && (bank < 0 || read_slots[i].bank == bank))
+        return 1;
+    return 0;
   endfunction
 
   function automatic void start_read(int bank, int column, bit auto_precharge,
                                      longint period_ps);
-    while (read_slots.size() > 0 && read_slots[$].due_edge >= edge_count + CAS_LATENCY)
+    if (WHOLE_BURSTS && reads_due(edge_count + read_latency, -1))
+      violation("read burst cut by READ");
+    while (read_slots.size() > 0 && read_slots[$].due_edge >= edge_count + read_latency)
       void'(read_slots.pop_back());
     for (int i = 0; i < burst_length; i++)
-      read_slots.push_back('{edge_count + CAS_LATENCY + longint'(i), bank, bank_row[bank],
+      read_slots.push_back('{edge_count + read_latency + longint'(i), bank, bank_row[bank],
                              burst_column(column, i)});
     if (auto_precharge) begin
       bank_open[bank] = 0;
@@ -260,12 +305,11 @@ module sdram_model (
     if (!mask[1]) old[15:8] = word[15:8];
     if (mask != 2'b11) memory[location] = old;
     write_end_ps[write_bank] = now();
-    edge_used_data = 1;
-    edge_took_dq = 1;
+    last_write_ps = now();
+    if (HOST_DRIVE_WIRED && mask != 2'b11 && !host_drives)
+      violation("write beat with DQ not driven");
     if (now() - dq_change_ps < T_SETUP)
       violation($sformatf("DQ setup %0d ps", now() - dq_change_ps));
-    if (now() - dqm_change_ps < T_SETUP)
-      violation($sformatf("DQM setup %0d ps", now() - dqm_change_ps));
     write_index++;
     if (write_index == write_length) write_active = 0;
   endfunction
@@ -299,6 +343,24 @@ module sdram_model (
       default: ;
     endcase
 
+    // controller usage
+    if (WHOLE_BURSTS) begin
+      if (command == TERMINATE)
+        violation("BURST TERMINATE, which the controller never issues");
+      if (command inside {READ, WRITE} && address[10])
+        violation($sformatf("%s with auto precharge, which the controller never uses",
+                            command.name()));
+      if (command inside {READ, WRITE} && (int'(address[8:0]) & (burst_length - 1)) != 0)
+        violation($sformatf("%s burst not aligned at column %0d", command.name(),
+                            address[8:0]));
+      if (write_active && (command inside {READ, WRITE}
+                           || (command == PRECHARGE && (address[10] || bank == write_bank))))
+        violation($sformatf("write burst cut by %s", command.name()));
+      if (command == PRECHARGE && reads_due(edge_count + read_latency,
+                                            address[10] ? -1 : bank))
+        violation("read burst cut by PRECHARGE");
+    end
+
     // command
     if (write_active && (command inside {READ, WRITE, TERMINATE}
                          || (command == PRECHARGE && (address[10] || bank == write_bank))))
@@ -319,6 +381,7 @@ module sdram_model (
           violation($sformatf("ACTIVE %0d ps after ACTIVE of another bank (tRRD)",
                               now() - last_active_ps));
         bank_open[bank] = 1;
+        row_overdue[bank] = 0;
         bank_row[bank] = int'(address);
         active_ps[bank] = now();
         last_active_ps = now();
@@ -332,8 +395,12 @@ module sdram_model (
           violation($sformatf("%s %0d ps after ACTIVE of bank %0d (tRCD)",
                               command.name(), now() - active_ps[bank], bank));
         if (command == READ) begin
+          read_commands++;
           start_read(bank, int'(address[8:0]), address[10], period_ps);
         end else begin
+          write_commands++;
+          if (WHOLE_BURSTS && reads_due(edge_count, -1))
+            violation("read burst cut by WRITE");
           cut_reads(edge_count, 1);
           write_active = 1;
           write_bank   = bank;
@@ -349,7 +416,7 @@ module sdram_model (
         end
       end
 
-      TERMINATE: cut_reads(edge_count + CAS_LATENCY, 0);
+      TERMINATE: cut_reads(edge_count + read_latency, 0);
 
       PRECHARGE: begin
         check_common(command);
@@ -357,7 +424,7 @@ module sdram_model (
           if (address[10] || b == bank) begin
             close_bank(b);
             if (read_slots.size() > 0 && read_slots[0].bank == b)
-              cut_reads(edge_count + CAS_LATENCY, 0);
+              cut_reads(edge_count + read_latency, 0);
           end
       end
 
@@ -377,6 +444,7 @@ module sdram_model (
         if (init_done_ps < 0) begin
           init_done_ps = now();
           refreshes = 0;
+          initialized = 1;
         end
       end
 
@@ -399,9 +467,6 @@ module sdram_model (
     bank = int'(ba);
     data_in = dq;
     mask_in = dqm;
-    edge_used_addr = 0;
-    edge_used_data = 0;
-    edge_took_dq = 0;
 
     if (first_clock_ps < 0) first_clock_ps = now();
     else if (now() - edge_ps < T_CK_MIN)
@@ -411,6 +476,15 @@ module sdram_model (
     period_ps = now() - last_clock_ps;
     edge_count++;
     dqm_history[2'(edge_count)] = mask_in;
+
+    // input setup
+    if (now() - ctrl_change_ps < T_SETUP)
+      violation($sformatf("command setup %0d ps", now() - ctrl_change_ps));
+    if (now() - addr_change_ps < T_SETUP)
+      violation($sformatf("address setup %0d ps", now() - addr_change_ps));
+    if (now() - dqm_change_ps < T_SETUP)
+      violation($sformatf("DQM setup %0d ps", now() - dqm_change_ps));
+    if (init_state != POWER_UP && !cke) violation("CKE low after initialisation started");
 
     // decode
     if (cs_n) command = DESELECT;
@@ -424,65 +498,62 @@ module sdram_model (
       3'b001: command = REFRESH;
       default: command = MODE;
     endcase
-    if (checking_pins()) begin
-      if (now() - ctrl_change_ps < T_SETUP)
-        violation($sformatf("command setup %0d ps", now() - ctrl_change_ps));
-      if (init_state != POWER_UP && !cke) violation("CKE low after initialisation started");
-    end
     if (!cke) command = NOP;
-    if (command != NOP && command != DESELECT && command != TERMINATE && command != REFRESH) begin
-      edge_used_addr = 1;
-      if (now() - addr_change_ps < T_SETUP)
-        violation($sformatf("address setup %0d ps", now() - addr_change_ps));
-    end
 
     // command
     if (command != NOP && command != DESELECT)
       process_command(command, bank, address, data_in, mask_in, period_ps);
     if (write_active && command != WRITE) take_write_word(data_in, mask_in);
 
+    // rows open too long
+    for (int b = 0; b < 4; b++)
+      if (bank_open[b] && !row_overdue[b] && now() - active_ps[b] > T_RAS_MAX) begin
+        row_overdue[b] = 1;
+        violation($sformatf("row of bank %0d open for %0d ps (tRAS max)",
+                            b, now() - active_ps[b]));
+      end
+
     // refresh schedule
     if (init_done_ps >= 0) begin
+      longint due;
+      due = (now() - init_done_ps) / T_REFI;
+      if (due - refreshes > worst_refresh_debt) worst_refresh_debt = due - refreshes;
       if (!refresh_gap_flagged && now() - last_refresh_ps > REFRESH_GAP_MAX) begin
         refresh_gap_flagged = 1;
         violation($sformatf("no AUTO REFRESH for %0d ps", now() - last_refresh_ps));
       end
-      if (refreshes < (now() - init_done_ps) / T_REFI - REFRESH_SLACK) begin
+      if (refreshes < due - REFRESH_SLACK) begin
         if (!refresh_debt_flagged)
-          violation($sformatf("%0d refreshes since initialisation, %0d due", refreshes,
-                              (now() - init_done_ps) / T_REFI));
+          violation($sformatf("%0d refreshes since initialisation, %0d due", refreshes, due));
         refresh_debt_flagged = 1;
       end else
         refresh_debt_flagged = 0;
     end
 
-
-    // read data for the next edge
+    // read data for the next edge, masked by DQM of the edge before this one
     while (read_slots.size() > 0 && read_slots[0].due_edge <= edge_count)
       void'(read_slots.pop_front());
-    if (read_slots.size() > 0 && read_slots[$].due_edge >= edge_count + 2) begin
-      edge_used_data = 1;
-      if (now() - dqm_change_ps < T_SETUP)
-        violation($sformatf("DQM setup %0d ps", now() - dqm_change_ps));
-    end
     if (read_slots.size() > 0 && read_slots[0].due_edge == edge_count + 1) begin
       int unsigned location;
       logic [15:0] word;
       logic [1:0]  enable;
       location = key(read_slots[0].bank, read_slots[0].row, read_slots[0].column);
+      enable = ~dqm_history[2'(edge_count + 3)];
       if (memory.exists(location)) word = memory[location];
       else begin
         word = 16'hDEAD;
-        unwritten_reads++;
+        if (enable != 2'b00) begin
+          unwritten_reads++;
+          violation($sformatf("read of unwritten word in bank %0d row %0d column %0d",
+                              read_slots[0].bank, read_slots[0].row, read_slots[0].column));
+        end
       end
-      enable = ~dqm_history[2'(edge_count + 3)];
       fork
-        drive_later((dq_enable != 2'b00) ? T_OH : T_LZ, ~word, enable);
-        drive_later(T_AC, word, enable);
+        drive_edge((dq_enable != 2'b00) ? T_OH : T_LZ, word, enable);
       join_none
     end else if (dq_enable != 2'b00) begin
       fork
-        drive_later(T_OH, dq_value, 2'b00);
+        drive_edge(T_OH, dq_value, 2'b00);
       join_none
     end
   end
@@ -495,7 +566,7 @@ module sdram_model (
 
   function automatic void final_checks();
     for (int bank = 0; bank < 4; bank++)
-      if (bank_open[bank] && now() - active_ps[bank] > T_RAS_MAX)
+      if (bank_open[bank] && !row_overdue[bank] && now() - active_ps[bank] > T_RAS_MAX)
           violation($sformatf("row of bank %0d open for %0d ps (tRAS max)",
                               bank, now() - active_ps[bank]));
     if (now() > 2 * T_POWER_UP + 1_000_000_000 && init_state != READY)
@@ -517,19 +588,20 @@ module sdram_model (
     init_done_ps    = -1;
     last_active_ps  = -1_000_000;
     burst_length    = 1;
+    read_latency    = CAS_LATENCY;
     dq_value        = '0;
     dq_enable       = 2'b00;
     ctrl_change_ps  = -1_000_000;
     addr_change_ps  = -1_000_000;
     dqm_change_ps   = -1_000_000;
     dq_change_ps    = -1_000_000;
+    last_write_ps   = -1;
     for (int bank = 0; bank < 4; bank++) begin
       bank_open[bank]    = 0;
       active_ps[bank]    = -1_000_000;
       precharge_ps[bank] = -1_000_000;
       write_end_ps[bank] = -1_000_000;
     end
-    start();
   end
 
 endmodule

@@ -10,12 +10,14 @@ HERE  := $(abspath .)
 RTL := $(ROOT)/rtl/common/tarpon_pkg.sv $(ROOT)/rtl/cdc/sync_bit.sv \
        $(wildcard $(ROOT)/rtl/lta/*.sv)
 CELLS := $(addprefix $(ROOT)/sim/ecp5/,ODDRX1F.v IDDRX1F.v OB.v BB.v)
-TB    := $(CELLS) $(HERE)/sdram_model.sv $(HERE)/tb_long_term.sv
+TB    := $(CELLS) $(addprefix $(ROOT)/tests/models/,tb_pkg.sv sdram_model.sv) \
+         $(HERE)/tb_long_term.sv
 
 SCENARIOS := basic cutoff dropped newer skip reset stop full
 
-# Behavioural code in the testbench and model uses blocking timing on purpose.
-VERILATE := verilator --binary --timing --timescale 1ps/1ps -j 4 \
+# Behavioural code in the testbench and model uses blocking timing on purpose. No
+# delay in either is ever zero.
+VERILATE := verilator --binary --timing --no-sched-zero-delay --timescale 1ps/1ps -j 4 \
             -Wno-WIDTHEXPAND -Wno-WIDTHTRUNC -Wno-INITIALDLY -Wno-SYMRSVDWORD \
             --top-module tb_long_term -o tb
 
@@ -86,12 +88,12 @@ plant: $(BUILD)/obj_default/tb $(foreach p,$(BUILD_PLANTS),$(BUILD)/obj_$(p)/tb)
 	  s=$${entry%%:*}; p=$${entry##*:}; \
 	  if $(BUILD)/obj_default/tb +scenario=$$s +plant=$$p > $(BUILD)/plant_$$p.log 2>&1; then \
 	    echo "MISSED $$p"; missed=$$((missed + 1)); \
-	  else echo "caught $$p: $$(grep -m1 'ERROR' $(BUILD)/plant_$$p.log)"; fi; \
+	  else echo "caught $$p: $$(grep -m1 'ERROR\|FAIL SDRAM' $(BUILD)/plant_$$p.log)"; fi; \
 	done; \
 	for p in $(BUILD_PLANTS); do \
 	  if $(BUILD)/obj_$$p/tb +scenario=basic > $(BUILD)/plant_$$p.log 2>&1; then \
 	    echo "MISSED $$p"; missed=$$((missed + 1)); \
-	  else echo "caught $$p: $$(grep -m1 'ERROR' $(BUILD)/plant_$$p.log)"; fi; \
+	  else echo "caught $$p: $$(grep -m1 'ERROR\|FAIL SDRAM' $(BUILD)/plant_$$p.log)"; fi; \
 	done; \
 	echo "$$missed planted faults missed"; \
 	test $$missed -eq 0

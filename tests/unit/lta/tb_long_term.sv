@@ -116,10 +116,12 @@ module tb_long_term
   logic extra_drive = 1'b0;
 
   sdram_model #(
-    .CAS_LATENCY (3),
-    .T_RAS       (MODEL_T_RAS),
-    .T_RC        (MODEL_T_RC),
-    .T_RAS_MAX   (MODEL_T_RAS_MAX)
+    .CAS_LATENCY      (3),
+    .T_RAS_MIN        (MODEL_T_RAS),
+    .T_RC             (MODEL_T_RC),
+    .T_RAS_MAX        (MODEL_T_RAS_MAX),
+    .HOST_DRIVE_WIRED (1'b1),
+    .WHOLE_BURSTS     (1'b1)
   ) sdram (
     .clk         (sdram_clk),
     .cke         (sdram_cke),
@@ -128,7 +130,7 @@ module tb_long_term
     .cas_n       (sdram_cas_n),
     .we_n        (sdram_we_n),
     .ba          (sdram_ba),
-    .a           (sdram_a),
+    .addr        (sdram_a),
     .dqm         (sdram_dqm),
     .dq          (sdram_dq),
     .host_drives (dut.pins.drive_q | extra_drive)
@@ -397,7 +399,7 @@ module tb_long_term
     // The next integration begins while the first is read out.
     wait (res_valid);
     pulse_cause(CAUSE_SATURATED);
-    if (planted("unwritten")) for (int r = 0; r < 8192; r++) sdram.written[0][r] = '0;
+    if (planted("unwritten")) sdram.memory.delete();
     push_dump(1, 0, 1, 0, 16'h2000, second.start_time, 0, 21, 640);
     wait_drained();
     if (results_received != 0) fail("first update of integration 1 did not overlap the readout");
@@ -413,7 +415,7 @@ module tb_long_term
     expected.push_back(second);
 
     if (planted("contention")) begin
-      wait (sdram.model_drives);
+      wait (sdram.dq_enable != 2'b00);
       extra_drive = 1'b1;
       repeat (4) @(posedge sys_clk);
       extra_drive = 1'b0;
@@ -642,7 +644,7 @@ module tb_long_term
     wait (header_pops == 1);
     start = header_pop_time;
     wait (sdram.write_commands == writes + 24576);
-    first_time = sdram.last_write_beat + 7 * CLOCK_PS - start;
+    first_time = sdram.last_write_ps + 7 * CLOCK_PS - start;
 
     // Second cycle: read, add and write
     writes = sdram.write_commands;
@@ -650,7 +652,7 @@ module tb_long_term
     wait (header_pops == 2);
     start = header_pop_time;
     wait (sdram.write_commands == writes + 24576);
-    add_time = sdram.last_write_beat + 7 * CLOCK_PS - start;
+    add_time = sdram.last_write_ps + 7 * CLOCK_PS - start;
 
     $display("update of 24576 bins: write %0d.%03d ms, read-add-write %0d.%03d ms, limit %0d.%03d ms",
              first_time / 1_000_000_000, (first_time / 1_000_000) % 1000,
@@ -697,9 +699,14 @@ module tb_long_term
 
     repeat (100) @(posedge sys_clk);
     if (expected.size() != 0) fail($sformatf("%0d results never arrived", expected.size()));
+
+    // The model's end-of-run checks
+    tb_pkg::ending = 1'b1;
+    #1;
+
     $display("scenario %s, plant %s: %0d results, refresh debt at most %0d, %0d testbench and %0d SDRAM errors",
-             scenario, plant, results_received, sdram.worst_refresh_debt, errors, sdram.errors);
-    if (errors != 0 || sdram.errors != 0) $fatal(1, "FAIL %s", scenario);
+             scenario, plant, results_received, sdram.worst_refresh_debt, errors, sdram.violations);
+    if (errors != 0 || sdram.violations != 0) $fatal(1, "FAIL %s", scenario);
     $display("PASS %s", scenario);
     $finish;
   end
