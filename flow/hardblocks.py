@@ -8,9 +8,15 @@
 # the beamformer's 72 multipliers into two rows and the correlator's bank RAMs
 # into one, and the routing around those rows cannot be completed
 # (specification, section 8.2). This script gives every multiplier and block
-# RAM a site before placement. It has two plans, chosen by HARDBLOCKS_PLAN.
+# RAM a site before placement. It has three plans, chosen by HARDBLOCKS_PLAN.
 #
-# clusters (default): each unit's blocks sit on consecutive sites (a beam's
+# groups (default): as clusters, except that each correlator lane sits on a
+# multiplier row beside the RAM row that holds the banks it feeds and their
+# delay lines (lane 0 and its banks on Y34 and Y46, lane 1 on Y58 and Y70,
+# lane 2 on Y58 and Y82 in S; lanes 2g and 2g+1 in L), and the beam weights
+# fill the rest of those rows.
+#
+# clusters: each unit's blocks sit on consecutive sites (a beam's
 # nine multipliers, a bank's RAMs) and the blocks of a row are spaced evenly
 # over its width, so every row keeps free sites between the clusters:
 #
@@ -33,7 +39,7 @@
 # cannot go unplaced without notice.
 #
 # Environment:
-#   HARDBLOCKS_PLAN    clusters (default) or spread
+#   HARDBLOCKS_PLAN    groups (default), clusters or spread
 #   HARDBLOCKS_REPORT  file to write the assignment to (optional)
 
 import os
@@ -225,8 +231,62 @@ def plan_clusters():
     row_plan("DP16KD", 82, [left_links, bank(4), sorted_names("beam_bank"), bank(5), right_links])
 
 
-PLAN = os.environ.get("HARDBLOCKS_PLAN", "clusters")
-if PLAN == "clusters":
+def plan_groups():
+    """Like clusters, but each correlator lane sits with the banks it feeds
+    and their delay lines, one group per RAM row."""
+    def weights_of(beams):
+        cells = [(int(g[0]), int(g[1]), n) for n, g in groups["beam_weight"] if int(g[0]) in beams]
+        return [n for _, _, n in sorted(cells)]
+
+    corr_ram = sorted_names("corr_ram")
+    lanes = len(groups["corr_mult"]) // 3
+
+    def lane_of_bank(bank):
+        if lanes == 6:
+            return bank
+        return bank // 2 if bank % 2 == 0 else (bank // 2 + 2) % 3
+
+    def group_of_lane(lane):
+        return lane // 2 if lanes == 6 else lane
+
+    def group_rams(group):
+        cells = []
+        for bank in range(6):
+            if group_of_lane(lane_of_bank(bank)) == group:
+                cells += [n for n in corr_ram if n.startswith("correlator.delay_line[%d]." % bank)]
+        for bank in range(6):
+            if group_of_lane(lane_of_bank(bank)) == group:
+                cells += [n for n in corr_ram if n.startswith("correlator.bank[%d]." % bank)]
+        return cells
+
+    def group_mults(group):
+        return [n for n in sorted_names("corr_mult")
+                if group_of_lane(int(re.match(r"correlator\.lane\[(\d+)\]", n).group(1))) == group]
+
+    code = [n for n in corr_ram if n.startswith("correlator.code_table")]
+    links = {}
+    for n, g in groups["link_store"]:
+        links.setdefault(int(g[0]), []).append(n)
+    left_links = sorted(links.get(0, []) + links.get(1, []), key=natural_key)
+    right_links = sorted(links.get(2, []) + links.get(3, []), key=natural_key)
+
+    # multipliers
+    row_plan("MULT18X18D", 10, [beam_cells((5,)), beam_cells((6,)), beam_cells((7,))])
+    row_plan("MULT18X18D", 34, [beam_cells((3,)), group_mults(0), beam_cells((4,))])
+    row_plan("MULT18X18D", 58, [beam_cells((0,)), group_mults(1), beam_cells((1,)),
+                                group_mults(2), beam_cells((2,))])
+
+    # block RAMs
+    row_plan("DP16KD", 22, [sorted_names("eth"), weights_of((5, 6, 7)), sorted_names("long_term")])
+    row_plan("DP16KD", 46, [weights_of((3,)), group_rams(0) + code, weights_of((4,))])
+    row_plan("DP16KD", 70, [weights_of((0,)), group_rams(1), weights_of((1, 2))])
+    row_plan("DP16KD", 82, [left_links, group_rams(2), sorted_names("beam_bank"), right_links])
+
+
+PLAN = os.environ.get("HARDBLOCKS_PLAN", "groups")
+if PLAN == "groups":
+    plan_groups()
+elif PLAN == "clusters":
     plan_clusters()
 elif PLAN == "spread":
     plan_spread()

@@ -26,4 +26,3 @@ lint_off -rule PINMISSING -file "*rtl/beam/beam_multiplier.sv"
 // registers synchronously. Both uses are released on the same clock edge by
 // the reset synchronizer, so the mix is intended.
 lint_off -rule SYNCASYNCNET -file "*rtl/top/tarpon_shell.sv" -match "*sys_rst*"
-lint_off -rule SYNCASYNCNET -file "*rtl/beam/beam_unit.sv" -match "*rst_front*"

@@ -301,9 +301,9 @@ module beam_former #(
   // beam's accumulator with the sum of that cycle, thirteen cycles later.
   localparam int CONTROL_DELAY = 12;
 
-  logic [CONTROL_DELAY-1:0] control_valid;
-  logic [CONTROL_DELAY-1:0] control_first;
-  logic [CONTROL_DELAY-1:0] control_last;
+  logic [CONTROL_DELAY-2:0] control_valid;
+  logic [CONTROL_DELAY-2:0] control_first;
+  logic [CONTROL_DELAY-2:0] control_last;
   logic [BEAMS-1:0]         accumulate;
   logic [BEAMS-1:0]         accumulate_first;
   logic [BEAMS-1:0]         accumulate_last;
@@ -313,15 +313,24 @@ module beam_former #(
   logic [LINKS-1:0]         accumulate_mask;
 
   always_ff @(posedge clk) begin
-    control_valid <= {control_valid[CONTROL_DELAY-2:0], stream_active & ~rst};
-    control_first <= {control_first[CONTROL_DELAY-2:0], stream_cycle == 6'd0};
-    control_last  <= {control_last[CONTROL_DELAY-2:0], stream_cycle == 6'(STREAM_CYCLES - 1)};
+    control_valid <= {control_valid[CONTROL_DELAY-3:0], stream_active & ~rst};
+    control_first <= {control_first[CONTROL_DELAY-3:0], stream_cycle == 6'd0};
+    control_last  <= {control_last[CONTROL_DELAY-3:0], stream_cycle == 6'(STREAM_CYCLES - 1)};
   end
 
-  (* keep *) always_ff @(posedge clk) begin
-    accumulate       <= {BEAMS{control_valid[CONTROL_DELAY-1] & ~rst}};
-    accumulate_first <= {BEAMS{control_first[CONTROL_DELAY-1]}};
-    accumulate_last  <= {BEAMS{control_last[CONTROL_DELAY-1] & control_valid[CONTROL_DELAY-1]}};
+  // The beams sit on all three multiplier rows, so the last two control stages
+  // are kept apart for each beam rather than one register driving them all.
+  for (genvar beam = 0; beam < BEAMS; beam++) begin : control_copies
+    logic valid_copy, first_copy, last_copy;
+
+    (* keep *) always_ff @(posedge clk) begin
+      valid_copy             <= control_valid[CONTROL_DELAY-2];
+      first_copy             <= control_first[CONTROL_DELAY-2];
+      last_copy              <= control_last[CONTROL_DELAY-2];
+      accumulate[beam]       <= valid_copy & ~rst;
+      accumulate_first[beam] <= first_copy;
+      accumulate_last[beam]  <= last_copy & valid_copy;
+    end
   end
 
   (* keep *) always_ff @(posedge clk)

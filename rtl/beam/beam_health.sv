@@ -57,11 +57,22 @@ module beam_health (
     end
 
   // ---------------------------------------------------------------- element power
+  // Each bank takes its own copy of the read address and registers its word
+  // beside its RAM; only the final select crosses to the register file.
   logic [LINKS-1:0][31:0] published;
-  logic [6:0]             read_address;
+  logic [LINKS-1:0][4:0]  read_address;
+  logic [LINKS-1:0][31:0] bank_word;
+  logic [1:0]             read_bank;
+  logic [1:0]             word_bank;
 
-  always_ff @(posedge sys_clk)
-    read_address <= power_addr;
+  (* keep *) always_ff @(posedge sys_clk)
+    for (int link = 0; link < LINKS; link++) read_address[link] <= power_addr[4:0];
+
+  always_ff @(posedge sys_clk) begin
+    read_bank <= power_addr[6:5];
+    word_bank <= read_bank;
+    bank_word <= published;
+  end
 
   for (genvar link = 0; link < LINKS; link++) begin : banks
     (* ram_style = "distributed" *) logic [31:0] accumulator [32];
@@ -127,10 +138,9 @@ module beam_health (
 
     // A sys read that meets the latch of the same word may see a mix of old
     // and new bits. The latch is one write per element per code cycle.
-    assign published[link] = latched[read_address[4:0]];
+    assign published[link] = latched[read_address[link]];
   end
 
-  always_ff @(posedge sys_clk)
-    power_data <= published[read_address[6:5]];
+  assign power_data = bank_word[word_bank];
 
 endmodule

@@ -35,7 +35,12 @@ module beam_unit #(
 );
 
   // ---------------------------------------------------------------- reset copies
-  logic rst_front, rst_timebase, rst_pulse, rst_former, rst_health, rst_record;
+  // rst_front clears the pad synchronizers asynchronously and the edge
+  // registers synchronously; both are released on the same clock edge.
+  /* verilator lint_off SYNCASYNCNET */
+  logic rst_front;
+  /* verilator lint_on SYNCASYNCNET */
+  logic rst_timebase, rst_pulse, rst_former, rst_health, rst_record;
 
   reset_fanout #(.COPIES(6)) resets (
     .clk    (beam_clk),

@@ -24,9 +24,21 @@ module link_core
   output logic              rd_locked
 );
 
-  logic rst;
+  logic       rst_sync;
+  logic       rst;
+  logic [4:0] rst_lane;
+  logic       rst_control;
+  logic       rst_store;
 
-  reset_sync link_reset (.clk(sclk), .rst_async(rst_async), .rst(rst));
+  reset_sync link_reset (.clk(sclk), .rst_async(rst_async), .rst(rst_sync));
+
+  // The lanes, the control and the store of a link can spread over many
+  // columns, so each takes its own copy of the reset.
+  reset_fanout #(.COPIES(8)) resets (
+    .clk    (sclk),
+    .rst    (rst_sync),
+    .copies ({rst_lane, rst_control, rst_store, rst})
+  );
 
   logic [7:0] limit;
 
@@ -51,7 +63,7 @@ module link_core
 
   for (genvar lane = 0; lane < 5; lane++) begin : lane_align
     link_lane framer (
-      .clk(sclk), .rst(rst), .nibble(nibble[lane]), .hunt(hunt[lane]),
+      .clk(sclk), .rst(rst_lane[lane]), .nibble(nibble[lane]), .hunt(hunt[lane]),
       .skew(skew[lane]), .skew_load(skew_load), .aligned(aligned[lane]),
       .position(position[lane]), .word_valid(word_valid[lane]), .word(words[lane]),
       .sync_good(sync_good[lane]), .frame_end(frame_end[lane]), .crc_good(crc_good[lane]));
@@ -70,7 +82,7 @@ module link_core
   logic [31:0]     retrains;
 
   link_align control (
-    .clk(sclk), .rst(rst), .error_limit(limit),
+    .clk(sclk), .rst(rst_control), .error_limit(limit),
     .aligned, .position, .lane_frame_end(frame_end), .lane_sync_good(sync_good),
     .lane_crc_good(crc_good), .hunt, .skew, .skew_load,
     .delay_loadn, .delay_move, .delay_direction, .tap,
@@ -81,7 +93,7 @@ module link_core
   logic frame_stored;
 
   link_store store (
-    .clk(sclk), .rst(rst), .locked, .word_valid(&word_valid && locked),
+    .clk(sclk), .rst(rst_store), .locked, .word_valid(&word_valid && locked),
     .word_index(position[0][5:2]), .words, .sync_good, .frame_checked, .frame_good, .frame_stored,
     .beam_clk, .beam_rst, .rd_slot, .rd_element, .rd_sample, .rd_index);
 

@@ -154,11 +154,12 @@ module tarpon_shell #(
 
   logic beam_rst;
   logic sys_rst;
+  logic sys_rst_root;
 
   reset_sync beam_reset (.clk(beam_clk), .rst_async(beam_rst_async), .rst(beam_rst));
 
   // beam_rst reaches the whole die, so its consumers outside the beam unit take
-  // registered copies, one cycle later like those inside the beam unit.
+  // copies from reset_fanout, released in the same cycle as those inside it.
   logic [3:0] beam_rst_store;
   logic       beam_rst_cfg;
   logic       beam_rst_status;
@@ -169,7 +170,18 @@ module tarpon_shell #(
     .copies ({beam_rst_store, beam_rst_cfg, beam_rst_status})
   );
   reset_sync acc_reset  (.clk(acc_clk),  .rst_async(acc_rst_async),  .rst(acc_rst));
-  reset_sync sys_reset  (.clk(sys_clk),  .rst_async(sys_rst_async),  .rst(sys_rst));
+  reset_sync sys_reset  (.clk(sys_clk),  .rst_async(sys_rst_async),  .rst(sys_rst_root));
+
+  // sys_clk logic spans the Ethernet side, the long-term accumulator side and
+  // the middle of the die, so each takes its own copy of the reset.
+  logic sys_rst_eth;
+  logic sys_rst_lta;
+
+  reset_fanout #(.COPIES(3)) sys_resets (
+    .clk    (sys_clk),
+    .rst    (sys_rst_root),
+    .copies ({sys_rst_eth, sys_rst_lta, sys_rst})
+  );
 
   // ---------------------------------------------------------------- configuration to beam_clk
   run_cfg_t cfg_sys;
@@ -453,7 +465,7 @@ module tarpon_shell #(
 
   long_term long_term (
     .sys_clk           (sys_clk),
-    .sys_rst           (sys_rst),
+    .sys_rst           (sys_rst_lta),
     .dump_valid        (dump_rd_valid),
     .dump_data         (dump_rd_data),
     .dump_read         (dump_read),
@@ -543,7 +555,7 @@ module tarpon_shell #(
 
   eth_unit eth (
     .sys_clk          (sys_clk),
-    .sys_rst          (sys_rst),
+    .sys_rst          (sys_rst_eth),
     .rgmii_rst_async  (rgmii_rst_async),
     .rgmii_rxc        (rgmii_rxc),
     .rgmii_rx_ctl     (rgmii_rx_ctl),

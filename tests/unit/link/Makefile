@@ -12,7 +12,7 @@ HERE   := $(abspath .)
 VERILATOR := verilator --binary --timing -Wno-SYMRSVDWORD
 
 PACKAGES := $(ROOT)/rtl/common/tarpon_pkg.sv $(ROOT)/rtl/link/link_pkg.sv
-RTL      := $(PACKAGES) $(ROOT)/rtl/cdc/reset_sync.sv $(ROOT)/rtl/cdc/sync_bit.sv \
+RTL      := $(PACKAGES) $(ROOT)/rtl/cdc/reset_sync.sv $(ROOT)/rtl/cdc/reset_fanout.sv $(ROOT)/rtl/cdc/sync_bit.sv \
             $(ROOT)/rtl/link/link_lane.sv $(ROOT)/rtl/link/link_align.sv \
             $(ROOT)/rtl/link/link_store.sv $(ROOT)/rtl/link/link_core.sv $(ROOT)/rtl/link/link_rx.sv
 CELLS    := $(MODELS)/ECLKSYNCB.v $(MODELS)/CLKDIVF.v $(MODELS)/DELAYF.v $(MODELS)/IDDRX2F.v
