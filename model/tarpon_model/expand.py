@@ -11,6 +11,7 @@ import numpy as np
 
 from . import constants
 from . import link
+from . import protocol
 from . import system
 from .casefile import CaseError, parse_mark, parse_options
 from .timebase import TimeBase
@@ -125,6 +126,11 @@ class Expansion:
             raise CaseError("second_count is written at setup, which must end before the first PPS")
         if self.host_start_ps + SETUP_PS > self.arm_ps:
             raise CaseError("arm_time must leave the setup 500 us after host_start")
+        if (self.second_count is not None
+                and protocol.seconds_refused(constants.SECOND_COUNT, [self.second_count])):
+            raise CaseError(f"second_count must be below {constants.SECOND_LIMIT}")
+        if protocol.seconds_refused(constants.ARM_SECOND, [self.arm_second]):
+            raise CaseError(f"arm_second must be below {constants.SECOND_LIMIT}")
 
         # tables
         self.weight_sets = {"setup": weight_set(case.text("weights"), "weights")}
@@ -333,6 +339,12 @@ class Expansion:
         wanted = board.sent[:self.integrations]
         last = max(integration.readout_end for integration in wanted)
         self.sim_end_ps = round(self.timebase.boundary_ps(last)) + END_MARGIN_PS
+
+        # The board stops when its count reaches the limit, which the model does not follow.
+        last_second = (self.timebase.first_second
+                       + self.timebase.sample_at(self.sim_end_ps) // self.second_samples)
+        if last_second >= constants.SECOND_LIMIT:
+            raise CaseError(f"the second count reaches {constants.SECOND_LIMIT} in the case")
 
         board, edges, events, first, element_i, element_q = self.model(
             self.sim_end_ps + 20 * constants.SAMPLE_PS, actions, strict=True)

@@ -51,6 +51,15 @@ def reply(message, status, data=None):
     return payload + b"".join(struct.pack(">I", word) for word in data)
 
 
+def seconds_refused(address, words):
+    """Whether a write puts a second at or above the limit in ARM_SECOND or SECOND_COUNT."""
+    for register in (constants.ARM_SECOND, constants.SECOND_COUNT):
+        offset = register - address
+        if 0 <= offset < len(words) and words[offset] >= constants.SECOND_LIMIT:
+            return True
+    return False
+
+
 def parse_register(payload, is_reply=False):
     if len(payload) < 12:
         raise ProtocolError("register message shorter than 12 bytes")

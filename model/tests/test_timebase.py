@@ -3,10 +3,16 @@
 # Pulse indexing from time and the sample grid
 # ============================================================================
 
+import os
 import unittest
 
 from tarpon_model import constants
+from tarpon_model import protocol
+from tarpon_model.casefile import CaseError, read_case
+from tarpon_model.expand import Expansion
 from tarpon_model.timebase import TimeBase, index_pulses, pulse_numbers, restart_pulse
+
+ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
 
 
 def summary(events):
@@ -66,6 +72,39 @@ class SampleGrid(unittest.TestCase):
         edge = grid.pps_ps(2)
         self.assertAlmostEqual(grid.boundary_distance_ps(edge), 250_000, delta=1)
         self.assertEqual(grid.sample_at(edge), 2 * 24000)
+
+
+class SecondLimit(unittest.TestCase):
+    def test_second_count_limit(self):
+        # Every sample of the last second below the limit fits the 48-bit sample time.
+        second = constants.SAMPLES_PER_SECOND
+        self.assertEqual(constants.SECOND_LIMIT, 140_737_488)
+        self.assertLess(constants.SECOND_LIMIT * second - 1, 1 << 48)
+        self.assertGreaterEqual((constants.SECOND_LIMIT + 1) * second - 1, 1 << 48)
+
+    def test_writes_at_the_limit_refused(self):
+        limit = constants.SECOND_LIMIT
+        for register in (constants.SECOND_COUNT, constants.ARM_SECOND):
+            self.assertFalse(protocol.seconds_refused(register, [limit - 1]))
+            self.assertTrue(protocol.seconds_refused(register, [limit]))
+            self.assertTrue(protocol.seconds_refused(register, [0xFFFF_FFFF]))
+        block = [limit - 1] + [limit] * 9 + [limit - 1]
+        self.assertFalse(protocol.seconds_refused(constants.ARM_SECOND, block))
+        self.assertTrue(protocol.seconds_refused(constants.ARM_SECOND, block[:10] + [limit]))
+        self.assertFalse(protocol.seconds_refused(constants.ARM_OFFSET, [limit] * 8))
+
+    def test_cases_keep_below_the_limit(self):
+        case = read_case(os.path.join(ROOT, "tests", "cases", "smoke", "case.txt"))
+        limit = constants.SECOND_LIMIT
+        for second_count, arm_second in ((limit, limit - 1), (limit - 3, limit)):
+            case.values.update(second_count=str(second_count), arm_second=str(arm_second))
+            with self.assertRaisesRegex(CaseError, "must be below"):
+                Expansion(case, "S")
+
+        # The smoke case runs for about three 12 ms seconds after its first PPS.
+        case.values.update(second_count=str(limit - 3), arm_second=str(limit - 2))
+        with self.assertRaisesRegex(CaseError, "reaches"):
+            Expansion(case, "S").run()
 
 
 if __name__ == "__main__":

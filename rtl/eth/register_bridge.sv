@@ -4,6 +4,7 @@
 // ============================================================================
 
 module register_bridge
+  import tarpon_pkg::*;
   import eth_pkg::*;
 (
   input  wire         clk,
@@ -48,6 +49,8 @@ module register_bridge
     LOCATE,
     CLASSIFY,
     CHECK,
+    LIMIT_ARM_SECOND,
+    LIMIT_SECOND_COUNT,
     JUDGE,
     EXECUTE,
     CHECKSUM,
@@ -124,7 +127,13 @@ module register_bridge
   logic        no_clock;
   logic        in_reset;
   logic        refused;
+  logic        arm_second_written;
+  logic        second_count_written;
   status_t     status;
+
+  // Sample time is a 48-bit count of sample periods, so seconds at or above
+  // 2^48 / 2,000,000 (140,737,488) are refused.
+  localparam logic [31:0] SECOND_LIMIT = 32'((64'd1 << 48) / SAMPLES_PER_SECOND);
 
   logic        beam_block;
   logic        link_block;
@@ -268,8 +277,14 @@ module register_bridge
         end
 
         LOCATE: begin
+          ring_issue <= 1'b1;
+          ring_raddr <= 10'(ring_read_ptr + 11'd7 + 11'(6'(REG_ARM_SECOND - first_low)));
           last_block <= block_of(last_address);
           length_ok  <= payload_length == (opcode_write ? write_length : 16'd12);
+          arm_second_written   <= opcode_write && first_block == BLOCK_CONTROL
+                                  && first_low <= REG_ARM_SECOND && last_low >= REG_ARM_SECOND;
+          second_count_written <= opcode_write && first_block == BLOCK_CONTROL
+                                  && first_low <= REG_SECOND_COUNT && last_low >= REG_SECOND_COUNT;
           state      <= CLASSIFY;
         end
 
@@ -284,6 +299,8 @@ module register_bridge
                                        && last_low >= REG_BAD_CAUSES))));
           no_clock   <= (beam_block && !beam_clock_ok) || (link_block && !link_clock_ok[link_index]);
           in_reset   <= (beam_block && !beam_up) || (link_block && !link_up[link_index]);
+          ring_issue <= 1'b1;
+          ring_raddr <= 10'(ring_read_ptr + 11'd7 + 11'(6'(REG_SECOND_COUNT - first_low)));
           state      <= CHECK;
         end
 
@@ -294,7 +311,19 @@ module register_bridge
                          || (first_block == BLOCK_CODE && run)
                          || (first_block == BLOCK_CONTROL && first_low == REG_CONTROL
                              && ring_rdata[0] && run));
-          state   <= JUDGE;
+          state   <= LIMIT_ARM_SECOND;
+        end
+
+        // The data words at ARM_SECOND and SECOND_COUNT, fetched in LOCATE and
+        // CLASSIFY, arrive here whether or not the request covers them.
+        LIMIT_ARM_SECOND: begin
+          if (arm_second_written && ring_rdata >= SECOND_LIMIT) refused <= 1'b1;
+          state <= LIMIT_SECOND_COUNT;
+        end
+
+        LIMIT_SECOND_COUNT: begin
+          if (second_count_written && ring_rdata >= SECOND_LIMIT) refused <= 1'b1;
+          state <= JUDGE;
         end
 
         JUDGE: begin

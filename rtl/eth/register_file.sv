@@ -110,6 +110,8 @@ module register_file
   logic [15:0] integration_last = '0;
   /* verilator lint_on PROCASSINIT */
 
+  localparam logic [31:0] SECOND_LIMIT = 32'((64'd1 << 48) / SAMPLES_PER_SECOND);
+
   always_comb begin
     cfg.arm_epoch        = arm_epoch;
     cfg.run              = run;
@@ -257,9 +259,15 @@ module register_file
       // zero after a sys_clk reset and would end the swap on buffer 0.
       pending <= 1'b0;
 
+    // The bridge refuses seconds from SECOND_LIMIT up. A count that reaches it
+    // at a PPS restarts at 0 and stops the correlator, because sample time
+    // would fall back below every expected pulse.
     if (control_write && address[5:0] == REG_SECOND_COUNT)
       second_count <= data;
-    else if (pps_sys)
+    else if (pps_sys && second_count == SECOND_LIMIT - 1) begin
+      second_count <= '0;
+      run          <= 1'b0;
+    end else if (pps_sys)
       second_count <= second_count + 1'b1;
 
     if (control_write)

@@ -31,7 +31,7 @@ PLANTS := fcs_host ipsum_host min_length gap_host arp_target id_value \
           status_word link_included power_latency clamp weight_data \
           status_malformed status_opcode status_unmapped status_reset \
           status_noclock status_refused status_access refused_arm refused_code \
-          drop_fcs drop_ip_sum reply_order second_count sys_reset_order \
+          drop_fcs drop_ip_sum reply_order second_count second_limit sys_reset_order \
           result_data result_first_bin result_planned early_sys early_rgmii
 
 .PHONY: test lint planted synth timing clean

@@ -792,6 +792,36 @@ module eth_unit_tb;
             $sformatf("back-to-back reply %0d", k));
     end
 
+    // second limit, 2^48 / 2,000,000
+    expect_write(32'h001C, '{32'd140_737_487}, "SECOND_COUNT just below the limit");
+    expect_read(32'h001C, '{32'd140_737_487}, "SECOND_COUNT below the limit read back");
+    expect_status(request(8'd2, next_sequence++, 16'd1, 32'h001C,
+                          '{plant == "second_limit" ? 32'd140_737_487 : 32'd140_737_488}), 6,
+                  "SECOND_COUNT at the limit");
+    expect_status(request(8'd2, next_sequence++, 16'd1, 32'h001C, '{32'hFFFF_FFFF}), 6,
+                  "SECOND_COUNT of all ones");
+    expect_read(32'h001C, '{32'd140_737_487}, "refused SECOND_COUNT left unchanged");
+    expect_status(request(8'd2, next_sequence++, 16'd1, 32'h0012, '{32'd140_737_488}), 6,
+                  "ARM_SECOND at the limit");
+    expect_read(32'h0012, '{32'd1_000}, "refused ARM_SECOND left unchanged");
+    expect_write(32'h0012, '{32'd140_737_487}, "ARM_SECOND just below the limit");
+    expect_read(32'h0012, '{32'd140_737_487}, "ARM_SECOND below the limit read back");
+    check(cfg.arm_second == 140_737_487, "ARM_SECOND in the configuration record");
+    expect_write(32'h0012, '{32'd1_000}, "ARM_SECOND restored");
+    expect_status(request(8'd2, next_sequence++, 16'd11, 32'h0012,
+                          '{1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 32'd140_737_488}), 6,
+                  "block write with SECOND_COUNT at the limit");
+    expect_read(32'h0012, '{1_000, 12_345, 32, 3, 20_001, 6, 999, 17, 9, 10, 140_737_487},
+                "refused block write changed no word");
+
+    // A count that reaches the limit restarts at 0 and stops the run.
+    check(cfg.run, "running before the last second");
+    @(negedge sys_clk) pps_sys = 1'b1;
+    @(negedge sys_clk) pps_sys = 1'b0;
+    repeat (5) @(negedge sys_clk);
+    expect_read(32'h001C, '{32'd0}, "SECOND_COUNT restarts at 0 at the limit");
+    check(!cfg.run, "second count at the limit stops the run");
+
     // second count
     expect_write(32'h001C, '{32'd1_000}, "SECOND_COUNT write");
     repeat (plant == "second_count" ? 2 : 3) begin
