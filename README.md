@@ -59,40 +59,42 @@ for the device.
 Outside CI:
 
     make model                      # Murphi models with rumur, and their planted faults
-    make fullsize VARIANT=S SEED=1  # synthesis, nextpnr, ecppack, summary in build/S/seed1/
+    make fullsize VARIANT=S SEED=1  # synthesis, hard-block sites, nextpnr (HeAP, router2), ecppack;
+                                    # summary, placement and congestion pictures in build/S/seed1/
 
 `build/` is a working folder and is never committed.
 
 ## Status
 
-The figures below come from the commit that carries this README and the runs
-recorded in runs/. Both variants are built in full: 128 elements, 8 beams,
-every gate and lag, 36-bit short-term and 64-bit long-term sums.
+The figures below come from the runs recorded in runs/ and the commits they
+name. Both variants are built in full: 128 elements, 8 beams, every gate and
+lag, 36-bit short-term and 64-bit long-term sums.
 
 What is met:
 
 | Item | Evidence |
 |------|----------|
 | Interface, specification and review table | doc/ |
-| Bit-exact model with unit tests (closed-form echo, every word-width bound, full-scale negative vector) | `make model-test`, 49 tests |
+| Bit-exact model with unit tests (closed-form echo, every word-width bound, full-scale negative vector, second-count limit) | `make model-test` |
 | Murphi models of the cycle-end handover and the bank pipeline, each catching its planted faults | `make model`, runs/model-checking.md |
 | Every RTL unit at full size, each with a self-checking unit testbench | `make unit-test` |
-| Top-level testbench against the model, bit by bit, both variants | `make tb`; all six cases (smoke, link_burst, domain_reset, pps_cross, trigger_faults, weights_swap) match the model in every header field and bin, in S and L, 12 runs of 40 to 45 ms |
+| Top-level testbench against the model, bit by bit, both variants | `make tb`; seven cases (smoke, link_burst, domain_reset, pps_cross, trigger_faults, weights_swap, beam_reset_pps) match the model in every header field and bin, in S and L |
 | Lint (Verilator -Wall and a slang elaboration) of both variants | `make lint` |
-| Synthesis of both variants (one shell netlist, correlator per variant), packed for the device | `make pack`: S uses 37,485 LUT4, 143 of 208 DP16KD and 81 of 156 multipliers; L 38,525 LUT4, 149 DP16KD and 90 multipliers |
-| Units timed out of context at a third above their clocks | link 185 MHz (link_sclk), long-term 183 MHz (sys_clk), Ethernet 177 to 188 MHz (sys_clk), correlator 145.8 MHz (S) and 131.7 MHz (L) at acc_clk |
+| Synthesis of both variants (one shell netlist, correlator per variant), packed, with every global buffer on a global network and every multiplier and block RAM on a planned site | `make pack`: S uses 37,520 LUT4, 143 of 208 DP16KD and 81 of 156 multipliers; L 38,559 LUT4, 149 DP16KD and 90 multipliers (runs t2) |
+| Full-size place and route of both variants, with a bitstream each | runs/2026-12-20-fullsize-routed.md, runs t2 (commit 0d3d746): router2 converges on both, ecppack writes both bitstreams |
+| Design review R15, R16, R18 and R19 fixed | doc/design_review.rst; cases beam_reset_pps (R16), eth unit and model tests (R19) |
 
 What is open (known issues):
 
 | Issue | State |
 |-------|-------|
-| Timing closure at full size | Not met. After placement of L: beam_clk 68.6, acc_clk 75.8, sys_clk 84.9, link_sclk 101.6 to 130.3 MHz (runs/2026-12-20-fullsize-first.md). No full-size run has routed: router2 held about 20,000 overused wires. |
-| Floorplan regions | flow/regions.py over-constrains the link strips and the beam region; the region run never left legalisation. Regions are off in the recorded runs. |
-| Beamformer out of context | its multipliers now register inputs and outputs (beam_clk 96.4 MHz after placement of S, from 68.6); below its 160 MHz target |
+| Timing closure at full size | Not met. Runs t2 (commit 0d3d746), routed: beam_clk 104.5 (S) and 104.7 (L) MHz against 120, acc_clk 77.1 and 88.0 against 90, sys_clk 91.5 and 79.0 against 125, link_sclk 127.1 to 144.3 (S) and 115.3 to 135.3 (L) against 128. rgmii_rxc and osc_clk are met. The worst paths are long nets across the die (reset and control fan-out, the sequencer's job fan-out, the element power read); the fixes of commit 670d9ca are not yet measured. |
+| Hold and I/O timing | not checked: nextpnr 0.11 reports no hold analysis for this device, and the RGMII, SDRAM and link input timing is not analysed |
+| Floorplan regions | flow/regions.py over-constrains the link strips and the beam region; it is not used. Hard-block sites (flow/hardblocks.py) are the floorplan. |
 | Shell placement and routing carried locked into every build (R7, R14) | not built: the shell has not been closed |
-| R16 (beam_clk reset ending during PPS), R17 (a rejoining link marks its first cycle), R19 (48-bit sample time limit) | open, see doc/design_review.rst |
+| R17 (a rejoining link marks its first cycle) | open, see doc/design_review.rst |
 | Release checks: netlist smoke test, line coverage, four-state run of the whole design, routed crossing delays, three planted faults in CI | not built |
-| Testbench history | trigger_faults failed once, in both variants, on the units of an earlier commit: integration 0 carried a link 2 cause bit (0x64 against 0x60) while every bin matched. It passes on the current units. A hand-made case with links starting after the arm shows the same kind of charge (causes 0x100F): the RTL charges links that are not included between the arm and the first cycle boundary to the first cycle, which the model does not, so the earlier miss was most likely a link still locking at the arm. The rule is to be settled in the specification. |
-| Cell model tests under Icarus | a model that hangs without printing PASS exits with status 0, so the Icarus half of tests/unit/cells can pass silently on a hang (the Verilator half is not affected) |
+| Testbench history | trigger_faults failed once, in both variants, on the units of an earlier commit: integration 0 carried a link 2 cause bit (0x64 against 0x60) while every bin matched. It passes on the current units. A hand-made case with links starting after the arm shows the same kind of charge (causes 0x100F): the RTL charges links that are not included between the arm and the first cycle boundary to the first cycle, which the model does not, so the earlier miss was most likely a link still locking at the arm. The rule is the one of R17. |
 | Cell facts | the IDDRX2F bit order and the DELAYF step direction are taken from secondary sources and are not confirmed |
 | Link receiver size | about 1,900 LUTs each against the requirement's estimate of 900 (an estimate, not a target) |
+| Bitstreams | written by ecppack, never loaded on a board |
