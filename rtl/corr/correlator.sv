@@ -107,6 +107,8 @@ module correlator
   logic [DELAY_WIDTH-1:0] delay_write_address;
   /* verilator lint_on UNUSEDSIGNAL */
   logic [31:0]            delay_write_data;
+  logic                   queue_job_start;
+  job_t                   queue_job [1];
   logic [LAG_LANES-1:0]   job_start;
   job_t                   job [LAG_LANES];
   logic                   jobs_idle;
@@ -114,7 +116,7 @@ module correlator
   work_t                  work;
   logic                   banks_busy;
 
-  corr_sequencer #(.GATES(GATES), .LAGS(LAGS), .COPIES(LAG_LANES)) sequencer (
+  corr_sequencer #(.GATES(GATES), .LAGS(LAGS), .COPIES(1)) sequencer (
     .clk           (acc_clk),
     .rst           (rst),
     .rec_valid     (record_valid),
@@ -124,8 +126,8 @@ module correlator
     .delay_write   (delay_write),
     .delay_address (delay_write_address),
     .delay_data    (delay_write_data),
-    .job_start     (job_start),
-    .job           (job),
+    .job_start     (queue_job_start),
+    .job           (queue_job),
     .jobs_idle     (jobs_idle),
     .work_valid    (work_valid),
     .work          (work),
@@ -155,6 +157,16 @@ module correlator
       .read_zero     (1'b0),
       .read_data     (delay_read_data[r])
     );
+  end
+
+  // Each lane takes the job from its own register, a cycle after the queue,
+  // so the queue's enable and the job bits cross to the lanes register to
+  // register. Every lane sees the same extra cycle.
+  for (genvar l = 0; l < LAG_LANES; l++) begin : job_copy
+    (* keep *) always_ff @(posedge acc_clk) begin
+      job_start[l] <= queue_job_start & ~rst;
+      job[l]       <= queue_job[0];
+    end
   end
 
   for (genvar l = 0; l < LAG_LANES; l++) begin : lane
@@ -234,7 +246,7 @@ module correlator
     for (int b = 0; b < BANKS; b++) transport_busy[b] = product_op[b].valid;
 
   always_ff @(posedge acc_clk)
-    drained <= jobs_idle && job_start == '0 && lane_busy == '0 && transport_busy == '0 &&
+    drained <= jobs_idle && !queue_job_start && job_start == '0 && lane_busy == '0 && transport_busy == '0 &&
                bank_busy == '0;
 
   corr_dump #(.GATES(GATES), .LAGS(LAGS), .RAMS(RAMS)) dump (

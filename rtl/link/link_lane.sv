@@ -66,6 +66,8 @@ module link_lane
   logic [11:0] word_head;
   logic [15:0] crc;
   logic [15:0] completed_word;
+  logic        head_is_crc;
+  logic        head_is_sync;
 
   assign completed_word = {word_head, aligned_nibble};
 
@@ -79,6 +81,8 @@ module link_lane
       word_head       <= '0;
       crc             <= CRC_PRESET;
       sync_good       <= 1'b0;
+      head_is_crc     <= 1'b0;
+      head_is_sync    <= 1'b0;
     end else begin
       load_stage_1 <= skew_load;
       load_stage_2 <= load_stage_1;
@@ -90,8 +94,14 @@ module link_lane
       if (nibble_position < 6'(CRC_NIBBLES))
         crc <= crc_nibble((nibble_position == 0) ? CRC_PRESET : crc, aligned_nibble);
 
+      // The word compares are split: the first three nibbles are compared a
+      // cycle early, as they enter word_head, and the last one with its
+      // arrival. The CRC no longer changes after nibble 59.
+      head_is_crc  <= completed_word[11:0] == crc[15:4];
+      head_is_sync <= completed_word[11:0] == LINK_SYNC_WORD[15:4];
+
       if (nibble_position == 6'd3)
-        sync_good <= completed_word == LINK_SYNC_WORD;
+        sync_good <= head_is_sync && aligned_nibble == LINK_SYNC_WORD[3:0];
 
       if (hunt) begin
         aligned <= 1'b0;
@@ -120,7 +130,7 @@ module link_lane
       word_valid <= aligned && nibble_position[1:0] == 2'd3;
       if (nibble_position[1:0] == 2'd3) word <= completed_word;
       frame_end  <= aligned && nibble_position == 6'(FRAME_NIBBLES - 1);
-      crc_good   <= completed_word == crc;
+      crc_good   <= head_is_crc && aligned_nibble == crc[3:0];
     end
 
 endmodule
