@@ -339,11 +339,22 @@ module beam_former #(
   always_ff @(posedge clk)
     readout_start <= hold_load[0];
 
-  always_ff @(posedge clk)
-    if (stream_active && stream_cycle == 6'(STREAM_CYCLES - 1)) begin
-      accumulate_sample <= stream_sample;
-      accumulate_mask   <= stream_mask;
+  // The sample time and mask of a stream are passed on through one more
+  // register, with the capture, because the accumulators sit far from the
+  // element buffer. Readout takes them at least a dozen cycles later.
+  logic             sample_capture;
+  logic [47:0]      sample_pass;
+  logic [LINKS-1:0] mask_pass;
+
+  always_ff @(posedge clk) begin
+    sample_capture <= stream_active && stream_cycle == 6'(STREAM_CYCLES - 1);
+    sample_pass    <= stream_sample;
+    mask_pass      <= stream_mask;
+    if (sample_capture) begin
+      accumulate_sample <= sample_pass;
+      accumulate_mask   <= mask_pass;
     end
+  end
 
   logic [BEAMS-1:0][SUM_TOP:0] hold_re;
   logic [BEAMS-1:0][SUM_TOP:0] hold_im;

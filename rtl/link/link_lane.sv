@@ -48,11 +48,18 @@ module link_lane
   logic [3:0]  sync_found;
   logic [3:0]  aligned_nibble;
 
+  // The sync search compares the incoming history, so its result is
+  // registered alongside the history it describes.
+  logic [18:0] history_next;
+
+  assign history_next = {history[14:0], delayed};
+
   always_ff @(posedge clk)
-    history <= {history[14:0], delayed};
+    history <= history_next;
 
   for (genvar s = 0; s < 4; s++) begin : sync_search
-    assign sync_found[s] = history[s +: 16] == LINK_SYNC_WORD;
+    always_ff @(posedge clk)
+      sync_found[s] <= history_next[s +: 16] == LINK_SYNC_WORD;
   end
 
   assign aligned_nibble = history[{3'b000, slip} +: 4];

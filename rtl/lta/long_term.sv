@@ -65,6 +65,21 @@ module long_term #(
   inout  wire  [15:0]  sdram_dq
 );
 
+  // ---------------------------------------------------------------- settings
+  // The settings and causes come from the register file at the far side of
+  // the die, so they are registered here first.
+  logic [15:0] bin_count;
+  logic [15:0] datagram_count;
+  logic [15:0] causes_in;
+  logic        run;
+
+  always_ff @(posedge sys_clk) begin
+    bin_count      <= cfg_bins;
+    datagram_count <= cfg_datagrams;
+    causes_in      <= sys_rst ? 16'h0 : cause_set;
+    run            <= running & ~sys_rst;
+  end
+
   // ---------------------------------------------------------------- dump side
   logic        bin_we;
   logic [7:0]  bin_addr;
@@ -92,10 +107,10 @@ module long_term #(
   lta_control control (
     .clk               (sys_clk),
     .rst               (sys_rst),
-    .running           (running),
-    .cfg_bins          (cfg_bins),
-    .cfg_datagrams     (cfg_datagrams),
-    .cause_set         (cause_set),
+    .running           (run),
+    .cfg_bins          (bin_count),
+    .cfg_datagrams     (datagram_count),
+    .cause_set         (causes_in),
     .dump_valid        (dump_valid),
     .dump_data         (dump_data),
     .dump_read         (dump_read),
@@ -219,8 +234,8 @@ module long_term #(
   lta_readout readout (
     .clk               (sys_clk),
     .rst               (sys_rst),
-    .cfg_bins          (cfg_bins),
-    .cfg_datagrams     (cfg_datagrams),
+    .cfg_bins          (bin_count),
+    .cfg_datagrams     (datagram_count),
     .close_valid       (close_valid),
     .close_ready       (close_ready),
     .close_has_buffer  (close_has_buffer),
