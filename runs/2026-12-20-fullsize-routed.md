@@ -148,6 +148,46 @@ of its banks (hard-block plan 'groups'). The job copies moved the sequencer's
 fan-out from the job register to its enable (pop); a registered stage between
 the queue and the lane copies is the next step there.
 
+## 5 Third Runs (t3, both variants)
+
+Runs t3 used the sources of commit c44af04 (the fixes of 670d9ca and the
+second-count limit), built in a clean worktree, with hard-block plan 'groups'
+in its first form, HeAP, router2, seed 1. Both routed. The worktree, with
+these runs' reports, was removed before this record was written, so the
+figures below are those printed from the reports at the time.
+
+| Clock | Target MHz | S t2 | S t3 | L t2 | L t3 |
+|----------------|-----|-------|-------|-------|-------|
+| beam_clk       | 120 | 104.5 | 101.7 | 104.7 | 97.1  |
+| acc_clk        | 90  | 77.1  | 87.2  | 88.0  | 91.9  |
+| sys_clk        | 125 | 91.5  | 100.7 | 79.0  | 87.5  |
+| link_sclk[0]   | 128 | 136.6 | 140.3 | 126.8 | 127.7 |
+| link_sclk[1]   | 128 | 127.1 | 127.4 | 135.3 | 119.8 |
+| link_sclk[2]   | 128 | 128.7 | 142.0 | 115.3 | 140.6 |
+| link_sclk[3]   | 128 | 144.3 | 135.8 | 132.5 | 129.5 |
+| rgmii_rxc      | 125 | 184.7 | 175.2 | 158.5 | 177.2 |
+| osc_clk        | 25  | 159.2 | 210.0 | 183.7 | 204.4 |
+
+acc_clk met its target for the first time (L, 91.9 MHz). The worst paths:
+
+```
+S beam_clk  former.stream_cycle -> capture enable -> accumulate_mask          9.83 ns, routing 4.57 + 3.44 ns
+L beam_clk  former.read_complete -> stream_sample                            10.30 ns, routing 6.35 + 3.37 ns
+S sys_clk   long_term.control.rows_done -> push -> rows_left                  9.93 ns, routing 2.88 + 3.59 ns
+L sys_clk   long_term.control.consume -> held RAM -> open_cycles             11.42 ns, routing 9.59 ns in five nets
+S acc_clk   sequencer.write_pointer -> window logic -> job queue RAM         11.47 ns, routing 3.52 + 4.83 ns
+L acc_clk   lane[0] job_start -> lane[5] start logic                        10.88 ns, routing 5.32 + 4.99 ns
+link_sclk   framer history -> sync search -> nibble position                  7.4 to 7.9 ns
+```
+
+Synthesis had merged the per-lane job_start registers of the sequencer (one
+always block with a loop over identical copies), which the L path shows;
+copies written in a generate block, as in reset_fanout and the beam control
+copies, survive. Commits f251d59 and 3515e1d add a job register stage with a
+copy per lane in generate blocks, split and retime the link word compares
+and sync search, pass the stream sample and mask through a register, and
+register the long-term accumulator's settings, causes and run level.
+
 Not checked: hold (nextpnr 0.11 reports no hold analysis for this device), the
 I/O timing of RGMII, SDRAM and the links, and the crossing paths, which the
 report lists as unconstrained maximum delays. No bitstream was loaded on a
