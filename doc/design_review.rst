@@ -205,13 +205,18 @@ The findings are listed below.
        That integration has link 2 in each sample of its window, yet it is sent
        bad with cause bit 2, because the periods before the boundary raise the
        exclusion cause and causes between cycles are charged to the next cycle.
-       The model gives causes 0004 for both integrations in this case.
+       The model gave causes 0004 for both integrations in this case. The same
+       charge marks the first cycle when a link is not yet included between
+       the arm and the first boundary.
      - minor
-     - Proposed: a link cause counts only for sample periods inside a window.
-       This changes the cause rule of the Tarpon ISR Correlator Interface
-       Document, section 5, the correlator and the model, so it is not yet
-       adopted.
-     - planned: link_rejoin_integration
+     - A link cause counts only for sample periods inside a receive window of
+       the integration's own pulses (Tarpon ISR Correlator Interface Document,
+       section 5). The sequencer takes link bits only from records in a window
+       that its cycle owns, and the model follows the same rule. Fixed in the
+       RTL.
+     - testbench case link_rejoin (it fails on the RTL before the fix with
+       causes 000C and 0007 against 0004 and 0000, in S and L, while every
+       bin matches), model tests test_link_causes, correlator unit case basic
    * - R18
      - The shell synthesis takes the commit as BUILD_ID, which becomes
        constant logic behind the ID_BUILD register. Two builds of the same
@@ -231,6 +236,11 @@ The findings are listed below.
        does not close until the host arms again.
      - minor
      - SECOND_COUNT and ARM_SECOND stay below 140,737,488 (2^48 / 2,000,000),
-       counted from a recent epoch chosen by the host. The Interface Document
-       does not state this limit yet.
-     - planned: model test of the second count limit
+       counted from a recent epoch chosen by the host. The register bridge
+       refuses a write at or above the limit with status REFUSED and leaves
+       the register unchanged. A count that reaches the limit at a PPS
+       restarts at 0 and stops the correlator. The rule is stated in the
+       Tarpon ISR Correlator Interface Document, section 3.2.
+     - eth unit testbench case second limit, model tests
+       test_second_count_limit, test_writes_at_the_limit_refused and
+       test_cases_keep_below_the_limit

@@ -291,6 +291,15 @@ configuration.
      - -
      - register requests answered with an error
 
+ARM_SECOND and SECOND_COUNT must stay below 140,737,488 (2^48 / 2,000,000),
+because sample time (section 3.3) is a 48-bit count that wraps at that second.
+A host therefore counts seconds from a recent epoch of its own choice rather
+than from the Unix epoch. A write that would put a larger value in either
+register is refused with status REFUSED, and the register keeps its value. When
+the second count reaches the limit at a PPS, it restarts at 0 and the
+correlator stops as if by CONTROL bit 1, because the integration in progress
+could no longer be closed.
+
 3.3 Timing Block
 ----------------
 
@@ -397,8 +406,9 @@ Code  Name        Meaning
 3     UNMAPPED    some word lies outside every block, or the request spans two blocks
 4     RESET       the owning domain is in reset
 5     NOCLOCK     the owning domain has no clock
-6     REFUSED     the state forbids it: weight write while a swap is pending, code
-                  table write or arm while running
+6     REFUSED     the state or a value forbids it: weight write while a swap is pending,
+                  code table write or arm while running, ARM_SECOND or SECOND_COUNT at
+                  or above its limit (section 3.2)
 7     ACCESS      write to a read-only or read of a write-only register
 ====  ==========  ======================================================================
 
@@ -443,7 +453,7 @@ bits are listed below.
 ======  ========================================================================
 Bit     Cause
 ======  ========================================================================
-0..3    link 0 to 3 was excluded or missed a frame in some sample period
+0..3    link 0 to 3 was missing in a sample of a receive window (rule below)
 4       reference lost (PLL A unlocked or no 10 MHz edges)
 5       expected pulse without a trigger
 6       trigger outside its window
@@ -459,6 +469,16 @@ Bit     Cause
 
 A cause is charged to the cycle in progress, or between cycles to the next
 one, and through it to its integration.
+
+Link causes follow a narrower rule. A link is missing in a sample period when
+it is excluded, or when its frame for that period is absent, fails its CRC or
+carries another index. The link marks an integration bad only if it was missing in a
+sample period inside the receive window of one of the integration's pulses.
+The window of an accepted pulse with trigger sample T covers samples T + D to
+T + D + 20(G + K) - 1, and a missing pulse has none. A link that is missing
+only outside windows leaves the integration clean. This holds between cycles,
+while a link retrains before it rejoins at a boundary, and between the arm and
+the first cycle boundary.
 
 6 Where Requests Meet
 =====================

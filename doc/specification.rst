@@ -373,7 +373,9 @@ retrains alone. Inclusion is decided in beam_clk. At each cycle boundary a link
 is included if it is locked and its clock is present, and a loss of lock or
 clock clears inclusion at once. While no integration is running, inclusion
 follows lock directly. An excluded link's elements are zero and its
-cause bit is raised every period.
+cause bit is raised every period. The record of each period carries these
+bits, and the correlator charges them to a cycle only inside that cycle's
+windows (section 5.5).
 
 A stopped forwarded clock freezes the link domain, so it is detected from
 osc_clk instead. The clock monitor declares link_sclk absent after 64 osc_clk
@@ -525,6 +527,13 @@ At the end of a cycle each bin is read and cleared in canonical order
 (b G + g) K + k. The dump is preceded by header A (integration, cycle, causes,
 first and last cycle, dropped flag, bin count) and header B (start time), and
 its last bin is marked. The dump waits while dump_ready is low.
+
+The sequencer gathers the causes of header A from every record since the
+previous cycle closed, or since an acc_clk reset or a stop. The link bits (0 to
+3) are the exception. They are taken only from records inside a window that the
+cycle owns, from its window start record to the last sample of its G + K gates.
+A link that is excluded or misses frames only between windows, between cycles
+or before the first boundary after an arm leaves the cycle clean.
 
 The rules below govern the correlator, the beam-to-acc crossing and the dump.
 They were settled while the cycle-end handover and the bank pipeline were
@@ -806,9 +815,10 @@ Dump cut off               next header before the last bin     cause 10
 =========================  ==================================  ==================================================
 
 A cause is charged to the cycle in progress, or between cycles to the next one.
-Note that a link excluded until a boundary raises its cause for the periods
-before that boundary, so the first cycle after it rejoins is marked bad too.
-The Tarpon ISR Correlator Design Review records this as R17.
+Link causes are the exception and count only inside the windows of the cycle's
+own pulses (section 5.5). A link that rejoins at a boundary therefore leaves
+the cycle that starts there clean, although its records before the boundary
+carry the cause. The Tarpon ISR Correlator Design Review records this as R17.
 
 8.2 Floorplan
 -------------
@@ -919,7 +929,7 @@ A bit-exact Python model (``model/tarpon_model``) forms beams, lag products,
 short-term and long-term sums and the decoded lag profiles. It expands each
 case of ``tests/cases`` into link frames, PPS, triggers and a host script, and
 it compares the captured result datagrams with its sums bit by bit. Its
-unit tests (``make model-test``, 49 tests) cover the rounding, the width bounds,
+unit tests (``make model-test``, 57 tests) cover the rounding, the width bounds,
 the link frame, the protocol and the fault rules.
 
 The top-level testbench drives the four links bit by bit with lane skew and
@@ -958,6 +968,9 @@ domain_reset    acc_clk and beam_clk resets inside windows
 beam_reset_pps  beam_clk reset that ends while PPS is high
 link_burst      link loss, retrain and rejoin at a boundary, and a short error
                 burst below the limit
+link_rejoin     link loss in integration 0 with rejoin at the first boundary of
+                integration 1, a loss between the arm and pulse 0, and short
+                bursts between windows
 ==============  ==================================================================
 
 ``tarpon_top`` and ``tarpon_shell`` take a simulation-only parameter,
@@ -1037,9 +1050,11 @@ R13    model tests test_lost_and_reordered and test_compare_finds_lost_and_reord
 R14    planned: shell lock check
 R15    planned: case sys_reset_during_pps
 R16    testbench case beam_reset_pps
-R17    planned: case link_rejoin_integration
+R17    testbench case link_rejoin (S and L), model tests in test_link_causes, correlator
+       unit case basic
 R18    planned: shell netlist comparison across two build identifiers
-R19    planned: model test of the second count limit
+R19    eth unit testbench case second limit, model tests test_second_count_limit,
+       test_writes_at_the_limit_refused and test_cases_keep_below_the_limit
 =====  =====================================================================================
 
 The requirements ask for each domain reset alone, in mid-traffic, followed by
@@ -1077,7 +1092,7 @@ readout_slow                    MAC held past the next integration end. The upda
 10.4 State of the Checks
 ------------------------
 
-At this revision the model's 49 tests pass, and the Murphi runs with their
+At this revision the model's 57 tests pass, and the Murphi runs with their
 planted faults are recorded in the run record Model Checking of the Cycle-End
 Handover and Bank Pipeline. The unit testbenches exist for the link receiver,
 beamformer, correlator, long-term accumulator, Ethernet unit and cell models.

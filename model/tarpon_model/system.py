@@ -24,6 +24,7 @@ HOST_UNCERTAINTY   = 400       # host command issued to carried out, 200 us
 DEAD_MARGIN        = 400
 
 RESET_CAUSE = 1 << constants.CAUSE_RESET
+LINK_CAUSES = ((1 << constants.LINKS) - 1) << constants.CAUSE_LINK0
 
 
 class MarginError(ValueError):
@@ -125,9 +126,10 @@ class Board:
     def near(self, value, points, width):
         return [point for point in points if abs(value - point) <= width]
 
+    # Link causes are left out, because they count only inside windows.
     def quiet(self, first, last, what):
         first, last = max(first, 0), min(last, self.end)
-        if first < last and np.any(self.causes[first:last]):
+        if first < last and np.any(self.causes[first:last] & ~LINK_CAUSES):
             self.margin(f"causes are raised near {what} (records {first} to {last})")
 
     # ---------------------------------------------------------------- pulses
@@ -375,7 +377,6 @@ class Board:
         for record in self.weight_changes:
             causes[record] |= 1 << constants.CAUSE_WEIGHTS
             self.uncertain.append((record, "weight change"))
-        self.uncertain += [(record, "link rejoin") for record in self.rejoins]
         self.uncertain += [(first, "start boundary") for first, _ in self.active]
         self.causes = causes
 
@@ -410,11 +411,12 @@ class Board:
         shape = (constants.BEAMS, settings.gates, settings.lags)
 
         for cycle in written:
-            # causes between cycles belong to the next one
+            # other causes between cycles belong to the next one
             lower = [end + 1 for end in ends if end < cycle.start_record]
             lower += [start for start in self.acc_restarts if start <= cycle.start_record]
             first = max(lower + [0])
-            cycle.causes = int(np.bitwise_or.reduce(self.causes[first:cycle.end_record + 1]))
+            span = int(np.bitwise_or.reduce(self.causes[first:cycle.end_record + 1]))
+            cycle.causes = span & ~LINK_CAUSES
             cycle.header = cycle.end_record + HEADER_LAG
             for record, what in self.uncertain:
                 for edge in (first, cycle.end_record + 1):
@@ -430,9 +432,13 @@ class Board:
                 start = event.time + settings.gate_delay
                 stop = start + settings.window
                 for record in self.weight_changes + self.rejoins:
-                    if start - RECORD_UNCERTAINTY <= record < stop:
-                        self.margin(f"window of pulse {event.pulse} starts too soon after a "
-                                    f"change at record {record}")
+                    if start - RECORD_UNCERTAINTY <= record < stop + RECORD_UNCERTAINTY:
+                        self.margin(f"window of pulse {event.pulse} is too close to a change "
+                                    f"at record {record}")
+                # link causes only from the cycle's own windows
+                window = int(np.bitwise_or.reduce(self.causes[start:stop]))
+                cycle.causes |= window & LINK_CAUSES
+
                 row = self.stimulus.code_rows[event.pulse % settings.code_length]
                 real, imag = arithmetic.window_bins(self.beam_i[start:stop],
                                                     self.beam_q[start:stop], row,

@@ -193,6 +193,7 @@ module corr_sequencer
   cycle_state_t closing;
   logic [15:0]  causes;
   logic [15:0]  causes_next;
+  logic [15:0]  charged;
   logic         window_owned;
   logic         owned_next;
   logic         pulse_event;
@@ -216,6 +217,7 @@ module corr_sequencer
     closing     = state;
     causes_next = causes;
     owned_next  = window_owned;
+    charged     = pulse.causes & ~(16'hF << CAUSE_LINK0);
     start_cycle = 1'b0;
     drop_cycle  = 1'b0;
     close_cycle = 1'b0;
@@ -223,8 +225,6 @@ module corr_sequencer
     push_job    = 1'b0;
 
     if (record_done) begin
-      causes_next = causes | pulse.causes;
-
       if (pulse.stop) begin
         clear_banks = state == ACTIVE;
         state_next  = IDLE;
@@ -245,6 +245,11 @@ module corr_sequencer
 
         if (pulse.window_start) owned_next = state_next != IDLE;
         push_job = window_active && owned_next && state_next == ACTIVE;
+
+        // A link counts against the cycle only in a sample of its own windows.
+        if (window_active && owned_next)
+          charged = pulse.causes;
+        causes_next = causes | charged;
 
         if (!close_cycle && state_next != IDLE &&
             ((pulse_event && pulse.missing && pulse.last_pulse) ||
@@ -291,7 +296,7 @@ module corr_sequencer
     work.first_cycle <= start_cycle ? pulse.first_cycle  : cycle_first;
     work.last_cycle  <= start_cycle ? pulse.last_cycle   : cycle_last;
     work.start_time  <= start_cycle ? trigger_time       : cycle_start;
-    work.causes      <= (causes | pulse.causes) |
+    work.causes      <= (causes | charged) |
                         (closing == DROPPING ? 16'(1) << CAUSE_DROPPED : 16'h0);
   end
 

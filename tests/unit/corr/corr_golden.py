@@ -29,6 +29,7 @@ import numpy as np
 SAMPLES_PER_GATE = 20
 BEAMS = 8
 CAUSE_DROPPED = 8
+LINK_CAUSES = 0xF
 
 DUMP_BIN, DUMP_LAST, DUMP_HEADER_A, DUMP_HEADER_B = 0, 1, 2, 3
 MASK36 = (1 << 36) - 1
@@ -175,24 +176,33 @@ class Scenario:
         for _ in range(count):
             self.record()
 
-    def pulse(self, row, length, cycle_fields, missing=False, drop=False, samples=None):
+    def pulse(self, row, length, cycle_fields, missing=False, drop=False, samples=None,
+              causes=None):
         fields = dict(row=row, first_pulse=int(row == 0), last_pulse=int(row == length - 1),
                       first_cycle=cycle_fields[2], last_cycle=cycle_fields[3],
                       numbers=cycle_fields[:2], drop=drop)
+        if causes is not None:
+            fields["causes"] = causes
         if missing:
             self.record(missing=1, **fields)
             return
         self.record(window_start=1, **fields)
         self.plain((self.window if samples is None else samples) - 1)
 
-    def cycle(self, length, per_integration, missing=(), drop=False, spacing=60, after=None):
+    def cycle(self, length, per_integration, missing=(), drop=False, spacing=60, after=None,
+              window_causes=None, gap_causes=None):
         integration = self.cycle_index // per_integration
         within = self.cycle_index % per_integration
         fields = (integration, within, int(within == 0), int(within == per_integration - 1))
         for row in range(length):
-            self.pulse(row, length, fields, missing=row in missing, drop=drop and row == 0)
+            self.pulse(row, length, fields, missing=row in missing, drop=drop and row == 0,
+                       causes=window_causes)
             if row != length - 1:
-                self.plain(spacing)
+                if gap_causes is None:
+                    self.plain(spacing)
+                else:
+                    self.record(causes=gap_causes)
+                    self.plain(spacing - 1)
         self.cycle_index += 1
         if after:
             self.plain(after)
@@ -282,7 +292,6 @@ class Reference:
             self.window["im"].append(item["im"])
 
         # cycle state
-        causes = self.causes | pulse.get("causes", 0)
         if abort:
             self.state, self.causes, self.owned, self.cycle = "idle", 0, False, None
             return
@@ -302,6 +311,12 @@ class Reference:
             self.owned = self.state != "idle"
             if self.owned and self.state == "active":
                 self.cycle["windows"].append(self.window)
+
+        # link causes count only inside the windows of the open cycle
+        charged = pulse.get("causes", 0)
+        if not (in_window and self.owned):
+            charged &= ~LINK_CAUSES
+        causes = self.causes | charged
         if self.state != "idle" and (
                 (event and missing and pulse.get("last_pulse", 0)) or
                 (last_sample and self.window["last"] and self.owned)):
@@ -321,10 +336,13 @@ def build(case, variant, seed):
     scenario = Scenario(variant, seed, full_scale=case == "fullscale")
     between = 1000
     if case == "basic":
+        # Link causes between cycles, between windows and in windows: only the
+        # last are charged.
         scenario.sink(1)
         scenario.cycle(3, 2, after=between)
-        scenario.cycle(3, 2, missing=(1,), after=between)
-        scenario.cycle(3, 2, missing=(2,), after=between)
+        scenario.record(causes=0x5)
+        scenario.cycle(3, 2, missing=(1,), gap_causes=0x2, after=between)
+        scenario.cycle(3, 2, missing=(2,), window_causes=0x8, after=between)
         scenario.cycle(3, 2, missing=(0,), after=between)
     elif case == "fullscale":
         scenario.sink(2)
