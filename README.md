@@ -78,11 +78,11 @@ What is met:
 | Bit-exact model with unit tests (closed-form echo, every word-width bound, full-scale negative vector, second-count limit) | `make model-test` |
 | Murphi models of the cycle-end handover and the bank pipeline, each catching its planted faults | `make model`, runs/model-checking.md |
 | Every RTL unit at full size, each with a self-checking unit testbench | `make unit-test` |
-| Top-level testbench against the model, bit by bit, both variants | `make tb`; seven cases (smoke, link_burst, domain_reset, pps_cross, trigger_faults, weights_swap, beam_reset_pps) match the model in every header field and bin, in S and L |
+| Top-level testbench against the model, bit by bit, both variants | `make tb`; eight cases (smoke, link_burst, domain_reset, pps_cross, trigger_faults, weights_swap, beam_reset_pps, link_rejoin) match the model in every header field and bin, in S and L |
 | Lint (Verilator -Wall and a slang elaboration) of both variants | `make lint` |
 | Synthesis of both variants (one shell netlist, correlator per variant), packed, with every global buffer on a global network and every multiplier and block RAM on a planned site | `make pack`: S uses 37,520 LUT4, 143 of 208 DP16KD and 81 of 156 multipliers; L 38,559 LUT4, 149 DP16KD and 90 multipliers (runs t2) |
 | Full-size place and route of both variants, with a bitstream each | runs/2026-12-20-fullsize-routed.md, runs t2 (commit 0d3d746): router2 converges on both, ecppack writes both bitstreams |
-| Design review R15, R16, R18 and R19 fixed | doc/design_review.rst; cases beam_reset_pps (R16), eth unit and model tests (R19) |
+| Design review R15 to R19 fixed | doc/design_review.rst; cases beam_reset_pps (R16) and link_rejoin (R17), eth unit and model tests (R19) |
 
 What is open (known issues):
 
@@ -92,9 +92,8 @@ What is open (known issues):
 | Hold and I/O timing | not checked: nextpnr 0.11 reports no hold analysis for this device, and the RGMII, SDRAM and link input timing is not analysed |
 | Floorplan regions | flow/regions.py over-constrains the link strips and the beam region; it is not used. Hard-block sites (flow/hardblocks.py) are the floorplan. |
 | Shell placement and routing carried locked into every build (R7, R14) | not built: the shell has not been closed |
-| R17 (a rejoining link marks its first cycle) | open, see doc/design_review.rst |
 | Release checks: netlist smoke test, line coverage, four-state run of the whole design, routed crossing delays, three planted faults in CI | not built |
-| Testbench history | trigger_faults failed once, in both variants, on the units of an earlier commit: integration 0 carried a link 2 cause bit (0x64 against 0x60) while every bin matched. It passes on the current units. A hand-made case with links starting after the arm shows the same kind of charge (causes 0x100F): the RTL charges links that are not included between the arm and the first cycle boundary to the first cycle, which the model does not, so the earlier miss was most likely a link still locking at the arm. The rule is the one of R17. |
+| Testbench history | trigger_faults failed once, in both variants, on the units of an earlier commit: integration 0 carried a link 2 cause bit (0x64 against 0x60) while every bin matched. The RTL then charged a link not yet included between the arm and the first boundary to the first cycle, which the model did not. The R17 rule (link causes only inside windows) removes that charge, and link_rejoin covers it. |
 | Cell facts | the IDDRX2F bit order and the DELAYF step direction are taken from secondary sources and are not confirmed |
 | Link receiver size | about 1,900 LUTs each against the requirement's estimate of 900 (an estimate, not a target) |
 | Bitstreams | written by ecppack, never loaded on a board |
