@@ -57,6 +57,18 @@ module beam_former #(
   localparam int LAG      = tarpon_pkg::FRAME_READ_DELAY;
   localparam int SUM_TOP  = SUM_BITS - 1;
 
+  // ================================================================ resets
+  // The former spans the element buffer by the frame stores and beams on
+  // three multiplier rows, so each part takes its own copy of the reset.
+  logic             rst_job, rst_read, rst_weight, rst_stream, rst_readout;
+  logic [BEAMS-1:0] rst_beam;
+
+  reset_fanout #(.COPIES(5 + BEAMS)) resets (
+    .clk    (clk),
+    .rst    (rst),
+    .copies ({rst_job, rst_read, rst_weight, rst_stream, rst_readout, rst_beam})
+  );
+
   // ================================================================ jobs
   // One job per sample tick: read sample now - 8 from the frame store, stream
   // it through the lanes, round the eight beams and hand them on.
@@ -67,7 +79,7 @@ module beam_former #(
   // Registered, because it loads some hundred flip-flops. The time base
   // holds its count for the whole sample, so the cycle of delay is harmless.
   always_ff @(posedge clk)
-    if (rst) begin
+    if (rst_job) begin
       job_start <= 1'b0;
       since_job <= '1;
     end else begin
@@ -88,7 +100,7 @@ module beam_former #(
   logic [1:0][4:0] issue_element;
 
   always_ff @(posedge clk)
-    if (rst) begin
+    if (rst_read) begin
       read_active   <= 1'b0;
       read_half     <= 1'b0;
       fs_rd_slot    <= '0;
@@ -115,16 +127,16 @@ module beam_former #(
   logic                   read_complete;
 
   always_ff @(posedge clk) begin
-    issue_valid      <= {issue_valid[0], read_active & ~rst};
+    issue_valid      <= {issue_valid[0], read_active & ~rst_read};
     issue_element    <= {issue_element[0], fs_rd_element};
     arrive_sample    <= fs_rd_sample;
     arrive_index     <= fs_rd_index;
-    arrive_valid     <= issue_valid[1] & ~rst;
+    arrive_valid     <= issue_valid[1] & ~rst_read;
     arrive_element   <= issue_element[1];
   end
 
   always_ff @(posedge clk)
-    if (rst) begin
+    if (rst_read) begin
       mismatch      <= '0;
       read_complete <= 1'b0;
     end else begin
@@ -151,7 +163,7 @@ module beam_former #(
   assign weight_in_use = select;
 
   always_ff @(posedge clk)
-    if (rst) begin
+    if (rst_weight) begin
       select_taken    <= 1'b0;
       select          <= 1'b0;
       pending         <= 1'b0;
@@ -221,7 +233,7 @@ module beam_former #(
   end
 
   always_ff @(posedge clk)
-    if (rst) begin
+    if (rst_stream) begin
       stream_active <= 1'b0;
       stream_cycle  <= '0;
       rotation      <= '0;
@@ -249,7 +261,7 @@ module beam_former #(
   logic [LINKS-1:0][31:0]      masked;
 
   always_ff @(posedge clk) begin
-    read_valid    <= {read_valid[0], bank_read & {LINKS{~rst}}};
+    read_valid    <= {read_valid[0], bank_read & {LINKS{~rst_stream}}};
     read_rotation <= {read_rotation[0], rotation};
     for (int link = 0; link < LINKS; link++) read_position[0][link] <= position[link][4:0];
     read_position[1] <= read_position[0];
@@ -257,7 +269,7 @@ module beam_former #(
 
   // Elements of an excluded link or a missing frame enter the lanes as zero.
   always_ff @(posedge clk) begin
-    bank_valid    <= read_valid[1] & {LINKS{~rst}};
+    bank_valid    <= read_valid[1] & {LINKS{~rst_stream}};
     bank_rotation <= read_rotation[1];
     bank_position <= read_position[1];
     for (int link = 0; link < LINKS; link++)
@@ -313,7 +325,7 @@ module beam_former #(
   logic [LINKS-1:0]         accumulate_mask;
 
   always_ff @(posedge clk) begin
-    control_valid <= {control_valid[CONTROL_DELAY-3:0], stream_active & ~rst};
+    control_valid <= {control_valid[CONTROL_DELAY-3:0], stream_active & ~rst_stream};
     control_first <= {control_first[CONTROL_DELAY-3:0], stream_cycle == 6'd0};
     control_last  <= {control_last[CONTROL_DELAY-3:0], stream_cycle == 6'(STREAM_CYCLES - 1)};
   end
@@ -327,14 +339,14 @@ module beam_former #(
       valid_copy             <= control_valid[CONTROL_DELAY-2];
       first_copy             <= control_first[CONTROL_DELAY-2];
       last_copy              <= control_last[CONTROL_DELAY-2];
-      accumulate[beam]       <= valid_copy & ~rst;
+      accumulate[beam]       <= valid_copy & ~rst_beam[beam];
       accumulate_first[beam] <= first_copy;
       accumulate_last[beam]  <= last_copy & valid_copy;
     end
   end
 
   (* keep *) always_ff @(posedge clk)
-    hold_load <= accumulate_last & accumulate & {BEAMS{~rst}};
+    hold_load <= accumulate_last & accumulate & ~rst_beam;
 
   always_ff @(posedge clk)
     readout_start <= hold_load[0];
@@ -410,7 +422,7 @@ module beam_former #(
   logic [SUM_TOP:0]    odd_mask;
 
   always_ff @(posedge clk)
-    if (rst) begin
+    if (rst_readout) begin
       readout_active <= 1'b0;
       readout_beam   <= '0;
     end else if (readout_start) begin
@@ -446,7 +458,7 @@ module beam_former #(
   logic [15:0]            clipped_re, clipped_im;
 
   always_ff @(posedge clk) begin
-    pick_valid <= readout_active & ~rst;
+    pick_valid <= readout_active & ~rst_readout;
     pick_beam  <= readout_beam;
     pick_re    <= hold_re[readout_beam];
     pick_im    <= hold_im[readout_beam];
@@ -462,7 +474,7 @@ module beam_former #(
   // Round half to even: up when the dropped bits exceed one half, or equal it
   // with an odd quotient.
   always_ff @(posedge clk) begin
-    coarse_valid <= pick_valid & ~rst;
+    coarse_valid <= pick_valid & ~rst_readout;
     coarse_beam  <= pick_beam;
     coarse_re    <= pick_re >>> {shift[4:3], 3'b000};
     coarse_im    <= pick_im >>> {shift[4:3], 3'b000};
@@ -472,7 +484,7 @@ module beam_former #(
 
   // The shift is split in two to keep each stage within a cycle.
   always_ff @(posedge clk) begin
-    shifted_valid <= coarse_valid & ~rst;
+    shifted_valid <= coarse_valid & ~rst_readout;
     shifted_beam  <= coarse_beam;
     shifted_re    <= coarse_re >>> shift[2:0];
     shifted_im    <= coarse_im >>> shift[2:0];
@@ -481,7 +493,7 @@ module beam_former #(
   end
 
   always_ff @(posedge clk) begin
-    rounded_valid <= shifted_valid & ~rst;
+    rounded_valid <= shifted_valid & ~rst_readout;
     rounded_beam  <= shifted_beam;
     rounded_re    <= shifted_re + SUM_BITS'(up_re);
     rounded_im    <= shifted_im + SUM_BITS'(up_im);
@@ -497,11 +509,11 @@ module beam_former #(
   assign {saturated_im, clipped_im} = clip(rounded_im);
 
   always_ff @(posedge clk) begin
-    word_valid     <= rounded_valid & ~rst;
+    word_valid     <= rounded_valid & ~rst_readout;
     word_beam      <= rounded_beam;
     word           <= {clipped_re, clipped_im};
     word_saturated <= saturated_re | saturated_im;
-    word_last      <= rounded_valid & ~rst & (rounded_beam == 3'd7);
+    word_last      <= rounded_valid & ~rst_readout & (rounded_beam == 3'd7);
   end
 
   assign word_sample = readout_sample;

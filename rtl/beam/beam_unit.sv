@@ -40,12 +40,12 @@ module beam_unit #(
   /* verilator lint_off SYNCASYNCNET */
   logic rst_front;
   /* verilator lint_on SYNCASYNCNET */
-  logic rst_timebase, rst_pulse, rst_former, rst_health, rst_record;
+  logic rst_timebase, rst_pulse, rst_health, rst_record;
 
-  reset_fanout #(.COPIES(6)) resets (
+  reset_fanout #(.COPIES(5)) resets (
     .clk    (beam_clk),
     .rst    (beam_rst),
-    .copies ({rst_front, rst_timebase, rst_pulse, rst_former, rst_health, rst_record})
+    .copies ({rst_front, rst_timebase, rst_pulse, rst_health, rst_record})
   );
 
   // ---------------------------------------------------------------- pad synchronizers
@@ -187,9 +187,10 @@ module beam_unit #(
   logic                                   weights_changed;
   logic                                   weight_in_use;
 
+  // The former makes its own reset copies, released with these.
   beam_former #(.SECOND_SAMPLES(SECOND_SAMPLES)) former (
     .clk                 (beam_clk),
-    .rst                 (rst_former),
+    .rst                 (beam_rst),
     .sample_start        (sample_start),
     .time_valid          (time_valid),
     .now                 (now),

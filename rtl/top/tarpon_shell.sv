@@ -457,6 +457,32 @@ module tarpon_shell #(
   logic [47:0]  res_start_time;
   logic [15:0]  res_cycles;
   logic [15:0]  res_causes;
+
+  // Results cross the die from the long-term accumulator to the framer
+  // through a registered stage in each direction.
+  localparam int RESULT_BITS = 128 + 16 + 1 + 16 + 48 + 16 + 16;
+
+  logic         frame_valid;
+  logic         frame_ready;
+  logic [127:0] frame_data;
+  logic [15:0]  frame_bin;
+  logic         frame_last;
+  logic [15:0]  frame_integration;
+  logic [47:0]  frame_start_time;
+  logic [15:0]  frame_cycles;
+  logic [15:0]  frame_causes;
+
+  stream_slice #(.WIDTH(RESULT_BITS)) result_slice (
+    .clk       (sys_clk),
+    .rst       (sys_rst),
+    .in_valid  (res_valid),
+    .in_ready  (res_ready),
+    .in_data   ({res_data, res_bin, res_last, res_integration, res_start_time, res_cycles, res_causes}),
+    .out_valid (frame_valid),
+    .out_ready (frame_ready),
+    .out_data  ({frame_data, frame_bin, frame_last, frame_integration, frame_start_time,
+                 frame_cycles, frame_causes})
+  );
   logic [15:0]  integration;
   logic [15:0]  causes;
   logic [31:0]  cycles_dropped;
@@ -596,15 +622,15 @@ module tarpon_shell #(
     .causes           (causes),
     .cycles_dropped   (cycles_dropped),
     .results_sent     (results_sent),
-    .res_valid        (res_valid),
-    .res_ready        (res_ready),
-    .res_data         (res_data),
-    .res_bin          (res_bin),
-    .res_last         (res_last),
-    .res_integration  (res_integration),
-    .res_start_time   (res_start_time),
-    .res_cycles       (res_cycles),
-    .res_causes       (res_causes),
+    .res_valid        (frame_valid),
+    .res_ready        (frame_ready),
+    .res_data         (frame_data),
+    .res_bin          (frame_bin),
+    .res_last         (frame_last),
+    .res_integration  (frame_integration),
+    .res_start_time   (frame_start_time),
+    .res_cycles       (frame_cycles),
+    .res_causes       (frame_causes),
     .int_cycles_armed (int_cycles_armed)
   );
 
