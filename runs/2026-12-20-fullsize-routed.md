@@ -188,6 +188,43 @@ copy per lane in generate blocks, split and retime the link word compares
 and sync search, pass the stream sample and mask through a register, and
 register the long-term accumulator's settings, causes and run level.
 
+## 6 Fourth Runs (t4)
+
+Runs t4 used the sources of commit 3515e1d in a clean worktree (hard-block
+plan 'groups' with beam pairs on one row), HeAP, router2, seed 1. S routed at
+iteration 57 and wrote a bitstream (1,392,250 bytes; HeAP 666 s, annealing
+484 s). L did not route: router2 reached 500 overused wires at iteration 29
+and rose to 1,257 at 49, and the run was stopped. L had routed with the
+earlier grouping (t3), which put beams 5 to 7 on row Y10 and beams 3 and 4 on
+row Y34; the pairing moved a fourth beam onto Y10 (36 multipliers in L).
+
+| Clock | Target MHz | S t3 | S t4 |
+|----------------|-----|-------|-------|
+| beam_clk       | 120 | 101.7 | 88.9  |
+| acc_clk        | 90  | 87.2  | 90.6 (met) |
+| sys_clk        | 125 | 100.7 | 103.3 |
+| link_sclk[0]   | 128 | 140.3 | 147.7 (met) |
+| link_sclk[1]   | 128 | 127.4 | 139.8 (met) |
+| link_sclk[2]   | 128 | 142.0 | 144.8 (met) |
+| link_sclk[3]   | 128 | 135.8 | 149.7 (met) |
+| rgmii_rxc      | 125 | 175.2 | 191.5 (met) |
+| osc_clk        | 25  | 210.0 | 85.0 (met) |
+
+In S every clock but beam_clk and sys_clk now meets its target. The worst
+paths:
+
+```
+beam_clk  former reset copy -> job start logic -> read_included       11.26 ns, routing 7.43 + 3.26 ns
+sys_clk   long_term.readout.has_buffer -> more_bins -> assembled word   9.68 ns, routing 2.52 + 3.79 ns
+acc_clk   record_data -> sequencer window logic -> job queue RAM       11.04 ns, routing 9.65 ns (met)
+```
+
+One reset copy still served the whole beamformer, and the result words'
+valid/ready loop still spanned the die from the long-term readout to the
+framer. Commit eb57113 gives the former its own reset copies (job, read,
+weight select, stream, readout, one per beam) and puts a registered
+valid/ready stage (stream_slice) between the readout and the framer.
+
 Not checked: hold (nextpnr 0.11 reports no hold analysis for this device), the
 I/O timing of RGMII, SDRAM and the links, and the crossing paths, which the
 report lists as unconstrained maximum delays. No bitstream was loaded on a
