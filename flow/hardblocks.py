@@ -13,10 +13,9 @@
 # groups (default): as clusters, except that each correlator lane sits on a
 # multiplier row beside the RAM row that holds the banks it feeds and their
 # delay lines (lane 0 and its banks on Y34 and Y46, lane 1 on Y58 and Y70,
-# lane 2 on Y58 and Y82 in S; lanes 2g and 2g+1 in L), and the beam weights
-# fill the rest of the RAM rows next to their beams. In S, beams 4 to 7 share
-# row Y10, 2 and 3 row Y34 and 0 and 1 row Y58; in L, whose lanes take twice
-# the multipliers, beams 5 to 7 are on Y10, 3 and 4 on Y34 and 0 to 2 on Y58.
+# lane 2 on Y58 and Y82 in S; lanes 2g and 2g+1 in L), beams 4 to 7 share
+# row Y10, beams 2 and 3 row Y34 and beams 0 and 1 row Y58, and the beam
+# weights fill the rest of the RAM rows next to their beams.
 #
 # clusters: each unit's blocks sit on consecutive sites (a beam's
 # nine multipliers, a bank's RAMs) and the blocks of a row are spaced evenly
@@ -272,26 +271,13 @@ def plan_groups():
     left_links = sorted(links.get(0, []) + links.get(1, []), key=natural_key)
     right_links = sorted(links.get(2, []) + links.get(3, []), key=natural_key)
 
-    if lanes == 6:
-        # L: six lanes take 18 multipliers, so row Y10 keeps three beams and
-        # a pair (3 and 4) is split between rows Y34 and Y10; with four beams
-        # on Y10 the L routing did not converge
-        row_plan("MULT18X18D", 10, [beam_cells((5,)), beam_cells((6,)), beam_cells((7,))])
-        row_plan("MULT18X18D", 34, [beam_cells((3,)), group_mults(0), beam_cells((4,))])
-        row_plan("MULT18X18D", 58, [beam_cells((0,)), group_mults(1), beam_cells((1,)),
-                                    group_mults(2), beam_cells((2,))])
-        row_plan("DP16KD", 22, [sorted_names("eth"), weights_of((5, 6, 7)), sorted_names("long_term")])
-        row_plan("DP16KD", 46, [weights_of((3,)), group_rams(0) + code, weights_of((4,))])
-        row_plan("DP16KD", 70, [weights_of((0,)), group_rams(1), weights_of((1, 2))])
-        row_plan("DP16KD", 82, [left_links, group_rams(2), sorted_names("beam_bank"), right_links])
-        return
-
-    # S: beams in pairs (2b, 2b + 1) share an element register of the
-    # beamformer's broadcast tree, so a pair stays on one row
+    # multipliers: beams in pairs (2b, 2b + 1) share an element register of
+    # the beamformer's broadcast tree, so a pair stays on one row
     row_plan("MULT18X18D", 10, [beam_cells((4,)), beam_cells((5,)), beam_cells((6,)), beam_cells((7,))])
     row_plan("MULT18X18D", 34, [beam_cells((2,)), group_mults(0), beam_cells((3,))])
     row_plan("MULT18X18D", 58, [beam_cells((0,)), group_mults(1), group_mults(2), beam_cells((1,))])
 
+    # block RAMs
     row_plan("DP16KD", 22, [sorted_names("eth"), weights_of((4, 5)), weights_of((6, 7)),
                             sorted_names("long_term")])
     row_plan("DP16KD", 46, [weights_of((2,)), group_rams(0) + code, weights_of((3,))])
