@@ -127,7 +127,7 @@ It assigns the globals in the order of its cell list and leaves a buffer
 that finds none of its globals free off the global network without a message,
 so that net is routed through the general fabric. With ten buffers, beam_clk
 and acc_clk (18,000 and 12,000 to 14,000 loads) were left out in this way and
-no full-size run routed (run record of the first full-size runs).
+no full-size run routed (run record First Full-Size Place and Route).
 
 The design therefore has nine buffers, listed below. Eight nets reach block
 RAM or multiplier clocks. osc_clk takes its own DCCA in ``clocks.sv`` while
@@ -832,42 +832,52 @@ placer put about 50 of the beamformer's multipliers on the right halves of
 rows 34 and 58 and filled row 22 with bank RAMs. The wire-density estimate of
 ``flow/placement.py`` (RUDY) for that placement peaked at 360 wires per tile on
 row 58, with a 99th percentile of 233, and router2 could not bring the
-overused wires below about 23,000 (run record of the global clock and
-hard-block fixes).
+overused wires below about 23,000 (run record Full-Size Place and Route:
+Global Clocks and Hard-Block Sites, sections 1 and 2).
 
 ``flow/hardblocks.py`` therefore gives every multiplier and block RAM a site
-before placement, so that each hard-block row is used to about two thirds,
-spread over its whole width, and each unit keeps its blocks together. The
-placer then places the logic around them. CI runs the script after packing
-both variants, so a RAM that no rule covers or a row that overflows fails the
-build.
+before placement. Each unit's blocks sit on consecutive sites (a beam's nine
+multipliers, a bank's sixteen RAMs) and the blocks of a row are spaced evenly
+over its width, so every row keeps free sites between the clusters. Each
+correlator lane sits on the multiplier row next to the RAM row that holds the
+banks it feeds and their delay lines. Beams 2b and 2b + 1 take their elements
+from one register of the broadcast tree, so a pair stays on one row. The
+placer then places the logic around these sites. CI runs the script after
+packing both variants, so a RAM that no rule covers or a row that overflows
+fails the build. The default plan ('groups') is given below.
 
-======================  ==========  =============================================
-Blocks                  Row         Sites
-======================  ==========  =============================================
-beams 0 to 2 (27)       MULT Y58    spread over the row
-beams 3 to 5 (27)       MULT Y34    spread over the row
-beams 6 and 7 (18)      MULT Y10    right part of the row
-correlator lanes        MULT Y10    left part of the row (9 in S, 18 in L)
-beam weights            EBR Y70,    the RAM row next to the beam's multipliers,
-                        Y46, Y22    under their columns
-link frame stores       EBR Y82     links 0 and 1 at the left, 2 and 3 at the
-                                    right, next to banks 6 and 3
-beam readout banks      EBR Y82     columns 50 to 78
-Ethernet buffers        EBR Y22     columns 0 to 24 (bank 0 side)
-long-term RAMs          EBR Y22     columns 103 to 127 (SDRAM side)
-correlator RAMs         EBR all     delay lines and code table first, then the
-                                    banks in order, spread over the sites left
-                                    in rows 22, 46, 70 and 82 in serpentine
-                                    order, so each bank stays together
-======================  ==========  =============================================
+============  ================================================================
+Row           Blocks, left to right
+============  ================================================================
+MULT Y10      beams 4, 5, 6 and 7
+MULT Y34      beam 2, the lanes of correlator group 0, beam 3
+MULT Y58      beam 0, the lanes of groups 1 and 2, beam 1
+EBR Y22       Ethernet buffers, weights of beams 4 to 7, long-term RAMs
+EBR Y46       weights of beam 2, group 0 (delay lines, banks, code table),
+              weights of beam 3
+EBR Y70       weights of beam 0, group 1, weights of beam 1
+EBR Y82       frame stores of links 0 and 1, group 2, beamformer readout
+              banks, frame stores of links 2 and 3
+============  ================================================================
 
-The rows then hold 38, 35, 36 and 34 RAMs (S) and 39, 37, 37 and 36 (L), and
-27 multipliers each (36 on row 10 in L). With these sites the estimate for
-the same seed falls to a peak of 268 and a 99th percentile of 180. All signals between the shell and the
-correlator region are registered on both sides. The one exception is acc_rst,
-which also stops the correlator's dump output directly, so that no dump word
-leaves after the reset is asserted.
+A correlator group is a lane with the two banks it feeds in S (lane g, banks
+2g and 2((g + 1) mod 3) + 1) or lanes 2g and 2g + 1 with banks 2g and
+2g + 1 in L, with the banks' delay lines. The rows then hold 20, 41, 40 and
+42 RAMs (S) or 20, 43, 42 and 44 (L), and 36, 21 and 24 multipliers (S) or
+36, 24 and 30 (L). Two earlier plans remain selectable by HARDBLOCKS_PLAN:
+'spread' spaces every block evenly over its row, which lowered the congestion
+estimate (peak 268, 99th percentile 180) but left banks over 70 columns and
+did not route with the static placer, and 'clusters' keeps the units together
+without the correlator groups. The placer is HeAP, which spreads the logic
+further than the static placer (estimates peaking near 200 against 270 to
+320). Routing convergence still depends on the placement: the L netlist of
+one commit did not route with seed 1 while those of the commits before and
+after it did (same run record, sections 6 and 7).
+
+All signals between the shell and the correlator region are registered on
+both sides. The one exception is acc_rst, which also stops the correlator's
+dump output directly, so that no dump word leaves after the reset is
+asserted.
 
 The rectangular regions of ``flow/regions.py`` (correlator in the lower half,
 beamformer in the upper centre, a strip per link) over-constrained the
