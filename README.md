@@ -67,7 +67,9 @@ Outside CI:
 ## Status
 
 The figures below come from the runs recorded in runs/ and the commits they
-name. Both variants are built in full: 128 elements, 8 beams, every gate and
+name. The RTL of this commit is that of commit eb57113 (runs t5); the commits
+after it change documents and return the hard-block plan to the one those
+runs used. Both variants are built in full: 128 elements, 8 beams, every gate and
 lag, 36-bit short-term and 64-bit long-term sums.
 
 What is met:
@@ -80,15 +82,18 @@ What is met:
 | Every RTL unit at full size, each with a self-checking unit testbench | `make unit-test` |
 | Top-level testbench against the model, bit by bit, both variants | `make tb`; eight cases (smoke, link_burst, domain_reset, pps_cross, trigger_faults, weights_swap, beam_reset_pps, link_rejoin) match the model in every header field and bin, in S and L |
 | Lint (Verilator -Wall and a slang elaboration) of both variants | `make lint` |
-| Synthesis of both variants (one shell netlist, correlator per variant), packed, with every global buffer on a global network and every multiplier and block RAM on a planned site | `make pack`: S uses 37,520 LUT4, 143 of 208 DP16KD and 81 of 156 multipliers; L 38,559 LUT4, 149 DP16KD and 90 multipliers (runs t2) |
-| Full-size place and route of both variants, with a bitstream each | runs/2026-12-20-fullsize-routed.md, runs t2 (commit 0d3d746): router2 converges on both, ecppack writes both bitstreams |
+| Synthesis of both variants (one shell netlist, correlator per variant), packed, with every global buffer on a global network and every multiplier and block RAM on a planned site | `make pack`: S uses 38,087 LUT4 and 44,755 flip-flops, 143 of 208 DP16KD and 81 of 156 multipliers; L 39,144 LUT4 and 46,478 flip-flops, 149 DP16KD and 90 multipliers (runs t5) |
+| Full-size place and route of both variants, with a bitstream each | runs/2026-12-20-fullsize-routed.md: both variants route and ecppack writes their bitstreams (runs t2 to t5) |
+| Timing at full size, L | run t5 (commit eb57113, seed 1): beam_clk 123.8, acc_clk 93.1, link_sclk 130.2 to 147.7, rgmii_rxc 158.8 and osc_clk 206.6 MHz meet their targets |
+| Timing at full size, S | run t5 (commit eb57113, seed 3): link_sclk 144.7 to 155.4, rgmii_rxc 183.2 and osc_clk 137.5 MHz meet their targets; run t4 (commit 3515e1d) also met acc_clk (90.6 MHz) |
 | Design review R15 to R19 fixed | doc/design_review.rst; cases beam_reset_pps (R16) and link_rejoin (R17), eth unit and model tests (R19) |
 
 What is open (known issues):
 
 | Issue | State |
 |-------|-------|
-| Timing closure at full size | Not met. Runs t2 (commit 0d3d746), routed: beam_clk 104.5 (S) and 104.7 (L) MHz against 120, acc_clk 77.1 and 88.0 against 90, sys_clk 91.5 and 79.0 against 125, link_sclk 127.1 to 144.3 (S) and 115.3 to 135.3 (L) against 128. rgmii_rxc and osc_clk are met. The worst paths are long nets across the die (reset and control fan-out, the sequencer's job fan-out, the element power read); the fixes of commit 670d9ca are not yet measured. |
+| Timing closure at full size | Not met. sys_clk misses in both variants: 96.3 MHz (L t5 and S t5 seed 3) against 125. In S, beam_clk reaches 92.0 to 94.3 MHz against 120 and acc_clk 88.3 to 88.7 against 90 (run t5, seeds 3 and 2; 90.6 in t4). The worst paths are long nets across the die: register-file writes to far registers, the long-term readout's word assembly, the sequencer's record-to-queue path and the time base's count (runs/2026-12-20-fullsize-routed.md, sections 6 and 7). Three rounds of fixes moved every clock of L but sys_clk to its target; the next round is listed there. |
+| Routing convergence | depends on the placement: S of commit eb57113 did not route with seed 1 and routed with seeds 2 and 3, and L of commit 3515e1d did not route with seed 1 |
 | Hold and I/O timing | not checked: nextpnr 0.11 reports no hold analysis for this device, and the RGMII, SDRAM and link input timing is not analysed |
 | Floorplan regions | flow/regions.py over-constrains the link strips and the beam region; it is not used. Hard-block sites (flow/hardblocks.py) are the floorplan. |
 | Shell placement and routing carried locked into every build (R7, R14) | not built: the shell has not been closed |

@@ -225,11 +225,76 @@ framer. Commit eb57113 gives the former its own reset copies (job, read,
 weight select, stream, readout, one per beam) and puts a registered
 valid/ready stage (stream_slice) between the readout and the framer.
 
+## 7 Fifth Runs (t5)
+
+Runs t5 used the sources of commit eb57113 in a clean worktree: every fix
+above, the R17 rule in the sequencer, HeAP, router2. L with seed 1 routed at
+iteration 80 and wrote a bitstream (1,439,454 bytes; HeAP 905 s, annealing
+271 s; estimate peak 183, 99th percentile 148). It meets every clock but
+sys_clk:
+
+| Clock | Target MHz | L t3 | L t5 | L t6 |
+|----------------|-----|-------|-------|-------|
+| beam_clk       | 120 | 97.1  | 123.8 (met) | 115.6 |
+| acc_clk        | 90  | 91.9  | 93.1 (met)  | 90.4 (met) |
+| sys_clk        | 125 | 87.5  | 96.3  | 92.0  |
+| link_sclk[0]   | 128 | 127.7 | 139.1 (met) | 142.3 |
+| link_sclk[1]   | 128 | 119.8 | 145.1 (met) | 149.2 |
+| link_sclk[2]   | 128 | 140.6 | 147.7 (met) | 125.6 |
+| link_sclk[3]   | 128 | 129.5 | 130.2 (met) | 149.8 |
+| rgmii_rxc      | 125 | 177.2 | 158.8 (met) | 176.2 |
+| osc_clk        | 25  | 204.4 | 206.6 (met) | 202.6 |
+
+L t6 is the same netlist and seed with the earlier grouping for L (three beams
+on row Y10, commit ac1d43e). It routed but missed beam_clk and one link
+clock, so that grouping was reverted.
+
+The worst sys_clk path of L t5 runs from the register file's write data
+through the command decode to the arm time register, which the placer put by
+its consumers 24 columns away (10.38 ns, 9.81 ns of it routing). The sys_clk
+registers that fan out to the far units (arm time, run settings, table
+writes) need their own registered copies by their consumers; that is the next
+step and is not done.
+
+S with seed 1 did not route (862 overused wires at iteration 32, 2,345 at
+44; stopped). Seeds 2 and 3 of the same netlist routed (iterations 196 and
+128) and wrote bitstreams (1,401,027 and 1,396,413 bytes):
+
+| Clock | Target MHz | S t4 | S t5 seed 2 | S t5 seed 3 |
+|----------------|-----|-------|-------|-------|
+| beam_clk       | 120 | 88.9  | 94.3  | 92.0  |
+| acc_clk        | 90  | 90.6 (met) | 88.7 | 88.3 |
+| sys_clk        | 125 | 103.3 | 68.5  | 96.3  |
+| link_sclk[0]   | 128 | 147.7 | 148.4 (met) | 155.4 (met) |
+| link_sclk[1]   | 128 | 139.8 | 140.9 (met) | 144.7 (met) |
+| link_sclk[2]   | 128 | 144.8 | 148.0 (met) | 151.1 (met) |
+| link_sclk[3]   | 128 | 149.7 | 137.9 (met) | 150.3 (met) |
+| rgmii_rxc      | 125 | 191.5 | 183.5 (met) | 183.2 (met) |
+| osc_clk        | 25  | 85.0  | 158.2 (met) | 137.5 (met) |
+
+The worst paths of S seed 3:
+
+```
+beam_clk  beam.timebase.now -> realign logic -> now                     10.87 ns, routing 6.43 + 1.49 ns
+sys_clk   long_term.readout.has_buffer -> assembled_full -> assembled   10.39 ns, routing 8.98 ns
+acc_clk   record_data -> sequencer window logic -> job queue RAM        11.32 ns, routing 9.94 ns
+```
+
+In S the time base's 48-bit count ended up away from its own realign logic,
+the long-term readout's word assembly is still pulled towards the framer,
+and the sequencer's record-to-queue path, which met in S t4 by 0.07 ns,
+misses by 0.2 ns. The figures move by up to a third between seeds of one
+netlist (sys_clk 68.5 and 96.3 MHz), so a change is judged over several
+seeds. Closure needs the next round: copies of the far sys_clk registers
+by their consumers, a registered decision ahead of the job queue write, the
+time base's count kept with its logic, and the readout's assembly split from
+its hand-off.
+
 Not checked: hold (nextpnr 0.11 reports no hold analysis for this device), the
 I/O timing of RGMII, SDRAM and the links, and the crossing paths, which the
 report lists as unconstrained maximum delays. No bitstream was loaded on a
 board.
 
-The placement of the S t2 run is shown in 2026-12-20-fullsize-routed-S-placement.png
+The placement of the L t5 run is shown in 2026-12-20-fullsize-routed-placement.png
 (red correlator, blue beam unit, green Ethernet, orange long-term accumulator,
 purple link receivers, grey other shell logic).
