@@ -8,8 +8,7 @@ module corr_sequencer
   import corr_pkg::*;
 #(
   parameter int GATES = 192,
-  parameter int LAGS  = 16,
-  parameter int COPIES = 1            // job registers, one per lag lane
+  parameter int LAGS  = 16
 ) (
   input  wire                     clk,
   input  wire                     rst,
@@ -24,8 +23,8 @@ module corr_sequencer
   output logic [DELAY_WIDTH-1:0]  delay_address,
   output logic [31:0]             delay_data,
 
-  output logic [COPIES-1:0]       job_start,
-  output job_t                    job [COPIES],
+  output logic                    job_start,
+  output job_t                    job,
   output logic                    jobs_idle,
 
   output logic                    work_valid,
@@ -339,9 +338,11 @@ module corr_sequencer
       read_pointer  <= '0;
       serving       <= 1'b0;
       service_count <= '0;
+      job_start     <= 1'b0;
     end else begin
       if (push_job && !queue_full) write_pointer <= write_pointer + 1'b1;
       if (pop) read_pointer <= read_pointer + 1'b1;
+      job_start <= pop;
       if (pop) begin
         serving       <= 1'b1;
         service_count <= '0;
@@ -350,17 +351,10 @@ module corr_sequencer
         else                                     service_count <= service_count + 1'b1;
       end
     end
+    if (pop) job <= queue[read_pointer[$clog2(JOB_DEPTH)-1:0]];
   end
 
-  // The job is registered once per lane, so each copy can sit by its lane
-  // instead of one register driving lanes spread over the die.
-  (* keep *) always_ff @(posedge clk)
-    for (int copy = 0; copy < COPIES; copy++) begin
-      job_start[copy] <= pop & ~rst;
-      if (pop) job[copy] <= queue[read_pointer[$clog2(JOB_DEPTH)-1:0]];
-    end
-
-  assign jobs_idle = queue_empty && !serving && !job_start[0];
+  assign jobs_idle = queue_empty && !serving && !job_start;
 
 `ifndef SYNTHESIS
   // ---------------------------------------------------------------- checks

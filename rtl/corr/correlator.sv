@@ -108,7 +108,7 @@ module correlator
   /* verilator lint_on UNUSEDSIGNAL */
   logic [31:0]            delay_write_data;
   logic                   queue_job_start;
-  job_t                   queue_job [1];
+  job_t                   queue_job;
   logic [LAG_LANES-1:0]   job_start;
   job_t                   job [LAG_LANES];
   logic                   jobs_idle;
@@ -116,7 +116,7 @@ module correlator
   work_t                  work;
   logic                   banks_busy;
 
-  corr_sequencer #(.GATES(GATES), .LAGS(LAGS), .COPIES(1)) sequencer (
+  corr_sequencer #(.GATES(GATES), .LAGS(LAGS)) sequencer (
     .clk           (acc_clk),
     .rst           (rst),
     .rec_valid     (record_valid),
@@ -165,7 +165,7 @@ module correlator
   for (genvar l = 0; l < LAG_LANES; l++) begin : job_copy
     (* keep *) always_ff @(posedge acc_clk) begin
       job_start[l] <= queue_job_start & ~rst;
-      job[l]       <= queue_job[0];
+      job[l]       <= queue_job;
     end
   end
 
@@ -246,7 +246,7 @@ module correlator
     for (int b = 0; b < BANKS; b++) transport_busy[b] = product_op[b].valid;
 
   always_ff @(posedge acc_clk)
-    drained <= jobs_idle && !queue_job_start && job_start == '0 && lane_busy == '0 && transport_busy == '0 &&
+    drained <= jobs_idle && job_start == '0 && lane_busy == '0 && transport_busy == '0 &&
                bank_busy == '0;
 
   corr_dump #(.GATES(GATES), .LAGS(LAGS), .RAMS(RAMS)) dump (
