@@ -44,6 +44,8 @@ expand: $(EXPANDED)/params.txt
 # receive clock on the link grid, and +word_step_ps puts the link clocks on a
 # grid of one bit, so that clocks share time steps.
 # The rate monitor is bound into tb_top, so the testbench itself is unchanged.
+# source.txt records the commit that the simulator was built from ("-dirty"
+# with uncommitted changes), which the report names: a run outlasts commits.
 # One thread is the default, because a short run with four threads took more
 # than ten times as long on a shared machine. Every link edge is a time step
 # of its own, and the threads most likely meet at each one.
@@ -54,6 +56,7 @@ $(BIN): $(TB) $(RTL) $(CELLS) $(ROOT)/rtl/files.f
 	  -MAKEFLAGS "OPT_FAST=-O3 OPT_GLOBAL=-O2" -Wall -Wno-fatal \
 	  -GVARIANT='"$(VARIANT)"' -GSECOND_SAMPLES=$(SECOND_SAMPLES) --Mdir $(dir $@) -o Vtb_top \
 	  $(TB) -f rtl/files.f $(CELLS)
+	cd $(ROOT) && git describe --always --abbrev=8 --dirty > $(dir $@)source.txt
 
 build: $(BIN)
 
@@ -69,6 +72,6 @@ run: $(BIN) $(EXPANDED)/params.txt
 	(cd $(ROOT)/model && python3 -m tarpon_model compare --case $(EXPANDED) --run $(RUN)) \
 	  > $(RUN)/compare.log 2>&1 || status=1; \
 	python3 $(ROOT)/tests/fulllength/check_rates.py --variant $(VARIANT) --case $(CASE) \
-	  --run $(RUN) --threads $(THREADS) > $(RUN)/report.txt || status=1; \
+	  --run $(RUN) --threads $(THREADS) --source $(dir $(BIN))source.txt > $(RUN)/report.txt || status=1; \
 	cat $(RUN)/report.txt; \
 	exit $$status

@@ -8,7 +8,6 @@ import argparse
 import operator
 import os
 import re
-import subprocess
 import sys
 
 COMPARE = {"==": operator.eq, "<=": operator.le, ">=": operator.ge, "<": operator.lt,
@@ -67,6 +66,8 @@ def main():
     parser.add_argument("--case", required=True)
     parser.add_argument("--run", required=True)
     parser.add_argument("--threads", default="")
+    parser.add_argument("--source", default="",
+                        help="file naming the commit that the simulator was built from")
     arguments = parser.parse_args()
     problems = []
     lines = []
@@ -125,11 +126,14 @@ def main():
         if name not in names:
             problems.append(f"rates.txt has unexpected {name}")
 
-    here = os.path.dirname(os.path.abspath(__file__))
-    commit = subprocess.run(["git", "rev-parse", "--short=8", "HEAD"], capture_output=True,
-                            text=True, cwd=here).stdout.strip()
+    # The simulator's own commit, written when it was built; the checkout may
+    # have moved on during a run of hours.
+    commit = ""
+    if arguments.source and os.path.exists(arguments.source):
+        with open(arguments.source) as handle:
+            commit = handle.read().strip()
     lines.append(f"Full-length run: variant {arguments.variant}, case {arguments.case}, "
-                 f"commit {commit or 'unknown'}")
+                 f"simulator built from commit {commit or 'unknown (no source record)'}")
     if simulated_ms is not None and wall_s is not None and cpu_s is not None:
         lines.append(f"simulated {simulated_ms:.3f} ms in {wall_s:.0f} s wall "
                      f"({wall_s / 3600:.2f} h) and {cpu_s:.0f} s CPU, threads {arguments.threads}, "
