@@ -118,6 +118,7 @@ What is met:
 | Netlist smoke test, planted fault | runs/2026-12-21-netlist-smoke.md, section 3: on commit 358fee7 a copy of the S netlist with one LUT of the lane 0 product inverted (INIT 16'hf03c to 16'h0fc3) fails the model comparison with 7,437 bins that differ, and the unchanged netlist of the same build passes |
 | Line coverage | `make coverage` in the release run (commit 4d6691c): all 40 runs of the 20 cases in S and L match the model, and 3,213 of 3,360 RTL lines are reached, 95.6 % against the bar of 90 % (runs/2026-12-21-line-coverage.md) |
 | Release run from a clean checkout | `make release` on commit 4d6691c (runs/2026-12-21-release.md): both variants on four seeds with their checks and bitstreams, shell check, coverage and four-state run pass their own checks; the seeds step fails on timing (known issues below), the netlist smoke step failed to build and passes on commit 5b7dd3d, and the full-length runs did not finish. Commit 4d6691c carries the tag v1.0. |
+| Full-length rate runs | `make fulllength` on the RTL of commit 2f3d589 (runs/2026-12-22-fulllength.md): S and L each simulated 1.29 s of board time with word-level link inputs in 3.8 h, matched the model in every bin (384 datagrams) and passed every rate figure (56 in S, 62 in L) |
 | Design review R15 to R19 fixed | doc/design_review.rst; cases beam_reset_pps (R16) and link_rejoin (R17), eth unit and model tests (R19) |
 
 What is open (known issues):
@@ -126,13 +127,13 @@ What is open (known issues):
 |-------|-------|
 | sys_clk closure | Not met with the other clocks: timing round 8 (commit 68b39b5) gives 92.4 to 127.8 MHz, met on S seed 4 only, where beam_clk gave 75.7; the worst path of four runs is the result slice's spare enable through the readout's valid and the framer's ready (runs/2026-12-22-timing-round8.md). Earlier rounds 4 to 7: runs/2026-12-21-floorplan.md, section 7 |
 | beam_clk closure | Not met. Timing round 8 (commit 68b39b5, runs/2026-12-22-timing-round8.md): 75.7 to 114.7 MHz on the eight runs (release run 94.0 to 106.0); best of any run 122.04 MHz (t7, commit 1bf2a22). The worst paths are single nets of 8 to 10 ns: the beam reset root with 46 loads, a time copy through a shared LUT, the pulse window test detouring round congestion at X96/Y44. A ninth round (section 4 of that record) gave no gain on seed 1 and failed two top-level cases, and is not in the design. |
-| link_sclk closure | met on 6 of the 8 release runs (S seed 3 misses by 2 %, L seed 2 by 5 %) and on 12 of the 16 runs of st and g (up to 6 % short), on the link control logic |
+| link_sclk closure | met on 6 of the 8 runs of timing round 8 (commit 68b39b5; L seed 1 misses by 3.4 %, L seed 2 by 1.8 %) and on 6 of the 8 release runs (S seed 3 misses by 2 %, L seed 2 by 5 %), on the link control logic |
 | Shell placement and routing carried locked into every build (R7, R14) | Placement is locked and checked (row above). Routing is not locked: with the shell's recorded wires bound, router2 of nextpnr 0.11 stops before its first iteration, because its reservation of the last free way into each sink, made for the bound shell nets, shuts off sinks of other nets (L seed 1 on commit 358fee7 stopped at a correlator RAM write enable; specification, section 8.3). Every build therefore routes the shell afresh, and the shell's clocks move with it: with one shell placement sys_clk ranged from 82.96 to 126.69 MHz. The record is of a shell that missed beam_clk and sys_clk, because no build has closed the shell (runs/2026-12-21-shell-lock.md). |
 | Floorplan regions | HeAP's legaliser cannot meet region strips (it searches around each cell's spread position), and two coarse regions did not route in either variant; flow/regions.py is kept and not used (runs/2026-12-21-floorplan.md, sections 1 and 3) |
 | Out-of-context timing | `make ooc` on commit bc50f70 (static placer): beam_unit 110.1/160, long_term 164.8/167 and eth_unit sys_clk 154.9/167 MHz miss their targets a third above their clocks, on routing-dominated paths (specification, section 10.5) |
 | I/O timing | no simulation checks setup and hold at the SDRAM IDDRX1F; the RGMII receive hold margin is 0.75 ns less the RXC clock insertion delay, which the timing data do not give |
 | Global clock skew | nextpnr gives every sink of a global network zero delay, so hold and crossing figures leave global skew out |
-| Full-length rate runs | Met on RTL of commit 2f3d589 (runs/2026-12-22-fulllength.md): S and L each simulated 1.29 s of board time with word-level link inputs in 3.8 h, matched the model in every bin and passed every rate figure; the SDRAM update of the second cycle used 3.207 of its 3.3 ms, and the case has one integration, so a second following integration is not shown. Not yet re-run on the RTL of commit 68b39b5 |
+| Full-length rate runs, what remains | not yet re-run on the RTL of commit 68b39b5; the case has one integration, so a second integration following the first is not shown; the SDRAM update of the second cycle used 3.207 of its 3.3 ms (runs/2026-12-22-fulllength.md) |
 | CI time | the twenty-minute aim is not met: CI on a clean clone of commit 68b39b5 took 2,507 s, most of it the top-level testbench's 40 cases |
 | Planted-fault coverage | `make pins` compares the generated constraints with flow/pinplan.py by default (it used to pass with its --check flag dropped), so a changed frequency on either side fails it; no check compares that table, or the PLL settings in the RTL, with the rates of the specification's clock plan (a changed PLL divider is left to the testbench's clock models to show) |
 | Testbench history | trigger_faults failed once, in both variants, on the units of an earlier commit: integration 0 carried a link 2 cause bit (0x64 against 0x60) while every bin matched. The R17 rule (link causes only inside windows) removes that charge, and link_rejoin covers it. rgmii_reset and reference_loss failed in S and L on the RTL of commit 43dde5e (no cause 9 for an rgmii_rxc reset; beam and acc up read 1 while their clocks were stopped), and both are fixed in rtl/top/tarpon_shell.sv (runs/2026-12-21-top-level-cases.md, sections 2 and 3). |

@@ -67,9 +67,9 @@ this machine, each on one thread, with the full-length case `integration`
 (SECOND_SAMPLES of 2,000,000, a 10 ms pulse period, all 128 elements at 2 MS/s
 on all four links, the 64-pulse code cycle, one integration of two cycles with
 the cycle-end dump and the SDRAM update). Both simulators were built at
-06:45 UTC from the RTL and testbench of commit 2f3d589, before the timing
-round of commit 68b39b5 changed the RTL; the reports of this run name commit
-68b39b5, because the report then took the commit of the checkout at its end.
+06:45 UTC, when the checkout was at commit 2f3d589, before commit 68b39b5
+(07:32 UTC) changed the RTL; the reports of this run name commit 68b39b5,
+because the report then took the commit of the checkout at its end.
 From this record on, the simulator build writes its own commit
 (source.txt beside the binary) and the report names that.
 
