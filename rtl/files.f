@@ -3,7 +3,7 @@ rtl/beam/beam_pkg.sv
 rtl/corr/corr_pkg.sv
 rtl/eth/eth_pkg.sv
 rtl/link/link_pkg.sv
-rtl/common/stream_slice.sv
+rtl/common/stream_credit.sv
 rtl/cdc/async_fifo.sv
 rtl/cdc/cdc_snapshot.sv
 rtl/cdc/pulse_sync.sv

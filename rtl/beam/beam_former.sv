@@ -145,12 +145,18 @@ module beam_former #(
     end
 
   // One copy of the index for each link's mismatch test, because the four
-  // tests sit by their frame stores on both sides of the die.
+  // tests sit by their frame stores on both sides of the die. The copies
+  // follow the job's index a cycle later with no enable: they change two
+  // cycles before the first test of a job and 15 cycles after the last test
+  // of the job before (32 elements in a job spacing of at least 48 cycles).
+  logic [20:0]            job_read_index;
   logic [LINKS-1:0][20:0] read_index;
 
+  always_ff @(posedge clk)
+    if (job_start) job_read_index <= job_index;
+
   (* keep *) always_ff @(posedge clk)
-    if (job_start)
-      for (int link = 0; link < LINKS; link++) read_index[link] <= job_index;
+    for (int link = 0; link < LINKS; link++) read_index[link] <= job_read_index;
 
   // Frame store data follows the address by two cycles and is registered here.
   logic [LINKS-1:0][31:0] arrive_sample;
@@ -169,9 +175,16 @@ module beam_former #(
     arrive_element   <= issue_element[1];
   end
 
-  always_ff @(posedge clk)
+  // The stream logic and the beam unit each take their own copy.
+  logic read_complete_out;
+
+  (* keep *) always_ff @(posedge clk)
     if (rst_read) read_complete <= 1'b0;
     else          read_complete <= arrive_valid && arrive_element == 5'd31;
+
+  (* keep *) always_ff @(posedge clk)
+    if (rst_read) read_complete_out <= 1'b0;
+    else          read_complete_out <= arrive_valid && arrive_element == 5'd31;
 
   // Each link's mismatch test sits by its frame store and takes its own copy
   // of the arrival valid and element, and its own reset copy, released in the
@@ -193,7 +206,7 @@ module beam_former #(
                           arrive_index[link] != 32'(read_index[link]);
   end
 
-  assign read_done     = read_complete;
+  assign read_done     = read_complete_out;
   assign read_mismatch = mismatch;
 
   // ================================================================ weight buffer select
@@ -254,13 +267,15 @@ module beam_former #(
   logic                   stream_half;
   logic [47:0]            stream_sample;
   logic [LINKS-1:0]       stream_mask;
+  logic [LINKS-1:0]       mask_next;
+  logic                   mask_load;
   logic [LINKS-1:0][5:0]  position;
   logic [LINKS-1:0]       bank_read;
   logic [LINKS-1:0][31:0] bank_data;
   logic [LINKS-1:0][31:0] bank_word;
   logic [LINKS-1:0]       bank_valid;
   logic [LINKS-1:0][4:0]  bank_position;
-  logic [1:0]             bank_rotation;
+  logic [STREAMS-1:0][1:0] bank_rotation;
 
   for (genvar link = 0; link < LINKS; link++) begin : banks
     (* ram_style = "block", no_rw_check *) logic [31:0] memory [64];
@@ -291,7 +306,6 @@ module beam_former #(
       position      <= '0;
       stream_half   <= read_half;
       stream_sample <= read_sample;
-      stream_mask   <= mismatch | ~read_included;
     end else if (stream_active) begin
       stream_cycle <= stream_cycle + 1'b1;
       rotation     <= rotation + 1'b1;
@@ -299,6 +313,16 @@ module beam_former #(
         if (bank_read[link]) position[link] <= position[link] + 1'b1;
       if (stream_cycle == 6'(STREAM_CYCLES - 1)) stream_active <= 1'b0;
     end
+
+  // The mask is formed beside each link's mismatch test and taken a cycle
+  // after read_complete, when the last test of the job has settled for a
+  // cycle. The masking first uses it a cycle after that, and the next job's
+  // tests start some 40 cycles later.
+  always_ff @(posedge clk) begin
+    mask_next <= mismatch | ~read_included;
+    mask_load <= read_complete & ~rst_stream;
+    if (mask_load) stream_mask <= mask_next;
+  end
 
   // ================================================================ streams and broadcast
   logic [1:0][LINKS-1:0]       read_valid;
@@ -316,7 +340,6 @@ module beam_former #(
   // Elements of an excluded link or a missing frame enter the lanes as zero.
   always_ff @(posedge clk) begin
     bank_valid    <= read_valid[1] & {LINKS{~rst_stream}};
-    bank_rotation <= read_rotation[1];
     bank_position <= read_position[1];
     for (int link = 0; link < LINKS; link++)
       masked[link] <= (read_valid[1][link] && !stream_mask[link]) ? bank_word[link] : '0;
@@ -330,9 +353,15 @@ module beam_former #(
   logic [STREAMS-1:0][1:0][31:0] stream_branch;
   logic [STREAMS-1:0][3:0][31:0] stream_twig;
 
+  // Each stream takes its own copy of the rotation, which selects among 128
+  // bits of words.
+  (* keep *) always_ff @(posedge clk)
+    for (int stream = 0; stream < STREAMS; stream++)
+      bank_rotation[stream] <= read_rotation[1];
+
   always_ff @(posedge clk)
     for (int stream = 0; stream < STREAMS; stream++)
-      stream_root[stream] <= masked[bank_rotation + 2'(stream)];
+      stream_root[stream] <= masked[bank_rotation[stream] + 2'(stream)];
 
   (* keep *) always_ff @(posedge clk)
     for (int stream = 0; stream < STREAMS; stream++)

@@ -405,10 +405,8 @@ module beam_pulse #(
       // Triggers are held only while pulses are being followed.
       if (state == TRIGGER_ACT)
         trigger_pending <= 1'b0;
-      if (trigger_valid && watching && (!trigger_pending || state == TRIGGER_ACT)) begin
+      if (trigger_valid && watching && (!trigger_pending || state == TRIGGER_ACT))
         trigger_pending <= 1'b1;
-        trigger_held    <= trigger_time;
-      end
       if (!watching)
         trigger_pending <= 1'b0;
 
@@ -417,5 +415,12 @@ module beam_pulse #(
       else if (state == LATE_ACT || !watching)
         check_due <= 1'b0;
     end
+
+  // The held time follows the stamp whenever no trigger waits, so its enable
+  // leaves out the trigger strobe and the watch states. The stamp changes
+  // with the strobe, and the value is read only while a trigger waits.
+  always_ff @(posedge clk)
+    if (!trigger_pending || state == TRIGGER_ACT)
+      trigger_held <= trigger_time;
 
 endmodule

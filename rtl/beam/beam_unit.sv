@@ -10,7 +10,7 @@ module beam_unit #(
   // Released synchronously. The pad synchronizers take it as asynchronous,
   // every other register here samples it.
   /* verilator lint_off SYNCASYNCNET */
-  input  wire                      beam_rst,
+  input  wire [1:0]                beam_rst,     // synchronizer copies: unit, former
   /* verilator lint_on SYNCASYNCNET */
   input  wire                      pps_in,
   input  wire                      trigger_in,
@@ -49,7 +49,7 @@ module beam_unit #(
   // beside their users, which span the die, so each takes a copy of its own.
   reset_fanout #(.COPIES(23)) resets (
     .clk    (beam_clk),
-    .rst    (beam_rst),
+    .rst    (beam_rst[0]),
     .copies ({rst_front, rst_timebase, rst_pulse, rst_health, rst_record, rst_health_bank,
               rst_time_copy})
   );
@@ -199,7 +199,7 @@ module beam_unit #(
   // The former makes its own reset copies, released with these.
   beam_former #(.SECOND_SAMPLES(SECOND_SAMPLES)) former (
     .clk                 (beam_clk),
-    .rst                 (beam_rst),
+    .rst                 (beam_rst[1]),
     .sample_start        (sample_start),
     .time_valid          (time_valid),
     .now                 (now_former),

@@ -438,8 +438,12 @@ module register_file
   logic [3:0]  read_index;
   source_t     source_0;
 
-  always_ff @(posedge clk) begin
+  // Kept, so that synthesis does not merge it into the power RAM read
+  // addresses, which take the same bits beside the beam unit.
+  (* keep *) always_ff @(posedge clk)
     read_index <= read_address[3:0];
+
+  always_ff @(posedge clk) begin
     case (request_block)
       BLOCK_IDENTIFIER: source_0 <= WORD_IDENTIFIER;
       BLOCK_CONTROL:

@@ -152,11 +152,14 @@ module tarpon_shell #(
     .phy_reset_n        (phy_reset_n)
   );
 
-  logic beam_rst;
-  logic sys_rst;
-  logic sys_rst_root;
+  logic [2:0] beam_rst;
+  logic       sys_rst;
+  logic       sys_rst_root;
+  logic       sys_rst_side;
 
-  reset_sync beam_reset (.clk(beam_clk), .rst_async(beam_rst_async), .rst(beam_rst));
+  // The last synchronizer stage is built three times (shell, beam unit,
+  // beamformer), so no single register reaches every chain head on the die.
+  reset_sync #(.COPIES(3)) beam_reset (.clk(beam_clk), .rst_async(beam_rst_async), .rst(beam_rst));
 
   // beam_rst reaches the whole die, so its consumers outside the beam unit take
   // copies from reset_fanout, released in the same cycle as those inside it.
@@ -166,11 +169,12 @@ module tarpon_shell #(
 
   reset_fanout #(.COPIES(6)) beam_resets (
     .clk    (beam_clk),
-    .rst    (beam_rst),
+    .rst    (beam_rst[0]),
     .copies ({beam_rst_store, beam_rst_cfg, beam_rst_status})
   );
   reset_sync acc_reset  (.clk(acc_clk),  .rst_async(acc_rst_async),  .rst(acc_rst));
-  reset_sync sys_reset  (.clk(sys_clk),  .rst_async(sys_rst_async),  .rst(sys_rst_root));
+  reset_sync #(.COPIES(2)) sys_reset (.clk(sys_clk), .rst_async(sys_rst_async),
+                                      .rst({sys_rst_side, sys_rst_root}));
 
   // sys_clk logic spans the Ethernet side, the long-term accumulator side and
   // the middle of the die, so every group takes its own copy of the reset.
@@ -178,17 +182,24 @@ module tarpon_shell #(
   logic sys_rst_lta;
   logic sys_rst_dump;
   logic sys_rst_status;
-  logic sys_rst_cross;
+  logic [5:0] sys_rst_cross;
   logic sys_rst_sync;
   logic sys_rst_result;
   logic sys_rst_cause;
   logic sys_rst_board;
 
-  reset_fanout #(.COPIES(10)) sys_resets (
+  // The crossings take one copy each: they sit by the links at both edges of
+  // the die and by the beam unit.
+  reset_fanout #(.COPIES(6)) sys_resets (
     .clk    (sys_clk),
     .rst    (sys_rst_root),
-    .copies ({sys_rst_eth, sys_rst_lta, sys_rst_dump, sys_rst_status, sys_rst_cross,
-              sys_rst_sync, sys_rst_result, sys_rst_cause, sys_rst_board, sys_rst})
+    .copies ({sys_rst_eth, sys_rst_status, sys_rst_sync, sys_rst_result, sys_rst_board, sys_rst})
+  );
+
+  reset_fanout #(.COPIES(9)) sys_side_resets (
+    .clk    (sys_clk),
+    .rst    (sys_rst_side),
+    .copies ({sys_rst_lta, sys_rst_dump, sys_rst_cross, sys_rst_cause})
   );
 
   // ---------------------------------------------------------------- configuration to beam_clk
@@ -198,7 +209,7 @@ module tarpon_shell #(
 
   cdc_snapshot #(.WIDTH($bits(run_cfg_t))) cfg_crossing (
     .src_clk    (sys_clk),
-    .src_rst    (sys_rst_cross),
+    .src_rst    (sys_rst_cross[4]),
     .src_data   (cfg_sys),
     .dst_clk    (beam_clk),
     .dst_rst    (beam_rst_cfg),
@@ -243,7 +254,7 @@ module tarpon_shell #(
       .src_rst    (link_rst),
       .src_data   (link_status_link[l]),
       .dst_clk    (sys_clk),
-      .dst_rst    (sys_rst_cross),
+      .dst_rst    (sys_rst_cross[l]),
       .dst_data   (link_status_sys[l]),
       .dst_valid  (link_status_valid[l]),
       .dst_update ()
@@ -265,7 +276,7 @@ module tarpon_shell #(
 
   beam_unit #(.SECOND_SAMPLES(SECOND_SAMPLES)) beam (
     .beam_clk      (beam_clk),
-    .beam_rst      (beam_rst),
+    .beam_rst      (beam_rst[2:1]),
     .pps_in        (pps_in),
     .trigger_in    (trigger_in),
     .cfg           (cfg_beam),
@@ -293,7 +304,7 @@ module tarpon_shell #(
     .src_rst    (beam_rst_status),
     .src_data   (beam_status_beam),
     .dst_clk    (sys_clk),
-    .dst_rst    (sys_rst_cross),
+    .dst_rst    (sys_rst_cross[5]),
     .dst_data   (beam_status_sys),
     .dst_valid  (beam_status_valid),
     .dst_update ()
@@ -480,8 +491,8 @@ module tarpon_shell #(
   logic [15:0]  res_cycles;
   logic [15:0]  res_causes;
 
-  // Results cross the die from the long-term accumulator to the framer
-  // through a registered stage in each direction.
+  // Results cross the die from the long-term accumulator to the framer on
+  // credits, so that no decision at either end waits on a net from the other.
   localparam int RESULT_BITS = 128 + 16 + 1 + 16 + 48 + 16 + 16;
 
   logic         frame_valid;
@@ -494,7 +505,7 @@ module tarpon_shell #(
   logic [15:0]  frame_cycles;
   logic [15:0]  frame_causes;
 
-  stream_slice #(.WIDTH(RESULT_BITS)) result_slice (
+  stream_credit #(.WIDTH(RESULT_BITS), .STAGES(2), .DEPTH(2)) result_path (
     .clk       (sys_clk),
     .rst       (sys_rst_result),
     .in_valid  (res_valid),

@@ -79,7 +79,7 @@ module tb_fourstate;
   // ---------------------------------------------------------------- domain resets
   // Synchronized resets of the domains whose clocks run here. The link domains
   // stay in reset while their clocks are idle.
-  wire [4:0] domain_reset = {dut.\shell.osc_rst , dut.\shell.sys_rst_root , dut.\shell.beam_rst ,
+  wire [4:0] domain_reset = {dut.\shell.osc_rst , dut.\shell.sys_rst_root , dut.\shell.beam_rst [0],
                              dut.\shell.acc_rst , dut.\shell.eth.receive_pins.rxc_rst };
 
   initial begin

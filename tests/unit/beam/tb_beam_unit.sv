@@ -35,7 +35,7 @@ module tb_beam_unit;
   always @(posedge beam_clk) cycle <= cycle + 1;
 
   // ---------------------------------------------------------------- unit under test
-  logic               beam_rst = 1'b1;
+  logic [1:0]         beam_rst = '1;
   logic               pps_in = 1'b0;
   logic               trigger_in = 1'b0;
   run_cfg_t           cfg;
@@ -452,12 +452,12 @@ module tb_beam_unit;
   // copy invalid with it.
   task automatic beam_reset(int length);
     @(negedge beam_clk);
-    beam_rst  = 1'b1;
+    beam_rst  = '1;
     cfg_valid = 1'b0;
     rec_ready = 1'b0;
     gap_allowed = 1;
     repeat (length) @(negedge beam_clk);
-    beam_rst = 1'b0;
+    beam_rst = '0;
     @(negedge beam_clk);
     rec_ready = 1'b1;
     repeat (20) @(negedge beam_clk);
@@ -645,13 +645,13 @@ module tb_beam_unit;
 
   task automatic beam_reset_with_write(int length);
     @(negedge beam_clk);
-    beam_rst    = 1'b1;
+    beam_rst    = '1;
     cfg_valid   = 1'b0;
     rec_ready   = 1'b0;
     gap_allowed = 1;
     write_weight(1, 3, 77, weights[(8 + 3) * 128 + 77] ^ 32'h00FF_00FF);
     repeat (length) @(negedge beam_clk);
-    beam_rst = 1'b0;
+    beam_rst = '0;
     @(posedge sys_clk);
     if (!planted("first_write")) begin
       weight_we   = 1'b1;
@@ -699,7 +699,7 @@ module tb_beam_unit;
     write_weights(0, 0);
     write_weights(1, 0);
     @(negedge beam_clk);
-    beam_rst = 1'b0;
+    beam_rst = '0;
     @(negedge beam_clk);
     rec_ready = 1'b1;
     repeat (20) @(negedge beam_clk);

@@ -1,0 +1,133 @@
+// ============================================================================
+// stream_credit.sv
+// Valid/ready stream carried over a distance by credits
+// ============================================================================
+
+// A stream whose producer and consumer sit far apart on the die. Each end
+// decides from its own registers alone: the source end holds one credit for
+// each word that the sink end can still take, and accepts a word only while
+// it has a credit; the word then travels STAGES plain registers (no enable,
+// no reset on the data) to a buffer of DEPTH words at the sink end, and each
+// word that the consumer takes sends a credit back through STAGES registers.
+// So no net between the ends feeds a decision or an enable: each is a 1:1
+// register-to-register hop that the placer can spread over the distance.
+//
+// The buffer never overflows, because a word is sent only against a credit
+// and a credit comes back only after a word has left the buffer. Words keep
+// their order and none is lost or repeated. With credits in flight the source
+// can send a word every cycle as long as DEPTH is at least the round trip,
+// 2 * STAGES + 2 cycles; a smaller DEPTH limits the rate to DEPTH words per
+// round trip, which is enough for a source that sends one word in several
+// cycles (the result readout sends one bin in nine cycles at most).
+//
+// A reset clears both ends, the words in flight and the credits in flight
+// together; it must reach both ends in the same cycle. in_ready is low during
+// the reset and for one cycle after it, while the credit is filled.
+module stream_credit #(
+  parameter int WIDTH  = 8,
+  parameter int STAGES = 2,
+  parameter int DEPTH  = 2
+) (
+  input  wire              clk,
+  input  wire              rst,
+
+  input  wire              in_valid,
+  output logic             in_ready,
+  input  wire  [WIDTH-1:0] in_data,
+
+  output logic             out_valid,
+  input  wire              out_ready,
+  output logic [WIDTH-1:0] out_data
+);
+
+  localparam int CW = $clog2(DEPTH + 1);
+  localparam int PW = (DEPTH > 1) ? $clog2(DEPTH) : 1;
+
+  // ---------------------------------------------------------------- source end
+  logic [CW-1:0] credits;
+  logic          filled;
+  logic          take;
+  logic          credit_back;
+
+  assign in_ready = (credits != '0);
+  assign take     = in_valid & in_ready;
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      credits <= '0;
+      filled  <= 1'b0;
+    end else if (!filled) begin
+      credits <= CW'(DEPTH);
+      filled  <= 1'b1;
+    end else begin
+      case ({take, credit_back})
+        2'b10:   credits <= credits - 1'b1;
+        2'b01:   credits <= credits + 1'b1;
+        default: ;
+      endcase
+    end
+
+  // ---------------------------------------------------------------- forward hops
+  logic [STAGES:1]            hop_valid;
+  logic [STAGES:1][WIDTH-1:0] hop_data;
+
+  always_ff @(posedge clk) begin
+    hop_valid[1] <= take & ~rst;
+    hop_data[1]  <= in_data;
+  end
+
+  for (genvar s = 1; s < STAGES; s++) begin : forward
+    always_ff @(posedge clk) begin
+      hop_valid[s + 1] <= hop_valid[s] & ~rst;
+      hop_data[s + 1]  <= hop_data[s];
+    end
+  end
+
+  // ---------------------------------------------------------------- sink end
+  logic [DEPTH-1:0][WIDTH-1:0] entry;
+  logic [PW-1:0]               write_slot;
+  logic [PW-1:0]               read_slot;
+  logic [CW-1:0]               held;
+  logic                        arrive;
+  logic                        leave;
+
+  assign arrive    = hop_valid[STAGES];
+  assign leave     = out_valid & out_ready;
+  assign out_valid = (held != '0);
+  assign out_data  = entry[read_slot];
+
+  // The enable of an entry comes from registers at the sink end only.
+  for (genvar e = 0; e < DEPTH; e++) begin : slot
+    always_ff @(posedge clk)
+      if (arrive && write_slot == PW'(e)) entry[e] <= hop_data[STAGES];
+  end
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      write_slot <= '0;
+      read_slot  <= '0;
+      held       <= '0;
+    end else begin
+      if (arrive) write_slot <= (write_slot == PW'(DEPTH - 1)) ? '0 : write_slot + 1'b1;
+      if (leave)  read_slot  <= (read_slot  == PW'(DEPTH - 1)) ? '0 : read_slot  + 1'b1;
+      case ({arrive, leave})
+        2'b10:   held <= held + 1'b1;
+        2'b01:   held <= held - 1'b1;
+        default: ;
+      endcase
+    end
+
+  // ---------------------------------------------------------------- credit hops
+  logic [STAGES:1] hop_credit;
+
+  assign credit_back = hop_credit[STAGES];
+
+  always_ff @(posedge clk)
+    hop_credit[1] <= leave & ~rst;
+
+  for (genvar s = 1; s < STAGES; s++) begin : backward
+    always_ff @(posedge clk)
+      hop_credit[s + 1] <= hop_credit[s] & ~rst;
+  end
+
+endmodule
