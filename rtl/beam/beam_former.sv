@@ -91,6 +91,17 @@ module beam_former #(
 
   assign job_index = (index >= 21'(LAG)) ? index - 21'(LAG) : index + 21'(SECOND_SAMPLES - LAG);
 
+  // The frame store address copies take the job start from copies of their
+  // own, decided from the same terms.
+  logic [LINKS-1:0] job_start_link;
+
+  for (genvar link = 0; link < LINKS; link++) begin : job_copy
+    (* keep *) always_ff @(posedge clk)
+      if (rst_link[link]) job_start_link[link] <= 1'b0;
+      else                job_start_link[link] <= sample_start & time_valid &
+                                                  (since_job >= 6'(JOB_SPACING - 2));
+  end
+
   // ================================================================ frame store read
   logic        read_active;
   logic        read_half;
@@ -126,7 +137,7 @@ module beam_former #(
       if (rst_link[link]) begin
         slot_copy    <= '0;
         element_copy <= '0;
-      end else if (job_start) begin
+      end else if (job_start_link[link]) begin
         slot_copy    <= now[3:0] ^ 4'(LAG);
         element_copy <= '0;
       end else if (read_active) begin

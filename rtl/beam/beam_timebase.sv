@@ -47,12 +47,12 @@ module beam_timebase #(
   // flip-flops off the decision logic.
   logic [5:0]  phase_count;
   logic [5:0]  start_count;
-  logic        step;
   logic        wrap;
   logic        realign;
   logic        realign_upper;
   logic        load;
   logic        load_ready;
+  logic        load_done;
   logic [47:0] load_product;
 
   assign start_count  = (prescaler_phase == 6'd0 || prescaler_phase >= 6'(CYCLES)) ?
@@ -66,12 +66,10 @@ module beam_timebase #(
     if (rst) begin
       phase_count   <= '0;
       index         <= '0;
-      step          <= 1'b0;
       wrap          <= 1'b0;
       realign       <= 1'b0;
       realign_upper <= 1'b0;
     end else begin
-      step    <= 1'b0;
       wrap    <= 1'b0;
       realign <= 1'b0;
       if (pps_edge) begin
@@ -86,7 +84,6 @@ module beam_timebase #(
           wrap  <= 1'b1;
         end else begin
           index <= index + 1'b1;
-          step  <= 1'b1;
         end
       end else begin
         phase_count <= phase_count + 1'b1;
@@ -120,15 +117,36 @@ module beam_timebase #(
   // The sample time is kept in three identical counters, one for the trigger
   // stamp here and one for each of the pulse unit and the former. Each follows
   // its own loads, to keep the count's carry chain short.
+  // Each counter also takes its own copies of the strobes, decided from the
+  // same terms as wrap, realign and load above, so that no strobe
+  // register drives the selects of all three.
   logic [2:0][47:0] time_copy;
+  logic [2:0]       copy_step;
+  logic [2:0]       copy_wrap;
+  logic [2:0]       copy_realign;
+  logic [2:0]       copy_upper;
+  logic [2:0]       copy_load;
+  logic             strobe_due;
+
+  assign strobe_due = ~rst & ~pps_edge & (phase_count == 6'(CYCLES - 1));
 
   for (genvar c = 0; c < 3; c++) begin : time_count
+    (* keep *) always_ff @(posedge clk) begin
+      copy_step[c]    <= strobe_due & (index != LAST_INDEX);
+      copy_wrap[c]    <= strobe_due & (index == LAST_INDEX);
+      copy_realign[c] <= ~rst & pps_edge;
+      copy_load[c]    <= ~rst & ~pps_edge & ~load_done & load_ready &
+                         (phase_count != 6'(CYCLES - 1));
+      if (rst)           copy_upper[c] <= 1'b0;
+      else if (pps_edge) copy_upper[c] <= (index >= HALF_INDEX);
+    end
+
     (* keep *) always_ff @(posedge clk)
-      if (copy_rst[c])        time_copy[c] <= '0;
-      else if (realign)       time_copy[c] <= realign_upper ? second_next : second_base;
-      else if (load)          time_copy[c] <= load_sum;
-      else if (wrap)          time_copy[c] <= second_next;
-      else if (step)          time_copy[c] <= time_copy[c] + 1'b1;
+      if (copy_rst[c])          time_copy[c] <= '0;
+      else if (copy_realign[c]) time_copy[c] <= copy_upper[c] ? second_next : second_base;
+      else if (copy_load[c])    time_copy[c] <= load_sum;
+      else if (copy_wrap[c])    time_copy[c] <= second_next;
+      else if (copy_step[c])    time_copy[c] <= time_copy[c] + 1'b1;
   end
 
   assign trigger_now = time_copy[0];
@@ -143,7 +161,6 @@ module beam_timebase #(
   // ---------------------------------------------------------------- second number from sys
   logic [9:0] load_countdown;
   logic       load_start;
-  logic       load_done;
 
   beam_multiply #(.FACTOR(SECOND_SAMPLES)) second_scale (
     .clk         (clk),

@@ -130,20 +130,38 @@ module frame_receive
   logic [11:0] ip_frame_bytes;
   logic [15:0] payload_length;
 
+  // The address compares take two steps, a byte at a time and then the
+  // whole address; the header has long been complete when they are used.
+  logic [5:0] mac_bytes_board;
+  logic [5:0] mac_bytes_broadcast;
+  logic [3:0] arp_bytes_board;
+  logic [3:0] ip_bytes_board;
+
   always_ff @(posedge clk) begin
-    to_board      <= dest_mac == board_mac;
-    to_broadcast  <= dest_mac == 48'hFFFF_FFFF_FFFF;
+    for (int k = 0; k < 6; k++) begin
+      mac_bytes_board[k]     <= dest_mac[8 * k +: 8] == board_mac[8 * k +: 8];
+      mac_bytes_broadcast[k] <= dest_mac[8 * k +: 8] == 8'hFF;
+    end
+    for (int k = 0; k < 4; k++) begin
+      arp_bytes_board[k] <= octet(41 - k) == board_ip[8 * k +: 8];
+      ip_bytes_board[k]  <= octet(33 - k) == board_ip[8 * k +: 8];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    to_board      <= &mac_bytes_board;
+    to_broadcast  <= &mac_bytes_broadcast;
     arp_shape     <= ethertype == ETHERTYPE_ARP
                      && {octet(14), octet(15)} == 16'h0001
                      && {octet(16), octet(17)} == ETHERTYPE_IPV4
                      && {octet(18), octet(19)} == 16'h0604
                      && {octet(20), octet(21)} == 16'h0001;
-    arp_for_board <= {octet(38), octet(39), octet(40), octet(41)} == board_ip;
+    arp_for_board <= &arp_bytes_board;
     ip_shape      <= ethertype == ETHERTYPE_IPV4
                      && octet(14) == 8'h45
                      && (octet(20) & 8'h3F) == 8'h00 && octet(21) == 8'h00
                      && octet(23) == IP_PROTO_UDP;
-    ip_for_board  <= {octet(30), octet(31), octet(32), octet(33)} == board_ip;
+    ip_for_board  <= &ip_bytes_board;
     udp_to_port   <= {octet(36), octet(37)} == REQUEST_PORT;
     udp_fits      <= udp_length >= 16'd8 && {1'b0, udp_length} + 17'd20 <= {1'b0, ip_length};
     ip_frame_bytes <= ip_length[11:0] + 12'd18;

@@ -71,28 +71,36 @@ module link_align
   logic        training;
 
   // ---------------------------------------------------------------- per-lane frame checks
-  // The lane results are registered once before anything acts on them.
+  // The lane results are registered once before anything acts on them, and
+  // the verdicts on each lane and on the whole frame are formed in the same
+  // register stage, so the state logic starts from them.
   logic [4:0] frame_end;
   logic [4:0] sync_good;
   logic [4:0] crc_good;
+  logic [4:0] lane_good;
+  logic       frame_whole;
+  logic       frame_bad;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      frame_end <= '0;
-      sync_good <= '0;
-      crc_good  <= '0;
+      frame_end   <= '0;
+      sync_good   <= '0;
+      crc_good    <= '0;
+      lane_good   <= '0;
+      frame_whole <= 1'b0;
+      frame_bad   <= 1'b1;
     end else begin
-      frame_end <= lane_frame_end;
-      sync_good <= lane_sync_good;
-      crc_good  <= lane_crc_good;
+      frame_end   <= lane_frame_end;
+      sync_good   <= lane_sync_good;
+      crc_good    <= lane_crc_good;
+      lane_good   <= lane_frame_end & lane_sync_good & lane_crc_good;
+      frame_whole <= &lane_frame_end && &lane_sync_good && &lane_crc_good;
+      frame_bad   <= !(&lane_frame_end && &lane_sync_good && &lane_crc_good);
     end
 
-  logic [4:0]      lane_good;
   logic [4:0][1:0] good_run;
   logic [4:0]      passed;
   logic [4:0]      tap_passed;
-
-  assign lane_good = frame_end & sync_good & crc_good;
   assign training  = state == SWEEP_SETTLE || state == SWEEP_MEASURE ||
                      state == SWEEP_STEP || state == WORD_HUNT;
 
@@ -128,7 +136,6 @@ module link_align
   logic       window_write;
   logic [5:0] window_address;
   logic [3:0] window_data;
-  logic       frame_bad;
   logic       old_bad;
   logic       counted;
   logic       counted_bad;
@@ -145,7 +152,6 @@ module link_align
 
   assign window_word = window[window_frame[7:2]];
   assign old_bad     = window_word[window_frame[1:0]];
-  assign frame_bad   = !(&frame_end && &sync_good && &crc_good);
 
   always_comb begin
     window_write   = 1'b0;
@@ -387,7 +393,7 @@ module link_align
         // judged is one that ends more than a frame and eight cycles after it.
         VERIFY:
           if (frame_end[0] && timer >= 12'(FRAME_NIBBLES + 8)) begin
-            if (&frame_end && !frame_bad) begin
+            if (frame_whole) begin
               locked       <= 1'b1;
               window_count <= '0;
               sync_misses  <= '0;
