@@ -572,18 +572,36 @@ module beam_former #(
   logic                   saturated_re, saturated_im;
   logic [15:0]            clipped_re, clipped_im;
 
+  // Each beam's turn is a register of its own, one-hot and in step with
+  // readout_beam, so that the select of some three hundred bits is not one
+  // counter's fan-out. A word outside the readout is zero.
+  logic [BEAMS-1:0]        turn;
+  logic signed [SUM_TOP:0] chosen_re, chosen_im;
+
+  (* keep *) always_ff @(posedge clk)
+    turn <= {turn[BEAMS-2:0], readout_start} & {BEAMS{~rst_readout}};
+
+  always_comb begin
+    chosen_re = '0;
+    chosen_im = '0;
+    for (int beam = 0; beam < BEAMS; beam++) begin
+      chosen_re = chosen_re | (hold_re[beam] & {SUM_BITS{turn[beam]}});
+      chosen_im = chosen_im | (hold_im[beam] & {SUM_BITS{turn[beam]}});
+    end
+  end
+
   always_ff @(posedge clk) begin
     pick_valid <= readout_active & ~rst_readout;
     pick_beam  <= readout_beam;
-    pick_re    <= hold_re[readout_beam];
-    pick_im    <= hold_im[readout_beam];
+    pick_re    <= chosen_re;
+    pick_im    <= chosen_im;
   end
 
   // A second copy of each sum feeds the rounding decision, so the shifter
   // keeps its own fan-out.
   (* keep *) always_ff @(posedge clk) begin
-    tail_re <= hold_re[readout_beam];
-    tail_im <= hold_im[readout_beam];
+    tail_re <= chosen_re;
+    tail_im <= chosen_im;
   end
 
   // Round half to even: up when the dropped bits exceed one half, or equal it

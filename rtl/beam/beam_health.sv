@@ -47,11 +47,19 @@ module beam_health (
   // Each counter takes its own reset copy: the saturation counters sit by the
   // readout and the missing-frame counters by the frame store reads, on
   // opposite sides of the die.
+  // The readout words come from the far side of the beamformer, so each
+  // counter first registers its own event; the count follows a cycle later.
+  logic [7:0] saturated_word;
+
+  always_ff @(posedge clk)
+    for (int beam = 0; beam < 8; beam++)
+      saturated_word[beam] <= ~rst[beam] & word_valid & word_saturated & (word_beam == 3'(beam));
+
   always_ff @(posedge clk)
     for (int beam = 0; beam < 8; beam++)
       if (rst[beam])
         saturation[beam] <= '0;
-      else if (word_valid && word_saturated && word_beam == 3'(beam))
+      else if (saturated_word[beam])
         saturation[beam] <= saturation[beam] + 1'b1;
 
   always_ff @(posedge clk)

@@ -338,8 +338,10 @@ module register_file
   end
 
   // ---------------------------------------------------------------- reads
-  // Four stages: source block, word selects, selected words, then the merge
-  // with the element power RAM, whose data comes two cycles after power_addr.
+  // Five stages: source block, a copy of it for each leaf, word selects,
+  // selected words, then the merge with the element power RAM, whose data
+  // comes two cycles after power_addr. The leaves sit by their status words
+  // across the die, so each takes its own copy of the source and index.
   assign power_addr = read_address;
 
   logic [31:0] status_word;
@@ -518,18 +520,26 @@ module register_file
   endfunction
 
   // selects and selected words
+  logic                    read_valid_leaf;
   logic                    read_valid_1;
+  logic [LEAVES-1:0]       leaf_hit;
+  logic [LEAVES-1:0][2:0]  leaf_index;
   logic [LEAVES-1:0][7:0]  entry_select;
+  logic                    power_leaf;
   logic                    power_1;
   logic                    read_valid_2;
   logic [LEAVES-1:0][31:0] leaf;
   logic [LEAVES:0][31:0]   merged;
 
   for (genvar k = 0; k < LEAVES; k++) begin : leaf_pick
+    (* keep *) always_ff @(posedge clk) begin
+      leaf_hit[k]   <= source_0 == leaf_source(k) && read_index[3] == leaf_upper(k);
+      leaf_index[k] <= read_index[2:0];
+    end
+
     for (genvar e = 0; e < 8; e++) begin : entry_pick
       always_ff @(posedge clk)
-        entry_select[k][e] <= source_0 == leaf_source(k) && read_index[3] == leaf_upper(k)
-                              && read_index[2:0] == 3'(e);
+        entry_select[k][e] <= leaf_hit[k] && leaf_index[k] == 3'(e);
     end
 
     always_ff @(posedge clk)
@@ -549,25 +559,30 @@ module register_file
 
   logic        power_2;
   logic [31:0] power_word;
+  logic [31:0] power_word_1;
 
   always_ff @(posedge clk) begin
-    power_1    <= source_0 == WORD_POWER;
-    power_2    <= power_1;
-    power_word <= power_data;
+    power_leaf   <= source_0 == WORD_POWER;
+    power_1      <= power_leaf;
+    power_2      <= power_1;
+    power_word   <= power_data;
+    power_word_1 <= power_word;
   end
 
   always_ff @(posedge clk)
-    read_data <= power_2 ? power_word : merged[LEAVES];
+    read_data <= power_2 ? power_word_1 : merged[LEAVES];
 
   always_ff @(posedge clk)
     if (rst) begin
       read_valid_0    <= 1'b0;
+      read_valid_leaf <= 1'b0;
       read_valid_1    <= 1'b0;
       read_valid_2    <= 1'b0;
       read_data_valid <= 1'b0;
     end else begin
       read_valid_0    <= read_valid;
-      read_valid_1    <= read_valid_0;
+      read_valid_leaf <= read_valid_0;
+      read_valid_1    <= read_valid_leaf;
       read_valid_2    <= read_valid_1;
       read_data_valid <= read_valid_2;
     end
