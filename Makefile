@@ -115,17 +115,17 @@ LOCK_HOOKS := $(if $(SHELL_LOCK),$(foreach hook,pre-pack pre-place pre-route pos
 
 fullsize: $(BUILD)/$(VARIANT)/tarpon.json
 	mkdir -p $(FULL)
-	rm -rf $(FULL)/crossings.txt $(FULL)/wide_nets.txt $(FULL)/shell_record $(FULL)/shell_lock.txt $(FULL)/shell_lock.failed
+	rm -rf $(FULL)/crossings.txt $(FULL)/wide_nets.txt $(FULL)/slack.txt $(FULL)/shell_record $(FULL)/shell_lock.txt $(FULL)/shell_lock.failed
 	GLOBALS_REPORT=$(FULL)/globals.txt HARDBLOCKS_REPORT=$(FULL)/hardblocks.txt \
 	PLACEMENT_PNG=$(FULL)/placement.png CONGESTION_PNG=$(FULL)/congestion.png \
 	CONGESTION_REPORT=$(FULL)/congestion.txt CROSSINGS_REPORT=$(FULL)/crossings.txt \
-	WIDE_NETS_REPORT=$(FULL)/wide_nets.txt \
+	WIDE_NETS_REPORT=$(FULL)/wide_nets.txt SLACK_REPORT=$(FULL)/slack.txt \
 	SHELL_LOCK_MODE=$(SHELL_LOCK) SHELL_LOCK_DIR=$(LOCK_DIR) SHELL_LOCK_OUT=$(FULL)/shell_record \
 	nextpnr-ecp5 --85k --package CABGA554 --speed 8 --lpf constraints/tarpon.lpf \
 	  --json $< --placer $(PLACER) --router $(ROUTER) --seed $(SEED) $(PNR_OPTS) \
 	  $(if $(HARDBLOCKS),--pre-place $(HARDBLOCKS)) --pre-place flow/check_globals.py \
 	  $(if $(REGIONS),--pre-place $(REGIONS)) $(LOCK_HOOKS) \
-	  --pre-route flow/placement.py --post-route flow/wide_nets.py --post-route flow/check_crossings.py \
+	  --pre-route flow/placement.py --post-route flow/wide_nets.py --post-route flow/slack_list.py --post-route flow/check_crossings.py \
 	  --report $(FULL)/report.json --detailed-timing-report \
 	  --textcfg $(FULL)/tarpon.config -l $(FULL)/nextpnr.log || true
 	test -f $(FULL)/tarpon.config && ecppack --compress $(FULL)/tarpon.config $(FULL)/tarpon.bit || true
