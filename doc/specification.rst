@@ -283,15 +283,20 @@ A domain reset is charged as cause 9 to the integration in progress. A reset
 of beam_clk or acc_clk also loses the cycle in progress, which the long-term
 accumulator detects (section 5.6).
 
-Each domain reset leaves its reset synchronizer on one register and reaches
-the units through copies (``reset_fanout``): each copy is a chain of two
-registers, and only the first register of each chain takes the domain reset.
+Each domain reset leaves its reset synchronizer and reaches the units through
+copies (``reset_fanout``): each copy is a chain of two registers, and only the
+first register of each chain takes the domain reset. In beam_clk the last
+synchronizer stage is built three times (for the shell's copies, the beam
+unit's and the beamformer's) and in sys_clk twice (Ethernet side and
+long-term accumulator side), every one released on the same edge, so that no
+single register drives every chain head on the die.
 The second takes its asynchronous reset from the first, so the assertion
 ripples through without a clock and every copy is released two cycles after
 the synchronizer, together. The domain reset net then has one load per copy,
 and each hop of a chain is a path of its own that the placer can shorten. A
 snapshot crossing gives every 64 bits of its destination word their own reset
-register and load enable in the same way (section 2.4).
+register and load enable in the same way (section 2.4), and in sys_clk each
+snapshot crossing takes a reset copy of its own.
 
 3.2 Ports in Reset
 ------------------
@@ -1214,6 +1219,14 @@ All signals between the shell and the correlator region are registered on
 both sides. The one exception is acc_rst, which also stops the correlator's
 dump output directly, so that no dump word leaves after the reset is
 asserted.
+
+The result words cross some 35 columns from the long-term accumulator to the
+framer on credits (``stream_credit``). The readout sends a bin only against
+a credit, the bin passes two registers without an enable into a buffer of
+two bins beside the framer, and every bin that the framer takes returns a
+credit through two registers, so no decision at either end waits on a net
+from the other. The round trip is six cycles and the readout sends at most
+one bin in nine cycles, so two credits never hold it back.
 
 8.3 Shell
 ---------
