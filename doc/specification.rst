@@ -1696,6 +1696,14 @@ buffer is routed on a global network, the hold check and the crossing check
 of section 2.4 pass, and ecppack writes the bitstream. ``make seeds`` runs both
 variants on seeds 1 to 4 side by side and writes one table.
 
+nextpnr names one critical path per clock, so each run also writes two lists
+from the routed design. ``flow/wide_nets.py`` lists every net with 4 ns or
+more of routed delay, and ``flow/slack_list.py`` times every register endpoint
+with nextpnr's cell delays and the routed net delays and lists those below a
+slack of 0.5 ns, grouped by register, with the worst paths step by step. On
+S seed 1 of timing round 8 its worst path of every clock matched nextpnr's to
+0.01 ns. Both are reports and judge nothing.
+
 nextpnr-ecp5 0.11 analyses hold after routing. For every register input it
 compares the earliest data arrival (minimum clock to output, cell and routed
 delays) with the capture clock's arrival plus the input's hold time, prints
