@@ -138,7 +138,8 @@ module beam_pulse #(
 
   // Accepted or missing pulse p_next: report it once the cycles have started,
   // then move on to the next expected time.
-  task automatic take_pulse(input logic [47:0] pulse_time, input logic accepted);
+  task automatic take_pulse(input logic [47:0] pulse_time, input logic [47:0] pulse_window,
+                            input logic accepted);
     if (started || first_row) begin
       event_valid              <= 1'b1;
       event_data               <= '0;
@@ -152,7 +153,7 @@ module beam_pulse #(
       event_data.integration   <= integ;
       event_data.cycle         <= cycle;
       event_data.trigger_time  <= pulse_time;
-      event_data.window_time   <= pulse_time + 48'(gate_delay);
+      event_data.window_time   <= pulse_window;
       integration              <= integ;
       if (!accepted) missing_count <= missing_count + 1'b1;
     end
@@ -178,6 +179,18 @@ module beam_pulse #(
     expected <= expected + 48'(period);
   endtask
 
+  // ---------------------------------------------------------------- window times
+  // Worked out every cycle. Both times hold still for at least two cycles
+  // before a pulse is taken: the held trigger from its arrival, and the
+  // expected time from the SETTLE state that follows every change.
+  logic [47:0] held_window;
+  logic [47:0] expected_window;
+
+  always_ff @(posedge clk) begin
+    held_window     <= trigger_held + 48'(gate_delay);
+    expected_window <= expected + 48'(gate_delay);
+  end
+
   // ---------------------------------------------------------------- arm time copy
   // The compares and the restart difference take their own copy of the arm
   // time, loaded with it, so the one register does not also drive the
@@ -189,7 +202,213 @@ module beam_pulse #(
       arm_time_compare <= scale_product + 48'(cfg.arm_offset);
 
   // ---------------------------------------------------------------- control
-  always_ff @(posedge clk)
+  // The reset comes last and reaches only the registers that it clears, so
+  // the run parameters, times and counts that every path reloads before use
+  // keep it out of their enables.
+  always_ff @(posedge clk) begin
+    event_valid   <= 1'b0;
+    boundary      <= 1'b0;
+    extra_trigger <= 1'b0;
+    scale_start   <= 1'b0;
+    divide_start  <= 1'b0;
+
+    // A cycle late, which is harmless: arming and restarting take many
+    // cycles before pulses are watched.
+    stop_request <= !cfg.run || cfg.arm_epoch != arm_epoch;
+
+    case (state)
+      IDLE: begin
+        running <= 1'b0;
+        started <= 1'b0;
+        if (cfg_valid && time_valid) begin
+          if (!epoch_known) begin
+            epoch_known <= 1'b1;
+            arm_epoch   <= cfg.arm_epoch;
+            if (cfg.run) begin
+              scale_start <= 1'b1;
+              state       <= RESTART_SCALE;
+            end
+          end else if (cfg.run && cfg.arm_epoch != arm_epoch) begin
+            arm_epoch   <= cfg.arm_epoch;
+            scale_start <= 1'b1;
+            state       <= ARM_SCALE;
+          end
+        end
+        code_length <= cfg.code_length;
+        int_cycles  <= cfg.int_cycles;
+        period      <= cfg.pulse_period;
+        tolerance   <= cfg.trig_tolerance;
+        gate_delay  <= cfg.gate_delay;
+        arm_lead    <= 12'(ARM_LEAD) + 12'(cfg.trig_tolerance);
+        final_row   <= 6'(cfg.code_length - 7'd1);
+        final_cycle <= cfg.int_cycles - 16'd1;
+      end
+
+      ARM_SCALE: begin
+        arm_limit <= now + 48'(arm_lead);
+        if (scale_done) begin
+          arm_time <= scale_product + 48'(cfg.arm_offset);
+          state    <= ARM_COMPARE;
+        end
+      end
+
+      ARM_COMPARE: begin
+        in_time <= beam_pkg::not_before(arm_time_compare, arm_limit);
+        state   <= ARM_CHECK;
+      end
+
+      ARM_CHECK:
+        if (in_time) begin
+          arm_late <= 1'b0;
+          running  <= 1'b1;
+          expected <= arm_time;
+          row      <= '0;
+          cycle    <= '0;
+          integ    <= '0;
+          state    <= SETTLE;
+        end else begin
+          arm_late <= 1'b1;
+          state    <= IDLE;
+        end
+
+      // First p with E(p) + tol >= n + margin, from one division by P, then
+      // the row, cycle and integration of p from two more. Each step keeps
+      // to one wide add.
+      RESTART_SCALE:
+        if (scale_done) begin
+          arm_time      <= scale_product + 48'(cfg.arm_offset);
+          restart_floor <= now + RESTART_MARGIN;
+          state         <= RESTART_FLOOR;
+        end
+
+      RESTART_FLOOR: begin
+        restart_floor <= restart_floor - 48'(tolerance);
+        state         <= RESTART_COMPARE;
+      end
+
+      RESTART_COMPARE: begin
+        in_time        <= beam_pkg::not_before(arm_time_compare, restart_floor);
+        restart_excess <= restart_floor - arm_time_compare;
+        state          <= RESTART_SETUP;
+      end
+
+      RESTART_SETUP:
+        if (in_time) begin
+          expected <= arm_time;
+          row      <= '0;
+          cycle    <= '0;
+          integ    <= '0;
+          running  <= 1'b1;
+          state    <= SETTLE;
+        end else begin
+          divide_dividend <= restart_excess;
+          divide_divisor  <= period;
+          divide_start    <= 1'b1;
+          state           <= RESTART_PERIOD;
+        end
+
+      RESTART_PERIOD:
+        if (divide_done) begin
+          expected        <= restart_floor - 48'(remainder);
+          restart_pulse   <= quotient;
+          restart_partial <= (remainder != '0);
+          state           <= RESTART_ROUND;
+        end
+
+      RESTART_ROUND: begin
+        if (restart_partial) expected <= expected + 48'(period);
+        divide_dividend <= restart_pulse + 48'(restart_partial);
+        divide_divisor  <= 20'(code_length);
+        divide_start    <= 1'b1;
+        state           <= RESTART_CODE;
+      end
+
+      RESTART_CODE:
+        if (divide_done) begin
+          row             <= remainder[5:0];
+          divide_dividend <= quotient;
+          divide_divisor  <= 20'(int_cycles);
+          divide_start    <= 1'b1;
+          state           <= RESTART_CYCLES;
+        end
+
+      RESTART_CYCLES:
+        if (divide_done) begin
+          cycle   <= remainder[15:0];
+          integ   <= quotient[15:0];
+          running <= 1'b1;
+          state   <= SETTLE;
+        end
+
+      SETTLE: begin
+        window_low  <= expected - 48'(tolerance);
+        window_high <= expected + 48'(tolerance);
+        first_row   <= (row == '0);
+        last_row    <= (row == final_row);
+        first_cycle <= (cycle == '0);
+        last_cycle  <= (cycle == final_cycle);
+        state       <= WATCH;
+      end
+
+      WATCH:
+        if (stop_request) begin
+          event_valid       <= 1'b1;
+          event_data        <= '0;
+          event_data.stop  <= 1'b1;
+          state             <= IDLE;
+        end else if (trigger_pending) begin
+          state <= TRIGGER_TEST;
+        end else if (check_due) begin
+          state <= LATE_TEST;
+        end
+
+      TRIGGER_TEST: begin
+        in_window <= beam_pkg::not_before(trigger_held, window_low) &&
+                     beam_pkg::not_before(window_high, trigger_held);
+        state     <= TRIGGER_ACT;
+      end
+
+      TRIGGER_ACT:
+        if (in_window) begin
+          take_pulse(trigger_held, held_window, 1'b1);
+          state <= SETTLE;
+        end else begin
+          if (started) begin
+            extra_trigger <= 1'b1;
+            extra_count   <= extra_count + 1'b1;
+          end
+          state <= WATCH;
+        end
+
+      LATE_TEST: begin
+        late  <= !beam_pkg::not_before(window_high, now);
+        state <= LATE_ACT;
+      end
+
+      LATE_ACT:
+        if (late) begin
+          take_pulse(expected, expected_window, 1'b0);
+          state <= SETTLE;
+        end else begin
+          state <= WATCH;
+        end
+
+      default: state <= IDLE;
+    endcase
+
+    // Triggers are held only while pulses are being followed.
+    if (state == TRIGGER_ACT)
+      trigger_pending <= 1'b0;
+    if (trigger_valid && watching && (!trigger_pending || state == TRIGGER_ACT))
+      trigger_pending <= 1'b1;
+    if (!watching)
+      trigger_pending <= 1'b0;
+
+    if (sample_start && watching)
+      check_due <= 1'b1;
+    else if (state == LATE_ACT || !watching)
+      check_due <= 1'b0;
+
     if (rst) begin
       state                <= IDLE;
       epoch_known          <= 1'b0;
@@ -211,210 +430,8 @@ module beam_pulse #(
       boundary_time        <= '0;
       boundary_first_cycle <= 1'b0;
       event_data           <= '0;
-    end else begin
-      event_valid   <= 1'b0;
-      boundary      <= 1'b0;
-      extra_trigger <= 1'b0;
-      scale_start   <= 1'b0;
-      divide_start  <= 1'b0;
-
-      // A cycle late, which is harmless: arming and restarting take many
-      // cycles before pulses are watched.
-      stop_request <= !cfg.run || cfg.arm_epoch != arm_epoch;
-
-      case (state)
-        IDLE: begin
-          running <= 1'b0;
-          started <= 1'b0;
-          if (cfg_valid && time_valid) begin
-            if (!epoch_known) begin
-              epoch_known <= 1'b1;
-              arm_epoch   <= cfg.arm_epoch;
-              if (cfg.run) begin
-                scale_start <= 1'b1;
-                state       <= RESTART_SCALE;
-              end
-            end else if (cfg.run && cfg.arm_epoch != arm_epoch) begin
-              arm_epoch   <= cfg.arm_epoch;
-              scale_start <= 1'b1;
-              state       <= ARM_SCALE;
-            end
-          end
-          code_length <= cfg.code_length;
-          int_cycles  <= cfg.int_cycles;
-          period      <= cfg.pulse_period;
-          tolerance   <= cfg.trig_tolerance;
-          gate_delay  <= cfg.gate_delay;
-          arm_lead    <= 12'(ARM_LEAD) + 12'(cfg.trig_tolerance);
-          final_row   <= 6'(cfg.code_length - 7'd1);
-          final_cycle <= cfg.int_cycles - 16'd1;
-        end
-
-        ARM_SCALE: begin
-          arm_limit <= now + 48'(arm_lead);
-          if (scale_done) begin
-            arm_time <= scale_product + 48'(cfg.arm_offset);
-            state    <= ARM_COMPARE;
-          end
-        end
-
-        ARM_COMPARE: begin
-          in_time <= beam_pkg::not_before(arm_time_compare, arm_limit);
-          state   <= ARM_CHECK;
-        end
-
-        ARM_CHECK:
-          if (in_time) begin
-            arm_late <= 1'b0;
-            running  <= 1'b1;
-            expected <= arm_time;
-            row      <= '0;
-            cycle    <= '0;
-            integ    <= '0;
-            state    <= SETTLE;
-          end else begin
-            arm_late <= 1'b1;
-            state    <= IDLE;
-          end
-
-        // First p with E(p) + tol >= n + margin, from one division by P, then
-        // the row, cycle and integration of p from two more. Each step keeps
-        // to one wide add.
-        RESTART_SCALE:
-          if (scale_done) begin
-            arm_time      <= scale_product + 48'(cfg.arm_offset);
-            restart_floor <= now + RESTART_MARGIN;
-            state         <= RESTART_FLOOR;
-          end
-
-        RESTART_FLOOR: begin
-          restart_floor <= restart_floor - 48'(tolerance);
-          state         <= RESTART_COMPARE;
-        end
-
-        RESTART_COMPARE: begin
-          in_time        <= beam_pkg::not_before(arm_time_compare, restart_floor);
-          restart_excess <= restart_floor - arm_time_compare;
-          state          <= RESTART_SETUP;
-        end
-
-        RESTART_SETUP:
-          if (in_time) begin
-            expected <= arm_time;
-            row      <= '0;
-            cycle    <= '0;
-            integ    <= '0;
-            running  <= 1'b1;
-            state    <= SETTLE;
-          end else begin
-            divide_dividend <= restart_excess;
-            divide_divisor  <= period;
-            divide_start    <= 1'b1;
-            state           <= RESTART_PERIOD;
-          end
-
-        RESTART_PERIOD:
-          if (divide_done) begin
-            expected        <= restart_floor - 48'(remainder);
-            restart_pulse   <= quotient;
-            restart_partial <= (remainder != '0);
-            state           <= RESTART_ROUND;
-          end
-
-        RESTART_ROUND: begin
-          if (restart_partial) expected <= expected + 48'(period);
-          divide_dividend <= restart_pulse + 48'(restart_partial);
-          divide_divisor  <= 20'(code_length);
-          divide_start    <= 1'b1;
-          state           <= RESTART_CODE;
-        end
-
-        RESTART_CODE:
-          if (divide_done) begin
-            row             <= remainder[5:0];
-            divide_dividend <= quotient;
-            divide_divisor  <= 20'(int_cycles);
-            divide_start    <= 1'b1;
-            state           <= RESTART_CYCLES;
-          end
-
-        RESTART_CYCLES:
-          if (divide_done) begin
-            cycle   <= remainder[15:0];
-            integ   <= quotient[15:0];
-            running <= 1'b1;
-            state   <= SETTLE;
-          end
-
-        SETTLE: begin
-          window_low  <= expected - 48'(tolerance);
-          window_high <= expected + 48'(tolerance);
-          first_row   <= (row == '0);
-          last_row    <= (row == final_row);
-          first_cycle <= (cycle == '0);
-          last_cycle  <= (cycle == final_cycle);
-          state       <= WATCH;
-        end
-
-        WATCH:
-          if (stop_request) begin
-            event_valid       <= 1'b1;
-            event_data        <= '0;
-            event_data.stop  <= 1'b1;
-            state             <= IDLE;
-          end else if (trigger_pending) begin
-            state <= TRIGGER_TEST;
-          end else if (check_due) begin
-            state <= LATE_TEST;
-          end
-
-        TRIGGER_TEST: begin
-          in_window <= beam_pkg::not_before(trigger_held, window_low) &&
-                       beam_pkg::not_before(window_high, trigger_held);
-          state     <= TRIGGER_ACT;
-        end
-
-        TRIGGER_ACT:
-          if (in_window) begin
-            take_pulse(trigger_held, 1'b1);
-            state <= SETTLE;
-          end else begin
-            if (started) begin
-              extra_trigger <= 1'b1;
-              extra_count   <= extra_count + 1'b1;
-            end
-            state <= WATCH;
-          end
-
-        LATE_TEST: begin
-          late  <= !beam_pkg::not_before(window_high, now);
-          state <= LATE_ACT;
-        end
-
-        LATE_ACT:
-          if (late) begin
-            take_pulse(expected, 1'b0);
-            state <= SETTLE;
-          end else begin
-            state <= WATCH;
-          end
-
-        default: state <= IDLE;
-      endcase
-
-      // Triggers are held only while pulses are being followed.
-      if (state == TRIGGER_ACT)
-        trigger_pending <= 1'b0;
-      if (trigger_valid && watching && (!trigger_pending || state == TRIGGER_ACT))
-        trigger_pending <= 1'b1;
-      if (!watching)
-        trigger_pending <= 1'b0;
-
-      if (sample_start && watching)
-        check_due <= 1'b1;
-      else if (state == LATE_ACT || !watching)
-        check_due <= 1'b0;
     end
+  end
 
   // The held time follows the stamp whenever no trigger waits, so its enable
   // leaves out the trigger strobe and the watch states. The stamp changes

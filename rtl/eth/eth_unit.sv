@@ -5,9 +5,11 @@
 
 module eth_unit
   import tarpon_pkg::*;
-(
-  input  wire          sys_clk,
-  input  wire          sys_rst,
+#(
+  parameter int RESETS = 1
+) (
+  input  wire               sys_clk,
+  input  wire  [RESETS-1:0] sys_rst,
   input  wire          rgmii_rst_async,
 
   input  wire          rgmii_rxc,
@@ -82,7 +84,7 @@ module eth_unit
     .rgmii_rx_ctl    (rgmii_rx_ctl),
     .rgmii_rxd       (rgmii_rxd),
     .sys_clk         (sys_clk),
-    .sys_rst         (sys_rst),
+    .sys_rst         (sys_rst[0 % RESETS]),
     .rx_take         (rx_take),
     .rx_valid        (rx_valid),
     .rx_data         (rx_data),
@@ -107,7 +109,7 @@ module eth_unit
 
   frame_receive receiver (
     .clk             (sys_clk),
-    .rst             (sys_rst),
+    .rst             (sys_rst[1 % RESETS]),
     .rx_valid        (rx_valid),
     .rx_data         (rx_data),
     .rx_end          (rx_end),
@@ -155,7 +157,7 @@ module eth_unit
 
   register_bridge bridge (
     .clk             (sys_clk),
-    .rst             (sys_rst),
+    .rst             (sys_rst[2 % RESETS]),
     .ring_commit_ptr (ring_commit_ptr),
     .ring_read_ptr   (ring_read_ptr),
     .ring_raddr      (ring_raddr),
@@ -191,7 +193,7 @@ module eth_unit
 
   register_file registers (
     .clk                 (sys_clk),
-    .rst                 (sys_rst),
+    .rst                 (sys_rst[3 % RESETS]),
     .cfg_gates           (cfg_gates),
     .cfg_bins            (cfg_bins),
     .cfg_datagrams       (cfg_datagrams),
@@ -268,7 +270,7 @@ module eth_unit
 
   result_framer framer (
     .clk               (sys_clk),
-    .rst               (sys_rst),
+    .rst               (sys_rst[4 % RESETS]),
     .res_valid         (res_valid),
     .res_ready         (res_ready),
     .res_data          (res_data),
@@ -315,7 +317,7 @@ module eth_unit
 
   frame_transmit transmitter (
     .clk               (sys_clk),
-    .rst               (sys_rst),
+    .rst               (sys_rst[5 % RESETS]),
     .reply_pending     (reply_pending),
     .reply_length      (reply_length),
     .reply_sent        (reply_sent),

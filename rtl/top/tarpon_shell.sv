@@ -178,7 +178,7 @@ module tarpon_shell #(
 
   // sys_clk logic spans the Ethernet side, the long-term accumulator side and
   // the middle of the die, so every group takes its own copy of the reset.
-  logic sys_rst_eth;
+  logic [5:0] sys_rst_eth;
   logic sys_rst_lta;
   logic sys_rst_dump;
   logic sys_rst_status;
@@ -190,7 +190,7 @@ module tarpon_shell #(
 
   // The crossings take one copy each: they sit by the links at both edges of
   // the die and by the beam unit.
-  reset_fanout #(.COPIES(6)) sys_resets (
+  reset_fanout #(.COPIES(11)) sys_resets (
     .clk    (sys_clk),
     .rst    (sys_rst_root),
     .copies ({sys_rst_eth, sys_rst_status, sys_rst_sync, sys_rst_result, sys_rst_board, sys_rst})
@@ -685,7 +685,7 @@ module tarpon_shell #(
   logic [5:0]  code_addr_sys;
   logic [31:0] code_data_sys;
 
-  eth_unit eth (
+  eth_unit #(.RESETS(6)) eth (
     .sys_clk          (sys_clk),
     .sys_rst          (sys_rst_eth),
     .rgmii_rst_async  (rgmii_rst_async),

@@ -166,7 +166,7 @@ module tb_top #(
                        board.shell.beam_clk};
   assign domain_rst = {board.shell.link[3].receiver.core.rst, board.shell.link[2].receiver.core.rst,
                        board.shell.link[1].receiver.core.rst, board.shell.link[0].receiver.core.rst,
-                       board.shell.eth.receive_pins.rxc_rst, board.shell.sys_rst_eth, board.acc_rst,
+                       board.shell.eth.receive_pins.rxc_rst, board.shell.sys_rst_eth[0], board.acc_rst,
                        board.shell.beam.rst_front};
   assign sys_root_rst = board.shell.sys_rst_root;
   assign record_start = board.shell.beam.record.record_due;
