@@ -284,19 +284,19 @@ of beam_clk or acc_clk also loses the cycle in progress, which the long-term
 accumulator detects (section 5.6).
 
 Each domain reset leaves its reset synchronizer and reaches the units through
-copies (``reset_fanout``): each copy is a chain of two registers, and only the
-first register of each chain takes the domain reset. In beam_clk the last
-synchronizer stage is built three times (for the shell's copies, the beam
-unit's and the beamformer's) and in sys_clk twice (Ethernet side and
-long-term accumulator side), every one released on the same edge, so that no
-single register drives every chain head on the die.
-The second takes its asynchronous reset from the first, so the assertion
-ripples through without a clock and every copy is released two cycles after
-the synchronizer, together. The domain reset net then has one load per copy,
-and each hop of a chain is a path of its own that the placer can shorten. A
-snapshot crossing gives every 64 bits of its destination word their own reset
-register and load enable in the same way (section 2.4), and in sys_clk each
-snapshot crossing takes a reset copy of its own.
+copies (``reset_fanout``): each copy is a chain of three registers, and only
+the first register of each chain takes the domain reset. Each later register
+takes its asynchronous reset from the one before it, so the assertion ripples
+through without a clock and every copy is released three cycles after the
+synchronizer, together. The domain reset net then has one load per copy, and
+each hop of a chain is a path of its own that the placer can shorten. In
+beam_clk the last synchronizer stage is built three times (for the shell's
+copies, the beam unit's and the beamformer's) and in sys_clk twice (Ethernet
+side and long-term accumulator side), all released on the same edge, so that
+no single register drives every chain head on the die. A snapshot crossing
+gives every 64 bits of its destination word their own reset register and
+load enable in the same way (section 2.4), and in sys_clk each snapshot
+crossing takes a reset copy of its own.
 
 3.2 Ports in Reset
 ------------------

@@ -21,26 +21,29 @@ module beam_multiply #(
   logic [$clog2(STEPS)-1:0] step;
   logic                     busy;
 
-  always_ff @(posedge clk)
+  // The reset clears only the control, so it stays off the datapath's
+  // enables; the datapath is loaded again by every start.
+  always_ff @(posedge clk) begin
+    done <= 1'b0;
+    if (start) begin
+      addend  <= 48'(multiplicand);
+      product <= '0;
+      step    <= '0;
+      busy    <= 1'b1;
+    end else if (busy) begin
+      if (FACTOR_BITS[step]) product <= product + addend;
+      addend <= addend << 1;
+      step   <= step + 1'b1;
+      if (int'(step) == STEPS - 1) begin
+        busy <= 1'b0;
+        done <= 1'b1;
+      end
+    end
+
     if (rst) begin
       busy <= 1'b0;
       done <= 1'b0;
-    end else begin
-      done <= 1'b0;
-      if (start) begin
-        addend  <= 48'(multiplicand);
-        product <= '0;
-        step    <= '0;
-        busy    <= 1'b1;
-      end else if (busy) begin
-        if (FACTOR_BITS[step]) product <= product + addend;
-        addend <= addend << 1;
-        step   <= step + 1'b1;
-        if (int'(step) == STEPS - 1) begin
-          busy <= 1'b0;
-          done <= 1'b1;
-        end
-      end
     end
+  end
 
 endmodule

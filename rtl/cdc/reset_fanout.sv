@@ -15,7 +15,7 @@
 // well, and the chain shortened none of its wires.)
 module reset_fanout #(
   parameter int COPIES = 2,
-  parameter int STAGES = 2
+  parameter int STAGES = 3
 ) (
   input  wire               clk,
   input  wire               rst,

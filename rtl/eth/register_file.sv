@@ -173,7 +173,7 @@ module register_file
 
   logic [9:0]  address;
   logic [31:0] data;
-  logic        control_write;
+  logic [63:0] written;
   logic        command;
   logic        weight_write;
   logic        code_write;
@@ -184,7 +184,7 @@ module register_file
       command_0     <= 1'b0;
       weight_0      <= 1'b0;
       code_0        <= 1'b0;
-      control_write <= 1'b0;
+      written       <= '0;
       command       <= 1'b0;
       weight_write  <= 1'b0;
       code_write    <= 1'b0;
@@ -194,8 +194,9 @@ module register_file
                        && write_address[5:0] == REG_CONTROL;
       weight_0      <= write_valid && request_block == BLOCK_WEIGHTS;
       code_0        <= write_valid && request_block == BLOCK_CODE;
-      control_write <= control_0;
       command       <= command_0;
+      for (int a = 0; a < 64; a++)
+        written[a] <= control_0 && address_0[5:0] == 6'(a);
       weight_write  <= weight_0;
       code_write    <= code_0;
     end
@@ -264,7 +265,7 @@ module register_file
     // The bridge refuses seconds from SECOND_LIMIT up. A count that reaches it
     // at a PPS restarts at 0 and stops the correlator, because sample time
     // would fall back below every expected pulse.
-    if (control_write && address[5:0] == REG_SECOND_COUNT)
+    if (written[REG_SECOND_COUNT])
       second_count <= data;
     else if (pps_sys && second_count == SECOND_LIMIT - 1) begin
       second_count <= '0;
@@ -272,27 +273,25 @@ module register_file
     end else if (pps_sys)
       second_count <= second_count + 1'b1;
 
-    if (control_write)
-      case (address[5:0])
-        REG_ARM_SECOND:       arm_second       <= data;
-        REG_ARM_OFFSET:       arm_offset       <= offset_limited;
-        REG_CODE_LENGTH:      code_length      <= length_limited;
-        REG_INT_CYCLES:       int_cycles       <= cycles_limited;
-        REG_PULSE_PERIOD:     pulse_period     <= period_limited;
-        REG_TRIG_TOLERANCE:   trig_tolerance   <= byte_limited;
-        REG_GATE_DELAY:       gate_delay       <= delay_limited;
-        REG_PRESCALER_PHASE:  prescaler_phase  <= phase_limited;
-        REG_BEAM_SHIFT:       beam_shift       <= shift_limited;
-        REG_LINK_ERROR_LIMIT: link_error_limit <= byte_limited;
-        REG_BOARD_MAC_HI:     board_mac_value[47:32] <= data[15:0];
-        REG_BOARD_MAC_LO:     board_mac_value[31:0]  <= data;
-        REG_BOARD_IP:         board_ip_value   <= data;
-        REG_DEST_MAC_HI:      dest_mac_value[47:32]  <= data[15:0];
-        REG_DEST_MAC_LO:      dest_mac_value[31:0]   <= data;
-        REG_DEST_IP:          dest_ip_value    <= data;
-        REG_DEST_PORT:        dest_port_value  <= data[15:0];
-        default: ;
-      endcase
+    // Each register takes its write from a strobe decoded a stage ahead, so
+    // the address decode stays off the enables of registers across the die.
+    if (written[REG_ARM_SECOND])       arm_second       <= data;
+    if (written[REG_ARM_OFFSET])       arm_offset       <= offset_limited;
+    if (written[REG_CODE_LENGTH])      code_length      <= length_limited;
+    if (written[REG_INT_CYCLES])       int_cycles       <= cycles_limited;
+    if (written[REG_PULSE_PERIOD])     pulse_period     <= period_limited;
+    if (written[REG_TRIG_TOLERANCE])   trig_tolerance   <= byte_limited;
+    if (written[REG_GATE_DELAY])       gate_delay       <= delay_limited;
+    if (written[REG_PRESCALER_PHASE])  prescaler_phase  <= phase_limited;
+    if (written[REG_BEAM_SHIFT])       beam_shift       <= shift_limited;
+    if (written[REG_LINK_ERROR_LIMIT]) link_error_limit <= byte_limited;
+    if (written[REG_BOARD_MAC_HI])     board_mac_value[47:32] <= data[15:0];
+    if (written[REG_BOARD_MAC_LO])     board_mac_value[31:0]  <= data;
+    if (written[REG_BOARD_IP])         board_ip_value   <= data;
+    if (written[REG_DEST_MAC_HI])      dest_mac_value[47:32]  <= data[15:0];
+    if (written[REG_DEST_MAC_LO])      dest_mac_value[31:0]   <= data;
+    if (written[REG_DEST_IP])          dest_ip_value    <= data;
+    if (written[REG_DEST_PORT])        dest_port_value  <= data[15:0];
   end
 
   // ---------------------------------------------------------------- commands

@@ -19,10 +19,12 @@ module long_term #(
   parameter bit CAPTURE_FALL  = 1'b0,
   parameter int CAPTURE_DELAY = CAPTURE_FALL ? 3 : 4,
   // Forwarded clock rising at the falling edge of sys_clk (180 degrees)
-  parameter bit CLOCK_FALL    = 1'b1
+  parameter bit CLOCK_FALL    = 1'b1,
+  // Reset copies: control, SDRAM sequencer, readout
+  parameter int RESETS        = 1
 ) (
-  input  wire          sys_clk,
-  input  wire          sys_rst,
+  input  wire               sys_clk,
+  input  wire  [RESETS-1:0] sys_rst,
   input  wire          sys_rst_dump,
 
   input  wire          dump_valid,
@@ -77,8 +79,8 @@ module long_term #(
   always_ff @(posedge sys_clk) begin
     bin_count      <= cfg_bins;
     datagram_count <= cfg_datagrams;
-    causes_in      <= sys_rst ? 16'h0 : cause_set;
-    run            <= running & ~sys_rst;
+    causes_in      <= sys_rst[0] ? 16'h0 : cause_set;
+    run            <= running & ~sys_rst[0];
   end
 
   // ---------------------------------------------------------------- dump side
@@ -107,7 +109,7 @@ module long_term #(
 
   lta_control control (
     .clk               (sys_clk),
-    .rst               (sys_rst),
+    .rst               (sys_rst[0]),
     .input_rst         (sys_rst_dump),
     .running           (run),
     .cfg_bins          (bin_count),
@@ -184,7 +186,7 @@ module long_term #(
     .CAPTURE_DELAY (CAPTURE_DELAY)
   ) sequencer (
     .clk         (sys_clk),
-    .rst         (sys_rst),
+    .rst         (sys_rst[1 % RESETS]),
     .upd_valid   (upd_valid),
     .upd_add     (upd_add),
     .upd_bank    (upd_bank),
@@ -235,7 +237,7 @@ module long_term #(
   // ---------------------------------------------------------------- readout
   lta_readout readout (
     .clk               (sys_clk),
-    .rst               (sys_rst),
+    .rst               (sys_rst[2 % RESETS]),
     .cfg_bins          (bin_count),
     .cfg_datagrams     (datagram_count),
     .close_valid       (close_valid),

@@ -179,7 +179,7 @@ module tarpon_shell #(
   // sys_clk logic spans the Ethernet side, the long-term accumulator side and
   // the middle of the die, so every group takes its own copy of the reset.
   logic [5:0] sys_rst_eth;
-  logic sys_rst_lta;
+  logic [2:0] sys_rst_lta;
   logic sys_rst_dump;
   logic sys_rst_status;
   logic [5:0] sys_rst_cross;
@@ -196,7 +196,7 @@ module tarpon_shell #(
     .copies ({sys_rst_eth, sys_rst_status, sys_rst_sync, sys_rst_result, sys_rst_board, sys_rst})
   );
 
-  reset_fanout #(.COPIES(9)) sys_side_resets (
+  reset_fanout #(.COPIES(11)) sys_side_resets (
     .clk    (sys_clk),
     .rst    (sys_rst_side),
     .copies ({sys_rst_lta, sys_rst_dump, sys_rst_cross, sys_rst_cause})
@@ -522,7 +522,7 @@ module tarpon_shell #(
   logic [31:0]  results_sent;
   logic [15:0]  int_cycles_armed;
 
-  long_term long_term (
+  long_term #(.RESETS(3)) long_term (
     .sys_clk           (sys_clk),
     .sys_rst           (sys_rst_lta),
     .sys_rst_dump      (sys_rst_dump),

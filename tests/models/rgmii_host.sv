@@ -143,8 +143,8 @@ module rgmii_host #(
   // it commands, so that its first nibble is sampled in the first cycle of that
   // domain after the release. For rgmii_rxc that is the rxc edge after the one
   // at which the receiver's reset fell. The Ethernet logic of sys_clk leaves
-  // reset two sys_clk edges after the root reset, so its first cycle ends at the
-  // third edge after the root release.
+  // reset three sys_clk edges after the root reset, so its first cycle ends at
+  // the fourth edge after the root release.
   int       align_domain;
   bit       align_asserted;
   longint   align_armed_ps;
@@ -155,7 +155,7 @@ module rgmii_host #(
     if (align_domain == DOMAIN_RGMII)
       return align_asserted && !reset_now && reset_before;
     if (sys_root_fall_ps <= align_armed_ps || sys_period_ps == 0) return 0;
-    return rise_ps > real'(sys_root_fall_ps + 2 * sys_period_ps);
+    return rise_ps > real'(sys_root_fall_ps + 3 * sys_period_ps);
   endfunction
 
   // ---------------------------------------------------------------- receive clock and data
