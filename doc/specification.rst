@@ -291,12 +291,12 @@ through without a clock and every copy is released three cycles after the
 synchronizer, together. The domain reset net then has one load per copy, and
 each hop of a chain is a path of its own that the placer can shorten. In
 beam_clk the last synchronizer stage is built three times (for the shell's
-copies, the beam unit's and the beamformer's) and in sys_clk twice (Ethernet
-side and long-term accumulator side), all released on the same edge, so that
-no single register drives every chain head on the die. A snapshot crossing
-gives every 64 bits of its destination word their own reset register and
-load enable in the same way (section 2.4), and in sys_clk each snapshot
-crossing takes a reset copy of its own.
+copies, the beam unit's and the beamformer's) and so is the one in sys_clk
+(Ethernet side, long-term accumulator side, crossings), all released on the
+same edge, so that no single register drives every chain head on the die. A
+snapshot crossing gives every 64 bits of its destination word their own reset
+register and load enable in the same way (section 2.4), and in sys_clk each
+snapshot crossing takes a reset copy of its own.
 
 3.2 Ports in Reset
 ------------------

@@ -561,7 +561,7 @@ module beam_former #(
   logic                   coarse_valid;
   logic [2:0]             coarse_beam;
   logic signed [SUM_TOP:0] coarse_re, coarse_im;
-  logic                   coarse_up_re, coarse_up_im;
+  logic [2:0]             tail_hit_re, tail_hit_im;
   logic                   shifted_valid;
   logic [2:0]             shifted_beam;
   logic signed [SUM_TOP:0] shifted_re, shifted_im;
@@ -611,8 +611,8 @@ module beam_former #(
     coarse_beam  <= pick_beam;
     coarse_re    <= pick_re >>> {shift[4:3], 3'b000};
     coarse_im    <= pick_im >>> {shift[4:3], 3'b000};
-    coarse_up_re <= |(tail_re & half_mask) && (|(tail_re & low_mask) || |(tail_re & odd_mask));
-    coarse_up_im <= |(tail_im & half_mask) && (|(tail_im & low_mask) || |(tail_im & odd_mask));
+    tail_hit_re  <= {|(tail_re & half_mask), |(tail_re & low_mask), |(tail_re & odd_mask)};
+    tail_hit_im  <= {|(tail_im & half_mask), |(tail_im & low_mask), |(tail_im & odd_mask)};
   end
 
   // The shift is split in two to keep each stage within a cycle.
@@ -621,8 +621,8 @@ module beam_former #(
     shifted_beam  <= coarse_beam;
     shifted_re    <= coarse_re >>> shift[2:0];
     shifted_im    <= coarse_im >>> shift[2:0];
-    up_re         <= coarse_up_re;
-    up_im         <= coarse_up_im;
+    up_re         <= tail_hit_re[2] && (tail_hit_re[1] || tail_hit_re[0]);
+    up_im         <= tail_hit_im[2] && (tail_hit_im[1] || tail_hit_im[0]);
   end
 
   always_ff @(posedge clk) begin

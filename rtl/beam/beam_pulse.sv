@@ -72,6 +72,7 @@ module beam_pulse #(
   logic [11:0] arm_lead;
   logic [47:0] arm_limit;
   logic [47:0] restart_floor;
+  logic [47:0] restart_low;
   logic [47:0] restart_excess;
   logic [47:0] restart_pulse;
   logic        restart_partial;
@@ -179,6 +180,10 @@ module beam_pulse #(
     expected <= expected + 48'(period);
   endtask
 
+  // ---------------------------------------------------------------- restart floor
+  always_ff @(posedge clk)
+    restart_low <= restart_floor - 48'(tolerance);
+
   // ---------------------------------------------------------------- window times
   // Worked out every cycle. Both times hold still for at least two cycles
   // before a pulse is taken: the held trigger from its arrival, and the
@@ -281,14 +286,13 @@ module beam_pulse #(
           state         <= RESTART_FLOOR;
         end
 
-      RESTART_FLOOR: begin
-        restart_floor <= restart_floor - 48'(tolerance);
-        state         <= RESTART_COMPARE;
-      end
+      // restart_low follows restart_floor a cycle later.
+      RESTART_FLOOR:
+        state <= RESTART_COMPARE;
 
       RESTART_COMPARE: begin
-        in_time        <= beam_pkg::not_before(arm_time_compare, restart_floor);
-        restart_excess <= restart_floor - arm_time_compare;
+        in_time        <= beam_pkg::not_before(arm_time_compare, restart_low);
+        restart_excess <= restart_low - arm_time_compare;
         state          <= RESTART_SETUP;
       end
 
@@ -309,7 +313,7 @@ module beam_pulse #(
 
       RESTART_PERIOD:
         if (divide_done) begin
-          expected        <= restart_floor - 48'(remainder);
+          expected        <= restart_low - 48'(remainder);
           restart_pulse   <= quotient;
           restart_partial <= (remainder != '0);
           state           <= RESTART_ROUND;
@@ -427,9 +431,6 @@ module beam_pulse #(
       integration          <= '0;
       missing_count        <= '0;
       extra_count          <= '0;
-      boundary_time        <= '0;
-      boundary_first_cycle <= 1'b0;
-      event_data           <= '0;
     end
   end
 

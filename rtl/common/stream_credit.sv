@@ -85,7 +85,6 @@ module stream_credit #(
 
   // ---------------------------------------------------------------- sink end
   logic [DEPTH-1:0][WIDTH-1:0] entry;
-  logic [PW-1:0]               write_slot;
   logic [PW-1:0]               read_slot;
   logic [CW-1:0]               held;
   logic                        arrive;
@@ -96,19 +95,45 @@ module stream_credit #(
   assign out_valid = (held != '0);
   assign out_data  = entry[read_slot];
 
-  // The enable of an entry comes from registers at the sink end only.
-  for (genvar e = 0; e < DEPTH; e++) begin : slot
-    always_ff @(posedge clk)
-      if (arrive && write_slot == PW'(e)) entry[e] <= hop_data[STAGES];
+  // The entries are written in parts of 32 bits, each part with its own
+  // copies of the arrival and the write slot, so that no enable spreads over
+  // the whole width of a wide word.
+  localparam int PART  = 32;
+  localparam int PARTS = (WIDTH + PART - 1) / PART;
+
+  logic prior_valid;
+
+  if (STAGES == 1) begin : prior_take
+    assign prior_valid = take;
+  end else begin : prior_hop
+    assign prior_valid = hop_valid[STAGES-1];
+  end
+
+  for (genvar p = 0; p < PARTS; p++) begin : part
+    localparam int LOW  = p * PART;
+    localparam int SIZE = (LOW + PART > WIDTH) ? WIDTH - LOW : PART;
+
+    logic          part_arrive;
+    logic [PW-1:0] part_slot;
+
+    (* keep *) always_ff @(posedge clk) begin
+      part_arrive <= prior_valid & ~rst;
+      if (rst)              part_slot <= '0;
+      else if (part_arrive) part_slot <= (part_slot == PW'(DEPTH - 1)) ? '0 : part_slot + 1'b1;
+    end
+
+    for (genvar e = 0; e < DEPTH; e++) begin : slot
+      always_ff @(posedge clk)
+        if (part_arrive && part_slot == PW'(e))
+          entry[e][LOW +: SIZE] <= hop_data[STAGES][LOW +: SIZE];
+    end
   end
 
   always_ff @(posedge clk)
     if (rst) begin
-      write_slot <= '0;
       read_slot  <= '0;
       held       <= '0;
     end else begin
-      if (arrive) write_slot <= (write_slot == PW'(DEPTH - 1)) ? '0 : write_slot + 1'b1;
       if (leave)  read_slot  <= (read_slot  == PW'(DEPTH - 1)) ? '0 : read_slot  + 1'b1;
       case ({arrive, leave})
         2'b10:   held <= held + 1'b1;

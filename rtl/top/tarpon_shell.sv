@@ -156,6 +156,7 @@ module tarpon_shell #(
   logic       sys_rst;
   logic       sys_rst_root;
   logic       sys_rst_side;
+  logic       sys_rst_far;
 
   // The last synchronizer stage is built three times (shell, beam unit,
   // beamformer), so no single register reaches every chain head on the die.
@@ -173,33 +174,39 @@ module tarpon_shell #(
     .copies ({beam_rst_store, beam_rst_cfg, beam_rst_status})
   );
   reset_sync acc_reset  (.clk(acc_clk),  .rst_async(acc_rst_async),  .rst(acc_rst));
-  reset_sync #(.COPIES(2)) sys_reset (.clk(sys_clk), .rst_async(sys_rst_async),
-                                      .rst({sys_rst_side, sys_rst_root}));
+  reset_sync #(.COPIES(3)) sys_reset (.clk(sys_clk), .rst_async(sys_rst_async),
+                                      .rst({sys_rst_far, sys_rst_side, sys_rst_root}));
 
   // sys_clk logic spans the Ethernet side, the long-term accumulator side and
   // the middle of the die, so every group takes its own copy of the reset.
   logic [5:0] sys_rst_eth;
   logic [2:0] sys_rst_lta;
-  logic sys_rst_dump;
-  logic sys_rst_status;
+  logic       sys_rst_dump;
+  logic       sys_rst_status;
   logic [5:0] sys_rst_cross;
-  logic sys_rst_sync;
-  logic sys_rst_result;
-  logic sys_rst_cause;
-  logic sys_rst_board;
+  logic       sys_rst_sync;
+  logic       sys_rst_result;
+  logic       sys_rst_cause;
+  logic       sys_rst_board;
 
-  // The crossings take one copy each: they sit by the links at both edges of
-  // the die and by the beam unit.
   reset_fanout #(.COPIES(11)) sys_resets (
     .clk    (sys_clk),
     .rst    (sys_rst_root),
     .copies ({sys_rst_eth, sys_rst_status, sys_rst_sync, sys_rst_result, sys_rst_board, sys_rst})
   );
 
-  reset_fanout #(.COPIES(11)) sys_side_resets (
+  reset_fanout #(.COPIES(5)) sys_side_resets (
     .clk    (sys_clk),
     .rst    (sys_rst_side),
-    .copies ({sys_rst_lta, sys_rst_dump, sys_rst_cross, sys_rst_cause})
+    .copies ({sys_rst_lta, sys_rst_dump, sys_rst_cause})
+  );
+
+  // The crossings take one copy each: they sit by the links at both edges of
+  // the die and by the beam unit.
+  reset_fanout #(.COPIES(6)) sys_far_resets (
+    .clk    (sys_clk),
+    .rst    (sys_rst_far),
+    .copies (sys_rst_cross)
   );
 
   // ---------------------------------------------------------------- configuration to beam_clk
