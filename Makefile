@@ -62,14 +62,16 @@ shell: $(BUILD)/shell/shell.json
 correlator: $(BUILD)/$(VARIANT)/correlator.json
 
 # Packs each variant and stops before placement, after flow/hardblocks.py has
-# given every multiplier and block RAM its site and flow/check_globals.py has
-# checked that every global buffer gets a global network. The last script ends
-# the run itself, so the log is taken from standard error.
+# given every multiplier and block RAM its site, flow/reset_regions.py has
+# found the beam_clk and sys_clk reset synchronizers, and flow/check_globals.py
+# has checked that every global buffer gets a global network. The last script
+# ends the run itself, so the log is taken from standard error.
 pack: $(BUILD)/S/tarpon.json $(BUILD)/L/tarpon.json
 	for v in S L; do \
 	  GLOBALS_REPORT=$(BUILD)/$$v/globals.txt HARDBLOCKS_REPORT=$(BUILD)/$$v/hardblocks.txt GLOBALS_STOP=1 \
 	  nextpnr-ecp5 --85k --package CABGA554 --speed 8 --lpf constraints/tarpon.lpf \
-	    --json $(BUILD)/$$v/tarpon.json --pre-place flow/hardblocks.py --pre-place flow/check_globals.py \
+	    --json $(BUILD)/$$v/tarpon.json --pre-place flow/hardblocks.py --pre-place flow/reset_regions.py \
+	    --pre-place flow/check_globals.py \
 	    > $(BUILD)/$$v/pack.out 2> $(BUILD)/$$v/pack.log \
 	    || { tail -n 20 $(BUILD)/$$v/pack.log; exit 1; }; \
 	  grep -q "buffers, 0 without a global" $(BUILD)/$$v/globals.txt || exit 1; \
@@ -119,11 +121,11 @@ fullsize: $(BUILD)/$(VARIANT)/tarpon.json
 	GLOBALS_REPORT=$(FULL)/globals.txt HARDBLOCKS_REPORT=$(FULL)/hardblocks.txt \
 	PLACEMENT_PNG=$(FULL)/placement.png CONGESTION_PNG=$(FULL)/congestion.png \
 	CONGESTION_REPORT=$(FULL)/congestion.txt CROSSINGS_REPORT=$(FULL)/crossings.txt \
-	WIDE_NETS_REPORT=$(FULL)/wide_nets.txt SLACK_REPORT=$(FULL)/slack.txt \
+	WIDE_NETS_REPORT=$(FULL)/wide_nets.txt SLACK_REPORT=$(FULL)/slack.txt RESET_REGIONS_REPORT=$(FULL)/reset_regions.txt \
 	SHELL_LOCK_MODE=$(SHELL_LOCK) SHELL_LOCK_DIR=$(LOCK_DIR) SHELL_LOCK_OUT=$(FULL)/shell_record \
 	nextpnr-ecp5 --85k --package CABGA554 --speed 8 --lpf constraints/tarpon.lpf \
 	  --json $< --placer $(PLACER) --router $(ROUTER) --seed $(SEED) $(PNR_OPTS) \
-	  $(if $(HARDBLOCKS),--pre-place $(HARDBLOCKS)) --pre-place flow/check_globals.py \
+	  $(if $(HARDBLOCKS),--pre-place $(HARDBLOCKS)) --pre-place flow/check_globals.py --pre-place flow/reset_regions.py \
 	  $(if $(REGIONS),--pre-place $(REGIONS)) $(LOCK_HOOKS) \
 	  --pre-route flow/placement.py --post-route flow/wide_nets.py --post-route flow/slack_list.py --post-route flow/check_crossings.py \
 	  --report $(FULL)/report.json --detailed-timing-report \

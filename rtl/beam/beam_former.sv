@@ -315,14 +315,19 @@ module beam_former #(
       stream_cycle  <= '0;
       rotation      <= '0;
       position      <= '0;
-      stream_half   <= read_half;
-      stream_sample <= read_sample;
     end else if (stream_active) begin
       stream_cycle <= stream_cycle + 1'b1;
       rotation     <= rotation + 1'b1;
       for (int link = 0; link < LINKS; link++)
         if (bank_read[link]) position[link] <= position[link] + 1'b1;
       if (stream_cycle == 6'(STREAM_CYCLES - 1)) stream_active <= 1'b0;
+    end
+
+  // Without the reset in their enable, which only read_complete gives.
+  always_ff @(posedge clk)
+    if (read_complete) begin
+      stream_half   <= read_half;
+      stream_sample <= read_sample;
     end
 
   // The mask is formed beside each link's mismatch test and taken a cycle

@@ -198,7 +198,202 @@ module register_bridge
   end
 
   // ---------------------------------------------------------------- sequence
-  always_ff @(posedge clk)
+  // The reset comes last and reaches only the registers that it clears; the
+  // request fields are loaded again by every request before they are used.
+  always_ff @(posedge clk) begin
+    ring_issue    <= 1'b0;
+    write_valid   <= 1'b0;
+    read_valid    <= 1'b0;
+    reply_we      <= 1'b0;
+    request_error <= 1'b0;
+
+    if (reply_sent) reply_pending <= 1'b0;
+
+    header_valid_1 <= state == HEADER;
+    if (header_valid_1) begin
+      reply_we    <= 1'b1;
+      reply_waddr <= 9'(header_index_1);
+      reply_wdata <= header_group[header_index_1[3:2]];
+    end
+
+    case (state)
+      IDLE: begin
+        issued  <= '0;
+        arrived <= '0;
+        if (!reply_pending && ring_commit_ptr != ring_read_ptr) state <= FETCH;
+      end
+
+      // Descriptor words 0 to 3, then payload words 0 to 2.
+      FETCH: begin
+        if (issued < 9'd7) begin
+          ring_issue <= 1'b1;
+          ring_raddr <= 10'(ring_read_ptr + 11'(issued));
+          issued     <= issued + 1'b1;
+        end
+        if (ring_arrive) begin
+          arrived <= arrived + 1'b1;
+          case (arrived[2:0])
+            3'd0: begin
+              is_arp         <= ring_rdata[31];
+              record_words   <= ring_rdata[25:16];
+              payload_length <= ring_rdata[15:0];
+            end
+            3'd1: source_mac[47:16] <= ring_rdata;
+            3'd2: {source_mac[15:0], source_port} <= ring_rdata;
+            3'd3: source_ip <= ring_rdata;
+            3'd4: {magic, opcode} <= request_word[31:8];
+            3'd5: {sequence_number, count} <= request_word;
+            default: begin
+              address <= request_word;
+              state   <= DECODE;
+            end
+          endcase
+        end
+      end
+
+      DECODE: begin
+        ring_issue   <= 1'b1;
+        ring_raddr   <= 10'(ring_read_ptr + 11'd7);
+        magic_ok     <= magic == REQUEST_MAGIC;
+        opcode_read  <= opcode == OPCODE_READ;
+        opcode_write <= opcode == OPCODE_WRITE;
+        count_ok     <= count != 16'd0 && count <= 16'(MAX_COUNT);
+        write_length <= 16'd12 + {count[13:0], 2'b00};
+        last_address <= {1'b0, address} + {17'h0, count} - 33'd1;
+        last_index   <= 9'(count - 16'd1);
+        first_block  <= block_of({1'b0, address});
+        if (is_arp) state <= CHECKSUM;
+        else        state <= LOCATE;
+        wait_count   <= '0;
+      end
+
+      LOCATE: begin
+        ring_issue <= 1'b1;
+        ring_raddr <= 10'(ring_read_ptr + 11'd7 + 11'(6'(REG_ARM_SECOND - first_low)));
+        last_block <= block_of(last_address);
+        length_ok  <= payload_length == (opcode_write ? write_length : 16'd12);
+        arm_second_written   <= opcode_write && first_block == BLOCK_CONTROL
+                                && first_low <= REG_ARM_SECOND && last_low >= REG_ARM_SECOND;
+        second_count_written <= opcode_write && first_block == BLOCK_CONTROL
+                                && first_low <= REG_SECOND_COUNT && last_low >= REG_SECOND_COUNT;
+        state      <= CLASSIFY;
+      end
+
+      CLASSIFY: begin
+        access_bad <= opcode_read
+                      ? (first_block == BLOCK_WEIGHTS || first_block == BLOCK_CODE
+                         || (first_block == BLOCK_CONTROL && first_low == REG_CONTROL))
+                      : (first_block == BLOCK_IDENTIFIER || beam_block || link_block
+                         || (first_block == BLOCK_CONTROL
+                             && ((first_low <= REG_STATUS && last_low >= REG_STATUS)
+                                 || (first_low <= REG_REQUEST_ERRORS
+                                     && last_low >= REG_BAD_CAUSES))));
+        no_clock   <= (beam_block && !beam_clock_ok) || (link_block && !link_clock_ok[link_index]);
+        in_reset   <= (beam_block && !beam_up) || (link_block && !link_up[link_index]);
+        ring_issue <= 1'b1;
+        ring_raddr <= 10'(ring_read_ptr + 11'd7 + 11'(6'(REG_SECOND_COUNT - first_low)));
+        state      <= CHECK;
+      end
+
+      // Data word 0, fetched in DECODE, decides whether an arm is refused.
+      CHECK: begin
+        refused <= opcode_write
+                   && ((first_block == BLOCK_WEIGHTS && swap_pending)
+                       || (first_block == BLOCK_CODE && run)
+                       || (first_block == BLOCK_CONTROL && first_low == REG_CONTROL
+                           && ring_rdata[0] && run));
+        state   <= LIMIT_ARM_SECOND;
+      end
+
+      // The data words at ARM_SECOND and SECOND_COUNT, fetched in LOCATE and
+      // CLASSIFY, arrive here whether or not the request covers them.
+      LIMIT_ARM_SECOND: begin
+        if (arm_second_written && ring_rdata >= SECOND_LIMIT) refused <= 1'b1;
+        state <= LIMIT_SECOND_COUNT;
+      end
+
+      LIMIT_SECOND_COUNT: begin
+        if (second_count_written && ring_rdata >= SECOND_LIMIT) refused <= 1'b1;
+        state <= JUDGE;
+      end
+
+      JUDGE: begin
+        carry_out <= magic_ok && (opcode_read || opcode_write) && count_ok && length_ok
+                     && first_block != BLOCK_NONE && first_block == last_block
+                     && !access_bad && !no_clock && !in_reset && !refused;
+        if (!magic_ok)                                    status <= STATUS_MALFORMED;
+        else if (!opcode_read && !opcode_write)           status <= STATUS_OPCODE;
+        else if (!count_ok || !length_ok)                 status <= STATUS_MALFORMED;
+        else if (first_block == BLOCK_NONE || first_block != last_block)
+                                                          status <= STATUS_UNMAPPED;
+        else if (access_bad)                              status <= STATUS_ACCESS;
+        else if (no_clock)                                status <= STATUS_NOCLOCK;
+        else if (in_reset)                                status <= STATUS_RESET;
+        else if (refused)                                 status <= STATUS_REFUSED;
+        else                                              status <= STATUS_OK;
+        issued  <= '0;
+        arrived <= '0;
+        state   <= EXECUTE;
+      end
+
+      // one word per cycle
+      EXECUTE: begin
+        if (!carry_out) begin
+          state <= CHECKSUM;
+        end else if (opcode_write) begin
+          if (issued < count[8:0]) begin
+            ring_issue <= 1'b1;
+            ring_raddr <= 10'(ring_read_ptr + 11'd7 + 11'(issued));
+            issued     <= issued + 1'b1;
+          end
+          if (ring_arrive) begin
+            write_valid   <= 1'b1;
+            write_address <= address[9:0] + arrived[8:0];
+            write_data    <= ring_rdata;
+            arrived       <= arrived + 1'b1;
+            if (arrived == last_index) state <= CHECKSUM;
+          end
+        end else begin
+          if (issued < count[8:0]) begin
+            read_valid   <= 1'b1;
+            read_address <= address[6:0] + issued[6:0];
+            issued       <= issued + 1'b1;
+          end
+          if (read_data_valid) begin
+            reply_we    <= 1'b1;
+            reply_waddr <= 9'(PAYLOAD_WORD + 3) + arrived;
+            reply_wdata <= read_data;
+            arrived     <= arrived + 1'b1;
+            if (arrived == last_index) state <= CHECKSUM;
+          end
+        end
+      end
+
+      CHECKSUM: begin
+        read_ok      <= opcode_read && carry_out;
+        ip_total     <= 16'd40 + (read_ok ? {count[13:0], 2'b00} : 16'd0);
+        udp_length   <= ip_total - 16'd20;
+        header_index <= '0;
+        wait_count   <= wait_count + 1'b1;
+        if (wait_count == 4'd6) state <= HEADER;
+      end
+
+      HEADER: begin
+        header_index <= header_index + 1'b1;
+        if (header_index == (is_arp ? 4'd10 : 4'd13)) state <= FINISH;
+      end
+
+      FINISH: begin
+        reply_pending <= 1'b1;
+        reply_length  <= is_arp ? 11'd42 : 11'd14 + ip_total[10:0];
+        request_error <= !is_arp && !carry_out;
+        ring_read_ptr <= ring_read_ptr + 11'(record_words);
+        state         <= IDLE;
+      end
+
+      default: state <= IDLE;
+    endcase
+
     if (rst) begin
       state          <= IDLE;
       ring_read_ptr  <= '0;
@@ -209,199 +404,7 @@ module register_bridge
       reply_pending  <= 1'b0;
       request_error  <= 1'b0;
       header_valid_1 <= 1'b0;
-    end else begin
-      ring_issue    <= 1'b0;
-      write_valid   <= 1'b0;
-      read_valid    <= 1'b0;
-      reply_we      <= 1'b0;
-      request_error <= 1'b0;
-
-      if (reply_sent) reply_pending <= 1'b0;
-
-      header_valid_1 <= state == HEADER;
-      if (header_valid_1) begin
-        reply_we    <= 1'b1;
-        reply_waddr <= 9'(header_index_1);
-        reply_wdata <= header_group[header_index_1[3:2]];
-      end
-
-      case (state)
-        IDLE: begin
-          issued  <= '0;
-          arrived <= '0;
-          if (!reply_pending && ring_commit_ptr != ring_read_ptr) state <= FETCH;
-        end
-
-        // Descriptor words 0 to 3, then payload words 0 to 2.
-        FETCH: begin
-          if (issued < 9'd7) begin
-            ring_issue <= 1'b1;
-            ring_raddr <= 10'(ring_read_ptr + 11'(issued));
-            issued     <= issued + 1'b1;
-          end
-          if (ring_arrive) begin
-            arrived <= arrived + 1'b1;
-            case (arrived[2:0])
-              3'd0: begin
-                is_arp         <= ring_rdata[31];
-                record_words   <= ring_rdata[25:16];
-                payload_length <= ring_rdata[15:0];
-              end
-              3'd1: source_mac[47:16] <= ring_rdata;
-              3'd2: {source_mac[15:0], source_port} <= ring_rdata;
-              3'd3: source_ip <= ring_rdata;
-              3'd4: {magic, opcode} <= request_word[31:8];
-              3'd5: {sequence_number, count} <= request_word;
-              default: begin
-                address <= request_word;
-                state   <= DECODE;
-              end
-            endcase
-          end
-        end
-
-        DECODE: begin
-          ring_issue   <= 1'b1;
-          ring_raddr   <= 10'(ring_read_ptr + 11'd7);
-          magic_ok     <= magic == REQUEST_MAGIC;
-          opcode_read  <= opcode == OPCODE_READ;
-          opcode_write <= opcode == OPCODE_WRITE;
-          count_ok     <= count != 16'd0 && count <= 16'(MAX_COUNT);
-          write_length <= 16'd12 + {count[13:0], 2'b00};
-          last_address <= {1'b0, address} + {17'h0, count} - 33'd1;
-          last_index   <= 9'(count - 16'd1);
-          first_block  <= block_of({1'b0, address});
-          if (is_arp) state <= CHECKSUM;
-          else        state <= LOCATE;
-          wait_count   <= '0;
-        end
-
-        LOCATE: begin
-          ring_issue <= 1'b1;
-          ring_raddr <= 10'(ring_read_ptr + 11'd7 + 11'(6'(REG_ARM_SECOND - first_low)));
-          last_block <= block_of(last_address);
-          length_ok  <= payload_length == (opcode_write ? write_length : 16'd12);
-          arm_second_written   <= opcode_write && first_block == BLOCK_CONTROL
-                                  && first_low <= REG_ARM_SECOND && last_low >= REG_ARM_SECOND;
-          second_count_written <= opcode_write && first_block == BLOCK_CONTROL
-                                  && first_low <= REG_SECOND_COUNT && last_low >= REG_SECOND_COUNT;
-          state      <= CLASSIFY;
-        end
-
-        CLASSIFY: begin
-          access_bad <= opcode_read
-                        ? (first_block == BLOCK_WEIGHTS || first_block == BLOCK_CODE
-                           || (first_block == BLOCK_CONTROL && first_low == REG_CONTROL))
-                        : (first_block == BLOCK_IDENTIFIER || beam_block || link_block
-                           || (first_block == BLOCK_CONTROL
-                               && ((first_low <= REG_STATUS && last_low >= REG_STATUS)
-                                   || (first_low <= REG_REQUEST_ERRORS
-                                       && last_low >= REG_BAD_CAUSES))));
-          no_clock   <= (beam_block && !beam_clock_ok) || (link_block && !link_clock_ok[link_index]);
-          in_reset   <= (beam_block && !beam_up) || (link_block && !link_up[link_index]);
-          ring_issue <= 1'b1;
-          ring_raddr <= 10'(ring_read_ptr + 11'd7 + 11'(6'(REG_SECOND_COUNT - first_low)));
-          state      <= CHECK;
-        end
-
-        // Data word 0, fetched in DECODE, decides whether an arm is refused.
-        CHECK: begin
-          refused <= opcode_write
-                     && ((first_block == BLOCK_WEIGHTS && swap_pending)
-                         || (first_block == BLOCK_CODE && run)
-                         || (first_block == BLOCK_CONTROL && first_low == REG_CONTROL
-                             && ring_rdata[0] && run));
-          state   <= LIMIT_ARM_SECOND;
-        end
-
-        // The data words at ARM_SECOND and SECOND_COUNT, fetched in LOCATE and
-        // CLASSIFY, arrive here whether or not the request covers them.
-        LIMIT_ARM_SECOND: begin
-          if (arm_second_written && ring_rdata >= SECOND_LIMIT) refused <= 1'b1;
-          state <= LIMIT_SECOND_COUNT;
-        end
-
-        LIMIT_SECOND_COUNT: begin
-          if (second_count_written && ring_rdata >= SECOND_LIMIT) refused <= 1'b1;
-          state <= JUDGE;
-        end
-
-        JUDGE: begin
-          carry_out <= magic_ok && (opcode_read || opcode_write) && count_ok && length_ok
-                       && first_block != BLOCK_NONE && first_block == last_block
-                       && !access_bad && !no_clock && !in_reset && !refused;
-          if (!magic_ok)                                    status <= STATUS_MALFORMED;
-          else if (!opcode_read && !opcode_write)           status <= STATUS_OPCODE;
-          else if (!count_ok || !length_ok)                 status <= STATUS_MALFORMED;
-          else if (first_block == BLOCK_NONE || first_block != last_block)
-                                                            status <= STATUS_UNMAPPED;
-          else if (access_bad)                              status <= STATUS_ACCESS;
-          else if (no_clock)                                status <= STATUS_NOCLOCK;
-          else if (in_reset)                                status <= STATUS_RESET;
-          else if (refused)                                 status <= STATUS_REFUSED;
-          else                                              status <= STATUS_OK;
-          issued  <= '0;
-          arrived <= '0;
-          state   <= EXECUTE;
-        end
-
-        // one word per cycle
-        EXECUTE: begin
-          if (!carry_out) begin
-            state <= CHECKSUM;
-          end else if (opcode_write) begin
-            if (issued < count[8:0]) begin
-              ring_issue <= 1'b1;
-              ring_raddr <= 10'(ring_read_ptr + 11'd7 + 11'(issued));
-              issued     <= issued + 1'b1;
-            end
-            if (ring_arrive) begin
-              write_valid   <= 1'b1;
-              write_address <= address[9:0] + arrived[8:0];
-              write_data    <= ring_rdata;
-              arrived       <= arrived + 1'b1;
-              if (arrived == last_index) state <= CHECKSUM;
-            end
-          end else begin
-            if (issued < count[8:0]) begin
-              read_valid   <= 1'b1;
-              read_address <= address[6:0] + issued[6:0];
-              issued       <= issued + 1'b1;
-            end
-            if (read_data_valid) begin
-              reply_we    <= 1'b1;
-              reply_waddr <= 9'(PAYLOAD_WORD + 3) + arrived;
-              reply_wdata <= read_data;
-              arrived     <= arrived + 1'b1;
-              if (arrived == last_index) state <= CHECKSUM;
-            end
-          end
-        end
-
-        CHECKSUM: begin
-          read_ok      <= opcode_read && carry_out;
-          ip_total     <= 16'd40 + (read_ok ? {count[13:0], 2'b00} : 16'd0);
-          udp_length   <= ip_total - 16'd20;
-          header_index <= '0;
-          wait_count   <= wait_count + 1'b1;
-          if (wait_count == 4'd6) state <= HEADER;
-        end
-
-        HEADER: begin
-          header_index <= header_index + 1'b1;
-          if (header_index == (is_arp ? 4'd10 : 4'd13)) state <= FINISH;
-        end
-
-        FINISH: begin
-          reply_pending <= 1'b1;
-          reply_length  <= is_arp ? 11'd42 : 11'd14 + ip_total[10:0];
-          request_error <= !is_arp && !carry_out;
-          ring_read_ptr <= ring_read_ptr + 11'(record_words);
-          state         <= IDLE;
-        end
-
-        default: state <= IDLE;
-      endcase
     end
+  end
 
 endmodule

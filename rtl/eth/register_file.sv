@@ -337,10 +337,10 @@ module register_file
   end
 
   // ---------------------------------------------------------------- reads
-  // Five stages: source block, a copy of it for each leaf, word selects,
+  // Six stages: source block, two copies of it for each leaf, word selects,
   // selected words, then the merge with the element power RAM, whose data
   // comes two cycles after power_addr. The leaves sit by their status words
-  // across the die, so each takes its own copy of the source and index.
+  // across the die, so each takes the source and index in two hops of its own.
   assign power_addr = read_address;
 
   logic [31:0] status_word;
@@ -519,11 +519,15 @@ module register_file
   endfunction
 
   // selects and selected words
+  logic                    read_valid_near;
   logic                    read_valid_leaf;
   logic                    read_valid_1;
+  logic [LEAVES-1:0]       near_hit;
+  logic [LEAVES-1:0][2:0]  near_index;
   logic [LEAVES-1:0]       leaf_hit;
   logic [LEAVES-1:0][2:0]  leaf_index;
   logic [LEAVES-1:0][7:0]  entry_select;
+  logic                    power_near;
   logic                    power_leaf;
   logic                    power_1;
   logic                    read_valid_2;
@@ -532,8 +536,13 @@ module register_file
 
   for (genvar k = 0; k < LEAVES; k++) begin : leaf_pick
     (* keep *) always_ff @(posedge clk) begin
-      leaf_hit[k]   <= source_0 == leaf_source(k) && read_index[3] == leaf_upper(k);
-      leaf_index[k] <= read_index[2:0];
+      near_hit[k]   <= source_0 == leaf_source(k) && read_index[3] == leaf_upper(k);
+      near_index[k] <= read_index[2:0];
+    end
+
+    (* keep *) always_ff @(posedge clk) begin
+      leaf_hit[k]   <= near_hit[k];
+      leaf_index[k] <= near_index[k];
     end
 
     for (genvar e = 0; e < 8; e++) begin : entry_pick
@@ -559,28 +568,33 @@ module register_file
   logic        power_2;
   logic [31:0] power_word;
   logic [31:0] power_word_1;
+  logic [31:0] power_word_2;
 
   always_ff @(posedge clk) begin
-    power_leaf   <= source_0 == WORD_POWER;
+    power_near   <= source_0 == WORD_POWER;
+    power_leaf   <= power_near;
     power_1      <= power_leaf;
     power_2      <= power_1;
     power_word   <= power_data;
     power_word_1 <= power_word;
+    power_word_2 <= power_word_1;
   end
 
   always_ff @(posedge clk)
-    read_data <= power_2 ? power_word_1 : merged[LEAVES];
+    read_data <= power_2 ? power_word_2 : merged[LEAVES];
 
   always_ff @(posedge clk)
     if (rst) begin
       read_valid_0    <= 1'b0;
+      read_valid_near <= 1'b0;
       read_valid_leaf <= 1'b0;
       read_valid_1    <= 1'b0;
       read_valid_2    <= 1'b0;
       read_data_valid <= 1'b0;
     end else begin
       read_valid_0    <= read_valid;
-      read_valid_leaf <= read_valid_0;
+      read_valid_near <= read_valid_0;
+      read_valid_leaf <= read_valid_near;
       read_valid_1    <= read_valid_leaf;
       read_valid_2    <= read_valid_1;
       read_data_valid <= read_valid_2;
