@@ -79,6 +79,10 @@ module beam_pulse #(
 
   // ---------------------------------------------------------------- pulse position
   logic [47:0] expected;
+  logic [47:0] expected_step;
+  logic [5:0]  row_step;
+  logic [15:0] cycle_step;
+  logic [15:0] integ_step;
   logic [47:0] window_low;
   logic [47:0] window_high;
   logic [5:0]  row;
@@ -170,15 +174,25 @@ module beam_pulse #(
       row <= '0;
       if (last_cycle) begin
         cycle <= '0;
-        integ <= integ + 1'b1;
+        integ <= integ_step;
       end else begin
-        cycle <= cycle + 1'b1;
+        cycle <= cycle_step;
       end
     end else begin
-      row <= row + 1'b1;
+      row <= row_step;
     end
-    expected <= expected + 48'(period);
+    expected <= expected_step;
   endtask
+
+  // ---------------------------------------------------------------- pulse steps
+  // The next row, cycle, integration and expected time are worked out every
+  // cycle; a pulse is taken at least two cycles after any of them changes.
+  always_ff @(posedge clk) begin
+    row_step      <= row + 1'b1;
+    cycle_step    <= cycle + 1'b1;
+    integ_step    <= integ + 1'b1;
+    expected_step <= expected + 48'(period);
+  end
 
   // ---------------------------------------------------------------- restart floor
   always_ff @(posedge clk)
