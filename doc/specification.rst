@@ -971,8 +971,11 @@ the clock delays. Received bytes cross to sys_clk through a 32-entry FIFO, and
 frames with a good FCS and IPv4 header are kept in a 1024-word request ring.
 The bridge serves requests in arrival order, one word a cycle, and all
 registers are served from sys_clk copies, so no request waits on another
-domain. Replies and result datagrams share the transmitter, and a reply waits
-at most for the datagram on the wire.
+domain. A read passes six register stages (source block, two hops out to the
+status words, word select, selected word, merge), so each word arrives six
+cycles after its address and the words of a request follow one a cycle.
+Replies and result datagrams share the transmitter, and a reply waits at
+most for the datagram on the wire.
 
 Each result datagram carries the integration header, its own index from 0, the
 datagram count and the number of its first bin, followed by 64 bins. A host
