@@ -1218,6 +1218,23 @@ below y 43) legalised, but router2 did not converge in either variant
 regions and checks that every fixed hard block lies in its unit's region
 (``make fullsize REGIONS=flow/regions.py``).
 
+A few flip-flops are held in boxes of their own by ``flow/reset_regions.py``,
+given below, because nextpnr's static placer does not spread a chain of
+registers evenly between its ends. Without the boxes a reset synchronizer
+copy stayed beside the reset controller at the left edge while the heads of
+its chains went beside their logic, and one hop crossed 90 to 100 columns.
+The script finds each synchronizer by tracing back from the chain heads of
+its domain, and a run fails when it finds none.
+
+=============================================  ==============  ========
+Flip-flops                                     Box (x, y)      Domain
+=============================================  ==============  ========
+beam_clk synchronizer and its three copies     52-76, 28-42    beam_clk
+sys_clk synchronizer and its first two copies  52-76, 12-26    sys_clk
+sys_clk copy for the snapshot crossings        52-76, 30-44    sys_clk
+register read source block and index           48-68, 16-30    sys_clk
+=============================================  ==============  ========
+
 All signals between the shell and the correlator region are registered on
 both sides. The one exception is acc_rst, which also stops the correlator's
 dump output directly, so that no dump word leaves after the reset is

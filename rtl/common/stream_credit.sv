@@ -3,26 +3,12 @@
 // Valid/ready stream carried over a distance by credits
 // ============================================================================
 
-// A stream whose producer and consumer sit far apart on the die. Each end
-// decides from its own registers alone: the source end holds one credit for
-// each word that the sink end can still take, and accepts a word only while
-// it has a credit; the word then travels STAGES plain registers (no enable,
-// no reset on the data) to a buffer of DEPTH words at the sink end, and each
-// word that the consumer takes sends a credit back through STAGES registers.
-// So no net between the ends feeds a decision or an enable: each is a 1:1
-// register-to-register hop that the placer can spread over the distance.
-//
-// The buffer never overflows, because a word is sent only against a credit
-// and a credit comes back only after a word has left the buffer. Words keep
-// their order and none is lost or repeated. With credits in flight the source
-// can send a word every cycle as long as DEPTH is at least the round trip,
-// 2 * STAGES + 2 cycles; a smaller DEPTH limits the rate to DEPTH words per
-// round trip, which is enough for a source that sends one word in several
-// cycles (the result readout sends one bin in nine cycles at most).
-//
-// A reset clears both ends, the words in flight and the credits in flight
-// together; it must reach both ends in the same cycle. in_ready is low during
-// the reset and for one cycle after it, while the credit is filled.
+// Each end decides from its own registers only. A word is sent against a
+// credit, passes STAGES registers without an enable into a buffer of DEPTH
+// words, and every word taken returns a credit through STAGES registers. The
+// full rate needs a DEPTH of 2 * STAGES + 2; the result readout sends one bin
+// in nine cycles at most. A reset must reach both ends in the same cycle;
+// in_ready falls at the first reset edge and rises a cycle after the release.
 module stream_credit #(
   parameter int WIDTH  = 8,
   parameter int STAGES = 2,

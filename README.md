@@ -87,11 +87,14 @@ Outside CI:
 
 The figures below come from the runs recorded in runs/ and the commits they
 name. Both variants are built in full: 128 elements, 8 beams, every gate and
-lag, 36-bit short-term and 64-bit long-term sums. The full-size figures are
-those of the release run of commit 4d6691c (RTL of commit adcf44b),
-runs/2026-12-21-release.md, with the static placer and the split hard-block
-plan that are the default. Earlier batches are in runs/2026-12-21-floorplan.md
-(st and g) and runs/2026-12-21-fullsize-seeds.md.
+lag, 36-bit short-term and 64-bit long-term sums. The full-size timing figures
+are those of timing round 15 (RTL of commit cfd6486; the commits after it
+change comments, documents and records only), with rounds 9 to 14 beside them
+in runs/2026-12-22-timing-rounds-9-15.md, with the static placer and the split
+hard-block plan that are the default. The release run of commit 4d6691c (RTL
+of commit adcf44b, runs/2026-12-21-release.md) gives the figures of the checks
+that were not repeated since; earlier batches are in
+runs/2026-12-21-floorplan.md (st and g) and runs/2026-12-21-fullsize-seeds.md.
 
 What is met:
 
@@ -101,15 +104,17 @@ What is met:
 | Bit-exact model with unit tests (closed-form echo, every word-width bound, full-scale negative vector, second-count limit) | `make model-test` |
 | Murphi models of the cycle-end handover and the bank pipeline, each catching its planted faults | `make model`, runs/model-checking.md |
 | Every RTL unit at full size, each with a self-checking unit testbench | `make unit-test` |
-| Top-level testbench against the model, bit by bit, both variants | `make tb`; twenty cases (smoke, link_burst, domain_reset, pps_cross, trigger_faults, weights_swap, beam_reset_pps, link_rejoin, and for every domain reset and fault: link_clock_stop, sys_reset_config, sys_reset_during_pps, weights_beam_reset, dump_cut_off, first_cycle_links, first_cycle_domains, rgmii_reset, reference_loss, gate_zero_alignment, health, host_faults) each in S and L, compared in every header field and bin (specification, section 10.3): 40 of 40 runs match the model on commit adcf44b, with no listed miss. Each of the twelve new cases was seen to fail in S on a design it should reject (run record Top-Level Cases: Resets, Faults and Host Errors, section 4), seven of them on one fault planted in the RTL of commit 358fee7. weights_beam_reset shows its fault only in a STATUS read. first_cycle_domains passed on a fault in either guard of its acc_clk access, so the testbench now checks both guards and the trigger detector's reset where they act (Testbench Case Definitions, section 1.5), and each check failed on its own planted fault (same run record, section 4, run g1). With these checks `make tb` passed 40 of 40 in a clean clone of commit b2b693e (2,662 s wall at 14 parallel runs). All thirteen planted faults of that section also fail in L on commit 9ca839b, each with its own simulator build, while the clean RTL passes first_cycle_domains in L (same run record, section 4, run f3). |
+| Top-level testbench against the model, bit by bit, both variants | `make tb`; twenty cases (smoke, link_burst, domain_reset, pps_cross, trigger_faults, weights_swap, beam_reset_pps, link_rejoin, and for every domain reset and fault: link_clock_stop, sys_reset_config, sys_reset_during_pps, weights_beam_reset, dump_cut_off, first_cycle_links, first_cycle_domains, rgmii_reset, reference_loss, gate_zero_alignment, health, host_faults) each in S and L, compared in every header field and bin (specification, section 10.3): 40 of 40 runs match the model on commit adcf44b, with no listed miss. Each of the twelve new cases was seen to fail in S on a design it should reject (run record Top-Level Cases: Resets, Faults and Host Errors, section 4), seven of them on one fault planted in the RTL of commit 358fee7. weights_beam_reset shows its fault only in a STATUS read. first_cycle_domains passed on a fault in either guard of its acc_clk access, so the testbench now checks both guards and the trigger detector's reset where they act (Testbench Case Definitions, section 1.5), and each check failed on its own planted fault (same run record, section 4, run g1). With these checks `make tb` passed 40 of 40 in a clean clone of commit b2b693e (2,662 s wall at 14 parallel runs). On the RTL of timing rounds 9, 10, 12, 14 and 15 (commit cfd6486) `make tb` passed 40 of 40 again (runs/2026-12-22-timing-rounds-9-15.md, section 6). All thirteen planted faults of that section also fail in L on commit 9ca839b, each with its own simulator build, while the clean RTL passes first_cycle_domains in L (same run record, section 4, run f3). |
 | Lint (Verilator -Wall and a slang elaboration) of both variants | `make lint` |
 | Synthesis of both variants (one shell netlist, correlator per variant), packed, with every global buffer on a global network and every multiplier and block RAM on a planned site | `make pack`: S uses 143 of 208 DP16KD and 81 of 156 multipliers, L 149 and 90 |
-| One shell netlist for both variants and any build identifier (R7, R18) | `make shell-check`: the 56,877 shell cells of S, L and S under a second build identifier match the shell netlist (release run, commit 4d6691c) |
+| One shell netlist for both variants and any build identifier (R7, R18) | `make shell-check`: the 59,284 shell cells of S, L and S under a second build identifier match the shell netlist (round 15, commit cfd6486; 56,877 in the release run of commit 4d6691c) |
 | Shell placement locked to a record and checked (R7, R14) | `make fullsize SHELL_LOCK=place` and `make lock-check` on commit 358fee7: L on seeds 1 and 2 and S on seeds 2 and 3 locked to a record of S on seed 1, and S on seed 1 to a record of L on seed 1, each with 65,065 of 65,065 shell cells on their recorded sites and the recorded shell netlist digest; the check fails on an unlocked build (62,843 cells moved) (runs/2026-12-21-shell-lock.md, sections 5 and 6). `make -C tests/unit/lock test` in CI. |
-| Full-size place and route of both variants on four seeds, with a bitstream each | `make seeds`; release run: all 8 runs route and pack (earlier batches st and g: all 16) |
-| acc_clk, rgmii_rxc and osc_clk at full size | release run: acc_clk 98.8 to 113.5 MHz against 90, rgmii_rxc 164.5 to 208.3 against 125, osc_clk 132.1 to 241.2 against 25, on all 8 runs (also on all 16 runs of st and g) |
-| Hold | every routed run of the release run, st and g passes `flow/check_hold.py` (nextpnr's post-route hold analysis present, no violation); specification, section 10.5, gives what the analysis leaves out |
-| Clock crossings in the routed design | every routed run of the release run (98 crossing groups) and of st and g (103 groups): none unlisted, none over its bound of specification section 2.4 (`flow/check_crossings.py`) |
+| Full-size place and route of both variants on four seeds, with a bitstream each | `make seeds`; round 15: all 8 runs route and pack (rounds 9 to 14: all 40; release run: all 8) |
+| Every clock met with hold and crossings on the committed seed, both variants | round 15 (commit cfd6486, runs/2026-12-22-timing-rounds-9-15.md): S seed 1 (beam_clk 121.27, sys_clk 138.26 MHz) and L seed 1 (123.43, 128.30) meet every clock, with thin margins (worst beam_clk slack 0.087 ns on S, link_sclk[3] 0.047 ns on L); L also on seed 2. S on a second seed is open (below). |
+| acc_clk, rgmii_rxc and osc_clk at full size | round 15: acc_clk 95.59 to 115.35 MHz against 90, rgmii_rxc 163.24 to 197.24 against 125, osc_clk 112.73 to 198.45 against 25, on all 8 runs (and on all 40 runs of rounds 9 to 14) |
+| Hold | every routed run of rounds 9 to 15 (48 runs), of the release run and of st and g passes `flow/check_hold.py` (nextpnr's post-route hold analysis present, no violation); specification, section 10.5, gives what the analysis leaves out |
+| Clock crossings in the routed design | every routed run of rounds 9 to 15 (144 crossing groups to round 12, 145 from round 13), of the release run (98) and of st and g (103): none unlisted, none over its bound of specification section 2.4 (`flow/check_crossings.py`) |
+| Slack of every endpoint | each full-size run writes `slack.txt` (`flow/slack_list.py`), every register endpoint below 0.5 ns of slack, grouped; its worst path of every clock agreed with nextpnr's to 0.01 ns on a rerun of round 8 and its calibration line agrees on every run of rounds 10 to 15 |
 | Floorplan | the hard-block plan 'split' keeps the shell's multipliers and block RAMs above row Y46 and the correlator's below it (specification, section 8.2); with the static placer the logic follows them without regions (runs/2026-12-21-floorplan-placement.png) |
 | I/O timing budgets | specification, sections 4.1 to 4.5, on assumed external figures; all positive after the SDRAM read capture moved to the rising-edge sample (commit b2a983b) |
 | Planted faults in CI | `make faults` (part of `make test`): the 5 rows of tests/faults/faults.txt (3 design, 1 constraints, 1 flow) are each caught by their check |
@@ -125,15 +130,14 @@ What is open (known issues):
 
 | Issue | State |
 |-------|-------|
-| sys_clk closure | Not met with the other clocks: timing round 8 (commit 68b39b5) gives 92.4 to 127.8 MHz, met on S seed 4 only, where beam_clk gave 75.7; the worst path of four runs is the result slice's spare enable through the readout's valid and the framer's ready (runs/2026-12-22-timing-round8.md). Earlier rounds 4 to 7: runs/2026-12-21-floorplan.md, section 7 |
-| beam_clk closure | Not met. Timing round 8 (commit 68b39b5, runs/2026-12-22-timing-round8.md): 75.7 to 114.7 MHz on the eight runs (release run 94.0 to 106.0); best of any run 122.04 MHz (t7, commit 1bf2a22). The worst paths are single nets of 8 to 10 ns: the beam reset root with 46 loads, a time copy through a shared LUT, the pulse window test detouring round congestion at X96/Y44. A ninth round (section 4 of that record) gave no gain on seed 1 and failed two top-level cases, and is not in the design. |
-| link_sclk closure | met on 6 of the 8 runs of timing round 8 (commit 68b39b5; L seed 1 misses by 3.4 %, L seed 2 by 1.8 %) and on 6 of the 8 release runs (S seed 3 misses by 2 %, L seed 2 by 5 %), on the link control logic |
-| Shell placement and routing carried locked into every build (R7, R14) | Placement is locked and checked (row above). Routing is not locked: with the shell's recorded wires bound, router2 of nextpnr 0.11 stops before its first iteration, because its reservation of the last free way into each sink, made for the bound shell nets, shuts off sinks of other nets (L seed 1 on commit 358fee7 stopped at a correlator RAM write enable; specification, section 8.3). Every build therefore routes the shell afresh, and the shell's clocks move with it: with one shell placement sys_clk ranged from 82.96 to 126.69 MHz. The record is of a shell that missed beam_clk and sys_clk, because no build has closed the shell (runs/2026-12-21-shell-lock.md). |
-| Floorplan regions | HeAP's legaliser cannot meet region strips (it searches around each cell's spread position), and two coarse regions did not route in either variant; flow/regions.py is kept and not used (runs/2026-12-21-floorplan.md, sections 1 and 3) |
+| Closure of S on a second seed | Not met. Round 15 (commit cfd6486, runs/2026-12-22-timing-rounds-9-15.md) meets every clock on S seed 1 and L seeds 1 and 2; S seeds 2, 3 and 4 miss beam_clk (114.18, 102.40, 110.95 MHz) and seeds 2 and 4 sys_clk (120.71, 122.85), and L seeds 3 and 4 miss beam_clk (106.46, 118.74) and L seed 4 sys_clk (121.70). The worst paths of most of these runs are the frame store read address copies of the far links, which need the time base's sample start and count across 90 to 100 columns in one cycle; the others are single long nets that change from seed to seed. Round 14 met S on seeds 2 and 4 but L on none. Earlier rounds: runs/2026-12-22-timing-round8.md, runs/2026-12-21-floorplan.md, section 7 |
+| link_sclk closure | met on all 8 runs of round 15 (worst 128.78 MHz, L seed 1); in rounds 12 and 14 L seed 1 or 2 missed by up to 5 % on the link control logic |
+| Shell placement and routing carried locked into every build (R7, R14) | Placement is locked and checked (row above). Routing is not locked: with the shell's recorded wires bound, router2 of nextpnr 0.11 stops before its first iteration, because its reservation of the last free way into each sink, made for the bound shell nets, shuts off sinks of other nets (L seed 1 on commit 358fee7 stopped at a correlator RAM write enable; specification, section 8.3). Every build therefore routes the shell afresh, and the shell's clocks move with it: with one shell placement sys_clk ranged from 82.96 to 126.69 MHz. The record is of a shell that missed beam_clk and sys_clk (runs/2026-12-21-shell-lock.md). Round 15 met every shell clock on S seed 1 and L seeds 1 and 2, but no lock record was written from those runs. |
+| Floorplan regions | HeAP's legaliser cannot meet region strips (it searches around each cell's spread position), and two coarse regions did not route in either variant; flow/regions.py is kept and not used (runs/2026-12-21-floorplan.md, sections 1 and 3). Small boxes for the reset synchronizers and the register read's first stage (flow/reset_regions.py, specification section 8.2) legalise with the static placer and are used from round 14 |
 | Out-of-context timing | `make ooc` on commit bc50f70 (static placer): beam_unit 110.1/160, long_term 164.8/167 and eth_unit sys_clk 154.9/167 MHz miss their targets a third above their clocks, on routing-dominated paths (specification, section 10.5) |
 | I/O timing | no simulation checks setup and hold at the SDRAM IDDRX1F; the RGMII receive hold margin is 0.75 ns less the RXC clock insertion delay, which the timing data do not give |
 | Global clock skew | nextpnr gives every sink of a global network zero delay, so hold and crossing figures leave global skew out |
-| Full-length rate runs, what remains | not yet re-run on the RTL of commit 68b39b5; the case has one integration, so a second integration following the first is not shown; the SDRAM update of the second cycle used 3.207 of its 3.3 ms (runs/2026-12-22-fulllength.md) |
+| Full-length rate runs, what remains | not re-run since the RTL of commit 2f3d589 (the timing rounds since changed the reset release by a cycle, the register read by two and the result path to the framer); the case has one integration, so a second integration following the first is not shown; the SDRAM update of the second cycle used 3.207 of its 3.3 ms (runs/2026-12-22-fulllength.md) |
 | CI time | the twenty-minute aim is not met: CI on a clean clone of commit 68b39b5 took 2,507 s, most of it the top-level testbench's 40 cases |
 | Planted-fault coverage | `make pins` compares the generated constraints with flow/pinplan.py by default (it used to pass with its --check flag dropped), so a changed frequency on either side fails it; no check compares that table, or the PLL settings in the RTL, with the rates of the specification's clock plan (a changed PLL divider is left to the testbench's clock models to show) |
 | Testbench history | trigger_faults failed once, in both variants, on the units of an earlier commit: integration 0 carried a link 2 cause bit (0x64 against 0x60) while every bin matched. The R17 rule (link causes only inside windows) removes that charge, and link_rejoin covers it. rgmii_reset and reference_loss failed in S and L on the RTL of commit 43dde5e (no cause 9 for an rgmii_rxc reset; beam and acc up read 1 while their clocks were stopped), and both are fixed in rtl/top/tarpon_shell.sv (runs/2026-12-21-top-level-cases.md, sections 2 and 3). |
