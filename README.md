@@ -130,7 +130,7 @@ What is open (known issues):
 
 | Issue | State |
 |-------|-------|
-| Closure of S on a second seed | Not met. Round 15 (commit cfd6486, runs/2026-12-22-timing-rounds-9-15.md) meets every clock on S seed 1 and L seeds 1 and 2; S seeds 2, 3 and 4 miss beam_clk (114.18, 102.40, 110.95 MHz) and seeds 2 and 4 sys_clk (120.71, 122.85), and L seeds 3 and 4 miss beam_clk (106.46, 118.74) and L seed 4 sys_clk (121.70). The worst paths of most of these runs are the frame store read address copies of the far links, which need the time base's sample start and count across 90 to 100 columns in one cycle; the others are single long nets that change from seed to seed. Round 14 met S on seeds 2 and 4 but L on none. Earlier rounds: runs/2026-12-22-timing-round8.md, runs/2026-12-21-floorplan.md, section 7 |
+| Closure of S on a second seed | Not met. Round 15 (commit cfd6486, runs/2026-12-22-timing-rounds-9-15.md) meets every clock on S seed 1 and L seeds 1 and 2; S seeds 2, 3 and 4 miss beam_clk (114.18, 102.40, 110.95 MHz) and seeds 2 and 4 sys_clk (120.71, 122.85), and L seeds 3 and 4 miss beam_clk (106.46, 118.74) and L seed 4 sys_clk (121.70). The worst paths of most of these runs are the frame store read address copies of the links, which need the time base's sample start and count in one cycle; synthesis builds one decision LUT for all four copies, and its output crosses the die (record, section 5); the others are single long nets that change from seed to seed. Round 14 met S on seeds 2 and 4 but L on none. Earlier rounds: runs/2026-12-22-timing-round8.md, runs/2026-12-21-floorplan.md, section 7 |
 | link_sclk closure | met on all 8 runs of round 15 (worst 128.78 MHz, L seed 1); in rounds 12 and 14 L seed 1 or 2 missed by up to 5 % on the link control logic |
 | Shell placement and routing carried locked into every build (R7, R14) | Placement is locked and checked (row above). Routing is not locked: with the shell's recorded wires bound, router2 of nextpnr 0.11 stops before its first iteration, because its reservation of the last free way into each sink, made for the bound shell nets, shuts off sinks of other nets (L seed 1 on commit 358fee7 stopped at a correlator RAM write enable; specification, section 8.3). Every build therefore routes the shell afresh, and the shell's clocks move with it: with one shell placement sys_clk ranged from 82.96 to 126.69 MHz. The record is of a shell that missed beam_clk and sys_clk (runs/2026-12-21-shell-lock.md). Round 15 met every shell clock on S seed 1 and L seeds 1 and 2, but no lock record was written from those runs. |
 | Floorplan regions | HeAP's legaliser cannot meet region strips (it searches around each cell's spread position), and two coarse regions did not route in either variant; flow/regions.py is kept and not used (runs/2026-12-21-floorplan.md, sections 1 and 3). Small boxes for the reset synchronizers and the register read's first stage (flow/reset_regions.py, specification section 8.2) legalise with the static placer and are used from round 14 |

@@ -34,6 +34,18 @@ are thin: the slack list gives a worst beam_clk slack of 0.087 ns on S seed 1,
 0.231 ns on L seed 1 and 0.130 ns on L seed 2, and a worst link_sclk[3] slack
 of 0.047 ns on L seed 1.
 
+The clock section of `slack.txt` for S seed 1:
+
+```
+clock                                 period     worst  negative     below endpoints   untimed  crossing
+shell.beam_clk                         8.333     0.087         0        19     34714       748       372
+shell.link_sclk[0]                     7.812     0.240         0         3      3790        66        13
+sys_clk                                8.000     0.767         0         0     24311       809      2759
+acc_clk                               11.111     1.119         0         0     26274       885        23
+calibration: worst same-edge path here against nextpnr's Fmax
+    shell.beam_clk                       8.246 ns   121.27 MHz   nextpnr   121.27 MHz   8.246 ns   +0.0 %  agree
+```
+
 Pictures: runs/2026-12-22-timing-round15-S-seed1-placement.png and
 runs/2026-12-22-timing-round15-L-seed1-placement.png (red correlator, blue
 beam unit, green Ethernet, orange long-term accumulator, purple link
@@ -145,11 +157,24 @@ and 15, S seeds 2 and 4 of round 14, and L seed 1 of round 15.
 
 The slack lists of round 15 name these groups:
 
-- S seeds 2, 3, 4 and L seed 4, beam_clk: the frame store read address copies
-  of the links on the far side (`job_start_link`, `read_copy.slot_copy`). Each
-  copy needs the time base's sample start and count in the cycle of the job
-  start, across 90 to 100 columns, through one to three LUTs (-0.09 to -1.43
-  ns).
+- S seeds 2, 3, 4 and L seed 4, beam_clk: the frame store read address
+  copies of the links (`job_start_link`, `read_copy.slot_copy`), which need
+  the time base's sample start and count in the cycle of the job start
+  (-0.09 to -1.43 ns). The worst path, S seed 3, shows why:
+
+  ```
+  shell.beam_clk  slack -1.433 ns  shell.beam.former.job_start_link_TRELLIS_FF_Q_2.M
+        0.395   0.395  (86,43)   shell.beam.timebase.phase_count_TRELLIS_FF_Q_4.Q  clock to out
+        ...
+        2.770   5.180  (20,45)   shell.beam.timebase.time_valid_LUT4_B.D  net ..._D[1]
+        0.180   5.360  (20,45)   shell.beam.timebase.time_valid_LUT4_B.F  logic
+        4.406   9.766  (115,47)  shell.beam.former.job_start_link_TRELLIS_FF_Q_2.M  net ..._Z
+  ```
+
+  The four copies have the same input function, so synthesis built one LUT
+  for all of them; the placer put it by link 0 at the left edge, and its
+  output crosses back to the copy of link 2 at the right. A decision LUT per
+  copy, kept apart, is the next change to try.
 - S seed 3, beam_clk: a lane product from a multiplier of beam 2 (-0.62 ns,
   one 7.07 ns net).
 - S seed 4, beam_clk: the pulse unit's expected time (-0.42 ns).
@@ -181,6 +206,6 @@ with none outstanding").
   rounds; the last full-length runs are of the RTL of commit 2f3d589.
 - The wide-net reports of these runs were read only where the slack list
   pointed to them.
-- The frame store read address path of section 5 is not changed: carrying
-  the job start to the far links a cycle ahead needs a prediction of the
-  sample start two cycles early, across PPS edges, which was not attempted.
+- The frame store read address path of section 5 is not changed: neither a
+  decision LUT per link copy nor a sample start carried to the far links a
+  cycle ahead was tried.
