@@ -37,7 +37,7 @@ DATA_WORDS  = 70
 FRAME_WORDS = LANES * LANE_WORDS
 
 # ---------------------------------------------------------------- variants
-S_GATES = 192
+S_GATES = 208
 
 
 def variant_gates(variant, s_gates=S_GATES):

@@ -23,9 +23,9 @@ package tarpon_pkg;
   localparam logic [15:0] LINK_SYNC_WORD = 16'hF628;
 
   // ---------------------------------------------------------------- variants
-  // Gates of variant S. The 208-gate change sets S_GATES to 208 and S_GATE_REV to 1.
-  localparam int S_GATES    = 192;
-  localparam int S_GATE_REV = 0;
+  // Gates of variant S, revision 1 (208 gates)
+  localparam int S_GATES    = 208;
+  localparam int S_GATE_REV = 1;
 
   function automatic int variant_gates(string variant);
     return (variant == "L") ? 96 : S_GATES;
