@@ -39,8 +39,11 @@ module rate_monitor #(
   localparam int     DUMP_DEPTH      = 32;
   localparam int     RGMII_DEPTH     = 16;
   localparam longint STORE_MARGIN_PS = SAMPLE_PS;
-  localparam longint UPDATE_PS       = 64'd3_300_000_000;
   localparam longint READOUT_PS      = 64'd10_000_000_000;
+
+  // One row job of 1040 sys_clk cycles per readout row, with 1 % for refresh
+  localparam longint ROW_JOB_PS      = 64'd8_403_200;
+  localparam longint UPDATE_PS       = longint'(ROWS) * ROW_JOB_PS;
 
   // ---------------------------------------------------------------- probes
   // Probes take whole words and records, of which only some fields are read.
