@@ -170,7 +170,7 @@ SEED_RUNS := $(foreach v,S L,$(foreach s,$(SEEDS),seed-$(v)-$(s)))
 seeds: $(BUILD)/S/tarpon.json $(BUILD)/L/tarpon.json
 	$(MAKE) -k -j$(words $(SEED_RUNS)) $(SEED_RUNS) || true
 	python3 flow/report.py table $(foreach v,S L,$(foreach s,$(SEEDS),$(BUILD)/$(v)/seed$(s)$(SEED_TAG))) \
-	  > $(BUILD)/seeds$(SEED_TAG).txt; status=$$?; cat $(BUILD)/seeds$(SEED_TAG).txt; exit $$status
+	  --committed-seed $(SEED) > $(BUILD)/seeds$(SEED_TAG).txt; status=$$?; cat $(BUILD)/seeds$(SEED_TAG).txt; exit $$status
 
 # The same runs with one shell: the run LOCK_RUN (variant-seed) writes the lock
 # record in LOCK_DIR, and the seven others place the shell as recorded, route
@@ -185,7 +185,7 @@ locked-seeds: $(BUILD)/S/tarpon.json $(BUILD)/L/tarpon.json
 	test -s $(LOCK_DIR)/shell.digest && test -s $(LOCK_DIR)/sites.txt
 	$(MAKE) -k -j$(words $(LOCKED_RUNS)) $(LOCKED_RUNS) SHELL_LOCK=place || true
 	python3 flow/report.py table $(foreach v,S L,$(foreach s,$(SEEDS),$(BUILD)/$(v)/seed$(s)$(SEED_TAG))) \
-	  > $(BUILD)/seeds$(SEED_TAG).txt; status=$$?; cat $(BUILD)/seeds$(SEED_TAG).txt; exit $$status
+	  --committed-seed $(SEED) > $(BUILD)/seeds$(SEED_TAG).txt; status=$$?; cat $(BUILD)/seeds$(SEED_TAG).txt; exit $$status
 
 seed-%:
 	$(MAKE) fullsize VARIANT=$(word 1,$(subst -, ,$*)) SEED=$(word 2,$(subst -, ,$*)) \

@@ -9,7 +9,8 @@
 JSON report and log of a full run, writes summary.txt and paths.txt beside them
 and exits non-zero when nextpnr failed, a report section is missing, a clock
 misses its target, the hold check or the crossing check failed. `report.py table RUNDIR...` prints one line per run from
-their summaries. A missing file or an unparsed figure is a failure, never a
+their summaries and fails if any run misses, or with --committed-seed N, if a
+variant misses on seed N or on all of its other seeds. A missing file or an unparsed figure is a failure, never a
 pass.
 """
 
@@ -217,14 +218,33 @@ def table(arguments):
         rows.append((run, lines[0].split(": ")[-1], figures))
     print(f"{'run':<14} {'verdict':<11} {'shell':<9} " + " ".join(f"{clock:>13}" for clock in clocks))
     failed = False
+    variants = {}
     for run, verdict, figures in rows:
         name = "/".join(run.rstrip("/").split("/")[-2:])
         cells = " ".join(f"{figures[clock]:13.2f}" if clock in figures else f"{'-':>13}"
                          for clock in clocks)
         shell = shell_state(run)
         print(f"{name:<14} {verdict:<11} {shell:<9} {cells}")
-        failed |= verdict != "met" or shell in ("MOVED", "FAILED")
-    sys.exit(1 if failed else 0)
+        good = verdict == "met" and shell not in ("MOVED", "FAILED")
+        parts = run.rstrip("/").split("/")
+        match = re.fullmatch(r"seed(\d+)", parts[-1])
+        variants.setdefault(parts[-2], []).append((int(match.group(1)) if match else None, good))
+        failed |= not good
+
+    # Release rule: the committed seed and one other meet, in every variant
+    if arguments.committed_seed is None:
+        sys.exit(1 if failed else 0)
+    print()
+    rule_failed = False
+    for variant, runs in variants.items():
+        committed = [good for seed, good in runs if seed == arguments.committed_seed]
+        others = [seed for seed, good in runs if seed not in (None, arguments.committed_seed) and good]
+        met = committed == [True] and bool(others)
+        rule_failed |= not met
+        state = "met" if committed == [True] else ("MISSED" if committed else "NOT RUN")
+        print(f"rule {variant}: committed seed {arguments.committed_seed} {state}, other seeds met: "
+              f"{', '.join(str(seed) for seed in others) or 'none'}  {'met' if met else 'MISSED'}")
+    sys.exit(1 if rule_failed else 0)
 
 
 def main():
@@ -234,6 +254,8 @@ def main():
     parser.add_argument("runs", nargs="*")
     parser.add_argument("--variant", default="?")
     parser.add_argument("--seed", default="?")
+    parser.add_argument("--committed-seed", type=int,
+                        help="table: judge each variant by the release rule instead of every run")
     arguments = parser.parse_args()
     if arguments.mode == "table":
         arguments.runs = [arguments.path] + arguments.runs
