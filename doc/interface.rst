@@ -427,6 +427,8 @@ number (bG + g)K + k for beam b, gate g and lag k. Each bin is two 64-bit two's
 complement sums, in-phase part first. The header is repeated in every datagram
 of an integration, and each datagram carries the number of its first bin, so a
 host places bins by number and can detect a lost or reordered datagram.
+Variant S sends 416 datagrams, the last (datagram 415) with first_bin 26,560,
+and variant L sends 384, the last with first_bin 24,512.
 
 The 48-byte header is given below.
 

@@ -23,23 +23,23 @@ beamformer, health unit, the beam-to-acc and dump crossings, the long-term
 accumulator with its SDRAM controller, Ethernet, the register bridge and the
 register file. The correlator region holds the sequencer, delay lines, lag
 lanes, code table, short-term banks and dump engine. Variant constants come
-from ``tarpon_pkg`` (variant_gates, variant_lags, variant_lanes), and the
-208-gate change sets S_GATES to 208 and S_GATE_REV to 1 there. The variant
-figures are given below, with S after the change in parentheses.
+from ``tarpon_pkg`` (variant_gates, variant_lags, variant_lanes). Variant S
+has 208 gates from gate revision 1 (S_GATES 208, S_GATE_REV 1). Release 1.0
+built it with 192 gates, and its figures are given in parentheses below.
 
 =============================  ===============  ===============  ==================================
 Figure                         Variant S        Variant L        Derivation
 =============================  ===============  ===============  ==================================
 Lags K                         16               32               from the code length in baud
-Gates G                        192 (208)        96               customer's requirements
-Bins per beam                  3072 (3328)      3072             G K
-Bins in total                  24,576 (26,624)  24,576           8 G K
-Window                         208 (224) gates  128 gates        G + K gates of 20 samples
+Gates G                        208 (192)        96               customer's requirements
+Bins per beam                  3328 (3072)      3072             G K
+Bins in total                  26,624 (24,576)  24,576           8 G K
+Window                         224 (208) gates  128 gates        G + K gates of 20 samples
 Lag lanes                      3                6                section 5.4
 Lag multipliers                9                18               3 per lane
-Bins per bank                  4096 (4480)      4096             section 5.5
-Block RAMs per bank            16 (18)          16               2 columns of ceil(bins / 512)
-Result datagrams               384 (416)        384              bins / 64
+Bins per bank                  4480 (4096)      4096             section 5.5
+Block RAMs per bank            18 (16)          16               2 columns of ceil(bins / 512)
+Result datagrams               416 (384)        384              bins / 64
 Longest code cycle             64 pulses        64 pulses        code table depth
 =============================  ===============  ===============  ==================================
 
@@ -53,17 +53,17 @@ Link receivers (4)                      4       4       0            one 512 x 3
 Beamformer                              28      28      72           24 weight RAMs, 4 element buffers
 Delay lines, lag lanes, code table      7       13      9 / 18       6 delay RAMs of 480 or 880 words,
                                                                      code table
-Short-term banks (6)                    96      96      0            16 per bank
+Short-term banks (6)                    108     96      0            18 (S) or 16 (L) per bank
 Long-term accumulator and SDRAM         3       3       0            bin, row and readout buffers
 Ethernet, framing, register bridge      5       5       0            request ring, reply and datagram
                                                                      buffers
 Timing and health                       0       0       0            distributed RAM only
-Total                                   143     149     81 / 90      of 208 and 156
+Total                                   155     149     81 / 90      of 208 and 156
 ======================================  ======  ======  ===========  ===================================
 
-Variant S uses 143 block RAMs (68.8 %) and 81 multipliers (51.9 %), and
-variant L uses 149 (71.6 %) and 90 (57.7 %). After the change variant S uses
-155 block RAMs (74.5 %). Section 9 compares these counts with the
+Variant S uses 155 block RAMs (74.5 %) and 81 multipliers (51.9 %), and
+variant L uses 149 (71.6 %) and 90 (57.7 %). With 192 gates variant S used
+143 block RAMs (68.8 %). Section 9 compares these counts with the
 requirements.
 
 2 Clocks
@@ -277,7 +277,7 @@ beam_clk   CONTROL bit 8, PLL A unlocked   acc_clk is reset with it. The time ba
                                            and weight select, recomputes the next pulse index from time and
                                            starts at the next cycle boundary.
 acc_clk    CONTROL bit 9, or any source    The record and dump crossings reset on both sides. The correlator
-           of a beam_clk reset             clears every bin (4096 cycles, 4608 after the change, plus 12)
+           of a beam_clk reset             clears every bin (4608 cycles in S, 4096 in L, plus 12)
                                            and starts at the next first pulse (section 5.5).
 sys_clk    CONTROL bit 10, carried out     The bridge, MAC, long-term accumulator, readout and SDRAM
            after its reply has left, or    controller restart. Long-term sums and a readout in progress are
@@ -874,10 +874,10 @@ Bin (b, g, k) is placed in one of six banks by the rules below.
 - bank = 2 (g mod 3) + (b div 4)
 - address = ((g div 3) 4 + (b mod 4)) K + k
 
-Residue 0 holds ceil(G / 3) gates, so a bank holds 64 x 4 x 16 = 4096 bins in
-S, 32 x 4 x 32 = 4096 in L, and 70 x 4 x 16 = 4480 in S after the change. Each
-bin has two 36-bit parts in two columns of 512 x 36 RAMs, 8 per column (9
-after the change). An unselected RAM reads as zero through its output reset,
+Residue 0 holds ceil(G / 3) gates, so a bank holds 70 x 4 x 16 = 4480 bins in
+S and 32 x 4 x 32 = 4096 in L (64 x 4 x 16 = 4096 in S with 192 gates). Each
+bin has two 36-bit parts in two columns of 512 x 36 RAMs, 9 per column in S
+and 8 in L. An unselected RAM reads as zero through its output reset,
 so a column is merged with an OR. A bank does one read-modify-write per cycle
 and has no bypass. The RAM write of a bin comes three cycles after its RAM read,
 and the next update of that bin comes one period (45 cycles) later.
@@ -946,7 +946,7 @@ columns, CAS latency 3 at 125 MHz, 8192 refreshes in 64 ms). It holds two
 integration buffers, buffer b in SDRAM bank b. A bin is 8 words, the in-phase
 part then the quadrature part, each as four 16-bit words with the least
 significant first. A 512-word row holds 64 bins in canonical order, so a
-buffer is 384 rows (416 after the change). Each update job opens one row,
+buffer is 416 rows in S and 384 in L. Each update job opens one row,
 moves its 512 words in bursts of 8 and closes it again. A refresh is owed
 every 7.5 us and paid between jobs. Refresh comes first, then the cycle-end
 update, then the readout. Read data are captured by IDDRX1F on sys_clk, using
@@ -1120,16 +1120,17 @@ compare it with the SDRAM update.
 ==============  ========  ==========  ============  ===============  ==============
 Variant         G + K     Dead time   Words moved   Update time      Margin
 ==============  ========  ==========  ============  ===============  ==============
-S               208       7.92 ms     393,216       about 3.3 ms     4.6 ms
-S after change  224       7.76 ms     425,984       about 3.5 ms     4.3 ms
-L               128       8.72 ms     393,216       about 3.3 ms     5.4 ms
+S               224       7.76 ms     425,984       3.50 ms          4.26 ms
+L               128       8.72 ms     393,216       3.23 ms          5.49 ms
+S, 192 gates    208       7.92 ms     393,216       3.23 ms          4.69 ms
 ==============  ========  ==========  ============  ===============  ==============
 
-An update reads and writes each word of the buffer, 24,576 bins x 8 words x 2
-= 393,216 transfers (425,984 after the change). A row job takes about 1040
-cycles (512 read beats, 512 write beats and the row overheads), so 384 rows
-take 384 x 1040 x 8 ns = 3.19 ms (3.46 ms for 416 rows), and refresh adds
-about 1 %. The dump is paced by the SDRAM and ends with the update. The first
+An update reads and writes each word of the buffer, 26,624 bins x 8 words x 2
+= 425,984 transfers in S (393,216 in L). A row job takes about 1040 cycles
+(512 read beats, 512 write beats and the row overheads), so 416 rows take
+416 x 1040 x 8 ns = 3.46 ms (3.19 ms for 384 rows), and refresh adds about
+1 %. The update times in the table include it, and the full-length runs
+check each update against them (section 10.9). The dump is paced by the SDRAM and ends with the update. The first
 update of an integration only writes and takes half as long.
 
 7.5 Result Line Time
@@ -1138,7 +1139,7 @@ update of an integration only writes and takes half as long.
 A result datagram carries a 48-byte header and 64 bins of 16 bytes, 1072
 bytes. With 8 bytes of UDP header, 20 of IPv4, 18 of Ethernet header and FCS,
 and 20 of preamble and gap, it takes 1138 bytes, 9.10 us, on the wire. An
-integration of 384 datagrams takes 3.50 ms (3.79 ms for 416 after the change),
+integration of 416 datagrams takes 3.79 ms (3.50 ms for 384 in L),
 which is below the shortest integration of 10 ms. Readout rows are read jobs of
 about 520 cycles and fit between update jobs.
 
@@ -1192,7 +1193,7 @@ carry the cause. The Tarpon ISR Correlator Design Review records this as R17.
 
 The device database gives multiplier rows at 10, 34 and 58 and block RAM rows
 at 22, 46, 70 and 82, each of 52 sites. The design uses 81 (S) or 90 (L) of
-the 156 multipliers and 143 (S) or 149 (L) of the 208 block RAMs, and the
+the 156 multipliers and 155 (S) or 149 (L) of the 208 block RAMs, and the
 routing around a hard-block row is the scarce resource: every multiplier has
 about 75 signal pins and every bank RAM about 110. Without a floorplan the
 placer put about 50 of the beamformer's multipliers on the right halves of
@@ -1229,11 +1230,11 @@ EBR Y82       correlator group 2, spread over x 11 to 115
 
 A correlator group is a lane with the two banks it feeds in S (lane g, banks
 2g and 2((g + 1) mod 3) + 1) or lanes 2g and 2g + 1 with banks 2g and
-2g + 1 in L, with the banks' delay lines. The RAM rows then hold 36, 39, 34 and
-34 blocks (S) or 36, 41, 36 and 36 (L), and the multiplier rows 36, 36 and 9
-(S) or 18 (L). After the 208-gate change each bank takes 18 RAMs and a group
-38, which the 45 sites from x 11 to 115 of Y46, Y70 and Y82 hold with 6, 7
-and 7 to spare. With this plan
+2g + 1 in L, with the banks' delay lines. In S each bank takes 18 RAMs and a
+group 38, which the 45 sites from x 11 to 115 of Y46, Y70 and Y82 hold with 6,
+7 and 7 to spare. The RAM rows Y22, Y46, Y70 and Y82 then hold 36, 43, 38 and
+38 blocks in S (``make pack``) or 36, 41, 36 and 36 in L, and the multiplier
+rows 36, 36 and 9 (S) or 18 (L). With this plan
 and nextpnr's static placer the shell's logic settles above Y46, next to its
 multipliers and RAMs, and the correlator's below it, although no logic cell
 has a region (run record Floorplan Runs: Regions, the Split Plan and the
@@ -1499,24 +1500,24 @@ Beamformer           24 weight RAMs of 128 x 32, 4 element buffer banks of      
                      64 x 32
 Delay lines and      6 delay RAMs of 480 x 32 (S, one block each) or 880 x 32   7     13    18
 code table           (L, two blocks each), code table of 64 x 32
-Short-term banks     6 banks of 2 columns of 8 blocks of 512 x 36               96    96    96
+Short-term banks     6 banks of 2 columns of 9 (S) or 8 (L) blocks of 512 x 36  108   96    96
 Long-term            bin store of 256 x 36, row store of 512 x 16, readout      3     3     4
 accumulator          buffer of 1024 x 16
 Ethernet             request ring of 1024 x 32 (2 blocks), reply buffer of      5     5     6
                      512 x 32, datagram buffer of 1024 x 32 (2 blocks)
 Timing and health    distributed RAM only                                       0     0     2
-Total                                                                           143   149   148
+Total                                                                           155   149   148
 ===================  =========================================================  ====  ====  ===========
 
 The totals agree with the DP16KD count that ``make pack`` reports for each
-variant (143 and 149). The beamformer needs more than the estimate because
+variant (155 and 149). The beamformer needs more than the estimate because
 each of its 24 lanes reads one 32-bit weight per cycle, a block RAM port gives
 one such word per cycle, and the second port of each weight RAM is the sys_clk
 write port. The delay lines need fewer, because six RAMs of one reader and one
-writer each hold all eight beams. Variant S therefore uses 143 (68.8 %) and
-variant L 149 (71.6 %), one above the requirement's figure. After the change
-each bank needs 18 blocks (section 9.2), 12 more in all, so variant S uses 155
-(74.5 %).
+writer each hold all eight beams. Variant L therefore uses 149 (71.6 %), one
+above the requirement's figure. Variant S used 143 (68.8 %) with 192 gates,
+and with 208 gates each bank needs 18 blocks (section 9.2), 12 more in all, so
+it uses 155 (74.5 %).
 
 9.2 Bank Growth of the Change
 -----------------------------
@@ -1982,8 +1983,8 @@ frame store high water      16 slots, with at least 500 ns of margin
 FIFO high water             below depth, nothing lost
 lane jobs                   at most 44 products and 44 acc_clk cycles a job,
                             at least 44 acc_clk cycles a record (section 7.2)
-dump and cycle end time     within the dead time, 7.92 ms (section 7.4)
-SDRAM update time           3.3 ms (section 7.4)
+dump and cycle end time     within the dead time, 7.76 ms in S, 8.72 ms in L (section 7.4)
+SDRAM update time           3.50 ms in S, 3.23 ms in L (section 7.4)
 readout time                10 ms
 ==========================  ==================================================
 
