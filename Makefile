@@ -12,7 +12,7 @@ RTL      := $(addprefix $(ROOT)/,$(shell cat $(ROOT)/rtl/files.f))
 CELLS    := $(wildcard $(ROOT)/sim/ecp5/*.v)
 export ROOT
 
-.PHONY: test lint model-test unit-test crossings-test hold-test ooc faults tb synth shell correlator pack shell-check fullsize lock-write lock-check seeds locked-seeds fulllength model pins coverage fourstate netlist-smoke release clean
+.PHONY: test lint model-test unit-test crossings-test hold-test ooc faults tb synth shell correlator pack shell-check fullsize lock-write lock-check seeds locked-seeds fulllength model pins coverage fourstate netlist-smoke release growth clean
 
 # ---------------------------------------------------------------- CI
 test: pins lint model-test unit-test tb pack shell-check faults
@@ -191,6 +191,12 @@ seed-%:
 	$(MAKE) fullsize VARIANT=$(word 1,$(subst -, ,$*)) SEED=$(word 2,$(subst -, ,$*)) \
 	  RUN=seed$(word 2,$(subst -, ,$*))$(SEED_TAG) \
 	  > $(BUILD)/$(word 1,$(subst -, ,$*))-seed$(word 2,$(subst -, ,$*))$(SEED_TAG).make.log 2>&1
+
+# ---------------------------------------------------------------- growth
+# Bank, sequencer and dump of variant S at 192 and 208 gates (specification,
+# section 9.2). Outside CI.
+growth:
+	mkdir -p $(BUILD); python3 flow/growth.py > $(BUILD)/growth.txt; status=$$?; cat $(BUILD)/growth.txt; exit $$status
 
 # ---------------------------------------------------------------- full length
 # Outside CI. Runs tests/cases/full_length/$(CASE) (default integration) and

@@ -1530,6 +1530,31 @@ at least 4438 in one bank, above 8 x 512 = 4096, so a column needs 9 RAMs
 whatever the split. The requirement's tenth is kept, and the 12.5 % growth in
 RAMs is recorded as a departure that follows from the RAM size.
 
+The cells of the bank, sequencer and dump of variant S at 192 and 208 gates
+are given below, each synthesized on its own by ``make growth``
+(``flow/growth.py``, which fails when LUTs or flip-flops grow by a tenth or
+more).
+
+==========  ===========  =====  =====  =======
+Unit        Cells        192    208    Growth
+==========  ===========  =====  =====  =======
+Bank        LUT4         242    247    2.1 %
+Bank        CCU2C        36     36     0.0 %
+Bank        TRELLIS_FF   1240   1386   11.8 %
+Bank        DP16KD       16     18     12.5 %
+Sequencer   LUT4         165    164    -0.6 %
+Sequencer   TRELLIS_FF   1235   1235   0.0 %
+Dump        LUT4         614    616    0.3 %
+Dump        TRELLIS_FF   436    436    0.0 %
+==========  ===========  =====  =====  =======
+
+The sequencer and dump count gates and windows in fields that were already
+wide enough, so they do not grow. The bank's flip-flops grow with its RAMs,
+because each RAM output is registered beside its RAM (72 flip-flops a RAM) and
+the ninth RAM of a column opens a third 72-bit merge group (section 5.5). That
+growth of 11.8 % misses the tenth and is recorded, like the RAMs', as a
+departure that follows from the RAM size.
+
 10 Verification
 ===============
 
