@@ -878,8 +878,12 @@ Residue 0 holds ceil(G / 3) gates, so a bank holds 70 x 4 x 16 = 4480 bins in
 S and 32 x 4 x 32 = 4096 in L (64 x 4 x 16 = 4096 in S with 192 gates). Each
 bin has two 36-bit parts in two columns of 512 x 36 RAMs, 9 per column in S
 and 8 in L. An unselected RAM reads as zero through its output reset,
-so a column is merged with an OR. A bank does one read-modify-write per cycle
-and has no bypass. The RAM write of a bin comes three cycles after its RAM read,
+so a column is merged with an OR. Each RAM output is registered beside its
+RAM and merged in groups of four. The ninth RAM of an S column is read one
+cycle later and joins the last OR from its output register, so it needs no
+group of its own. A bank does one read-modify-write per cycle
+and has no bypass. The RAM write of a bin comes three cycles after its RAM read
+(two after the later read of a ninth RAM),
 and the next update of that bin comes one period (45 cycles) later.
 
 At the end of a cycle each bin is read and cleared in canonical order
@@ -1540,7 +1544,7 @@ Unit        Cells        192    208    Growth
 ==========  ===========  =====  =====  =======
 Bank        LUT4         242    247    2.1 %
 Bank        CCU2C        36     36     0.0 %
-Bank        TRELLIS_FF   1240   1386   11.8 %
+Bank        TRELLIS_FF   1240   1315   6.0 %
 Bank        DP16KD       16     18     12.5 %
 Sequencer   LUT4         165    164    -0.6 %
 Sequencer   TRELLIS_FF   1235   1235   0.0 %
@@ -1550,10 +1554,10 @@ Dump        TRELLIS_FF   436    436    0.0 %
 
 The sequencer and dump count gates and windows in fields that were already
 wide enough, so they do not grow. The bank's flip-flops grow with its RAMs,
-because each RAM output is registered beside its RAM (72 flip-flops a RAM) and
-the ninth RAM of a column opens a third 72-bit merge group (section 5.5). That
-growth of 11.8 % misses the tenth and is recorded, like the RAMs', as a
-departure that follows from the RAM size.
+because each RAM output is registered beside its RAM (72 flip-flops a RAM).
+A ninth RAM in a column would open a third 72-bit merge group of its own, so
+the bank reads that RAM one cycle later and ORs its output register straight
+into the merged value, which keeps the growth at 6.0 % (section 5.5).
 
 10 Verification
 ===============

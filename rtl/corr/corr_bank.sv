@@ -60,14 +60,31 @@ module corr_bank
   end
 
   // ---------------------------------------------------------------- read issue
+  // A last RAM that would fill a merge group on its own (RAMS mod 4 = 1, the
+  // 18-RAM bank of S) is read one cycle later and joins the final OR straight
+  // from its output register, which saves the group register. Its read still
+  // comes before the write of the previous operation in the loop.
+  localparam bit LONE = (RAMS % 4 == 1);
+
   logic [WORD_WIDTH-1:0] read_word;
+  logic [WORD_WIDTH-1:0] late_word;
+  logic [RAMS-1:0]       select_zero;
+  logic                  late_zero;
   logic [RAMS-1:0]       read_zero;
 
   always_ff @(posedge clk) begin
     read_word <= stage0.address[WORD_WIDTH-1:0];
     for (int i = 0; i < RAMS; i++)
-      read_zero[i] <= !(stage0.valid && (!stage0.clear || stage0.forward) &&
-                        stage0.address[BANK_WIDTH-1:WORD_WIDTH] == INDEX_WIDTH'(i));
+      select_zero[i] <= !(stage0.valid && (!stage0.clear || stage0.forward) &&
+                          stage0.address[BANK_WIDTH-1:WORD_WIDTH] == INDEX_WIDTH'(i));
+    late_word <= read_word;
+    late_zero <= select_zero[RAMS-1];
+  end
+
+  always_comb begin
+    read_zero = select_zero;
+    if (LONE)
+      read_zero[RAMS-1] = late_zero;
   end
 
   // ---------------------------------------------------------------- RAM columns
@@ -79,12 +96,14 @@ module corr_bank
   logic [BIN_WIDTH-1:0]           write_im;
 
   for (genvar i = 0; i < RAMS; i++) begin : column
+    wire [WORD_WIDTH-1:0] address = (LONE && i == RAMS - 1) ? late_word : read_word;
+
     corr_ram #(.WIDTH(BIN_WIDTH), .DEPTH(RAM_WORDS)) re_ram (
       .clk           (clk),
       .write         (write[i]),
       .write_address (write_word),
       .write_data    (write_re),
-      .read_address  (read_word),
+      .read_address  (address),
       .read_zero     (read_zero[i]),
       .read_data     (re_out[i])
     );
@@ -94,7 +113,7 @@ module corr_bank
       .write         (write[i]),
       .write_address (write_word),
       .write_data    (write_im),
-      .read_address  (read_word),
+      .read_address  (address),
       .read_zero     (read_zero[i]),
       .read_data     (im_out[i])
     );
@@ -105,7 +124,8 @@ module corr_bank
   // RAM output is slow and a bank spreads along a RAM row, so each RAM output
   // is registered beside its RAM before the 4-input ORs, and the groups are
   // merged in front of the adder.
-  localparam int GROUPS = (RAMS + 3) / 4;
+  localparam int GROUPED = RAMS - int'(LONE);
+  localparam int GROUPS  = (GROUPED + 3) / 4;
 
   logic [RAMS-1:0][BIN_WIDTH-1:0]   near_re;
   logic [RAMS-1:0][BIN_WIDTH-1:0]   near_im;
@@ -125,7 +145,7 @@ module corr_bank
       logic [BIN_WIDTH-1:0] merged_im;
       merged_re = '0;
       merged_im = '0;
-      for (int i = 4 * g; i < 4 * g + 4 && i < RAMS; i++) begin
+      for (int i = 4 * g; i < 4 * g + 4 && i < GROUPED; i++) begin
         merged_re = merged_re | near_re[i];
         merged_im = merged_im | near_im[i];
       end
@@ -139,6 +159,10 @@ module corr_bank
     for (int g = 0; g < GROUPS; g++) begin
       old_re = old_re | group_re[g];
       old_im = old_im | group_im[g];
+    end
+    if (LONE) begin
+      old_re = old_re | near_re[RAMS-1];
+      old_im = old_im | near_im[RAMS-1];
     end
   end
 
@@ -166,7 +190,8 @@ module corr_bank
   // ---------------------------------------------------------------- hazard check
   // A read captured while an earlier operation on the same bin has not been
   // written back returns a stale sum. There is no bypass, so the schedule
-  // must keep updates of one bin further apart than the loop.
+  // must keep updates of one bin further apart than the loop. The later read
+  // of a lone RAM meets only operations that this check saw a cycle before.
   logic [BANK_WIDTH-1:0] write_address;
 
   always_ff @(posedge clk) write_address <= stage4.address;
