@@ -1145,7 +1145,9 @@ bytes. With 8 bytes of UDP header, 20 of IPv4, 18 of Ethernet header and FCS,
 and 20 of preamble and gap, it takes 1138 bytes, 9.10 us, on the wire. An
 integration of 416 datagrams takes 3.79 ms (3.50 ms for 384 in L),
 which is below the shortest integration of 10 ms. Readout rows are read jobs of
-about 520 cycles and fit between update jobs.
+about 520 cycles. An update takes precedence, and its next row is requested
+before its current one ends, so a readout row waits until the whole update is
+done.
 
 7.6 Register Requests
 ---------------------
@@ -1209,7 +1211,7 @@ Global Clocks and Hard-Block Sites, sections 1 and 2).
 
 ``flow/hardblocks.py`` therefore gives every multiplier and block RAM a site
 before placement, and these sites are the floorplan. Each unit's blocks sit on
-consecutive sites (a beam's nine multipliers, a bank's sixteen RAMs), and the
+consecutive sites (a beam's nine multipliers, a bank's 18 or 16 RAMs), and the
 blocks of a row are spaced evenly over its width, so every row keeps free
 sites between the clusters. CI runs the script after packing both variants,
 so a RAM that no rule covers or a row that overflows fails the build. The
@@ -1773,7 +1775,8 @@ case dump_cut_off. The cases below do not exist yet.
 Planned case                    Stimulus and expected result
 ==============================  =============================================================
 acc_reset_between_pulses        acc_clk reset between two pulses of a cycle, released less
-                                than 4096 cycles before the next first pulse. That cycle is
+                                than the clear pass (4620 cycles in S, 4108 in L) before the
+                                next first pulse. That cycle is
                                 not summed and the one after is summed from zero bins.
 close_after_last_row            integration end with the readout idle. The first datagram
                                 leaves only after the last row of the last cycle is written.
