@@ -13,15 +13,15 @@ RTL      := $(PACKAGE) $(addprefix $(ROOT)/rtl/corr/,corr_pkg.sv corr_ram.sv \
 BANK_RTL := $(addprefix $(ROOT)/rtl/corr/,corr_pkg.sv corr_ram.sv corr_bank.sv)
 
 VARIANTS := S L
-CASES    := basic fullscale drop abort reset
+CASES    := basic fullscale drop abort reset window
 VFLAGS   := --binary --timing -O3 --timescale 1ps/1ps $(HERE)/lint.vlt
 GOLDEN   := python3 $(HERE)/corr_golden.py
 
-.PHONY: test lint cases bank negative change timing clean
+.PHONY: test lint cases bank negative timing clean
 .DELETE_ON_ERROR:
 .SECONDARY:
 
-test: lint cases bank negative change
+test: lint cases bank negative
 
 # ---------------------------------------------------------------- lint
 lint:
@@ -79,36 +79,15 @@ negative: $(BUILD)/sim_S/tb $(BUILD)/sim_L/tb $(BUILD)/bank_4480/tb
 	done
 	$(GOLDEN) --variant S --case overrun --out $(NEG)/overrun > /dev/null
 	$(GOLDEN) --variant S --case drop --out $(NEG)/drop > /dev/null
+	$(GOLDEN) --variant S --case window --plant window --out $(NEG)/window > /dev/null
 	$(call expect_failure,bin,$(BUILD)/sim_L/tb +stim=$(NEG)/bin/stim.txt +expect=$(NEG)/bin/expect.txt,of segment 0 is)
 	$(call expect_failure,dropped,$(BUILD)/sim_L/tb +stim=$(NEG)/dropped/stim.txt +expect=$(NEG)/dropped/expect.txt,cycle_dropped pulsed)
 	$(call expect_failure,missing,$(BUILD)/sim_L/tb +stim=$(NEG)/missing/stim.txt +expect=$(NEG)/missing/expect.txt,missing at the end)
 	$(call expect_failure,extra,$(BUILD)/sim_L/tb +stim=$(NEG)/extra/stim.txt +expect=$(NEG)/extra/expect.txt,unexpected dump word)
 	$(call expect_failure,ready,$(BUILD)/sim_S/tb +stim=$(NEG)/drop/stim.txt +expect=$(NEG)/drop/expect.txt +ready_slack=1,after dump_ready fell)
 	$(call expect_failure,overrun,$(BUILD)/sim_S/tb +stim=$(NEG)/overrun/stim.txt +expect=$(NEG)/overrun/expect.txt,job queue full)
+	$(call expect_failure,window,$(BUILD)/sim_S/tb +stim=$(NEG)/window/stim.txt +expect=$(NEG)/window/expect.txt,dump word 0 of segment 0 is)
 	$(call expect_failure,hazard,$(BUILD)/bank_4480/tb +bad,read again before its last write)
-
-# ---------------------------------------------------------------- 208-gate change
-# Variant S is built against a package copy with S_GATES = 208, as the change will set it.
-CHANGE     := $(BUILD)/change
-CHANGE_RTL := $(CHANGE)/tarpon_pkg.sv $(filter-out $(PACKAGE),$(RTL))
-
-$(CHANGE)/tarpon_pkg.sv: $(PACKAGE)
-	mkdir -p $(@D)
-	sed -e 's/S_GATES    = 192/S_GATES    = 208/' -e 's/S_GATE_REV = 0/S_GATE_REV = 1/' $< > $@
-	grep -q 'S_GATES    = 208' $@
-
-$(CHANGE)/sim/tb: $(CHANGE_RTL) $(HERE)/tb_correlator.sv
-	verilator $(VFLAGS) -GVARIANT='"S"' --top-module tb_correlator -Mdir $(CHANGE)/sim \
-	  -o tb $(CHANGE_RTL) $(HERE)/tb_correlator.sv
-
-change: $(CHANGE)/sim/tb
-	for c in basic fullscale reset; do \
-	  $(GOLDEN) --variant S --case $$c --package $(CHANGE)/tarpon_pkg.sv --out $(CHANGE)/$$c \
-	    || exit 1; \
-	  $(CHANGE)/sim/tb +stim=$(CHANGE)/$$c/stim.txt +expect=$(CHANGE)/$$c/expect.txt \
-	    > $(CHANGE)/$$c/sim.log 2>&1 || { tail -20 $(CHANGE)/$$c/sim.log; exit 1; }; \
-	  grep '^PASS' $(CHANGE)/$$c/sim.log || exit 1; \
-	done
 
 # ---------------------------------------------------------------- timing
 # Out of context, one seed. nextpnr fails the run when a clock is missed.
@@ -142,4 +121,4 @@ $(TIMING)/bank_%.pass: $(TIMING)/bank_%.json $(HERE)/bank_clocks.py
 	grep 'Max frequency' $(TIMING)/bank_$*_pnr.log | tail -1 > $@
 
 clean:
-	rm -rf $(BUILD)/sim_* $(BUILD)/bank_* $(BUILD)/cases $(NEG) $(CHANGE)
+	rm -rf $(BUILD)/sim_* $(BUILD)/bank_* $(BUILD)/cases $(NEG)

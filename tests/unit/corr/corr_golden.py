@@ -21,7 +21,6 @@ expect.txt:
 
 import argparse
 import os
-import re
 import sys
 
 import numpy as np
@@ -36,22 +35,13 @@ MASK36 = (1 << 36) - 1
 
 
 # ---------------------------------------------------------------- variant
-PACKAGE = os.path.join(os.path.dirname(os.path.abspath(__file__)),
-                       "..", "..", "..", "rtl", "common", "tarpon_pkg.sv")
-
-
-def s_gates():
-    text = open(PACKAGE).read()
-    gates = int(re.search(r"localparam int S_GATES\s*=\s*(\d+)", text).group(1))
-    revision = int(re.search(r"localparam int S_GATE_REV\s*=\s*(\d+)", text).group(1))
-    return gates, revision
+# Gates, lags and gate revision of each variant, as the product gives them. The
+# package is not read, so a wrong S_GATES there fails the constants check.
+VARIANTS = {"S": (208, 16, 1), "L": (96, 32, 0)}
 
 
 def variant_sizes(variant):
-    if variant == "L":
-        return 96, 32, 0
-    gates, revision = s_gates()
-    return gates, 16, revision
+    return VARIANTS[variant]
 
 
 # ---------------------------------------------------------------- record words
@@ -374,6 +364,17 @@ def build(case, variant, seed):
         scenario.plain(scenario.window)
         scenario.cycle_index = 3
         scenario.cycle(2, 4, after=between)
+    elif case == "window":
+        # Link causes on the last sample of each window and on the sample after
+        # it. Only the first are charged, so a window one gate short or long
+        # changes the header.
+        scenario.sink(2)
+        for row in range(2):
+            scenario.pulse(row, 2, (0, 0, 1, 1), samples=scenario.window - 1)
+            scenario.record(causes=1 << (2 * row))
+            scenario.record(causes=2 << (2 * row))
+            scenario.plain(60)
+        scenario.plain(between)
     elif case == "overrun":
         scenario.sink(2)
         scenario.cycle(1, 1, after=between)
@@ -430,16 +431,15 @@ def main():
     parser.add_argument("--case", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--seed", type=int, default=1)
-    parser.add_argument("--plant", choices=("none", "bin", "dropped", "missing", "extra"),
-                        default="none", help="write a wrong expectation on purpose")
-    parser.add_argument("--package", help="tarpon_pkg.sv that gives the gates of S")
+    parser.add_argument("--plant", default="none",
+                        choices=("none", "bin", "dropped", "missing", "extra", "window"),
+                        help="write a wrong expectation on purpose")
     args = parser.parse_args()
-    if args.package:
-        global PACKAGE
-        PACKAGE = args.package
 
     scenario = build(args.case, args.variant, args.seed)
     reference = Reference(scenario.gates, scenario.lags, scenario.codes)
+    if args.plant == "window":
+        reference.window_length -= SAMPLES_PER_GATE
     for item in scenario.items:
         if item["kind"] == "record":
             reference.record(item)
