@@ -13,7 +13,7 @@ CELLS := $(addprefix $(ROOT)/sim/ecp5/,ODDRX1F.v IDDRX1F.v OB.v BB.v)
 TB    := $(CELLS) $(addprefix $(ROOT)/tests/models/,tb_pkg.sv sdram_model.sv) \
          $(HERE)/tb_long_term.sv
 
-SCENARIOS := basic cutoff dropped newer skip reset stop full
+SCENARIOS := basic cutoff dropped newer skip reset stop full_s full_l
 
 # Behavioural code in the testbench and model uses blocking timing on purpose. No
 # delay in either is ever zero.
@@ -68,7 +68,7 @@ test: lint $(foreach b,$(LOOPS),$(BUILD)/obj_$(b)/tb)
 RUN_PLANTS := basic:data basic:header basic:contention basic:first basic:start basic:priority \
               basic:stable basic:bin basic:last basic:unwritten cutoff:causes \
               dropped:dropped dropped:extra newer:newer skip:skip skip:status \
-              reset:reset stop:stop full:budget
+              reset:reset stop:stop full_s:budget full_s:rows
 
 G_trcd     := -GRTL_T_RCD_PS=7000
 G_trp      := -GRTL_T_RP_PS=7000

@@ -27,7 +27,8 @@ module tb_long_term
 );
 
   localparam int     CLOCK_PS      = 8_000;
-  localparam longint DEAD_TIME_PS  = 64'd7_760_000_000;
+  localparam longint PULSE_PS      = 64'd10_000_000_000;
+  localparam longint GATE_PS       = 64'd10_000_000;
 
   // ---------------------------------------------------------------- clocks
   logic sys_clk = 1'b0;
@@ -627,50 +628,98 @@ module tb_long_term
     check_value("results sent", results_sent, 2);
   endtask
 
-  task automatic run_full();
+  // One integration fills rows 0 to rows - 1 of one SDRAM bank, 64 bins a row
+  // and 8 words a bin, the in-phase part first and the low word first.
+  task automatic check_buffer(input Expected sums, input int rows);
+    int          bank;
+    int          banks_used;
+    int          missing;
+    int          last_bin;
+    logic [63:0] part;
+
+    bank       = 0;
+    banks_used = 0;
+    for (int b = 0; b < 4; b++)
+      if (sdram.memory.exists((32'(b) << 22) | 32'd0)) begin
+        bank = b;
+        banks_used++;
+      end
+    check_value("banks holding a buffer", banks_used, 1);
+    check_value("words written", sdram.memory.num(), (rows + int'(planted("rows"))) * 512);
+
+    missing = 0;
+    for (int r = 0; r < rows; r++)
+      if (!sdram.memory.exists((32'(bank) << 22) | (32'(r) << 9))
+          || !sdram.memory.exists((32'(bank) << 22) | (32'(r) << 9) | 32'd511))
+        missing++;
+    check_value("buffer rows not written", missing, 0);
+    if (sdram.memory.exists((32'(bank) << 22) | (32'(rows) << 9)))
+      fail($sformatf("row %0d of bank %0d written beyond the buffer", rows, bank));
+
+    last_bin = rows * 64 - 1;
+    for (int word = 0; word < 8; word++) begin
+      part = 64'(word < 4 ? sums.re[last_bin] : sums.im[last_bin]);
+      check_value($sformatf("bin %0d word %0d in row %0d", last_bin, word, rows - 1),
+                  longint'(sdram.memory[(32'(bank) << 22) | (32'(rows - 1) << 9) |
+                                        32'(504 + word)]),
+                  longint'(part[16 * (word % 4) +: 16]));
+    end
+  endtask
+
+  // Both variants at full size. The read-add-write update must end within the
+  // dead time of its variant, a pulse period less the G + K gates of a window.
+  task automatic run_full(input int gates, input int lags);
     Expected only;
+    int      bin_total;
+    int      rows;
     longint  start;
     longint  writes;
     longint  first_time;
     longint  add_time;
     longint  budget;
 
-    cfg_bins      = 16'd24576;
-    cfg_datagrams = 16'd384;
+    bin_total     = 8 * gates * lags;
+    rows          = bin_total / 64;
+    cfg_bins      = 16'(bin_total);
+    cfg_datagrams = 16'(rows);
     steady_ready  = 1'b1;
     dump_gaps     = 1'b0;
     only = make(0, 64'h0008_0000_0000);
-    budget = planted("budget") ? 64'd1_000_000_000 : DEAD_TIME_PS;
+    budget = planted("budget") ? 64'd1_000_000_000 : PULSE_PS - longint'(gates + lags) * GATE_PS;
     release_reset();
     wait (sdram.initialized);
 
     // First cycle: write only
     writes = sdram.write_commands;
-    push_dump(0, 0, 1, 0, 16'h0000, only.start_time, 0, 91, 24576);
+    push_dump(0, 0, 1, 0, 16'h0000, only.start_time, 0, 91, bin_total);
     wait (header_pops == 1);
     start = header_pop_time;
-    wait (sdram.write_commands == writes + 24576);
+    wait (sdram.write_commands == writes + bin_total);
     first_time = sdram.last_write_ps + 7 * CLOCK_PS - start;
 
     // Second cycle: read, add and write
     writes = sdram.write_commands;
-    push_dump(0, 1, 0, 1, 16'h0000, only.start_time, 0, 92, 24576);
+    push_dump(0, 1, 0, 1, 16'h0000, only.start_time, 0, 92, bin_total);
     wait (header_pops == 2);
     start = header_pop_time;
-    wait (sdram.write_commands == writes + 24576);
+    wait (sdram.write_commands == writes + bin_total);
     add_time = sdram.last_write_ps + 7 * CLOCK_PS - start;
 
-    $display("update of 24576 bins: write %0d.%03d ms, read-add-write %0d.%03d ms, limit %0d.%03d ms",
-             first_time / 1_000_000_000, (first_time / 1_000_000) % 1000,
+    $display("update of %0d bins in %0d rows: write %0d.%03d ms, read-add-write %0d.%03d ms, limit %0d.%03d ms",
+             bin_total, rows, first_time / 1_000_000_000, (first_time / 1_000_000) % 1000,
              add_time / 1_000_000_000, (add_time / 1_000_000) % 1000,
              budget / 1_000_000_000, (budget / 1_000_000) % 1000);
     if (add_time >= budget) fail("read-add-write update exceeds the dead time");
 
-    only.add(91, 24576);
-    only.add(92, 24576);
+    only.add(91, bin_total);
+    only.add(92, bin_total);
     expected.push_back(only);
     wait_results(1);
     check_value("results sent", results_sent, 1);
+
+    // The update reads every row once and the readout once more, one burst a bin.
+    check_value("read bursts", sdram.read_commands, 2 * bin_total);
+    check_buffer(only, rows);
   endtask
 
   // ---------------------------------------------------------------- main
@@ -679,7 +728,7 @@ module tb_long_term
 
     if (!$value$plusargs("scenario=%s", scenario)) scenario = "basic";
     if (!$value$plusargs("plant=%s", plant)) plant = "none";
-    limit = (scenario == "full") ? 64'd14_000_000_000 : 64'd4_000_000_000;
+    limit = (scenario inside {"full_s", "full_l"}) ? 64'd14_000_000_000 : 64'd4_000_000_000;
 
     repeat (10) @(posedge sys_clk);
     fork
@@ -692,7 +741,8 @@ module tb_long_term
           "skip":    run_skip();
           "reset":   run_reset();
           "stop":    run_stop();
-          "full":    run_full();
+          "full_s":  run_full(208, 16);
+          "full_l":  run_full(96, 32);
           default:   fail($sformatf("unknown scenario %s", scenario));
         endcase
       end
