@@ -36,9 +36,10 @@ PLANTS := fcs_host ipsum_host min_length gap_host arp_target id_value \
 
 .PHONY: test lint planted synth timing clean
 
-test: $(BUILD)/sim/Veth_unit_tb $(BUILD)/sim/xcheck.vvp
+test: $(BUILD)/sim/Veth_unit_tb $(BUILD)/sim_s/Veth_unit_tb $(BUILD)/sim/xcheck.vvp
 	$(BUILD)/sim/Veth_unit_tb +ppm=50
 	$(BUILD)/sim/Veth_unit_tb +ppm=-50
+	$(BUILD)/sim_s/Veth_unit_tb +ppm=50
 	vvp -N $(BUILD)/sim/xcheck.vvp | tee $(BUILD)/sim/xcheck.log
 	grep -q '^PASS' $(BUILD)/sim/xcheck.log
 
@@ -55,6 +56,14 @@ $(BUILD)/sim/Veth_unit_tb: $(RTL) $(MODELS) $(BENCH)
 	verilator --binary --timing -Wno-fatal -O2 --top-module eth_unit_tb \
 	  --Mdir $(BUILD)/sim -o Veth_unit_tb $(HERE)/lint.vlt $(RTL) $(MODELS) $(BENCH) \
 	  > $(BUILD)/sim/build.log 2>&1 || (tail -40 $(BUILD)/sim/build.log; exit 1)
+
+# Variant S at 208 gates: 26,624 bins in 416 datagrams an integration.
+$(BUILD)/sim_s/Veth_unit_tb: $(RTL) $(MODELS) $(BENCH)
+	mkdir -p $(BUILD)/sim_s
+	verilator --binary --timing -Wno-fatal -O2 --top-module eth_unit_tb \
+	  -GGATES=208 -GBEAMS=8 -GGATE_REV=1 \
+	  --Mdir $(BUILD)/sim_s -o Veth_unit_tb $(HERE)/lint.vlt $(RTL) $(MODELS) $(BENCH) \
+	  > $(BUILD)/sim_s/build.log 2>&1 || (tail -40 $(BUILD)/sim_s/build.log; exit 1)
 
 planted: $(BUILD)/sim/Veth_unit_tb $(BUILD)/sim/xcheck.vvp
 	@failed=0; \
@@ -94,4 +103,4 @@ timing:
 	  --report report_$(SEED).json -l nextpnr_$(SEED).log
 
 clean:
-	rm -rf $(BUILD)/sim $(BUILD)/timing
+	rm -rf $(BUILD)/sim $(BUILD)/sim_s $(BUILD)/timing

@@ -5,7 +5,13 @@
 
 `timescale 1ps / 1fs
 
-module eth_unit_tb;
+// The default run streams one beam of 12 gates. The full run takes the
+// figures of variant S at 208 gates (-GGATES=208 -GBEAMS=8 -GGATE_REV=1).
+module eth_unit_tb #(
+  parameter int GATES    = 12,
+  parameter int BEAMS    = 1,
+  parameter int GATE_REV = 0
+);
   import tarpon_pkg::*;
 
   typedef byte unsigned bytes_t[$];
@@ -42,9 +48,8 @@ module eth_unit_tb;
   localparam logic [31:0] DEST_IP    = 32'hC0A8_0142;
   localparam logic [15:0] DEST_PORT  = 16'd50077;
 
-  localparam int GATES     = 12;
   localparam int LAGS      = 16;
-  localparam int BINS      = GATES * LAGS;
+  localparam int BINS      = BEAMS * GATES * LAGS;
   localparam int DATAGRAMS = BINS / 64;
 
   // ---------------------------------------------------------------- clocks
@@ -103,7 +108,8 @@ module eth_unit_tb;
     .sys_clk, .sys_rst, .rgmii_rst_async,
     .rgmii_rxc, .rgmii_rx_ctl, .rgmii_rxd, .rgmii_txc, .rgmii_tx_ctl, .rgmii_txd,
     .cfg_gates(16'(GATES)), .cfg_bins(16'(BINS)), .cfg_datagrams(16'(DATAGRAMS)),
-    .cfg_lags(8'(LAGS)), .cfg_variant(8'h53), .cfg_gate_rev(8'h00), .build_id(32'hB01D_0001),
+    .cfg_lags(8'(LAGS)), .cfg_variant(8'h53), .cfg_gate_rev(8'(GATE_REV)),
+    .build_id(32'hB01D_0001),
     .cfg, .pps_sys,
     .beam_up, .acc_up, .rgmii_up, .link_up, .beam_clock_ok, .pll_a_locked,
     .reference_present, .link_clock_ok,
@@ -589,7 +595,8 @@ module eth_unit_tb;
     expect_silence(arp_request(32'hC0A8_0199), 1'b0, "ARP for another address");
 
     // identifier and defaults
-    expect_read(32'h0000, '{32'h5449_5352, 32'h0000_0053, plant == "id_value" ? 13 : GATES,
+    expect_read(32'h0000, '{32'h5449_5352, {16'h0, 8'(GATE_REV), 8'h53},
+                            plant == "id_value" ? 13 : GATES,
                             LAGS, BINS / 8, DATAGRAMS, 32'hB01D_0001, 1, 0, 0}, "identifier");
     expect_read(32'h0012, '{0, 0, 16, 1, 20_000, 4, 0, 30, 8, 8, 0}, "configuration defaults");
     expect_read(32'h0020, '{16'h0200, 32'h5449_5352, BOARD_IP, 16'hFFFF, 32'hFFFF_FFFF,
@@ -867,7 +874,7 @@ module eth_unit_tb;
 
     begin
       int waited = 0;
-      while (datagrams.size() < 2 * DATAGRAMS && waited < 200_000) begin
+      while (datagrams.size() < 2 * DATAGRAMS && waited < 200_000 + 2_000 * DATAGRAMS) begin
         @(posedge sys_clk);
         waited++;
       end
