@@ -28,27 +28,56 @@ class WordWidths(unittest.TestCase):
         self.assertLess(bounds["long_term"], 1 << 51)
         self.assertLess(bounds["long_term"], 1 << 63)
 
-    def test_short_term_reaches_its_bound(self):
+    def full_scale_window(self, variant):
         # A constant beam x gives x conj(x) = |x|^2 at every lag, so x = 32767(1 + j)
         # puts 2 x 32767^2 in the real part of every product, the largest possible.
-        gates, lags = 192, 16
-        window = 20 * (gates + lags)
-        beam = np.full((window, constants.BEAMS), 32767)
-        real, imag = arithmetic.window_bins(beam, beam, 0, gates, lags)
-        self.assertTrue(np.all(real == 20 * self.bounds["lag_rounded"]))
-        self.assertTrue(np.all(imag == 0))
+        gates = constants.variant_gates(variant)
+        lags = constants.variant_lags(variant)
+        window = constants.SAMPLES_PER_GATE * (gates + lags)
+        beam = np.full((window, constants.BEAMS), constants.BEAM_LIMIT)
+        positive = arithmetic.window_bins(beam, beam, 0, gates, lags)
+        negative = arithmetic.window_bins(beam, beam, 0xFFFFFFFF, gates, lags)
+        return gates, lags, positive, negative
 
-        total_re = np.zeros_like(real)
-        total_im = np.zeros_like(imag)
-        for _ in range(constants.MAX_CODE_LENGTH):
-            total_re += real
-            total_im += imag
-        arithmetic.check_width(total_re, total_im, constants.SHORT_TERM_BITS, "short-term bin")
-        self.assertEqual(int(total_re.max()), self.bounds["short_term"])
+    def test_window_at_208_gates(self):
+        gates, lags, (real, imag), _ = self.full_scale_window("S")
+        self.assertEqual((gates, lags), (208, 16))
+        self.assertEqual(constants.SAMPLES_PER_GATE * (gates + lags), 4480)
+        self.assertEqual(real.shape, (constants.BEAMS, 208, 16))
+        self.assertEqual(real.size, 26_624)
 
-        # the same vector with every code bit set reaches the negative bound
-        real, _ = arithmetic.window_bins(beam, beam, 0xFFFFFFFF, gates, lags)
-        self.assertTrue(np.all(real * constants.MAX_CODE_LENGTH == -self.bounds["short_term"]))
+        # a window one gate short of G + K is refused
+        short = np.zeros((constants.SAMPLES_PER_GATE * 223, constants.BEAMS), np.int64)
+        with self.assertRaises(ValueError):
+            arithmetic.window_bins(short, short, 0, gates, lags)
+
+    def test_short_term_reaches_its_bound(self):
+        for variant in ("S", "L"):
+            with self.subTest(variant=variant):
+                _, _, (real, imag), (negative, _) = self.full_scale_window(variant)
+                self.assertTrue(np.all(real == 20 * self.bounds["lag_rounded"]))
+                self.assertTrue(np.all(imag == 0))
+
+                # every bin of every gate, the last ones included, over the longest cycle
+                total_re = np.zeros_like(real)
+                total_im = np.zeros_like(imag)
+                for _ in range(constants.MAX_CODE_LENGTH):
+                    total_re += real
+                    total_im += imag
+                arithmetic.check_width(total_re, total_im, constants.SHORT_TERM_BITS,
+                                       "short-term bin")
+                self.assertTrue(np.all(total_re == self.bounds["short_term"]))
+
+                # every code bit set reaches the negative bound
+                total_negative = negative * constants.MAX_CODE_LENGTH
+                arithmetic.check_width(total_negative, total_im, constants.SHORT_TERM_BITS,
+                                       "short-term bin")
+                self.assertTrue(np.all(total_negative == -self.bounds["short_term"]))
+
+                # one bit fewer would not hold it
+                with self.assertRaises(arithmetic.OverflowFault):
+                    arithmetic.check_width(total_re, total_im, constants.SHORT_TERM_BITS - 1,
+                                           "short-term bin")
 
     def test_short_term_check_trips_past_36_bits(self):
         over = np.array([1 << 35])
@@ -57,10 +86,25 @@ class WordWidths(unittest.TestCase):
         arithmetic.check_width(over - 1, -over, constants.SHORT_TERM_BITS, "bin")
 
     def test_long_term_in_64_bits(self):
+        # Sums of the full-scale window over the longest cycle, taken over the
+        # longest integration in 64-bit words and compared with exact integers.
         cycles = 65_535
-        total = np.int64(self.bounds["short_term"]) * np.int64(cycles)
-        self.assertEqual(int(total), cycles * self.bounds["short_term"])
-        self.assertLess(int(total), 1 << 51)
+        _, _, (real, _), (negative, _) = self.full_scale_window("S")
+        short_term = real * constants.MAX_CODE_LENGTH
+        short_negative = negative * constants.MAX_CODE_LENGTH
+        long_term = short_term * np.int64(cycles)
+        long_negative = short_negative * np.int64(cycles)
+        self.assertTrue(np.all(long_term == self.bounds["long_term"]))
+        self.assertTrue(np.all(long_negative == -self.bounds["long_term"]))
+        self.assertEqual(self.bounds["long_term"], cycles * self.bounds["short_term"])
+        self.assertEqual(self.bounds["long_term"], 1_407_267_510_681_600)
+        self.assertLess(self.bounds["long_term"], 1 << 51)
+        self.assertLess(self.bounds["long_term"], (1 << (constants.LONG_TERM_BITS - 1)) - 1)
+
+        # a negative 36-bit part, sign-extended as the first update does
+        raw = int(short_negative[-1, -1, -1]) & ((1 << constants.SHORT_TERM_BITS) - 1)
+        extended = raw - ((raw >> (constants.SHORT_TERM_BITS - 1)) << constants.SHORT_TERM_BITS)
+        self.assertEqual(extended * cycles, -self.bounds["long_term"])
 
     def test_beam_sum_check_trips_past_40_bits(self):
         with self.assertRaises(arithmetic.OverflowFault):

@@ -42,12 +42,24 @@ class Registers(unittest.TestCase):
 class Datagrams(unittest.TestCase):
     def setUp(self):
         generator = np.random.default_rng(6)
-        self.bins = constants.BEAMS * 192 * 16
+        self.gates = constants.variant_gates("S")
+        self.lags = constants.variant_lags("S")
+        self.bins = constants.BEAMS * self.gates * self.lags
         self.sums = generator.integers(-(1 << 50), 1 << 50, (self.bins, 2))
-        self.header = dict(variant="S", gates=192, lags=16, integration=3,
+        self.header = dict(variant="S", gates=self.gates, lags=self.lags, integration=3,
                            start_time=0x1_2345_6789AB, cycles=2, cycles_planned=2, causes=0x1001,
                            weight_buffer=1, code_length=16, gate_delay=200)
         self.datagrams = protocol.integration_datagrams(self.header, self.sums)
+
+    def test_datagram_count(self):
+        self.assertEqual((self.gates, self.bins), (208, 26_624))
+        self.assertEqual(len(self.datagrams), 416)
+        for variant, count in (("S", 416), ("L", 384)):
+            bins = constants.BEAMS * constants.variant_gates(variant) * \
+                constants.variant_lags(variant)
+            sums = np.zeros((bins, 2), np.int64)
+            header = dict(self.header, variant=variant)
+            self.assertEqual(len(protocol.integration_datagrams(header, sums)), count)
 
     def test_header_layout(self):
         first = self.datagrams[5]
@@ -55,13 +67,37 @@ class Datagrams(unittest.TestCase):
         self.assertEqual(first[0:4], b"TRES")
         self.assertEqual(first[4], 1)
         self.assertEqual(first[5:6], b"S")
+        self.assertEqual(int.from_bytes(first[6:8], "big"), 208)
+        self.assertEqual(int.from_bytes(first[8:10], "big"), 16)
         self.assertEqual(int.from_bytes(first[10:12], "big"), 5)
-        self.assertEqual(int.from_bytes(first[12:14], "big"), 384)
+        self.assertEqual(int.from_bytes(first[12:14], "big"), 416)
+        self.assertEqual(int.from_bytes(first[14:16], "big"), 64)
         self.assertEqual(int.from_bytes(first[16:20], "big"), 320)
         self.assertEqual(int.from_bytes(first[24:32], "big"), 0x1_2345_6789AB)
         self.assertEqual(int.from_bytes(first[36:38], "big"), 0x1001)
         self.assertEqual(int.from_bytes(first[48:56], "big", signed=True), self.sums[320, 0])
         self.assertEqual(int.from_bytes(first[56:64], "big", signed=True), self.sums[320, 1])
+
+    def test_last_datagram(self):
+        last = self.datagrams[-1]
+        self.assertEqual(len(last), 48 + 64 * 16)
+        self.assertEqual(int.from_bytes(last[10:12], "big"), 415)
+        self.assertEqual(int.from_bytes(last[12:14], "big"), 416)
+        self.assertEqual(int.from_bytes(last[14:16], "big"), 64)
+        self.assertEqual(int.from_bytes(last[16:20], "big"), 26_560)
+        self.assertEqual(int.from_bytes(last[-16:-8], "big", signed=True), self.sums[26_623, 0])
+        self.assertEqual(int.from_bytes(last[-8:], "big", signed=True), self.sums[26_623, 1])
+
+        header, values = protocol.parse_result(last)
+        self.assertEqual((header["datagram"], header["datagrams"], header["bin_count"],
+                          header["first_bin"], header["gates"]), (415, 416, 64, 26_560, 208))
+        self.assertTrue(np.array_equal(values, self.sums[26_560:]))
+
+        # every bin placed exactly once, the last datagram's included
+        parsed = [protocol.parse_result(payload) for payload in self.datagrams]
+        sums, filled = protocol.place_bins(parsed, self.bins)
+        self.assertTrue(np.all(filled == 1))
+        self.assertTrue(np.array_equal(sums, self.sums))
 
     def test_lost_and_reordered(self):
         received = list(self.datagrams)
