@@ -9,7 +9,8 @@ The architecture was reviewed against the customer's requirements before the
 design work began. Each finding was shown with a failing case worked through
 the design step by step, and the Tarpon ISR Correlator Specification carries
 each fix. R1 to R9 come from that review, R10 to R14 from a second reading of
-the design, and R15 to R19 were found while the specification was written. A
+the design, R15 to R19 were found while the specification was written, and
+R20 to R22 come from the review of the 208-gate change of variant S. A
 finding is serious where results could be wrong under a clean header or where
 closure could reopen, and minor otherwise. The last column names a test or run
 only where it exists, and a test still to be written is marked planned.
@@ -90,8 +91,8 @@ The findings are listed below.
        delay lines on row 46, and the pipeline depth set by the path from row
        58 to row 82. The 12.5 % RAM growth is recorded beside the 8.3 % growth
        in bins.
-     - correlator unit test bank (4480 bins), planned: full-size run of the
-       change
+     - correlator unit test bank (4480 bins), full-size builds of S at 208
+       gates (155 block RAMs, rows Y22 to Y82 holding 36, 43, 38 and 38)
    * - R7
      - The shell was placed afresh for each variant, and its netlist changed
        with the variant (bin count, datagram count, identifier). The 208-gate
@@ -260,3 +261,38 @@ The findings are listed below.
      - eth unit testbench case second limit, model tests
        test_second_count_limit, test_writes_at_the_limit_refused and
        test_cases_keep_below_the_limit
+   * - R20
+     - At 4480 bins each column of a bank holds nine RAMs. The ninth opened a
+       third merge group, whose 72-bit register only delayed one RAM's output,
+       so the bank grew from 1240 to 1386 flip-flops (11.8 %) against the
+       requirement's tenth, although only its own output register follows
+       from the RAM count.
+     - minor
+     - The ninth RAM is read one cycle later and its output register joins
+       the last OR in front of the adder. The bank has 1315 flip-flops at 4480
+       bins (6.0 %), and its 16-RAM form in L is unchanged.
+     - make growth, correlator unit test bank (4480 and 4096 bins, hazard
+       check), correlator unit cases in S
+   * - R21
+     - The model refused case timings near a cycle-end update or a readout
+       with the times of 384 rows (3.3 and 3.5 ms) in both variants. In S the
+       add update of 416 rows takes about 3.47 ms and the readout about
+       3.78 ms, so a sys_clk reset 7,450 samples after a readout began was
+       accepted as outside the readout, with the integration expected, while
+       the RTL's readout was still running and the integration was lost.
+       Case pps_cross in S left about 156 samples after the real update
+       against the 400 that the model requires.
+     - minor
+     - The model takes both times from the datagram count (3.5 and 3.79 ms
+       for 416 datagrams), and the cases that fell inside the new margins
+       were moved (Testbench Case Definitions, section 4).
+     - make model-test, make tb on every case in S and L
+   * - R22
+     - Figures of 192 gates were left where the change applies: the README's
+       variant table and block RAM count, a bank's sixteen RAMs in the
+       floorplan, the clear pass of the planned case acc_reset_between_pulses,
+       and readout rows said to fit between update jobs although the SDRAM
+       controller holds a readout until the whole update is done.
+     - minor
+     - Text corrected in the specification and the README.
+     - none (text)
