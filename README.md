@@ -8,7 +8,7 @@ the top-level parameter `VARIANT`:
 
 | Variant | Lags | Gates | Bins per beam | Lag lanes |
 |---------|------|-------|---------------|-----------|
-| S       | 16   | 192   | 3072          | 3         |
+| S       | 16   | 208   | 3328          | 3         |
 | L       | 32   | 96    | 3072          | 6         |
 
 The board takes four source-synchronous LVDS links (20 data pairs at 512 Mb/s,
