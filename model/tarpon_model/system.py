@@ -14,8 +14,9 @@ from .timebase import index_pulses, pulse_numbers, restart_pulse
 # ---------------------------------------------------------------- timing estimates
 # Durations the model cannot know exactly, in sample periods. Every outcome of a
 # case must stay clear of them by these margins, or the case is refused.
-UPDATE_SAMPLES     = 6_600     # cycle-end update in SDRAM, 3.3 ms
-READOUT_SAMPLES    = 7_000     # result datagrams of one integration, 3.5 ms
+UPDATE_SAMPLES     = {384: 6_600, 416: 7_000}   # cycle-end update in SDRAM, 3.3 or 3.5 ms
+READOUT_SAMPLES    = {384: 7_000, 416: 7_580}   # result datagrams of one integration, 3.5 or
+                                                # 3.79 ms, both by datagrams an integration
 HEADER_LAG         = 10        # end record to its dump header at the long-term side
 RECORD_UNCERTAINTY = 16        # spread of the record an event lands in
 RESET_RELEASE      = 100       # commanded reset held and released, 50 us
@@ -55,6 +56,18 @@ class Settings:
     @property
     def window(self):
         return constants.SAMPLES_PER_GATE * (self.gates + self.lags)
+
+    @property
+    def datagrams(self):
+        return constants.BEAMS * self.gates * self.lags // constants.BINS_PER_DATAGRAM
+
+    @property
+    def update(self):
+        return UPDATE_SAMPLES[self.datagrams]
+
+    @property
+    def readout(self):
+        return READOUT_SAMPLES[self.datagrams]
 
     def expected(self, pulse):
         return self.first_expected + pulse * self.period
@@ -435,7 +448,7 @@ class Board:
             for record, held in holds:
                 latest = record + held + HOST_UNCERTAINTY
                 header = cycle.end_record + HEADER_LAG
-                dump_end = cycle.end_record + UPDATE_SAMPLES + DEAD_MARGIN
+                dump_end = cycle.end_record + self.settings.update + DEAD_MARGIN
                 if record < cycle.start_record <= latest + DEAD_MARGIN:
                     self.margin(f"acc reset at record {record} too close to the start of "
                                 f"cycle {cycle.cycle}")
@@ -501,7 +514,7 @@ class Board:
                                    "short-term bin")
 
         for previous, cycle in zip(written, written[1:]):
-            if cycle.start_record < previous.header + UPDATE_SAMPLES + DEAD_MARGIN:
+            if cycle.start_record < previous.header + self.settings.update + DEAD_MARGIN:
                 self.margin(f"cycle {cycle.cycle} starts before the dump of cycle "
                             f"{previous.cycle} can finish")
         self.written = written
@@ -520,10 +533,11 @@ class Board:
         for u, _, kind, item in steps:
             if kind == "reset":
                 domain, causes = item
+                latest = self.settings.update + HOST_UNCERTAINTY
                 for cycle in self.written:
                     if cycle.cut_by == u:
                         continue
-                    if -HOST_UNCERTAINTY <= u - cycle.header <= UPDATE_SAMPLES + HOST_UNCERTAINTY:
+                    if -HOST_UNCERTAINTY <= u - cycle.header <= latest:
                         self.margin(f"{domain} reset at u={u} meets the dump of cycle "
                                     f"{cycle.cycle}")
                 if domain == "sys":
@@ -560,7 +574,7 @@ class Board:
                 current.cut_real = cycle.real.copy()
                 current.cut_imag = cycle.imag.copy()
             if cycle.index == self.settings.int_cycles - 1:
-                self.close(current, u + UPDATE_SAMPLES)
+                self.close(current, u + self.settings.update)
                 current = None
 
         for integration in self.sent:
@@ -574,16 +588,17 @@ class Board:
 
     # Readout yields the SDRAM to every cycle-end update that meets it.
     def readouts(self):
-        updates = [(cycle.header, cycle.header + UPDATE_SAMPLES) for cycle in self.written]
+        update, readout = self.settings.update, self.settings.readout
+        updates = [(cycle.header, cycle.header + update) for cycle in self.written]
         free = 0
         for integration in self.sent:
             begin = max(integration.closed, free)
-            end = begin + READOUT_SAMPLES
+            end = begin + readout
             while True:
                 overlap = sum(max(0, min(stop, end) - max(start, begin)) for start, stop in updates)
-                if begin + READOUT_SAMPLES + overlap == end:
+                if begin + readout + overlap == end:
                     break
-                end = begin + READOUT_SAMPLES + overlap
+                end = begin + readout + overlap
             integration.readout_begin, integration.readout_end = begin, end
             free = end
 
