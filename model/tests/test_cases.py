@@ -91,7 +91,7 @@ class SmokeReadBack(unittest.TestCase):
         weight_i = (weights >> 16).astype(np.uint16).astype(np.int16).astype(np.int64)
         weight_q = (weights & 0xFFFF).astype(np.uint16).astype(np.int16).astype(np.int64)
         rows = writes[constants.CODE_BASE][0]
-        gates, lags = 192, 16
+        gates, lags = 208, 16
         window = 20 * (gates + lags)
 
         second_samples = int(params["second_samples"])
@@ -139,6 +139,7 @@ class SmokeReadBack(unittest.TestCase):
             sums = arrays["sums0"]
         self.assertTrue(np.array_equal(sums, arithmetic.canonical(real, imag)))
         header = json.loads(read_text(self.path("expected.json")))["integrations"][0]
+        self.assertEqual((header["gates"], header["lags"]), (gates, lags))
         self.assertEqual(header["start_time"], samples[0])
         self.assertEqual(header["cycles"], int_cycles)
         self.assertEqual(header["weight_buffer"], 1)
@@ -175,14 +176,14 @@ class SmokeReadBack(unittest.TestCase):
     def test_compare_passes_on_model_results(self):
         status, output = self.verdict(self.lines(*self.captured()))
         self.assertEqual(status, 0, output)
-        self.assertIn("PASS: 384 datagrams", output)
+        self.assertIn("PASS: 416 datagrams", output)
 
     def test_compare_finds_one_bin(self):
         header, sums = self.captured()
         sums[12_345, 1] += 1
         status, output = self.verdict(self.lines(header, sums))
         self.assertEqual(status, 1)
-        self.assertIn("bin 12345 (beam 4, gate 3, lag 9)", output)
+        self.assertIn("bin 12345 (beam 3, gate 147, lag 9)", output)
 
     def test_compare_finds_header_fields(self):
         header, sums = self.captured()

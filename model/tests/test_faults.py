@@ -56,9 +56,9 @@ class LinkClockStop(unittest.TestCase):
     def test_link_out_until_the_boundary_after_relock(self):
         board = self.expansion.board
         present = board.present[-board.stimulus.first:, 1]
-        self.assertTrue(present[15498])
-        self.assertFalse(present[15499:27992].any())
-        self.assertTrue(present[27992:].all())
+        self.assertTrue(present[16998])
+        self.assertFalse(present[16999:35992].any())
+        self.assertTrue(present[35992:].all())
 
 
 class ReferenceLoss(unittest.TestCase):
@@ -84,11 +84,30 @@ class DumpCutOff(unittest.TestCase):
         cut = [cycle.cycle for cycle in self.expansion.board.cycles if cycle.cut_by is not None]
         self.assertEqual(cut, [1])
 
+    def test_cut_in_both_variants(self):
+        self.assertEqual(summary(expand("dump_cut_off", "L")), [(0, 3, RESET | CUT_OFF), (1, 3, 0)])
+
     def test_cut_in_a_last_cycle_is_refused(self):
         case = read_case(os.path.join(CASES, "dump_cut_off", "case.txt"))
         case.values["int_cycles"] = "2"
         with self.assertRaises(system.MarginError):
             Expansion(case, "S").run()
+
+
+class GateZeroAlignment(unittest.TestCase):
+    def test_same_gate_zero_after_a_variant_load(self):
+        # S at 208 gates, then L, from the same triggers
+        small, large = expand("gate_zero_alignment", "S"), expand("gate_zero_alignment", "L")
+        self.assertEqual((small.gates, large.gates), (208, 96))
+        self.assertEqual(small.edges, large.edges)
+        starts = [[(item.integration, item.start_time, item.causes) for item in expansion.captured]
+                  for expansion in (small, large)]
+        self.assertEqual(starts[0], starts[1])
+        self.assertEqual([item[0] for item in starts[0]], [0, 1, 2, 4])
+        gate_zero = [[event.time + expansion.board.settings.gate_delay
+                      for cycle in expansion.board.written for event in cycle.pulses
+                      if event.kind == "accepted"] for expansion in (small, large)]
+        self.assertEqual(gate_zero[0], gate_zero[1])
 
 
 class Health(unittest.TestCase):

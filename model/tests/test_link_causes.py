@@ -22,6 +22,7 @@ CASES = os.path.join(ROOT, "tests", "cases")
 REVIEW_CASE = """
 code_length      = 1
 int_cycles       = 1
+pulse_period     = 16000
 gate_delay       = 200
 arm_offset       = 4000
 integrations     = 2
