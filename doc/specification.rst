@@ -2000,5 +2000,30 @@ SCLK rising edge as with the cells. The PLL outputs and the RGMII receive
 clock are moved to the 488.28 ps link grid (+clock_grid_ps), and the link
 clocks to a grid of one bit (+word_step_ps), so that the clocks share time
 steps. The short full-length case gave the same register replies and result
-datagrams, byte for byte, with both link models. The serial model stays in
-every CI case.
+datagrams, byte for byte, with both link models.
+
+The top-level testbench (``make tb``) runs a case with the serial model only
+when it loses, stops or resets a link, and every other case with the
+word-level inputs but without the two clock grids, so that the clock and reset
+edges stay where they are in a serial run. ``tests/top/link_models.txt`` lists
+the serial cases with the reason for each. Without a link fault both forms
+give the same replies and results. Both take each lane edge from the same bit
+times, lane skews and wander, and put its delayed edge on the grid point that
+DELAYF gives for the tap, so while the taps hold still every ECLK edge takes
+the same level in both. Within a few nanoseconds of a tap change one sample
+can differ, and only where the change moves a sample onto the neighbouring
+bit. The frame in progress then gains or loses a bit in both forms and fails
+its lane CRC in both, and the bits after it are the same. The sweep therefore
+judges every tap alike, every lane locks on the same tap in the same cycle,
+and the link fabric takes the same words on the same link_sclk edges for the
+rest of the run. A case that loses, stops or resets a link tests the receiver
+itself, and a stopped clock or a reset also restarts the divider and capture
+cells that the word-level form leaves out, so such a case stays serial. The
+word-level form does not exercise the IDDRX2F, CLKDIVF and ECLKSYNCB models,
+the order in which the IDDRX2F outputs are connected, an edge that DELAYF
+holds across a tap change, or the order of a data edge and a sampling edge on
+the same time step, where it takes the data edge by rule. The serial cases
+cover these, each in its first training as well as in its faults. The case
+smoke runs with both forms, and ``make tb`` fails unless its register replies
+and result datagrams are the same byte for byte
+(``tests/top/same_replies.sh``).
