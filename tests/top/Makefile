@@ -9,6 +9,7 @@ VARIANT        ?= S
 SECOND_SAMPLES ?= 24000
 FILES          ?= $(ROOT)/rtl/files.f
 CASE           ?=
+LINK_MODEL     ?= serial
 RUN            ?= $(BUILD)/runs/$(VARIANT)/$(notdir $(abspath $(CASE)))
 JOBS           ?= 6
 
@@ -27,16 +28,20 @@ VERILATOR := verilator --binary --timing --no-sched-zero-delay --timescale 1ps/1
 # File lists name their files from the repository root. The simulator is a file
 # target, so runs started side by side never rebuild it at the same time. Warnings stay
 # non-fatal here only because the RTL and cell models are built in.
-BIN       := $(BUILD)/$(VARIANT)_$(SECOND_SAMPLES)/Vtb_top
+BIN       := $(BUILD)/$(VARIANT)_$(SECOND_SAMPLES)_$(LINK_MODEL)/Vtb_top
 RTL_NAMES := $(shell sed -e 's/\#.*//' -e '/^ *[-+]/d' $(FILES) 2>/dev/null)
 RTL       := $(foreach name,$(RTL_NAMES),$(if $(filter /%,$(name)),$(name),$(ROOT)/$(name)))
 
 $(FILES):
 	@echo "$@ not found"; exit 1
 
+# LINK_MODEL=words builds the word-level link inputs of the full-length runs
+# (specification, section 10.9), each form in a folder of its own.
+LINK_DEFINES := $(if $(filter words,$(LINK_MODEL)),+define+LINK_WORDS,$(if $(filter serial,$(LINK_MODEL)),,$(error LINK_MODEL is serial or words)))
+
 $(BIN): $(TB) $(FILES) $(RTL) $(CELLS)
 	mkdir -p $(dir $(BIN))
-	cd $(ROOT) && $(VERILATOR) -Wall -Wno-fatal -GVARIANT='"$(VARIANT)"' \
+	cd $(ROOT) && $(VERILATOR) -Wall -Wno-fatal $(LINK_DEFINES) -GVARIANT='"$(VARIANT)"' \
 	  -GSECOND_SAMPLES=$(SECOND_SAMPLES) --Mdir $(dir $(BIN)) -o Vtb_top \
 	  $(TB) -f $(abspath $(FILES)) $(CELLS)
 
