@@ -1571,7 +1571,7 @@ A bit-exact Python model (``model/tarpon_model``) forms beams, lag products,
 short-term and long-term sums and the decoded lag profiles. It expands each
 case of ``tests/cases`` into link frames, PPS, triggers and a host script, and
 it compares the captured result datagrams with its sums bit by bit. Its
-unit tests (``make model-test``, 72 tests) cover the rounding, the width bounds,
+unit tests (``make model-test``, 78 tests) cover the rounding, the width bounds,
 the link frame, the protocol and the fault rules.
 
 The top-level testbench drives the four links bit by bit with lane skew and
@@ -1796,7 +1796,7 @@ readout_slow                    MAC held past the next integration end. The upda
 10.4 State of the Checks
 ------------------------
 
-The model's 73 unit tests pass, and the Murphi runs with their planted faults
+The model's 78 unit tests pass, and the Murphi runs with their planted faults
 are recorded in the run record Model Checking of the Cycle-End Handover and
 Bank Pipeline. The unit testbenches cover the link receiver, beamformer,
 correlator, long-term accumulator, Ethernet unit, cell models and the flow
@@ -1818,7 +1818,12 @@ locked-seeds`` runs the same eight builds with one shell: L on seed 1 (make
 variable LOCK_RUN) writes the lock record of section 8.3, and the seven others
 place the shell as recorded and pass ``make lock-check``. The table's shell
 column gives each run's lock state: recorded, locked, MOVED when a shell cell
-left its recorded site, or FAILED when the lock step failed otherwise.
+left its recorded site, or FAILED when the lock step failed otherwise. Below
+the runs the table gives the release rule's verdict for each variant: met when
+the committed seed (make variable SEED, 1) and at least one other seed meet
+with the shell not moved. That verdict sets the exit status of both targets,
+so a release with one missed seed of four still passes, and the missed run
+stays in the table with its figures.
 
 Every full-size run routes with router2 and its timing-driven rip-up
 (``--tmg-ripup``, make variable ROUTER_OPTS). Once no wire is overused,
