@@ -1642,7 +1642,7 @@ first_cycle_domains   sys_clk, acc_clk and beam_clk resets, each met by an acces
 rgmii_reset           rgmii_rxc reset alone inside a window, with a register read whose
                       first nibble is sampled at the first rxc edge after the release.
                       The read is served, and the reset is charged as cause 9
-reference_loss        10 MHz reference lost for 3.75 ms. STATUS shows PLL A unlocked,
+reference_loss        10 MHz reference lost for 3.4 ms. STATUS shows PLL A unlocked,
                       the timing and health blocks answer NOCLOCK, the identifier and
                       link blocks answer as usual, and the beam resumes after relock and
                       a PPS with causes 4 and 9
