@@ -286,7 +286,8 @@ The findings are listed below.
      - The model takes both times from the datagram count (3.5 and 3.79 ms
        for 416 datagrams), and the cases that fell inside the new margins
        were moved (Testbench Case Definitions, section 4).
-     - make model-test, make tb on every case in S and L
+     - model test TimingEstimates (fails with an update estimate of 6,900
+       samples for 416 datagrams), make tb on every case in S and L
    * - R22
      - Figures of 192 gates were left where the change applies: the README's
        variant table and block RAM count, a bank's sixteen RAMs in the

@@ -1571,7 +1571,7 @@ A bit-exact Python model (``model/tarpon_model``) forms beams, lag products,
 short-term and long-term sums and the decoded lag profiles. It expands each
 case of ``tests/cases`` into link frames, PPS, triggers and a host script, and
 it compares the captured result datagrams with its sums bit by bit. Its
-unit tests (``make model-test``, 78 tests) cover the rounding, the width bounds,
+unit tests (``make model-test``, 80 tests) cover the rounding, the width bounds,
 the link frame, the protocol and the fault rules.
 
 The top-level testbench drives the four links bit by bit with lane skew and
@@ -1796,7 +1796,7 @@ readout_slow                    MAC held past the next integration end. The upda
 10.4 State of the Checks
 ------------------------
 
-The model's 78 unit tests pass, and the Murphi runs with their planted faults
+The model's 80 unit tests pass, and the Murphi runs with their planted faults
 are recorded in the run record Model Checking of the Cycle-End Handover and
 Bank Pipeline. The unit testbenches cover the link receiver, beamformer,
 correlator, long-term accumulator, Ethernet unit, cell models and the flow

@@ -246,3 +246,21 @@ class Placement(unittest.TestCase):
 
 if __name__ == "__main__":
     unittest.main()
+
+
+class TimingEstimates(unittest.TestCase):
+    # 384-row figures of the full-length run of commit 3ec21b7, scaled by rows
+    MEASURED_UPDATE_MS = 3.207
+    MEASURED_READOUT_MS = 3.492
+
+    def test_estimates_bound_the_measured_times(self):
+        for datagrams in (384, 416):
+            scale = datagrams / 384 * 2000
+            self.assertGreaterEqual(system.UPDATE_SAMPLES[datagrams], self.MEASURED_UPDATE_MS * scale)
+            self.assertGreaterEqual(system.READOUT_SAMPLES[datagrams], self.MEASURED_READOUT_MS * scale)
+
+    def test_estimates_follow_the_variant(self):
+        small, large = expand("smoke", "S").board.settings, expand("smoke", "L").board.settings
+        self.assertEqual((small.datagrams, large.datagrams), (416, 384))
+        self.assertEqual((small.update, small.readout), (7_000, 7_580))
+        self.assertEqual((large.update, large.readout), (6_600, 7_000))
