@@ -101,9 +101,19 @@ module corr_sequencer
   logic [DELAY_WIDTH-1:0] base_prev;
   logic [DELAY_WIDTH-1:0] sample_address;
   logic [DELAY_WIDTH-1:0] sample_address_prev;
+  logic                   gate_last;
+  logic                   position_last;
   logic                   last_sample;
 
-  assign last_sample = window_active && gate == 8'(LAST_GATE) && position == 5'(LAST_POS);
+  // Gate and position change only at a pulse word, and the next pulse word or
+  // beam 7 word of a record comes at least 8 cycles later, so their compares
+  // are registered to take the long sequencer nets off the window path.
+  always_ff @(posedge clk) begin
+    gate_last     <= gate == 8'(LAST_GATE);
+    position_last <= position == 5'(LAST_POS);
+  end
+
+  assign last_sample = window_active && gate_last && position_last;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -125,7 +135,7 @@ module corr_sequencer
       end else if (last_sample) begin
         window_active <= 1'b0;
       end else if (window_active) begin
-        if (position == 5'(LAST_POS)) begin
+        if (position_last) begin
           position <= '0;
           gate     <= gate + 1'b1;
           if (gate_residue == 2'd2) begin
@@ -378,6 +388,16 @@ module corr_sequencer
   always_ff @(posedge clk)
     if (!rst && push && queue_full)
       $error("%m: job queue full, the products of a sample period are lost");
+`endif
+
+`ifndef SYNTHESIS
+  // ---------------------------------------------------------------- compare lag check
+  // The registered compares must agree with gate and position wherever they
+  // are used.
+  always_ff @(posedge clk)
+    if (!rst && window_active && (is_pulse || record_done) &&
+        (gate_last != (gate == 8'(LAST_GATE)) || position_last != (position == 5'(LAST_POS))))
+      $error("%m: window compare used one cycle after gate %0d position %0d changed", gate, position);
 `endif
 
 endmodule
