@@ -113,7 +113,7 @@ PNR_OPTS ?=
 FULL    := $(BUILD)/$(VARIANT)/$(RUN)
 SEEDS   ?= 1 2 3 4
 
-# SHELL_LOCK (write, lock, place, guide or check) runs flow/shell_lock.py at
+# SHELL_LOCK (write, lock, route, place, guide or check) runs flow/shell_lock.py at
 # every hook, and the routed shell is written to shell_record in the run
 # folder. Without it the build does not lock (specification, section 8.3).
 SHELL_LOCK ?=
@@ -153,13 +153,18 @@ lock-write:
 
 # The shell of one run against the record: the same shell netlist digest and
 # every shell cell on its recorded site. In mode lock the routing must match
-# as well.
+# as well, and in mode route every net outside the run's list of nets left to
+# the router. That list, with each net's routing against the record, goes to
+# shell_left.txt in the run folder.
 lock-check:
 	python3 flow/shell_netlist.py $(BUILD)/shell/shell.json $(BUILD)/$(VARIANT)/tarpon.json \
 	  --record $(LOCK_DIR)/shell.digest
-	python3 flow/shell_lock.py $(LOCK_DIR) $(FULL)/shell_record > $(FULL)/shell_lock.txt; \
-	  status=$$?; head -n 2 $(FULL)/shell_lock.txt; tail -n 2 $(FULL)/shell_lock.txt; exit $$status
+	rm -f $(FULL)/shell_left.txt
+	python3 flow/shell_lock.py $(LOCK_DIR) $(FULL)/shell_record $(FULL)/shell_left.txt > $(FULL)/shell_lock.txt; \
+	  status=$$?; grep -E "^(shell|carried) " $(FULL)/shell_lock.txt; exit $$status
 	$(if $(filter lock,$(SHELL_LOCK)),grep -q "^shell routing: unchanged" $(FULL)/shell_lock.txt)
+	$(if $(filter route,$(SHELL_LOCK)),grep -q "^carried shell routing: unchanged" $(FULL)/shell_lock.txt)
+	$(if $(filter route,$(SHELL_LOCK)),test -s $(FULL)/shell_left.txt)
 
 # Both variants on every seed side by side, one nextpnr each, and one table.
 # SEED_TAG names a batch, so a new batch never writes into the folders of one

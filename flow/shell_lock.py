@@ -11,7 +11,8 @@ SLICE_TYPES = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW")
 UNPACKED_DRIVERS = ("LUT4", "CCU2C", "TRELLIS_DPR16X4", "GND", "VCC")
 MOVED_INPUT = "SHELL_LOCK_M"
 RECORDED_SITE = "SHELL_LOCK_SITE"
-MODES = ("write", "lock", "place", "guide", "check")
+MODES = ("write", "lock", "route", "place", "guide", "check")
+LEFT = "left.txt"  # sinks left to the router in mode route
 
 
 def items(mapping):
@@ -502,6 +503,9 @@ def route():
     missing = sorted(set(wires) - set(nets))
     if missing:
         raise RuntimeError("shell_lock: %d recorded nets missing (%s)" % (len(missing), ", ".join(missing[:4])))
+    if MODE == "route":
+        route_safe(wires, nets, strength)
+        return
     bound = 0
     for name, recorded in sorted(wires.items()):
         net = nets[name]
@@ -515,6 +519,212 @@ def route():
     print("shell_lock: %d nets bound to %d recorded pips" % (len(wires), bound), flush=True)
 
 
+# ---------------------------------------------------------------- route where safe
+# Mode route binds the recorded wires of each shell net that lead to sinks
+# on closed cells only. A shell LUT that also takes a net from outside the
+# shell nets (a correlator net, a shared net or a constant) is open: the
+# router permutes LUT inputs, so any of its four input wires serves any pin,
+# and a bound shell net can reserve the one wire that the outside net needs.
+# A LUT of a distributed RAM is never permuted.
+# The branches into open LUTs are left to the router, and so are the
+# branches that hold every way into a sink of an outside net.
+LUT_INPUTS = ("A", "B", "C", "D")
+REACH = 200
+ROUNDS = 8
+
+
+def pip_source(pip):
+    """Source wire of a pip, from its name (tile, then offsets of each end)."""
+    x, y, ends = pip.split("/", 2)
+    dx, dy, base = ends.split("->", 1)[0].split("_", 2)
+    return "X%d/Y%d/%s" % (int(x[1:]) + int(dx), int(y[1:]) + int(dy), base)
+
+
+def open_luts(nets):
+    found = set()
+    for name, cell in ctx.cells:
+        if cell.type != "TRELLIS_COMB" or not is_shell(name) or port_net(cell, "WRE") is not None:
+            continue
+        for port in LUT_INPUTS:
+            net = port_net(cell, port)
+            if net is not None and str(net.name) not in nets and not is_global(net):
+                found.add(name)
+                break
+    return found
+
+
+def sink_wire(user):
+    wire = ctx.getBelPinWire(user.cell.bel, user.port)
+    return str(wire) if wire is not None else None
+
+
+def prune(tree, sinks):
+    """The wires of a recorded tree on the paths to the given sinks."""
+    keep = set()
+    for sink in sinks:
+        wire = sink
+        while wire not in keep:
+            keep.add(wire)
+            pip = tree[wire]
+            if pip == "-":
+                break
+            wire = pip_source(pip)
+    return keep
+
+
+# Every way into a sink is searched uphill through pips that are free and
+# wires that are free or its own net's, as router2 does. A sink is shut when
+# the search ends before it reaches the source, its own routing or REACH
+# wires, and the shell wires on its edge are then given back.
+def usable(pip, net):
+    if ctx.checkPipAvail(pip):
+        return True
+    owner = ctx.getBoundPipNet(pip)
+    return owner is not None and str(owner.name) == str(net.name)
+
+
+def holders(sink, net, source):
+    seen = {sink}
+    edge = set()
+    frontier = [sink]
+    while frontier and len(seen) < REACH:
+        ahead = []
+        for wire in frontier:
+            for pip in ctx.getPipsUphill(wire):
+                if not usable(pip, net):
+                    continue
+                upstream = str(ctx.getPipSrcWire(pip))
+                if upstream in seen:
+                    continue
+                owner = ctx.getBoundWireNet(upstream)
+                if upstream == source or (owner is not None and str(owner.name) == str(net.name)):
+                    return None
+                if owner is not None:
+                    edge.add((str(owner.name), upstream))
+                    continue
+                seen.add(upstream)
+                ahead.append(upstream)
+        frontier = ahead
+    return sorted(edge) if len(seen) < REACH else None
+
+
+def free_ways(sink, net):
+    count = 0
+    for pip in ctx.getPipsUphill(sink):
+        if not usable(pip, net):
+            continue
+        owner = ctx.getBoundWireNet(ctx.getPipSrcWire(pip))
+        if owner is None or str(owner.name) == str(net.name):
+            count += 1
+    return count
+
+
+def shut_sinks():
+    shut = []
+    for name, net in ctx.nets:
+        driver = net.driver.cell
+        if driver is None or driver.bel is None or is_global(net):
+            continue
+        source = ctx.getBelPinWire(driver.bel, net.driver.port)
+        source = str(source) if source is not None else None
+        for user in net.users:
+            if user.cell is None or user.cell.bel is None:
+                continue
+            sink = sink_wire(user)
+            if sink is None or sink == source:
+                continue
+            owner = ctx.getBoundWireNet(sink)
+            if owner is not None and str(owner.name) == str(net.name):
+                continue
+            if free_ways(sink, net) > 2:
+                continue
+            edge = holders(sink, net, source)
+            if edge is not None:
+                shut.append((str(name), sink, edge))
+    return shut
+
+
+def subtree(tree, top):
+    below = {}
+    for wire, pip in tree.items():
+        if pip != "-":
+            below.setdefault(pip_source(pip), []).append(wire)
+    out = []
+    todo = [top]
+    while todo:
+        wire = todo.pop()
+        out.append(wire)
+        todo.extend(below.get(wire, ()))
+    return out
+
+
+def route_safe(wires, nets, strength):
+    opened = open_luts(nets)
+    trees = {}
+    left = []
+    bound = 0
+    for name, recorded in sorted(wires.items()):
+        tree = dict(recorded)
+        closed = []
+        for user in nets[name].users:
+            sink = sink_wire(user)
+            pin = "%s.%s" % (user.cell.name, user.port)
+            if user.cell.name in opened and user.port in LUT_INPUTS:
+                left.append((name, pin, "open LUT"))
+            elif sink not in tree:
+                left.append((name, pin, "not in the record"))
+            else:
+                closed.append(sink)
+        keep = prune(tree, closed)
+        trees[name] = {wire: pip for wire, pip in tree.items() if wire in keep}
+        net = nets[name]
+        for wire, pip in recorded:
+            if wire in keep and pip == "-":
+                ctx.bindWire(wire, net, strength)
+        for wire, pip in recorded:
+            if wire in keep and pip != "-":
+                ctx.bindPip(pip, net, strength)
+                bound += 1
+
+    # shut sinks of outside nets
+    freed = 0
+    for _ in range(ROUNDS):
+        shut = shut_sinks()
+        given = 0
+        for name, sink, edge in shut:
+            for holder, wire in edge:
+                tree = trees.get(holder)
+                if tree is None or wire not in tree:
+                    continue
+                for member in subtree(tree, wire):
+                    if ctx.getBoundWireNet(member) is not None:
+                        ctx.unbindWire(member)
+                    del tree[member]
+                    given += 1
+                left.append((holder, wire, "holds a way into %s of %s" % (sink, name)))
+        freed += given
+        if not shut:
+            break
+        if not given:
+            raise RuntimeError("shell_lock: %d sinks have no way in and hold no shell wires, first %s of %s"
+                               % (len(shut), shut[0][1], shut[0][0]))
+    else:
+        raise RuntimeError("shell_lock: sinks still shut after %d rounds" % ROUNDS)
+
+    # Branches that lost their top are given back whole; a net that kept
+    # no sink is left to the router.
+    touched = sorted(set(name for name, _, _ in left))
+    carried = sum(1 for name in wires if name not in touched)
+    os.makedirs(os.environ["SHELL_LOCK_OUT"], exist_ok=True)
+    with open(os.path.join(os.environ["SHELL_LOCK_OUT"], LEFT), "w") as listing:
+        listing.write("# shell nets left to the router in mode route: net, sink or wire, reason\n")
+        for name, where, reason in sorted(left):
+            listing.write("%s %s %s\n" % (name, where, reason.replace(" ", "_")))
+    print("shell_lock: %d nets bound to %d recorded pips, %d open LUTs, %d nets carried whole, "
+          "%d nets left in part or whole to the router, %d wires given back for shut sinks"
+          % (len(wires), bound, len(opened), carried, len(touched), freed), flush=True)
+
+
 # ---------------------------------------------------------------- compare
 # Runs outside nextpnr on two records, the one applied and the one written
 # from the routed build. It fails when the placement differs, and reports the
@@ -524,7 +734,18 @@ def route():
 CONSTANT_CELLS = ("$PACKER_GND", "$PACKER_VCC")
 
 
-def compare(record, build):
+def read_left(folder):
+    left = {}
+    with open(os.path.join(folder, LEFT)) as listing:
+        for line in listing:
+            if line.startswith("#") or not line.strip():
+                continue
+            name, _, reason = line.split()
+            left.setdefault(name, set()).add(reason.split("_", 1)[0])
+    return left
+
+
+def compare(record, build, listing=None):
     sites, placed = read_sites(record), read_sites(build)
     wires, routed_wires = read_wires(record), read_wires(build)
     shell = set(key for key in placed if is_shell(key))
@@ -558,6 +779,24 @@ def compare(record, build):
     lines += ["missing net %s" % name for name in lost[:20]]
     placement = "unchanged" if not (moved or data or new or missing) else "CHANGED"
     routing = "unchanged" if not (rerouted or unrecorded or lost) else "CHANGED"
+
+    # mode route: the nets left to the router, and every other net as recorded
+    if os.path.isfile(os.path.join(build, LEFT)):
+        left = read_left(build)
+        carried = sorted(set(wires) - set(left))
+        changed = sorted(set(rerouted) & set(carried))
+        lines.insert(2, "shell nets carried %d, left to the router %d (%d at open LUTs, %d holding shut sinks), "
+                        "routed differently %d, of them carried %d"
+                     % (len(carried), len(left), sum(1 for reasons in left.values() if "open" in reasons),
+                        sum(1 for reasons in left.values() if "holds" in reasons), len(rerouted), len(changed)))
+        lines += ["carried net rerouted %s" % name for name in changed[:20]]
+        lines.append("carried shell routing: %s" % ("unchanged" if not (changed or unrecorded or lost) else "CHANGED"))
+        if listing:
+            with open(listing, "w") as out:
+                out.write("# shell nets left to the router: net, reasons, routing against the record\n")
+                for name in sorted(left):
+                    out.write("%s %s %s\n" % (name, ",".join(sorted(left[name])),
+                                              "rerouted" if name in rerouted else "as-recorded"))
     lines.append("shell placement: %s" % placement)
     lines.append("shell routing: %s" % routing)
     return lines
@@ -590,7 +829,7 @@ def step():
 def place_route():
     restore()
     resolve()
-    if MODE in ("lock", "guide"):
+    if MODE in ("lock", "route", "guide"):
         route()
 
 
@@ -613,15 +852,15 @@ if "ctx" in globals():
     STEP = step()
     if STEP == "post-route":
         dump()
-    elif MODE in ("lock", "place", "guide"):
+    elif MODE in ("lock", "route", "place", "guide"):
         STEPS[STEP]()
 else:
-    if len(sys.argv) != 3:
-        sys.exit("usage: shell_lock.py RECORD BUILD_RECORD")
-    for folder in sys.argv[1:]:
+    if len(sys.argv) not in (3, 4):
+        sys.exit("usage: shell_lock.py RECORD BUILD_RECORD [LEFT_LIST]")
+    for folder in sys.argv[1:3]:
         for name in ("sites.txt", "wires.txt"):
             if not os.path.isfile(os.path.join(folder, name)):
                 sys.exit("shell_lock: %s has no %s (a build writes it only when routing ends)" % (folder, name))
-    result = compare(sys.argv[1], sys.argv[2])
+    result = compare(sys.argv[1], sys.argv[2], sys.argv[3] if len(sys.argv) == 4 else None)
     print("\n".join(result))
     sys.exit(0 if "shell placement: unchanged" in result else 1)

@@ -89,6 +89,24 @@ test: $(BUILD)/record/sites.txt $(BUILD)/top_28.json
 	grep -q "^shell_lock: [1-9][0-9]* LUT groups moved off" $(RUNS)/crowded.log
 	grep -q "^shell routing: unchanged" $(RUNS)/crowded.txt
 
+# mode route leaves the shell nets into LUTs that also take a core net or a
+# constant to the router, and every other shell net keeps its recorded wires
+	$(call build,route,$(BUILD)/record,route,--json $(BUILD)/top_28.json --seed 4 --router router2 --placer static $(HOOKS))
+	python3 $(LOCK) $(BUILD)/record $(RUNS)/route $(RUNS)/route_left.txt > $(RUNS)/route.txt
+	grep -q "^shell placement: unchanged" $(RUNS)/route.txt
+	grep -q "^carried shell routing: unchanged" $(RUNS)/route.txt
+	grep -q "^shell.guard.0. open rerouted" $(RUNS)/route_left.txt
+	grep -q "^shell_lock: .* [1-9][0-9]* open LUTs" $(RUNS)/route.log
+
+# a carried net with one more wire than recorded fails the comparison
+	rm -rf $(RUNS)/route_moved
+	cp -r $(RUNS)/route $(RUNS)/route_moved
+	net=$$(awk 'NR == FNR { left[$$1] = 1; next } !/^#/ && !($$1 in left) { print $$1; exit }' \
+	  $(RUNS)/route/left.txt $(RUNS)/route/wires.txt); \
+	  echo "$$net X1/Y1/H00L0000 -" >> $(RUNS)/route_moved/wires.txt
+	python3 $(LOCK) $(BUILD)/record $(RUNS)/route_moved > $(RUNS)/route_moved.txt
+	grep -q "^carried shell routing: CHANGED" $(RUNS)/route_moved.txt
+
 # shell cells taken off their sites after placement, as the static placer's
 # legaliser may do, are put back and the cells on those sites are moved
 	$(call build,place,$(BUILD)/record,displaced,--json $(BUILD)/top_28.json --seed 5 --placer static --pre-pack $(LOCK) \
