@@ -128,19 +128,24 @@ def shell_groups(cells, links):
 
 
 def shell_nets():
-    """Nets driven by a shell cell whose every user is a shell cell."""
+    """Nets among shell cells and the packer's cells tied to them, by key.
+
+    A net of the netlist keeps its name. A net that the packer made is named
+    in packing order, so it is keyed by its driver's key and port instead."""
+    keys = shell_groups(dict(items(ctx.cells)), ties())
     nets = {}
     for name, net in ctx.nets:
         driver = net.driver.cell
-        if driver is None or not is_shell(driver.name) or is_global(net):
+        if driver is None or driver.name not in keys or driver.name.startswith("$PACKER") or is_global(net):
             continue
         inside = True
         for user in net.users:
-            if user.cell is None or not is_shell(user.cell.name):
+            if user.cell is None or user.cell.name not in keys:
                 inside = False
                 break
         if inside:
-            nets[name] = net
+            key = name if is_shell(name) else "@%s>%s" % (keys[driver.name], net.driver.port)
+            nets[key] = net
     return nets
 
 
@@ -541,13 +546,14 @@ def pip_source(pip):
 
 
 def open_luts(nets):
+    names = set(str(net.name) for net in nets.values())
     found = set()
     for name, cell in ctx.cells:
         if cell.type != "TRELLIS_COMB" or not is_shell(name) or port_net(cell, "WRE") is not None:
             continue
         for port in LUT_INPUTS:
             net = port_net(cell, port)
-            if net is not None and str(net.name) not in nets and not is_global(net):
+            if net is not None and str(net.name) not in names and not is_global(net):
                 found.add(name)
                 break
     return found
@@ -660,13 +666,15 @@ def subtree(tree, top):
 
 def route_safe(wires, nets, strength):
     opened = open_luts(nets)
+    key_of = {str(net.name): key for key, net in nets.items()}
     trees = {}
     left = []
     bound = 0
     for name, recorded in sorted(wires.items()):
         tree = dict(recorded)
+        net = nets[name]
         closed = []
-        for user in nets[name].users:
+        for user in net.users:
             sink = sink_wire(user)
             pin = "%s.%s" % (user.cell.name, user.port)
             if user.cell.name in opened and user.port in LUT_INPUTS:
@@ -677,7 +685,6 @@ def route_safe(wires, nets, strength):
                 closed.append(sink)
         keep = prune(tree, closed)
         trees[name] = {wire: pip for wire, pip in tree.items() if wire in keep}
-        net = nets[name]
         for wire, pip in recorded:
             if wire in keep and pip == "-":
                 ctx.bindWire(wire, net, strength)
@@ -693,6 +700,7 @@ def route_safe(wires, nets, strength):
         given = 0
         for name, sink, edge in shut:
             for holder, wire in edge:
+                holder = key_of.get(holder, holder)
                 tree = trees.get(holder)
                 if tree is None or wire not in tree:
                     continue
@@ -711,8 +719,12 @@ def route_safe(wires, nets, strength):
     else:
         raise RuntimeError("shell_lock: sinks still shut after %d rounds" % ROUNDS)
 
-    # Branches that lost their top are given back whole; a net that kept
-    # no sink is left to the router.
+    # A record written before the packer's nets were keyed lacks them, and
+    # the router takes them in every build. They are listed apart.
+    unrecorded = sorted(set(nets) - set(wires))
+
+    # A branch given back goes whole; a net that kept no sink is left to the
+    # router.
     touched = sorted(set(name for name, _, _ in left))
     carried = sum(1 for name in wires if name not in touched)
     os.makedirs(os.environ["SHELL_LOCK_OUT"], exist_ok=True)
@@ -720,9 +732,12 @@ def route_safe(wires, nets, strength):
         listing.write("# shell nets left to the router in mode route: net, sink or wire, reason\n")
         for name, where, reason in sorted(left):
             listing.write("%s %s %s\n" % (name, where, reason.replace(" ", "_")))
+        for name in sorted(unrecorded):
+            listing.write("%s - unrecorded\n" % name)
     print("shell_lock: %d nets bound to %d recorded pips, %d open LUTs, %d nets carried whole, "
-          "%d nets left in part or whole to the router, %d wires given back for shut sinks"
-          % (len(wires), bound, len(opened), carried, len(touched), freed), flush=True)
+          "%d nets left in part or whole to the router, %d wires given back for shut sinks, "
+          "%d shell nets not in the record"
+          % (len(wires), bound, len(opened), carried, len(touched), freed, len(unrecorded)), flush=True)
 
 
 # ---------------------------------------------------------------- compare
@@ -783,20 +798,27 @@ def compare(record, build, listing=None):
     # mode route: the nets left to the router, and every other net as recorded
     if os.path.isfile(os.path.join(build, LEFT)):
         left = read_left(build)
+        outside = sorted(name for name in left if name not in wires)
+        left = {name: reasons for name, reasons in left.items() if name in wires}
         carried = sorted(set(wires) - set(left))
         changed = sorted(set(rerouted) & set(carried))
         lines.insert(2, "shell nets carried %d, left to the router %d (%d at open LUTs, %d holding shut sinks), "
                         "routed differently %d, of them carried %d"
                      % (len(carried), len(left), sum(1 for reasons in left.values() if "open" in reasons),
                         sum(1 for reasons in left.values() if "holds" in reasons), len(rerouted), len(changed)))
+        unexpected = sorted(set(unrecorded) - set(outside))
+        lines.insert(3, "shell nets not in the record %d, all routed by the router" % len(outside))
         lines += ["carried net rerouted %s" % name for name in changed[:20]]
-        lines.append("carried shell routing: %s" % ("unchanged" if not (changed or unrecorded or lost) else "CHANGED"))
+        lines += ["unlisted net not recorded %s" % name for name in unexpected[:20]]
+        lines.append("carried shell routing: %s" % ("unchanged" if not (changed or unexpected or lost) else "CHANGED"))
         if listing:
             with open(listing, "w") as out:
                 out.write("# shell nets left to the router: net, reasons, routing against the record\n")
                 for name in sorted(left):
                     out.write("%s %s %s\n" % (name, ",".join(sorted(left[name])),
                                               "rerouted" if name in rerouted else "as-recorded"))
+                for name in outside:
+                    out.write("%s unrecorded -\n" % name)
     lines.append("shell placement: %s" % placement)
     lines.append("shell routing: %s" % routing)
     return lines

@@ -36,6 +36,7 @@ $(BUILD)/record/sites.txt: $(BUILD)/top_12.json $(LOCK)
 	  --post-route $(LOCK) > $(BUILD)/record.log 2>&1 || { tail -n 20 $(BUILD)/record.log; exit 1; }
 	grep -q "^shell\..* DI$$" $@
 	grep -q "^shell\..* M$$" $@
+	grep -q "^@.*>FCO " $(BUILD)/record/wires.txt
 
 # ---------------------------------------------------------------- checks
 # One build with shell_lock.py in a mode, against a record, its routed shell
@@ -96,7 +97,7 @@ test: $(BUILD)/record/sites.txt $(BUILD)/top_28.json
 	grep -q "^shell placement: unchanged" $(RUNS)/route.txt
 	grep -q "^carried shell routing: unchanged" $(RUNS)/route.txt
 	grep -q "^shell.guard.0. open rerouted" $(RUNS)/route_left.txt
-	grep -q "^shell_lock: .* [1-9][0-9]* open LUTs" $(RUNS)/route.log
+	grep -q "^shell_lock: .* [1-9][0-9]* open LUTs, .* 0 shell nets not in the record" $(RUNS)/route.log
 
 # a carried net with one more wire than recorded fails the comparison
 	rm -rf $(RUNS)/route_moved
