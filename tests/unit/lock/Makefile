@@ -147,4 +147,14 @@ strength: $(BUILD)/record/sites.txt $(BUILD)/top_28.json
 	grep -q "^locked router2 exit [1-9].*, [1-9][0-9]* sinks of other nets shut off.*Failed to route arc" $(STRENGTH)/table.txt
 	net=$$(sed -n "s/^ERROR: Failed to route arc .* of net '\([^']*\)'.*/\1/p" $(STRENGTH)/locked-router2.log); \
 	  grep -qF "reservations: $$net has no way into " $(STRENGTH)/locked-router2.log
+
+# mode route under the same rebinding at STRENGTH_LOCKED: the open LUTs keep
+# their input wires free, so no sink is shut and router2 keeps the carried nets
+	SHELL_LOCK_MODE=route SHELL_LOCK_DIR=$(BUILD)/record SHELL_LOCK_OUT=$(STRENGTH)/route-locked-router2 \
+	  $(PNR) --json $(BUILD)/top_28.json --seed 3 --router router2 --pre-pack $(LOCK) --pre-place $(LOCK) \
+	  --pre-route $(LOCK) --pre-route relock.py --pre-route reservations.py --post-route $(LOCK) \
+	  > $(STRENGTH)/route-locked-router2.log 2>&1
+	grep -q "^reservations: .*, 0 sinks of other nets shut off" $(STRENGTH)/route-locked-router2.log
+	python3 $(LOCK) $(BUILD)/record $(STRENGTH)/route-locked-router2 > $(STRENGTH)/route-locked-router2.txt
+	grep -q "^carried shell routing: unchanged" $(STRENGTH)/route-locked-router2.txt
 	@echo "binding strength checks passed"
