@@ -527,12 +527,12 @@ def route():
 # ---------------------------------------------------------------- route where safe
 # Mode route binds the recorded wires of each shell net that lead to sinks
 # on closed cells only. A shell LUT that also takes a net from outside the
-# shell nets (a correlator net, a shared net or a constant) is open: the
-# router permutes LUT inputs, so any of its four input wires serves any pin,
-# and a bound shell net can reserve the one wire that the outside net needs.
-# A LUT of a distributed RAM is never permuted.
-# The branches into open LUTs are left to the router, and so are the
-# branches that hold every way into a sink of an outside net.
+# recorded shell nets (a correlator net, a shared net, a constant or a net
+# that the record lacks) is open: the router permutes LUT inputs, so any of
+# its four input wires serves any pin, and a bound shell net can reserve the
+# one wire that the outside net needs. A LUT of a distributed RAM is never
+# permuted. The branches into open LUTs are left to the router, and so are
+# the branches that hold every way into a sink of an outside net.
 LUT_INPUTS = ("A", "B", "C", "D")
 REACH = 200
 ROUNDS = 8
@@ -545,8 +545,8 @@ def pip_source(pip):
     return "X%d/Y%d/%s" % (int(x[1:]) + int(dx), int(y[1:]) + int(dy), base)
 
 
-def open_luts(nets):
-    names = set(str(net.name) for net in nets.values())
+def open_luts(nets, wires):
+    names = set(str(nets[key].name) for key in wires)
     found = set()
     for name, cell in ctx.cells:
         if cell.type != "TRELLIS_COMB" or not is_shell(name) or port_net(cell, "WRE") is not None:
@@ -665,7 +665,7 @@ def subtree(tree, top):
 
 
 def route_safe(wires, nets, strength):
-    opened = open_luts(nets)
+    opened = open_luts(nets, wires)
     key_of = {str(net.name): key for key, net in nets.items()}
     trees = {}
     left = []
