@@ -178,17 +178,18 @@ seeds: $(BUILD)/S/tarpon.json $(BUILD)/L/tarpon.json
 	  > $(BUILD)/seeds$(SEED_TAG).txt; status=$$?; cat $(BUILD)/seeds$(SEED_TAG).txt; exit $$status
 
 # The same runs with one shell: the run LOCK_RUN (variant-seed) writes the lock
-# record in LOCK_DIR, and the seven others place the shell as recorded, route
-# afresh and pass make lock-check (specification, section 8.3). The table's
-# shell column gives each run's lock state.
+# record in LOCK_DIR, and the seven others carry it in mode LOCKED_MODE (route
+# unless given) and pass make lock-check (specification, section 8.3). The
+# table's shell column gives each run's lock state.
 LOCK_RUN    ?= L-1
+LOCKED_MODE ?= route
 LOCKED_RUNS := $(filter-out seed-$(LOCK_RUN),$(SEED_RUNS))
 
 locked-seeds: $(BUILD)/S/tarpon.json $(BUILD)/L/tarpon.json
 	rm -rf $(LOCK_DIR)
 	$(MAKE) seed-$(LOCK_RUN) SHELL_LOCK=write || true
 	test -s $(LOCK_DIR)/shell.digest && test -s $(LOCK_DIR)/sites.txt
-	$(MAKE) -k -j$(words $(LOCKED_RUNS)) $(LOCKED_RUNS) SHELL_LOCK=place || true
+	$(MAKE) -k -j$(words $(LOCKED_RUNS)) $(LOCKED_RUNS) SHELL_LOCK=$(LOCKED_MODE) || true
 	python3 flow/report.py table $(foreach v,S L,$(foreach s,$(SEEDS),$(BUILD)/$(v)/seed$(s)$(SEED_TAG))) \
 	  > $(BUILD)/seeds$(SEED_TAG).txt; status=$$?; cat $(BUILD)/seeds$(SEED_TAG).txt; exit $$status
 

@@ -1308,8 +1308,10 @@ reported in each build. ``flow/shell_lock.py`` does this as a nextpnr script
 that is given at all four hooks (``--pre-pack``, ``--pre-place``,
 ``--pre-route`` and ``--post-route``) and tells the step from the state of the
 design. A shell cell is a cell whose name begins with ``shell.`` after the
-merge. A shell net is driven by a shell cell and used only by shell cells, and
-global clock nets are left to the global router. The record holds the site of
+merge. A shell net runs between shell cells and the cells that the packer
+ties to them, and global clock nets are left to the global
+router. A net that the packer made is named in packing order, so it is
+recorded under the key of its driver and the driver's port. The record holds the site of
 every shell cell and of every cell that the packer ties to one, the data input
 (DI or M) of every shell flip-flop, the wires and pips of every shell net, and
 the digest of the shell netlist that ``flow/shell_netlist.py`` prints.
@@ -1330,6 +1332,10 @@ lock    steers the packing to the recorded pairs, binds every recorded      ``ma
         cell to its site before placement, puts back any shell cell that    must also find the routing
         the placer moved, moves any wide-function LUT off a shell           unchanged
         flip-flop that takes M, binds every shell net to its recorded pips
+route   as lock, but leaves to the router the branches of shell nets into   ``make lock-check``, which
+        open LUTs and the shell wires around shut sinks (below)             must find every shell net
+                                                                            outside the run's list
+                                                                            routed as recorded
 place   as lock, without binding the nets                                   ``make lock-check``
 guide   as lock, with the nets bound at STRENGTH_STRONG, which the router   ``make lock-check``
         may rip up
@@ -1342,7 +1348,11 @@ digest and every recorded shell cell is on its recorded site with its recorded
 data input. The one exception is a flip-flop recorded with a packer constant
 on DI, which may take that constant on M, because the packing of another
 variant can pair the constant's LUT with a different flip-flop. The check
-counts the shell nets that are routed differently. A failing check fails the
+counts the shell nets that are routed differently. In mode route it also
+counts the nets that the run left to the router, writes them to
+``shell_left.txt`` in the run folder with each one's reason and its routing
+against the record, and fails when any other shell net is routed differently.
+A failing check fails the
 full-size build after its summary is written. A shell cell missing from the
 record, a recorded cell missing from the design, or a packed group that
 differs from the record stops the run before placement.
@@ -1383,6 +1393,23 @@ shell net still has its own wire as a way in, unless every unbound way into
 that wire is bound to other nets as well. router1 reserves no wires, and on
 the small shell below it keeps the shell's routing at either strength.
 
+Mode route avoids that case. An open LUT is a shell LUT, not part of a
+distributed RAM, that takes a net other than a shell net on one of its inputs
+A to D. The script binds at STRENGTH_PLACER only the recorded wires that lead
+to sinks outside open LUTs, so the four input wires of every open LUT stay
+free, and router2 routes the branches into it from the bound part of each
+net. A sink of an unbound net can still be shut by bound shell wires alone,
+as the write enable of a distributed RAM is when a shell net holds the LSR
+wire of its tile. After binding, the script searches uphill from every sink
+with at most two free ways in, through free pips and through wires that are
+free or its own net's, and calls the sink shut when the search ends within
+200 wires without reaching its source or its own routing. The shell wires on
+the edge of that search are unbound with the branches below them, and the
+search is repeated, at most eight times. The run stops when a shut sink is
+held by no shell wire. The nets left to the router, with the sink or wire and
+the reason, go to ``left.txt`` in ``shell_record`` before routing, together
+with the shell nets that the record lacks.
+
 The small shell of ``tests/cases/lock`` has LUTs of this kind, with the fourth
 input from a correlator register (feedback) or from a shell register that the
 correlator also reads (stored). ``make -C tests/unit/lock test`` runs in CI,
@@ -1410,7 +1437,19 @@ place, shell LUTs swapped with     router1  static  none             2 cells put
 core LUTs before routing
 =================================  =======  ======  ===============  ==========================================
 
-With nextpnr 0.11 the placement holds at full size and the routing does not.
+The case of mode route came later, with the packer's nets in the record, which
+then holds 145 nets. Run on commit 031b764 with router2 on the 28-bit core and
+seed 4, it kept every shell cell on its site and 133 of the 145 shell nets as
+recorded, and left the 12 nets into open LUTs to the router, which routed 11
+of them differently. The test then adds one wire to a carried net in a copy
+of the run's record, and the comparison fails on it. ``make -C tests/unit/lock
+strength`` also builds the 28-bit core on seed 3 in mode route with the bound
+wires raised to STRENGTH_LOCKED. There the replay finds no shut sink and
+router2 keeps all 133 carried nets, where mode lock under the same binding
+shuts 4 sinks and router2 stops.
+
+In modes lock and guide with nextpnr 0.11 the placement holds at full size
+and the routing does not.
 On the netlists of commit 43dde5e with HeAP, a record of L on seed 2 held all
 63,573 shell cells of S on seed 2 on their sites, and router2 stopped before
 its first iteration with the shell nets bound at either strength. Before
@@ -1476,6 +1515,50 @@ pulse unit's start decision and L seed 3 missed sys_clk by 0.052 ns
 (124.19 MHz) on the long-term accumulator's cause register. Because both
 variants then meet on their committed seed, L on seed 1 writes the record from
 that run on.
+
+Mode route carries the routing as well. It was run at full size on the RTL of
+commit ec419c2 (S at 208 gates, with the same shell digest) with two records.
+The first is the record of L on seed 1 from the release run of commit 3ec21b7,
+which holds 85,658 shell nets and lacks the 3,689 nets of the packer's carry
+chain cells. The second was written by ``make lock-write`` from the build of L
+on seed 1 in mode route with the first record, and holds all 89,347 shell
+nets. In every build all 68,406 shell cells kept their recorded sites, router2
+started and converged, hold and the crossing check passed, and ``make
+lock-check`` found every carried net routed as recorded. The results are given
+below, with the nets left to the router and the iterations of router2.
+
+==========  =======  =====  ==============  ==========  ========  =======  ============  ============  =======  =======
+Build       Record   Open   Nets left       Rerouted    router2   beam     link_sclk[1]  link_sclk[3]  acc_clk  Verdict
+                     LUTs   (open / shut)               iter.     clk
+==========  =======  =====  ==============  ==========  ========  =======  ============  ============  =======  =======
+L seed 1    release  18     11 (10 / 1)     5           114       123.00   140.49        155.13        102.51   met
+L seed 2    release  177    272 (270 / 2)   138         41        123.00   139.92        155.13        106.43   met
+L seed 3    release  177    270 (270 / 0)   144         117       123.00   139.92        155.13        103.63   met
+S seed 1    release  177    274 (270 / 4)   151         36        123.00   139.92        155.13        94.92    met
+S seed 2    release  177    274 (270 / 4)   137         67        123.00   139.92        151.19        89.45    missed
+S seed 3    release  177    274 (270 / 4)   146         37        123.00   139.92        155.13        92.58    met
+L seed 2    full     18     11 (10 / 1)     7           54        123.00   140.49        155.13        98.67    met
+S seed 1    full     18     14 (10 / 4)     10          46        123.00   140.49        155.13        91.42    met
+S seed 2    full     18     13 (10 / 3)     9           34        123.00   140.49        155.13        89.73    missed
+==========  =======  =====  ==============  ==========  ========  =======  ============  ============  =======  =======
+
+In every build sys_clk was 127.26 MHz, link_sclk[0] 150.67 (150.72 in L seed
+3), link_sclk[2] 150.78, rgmii_rxc 193.09 and osc_clk 116.92 MHz, the figures
+of the build that wrote the release record. With the release record the
+packer's nets were routed afresh, and the worst paths of link_sclk[1] and of
+link_sclk[3] in S seed 2 pass through one of them. With the full record every
+shell clock has the figures of that build. Mode place had given L on seed 2
+beam_clk 122.12 and sys_clk 131.29 MHz and L on seed 3 a sys_clk of
+124.19 MHz, which missed. The build of L on seed 1 used an earlier open-LUT
+rule, which counted the packer's nets that the record lacks as bound, so only
+18 LUTs were open. The two misses of S on seed 2 are the correlator's acc_clk
+path from the sequencer position to the gate residue (11.15 and 11.18 ns,
+about 9.4 ns of routing), outside the shell.
+
+``make locked-seeds`` carries the record in mode route (make variable
+LOCKED_MODE), and mode write records the packer's nets. The build that writes
+the record routes the whole shell afresh, so a record written there carries
+its own figures.
 
 9 Departures From the Requirements' Figures
 ===========================================
