@@ -36,6 +36,7 @@ $(BUILD)/record/sites.txt: $(BUILD)/top_12.json $(LOCK)
 	  --post-route $(LOCK) > $(BUILD)/record.log 2>&1 || { tail -n 20 $(BUILD)/record.log; exit 1; }
 	grep -q "^shell\..* DI$$" $@
 	grep -q "^shell\..* M$$" $@
+	grep -q "^@.*>FCO " $(BUILD)/record/wires.txt
 
 # ---------------------------------------------------------------- checks
 # One build with shell_lock.py in a mode, against a record, its routed shell
@@ -89,6 +90,24 @@ test: $(BUILD)/record/sites.txt $(BUILD)/top_28.json
 	grep -q "^shell_lock: [1-9][0-9]* LUT groups moved off" $(RUNS)/crowded.log
 	grep -q "^shell routing: unchanged" $(RUNS)/crowded.txt
 
+# mode route leaves the shell nets into LUTs that also take a core net or a
+# constant to the router, and every other shell net keeps its recorded wires
+	$(call build,route,$(BUILD)/record,route,--json $(BUILD)/top_28.json --seed 4 --router router2 --placer static $(HOOKS))
+	python3 $(LOCK) $(BUILD)/record $(RUNS)/route $(RUNS)/route_left.txt > $(RUNS)/route.txt
+	grep -q "^shell placement: unchanged" $(RUNS)/route.txt
+	grep -q "^carried shell routing: unchanged" $(RUNS)/route.txt
+	grep -q "^shell.guard.0. open rerouted" $(RUNS)/route_left.txt
+	grep -q "^shell_lock: .* [1-9][0-9]* open LUTs, .* 0 shell nets not in the record" $(RUNS)/route.log
+
+# a carried net with one more wire than recorded fails the comparison
+	rm -rf $(RUNS)/route_moved
+	cp -r $(RUNS)/route $(RUNS)/route_moved
+	net=$$(awk 'NR == FNR { left[$$1] = 1; next } !/^#/ && !($$1 in left) { print $$1; exit }' \
+	  $(RUNS)/route/left.txt $(RUNS)/route/wires.txt); \
+	  echo "$$net X1/Y1/H00L0000 -" >> $(RUNS)/route_moved/wires.txt
+	python3 $(LOCK) $(BUILD)/record $(RUNS)/route_moved > $(RUNS)/route_moved.txt
+	grep -q "^carried shell routing: CHANGED" $(RUNS)/route_moved.txt
+
 # shell cells taken off their sites after placement, as the static placer's
 # legaliser may do, are put back and the cells on those sites are moved
 	$(call build,place,$(BUILD)/record,displaced,--json $(BUILD)/top_28.json --seed 5 --placer static --pre-pack $(LOCK) \
@@ -128,4 +147,14 @@ strength: $(BUILD)/record/sites.txt $(BUILD)/top_28.json
 	grep -q "^locked router2 exit [1-9].*, [1-9][0-9]* sinks of other nets shut off.*Failed to route arc" $(STRENGTH)/table.txt
 	net=$$(sed -n "s/^ERROR: Failed to route arc .* of net '\([^']*\)'.*/\1/p" $(STRENGTH)/locked-router2.log); \
 	  grep -qF "reservations: $$net has no way into " $(STRENGTH)/locked-router2.log
+
+# mode route under the same rebinding at STRENGTH_LOCKED: the open LUTs keep
+# their input wires free, so no sink is shut and router2 keeps the carried nets
+	SHELL_LOCK_MODE=route SHELL_LOCK_DIR=$(BUILD)/record SHELL_LOCK_OUT=$(STRENGTH)/route-locked-router2 \
+	  $(PNR) --json $(BUILD)/top_28.json --seed 3 --router router2 --pre-pack $(LOCK) --pre-place $(LOCK) \
+	  --pre-route $(LOCK) --pre-route relock.py --pre-route reservations.py --post-route $(LOCK) \
+	  > $(STRENGTH)/route-locked-router2.log 2>&1
+	grep -q "^reservations: .*, 0 sinks of other nets shut off" $(STRENGTH)/route-locked-router2.log
+	python3 $(LOCK) $(BUILD)/record $(STRENGTH)/route-locked-router2 > $(STRENGTH)/route-locked-router2.txt
+	grep -q "^carried shell routing: unchanged" $(STRENGTH)/route-locked-router2.txt
 	@echo "binding strength checks passed"
