@@ -175,15 +175,15 @@ The findings are listed below.
        timing at closure, such as a link capture or the SDRAM pins, can then
        fail, and shell closure reopens.
      - serious
-     - The shell's placement is carried into each build, locked, and checked
-       unchanged by flow/shell_lock.py and make lock-check. Its routing is not
-       carried, because router2 of nextpnr 0.11 stops before its first
-       iteration when the shell's wires are bound (specification, section
-       8.3). This part of the fix is open, and the shell has not been closed,
-       so no record of a closed shell exists.
-     - shell lock unit test (make -C tests/unit/lock test), full-size builds
-       locked to a record of S on seed 1 (placement unchanged, routing done
-       afresh; run record Shell Lock at Full Size, section 5)
+     - The shell's placement and routing are carried into each build from a
+       lock record (mode route of flow/shell_lock.py). Only the shell nets
+       into LUTs that also take an outside net or a constant, and the wires
+       around sinks that the bound shell would shut, are left to the router,
+       and make lock-check lists them and fails when any other shell net or
+       cell differs from the record (specification, section 8.3).
+     - shell lock unit tests (make -C tests/unit/lock test and strength),
+       full-size builds of S and L in mode route with every carried shell net
+       routed as recorded (specification, section 8.3), make locked-seeds
    * - R15
      - A sys_clk reset ends while pps_in is still high, 40 us into a 100 us
        PPS pulse. The PPS synchronizer and edge register restart at 0, so the

@@ -1817,8 +1817,8 @@ R12    testbench cases weights_swap and sys_reset_config, model test
        test_swap_survives_sys_reset
 R13    testbench case host_faults, model tests test_lost_and_reordered and
        test_compare_finds_lost_and_reordered_datagrams
-R14    shell lock unit test (make -C tests/unit/lock test), full-size builds locked to a
-       record (placement unchanged, routing not locked, section 8.3)
+R14    shell lock unit tests (make -C tests/unit/lock test and strength), full-size builds
+       in mode route (placement and carried routing unchanged, section 8.3)
 R15    testbench case sys_reset_during_pps
 R16    testbench case beam_reset_pps
 R17    testbench case link_rejoin (S and L), model tests in test_link_causes, correlator
@@ -1899,7 +1899,8 @@ of section 2.4 pass, and ecppack writes the bitstream. ``make seeds`` runs both
 variants on seeds 1 to 4 side by side and writes one table. ``make
 locked-seeds`` runs the same eight builds with one shell: L on seed 1 (make
 variable LOCK_RUN) writes the lock record of section 8.3, and the seven others
-place the shell as recorded and pass ``make lock-check``. The table's shell
+carry the shell's placement and routing in mode route (make variable
+LOCKED_MODE) and pass ``make lock-check``. The table's shell
 column gives each run's lock state: recorded, locked, MOVED when a shell cell
 left its recorded site, or FAILED when the lock step failed otherwise. Below
 the runs the table gives the release rule's verdict for each variant: met when

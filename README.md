@@ -72,7 +72,7 @@ Outside CI:
                                     # and congestion pictures in build/S/seed1/
     make seeds                      # both variants on seeds 1 to 4 side by side, one table
     make locked-seeds               # the same with one shell: L seed 1 writes the lock record, the seven
-                                    # others place the shell as recorded and pass make lock-check
+                                    # others carry its placement and routing (mode route) and pass make lock-check
     make ooc                        # four units placed and routed alone, a third above their clocks
     make fullsize SHELL_LOCK=write  # routed shell of this run becomes the lock record in build/lock
     make fullsize SHELL_LOCK=place  # shell placed as recorded, routed afresh, then make lock-check
