@@ -1631,8 +1631,8 @@ Bank        LUT4         242    247    2.1 %
 Bank        CCU2C        36     36     0.0 %
 Bank        TRELLIS_FF   1240   1315   6.0 %
 Bank        DP16KD       16     18     12.5 %
-Sequencer   LUT4         165    164    -0.6 %
-Sequencer   TRELLIS_FF   1235   1235   0.0 %
+Sequencer   LUT4         164    167    1.8 %
+Sequencer   TRELLIS_FF   1237   1237   0.0 %
 Dump        LUT4         614    616    0.3 %
 Dump        TRELLIS_FF   436    436    0.0 %
 ==========  ===========  =====  =====  =======
