@@ -2024,6 +2024,7 @@ the order in which the IDDRX2F outputs are connected, an edge that DELAYF
 holds across a tap change, or the order of a data edge and a sampling edge on
 the same time step, where it takes the data edge by rule. The serial cases
 cover these, each in its first training as well as in its faults. The case
-smoke runs with both forms, and ``make tb`` fails unless its register replies
-and result datagrams are the same byte for byte
-(``tests/top/same_replies.sh``).
+smoke runs with both forms, and ``make tb`` fails unless its register replies,
+its result datagrams and the testbench's record of each link (every lock and
+loss with its time, and the taps and counters at the end) are the same byte
+for byte (``tests/top/same_replies.sh``).

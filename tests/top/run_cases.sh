@@ -96,12 +96,13 @@ export root
 
 results=$(printf '%s\n' "${runs[@]}" | xargs -P "$jobs" -L 1 bash -c 'run_one $0 $1 $2')
 
-# A case run with both models must give the same replies and results.
+# A case run with both models must give the same replies, results and link
+# training.
 for pair in "${compares[@]}"; do
   read -r v c <<<"$pair"
   if tests/top/same_replies.sh "build/tb/runs/serial/$v/$c" "build/tb/runs/words/$v/$c" \
        > "build/tb/runs/words/$v/$c/same_replies.txt" 2>&1; then
-    results+=$'\n'"PASS $v $c links (serial and words give the same replies and results)"
+    results+=$'\n'"PASS $v $c links (serial and words give the same replies, results and link training)"
   else
     results+=$'\n'"FAIL $v $c links: $(grep -m 1 FAIL "build/tb/runs/words/$v/$c/same_replies.txt")"
   fi

@@ -312,6 +312,42 @@ module tb_top #(
     end
 `endif
 
+  // ---------------------------------------------------------------- link training record
+  // links.txt gives each lock and loss of each link with its time, and the taps and
+  // counters at the end, so that two runs of a case with the serial and word-level link
+  // models can be compared beyond their replies (tests/top/same_replies.sh).
+  string link_record [4][$];
+
+`ifndef TB_NO_PROBES
+  wire [3:0][10:0][31:0] link_status;
+
+  for (genvar l = 0; l < 4; l++) begin : link_training
+    wire locked = board.shell.link[l].receiver.core.locked;
+
+    assign link_status[l] = board.shell.link[l].receiver.core.status;
+
+    always @(locked)
+      link_record[l].push_back($sformatf("%0d %s", now(), locked ? "locked" : "lost"));
+  end
+
+  function automatic void write_links();
+    int    fd;
+    string words;
+    fd = open_run_file("links.txt");
+    if (fd == 0) return;
+    for (int l = 0; l < 4; l++) begin
+      foreach (link_record[l][i]) $fdisplay(fd, "link %0d %s", l, link_record[l][i]);
+      words = "";
+      for (int w = 0; w < 11; w++) words = {words, $sformatf(" %08x", link_status[l][w])};
+      $fdisplay(fd, "link %0d status%s", l, words);
+    end
+    $fclose(fd);
+  endfunction
+`else
+  function automatic void write_links();
+  endfunction
+`endif
+
   // ---------------------------------------------------------------- PHY management pins
   localparam longint PHY_RESET_PS = 64'd10_000_000_000;
 
@@ -358,6 +394,7 @@ module tb_top #(
       fail("phy_reset_n never released");
     check(!mdc_toggled, "phy_mdc toggled, it must be held low");
     check(!mdio_driven, "phy_mdio driven low, it must be released");
+    write_links();
     ending = 1;
     #1;
     finish();
