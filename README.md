@@ -58,8 +58,10 @@ It checks the pin plan against the Trellis database and the PLL settings
 against the clock plan, lints the design with
 Verilator for both variants, runs the model's unit tests, the unit testbenches
 (among them the flow checks on small designs: globals, hold, crossings, shell
-netlist and shell lock), the top-level testbench on every case in both
-variants against the model, synthesizes both variants (shell once, correlator
+netlist, shell lock and the seed table rule), the top-level testbench on every
+case in both variants against the model (cases that lose, stop or reset a link
+with the serial link model, the others with word-level link inputs, and smoke
+with both, whose replies and results must agree; tests/top/link_models.txt), synthesizes both variants (shell once, correlator
 per variant), packs them for the device and compares the shell cells of both
 variants and of a second build identifier with the shell netlist.
 
@@ -70,14 +72,18 @@ Outside CI:
                                     # timing-driven rip-up), ecppack;
                                     # summary, worst paths, crossing and hold verdicts, placement
                                     # and congestion pictures in build/S/seed1/
-    make seeds                      # both variants on seeds 1 to 4 side by side, one table
+    make seeds                      # both variants on seeds 1 to 4 side by side, one table with the
+                                    # release rule's verdict per variant (committed seed and one other)
     make locked-seeds               # the same with one shell: L seed 1 writes the lock record, the seven
                                     # others carry its placement and routing (mode route) and pass make lock-check
     make ooc                        # four units placed and routed alone, a third above their clocks
     make fullsize SHELL_LOCK=write  # routed shell of this run becomes the lock record in build/lock
+    make fullsize SHELL_LOCK=route  # shell placed and routed as recorded but for the listed nets
+                                    # left to the router, then make lock-check
     make fullsize SHELL_LOCK=place  # shell placed as recorded, routed afresh, then make lock-check
-    make lock-check VARIANT=S RUN=seed1  # shell digest and every shell cell on its recorded site
-                                    # (modes and checks: specification, section 8.3)
+    make lock-check VARIANT=S RUN=seed1  # shell digest, every shell cell on its recorded site and, in mode
+                                    # route, every carried net as recorded (specification, section 8.3)
+    make growth                     # bank, sequencer and dump of S at 192 and 208 gates (section 9.2)
     make netlist-smoke              # smoke case on the synthesized netlist of S and L (specification, section 10.6)
     make fourstate                  # Icarus run of both netlists, no x or z on an output after reset (section 10.7)
     make coverage                   # line coverage of the RTL over every case in both variants (section 10.8)
