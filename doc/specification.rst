@@ -1658,7 +1658,9 @@ unit tests (``make model-test``, 80 tests) cover the rounding, the width bounds,
 the link frame, the protocol and the fault rules.
 
 The top-level testbench drives the four links bit by bit with lane skew and
-drifting clocks, and models the PHY, the SDRAM, PPS and the trigger. The
+drifting clocks in the cases that lose, stop or reset a link, and with
+word-level link inputs in the others (section 10.9), and models the PHY, the
+SDRAM, PPS and the trigger. The
 project's simulation models of the ECP5 cells are kept in ``sim/ecp5``, with
 MULT18X18D among them for the netlist test. Each unit also has a testbench
 under ``tests/unit``. Simulation checks in the correlator stop a run when a bin
