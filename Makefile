@@ -178,11 +178,12 @@ seeds: $(BUILD)/S/tarpon.json $(BUILD)/L/tarpon.json
 	  --committed-seed $(SEED) > $(BUILD)/seeds$(SEED_TAG).txt; status=$$?; cat $(BUILD)/seeds$(SEED_TAG).txt; exit $$status
 
 # The same runs with one shell: the run LOCK_RUN (variant-seed) writes the lock
-# record in LOCK_DIR, and the seven others carry it in mode LOCKED_MODE (route
-# unless given) and pass make lock-check (specification, section 8.3). The
+# record in LOCK_DIR, and the seven others carry it in mode LOCKED_MODE and
+# pass make lock-check (specification, section 8.3). Mode route stopped in S on
+# a constant net into a shell slice, so the default places the shell only. The
 # table's shell column gives each run's lock state.
 LOCK_RUN    ?= L-1
-LOCKED_MODE ?= route
+LOCKED_MODE ?= place
 LOCKED_RUNS := $(filter-out seed-$(LOCK_RUN),$(SEED_RUNS))
 
 locked-seeds: $(BUILD)/S/tarpon.json $(BUILD)/L/tarpon.json

@@ -175,15 +175,18 @@ The findings are listed below.
        timing at closure, such as a link capture or the SDRAM pins, can then
        fail, and shell closure reopens.
      - serious
-     - The shell's placement and routing are carried into each build from a
-       lock record (mode route of flow/shell_lock.py). Only the shell nets
-       into LUTs that also take an outside net or a constant, and the wires
-       around sinks that the bound shell would shut, are left to the router,
-       and make lock-check lists them and fails when any other shell net or
-       cell differs from the record (specification, section 8.3).
+     - The shell's placement is carried into each build from a lock record,
+       and in mode route of flow/shell_lock.py its routing too, all but the
+       shell nets into LUTs that also take an outside net or a constant and
+       the wires around sinks that the bound shell would shut. make
+       lock-check lists those nets and fails when any other shell net or cell
+       differs from the record. Mode route stopped in S on commit a64f948 on
+       a constant net into a shell slice, so it is not yet the default and
+       this part of the fix is open (specification, section 8.3).
      - shell lock unit tests (make -C tests/unit/lock test and strength),
        full-size builds of S and L in mode route with every carried shell net
        routed as recorded (specification, section 8.3), make locked-seeds
+       (mode place)
    * - R15
      - A sys_clk reset ends while pps_in is still high, 40 us into a 100 us
        PPS pulse. The PPS synchronizer and edge register restart at 0, so the

@@ -1562,10 +1562,17 @@ rule, which counted the packer's nets that the record lacks as bound, so only
 path from the sequencer position to the gate residue (11.15 and 11.18 ns,
 about 9.4 ns of routing), outside the shell.
 
-``make locked-seeds`` carries the record in mode route (make variable
-LOCKED_MODE), and mode write records the packer's nets. The build that writes
-the record routes the whole shell afresh, so a record written there carries
-its own figures.
+Mode write records the packer's nets. ``make locked-seeds LOCKED_MODE=route``
+was run on commit a64f948 (RTL with the registered sequencer compares), where
+L on seed 1 wrote the record unlocked. L on seed 2 carried it with 12 shell
+nets left to the router and met every clock, each shell clock at the figure
+of the recording build (beam_clk 124.42, sys_clk 127.05 MHz). In S on seeds 1
+to 3 router2 stopped at once: an arc of the packer's constant net into the M
+input of a shell slice at X61/Y9 had no way in, and the shut-sink search had
+not freed it. L on seeds 3 and 4 kept one overused wire for more than 400
+iterations. Mode route therefore does not yet carry the shell into every
+build, and ``make locked-seeds`` places the shell as recorded (mode place,
+the default of LOCKED_MODE) and routes it afresh.
 
 9 Departures From the Requirements' Figures
 ===========================================
@@ -1820,7 +1827,7 @@ R12    testbench cases weights_swap and sys_reset_config, model test
 R13    testbench case host_faults, model tests test_lost_and_reordered and
        test_compare_finds_lost_and_reordered_datagrams
 R14    shell lock unit tests (make -C tests/unit/lock test and strength), full-size builds
-       in mode route (placement and carried routing unchanged, section 8.3)
+       in modes place and route (section 8.3)
 R15    testbench case sys_reset_during_pps
 R16    testbench case beam_reset_pps
 R17    testbench case link_rejoin (S and L), model tests in test_link_causes, correlator
@@ -1901,8 +1908,8 @@ of section 2.4 pass, and ecppack writes the bitstream. ``make seeds`` runs both
 variants on seeds 1 to 4 side by side and writes one table. ``make
 locked-seeds`` runs the same eight builds with one shell: L on seed 1 (make
 variable LOCK_RUN) writes the lock record of section 8.3, and the seven others
-carry the shell's placement and routing in mode route (make variable
-LOCKED_MODE) and pass ``make lock-check``. The table's shell
+place the shell as recorded (mode place, make variable LOCKED_MODE) and pass
+``make lock-check``. The table's shell
 column gives each run's lock state: recorded, locked, MOVED when a shell cell
 left its recorded site, or FAILED when the lock step failed otherwise. Below
 the runs the table gives the release rule's verdict for each variant: met when

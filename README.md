@@ -75,7 +75,7 @@ Outside CI:
     make seeds                      # both variants on seeds 1 to 4 side by side, one table with the
                                     # release rule's verdict per variant (committed seed and one other)
     make locked-seeds               # the same with one shell: L seed 1 writes the lock record, the seven
-                                    # others carry its placement and routing (mode route) and pass make lock-check
+                                    # others place the shell as recorded (LOCKED_MODE=route: routing too) and pass make lock-check
     make ooc                        # four units placed and routed alone, a third above their clocks
     make fullsize SHELL_LOCK=write  # routed shell of this run becomes the lock record in build/lock
     make fullsize SHELL_LOCK=route  # shell placed and routed as recorded but for the listed nets
