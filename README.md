@@ -99,8 +99,9 @@ Outside CI:
 Both variants are built in full: 128 elements, 8 beams, every gate and lag,
 36-bit short-term and 64-bit long-term sums. Variant S has 208 gates (gate
 revision 1) from commit ec419c2. Each figure below names its run record and
-commit, and the history of each item is kept in runs/. The figures of release
-1.1 come from runs/2026-12-23-s208.md, on commits up to @HEAD@.
+commit, and the history of each item is kept in runs/. The figures of the
+208-gate work come from runs/2026-12-23-s208.md, on commits up to 2582386
+(RTL of commit 951de0b); commits after it change documents only.
 
 ### Releases
 
@@ -109,7 +110,7 @@ Each release is named by its commit and its release record.
 | Release | Commit | Variant S | Record | State |
 |---------|--------|-----------|--------|-------|
 | 1.0 | 3ec21b7 (RTL of ed7436f), seeds with the record of L seed 1 as in f267e94 | 192 gates | runs/2026-12-23-release.md | every release check passed |
-| 1.1 | not yet made | 208 gates | runs/2026-12-23-s208.md | @REL11@ |
+| 1.1 | not yet made | 208 gates | runs/2026-12-23-s208.md | not made: the release run of commit c4e7607 came before the sequencer change of commit 951de0b, so its checks stand for that RTL only, and mode route does not yet carry the shell in S |
 
 ### What is met
 
@@ -119,21 +120,21 @@ Each release is named by its commit and its release record.
 | Bit-exact model | 80 unit tests pass, among them the width bounds and datagram 415 at 208 gates | `make model-test`, commit f1b6a4a |
 | Murphi models | each catches its planted faults | `make model`, runs/model-checking.md |
 | Unit testbenches | every RTL unit, with the bank at 4480 bins, windows of 224 gates and 416 datagrams each seen to fail on a planted fault | `make unit-test`, runs/2026-12-23-s208.md, section 2 |
-| Top-level testbench, both variants, bit by bit | @TB@ | `make tb`, runs/2026-12-23-s208.md, sections 3 and 7 |
+| Top-level testbench, both variants, bit by bit | 20 cases in S at 208 gates and in L, and smoke in both link forms, 44 runs, each equal to the model in every bin and header field (CI on a clean clone of commit 8efbc44, runs/2026-12-23-s208.md, section 7) | `make tb`, runs/2026-12-23-s208.md, sections 3 and 7 |
 | Serial and word-level link inputs agree | smoke in S and L gives the same replies, results and link events byte for byte in both forms | `make tb` (tests/top/link_models.txt, specification, section 10.9) |
 | Compare checks seen to fail | pulse unit window, arm and restart checks (runs/2026-12-23-release.md, section 5), sequencer window compare (runs/2026-12-23-s208.md, section 2) | unit testbenches |
 | Clock rates | PLL dividers agree with the clock plan, constraints and pin plan, twelve altered copies fail | `make pins`, runs/2026-12-23-release.md, section 5 |
 | Lint | Verilator -Wall and slang, both variants | `make lint` |
 | Synthesis and packing | S 155 of 208 DP16KD and 81 of 156 multipliers, L 149 and 90 | `make pack`, runs/2026-12-23-s208.md, section 8 |
 | One shell netlist for both variants and any build identifier | 60,186 shell cells with the digest of release 1.0 (cce47822) in S at 208 gates, L and a second identifier | `make shell-check` in the release run of commit c4e7607 |
-| Shell placement and routing carried | @CARRY@ | `make locked-seeds`, `make lock-check`, runs/2026-12-23-s208.md, sections 4.4 and 5 |
-| Every clock with hold and crossings on the committed seed and one other, one shell | @CLOSURE@ | `make locked-seeds`, runs/2026-12-23-s208.md, section 4.4 |
+| Shell placement and routing carried | every shell cell on its recorded site in every locked build of commits c4e7607 and a64f948; shell routing carried in mode route on L seed 2 of commit a64f948 (12 nets left to the router, each shell clock at the recording build's figure) and in nine builds of S and L on the RTL of ec419c2 (runs/2026-12-23-s208.md, section 5); in S on a64f948 mode route stopped (below) | `make locked-seeds`, `make lock-check`, runs/2026-12-23-s208.md, sections 4.4 and 5 |
+| Every clock with hold and crossings on the committed seed and one other, one shell | commit a64f948 with the record of L seed 1: S meets on seeds 1, 2 and 3 (mode place), L on seeds 1 and 2 (seed 2 in mode route), hold and crossings passing; S seed 4 misses sys_clk (124.39 MHz), and L seeds 3 and 4 have no result | `make locked-seeds`, runs/2026-12-23-s208.md, section 4.4 |
 | Bank and sequencer growth from 192 to 208 gates | bank LUT4 2.1 %, flip-flops 6.0 %, sequencer 1.8 % and 0 %, dump 0.3 % and 0 % (RAMs 12.5 %, below) | `make growth`, specification, section 9.2 |
-| SDRAM update against the dead time | @UPDATE@ | `make fulllength`, runs/2026-12-23-s208.md, section 6 |
-| Full-length rate runs | @FULL@ | `make fulllength`, runs/2026-12-23-s208.md, section 6 |
-| Line coverage | @COVERAGE@ | `make coverage`, runs/2026-12-23-s208.md, section 6 |
-| Netlist smoke test | @SMOKE@ | `make netlist-smoke`, runs/2026-12-23-s208.md, section 6 |
-| Four-state run | @FOURSTATE@ | `make fourstate`, runs/2026-12-23-s208.md, section 6 |
+| SDRAM update against the dead time | 416 rows updated in 3.474 ms against the line of 3.496 ms, ending 3.476 ms after the last window sample, 4.28 ms inside the dead time of 7.76 ms (full-length run of S on commit 381ed7d, RTL of ec419c2) | `make fulllength`, runs/2026-12-23-s208.md, section 6 |
+| Full-length rate runs | S at 208 gates on commit 381ed7d: 1,294.1 ms of board time, 416 datagrams equal to the model in every bin, 56 of 56 rate figures, readout of 416 datagrams in 3.783 ms; L: release 1.0 (runs/2026-12-23-release.md, section 7) | `make fulllength`, runs/2026-12-23-s208.md, section 6 |
+| Line coverage | 3,388 of 3,532 RTL lines, 95.92 % against 90 %, with all 40 runs of the 20 cases in S at 208 gates and L equal to the model (release run of commit c4e7607) | `make coverage`, runs/2026-12-23-s208.md, section 6 |
+| Netlist smoke test | S at 208 gates: 416 datagrams equal to the model in every bin on the merged netlist (release run of commit c4e7607); L @SMOKEL@ | `make netlist-smoke`, runs/2026-12-23-s208.md, section 6 |
+| Four-state run | no x or z on a control output of S at 208 gates or of L from the reset point (10.408 us) to 230 us (release run of commit c4e7607, RTL before the sequencer change) | `make fourstate`, runs/2026-12-23-s208.md, section 6 |
 | Planted faults in CI | 5 of 5 caught | `make faults` |
 | I/O timing budgets | all positive on assumed external figures | specification, sections 4.1 to 4.5 |
 
@@ -141,11 +142,11 @@ Each release is named by its commit and its release record.
 
 | Issue | State |
 |-------|-------|
-| Release 1.1 | @OPENREL@ |
-| acc_clk margin in S | the sequencer's window path left S at 88.43 to 97.82 MHz against 90 in the release run of commit c4e7607 (runs/2026-12-23-s208.md, section 4.3); commit 951de0b registers its compares, @ACCAFTER@ |
+| Release 1.1 | no release run was made on the final RTL (commit 951de0b and after). The release run of commit c4e7607 gives synthesis, the shell check and the four-state run of both variants on the RTL before the sequencer change, with its other steps in runs/2026-12-23-s208.md, section 6. A release needs `make release` on one commit with the closure above, the full-length runs of S at 208 gates and of L, coverage and the netlist smoke test |
+| acc_clk margin in S | the sequencer's window path left S at 88.43 to 97.82 MHz against 90 in the release run of commit c4e7607 (runs/2026-12-23-s208.md, section 4.3); commit 951de0b registers its compares, with which S gives 97.98 to 117.30 MHz on commit a64f948 |
 | Bank RAM growth | the banks grow from 16 to 18 block RAMs (12.5 %) against the requirement's tenth, because 26,624 bins in six banks need more than 8 x 512 in one; recorded as a departure (specification, section 9.2) |
-| Shell nets left to the router | mode route leaves 11 to 274 shell nets per build to router2 (branches into LUTs shared with outside nets or constants, and wires around shut sinks); the fallback where a shut sink holds no shell wire has not occurred in a test (specification, section 8.3) |
-| CI time | @CITIME@ |
+| Shell routing carried | mode route is not the default of `make locked-seeds`: on commit a64f948 router2 stopped in S on seeds 1 to 3 at an arc of the packer's constant net into the M input of a shell slice (X61/Y9) that the shut-sink search had not freed, and L seeds 3 and 4 kept one overused wire past iteration 380 (runs/2026-12-23-s208.md, section 4.4). Builds in mode place route the shell afresh, and S seed 4 misses sys_clk on such a path. Where mode route ran, 11 to 274 shell nets per build were left to router2 (specification, section 8.3) |
+| CI time | CI on a clean clone of commit 8efbc44 took 5,024 s (84 min) on a machine loaded to 21 to 34 on 15 cores; `make tb` at eight parallel runs took 2,531 s with word-level link inputs in 13 cases, against 3,422 s with the serial model in all (runs/2026-12-23-s208.md, section 7). Most of what remains is Verilator's evaluation of each time step |
 | Out-of-context timing | `make ooc` on commit ed7436f (not repeated on the 208-gate RTL): beam_unit beam_clk 107.0 and sys_clk 145.3, long_term sys_clk 147.0 and eth_unit sys_clk 126.0 MHz miss the targets a third above their clocks (specification, section 10.5) |
 | Crossing bound with timing-driven rip-up | router2 does not time crossing paths, so a build can meet every clock and still fail a crossing bound (round 17, L seed 2, runs/2026-12-23-timing-rounds-16-19.md, section 4); none since |
 | router2's own verdict | router2 ends without a failing arc on runs that then miss by up to 0.2 ns; only `flow/report.py` judges a run (specification, section 10.5) |
