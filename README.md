@@ -120,7 +120,7 @@ Each release is named by its commit and its release record.
 | Bit-exact model | 80 unit tests pass, among them the width bounds and datagram 415 at 208 gates | `make model-test`, commit f1b6a4a |
 | Murphi models | each catches its planted faults | `make model`, runs/model-checking.md |
 | Unit testbenches | every RTL unit, with the bank at 4480 bins, windows of 224 gates and 416 datagrams each seen to fail on a planted fault | `make unit-test`, runs/2026-12-23-s208.md, section 2 |
-| Top-level testbench, both variants, bit by bit | 20 cases in S at 208 gates and in L, and smoke in both link forms, 44 runs, each equal to the model in every bin and header field (CI on a clean clone of commit 8efbc44, runs/2026-12-23-s208.md, section 7) | `make tb`, runs/2026-12-23-s208.md, sections 3 and 7 |
+| Top-level testbench, both variants, bit by bit | 20 cases in S at 208 gates and in L, and smoke in both link forms, 44 runs, each equal to the model in every bin and header field (CI on clean clones of commits 8efbc44 and 2582386, runs/2026-12-23-s208.md, section 7) | `make tb`, runs/2026-12-23-s208.md, sections 3 and 7 |
 | Serial and word-level link inputs agree | smoke in S and L gives the same replies, results and link events byte for byte in both forms | `make tb` (tests/top/link_models.txt, specification, section 10.9) |
 | Compare checks seen to fail | pulse unit window, arm and restart checks (runs/2026-12-23-release.md, section 5), sequencer window compare (runs/2026-12-23-s208.md, section 2) | unit testbenches |
 | Clock rates | PLL dividers agree with the clock plan, constraints and pin plan, twelve altered copies fail | `make pins`, runs/2026-12-23-release.md, section 5 |
@@ -131,9 +131,9 @@ Each release is named by its commit and its release record.
 | Every clock with hold and crossings on the committed seed and one other, one shell | commit a64f948 with the record of L seed 1: S meets on seeds 1, 2 and 3 (mode place), L on seeds 1 and 2 (seed 2 in mode route), hold and crossings passing; S seed 4 misses sys_clk (124.39 MHz), and L seeds 3 and 4 have no result | `make locked-seeds`, runs/2026-12-23-s208.md, section 4.4 |
 | Bank and sequencer growth from 192 to 208 gates | bank LUT4 2.1 %, flip-flops 6.0 %, sequencer 1.8 % and 0 %, dump 0.3 % and 0 % (RAMs 12.5 %, below) | `make growth`, specification, section 9.2 |
 | SDRAM update against the dead time | 416 rows updated in 3.474 ms against the line of 3.496 ms, ending 3.476 ms after the last window sample, 4.28 ms inside the dead time of 7.76 ms (full-length run of S on commit 381ed7d, RTL of ec419c2) | `make fulllength`, runs/2026-12-23-s208.md, section 6 |
-| Full-length rate runs | S at 208 gates on commit 381ed7d: 1,294.1 ms of board time, 416 datagrams equal to the model in every bin, 56 of 56 rate figures, readout of 416 datagrams in 3.783 ms; L: release 1.0 (runs/2026-12-23-release.md, section 7) | `make fulllength`, runs/2026-12-23-s208.md, section 6 |
+| Full-length rate runs | S at 208 gates on commits 381ed7d and c4e7607 (release run, RTL before the sequencer change): 1,294.1 ms of board time, 416 datagrams equal to the model in every bin, 56 of 56 rate figures, readout of 416 datagrams in 3.783 ms; L: release 1.0 (runs/2026-12-23-release.md, section 7), as the L run of c4e7607 had not finished | `make fulllength`, runs/2026-12-23-s208.md, section 6 |
 | Line coverage | 3,388 of 3,532 RTL lines, 95.92 % against 90 %, with all 40 runs of the 20 cases in S at 208 gates and L equal to the model (release run of commit c4e7607) | `make coverage`, runs/2026-12-23-s208.md, section 6 |
-| Netlist smoke test | S at 208 gates: 416 datagrams equal to the model in every bin on the merged netlist (release run of commit c4e7607); L @SMOKEL@ | `make netlist-smoke`, runs/2026-12-23-s208.md, section 6 |
+| Netlist smoke test | S at 208 gates: 416 datagrams equal to the model in every bin on the merged netlist (release run of commit c4e7607); L: 384 datagrams, 0 bins differ (same run) | `make netlist-smoke`, runs/2026-12-23-s208.md, section 6 |
 | Four-state run | no x or z on a control output of S at 208 gates or of L from the reset point (10.408 us) to 230 us (release run of commit c4e7607, RTL before the sequencer change) | `make fourstate`, runs/2026-12-23-s208.md, section 6 |
 | Planted faults in CI | 5 of 5 caught | `make faults` |
 | I/O timing budgets | all positive on assumed external figures | specification, sections 4.1 to 4.5 |
@@ -146,7 +146,7 @@ Each release is named by its commit and its release record.
 | acc_clk margin in S | the sequencer's window path left S at 88.43 to 97.82 MHz against 90 in the release run of commit c4e7607 (runs/2026-12-23-s208.md, section 4.3); commit 951de0b registers its compares, with which S gives 97.98 to 117.30 MHz on commit a64f948 |
 | Bank RAM growth | the banks grow from 16 to 18 block RAMs (12.5 %) against the requirement's tenth, because 26,624 bins in six banks need more than 8 x 512 in one; recorded as a departure (specification, section 9.2) |
 | Shell routing carried | mode route is not the default of `make locked-seeds`: on commit a64f948 router2 stopped in S on seeds 1 to 3 at an arc of the packer's constant net into the M input of a shell slice (X61/Y9) that the shut-sink search had not freed, and L seeds 3 and 4 kept one overused wire past iteration 380 (runs/2026-12-23-s208.md, section 4.4). Builds in mode place route the shell afresh, and S seed 4 misses sys_clk on such a path. Where mode route ran, 11 to 274 shell nets per build were left to router2 (specification, section 8.3) |
-| CI time | CI on a clean clone of commit 8efbc44 took 5,024 s (84 min) on a machine loaded to 21 to 34 on 15 cores; `make tb` at eight parallel runs took 2,531 s with word-level link inputs in 13 cases, against 3,422 s with the serial model in all (runs/2026-12-23-s208.md, section 7). Most of what remains is Verilator's evaluation of each time step |
+| CI time | CI on a clean clone of commit 2582386 took 2,958 s (49 min) beside two full-length runs, and on commit 8efbc44 5,024 s on a machine loaded to 21 to 34 on 15 cores; `make tb` at eight parallel runs took 2,531 s with word-level link inputs in 13 cases, against 3,422 s with the serial model in all (runs/2026-12-23-s208.md, section 7). Most of what remains is Verilator's evaluation of each time step |
 | Out-of-context timing | `make ooc` on commit ed7436f (not repeated on the 208-gate RTL): beam_unit beam_clk 107.0 and sys_clk 145.3, long_term sys_clk 147.0 and eth_unit sys_clk 126.0 MHz miss the targets a third above their clocks (specification, section 10.5) |
 | Crossing bound with timing-driven rip-up | router2 does not time crossing paths, so a build can meet every clock and still fail a crossing bound (round 17, L seed 2, runs/2026-12-23-timing-rounds-16-19.md, section 4); none since |
 | router2's own verdict | router2 ends without a failing arc on runs that then miss by up to 0.2 ns; only `flow/report.py` judges a run (specification, section 10.5) |

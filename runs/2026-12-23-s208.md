@@ -248,9 +248,9 @@ the sequencer change), started at 16:51 UTC:
 | shell-check | pass | 19 s | 60,186 shell cells of S, L and a second identifier match the shell netlist and the digest of release 1.0 |
 | fourstate | pass | 5,707 s | no x or z on a control output of S or L from the reset point (10.408 us) to 230 us |
 | coverage | pass | 8,176 s | 40 of 40 runs match the model; 3,388 of 3,532 RTL lines, 95.92 % |
-| netlist-smoke | @NSM@ | | S: 416 datagrams, 0 bins differ |
-| fulllength-S | @FLS@ | | |
-| fulllength-L | @FLL@ | | |
+| netlist-smoke | pass | 10,166 s | S: 416 datagrams, L: 384 datagrams, 0 bins differ in either |
+| fulllength-S | pass | 12,303 s (simulator) | 1,294.1 ms of board time, 416 datagrams, 0 bins differ, 56 of 56 rate figures; update 3.474 ms, cycle end 3.476 ms, readout 3.783 ms, as on 381ed7d |
+| fulllength-L | not finished | | still running at 20:17 UTC; its result is not in this record |
 
 ## 7 CI
 
@@ -262,7 +262,7 @@ testbench run beside it, with a load average of 21 to 34 on 15 cores. The
 testbench alone at TB_JOBS=8 took 2,531 s with word-level inputs in 13 cases,
 against 3,422 s with the serial model in every case, on the branch that made
 the change (load averages 25.6 and 19.3). The twenty-minute aim is not met.
-CI on commit 2582386 (the locked-seeds default of mode place): @CI2@
+CI on a clean clone of commit 2582386 (the locked-seeds default of mode place) passed in 2,958 s (49 min), with the full-length runs of the release run beside it (load about 11 to 16), all 44 testbench runs equal to the model.
 
 ## 8 Utilization
 
@@ -293,8 +293,9 @@ bank's RAMs grow by 12.5 %, the departure of specification section 9.2.
   shut-sink search does not yet free the constant net's way into X61/Y9.
 - S seed 4 misses sys_clk on commit a64f948 (124.39 MHz) on a shell reset copy
   routed afresh.
-- The full-length run of S at 208 gates ran on the RTL of ec419c2, before the
-  bank and sequencer changes; no full-length run of the final RTL was made.
+- The full-length runs of S at 208 gates ran on the RTL of ec419c2 and of
+  0f9d095, before the sequencer change; none ran on the final RTL, and the
+  full-length run of L in the release run had not finished.
 - `make ooc` was not repeated on the 208-gate RTL.
 - The top-level cases did not run on the link grid with jitter, so every lane
   settles on one tap and the eye search is not exercised by them.
