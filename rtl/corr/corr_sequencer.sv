@@ -388,9 +388,7 @@ module corr_sequencer
   always_ff @(posedge clk)
     if (!rst && push && queue_full)
       $error("%m: job queue full, the products of a sample period are lost");
-`endif
 
-`ifndef SYNTHESIS
   // ---------------------------------------------------------------- compare lag check
   // The registered compares must agree with gate and position wherever they
   // are used.
