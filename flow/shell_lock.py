@@ -582,11 +582,17 @@ def prune(tree, sinks):
 # wires that are free or its own net's, as router2 does. A sink is shut when
 # the search ends before it reaches the source, its own routing or REACH
 # wires, and the shell wires on its edge are then given back.
+def owner_of(bound):
+    """Name of the net bound to a wire or pip, or None."""
+    return str(bound.name) if bound is not None else None
+
+
 def usable(pip, net):
-    if ctx.checkPipAvail(pip):
-        return True
-    owner = ctx.getBoundPipNet(pip)
-    return owner is not None and str(owner.name) == str(net.name)
+    return ctx.checkPipAvail(pip) or owner_of(ctx.getBoundPipNet(pip)) == str(net.name)
+
+
+def free_or_own(wire, net):
+    return owner_of(ctx.getBoundWireNet(wire)) in (None, str(net.name))
 
 
 def holders(sink, net, source):
@@ -602,11 +608,11 @@ def holders(sink, net, source):
                 upstream = str(ctx.getPipSrcWire(pip))
                 if upstream in seen:
                     continue
-                owner = ctx.getBoundWireNet(upstream)
-                if upstream == source or (owner is not None and str(owner.name) == str(net.name)):
+                owner = owner_of(ctx.getBoundWireNet(upstream))
+                if upstream == source or owner == str(net.name):
                     return None
                 if owner is not None:
-                    edge.add((str(owner.name), upstream))
+                    edge.add((owner, upstream))
                     continue
                 seen.add(upstream)
                 ahead.append(upstream)
@@ -617,10 +623,7 @@ def holders(sink, net, source):
 def free_ways(sink, net):
     count = 0
     for pip in ctx.getPipsUphill(sink):
-        if not usable(pip, net):
-            continue
-        owner = ctx.getBoundWireNet(ctx.getPipSrcWire(pip))
-        if owner is None or str(owner.name) == str(net.name):
+        if usable(pip, net) and free_or_own(ctx.getPipSrcWire(pip), net):
             count += 1
     return count
 
@@ -639,8 +642,7 @@ def shut_sinks():
             sink = sink_wire(user)
             if sink is None or sink == source:
                 continue
-            owner = ctx.getBoundWireNet(sink)
-            if owner is not None and str(owner.name) == str(net.name):
+            if owner_of(ctx.getBoundWireNet(sink)) == str(name):
                 continue
             if free_ways(sink, net) > 2:
                 continue
