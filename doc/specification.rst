@@ -1405,17 +1405,26 @@ distributed RAM, that takes a net other than a shell net on one of its inputs
 A to D. The script binds at STRENGTH_PLACER only the recorded wires that lead
 to sinks outside open LUTs, so the four input wires of every open LUT stay
 free, and router2 routes the branches into it from the bound part of each
-net. A sink of an unbound net can still be shut by bound shell wires alone,
-as the write enable of a distributed RAM is when a shell net holds the LSR
-wire of its tile. After binding, the script searches uphill from every sink
-with at most two free ways in, through free pips and through wires that are
-free or its own net's, and calls the sink shut when the search ends within
-200 wires without reaching its source or its own routing. The shell wires on
-the edge of that search are unbound with the branches below them, and the
-search is repeated, at most eight times. The run stops when a shut sink is
-held by no shell wire. The nets left to the router, with the sink or wire and
-the reason, go to ``left.txt`` in ``shell_record`` before routing, together
-with the shell nets that the record lacks.
+net. A sink of an unbound net can still be shut by bound shell wires, as
+the write enable of a distributed RAM is when a shell net holds the LSR wire
+of its tile, or by router2's own reservation for another net. After binding,
+the script replays router2's reservation (``flow/reservation.py``: the same
+visiting order, the same seven-wire look-ahead, wires bound at
+STRENGTH_PLACER reserved for their nets, wires bound above it, such as the
+edge clock nets that the packer routes, usable by no other net). It then
+searches uphill from every sink of a net that is not bound there and has at
+most two ways in, through free pips and through wires that are free or
+reserved for that net, and calls the sink shut when the search ends within
+200 wires without reaching the net's source or its bound routing. The shell
+wires on the edge of that search are unbound with the branches below them.
+A wall reserved for an unbound net stands because that net has one way left
+into one of its own sinks, so the shell wires beside that net's chain of
+single ways are unbound as well, and so are those beside a wire that two
+nets would reserve. The replay and search are repeated, at most eight times.
+The run stops when a shut sink is held by no shell wire. The nets left to the
+router, with the sink or wire and the reason, go to ``left.txt`` in
+``shell_record`` before routing, together with the shell nets that the
+record lacks.
 
 The small shell of ``tests/cases/lock`` has LUTs of this kind, with the fourth
 input from a correlator register (feedback) or from a shell register that the

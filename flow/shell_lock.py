@@ -6,6 +6,9 @@
 import os
 import sys
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import reservation  # noqa: E402
+
 PREFIX = "shell."  # shell cells after the merge
 SLICE_TYPES = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW")
 UNPACKED_DRIVERS = ("LUT4", "CCU2C", "TRELLIS_DPR16X4", "GND", "VCC")
@@ -578,77 +581,44 @@ def prune(tree, sinks):
     return keep
 
 
-# Every way into a sink is searched uphill through pips that are free and
-# wires that are free or its own net's, as router2 does. A sink is shut when
-# the search ends before it reaches the source, its own routing or REACH
-# wires, and the shell wires on its edge are then given back.
-def owner_of(bound):
-    """Name of the net bound to a wire or pip, or None."""
-    return str(bound.name) if bound is not None else None
+# router2 reserves every wire that is the one way left into a sink or out of
+# a source (flow/reservation.py). After binding, that reservation is replayed,
+# and a sink is shut when every way into it within REACH wires is bound or
+# reserved for other nets. The shell wires on the edge of its search are
+# given back. A wall reserved for an unbound net (a constant, say) stands
+# because bound shell wires left that net one way into one of its own sinks,
+# so the shell wires beside that net's chain of single ways are given back.
+def chain_walls(replay, wire):
+    owner = replay.reserved.get(wire)
+    start = replay.origin.get(wire)
+    if owner is None or start is None:
+        return []
+    # a chain from a sink runs uphill, one from a source downhill
+    step = replay.downhill if replay.driving_bels(start) else replay.uphill
+    walls = set()
+    cursor = start
+    for _ in range(REACH):
+        ahead = None
+        for other, free in step(cursor):
+            holder = replay.bound.get(other)
+            if free and holder is not None and holder != owner:
+                walls.add((holder, other))
+            elif replay.reserved.get(other) == owner and replay.origin.get(other) == start and other != cursor:
+                ahead = other
+        if cursor == wire or ahead is None:
+            break
+        cursor = ahead
+    return sorted(walls)
 
 
-def usable(pip, net):
-    return ctx.checkPipAvail(pip) or owner_of(ctx.getBoundPipNet(pip)) == str(net.name)
-
-
-def free_or_own(wire, net):
-    return owner_of(ctx.getBoundWireNet(wire)) in (None, str(net.name))
-
-
-def holders(sink, net, source):
-    seen = {sink}
-    edge = set()
-    frontier = [sink]
-    while frontier and len(seen) < REACH:
-        ahead = []
-        for wire in frontier:
-            for pip in ctx.getPipsUphill(wire):
-                if not usable(pip, net):
-                    continue
-                upstream = str(ctx.getPipSrcWire(pip))
-                if upstream in seen:
-                    continue
-                owner = owner_of(ctx.getBoundWireNet(upstream))
-                if upstream == source or owner == str(net.name):
-                    return None
-                if owner is not None:
-                    edge.add((owner, upstream))
-                    continue
-                seen.add(upstream)
-                ahead.append(upstream)
-        frontier = ahead
-    return sorted(edge) if len(seen) < REACH else None
-
-
-def free_ways(sink, net):
-    count = 0
-    for pip in ctx.getPipsUphill(sink):
-        if usable(pip, net) and free_or_own(ctx.getPipSrcWire(pip), net):
-            count += 1
-    return count
-
-
-def shut_sinks():
-    shut = []
-    for name, net in ctx.nets:
-        driver = net.driver.cell
-        if driver is None or driver.bel is None or is_global(net):
-            continue
-        source = ctx.getBelPinWire(driver.bel, net.driver.port)
-        source = str(source) if source is not None else None
-        for user in net.users:
-            if user.cell is None or user.cell.bel is None:
-                continue
-            sink = sink_wire(user)
-            if sink is None or sink == source:
-                continue
-            if owner_of(ctx.getBoundWireNet(sink)) == str(name):
-                continue
-            if free_ways(sink, net) > 2:
-                continue
-            edge = holders(sink, net, source)
-            if edge is not None:
-                shut.append((str(name), sink, edge))
+def shut_sinks(replay, nets):
+    """Shut sinks and reservation conflicts as (net, sink, walls, reason)."""
+    nets_info = replay.placed_nets(skip=nets)
+    replay.run(nets_info)
+    shut = [(net, sink, walls, "holds a way into %s of %s" % (sink, net))
+            for net, sink, walls in replay.shut_sinks(nets_info)]
+    for wire, owner, net in replay.conflicts:
+        shut.append((net, wire, chain_walls(replay, wire), "holds a way into %s of %s" % (wire, net)))
     return shut
 
 
@@ -697,11 +667,18 @@ def route_safe(wires, nets, strength):
 
     # shut sinks of outside nets
     freed = 0
+    globals_ = set(str(name) for name, net in items(ctx.nets) if is_global(net))
+    replay = reservation.Replay(ctx)
     for _ in range(ROUNDS):
-        shut = shut_sinks()
+        shut = shut_sinks(replay, globals_)
         given = 0
-        for name, sink, edge in shut:
-            for holder, wire in edge:
+        touched = []
+        for name, sink, edge, reason in shut:
+            walls = list(edge)
+            for owner, wire in edge:
+                if wire not in replay.bound and wire not in replay.unavailable:
+                    walls += chain_walls(replay, wire)
+            for holder, wire in walls:
                 holder = key_of.get(holder, holder)
                 tree = trees.get(holder)
                 if tree is None or wire not in tree:
@@ -709,15 +686,22 @@ def route_safe(wires, nets, strength):
                 for member in subtree(tree, wire):
                     if ctx.getBoundWireNet(member) is not None:
                         ctx.unbindWire(member)
+                        touched.append(member)
                     del tree[member]
                     given += 1
-                left.append((holder, wire, "holds a way into %s of %s" % (sink, name)))
+                left.append((holder, wire, reason))
         freed += given
+        print("shell_lock: replay of router2's reservation: %d sinks shut, %d wires given back"
+              % (len(shut), given), flush=True)
+        for name, sink, edge, reason in shut[:40]:
+            print("shell_lock:   %s: %s, walls %s" % (name, reason, " ".join("%s@%s" % wall for wall in edge[:4])),
+                  flush=True)
         if not shut:
             break
         if not given:
             raise RuntimeError("shell_lock: %d sinks have no way in and hold no shell wires, first %s of %s"
                                % (len(shut), shut[0][1], shut[0][0]))
+        replay.rebind(touched)
     else:
         raise RuntimeError("shell_lock: sinks still shut after %d rounds" % ROUNDS)
 
