@@ -179,8 +179,9 @@ seeds: $(BUILD)/S/tarpon.json $(BUILD)/L/tarpon.json
 
 # The same runs with one shell: the run LOCK_RUN (variant-seed) writes the lock
 # record in LOCK_DIR, and the seven others carry it in mode LOCKED_MODE and
-# pass make lock-check (specification, section 8.3). Mode route stopped in S on
-# a constant net into a shell slice, so the default places the shell only. The
+# pass make lock-check (specification, section 8.3). Mode route carries the
+# shell's routing too, but router2 did not converge on two of the eight builds
+# and sets no iteration limit, so the default places the shell only. The
 # table's shell column gives each run's lock state.
 LOCK_RUN    ?= L-1
 LOCKED_MODE ?= place

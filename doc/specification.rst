@@ -1577,11 +1577,20 @@ L on seed 1 wrote the record unlocked. L on seed 2 carried it with 12 shell
 nets left to the router and met every clock, each shell clock at the figure
 of the recording build (beam_clk 124.42, sys_clk 127.05 MHz). In S on seeds 1
 to 3 router2 stopped at once: an arc of the packer's constant net into the M
-input of a shell slice at X61/Y9 had no way in, and the shut-sink search had
-not freed it. L on seeds 3 and 4 kept one overused wire for more than 400
-iterations. Mode route therefore does not yet carry the shell into every
-build, and ``make locked-seeds`` places the shell as recorded (mode place,
-the default of LOCKED_MODE) and routes it afresh.
+input of a shell slice at X61/Y9 had no way in. The one free wire into it had
+been reserved by router2 for the constant 1 net, which the earlier search,
+knowing bound wires only, did not see; the search now replays the
+reservation (above). With it, ``make locked-seeds LOCKED_MODE=route`` on
+commit 0db00a5 (RTL of the release run of commit c8a20c9) met every clock in
+S on seeds 1 to 4 and in L on seeds 1 and 2, each shell clock at the figure of
+the recording build, with 89,310 to 89,335 of the 89,347 shell nets carried
+as recorded and 12 to 37 left to the router (run record Release 1.1: Release
+Run of Commit c8a20c9, section 7). L on seeds 3 and 4 kept one overused wire for more than 1,100 iterations,
+at a tile of eight correlator flip-flops on M inputs (X104/Y55) whose free
+ways in the bound shell wires had narrowed, and was stopped by hand; router2
+sets no iteration limit. Mode route therefore does not yet carry the shell
+into every build, and ``make locked-seeds`` places the shell as recorded
+(mode place, the default of LOCKED_MODE) and routes it afresh.
 
 9 Departures From the Requirements' Figures
 ===========================================
