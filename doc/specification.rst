@@ -1586,9 +1586,10 @@ S on seeds 1 to 4 and in L on seeds 1 and 2, each shell clock at the figure of
 the recording build, with 89,310 to 89,335 of the 89,347 shell nets carried
 as recorded and 12 to 37 left to the router (run record Release 1.1: Release
 Run of Commit c8a20c9, section 7). L on seeds 3 and 4 kept one overused wire for more than 1,100 iterations,
-at a tile of eight correlator flip-flops on M inputs (X104/Y55) whose free
-ways in the bound shell wires had narrowed, and was stopped by hand; router2
-sets no iteration limit. Mode route therefore does not yet carry the shell
+at a tile of eight correlator flip-flops on M inputs (X104/Y55) among bound
+shell wires, and was stopped by hand; router2 sets no iteration limit. A flow
+of one unit per net finds eight disjoint ways into that tile within four
+pips, so the cause is not a plain shortage of ways in, and it is not known. Mode route therefore does not yet carry the shell
 into every build, and ``make locked-seeds`` places the shell as recorded
 (mode place, the default of LOCKED_MODE) and routes it afresh.
 

@@ -122,7 +122,7 @@ Each release is named by its commit and its release record.
 | Bit-exact model | 80 unit tests pass, among them the width bounds and datagram 415 at 208 gates | `make model-test`, commit f1b6a4a |
 | Murphi models | each catches its planted faults | `make model`, runs/model-checking.md |
 | Unit testbenches | every RTL unit, with the bank at 4480 bins, windows of 224 gates and 416 datagrams each seen to fail on a planted fault | `make unit-test`, runs/2026-12-23-s208.md, section 2 |
-| Top-level testbench, both variants, bit by bit | 20 cases in S at 208 gates and in L, and smoke in both link forms, 44 runs, each equal to the model in every bin and header field (CI on clean clones of commits 8efbc44 and 2582386, runs/2026-12-23-s208.md, section 7) | `make tb`, runs/2026-12-23-s208.md, sections 3 and 7 |
+| Top-level testbench, both variants, bit by bit | 20 cases in S at 208 gates and in L, and smoke in both link forms, 44 runs, each equal to the model in every bin and header field (CI on clean clones of commits 8efbc44, 2582386 and 0db00a5; runs/2026-12-23-s208.md, section 7) | `make tb`, runs/2026-12-23-s208.md, sections 3 and 7 |
 | Serial and word-level link inputs agree | smoke in S and L gives the same replies, results and link events byte for byte in both forms | `make tb` (tests/top/link_models.txt, specification, section 10.9) |
 | Compare checks seen to fail | pulse unit window, arm and restart checks (runs/2026-12-23-release.md, section 5), sequencer window compare (runs/2026-12-23-s208.md, section 2) | unit testbenches |
 | Clock rates | PLL dividers agree with the clock plan, constraints and pin plan, twelve altered copies fail | `make pins`, runs/2026-12-23-release.md, section 5 |
@@ -147,8 +147,8 @@ Each release is named by its commit and its release record.
 | Issue | State |
 |-------|-------|
 | Bank RAM growth | the banks grow from 16 to 18 block RAMs (12.5 %) against the requirement's tenth, because 26,624 bins in six banks need more than 8 x 512 in one; recorded as a departure (specification, section 9.2) |
-| Shell routing carried | mode route is not the default of `make locked-seeds`: on commit 0db00a5 router2 kept one overused wire in L on seeds 3 and 4 for more than 1,100 iterations, at a tile of eight correlator flip-flops on M inputs (X104/Y55) whose ways in the bound shell wires narrow, and nextpnr sets no iteration limit, so such a build runs until stopped (release 1.1, section 7). The release seeds therefore place the shell as recorded and route about 40,300 to 40,500 of its 89,347 nets afresh, and S seed 4 then misses sys_clk by 0.039 ns on a shell reset copy; in mode route the same build meets with every shell clock at the record's figure. A tile-level flow check tried for the crowded tile did not find it (same section) |
-| CI time | CI on a clean clone of commit c8a20c9 with an empty HOME passed in 1,764 s (29 min) against the aim of twenty minutes. `make tb` at eight parallel runs took 2,531 s with word-level link inputs in 13 cases, against 3,422 s with the serial model in all (runs/2026-12-23-s208.md, section 7). Most of what remains is Verilator's evaluation of each time step |
+| Shell routing carried | mode route is not the default of `make locked-seeds`: on commit 0db00a5 router2 kept one overused wire in L on seeds 3 and 4 for more than 1,100 iterations, at a tile of eight correlator flip-flops on M inputs (X104/Y55) among bound shell wires, cause not known, and nextpnr sets no iteration limit, so such a build runs until stopped (release 1.1, section 7). The release seeds therefore place the shell as recorded and route about 40,300 to 40,500 of its 89,347 nets afresh, and S seed 4 then misses sys_clk by 0.039 ns on a shell reset copy; in mode route the same build meets with every shell clock at the record's figure. A tile-level flow check finds eight disjoint ways into that tile for its eight nets, so it is not a plain shortage of ways in (same section) |
+| CI time | CI on clean clones with an empty HOME passed in 1,764 s (29 min) on commit c8a20c9 and in 1,588 s (26 min) on commit 0db00a5, beside two place-and-route trials, against the aim of twenty minutes. `make tb` at eight parallel runs took 2,531 s with word-level link inputs in 13 cases, against 3,422 s with the serial model in all (runs/2026-12-23-s208.md, section 7). Most of what remains is Verilator's evaluation of each time step |
 | Out-of-context timing | `make ooc` on the tree of commit c8a20c9: beam_unit beam_clk 107.0 and sys_clk 145.3, long_term sys_clk 147.0 and eth_unit sys_clk 126.0 MHz miss the targets a third above their clocks (specification, section 10.5); they meet their clocks at full size (release 1.1, section 6) |
 | Crossing bound with timing-driven rip-up | router2 does not time crossing paths, so a build can meet every clock and still fail a crossing bound (round 17, L seed 2, runs/2026-12-23-timing-rounds-16-19.md, section 4); none since |
 | router2's own verdict | router2 ends without a failing arc on runs that then miss by up to 0.2 ns; only `flow/report.py` judges a run (specification, section 10.5) |

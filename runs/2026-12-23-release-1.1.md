@@ -246,11 +246,24 @@ flip-flops there take their data on M; of the wires into M1 and M5 only
 H00L0100 and H00R0000 are free, the rest are held by shell nets. A check
 of each tile with sinks of two or more unbound nets, as a flow of one unit
 per net through the wires up to three pips uphill, was tried on the same
-placed designs: it did not flag X104/Y55 and flagged three distributed-RAM
-tiles instead, leaving 343 nets to the router in S, so it was not kept.
-`make locked-seeds` therefore keeps mode place as its default.
+placed designs. Its first form counted the nets' reserved M wires as ways in
+and so did not flag X104/Y55, and it flagged three distributed-RAM tiles
+instead, leaving 343 nets to the router in S. Corrected, it finds eight
+disjoint ways for the eight nets into X104/Y55 within two, three and four
+pips (regions of 26, 67 and 246 wires) and flags no tile in S or L, so the
+overuse is not a plain shortage of ways into that tile, and the check was not
+kept. Its cause is not known. `make locked-seeds` therefore keeps mode place
+as its default.
 
-## 8 Not done
+## 8 CI
+
+`.ci/run` on a clean clone of commit 0db00a5 with an empty HOME passed in
+1,588 s (26 min), beside two place-and-route trials of section 7
+("testbench: 44 passed, 0 failed, 0 listed misses"). CI on a clean clone of
+commit c8a20c9 had passed in 1,764 s. Both are above the aim of twenty
+minutes.
+
+## 9 Not done
 
 - Mode route does not converge in L on seeds 3 and 4 (section 7): a tile of
   eight correlator flip-flops on M inputs at X104/Y55 keeps one wire
@@ -263,3 +276,4 @@ tiles instead, leaving 343 nets to the router in S, so it was not kept.
   (section 6); they meet their clocks at full size.
 - The release run's seeds were run in mode place only; mode route ran on
   commit 0db00a5, whose RTL is that of the release.
+- CI takes more than twenty minutes (section 8).
