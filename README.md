@@ -128,17 +128,17 @@ Each release is named by its commit and its release record.
 | Clock rates | PLL dividers agree with the clock plan, constraints and pin plan, twelve altered copies fail | `make pins`, runs/2026-12-23-release.md, section 5 |
 | Lint | Verilator -Wall and slang, both variants | `make lint` |
 | Synthesis and packing | S 155 of 208 DP16KD and 81 of 156 multipliers, L 149 and 90 | `make pack`, runs/2026-12-23-s208.md, section 8 |
-| One shell netlist for both variants and any build identifier | 60,186 shell cells with the digest of release 1.0 (cce47822) in S at 208 gates, L and a second identifier | `make shell-check`, release 1.1, section 3 |
-| Shell placement carried | all 68,406 shell cells on their recorded sites in the seven locked builds of release 1.1 (mode place); 40,284 to 40,499 of the 89,347 shell nets routed afresh | `make locked-seeds`, `make lock-check`, release 1.1, section 2 |
-| Every clock with hold and crossings on the committed seed and one other, one shell | release 1.1 with the record of L seed 1 (mode place): S meets on seeds 1, 2 and 3, L on seeds 1 to 4, hold and crossings passing on all eight; S seed 4 misses sys_clk (124.39 MHz) | `make locked-seeds`, release 1.1, section 2 |
-| Shell routing carried (mode route) | commit 0db00a5 with the same record: S on seeds 1 to 4 and L on seeds 1 and 2 meet every clock, each shell clock at the recording build's figure, 89,310 to 89,335 of the 89,347 shell nets carried as recorded, 12 to 37 left to router2; L seeds 3 and 4 did not converge (below) | `make locked-seeds LOCKED_MODE=route`, release 1.1, section 7 |
+| One shell netlist for both variants and any build identifier | 60,186 shell cells with the digest of release 1.0 (cce47822) in S at 208 gates, L and a second identifier | `make shell-check`, runs/2026-12-23-release-1.1.md, section 3 |
+| Shell placement carried | all 68,406 shell cells on their recorded sites in the seven locked builds of release 1.1 (mode place); 40,284 to 40,499 of the 89,347 shell nets routed afresh | `make locked-seeds`, `make lock-check`, runs/2026-12-23-release-1.1.md, section 2 |
+| Every clock with hold and crossings on the committed seed and one other, one shell | release 1.1 with the record of L seed 1 (mode place): S meets on seeds 1, 2 and 3, L on seeds 1 to 4, hold and crossings passing on all eight; S seed 4 misses sys_clk (124.39 MHz) | `make locked-seeds`, runs/2026-12-23-release-1.1.md, section 2 |
+| Shell routing carried (mode route) | commit 0db00a5 with the same record: S on seeds 1 to 4 and L on seeds 1 and 2 meet every clock, each shell clock at the recording build's figure, 89,310 to 89,335 of the 89,347 shell nets carried as recorded, 12 to 37 left to router2; L seeds 3 and 4 did not converge (below) | `make locked-seeds LOCKED_MODE=route`, runs/2026-12-23-release-1.1.md, section 7 |
 | Bank and sequencer growth from 192 to 208 gates | bank LUT4 2.1 %, flip-flops 6.0 %, sequencer 1.8 % and 0 %, dump 0.3 % and 0 % (RAMs 12.5 %, below) | `make growth`, specification, section 9.2 |
-| SDRAM update against the dead time | 416 rows updated in 3.474 ms against the line of 3.496 ms, ending 3.476 ms after the last window sample, 4.28 ms inside the dead time of 7.76 ms | `make fulllength`, release 1.1, section 5 |
-| Full-length rate runs | S at 208 gates: 1,294.1 ms of board time, 416 datagrams equal to the model in every bin, 56 of 56 rate figures, readout of 416 datagrams in 3.783 ms; L: 1,292.6 ms, 384 datagrams, 0 bins differ, 62 of 62 | `make fulllength`, release 1.1, section 5 |
-| Line coverage | 3,393 of 3,537 RTL lines, 95.93 % against 90 %, with all 40 runs of the 20 cases in S at 208 gates and L equal to the model | `make coverage`, release 1.1, section 4 |
-| Netlist smoke test | S at 208 gates: 416 datagrams, L: 384, equal to the model in every bin on the merged netlists | `make netlist-smoke`, release 1.1, section 5 |
-| Four-state run | no x or z on a control output of S at 208 gates or of L from the reset point (10.408 us) to 230 us | `make fourstate`, release 1.1, section 4 |
-| Out-of-context bank at 4480 bins | 164.7 MHz against the third above acc_clk (120 MHz); 170.3 at 4096 bins | `make ooc` on the tree of commit c8a20c9, release 1.1, section 6 |
+| SDRAM update against the dead time | 416 rows updated in 3.474 ms against the line of 3.496 ms, ending 3.476 ms after the last window sample, 4.28 ms inside the dead time of 7.76 ms | `make fulllength`, runs/2026-12-23-release-1.1.md, section 5 |
+| Full-length rate runs | S at 208 gates: 1,294.1 ms of board time, 416 datagrams equal to the model in every bin, 56 of 56 rate figures, readout of 416 datagrams in 3.783 ms; L: 1,292.6 ms, 384 datagrams, 0 bins differ, 62 of 62 | `make fulllength`, runs/2026-12-23-release-1.1.md, section 5 |
+| Line coverage | 3,393 of 3,537 RTL lines, 95.93 % against 90 %, with all 40 runs of the 20 cases in S at 208 gates and L equal to the model | `make coverage`, runs/2026-12-23-release-1.1.md, section 4 |
+| Netlist smoke test | S at 208 gates: 416 datagrams, L: 384, equal to the model in every bin on the merged netlists | `make netlist-smoke`, runs/2026-12-23-release-1.1.md, section 5 |
+| Four-state run | no x or z on a control output of S at 208 gates or of L from the reset point (10.408 us) to 230 us | `make fourstate`, runs/2026-12-23-release-1.1.md, section 4 |
+| Out-of-context bank at 4480 bins | 164.7 MHz against the third above acc_clk (120 MHz); 170.3 at 4096 bins | `make ooc` on the tree of commit c8a20c9, runs/2026-12-23-release-1.1.md, section 6 |
 | Planted faults in CI | 5 of 5 caught | `make faults` |
 | I/O timing budgets | all positive on assumed external figures | specification, sections 4.1 to 4.5 |
 
@@ -147,9 +147,9 @@ Each release is named by its commit and its release record.
 | Issue | State |
 |-------|-------|
 | Bank RAM growth | the banks grow from 16 to 18 block RAMs (12.5 %) against the requirement's tenth, because 26,624 bins in six banks need more than 8 x 512 in one; recorded as a departure (specification, section 9.2) |
-| Shell routing carried | mode route is not the default of `make locked-seeds`: on commit 0db00a5 router2 kept one overused wire in L on seeds 3 and 4 for more than 1,100 iterations, at a tile of eight correlator flip-flops on M inputs (X104/Y55) among bound shell wires, cause not known, and nextpnr sets no iteration limit, so such a build runs until stopped (release 1.1, section 7). The release seeds therefore place the shell as recorded and route about 40,300 to 40,500 of its 89,347 nets afresh, and S seed 4 then misses sys_clk by 0.039 ns on a shell reset copy; in mode route the same build meets with every shell clock at the record's figure. A tile-level flow check finds eight disjoint ways into that tile for its eight nets, so it is not a plain shortage of ways in (same section) |
+| Shell routing carried | mode route is not the default of `make locked-seeds`: on commit 0db00a5 router2 kept one overused wire in L on seeds 3 and 4 for more than 1,100 iterations, at a tile of eight correlator flip-flops on M inputs (X104/Y55) among bound shell wires, cause not known, and nextpnr sets no iteration limit, so such a build runs until stopped (runs/2026-12-23-release-1.1.md, section 7). The release seeds therefore place the shell as recorded and route about 40,300 to 40,500 of its 89,347 nets afresh, and S seed 4 then misses sys_clk by 0.039 ns on a shell reset copy; in mode route the same build meets with every shell clock at the record's figure. A tile-level flow check finds eight disjoint ways into that tile for its eight nets, so it is not a plain shortage of ways in (runs/2026-12-23-release-1.1.md, section 7) |
 | CI time | CI on clean clones with an empty HOME passed in 1,764 s (29 min) on commit c8a20c9 and in 1,588 s (26 min) on commit 0db00a5, beside two place-and-route trials, against the aim of twenty minutes. `make tb` at eight parallel runs took 2,531 s with word-level link inputs in 13 cases, against 3,422 s with the serial model in all (runs/2026-12-23-s208.md, section 7). Most of what remains is Verilator's evaluation of each time step |
-| Out-of-context timing | `make ooc` on the tree of commit c8a20c9: beam_unit beam_clk 107.0 and sys_clk 145.3, long_term sys_clk 147.0 and eth_unit sys_clk 126.0 MHz miss the targets a third above their clocks (specification, section 10.5); they meet their clocks at full size (release 1.1, section 6) |
+| Out-of-context timing | `make ooc` on the tree of commit c8a20c9: beam_unit beam_clk 107.0 and sys_clk 145.3, long_term sys_clk 147.0 and eth_unit sys_clk 126.0 MHz miss the targets a third above their clocks (specification, section 10.5); they meet their clocks at full size (runs/2026-12-23-release-1.1.md, section 6) |
 | Crossing bound with timing-driven rip-up | router2 does not time crossing paths, so a build can meet every clock and still fail a crossing bound (round 17, L seed 2, runs/2026-12-23-timing-rounds-16-19.md, section 4); none since |
 | router2's own verdict | router2 ends without a failing arc on runs that then miss by up to 0.2 ns; only `flow/report.py` judges a run (specification, section 10.5) |
 | Floorplan regions | HeAP cannot legalise region strips, and flow/regions.py is kept unused (runs/2026-12-21-floorplan.md) |
