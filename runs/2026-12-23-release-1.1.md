@@ -35,9 +35,10 @@ passed", with a bitstream written for each of the eight builds.
 
 The seeds step wrote the record from L on seed 1 unlocked and placed it into
 the seven other builds (mode place: every shell cell bound to its recorded
-site, the shell routed afresh). The figures of S are those of the same
-netlists on commit a64f948 (runs/2026-12-23-s208.md, section 4.4) to the
-hundredth of a MHz; L on seeds 3 and 4 now have results:
+site, the shell routed afresh). S on seeds 1 and 4 gives the figures that
+the same netlists gave on commit a64f948 (runs/2026-12-23-s208.md, section
+4.4: acc_clk 113.22 and 97.98, sys_clk 125.57 and 124.39 MHz); L on seeds 3
+and 4, which had no result there, meet:
 
 ```
 run            verdict     shell           acc_clk     rgmii_rxc      beam_clk  link_sclk[0]  link_sclk[1]  link_sclk[2]  link_sclk[3]       sys_clk       osc_clk
