@@ -117,6 +117,10 @@ SEEDS   ?= 1 2 3 4
 # every hook, and the routed shell is written to shell_record in the run
 # folder. Without it the build does not lock (specification, section 8.3).
 SHELL_LOCK ?=
+# In mode route, a build whose router2 still has an overused wire at this
+# iteration is stopped (flow/bounded_route.sh writes route_stalled); the
+# builds that converged took 38 to 45 iterations (specification, section 8.3).
+ROUTE_ITER_LIMIT ?= 300
 LOCK_HOOKS := $(if $(SHELL_LOCK),$(foreach hook,pre-pack pre-place pre-route post-route,--$(hook) flow/shell_lock.py))
 
 fullsize: $(BUILD)/$(VARIANT)/tarpon.json
@@ -127,6 +131,7 @@ fullsize: $(BUILD)/$(VARIANT)/tarpon.json
 	CONGESTION_REPORT=$(FULL)/congestion.txt CROSSINGS_REPORT=$(FULL)/crossings.txt \
 	WIDE_NETS_REPORT=$(FULL)/wide_nets.txt SLACK_REPORT=$(FULL)/slack.txt RESET_REGIONS_REPORT=$(FULL)/reset_regions.txt \
 	SHELL_LOCK_MODE=$(SHELL_LOCK) SHELL_LOCK_DIR=$(LOCK_DIR) SHELL_LOCK_OUT=$(FULL)/shell_record \
+	flow/bounded_route.sh $(if $(filter route,$(SHELL_LOCK)),$(ROUTE_ITER_LIMIT),0) $(FULL)/nextpnr.log $(FULL)/route_stalled -- \
 	nextpnr-ecp5 --85k --package CABGA554 --speed 8 --lpf constraints/tarpon.lpf \
 	  --json $< --placer $(PLACER) --router $(ROUTER) $(ROUTER_OPTS) --seed $(SEED) $(PNR_OPTS) \
 	  $(if $(HARDBLOCKS),--pre-place $(HARDBLOCKS)) --pre-place flow/check_globals.py --pre-place flow/reset_regions.py \
@@ -195,10 +200,19 @@ locked-seeds: $(BUILD)/S/tarpon.json $(BUILD)/L/tarpon.json
 	python3 flow/report.py table $(foreach v,S L,$(foreach s,$(SEEDS),$(BUILD)/$(v)/seed$(s)$(SEED_TAG))) \
 	  --committed-seed $(SEED) > $(BUILD)/seeds$(SEED_TAG).txt; status=$$?; cat $(BUILD)/seeds$(SEED_TAG).txt; exit $$status
 
+# A run in mode route that router2 did not finish (route_stalled) is built
+# again in mode LOCK_FALLBACK, and route_stalled.txt in its folder says so.
+LOCK_FALLBACK ?= place
+seed_dir = $(BUILD)/$(word 1,$(subst -, ,$*))/seed$(word 2,$(subst -, ,$*))$(SEED_TAG)
+seed_log = $(BUILD)/$(word 1,$(subst -, ,$*))-seed$(word 2,$(subst -, ,$*))$(SEED_TAG).make.log
+seed_make = $(MAKE) fullsize VARIANT=$(word 1,$(subst -, ,$*)) SEED=$(word 2,$(subst -, ,$*)) \
+	  RUN=seed$(word 2,$(subst -, ,$*))$(SEED_TAG)
+
 seed-%:
-	$(MAKE) fullsize VARIANT=$(word 1,$(subst -, ,$*)) SEED=$(word 2,$(subst -, ,$*)) \
-	  RUN=seed$(word 2,$(subst -, ,$*))$(SEED_TAG) \
-	  > $(BUILD)/$(word 1,$(subst -, ,$*))-seed$(word 2,$(subst -, ,$*))$(SEED_TAG).make.log 2>&1
+	rm -f $(seed_dir)/route_stalled $(seed_dir)/route_stalled.txt
+	$(seed_make) > $(seed_log) 2>&1 || { test -f $(seed_dir)/route_stalled && test -n "$(LOCK_FALLBACK)" \
+	  && mv $(seed_dir)/route_stalled $(seed_dir)/route_stalled.txt \
+	  && $(seed_make) SHELL_LOCK=$(LOCK_FALLBACK) >> $(seed_log) 2>&1; }
 
 # ---------------------------------------------------------------- growth
 # Bank, sequencer and dump of variant S at 192 and 208 gates (specification,

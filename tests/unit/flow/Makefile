@@ -1,6 +1,7 @@
 # ============================================================================
 # Makefile
-# Flow checks: global buffers on small designs and the seed table rule
+# Flow checks: global buffers on small designs, the seed table rule and the
+# router iteration bound of mode route
 # ============================================================================
 
 ROOT  := $(abspath ../../..)
@@ -9,7 +10,7 @@ CASES := $(ROOT)/tests/cases/globals
 CHECK := $(ROOT)/flow/check_globals.py
 PNR   := nextpnr-ecp5 --85k --package CABGA554 --speed 8
 
-.PHONY: test seed-table
+.PHONY: test seed-table bounded-route
 
 test:
 	@mkdir -p $(BUILD)
@@ -25,6 +26,7 @@ test:
 	  echo "check_globals passed a design with ten block RAM clocks"; exit 1; fi
 	grep -q "^10 buffers, 2 without a global" $(BUILD)/over.txt
 	$(MAKE) --no-print-directory seed-table
+	$(MAKE) --no-print-directory bounded-route
 	@echo "flow checks passed"
 
 # ---------------------------------------------------------------- seed table
@@ -58,3 +60,26 @@ seed-table:
 	grep -q "^rule S: committed seed 1 MISSED" $(SEED_RUNS)/first.txt
 	grep -q "^rule S: committed seed 1 met, other seeds met: none  MISSED" $(SEED_RUNS)/other.txt
 	@echo "seed table rule checks passed"
+
+# ---------------------------------------------------------------- router bound
+# flow/bounded_route.sh on a stand-in for nextpnr that writes router2's
+# iteration lines: one that keeps a wire overused past the limit is stopped
+# (terminated, exit 143) and leaves the stall file; one that converges past
+# the limit and one without a limit run to their end.
+BOUND := $(BUILD)/bounded
+ITERS  = for i in $$(seq 1 $(1)); do echo "Info:     iter=$$i wires=1000 overused=$(2) overuse=$(2) tmgfail=0 archfail=NA"; done
+
+bounded-route:
+	rm -rf $(BOUND)
+	mkdir -p $(BOUND)
+	status=0; $(ROOT)/flow/bounded_route.sh 300 $(BOUND)/stall.log $(BOUND)/stall.stalled -- \
+	  bash -c '{ $(call ITERS,310,1); } > $(BOUND)/stall.log; exec sleep 60' || status=$$?; \
+	  test $$status -eq 143
+	grep -q "^router2 stopped at iteration 310 with 1 wires overused (limit 300)" $(BOUND)/stall.stalled
+	$(ROOT)/flow/bounded_route.sh 300 $(BOUND)/done.log $(BOUND)/done.stalled -- \
+	  bash -c '{ $(call ITERS,320,0); } > $(BOUND)/done.log; sleep 6'
+	test ! -f $(BOUND)/done.stalled
+	$(ROOT)/flow/bounded_route.sh 0 $(BOUND)/free.log $(BOUND)/free.stalled -- \
+	  bash -c '{ $(call ITERS,400,1); } > $(BOUND)/free.log; sleep 6'
+	test ! -f $(BOUND)/free.stalled
+	@echo "router bound checks passed"
