@@ -184,12 +184,12 @@ seeds: $(BUILD)/S/tarpon.json $(BUILD)/L/tarpon.json
 
 # The same runs with one shell: the run LOCK_RUN (variant-seed) writes the lock
 # record in LOCK_DIR, and the seven others carry it in mode LOCKED_MODE and
-# pass make lock-check (specification, section 8.3). Mode route carries the
-# shell's routing too, but router2 did not converge on two of the eight builds
-# and sets no iteration limit, so the default places the shell only. The
-# table's shell column gives each run's lock state.
+# pass make lock-check (specification, section 8.3). The default, mode route,
+# carries the shell's routing too; a run whose router2 does not converge by
+# ROUTE_ITER_LIMIT is built again with the shell placed only (LOCK_FALLBACK),
+# and the table's shell column gives each run's lock state ('fallback').
 LOCK_RUN    ?= L-1
-LOCKED_MODE ?= place
+LOCKED_MODE ?= route
 LOCKED_RUNS := $(filter-out seed-$(LOCK_RUN),$(SEED_RUNS))
 
 locked-seeds: $(BUILD)/S/tarpon.json $(BUILD)/L/tarpon.json

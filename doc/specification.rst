@@ -1585,13 +1585,25 @@ commit 0db00a5 (RTL of the release run of commit c8a20c9) met every clock in
 S on seeds 1 to 4 and in L on seeds 1 and 2, each shell clock at the figure of
 the recording build, with 89,310 to 89,335 of the 89,347 shell nets carried
 as recorded and 12 to 37 left to the router (run record Release 1.1: Release
-Run of Commit c8a20c9, section 7). L on seeds 3 and 4 kept one overused wire for more than 1,100 iterations,
-at a tile of eight correlator flip-flops on M inputs (X104/Y55) among bound
+Run of Commit c8a20c9, section 7). L on seeds 3 and 4 kept one overused wire
+for more than 1,100 iterations, at a tile of eight correlator flip-flops on M inputs (X104/Y55) among bound
 shell wires, and was stopped by hand; router2 sets no iteration limit. A flow
 of one unit per net finds eight disjoint ways into that tile within four
-pips, so the cause is not a plain shortage of ways in, and it is not known. Mode route therefore does not yet carry the shell
-into every build, and ``make locked-seeds`` places the shell as recorded
-(mode place, the default of LOCKED_MODE) and routes it afresh.
+pips, so the cause is not a plain shortage of ways in, and it is not known.
+
+Because nextpnr 0.11 sets router2 no iteration limit, ``flow/bounded_route.sh``
+runs nextpnr in mode route and stops it once an iteration at or past
+ROUTE_ITER_LIMIT (300; the builds that converged took 38 to 45) still has an
+overused wire, and writes ``route_stalled``; the iteration count decides, not
+the time. ``make locked-seeds`` builds such a run again in mode LOCK_FALLBACK
+(place) and its table shows the run as ``fallback``. On commit 16a8d05 (RTL of
+c8a20c9), ``make locked-seeds LOCKED_MODE=route`` met every clock with hold
+and crossings in all eight builds: S on seeds 1 to 4 and L on seed 2 with the
+shell's routing carried as above, L on seeds 3 and 4 stopped at iterations
+302 and 303 and built again with the shell placed as recorded (run record
+Release 1.1: Release Run of Commit c8a20c9, section 7). Mode route is now
+the default of LOCKED_MODE; the release run of commit c8a20c9 used mode
+place.
 
 9 Departures From the Requirements' Figures
 ===========================================
@@ -1927,10 +1939,12 @@ of section 2.4 pass, and ecppack writes the bitstream. ``make seeds`` runs both
 variants on seeds 1 to 4 side by side and writes one table. ``make
 locked-seeds`` runs the same eight builds with one shell: L on seed 1 (make
 variable LOCK_RUN) writes the lock record of section 8.3, and the seven others
-place the shell as recorded (mode place, make variable LOCKED_MODE) and pass
-``make lock-check``. The table's shell
-column gives each run's lock state: recorded, locked, MOVED when a shell cell
-left its recorded site, or FAILED when the lock step failed otherwise. Below
+place and route the shell as recorded (mode route, make variable LOCKED_MODE;
+a run whose router2 does not converge is built again in mode place) and pass
+``make lock-check``. The table's shell column gives each run's lock state:
+recorded, locked, fallback when mode route stalled and the run was built
+again in mode place, MOVED when a shell cell left its recorded site, or
+FAILED when the lock step failed otherwise. Below
 the runs the table gives the release rule's verdict for each variant: met when
 the committed seed (make variable SEED, 1) and at least one other seed meet
 with the shell not moved. That verdict sets the exit status of both targets,

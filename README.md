@@ -75,7 +75,8 @@ Outside CI:
     make seeds                      # both variants on seeds 1 to 4 side by side, one table with the
                                     # release rule's verdict per variant (committed seed and one other)
     make locked-seeds               # the same with one shell: L seed 1 writes the lock record, the seven
-                                    # others place the shell as recorded (LOCKED_MODE=route: routing too) and pass make lock-check
+                                    # others place and route the shell as recorded (mode route; a run whose
+                                    # router2 stalls is built again in mode place) and pass make lock-check
     make ooc                        # four units placed and routed alone, a third above their clocks
     make fullsize SHELL_LOCK=write  # routed shell of this run becomes the lock record in build/lock
     make fullsize SHELL_LOCK=route  # shell placed and routed as recorded but for the listed nets
@@ -101,9 +102,11 @@ Both variants are built in full: 128 elements, 8 beams, every gate and lag,
 revision 1) from commit ec419c2. Each figure below names its run record and
 commit, and the history of each item is kept in runs/. Release 1.1 is the
 release run of commit c8a20c9 (runs/2026-12-23-release-1.1.md); the work on
-the 208-gate change before it is in runs/2026-12-23-s208.md. Commit 0db00a5
-after the release changes the shell lock's mode route (flow only, outside
-the release's default), and the commits after it change documents only.
+the 208-gate change before it is in runs/2026-12-23-s208.md. Commits 0db00a5
+and 16a8d05 after the release change the shell lock's mode route and bound
+its router run, and the commit after them makes mode route the default of
+`make locked-seeds` (flow only; the RTL is the release's); the others change
+documents only.
 
 ### Releases
 
@@ -131,7 +134,7 @@ Each release is named by its commit and its release record.
 | One shell netlist for both variants and any build identifier | 60,186 shell cells with the digest of release 1.0 (cce47822) in S at 208 gates, L and a second identifier | `make shell-check`, runs/2026-12-23-release-1.1.md, section 3 |
 | Shell placement carried | all 68,406 shell cells on their recorded sites in the seven locked builds of release 1.1 (mode place); 40,284 to 40,499 of the 89,347 shell nets routed afresh | `make locked-seeds`, `make lock-check`, runs/2026-12-23-release-1.1.md, section 2 |
 | Every clock with hold and crossings on the committed seed and one other, one shell | release 1.1 with the record of L seed 1 (mode place): S meets on seeds 1, 2 and 3, L on seeds 1 to 4, hold and crossings passing on all eight; S seed 4 misses sys_clk (124.39 MHz) | `make locked-seeds`, runs/2026-12-23-release-1.1.md, section 2 |
-| Shell routing carried (mode route) | commit 0db00a5 with the same record: S on seeds 1 to 4 and L on seeds 1 and 2 meet every clock, each shell clock at the recording build's figure, 89,310 to 89,335 of the 89,347 shell nets carried as recorded, 12 to 37 left to router2; L seeds 3 and 4 did not converge (below) | `make locked-seeds LOCKED_MODE=route`, runs/2026-12-23-release-1.1.md, section 7 |
+| Shell routing carried, all eight locked builds meeting | commit 16a8d05 (RTL of release 1.1) with the same record: all eight builds meet every clock with hold and crossings; S on seeds 1 to 4 and L on seed 2 carry the shell's routing (each shell clock at the recording build's figure, 89,310 to 89,335 of the 89,347 shell nets as recorded, 12 to 37 left to router2), L on seeds 3 and 4 stalled in mode route and were built again with the shell placed only (below) | `make locked-seeds LOCKED_MODE=route`, runs/2026-12-23-release-1.1.md, section 7 |
 | Bank and sequencer growth from 192 to 208 gates | bank LUT4 2.1 %, flip-flops 6.0 %, sequencer 1.8 % and 0 %, dump 0.3 % and 0 % (RAMs 12.5 %, below) | `make growth`, specification, section 9.2 |
 | SDRAM update against the dead time | 416 rows updated in 3.474 ms against the line of 3.496 ms, ending 3.476 ms after the last window sample, 4.28 ms inside the dead time of 7.76 ms | `make fulllength`, runs/2026-12-23-release-1.1.md, section 5 |
 | Full-length rate runs | S at 208 gates: 1,294.1 ms of board time, 416 datagrams equal to the model in every bin, 56 of 56 rate figures, readout of 416 datagrams in 3.783 ms; L: 1,292.6 ms, 384 datagrams, 0 bins differ, 62 of 62 | `make fulllength`, runs/2026-12-23-release-1.1.md, section 5 |
@@ -147,7 +150,7 @@ Each release is named by its commit and its release record.
 | Issue | State |
 |-------|-------|
 | Bank RAM growth | the banks grow from 16 to 18 block RAMs (12.5 %) against the requirement's tenth, because 26,624 bins in six banks need more than 8 x 512 in one; recorded as a departure (specification, section 9.2) |
-| Shell routing carried | mode route is not the default of `make locked-seeds`: on commit 0db00a5 router2 kept one overused wire in L on seeds 3 and 4 for more than 1,100 iterations, at a tile of eight correlator flip-flops on M inputs (X104/Y55) among bound shell wires, cause not known, and nextpnr sets no iteration limit, so such a build runs until stopped (runs/2026-12-23-release-1.1.md, section 7). The release seeds therefore place the shell as recorded and route about 40,300 to 40,500 of its 89,347 nets afresh, and S seed 4 then misses sys_clk by 0.039 ns on a shell reset copy; in mode route the same build meets with every shell clock at the record's figure. A tile-level flow check finds eight disjoint ways into that tile for its eight nets, so it is not a plain shortage of ways in (runs/2026-12-23-release-1.1.md, section 7) |
+| Shell routing carried | not in every build: in L on seeds 3 and 4 router2 keeps one overused wire in mode route (more than 1,100 iterations on commit 0db00a5), at a tile of eight correlator flip-flops on M inputs (X104/Y55) among bound shell wires, cause not known; a tile-level flow check finds eight disjoint ways into that tile for its eight nets, so it is not a plain shortage of ways in. Such a run is now stopped at router2's iteration 300 and built again with the shell placed only, routing about 40,300 of its 89,347 nets afresh (runs/2026-12-23-release-1.1.md, section 7). Release 1.1 itself ran its seeds in mode place, the default then, where S seed 4 misses sys_clk by 0.039 ns on a shell reset copy; mode route became the default after it and has not yet run in a full `make release` |
 | CI time | CI on clean clones with an empty HOME passed in 1,764 s (29 min) on commit c8a20c9 and in 1,588 s (26 min) on commit 0db00a5, beside two place-and-route trials, against the aim of twenty minutes. `make tb` at eight parallel runs took 2,531 s with word-level link inputs in 13 cases, against 3,422 s with the serial model in all (runs/2026-12-23-s208.md, section 7). Most of what remains is Verilator's evaluation of each time step |
 | Out-of-context timing | `make ooc` on the tree of commit c8a20c9: beam_unit beam_clk 107.0 and sys_clk 145.3, long_term sys_clk 147.0 and eth_unit sys_clk 126.0 MHz miss the targets a third above their clocks (specification, section 10.5); they meet their clocks at full size (runs/2026-12-23-release-1.1.md, section 6) |
 | Crossing bound with timing-driven rip-up | router2 does not time crossing paths, so a build can meet every clock and still fail a crossing bound (round 17, L seed 2, runs/2026-12-23-timing-rounds-16-19.md, section 4); none since |

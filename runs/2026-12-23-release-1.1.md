@@ -253,8 +253,39 @@ instead, leaving 343 nets to the router in S. Corrected, it finds eight
 disjoint ways for the eight nets into X104/Y55 within two, three and four
 pips (regions of 26, 67 and 246 wires) and flags no tile in S or L, so the
 overuse is not a plain shortage of ways into that tile, and the check was not
-kept. Its cause is not known. `make locked-seeds` therefore keeps mode place
-as its default.
+kept. Its cause is not known.
+
+Commit 16a8d05 bounds the router run: `flow/bounded_route.sh` stops nextpnr
+in mode route once an iteration at or past 300 still has an overused wire
+and writes route_stalled, and `make locked-seeds` then builds that seed again
+with the shell placed only (LOCK_FALLBACK, place). `make locked-seeds
+LOCKED_MODE=route` on a clean clone of commit 16a8d05 (RTL of c8a20c9)
+passed in 2,827 s, with every one of the eight builds meeting every clock:
+
+```
+run            verdict     shell           acc_clk     rgmii_rxc      beam_clk  link_sclk[0]  link_sclk[1]  link_sclk[2]  link_sclk[3]       sys_clk       osc_clk
+S/seed1        met         locked           103.14        190.84        124.42        157.73        133.73        157.53        156.86        127.05        149.79
+S/seed2        met         locked           106.26        190.84        124.42        157.73        133.73        157.53        156.86        127.05        149.79
+S/seed3        met         locked           110.33        190.84        124.42        157.73        133.73        157.53        156.86        127.05        149.79
+S/seed4        met         locked           112.89        190.84        124.42        157.73        133.73        157.53        156.86        127.05        149.79
+L/seed1        met         recorded         100.55        190.84        124.42        157.73        133.73        157.53        156.86        127.05        149.79
+L/seed2        met         locked            99.80        190.84        124.42        157.73        133.73        157.53        156.86        127.05        149.79
+L/seed3        met         fallback         104.76        184.33        128.07        158.18        136.41        136.57        138.79        135.35        147.49
+L/seed4        met         fallback         105.08        191.86        124.73        131.54        133.30        158.68        151.93        129.33        149.32
+
+rule S: committed seed 1 met, other seeds met: 2, 3, 4  met
+rule L: committed seed 1 met, other seeds met: 2, 3, 4  met
+```
+
+The six builds in mode route repeat the figures and lock-check counts of the
+table above to the hundredth of a MHz and to the net. L seeds 3 and 4 were
+stopped at iterations 302 and 303 ("router2 stopped at iteration 302 with 1
+wires overused (limit 300)"; the wrapper reads the log every five seconds)
+and built again in mode place, where they give the figures of the release
+run's seeds (section 2), every shell cell on its recorded site and 40,302 and
+40,284 shell nets routed afresh. Hold and the crossing check pass on all
+eight, each wrote a bitstream. Mode route with this fallback is the default
+of `make locked-seeds` from the commit after 16a8d05.
 
 ## 8 CI
 
@@ -268,11 +299,10 @@ minutes.
 
 - Mode route does not converge in L on seeds 3 and 4 (section 7): a tile of
   eight correlator flip-flops on M inputs at X104/Y55 keeps one wire
-  overused. Until that is solved the release seeds place the shell as
-  recorded and route it afresh, and S seed 4 then misses sys_clk by
-  0.039 ns on a shell path (section 2).
-- Mode route is not bounded: a build that does not converge runs until it is
-  stopped.
+  overused, cause not known. Those builds carry the shell's placement only.
+- The release run's seeds (mode place, the default of commit c8a20c9) miss
+  S seed 4 by 0.039 ns on a shell path (section 2). No full `make release`
+  has run with mode route as the default.
 - The shell units miss the out-of-context third above their clocks
   (section 6); they meet their clocks at full size.
 - The release run's seeds were run in mode place only; mode route ran on
