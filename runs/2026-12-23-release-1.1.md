@@ -292,8 +292,9 @@ of `make locked-seeds` from the commit after 16a8d05.
 `.ci/run` on a clean clone of commit 0db00a5 with an empty HOME passed in
 1,588 s (26 min), beside two place-and-route trials of section 7
 ("testbench: 44 passed, 0 failed, 0 listed misses"). CI on a clean clone of
-commit c8a20c9 had passed in 1,764 s. Both are above the aim of twenty
-minutes.
+commit c8a20c9 had passed in 1,764 s, and CI on a clean clone of commit
+469f3fd (mode route the default of `make locked-seeds`) passed in 1,697 s
+with the same testbench line. All are above the aim of twenty minutes.
 
 ## 9 Not done
 
