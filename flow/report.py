@@ -182,9 +182,9 @@ def critical_paths(report):
 def shell_state(run):
     """The shell lock of a run: 'locked' when make lock-check passed
     ('fallback' when mode route stalled and the run was built again in the
-    fallback mode), 'MOVED' when the shell left its record, 'FAILED' when the lock step failed
-    otherwise, 'recorded' for the run that wrote the record and '-' for a run
-    built without SHELL_LOCK."""
+    fallback mode), 'MOVED' when the shell left its record, 'FAILED' when the
+    lock step failed otherwise, 'recorded' for the run that wrote the record
+    and '-' for a run built without SHELL_LOCK."""
     check = os.path.join(run, "shell_lock.txt")
     if os.path.exists(check) and "shell placement: unchanged" not in open(check).read():
         return "MOVED"

@@ -45,7 +45,6 @@ class Replay:
                     self.reserved[str(wire)] = str(name)
                 elif int(pipmap.strength) > PLACER:
                     self.fixed[str(wire)] = str(name)
-        self.unavailable = set(self.fixed)
         self.bound = dict(self.reserved)
 
     # ------------------------------------------------------------ routing graph
@@ -82,7 +81,7 @@ class Replay:
     def undriveable(self, wire, net, driver, depth=0):
         if depth > DEPTH:
             return False
-        if wire in self.unavailable or self.taken(wire, net):
+        if wire in self.fixed or self.taken(wire, net):
             return True
         if driver in self.driving_bels(wire):
             return False
@@ -173,7 +172,7 @@ class Replay:
     def ways_in(self, sink, net):
         count = 0
         for upstream, free in self.uphill(sink):
-            if free and upstream not in self.unavailable and not self.taken(upstream, net):
+            if free and upstream not in self.fixed and not self.taken(upstream, net):
                 count += 1
         return count
 
@@ -194,7 +193,7 @@ class Replay:
                         continue
                     if upstream == source or net in (self.bound.get(upstream), self.fixed.get(upstream)):
                         return None
-                    if upstream in self.unavailable or self.taken(upstream, net):
+                    if upstream in self.fixed or self.taken(upstream, net):
                         edge.add((self.reserved.get(upstream, "(above STRENGTH_PLACER)"), upstream))
                         continue
                     seen.add(upstream)
@@ -212,9 +211,11 @@ class Replay:
             for sink in sinks:
                 if name in (self.bound.get(sink), self.fixed.get(sink)):
                     continue
-                if sink == source or self.reserved.get(sink, name) != name:
-                    if sink != source:
-                        shut.append((name, sink, [(self.reserved[sink], sink)]))
+                if sink == source:
+                    continue
+                owner = self.reserved.get(sink, name)
+                if owner != name:
+                    shut.append((name, sink, [(owner, sink)]))
                     continue
                 if self.ways_in(sink, name) > 2:
                     continue

@@ -537,7 +537,6 @@ def route():
 # permuted. The branches into open LUTs are left to the router, and so are
 # the branches that hold every way into a sink of an outside net.
 LUT_INPUTS = ("A", "B", "C", "D")
-REACH = 200
 ROUNDS = 8
 
 
@@ -583,7 +582,7 @@ def prune(tree, sinks):
 
 # router2 reserves every wire that is the one way left into a sink or out of
 # a source (flow/reservation.py). After binding, that reservation is replayed,
-# and a sink is shut when every way into it within REACH wires is bound or
+# and a sink is shut when every way into it within 200 wires is bound or
 # reserved for other nets. The shell wires on the edge of its search are
 # given back. A wall reserved for an unbound net (a constant, say) stands
 # because bound shell wires left that net one way into one of its own sinks,
@@ -597,7 +596,7 @@ def chain_walls(replay, wire):
     step = replay.downhill if replay.driving_bels(start) else replay.uphill
     walls = set()
     cursor = start
-    for _ in range(REACH):
+    for _ in range(reservation.REACH):
         ahead = None
         for other, free in step(cursor):
             holder = replay.bound.get(other)
@@ -676,7 +675,7 @@ def route_safe(wires, nets, strength):
         for name, sink, edge, reason in shut:
             walls = list(edge)
             for owner, wire in edge:
-                if wire not in replay.bound and wire not in replay.unavailable:
+                if wire not in replay.bound and wire not in replay.fixed:
                     walls += chain_walls(replay, wire)
             for holder, wire in walls:
                 holder = key_of.get(holder, holder)

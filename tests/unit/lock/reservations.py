@@ -16,11 +16,7 @@ import reservation  # noqa: E402
 
 start = time.time()
 replay = reservation.Replay(ctx)
-holders = set(replay.bound.values())
-for name, net in ctx.nets:
-    for wire, _ in net.wires:
-        if str(wire) in replay.unavailable:
-            holders.add(str(name))
+holders = set(replay.bound.values()) | set(replay.fixed.values())
 
 # global clock nets are routed after this script by the global router
 clocks = set()
@@ -31,7 +27,7 @@ for name, net in ctx.nets:
 nets = replay.placed_nets()
 replay.run(nets)
 extra = sum(1 for wire, net in replay.reserved.items()
-            if net in holders and wire not in replay.bound and wire not in replay.unavailable)
+            if net in holders and wire not in replay.bound and wire not in replay.fixed)
 closed = replay.shut_sinks(nets, skip=holders | clocks)
 
 for name, sink, edge in closed[:100]:
@@ -40,5 +36,5 @@ for name, sink, edge in closed[:100]:
           % (name, sink, len(owners), ", ".join(owners[:3])), flush=True)
 print("reservations: %d wires bound at STRENGTH_PLACER and %d above, %d more reserved for their nets, "
       "%d conflicts, %d sinks of other nets shut off (%.0f s)"
-      % (len(replay.bound), len(replay.unavailable), extra, len(replay.conflicts), len(closed),
+      % (len(replay.bound), len(replay.fixed), extra, len(replay.conflicts), len(closed),
          time.time() - start), flush=True)
