@@ -198,27 +198,41 @@ seeds: $(BUILD)/S/tarpon.json $(BUILD)/L/tarpon.json
 	python3 flow/report.py table $(foreach v,S L,$(foreach s,$(SEEDS),$(BUILD)/$(v)/seed$(s)$(SEED_TAG))) \
 	  --committed-seed $(SEED) > $(BUILD)/seeds$(SEED_TAG).txt; status=$$?; cat $(BUILD)/seeds$(SEED_TAG).txt; exit $$status
 
-# The same runs with one shell: the run LOCK_RUN (variant-seed) writes the lock
-# record in LOCK_DIR, and the seven others carry it in mode LOCKED_MODE and
-# pass make lock-check (specification, section 8.3). The default, mode route,
-# carries the shell's routing too; a run whose router2 does not converge by
-# ROUTE_ITER_LIMIT is built again with the shell placed only (LOCK_FALLBACK),
-# and the table's shell column gives each run's lock state ('fallback').
-# The recording build's shell timing is carried into every build, so it must
-# meet every clock with its uncertainty (specification, section 2.5). On the
-# shell of release 1.2, L on seed 1 missed beam_clk and link_sclk[0] with it
-# and L on seed 2 met every clock.
-LOCK_RUN    ?= L-2
+# The same runs with one shell. The candidates LOCK_RUNS (variant-seed, in
+# order of preference) are built side by side, each writing a lock record of
+# its own, and flow/pick_record.py takes the record of the first that meets
+# every clock, else of the first that misses only acc_clk, which the lock does
+# not carry: the recording build carries its shell timing into every build,
+# so it must meet every shell clock with its uncertainty (specification,
+# section 2.5). The seven other runs carry that record in mode LOCKED_MODE and
+# pass make lock-check. The default, mode route, carries the shell's routing
+# too; a run whose router2 does not converge by ROUTE_ITER_LIMIT is built
+# again with the shell placed only (LOCK_FALLBACK), and the table's shell
+# column gives each run's lock state ('fallback').
+LOCK_RUNS   ?= L-2 S-1 L-1 S-2
 LOCKED_MODE ?= route
-LOCKED_RUNS := $(filter-out seed-$(LOCK_RUN),$(SEED_RUNS))
+CANDIDATES  := $(BUILD)/lock-candidates$(SEED_TAG)
 
 locked-seeds: $(BUILD)/S/tarpon.json $(BUILD)/L/tarpon.json
-	rm -rf $(LOCK_DIR)
-	$(MAKE) seed-$(LOCK_RUN) SHELL_LOCK=write || true
-	test -s $(LOCK_DIR)/shell.digest && test -s $(LOCK_DIR)/sites.txt
-	$(MAKE) -k -j$(words $(LOCKED_RUNS)) $(LOCKED_RUNS) SHELL_LOCK=$(LOCKED_MODE) || true
+	rm -rf $(LOCK_DIR) $(CANDIDATES)
+	$(MAKE) -k -j$(words $(LOCK_RUNS)) $(addprefix record-,$(LOCK_RUNS)) || true
+	python3 flow/pick_record.py $(CANDIDATES) $(LOCK_RUNS) > $(BUILD)/lock-choice$(SEED_TAG).txt; \
+	  echo "$$?" > $(BUILD)/lock-choice$(SEED_TAG).status; cat $(BUILD)/lock-choice$(SEED_TAG).txt
+	chosen=$$(sed -n 's/^record: \([SL]-[0-9]*\).*/\1/p' $(BUILD)/lock-choice$(SEED_TAG).txt); \
+	  test -n "$$chosen" && cp -r $(CANDIDATES)/$$chosen $(LOCK_DIR) && \
+	  test -s $(LOCK_DIR)/shell.digest && test -s $(LOCK_DIR)/sites.txt && \
+	  $(MAKE) -k -j$$(( $(words $(SEED_RUNS)) - 1 )) $$(echo $(SEED_RUNS) | tr ' ' '\n' | grep -vx "seed-$$chosen") \
+	    SHELL_LOCK=$(LOCKED_MODE) || true
 	python3 flow/report.py table $(foreach v,S L,$(foreach s,$(SEEDS),$(BUILD)/$(v)/seed$(s)$(SEED_TAG))) \
-	  --committed-seed $(SEED) > $(BUILD)/seeds$(SEED_TAG).txt; status=$$?; cat $(BUILD)/seeds$(SEED_TAG).txt; exit $$status
+	  --committed-seed $(SEED) > $(BUILD)/seeds$(SEED_TAG).txt; status=$$?; cat $(BUILD)/seeds$(SEED_TAG).txt; \
+	  test $$status = 0 && test "$$(cat $(BUILD)/lock-choice$(SEED_TAG).status)" = 0
+
+# A candidate build of the lock record, with its summary beside its record.
+record-%:
+	$(MAKE) seed-$* SHELL_LOCK=write LOCK_DIR=$(CANDIDATES)/$* || true
+	mkdir -p $(CANDIDATES)/$*
+	cp $(seed_dir)/summary.txt $(CANDIDATES)/$*/summary.txt
+	echo "$*" > $(CANDIDATES)/$*/run.txt
 
 # A run in mode route that router2 did not finish (route_stalled) is built
 # again in mode route with the shell nets near the tiles still overused at

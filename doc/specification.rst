@@ -2321,8 +2321,13 @@ crossing check of section 2.4 with the skew taken off each bound pass, and
 ecppack writes the bitstream. The summary gives each clock's Fmax as routed
 and with the uncertainty, and the seed table gives both as two figures. ``make seeds`` runs both
 variants on seeds 1 to 4 side by side and writes one table. ``make
-locked-seeds`` runs the same eight builds with one shell: L on seed 2 (make
-variable LOCK_RUN) writes the lock record of section 8.3, and the seven others
+locked-seeds`` runs the same eight builds with one shell. The candidate
+builds L seed 2, S seed 1, L seed 1 and S seed 2 (make variable LOCK_RUNS, in
+that order of preference) are built side by side, each writing a lock record
+of its own, and ``flow/pick_record.py`` takes the record of the first that
+meets every clock, else of the first whose only miss is acc_clk, which the
+lock does not carry. When none qualifies the first record is used and the
+target fails. The seven other runs then
 place and route the shell as recorded (mode route, make variable LOCKED_MODE;
 a run whose router2 does not converge is built again with the shell nets near
 the stalled tiles given back, twice at most, and then in mode place) and pass

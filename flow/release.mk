@@ -52,8 +52,9 @@ $(RELEASE)/synth-S.status:
 $(RELEASE)/synth-L.status: $(RELEASE)/synth-S.status
 	$(call step,synth-L,$(TOP) synth VARIANT=L)
 
-# The four seeds of both variants with one shell: the run LOCK_RUN of the
-# Makefile writes the lock record and the others place the shell as recorded.
+# The four seeds of both variants with one shell: the record comes from the
+# first of the Makefile's LOCK_RUNS that meets every shell clock, and the
+# others carry the shell as recorded.
 $(RELEASE)/locked-seeds.status: $(RELEASE)/synth-L.status
 	$(call step,locked-seeds,$(BACKGROUND) $(TOP) locked-seeds)
 

@@ -10,7 +10,7 @@ CASES := $(ROOT)/tests/cases/globals
 CHECK := $(ROOT)/flow/check_globals.py
 PNR   := nextpnr-ecp5 --85k --package CABGA554 --speed 8
 
-.PHONY: test seed-table bounded-route clock-uncertainty stall-tiles docs
+.PHONY: test seed-table lock-choice bounded-route clock-uncertainty stall-tiles docs
 
 test:
 	@mkdir -p $(BUILD)
@@ -26,11 +26,36 @@ test:
 	  echo "check_globals passed a design with ten block RAM clocks"; exit 1; fi
 	grep -q "^10 buffers, 2 without a global" $(BUILD)/over.txt
 	$(MAKE) --no-print-directory seed-table
+	$(MAKE) --no-print-directory lock-choice
 	$(MAKE) --no-print-directory bounded-route
 	$(MAKE) --no-print-directory clock-uncertainty
 	$(MAKE) --no-print-directory stall-tiles
 	$(MAKE) --no-print-directory docs
 	@echo "flow checks passed"
+
+# ---------------------------------------------------------------- lock record choice
+# Candidate folders from tests/cases/lock_choice, each given a lock record
+# unless it holds no_record. Set acc_only takes S-1, whose only miss is
+# acc_clk, over L-2 (beam_clk missed) and L-1 (met, no record); set met takes
+# L-1 over S-1; in set none every candidate misses a shell clock or hold, so
+# the first is named and the choice fails; set unrecorded has no record.
+CHOICE := $(BUILD)/lock_choice
+PICK   := python3 $(ROOT)/flow/pick_record.py
+
+lock-choice:
+	rm -rf $(CHOICE) && mkdir -p $(CHOICE) && cp -r $(ROOT)/tests/cases/lock_choice/. $(CHOICE)/
+	for run in $(CHOICE)/*/*/; do \
+	  test -f $$run/no_record || for name in shell.digest sites.txt wires.txt; do echo x > $$run/$$name; done; \
+	done
+	$(PICK) $(CHOICE)/acc_only L-2 S-1 L-1 > $(CHOICE)/acc_only.txt
+	grep -qx "record: S-1" $(CHOICE)/acc_only.txt
+	grep -q "^L-1 *no record" $(CHOICE)/acc_only.txt
+	$(PICK) $(CHOICE)/met S-1 L-1 > $(CHOICE)/met.txt
+	grep -qx "record: L-1" $(CHOICE)/met.txt
+	status=0; $(PICK) $(CHOICE)/none L-2 S-1 > $(CHOICE)/none.txt || status=$$?; test $$status = 1
+	grep -q "^record: L-2 (no candidate" $(CHOICE)/none.txt
+	status=0; $(PICK) $(CHOICE)/unrecorded L-1 > $(CHOICE)/unrecorded.txt || status=$$?; test $$status = 2
+	@echo "lock record choice: 4 sets as expected"
 
 # ---------------------------------------------------------------- seed table
 # Run folders are made from the rows of runs.txt, one set each. Set good meets

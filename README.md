@@ -77,7 +77,8 @@ Outside CI:
                                     # and congestion pictures in build/S/seed1/
     make seeds                      # both variants on seeds 1 to 4 side by side, one table with the
                                     # release rule's verdict per variant (committed seed and one other)
-    make locked-seeds               # the same with one shell: L seed 2 writes the lock record, the seven
+    make locked-seeds               # the same with one shell: of the candidates L-2, S-1, L-1, S-2 the first
+                                    # that meets every shell clock writes the lock record, the seven
                                     # others place and route the shell as recorded (mode route; a run whose
                                     # router2 stalls is built again in mode place) and pass make lock-check
     make ooc                        # five units placed and routed alone, a third above their clocks
