@@ -209,9 +209,15 @@ module frame_receive
   logic        store;
 
   // Registered, which is safe because ring writes are at least three cycles
-  // apart and the read pointer only frees space.
+  // apart and the read pointer only frees space. A record starts four words
+  // past its descriptor, so the write pointer can begin up to three words
+  // beyond a full ring, and the test is on the distance, not on equality.
+  logic [10:0] ring_distance;
+
+  assign ring_distance = write_ptr - ring_read_ptr;
+
   always_ff @(posedge clk)
-    ring_full <= write_ptr[9:0] == ring_read_ptr[9:0] && write_ptr[10] != ring_read_ptr[10];
+    ring_full <= ring_distance[10];
 
   assign store = take && payload_byte;
 
