@@ -66,8 +66,8 @@ The findings are listed below.
        live buffer.
      - serious
      - The select is held in sys_clk and taken by beam_clk at each cycle
-       boundary and on leaving reset. A swap pending across the reset takes
-       effect at the first boundary after it and is reported.
+       boundary and on leaving reset. A swap pending across the reset
+       completes when beam_clk leaves reset and is reported.
      - testbench case weights_beam_reset, beam unit testbench cases swap and
        reset
    * - R5

@@ -49,6 +49,9 @@ sdram_dq            inout  16      SDRAM data
 led                 out    4       0 reference locked, 1 running, 2 links up, 3 result sent
 ==================  =====  ======  ========================================================
 
+LED 2 is lit while all four link domains are out of reset. LED 3 is lit for
+2^24 sys_clk cycles (134 ms) each time RESULTS_SENT advances.
+
 The PHY is assumed to add the RGMII clock delay in both directions (the
 internal delay option of RGMII version 2.0). TXC therefore leaves the board
 edge-aligned with TXD and TX_CTL, and RXC arrives delayed by the PHY, with the
@@ -114,21 +117,23 @@ is served from sys_clk, so no request waits on another domain.
 
 The blocks are listed below.
 
-===============  =============  ===================================================
-Word address     Owner          Block
-===============  =============  ===================================================
-16'h0000         sys            identifier (read only)
-16'h0010         sys            control and configuration
-16'h0040         beam           timing
-16'h0080         link l         link l status, at 16'h0080 + 16'h10 * l
-16'h00C0         beam           beam health
-16'h0100         beam           element power, 128 words
-16'h1000         sys            beam weights, 1024 words (write only)
-16'h2000         sys            code table, 64 words (write only)
-===============  =============  ===================================================
+===============  =============  =====  =====================================================
+Word address     Owner          Words  Block
+===============  =============  =====  =====================================================
+16'h0000         sys            16     identifier (read only)
+16'h0010         sys            48     control and configuration
+16'h0040         beam           64     timing (read only)
+16'h0080         link l         16     link l status, at 16'h0080 + 16'h10 * l (read only)
+16'h00C0         beam           64     beam health (read only)
+16'h0100         beam           128    element power (read only)
+16'h1000         sys            1024   beam weights (write only)
+16'h2000         sys            64     code table (write only)
+===============  =============  =====  =====================================================
 
-Words of a block that are not listed below read as zero and ignore writes.
-Addresses outside every block return status UNMAPPED.
+Words of a block that are not listed below read as zero. A write to any word
+of a read-only block is answered ACCESS, and a write to an unlisted word of
+the control block is answered OK and ignored. Addresses outside every block
+return status UNMAPPED.
 
 3.1 Identifier Block
 --------------------
@@ -140,7 +145,8 @@ Address  Name           Contents
 =======  =============  ====================================================
 16'h000  ID_MAGIC       32'h54495352 ("TISR")
 16'h001  ID_VARIANT     bits 7:0 ASCII variant letter ("S" or "L"), bits
-                        15:8 gate revision (0 for 192 gates, 1 for 208)
+                        15:8 gate revision (0 for 192 gates, 1 for 208,
+                        0 in variant L)
 16'h002  ID_GATES       gates G
 16'h003  ID_LAGS        lags K
 16'h004  ID_BINS        bins per beam, G times K
@@ -186,7 +192,7 @@ configuration.
      - ARM_OFFSET
      - RW
      - 0
-     - sample of pulse 0 within that second
+     - sample of pulse 0 within that second, 0 to 1,999,999
    * - 16'h014
      - CODE_LENGTH
      - RW
@@ -201,17 +207,17 @@ configuration.
      - PULSE_PERIOD
      - RW
      - 20,000
-     - expected trigger period P in samples
+     - expected trigger period P in samples, 1 to 1,048,575. P must be at least D + 20(G + K) + 2 x TRIG_TOLERANCE, so that each pulse is taken or declared missing after the receive window of the pulse before has ended
    * - 16'h017
      - TRIG_TOLERANCE
      - RW
      - 4
-     - trigger window, plus or minus samples
+     - trigger window, plus or minus samples, 0 to 255
    * - 16'h018
      - GATE_DELAY
      - RW
      - 0
-     - D, samples from trigger to gate 0
+     - D, samples from trigger to gate 0, 0 to 1,048,575
    * - 16'h019
      - PRESCALER_PHASE
      - RW
@@ -226,7 +232,7 @@ configuration.
      - LINK_ERROR_LIMIT
      - RW
      - 8
-     - CRC or sync errors in 256 frames that declare a link lost
+     - 0 to 255. A link is lost when more than this many of its last 256 frames had a CRC or sync error
    * - 16'h01C
      - SECOND_COUNT
      - RW
@@ -271,12 +277,12 @@ configuration.
      - BAD_CAUSES
      - R
      - -
-     - causes gathered so far for the integration in progress (table in section 5)
+     - causes gathered so far for the integration in progress (table in section 5). The causes of a cycle appear once its dump header has reached the long-term accumulator
    * - 16'h029
      - INTEGRATION
      - R
      - -
-     - number of the integration in progress
+     - number of the integration of the last cycle whose dump header has reached the long-term accumulator. It moves when that header arrives, not at the pulse
    * - 16'h02A
      - RESULTS_SENT
      - R
@@ -292,6 +298,14 @@ configuration.
      - R
      - -
      - register requests answered with an error
+
+A value written outside the range of a register is clamped to the nearest
+limit of that range and answered OK. Bits 31:16 of BOARD_MAC_HI, DEST_MAC_HI
+and DEST_PORT are ignored. Only ARM_SECOND and SECOND_COUNT refuse a value.
+
+STATUS bit 0 is set by an accepted arm, before pulse 0. It is cleared by a
+stop, by an arm dropped as late (bit 5), or when the second count reaches its
+limit.
 
 ARM_SECOND and SECOND_COUNT must stay below 140,737,488 (2^48 / 2,000,000),
 because sample time (section 3.3) is a 48-bit count that wraps at that second.
@@ -319,10 +333,13 @@ Address  Name              Contents
 16'h040  TRIG_TIME_HI      sample time of the last trigger, bits 47:32
 16'h041  TRIG_TIME_LO      sample time of the last trigger, bits 31:0
 16'h042  TRIG_CYCLES       beam_clk cycles from the last PPS to the trigger
-16'h043  TRIG_PHASE        prescaler count at the trigger, 0 to 59
+16'h043  TRIG_PHASE        prescaler count at the trigger, 0 at a sample
+                           boundary and counting up to 59
 16'h044  TRIG_COUNT        triggers seen
 16'h045  TRIG_MISSING      expected pulses without a trigger
-16'h046  TRIG_EXTRA        triggers outside their window
+16'h046  TRIG_EXTRA        triggers outside their window, counted from the
+                           first cycle boundary taken (accepted or missing)
+                           after an arm or a beam_clk restart
 16'h047  PPS_TIME_HI       sample time at the last PPS, bits 47:32
 16'h048  PPS_TIME_LO       sample time at the last PPS, bits 31:0
 16'h049  PPS_PERIOD        beam_clk cycles between the last two PPS edges
@@ -362,7 +379,10 @@ the sum over the last code cycle of (I >>> 8)^2 + (Q >>> 8)^2, saturated at
 
 Weight w(b, e) of beam b and element e is written at 16'h1000 + 128b + e, with
 the in-phase part in bits 31:16 and the quadrature part in bits 15:0. A write
-always goes to the inactive buffer. A swap (CONTROL bit 2) takes effect at the
+always goes to the inactive buffer. Beam sample b is the sum over elements e
+of w(b, e) x(e), where x(e) is the sample of element e and the weight is not
+conjugated, shifted right by BEAM_SHIFT, rounded half to even and saturated to
+plus or minus 32,767 in each part. A swap (CONTROL bit 2) takes effect at the
 trigger of pulse 0 of the next code cycle, and weight writes are refused with
 status REFUSED while a swap is pending. The buffer in use is reported in
 STATUS and in every result header.
@@ -379,12 +399,23 @@ running.
 ===================
 
 The board answers ARP requests for BOARD_IP and register requests on UDP port
-50000 of BOARD_IP. Replies go to the source address and port of the request.
-Every request gets exactly one reply, and requests are served in arrival order.
+50000 of BOARD_IP. Replies go to the source address and port of the request,
+and a reply to a write of BOARD_MAC_HI, BOARD_MAC_LO or BOARD_IP is sent from
+the new address. Every request that is kept gets exactly one reply, and
+requests are served in arrival order.
 A request that is not IPv4 UDP to port 50000, or whose Ethernet FCS or IPv4
 header checksum is wrong, is dropped without a reply, and so is one whose UDP
 length runs past the IPv4 packet, because its datagram is not whole. The UDP
 checksum is not checked, and replies carry a zero UDP checksum.
+
+Requests are kept in a request ring of 1024 words until their replies are
+formed. A request with n data words (0 for a read) takes 8 + n ring words, and
+at least 10, so a write of 256 words takes 264. An ARP request for BOARD_IP
+takes 10. A request that would take the words held past 1024 is dropped
+without a reply. A host must keep the requests it has sent and not yet seen
+answered within 1020 ring words in total, because a frame that arrives while
+more than 1020 words are held can overwrite the oldest request. Three writes
+of 256 words (792 words) fit.
 
 The request and reply layout is given below.
 
@@ -477,11 +508,15 @@ Bit     Cause
 ======  ========================================================================
 
 A cause is charged to the cycle in progress, or between cycles to the next
-one, and through it to its integration.
+one, and through it to its integration. A domain reset, a link reset included,
+is charged when it is asserted, and a sys_clk reset when it ends. One that
+comes after a cycle's last window, while that cycle's dump is under way, is
+charged to the integration being dumped. A link held in reset since power-up,
+before its forwarded clock first arrives, charges no cause 9.
 
 Link causes follow a narrower rule. A link is missing in a sample period when
 it is excluded, or when its frame for that period is absent, fails its CRC or
-carries another index. The link marks an integration bad only if it was missing in a
+a sync word, or carries another index. The link marks an integration bad only if it was missing in a
 sample period inside the receive window of one of the integration's pulses.
 The window of an accepted pulse with trigger sample T covers samples T + D to
 T + D + 20(G + K) - 1, and a missing pulse has none. A link that is missing

@@ -337,13 +337,19 @@ acc_clk    CONTROL bit 9, or any source    The record and dump crossings reset o
 sys_clk    CONTROL bit 10, carried out     The bridge, MAC, long-term accumulator, readout and SDRAM
            after its reply has left, or    controller restart. Long-term sums and a readout in progress are
            PLL B unlocked                  lost. The dump crossing resets on both sides and the correlator's
-                                           dump waits. The SDRAM restarts without the 200 us power-up wait.
+                                           dump waits. A frame on the wire is cut short and fails its FCS.
+                                           The SDRAM restarts without the 200 us power-up wait once its first
+                                           initialization has ended, and a reset during that wait starts the
+                                           wait again.
 rgmii_rxc  CONTROL bit 11, or PLL B        The receive crossing resets on both sides. A request in flight is
            unlocked                        dropped without a reply and the host repeats it.
 osc_clk    power-up only                   Holds all domains.
 =========  ==============================  ==================================================================
 
-A domain reset is charged as cause 9 to the integration in progress. A reset
+A domain reset is charged as cause 9 when it is asserted, and a sys_clk reset
+when it ends, to the integration given in the Tarpon ISR Correlator Interface
+Document, section 5. A link held in reset since power-up, before its
+forwarded clock first arrives, charges none. A reset
 of beam_clk or acc_clk also loses the cycle in progress, which the long-term
 accumulator detects (section 5.6).
 
@@ -755,9 +761,9 @@ the centre of its error-free window, which must be at least 16 taps wide. Word
 alignment finds the sync word, and deskew lines up the five lanes within one
 word. A lane passes on two consecutive good frames.
 
-A frame whose five lane CRCs are good is written into a frame store of 16
-slots, indexed by its sample index modulo 16. Since 2,000,000 is a multiple of
-16, the slot is also n mod 16. Element data are written as they arrive, and the
+A frame whose five lane CRCs and sync words are good is written into a frame
+store of 16 slots, indexed by its sample index modulo 16. Since 2,000,000 is a
+multiple of 16, the slot is also n mod 16. Element data are written as they arrive, and the
 slot's stored index only after all five CRCs have passed, so a slot whose CRC
 failed keeps an index from 16 periods earlier that cannot match. A frame is
 written only into the slot after the last good frame.
@@ -789,13 +795,13 @@ block are answered NOCLOCK at once.
 
 Sample time n is a 48-bit count of sample periods, the second count times
 2,000,000 plus the index within the second. beam_clk keeps it with a 60-cycle
-prescaler. At each PPS edge the index restarts and the prescaler is loaded so
-that the first sample boundary comes PRESCALER_PHASE cycles after the edge.
+prescaler. At each PPS edge, an early one included, the index restarts and
+the prescaler is loaded so that the first sample boundary comes PRESCALER_PHASE cycles after the edge.
 The second number is taken from the sys_clk second count 8 us after each edge,
 so sys_clk is its source. Without PPS the time base free-runs, and cause 7 is
 raised. Each second's beam_clk count is checked against 120,000,000 (plus or
-minus 2). All sums and comparisons of sample times use n, so nothing wraps at
-a second boundary. The second count must stay below 140,737,488
+minus 2), and a second whose count is off raises cause 7. All sums and
+comparisons of sample times use n, so nothing wraps at a second boundary. The second count must stay below 140,737,488
 (2^48 / 2,000,000, about 4.46 years), so the host counts seconds from a recent
 epoch of its own.
 
@@ -878,7 +884,9 @@ Each stream feeds one complex multiply-accumulate lane per beam, which gives
 the beamformer uses 72 multipliers. Each element register drives eight lanes,
 so the broadcast is registered in a tree of one root, two branches and four
 twigs per stream. The three lanes of a beam are summed into a 40-bit beam sum,
-which is rounded and saturated to a 16-bit complex beam sample (section 6).
+the sum over elements e of w(b, e) x(e) with no conjugate of the weight, which
+is shifted by BEAM_SHIFT, rounded and saturated to a 16-bit complex beam
+sample (section 6).
 
 A lane registers its element and weight, the pre-added operands, the
 multiplier inputs and outputs in the cell, the three products again in the
@@ -904,7 +912,9 @@ is held in sys_clk, and beam_clk takes it at each cycle boundary and on
 leaving reset, before its first beam sample. The swap
 takes effect at the trigger sample of the next pulse 0, and sys_clk clears the
 pending bit when the buffer reported in use equals the select. A swap that is
-pending across a beam_clk reset takes effect at the first boundary after it.
+pending across a beam_clk reset completes when beam_clk leaves reset, even
+while the correlator is stopped, so the pending bit clears and weight writes
+are accepted again from then.
 
 Each sample period the beamformer sends a record of twelve 36-bit words to the
 correlator. The words are listed below.
@@ -1246,11 +1256,12 @@ done.
 
 A request carries at most 256 words. A write of 256 words is 12 + 1024 = 1036
 bytes of UDP payload, a 1064-byte IPv4 packet, which is within the 1500-byte
-MTU. The request ring keeps 4 descriptor and header words and the data of each
-request, 263 words for the largest, so three of them fit in its 1024 words. A
-frame that does not fit is dropped without a reply, so a host keeps at most
-three such writes outstanding. A read reply of 256 words fits the 512-word
-reply buffer.
+MTU. The request ring keeps 4 descriptor words for each request and its frame
+from the UDP payload to the FCS, padding included, in whole words. A request
+with n data words therefore takes 8 + n words, and at least 10, 264 for the
+largest, so three of them fit in its 1024 words. A frame that does not fit is
+dropped without a reply, so a host keeps at most three such writes
+outstanding. A read reply of 256 words fits the 512-word reply buffer.
 
 8 Faults, Floorplan and Shell
 =============================
@@ -1273,7 +1284,8 @@ Reference loss             PLL A unlocked or no 10 MHz edges   beam_clk and acc_
                                                                resume at a boundary after relock and PPS
 Missing trigger            n passes E(p) plus the tolerance    pulse p declared missing, cause 5
 Extra or early trigger     outside the tolerance of E(p)       no gates, no index change, cause 6
-PPS missing or off         beam_clk count against 120,000,000  time base free-runs, cause 7
+PPS off                    beam_clk count against 120,000,000  index restarts at the edge, cause 7
+PPS missing                count passes 120,000,002            time base free-runs, cause 7
 Cycle-end update late      first pulse while a dump runs       that cycle dropped, dropped header, cause 8
 Buffer busy                update finds its buffer in readout  update skipped, cause 8
 Domain reset               reset controller                    cause 9, cycle in progress lost (section 3)
