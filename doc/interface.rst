@@ -412,10 +412,9 @@ Requests are kept in a request ring of 1024 words until their replies are
 formed. A request with n data words (0 for a read) takes 8 + n ring words, and
 at least 10, so a write of 256 words takes 264. An ARP request for BOARD_IP
 takes 10. A request that would take the words held past 1024 is dropped
-without a reply. A host must keep the requests it has sent and not yet seen
-answered within 1020 ring words in total, because a frame that arrives while
-more than 1020 words are held can overwrite the oldest request. Three writes
-of 256 words (792 words) fit.
+without a reply, so the requests that a host has sent and not yet seen
+answered must fit in 1024 ring words. Three writes of 256 words (792 words)
+fit.
 
 The request and reply layout is given below.
 
