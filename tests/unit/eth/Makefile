@@ -47,6 +47,7 @@ test: $(BUILD)/sim/Veth_unit_tb $(BUILD)/sim_s/Veth_unit_tb $(BUILD)/sim/xcheck.
 	vvp -N $(BUILD)/sim/xcheck.vvp | tee $(BUILD)/sim/xcheck.log
 	grep -q '^PASS' $(BUILD)/sim/xcheck.log
 	$(MAKE) mutants
+	$(BUILD)/sim/Veth_unit_tb +part=ring
 
 # Gray-pointer FIFO at the depth of the RGMII receive FIFO and at 32 entries.
 FIFO_RTL := $(ROOT)/rtl/cdc/reset_sync.sv $(ROOT)/rtl/cdc/sync_bit.sv $(ROOT)/rtl/cdc/async_fifo.sv

@@ -61,6 +61,7 @@ module eth_unit_tb #(
 
   // ---------------------------------------------------------------- unit under test
   logic          sys_rst = 1'b1;
+  logic          transmit_hold = 1'b0;
   logic          rgmii_rst_async = 1'b1;
   logic          rgmii_rx_ctl = 1'b0;
   logic [3:0]    rgmii_rxd = '0;
@@ -104,8 +105,10 @@ module eth_unit_tb #(
   logic [15:0]   res_causes = '0;
   logic [15:0]   int_cycles_armed;
 
-  eth_unit dut (
-    .sys_clk, .sys_rst, .rgmii_rst_async,
+  // The transmitter takes the last reset copy. The ring checks hold it alone
+  // in reset to keep replies from draining the request ring.
+  eth_unit #(.RESETS(6)) dut (
+    .sys_clk, .sys_rst({sys_rst | transmit_hold, {5{sys_rst}}}), .rgmii_rst_async,
     .rgmii_rxc, .rgmii_rx_ctl, .rgmii_rxd, .rgmii_txc, .rgmii_tx_ctl, .rgmii_txd,
     .cfg_gates(16'(GATES)), .cfg_bins(16'(BINS)), .cfg_datagrams(16'(DATAGRAMS)),
     .cfg_lags(8'(LAGS)), .cfg_variant(8'h53), .cfg_gate_rev(8'(GATE_REV)),
@@ -798,6 +801,135 @@ module eth_unit_tb #(
           "revision: no frame left over");
   endtask
 
+  // ---------------------------------------------------------------- ring fill checks
+  // +part=ring runs these alone. Requests are held in the ring at each fill
+  // level around its 1024 words, with the transmitter in reset, and one more
+  // request and a frame for another host arrive before the ring drains.
+  function automatic bytes_t reply_to(bytes_t payload, logic [31:0] data[$] = {});
+    bytes_t reply;
+    for (int i = 0; i < 12; i++) reply.push_back(payload[i]);
+    reply[2] = payload[2] + 8'h80;
+    foreach (data[i]) put(reply, data[i], 4);
+    return reply;
+  endfunction
+
+  function automatic bit same_bytes(bytes_t first, bytes_t second);
+    if (first.size() != second.size()) return 1'b0;
+    foreach (first[i]) if (first[i] != second[i]) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  task automatic ring_sequence();
+    int          levels[$] = '{1014, 1015, 1019, 1020, 1021, 1022, 1023, 1024};
+    logic [31:0] identifier[$];
+    logic [15:0] sequence_number = 16'h6000;
+
+    identifier = '{32'h5449_5352, {16'h0, 8'(GATE_REV), 8'h53}, GATES, LAGS, BINS / 8,
+                   DATAGRAMS, 32'hB01D_0001, 1, 0, 0};
+
+    foreach (levels[v]) begin
+      int          held;
+      string       at;
+      bytes_t      payload;
+      bytes_t      frame;
+      bytes_t      expected[$];
+      logic [31:0] blocks[4][$];
+      bit          probe_fits;
+      int          waited;
+      int          errors_before;
+
+      held          = levels[v];
+      at            = $sformatf("ring at %0d words", held);
+      probe_fits    = held + 10 <= 1024;
+      errors_before = errors;
+      replies       = {};
+      arp_replies   = {};
+
+      // first reply formed and held at the transmitter
+      @(negedge sys_clk) transmit_hold = 1'b1;
+      payload = request(8'd1, sequence_number++, 16'd1, 32'h0000);
+      expected.push_back(reply_to(payload, identifier[0:0]));
+      send_frame(udp_frame(payload));
+      wait_line_idle();
+      repeat (200) @(posedge sys_clk);
+
+      // Held records of 10, 264, 264, 264 and held - 802 words. A request
+      // of n data words takes 8 + n words, descriptor included.
+      payload = request(8'd1, sequence_number++, 16'd10, 32'h0000);
+      expected.push_back(reply_to(payload, identifier));
+      send_frame(udp_frame(payload));
+      for (int k = 0; k < 4; k++) begin
+        int count;
+        count = (k < 3) ? 256 : held - 810;
+        blocks[k] = {};
+        for (int i = 0; i < count; i++) blocks[k].push_back({8'(held), 8'(k), 16'(i)});
+        payload = request(8'd2, sequence_number++, 16'(count), 32'h1000 + 32'(256 * k),
+                          blocks[k]);
+        expected.push_back(reply_to(payload));
+        send_frame(udp_frame(payload));
+      end
+
+      // a request of 10 words, then a frame for another host
+      payload = request(8'd1, sequence_number++, 16'd2, 32'h0000);
+      if (probe_fits) expected.push_back(reply_to(payload, identifier[0:1]));
+      send_frame(udp_frame(payload));
+      frame = udp_frame(request(8'd1, sequence_number++, 16'd1, 32'h0000), 16'd50000,
+                        32'hC0A8_0177);
+      for (int i = 0; i < 6; i++) frame[i] = 8'(48'h0200_0000_0077 >> (40 - 8 * i));
+      send_frame(frame);
+      wait_line_idle();
+      repeat (200) @(posedge sys_clk);
+
+      // drain, then wait for replies that should not come
+      @(negedge sys_clk) transmit_hold = 1'b0;
+      waited = 0;
+      while (replies.size() < expected.size() && waited < 40_000) begin
+        @(posedge sys_clk);
+        waited++;
+      end
+      repeat (3000) @(posedge sys_clk);
+
+      check(replies.size() == expected.size(),
+            $sformatf("%s: %0d replies, expected %0d", at, replies.size(), expected.size()));
+      foreach (expected[i]) begin
+        string seen;
+        seen = "none";
+        if (i < replies.size())
+          seen = $sformatf("sequence %h status %0d, %0d bytes", 16'(get(replies[i], 4, 2)),
+                           replies[i][3], replies[i].size());
+        check(i < replies.size() && same_bytes(replies[i], expected[i]),
+              $sformatf("%s: reply %0d to sequence %h (%s)", at, i,
+                        16'(get(expected[i], 4, 2)), seen));
+      end
+      check(arp_replies.size() == 0, $sformatf("%s: no ARP reply", at));
+
+      repeat (4) @(posedge sys_clk);
+      for (int k = 0; k < 4; k++) begin
+        int wrong = 0;
+        foreach (blocks[k][i])
+          if (weight_ram[{1'b1, 10'(256 * k + i)}] !== blocks[k][i]) wrong++;
+        check(wrong == 0, $sformatf("%s: %0d wrong words of write %0d", at, wrong, k));
+      end
+
+      // A spoiled ring is cleared by a reset, so each level fails on its own.
+      if (errors != errors_before) begin
+        @(negedge sys_clk) sys_rst = 1'b1;
+        repeat (10) @(negedge sys_clk);
+        sys_rst = 1'b0;
+        repeat (50) @(posedge sys_clk);
+        replies     = {};
+        arp_replies = {};
+      end
+    end
+
+    replies     = {};
+    arp_replies = {};
+    expect_read(32'h0000, identifier, "ring: served after the fill levels");
+    repeat (200) @(posedge sys_clk);
+    check(replies.size() == 0 && arp_replies.size() == 0 && datagrams.size() == 0,
+          "ring: no frame left over");
+  endtask
+
   // ---------------------------------------------------------------- status inputs
   initial begin
     beam_status = '0;
@@ -836,6 +968,15 @@ module eth_unit_tb #(
     #3000;
     rgmii_rst_async = 1'b0;
     repeat (50) @(posedge sys_clk);
+
+    if (part == "ring") begin
+      ring_sequence();
+      if (errors == 0) begin
+        $display("PASS eth_unit_tb ring: %0d checks, ppm %0d", checks, ppm);
+        $finish;
+      end else
+        $fatal(1, "eth_unit_tb ring: %0d of %0d checks failed", errors, checks);
+    end
 
     if (part == "revision") begin
       revision_sequence();
