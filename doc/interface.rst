@@ -467,7 +467,8 @@ Bit     Cause
 5       expected pulse without a trigger
 6       trigger outside its window
 7       PPS missing, or a second whose beam_clk count is not 120,000,000
-8       a code cycle was dropped (cycle-end update late or buffer busy)
+8       a code cycle was dropped or lost (cycle-end update late, buffer busy,
+        a cycle lost to a reset, or the integration ended by the next one)
 9       a clock domain was reset
 10      a cycle-end dump was cut off
 11      reserved

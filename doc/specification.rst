@@ -1057,7 +1057,8 @@ The rules below govern the long-term accumulator and the readout.
     - a gap in its cycle numbers, including a first header with a cycle other
       than 0 (8)
     - an update cut off by the next header (10)
-    - a close forced by a header of a newer integration (8)
+    - a close forced by a header of a newer integration, which includes a
+      header that cuts off the update of its last cycle (8)
     - an update skipped for a busy buffer (8)
     - a charged reset (9)
 
@@ -1091,9 +1092,7 @@ An integration closed with no cycle written is sent as zeros with a cycle count
 of 0. The causes of an integration are the OR of its headers' causes and of
 the sys_clk events charged to it, which are domain resets and reference loss.
 
-The long-term accumulator RTL departs from rules 12 and 19 at this revision.
-It does not compare the cycle numbers of an integration's headers, and marks a
-first header that is not the first cycle with cause 9 instead of 8. It charges
+The long-term accumulator RTL departs from rule 19 at this revision. It charges
 a beam_clk or acc_clk reset when the synchronized reset reaches sys_clk, a few
 cycles before the dump crossing's read side is flushed, rather than when the
 crossing drops ready.
@@ -2081,10 +2080,7 @@ stops at its time-out (check timeout).
 M1 is not run, because the close is carried out a cycle after its decision,
 by when the cycle count has stepped. M17 is not run, because rows land in the
 order in which they are streamed. M20 is not run, because no readout can start
-before the next pop, which takes the reset copy of the halves again. The
-scenario newer_cause (``make -C tests/unit/lta departures``, outside
-``make test``) fails its close_fields check, because an integration closed by a
-header of a newer integration carries no cause 8, against rule 12.
+before the next pop, which takes the reset copy of the halves again.
 
 A case is defined in a small file, ``tests/cases/<case>/case.txt``. The model
 expands it for each variant into ``build/cases/<variant>/<case>/``, which is

@@ -28,6 +28,7 @@ CUT_SAMPLES        = 2_400     # a reset this soon after a header lands inside a
                                # and twice as soon inside a later one, which also reads
 
 RESET_CAUSE = 1 << constants.CAUSE_RESET
+DROPPED_CAUSE = 1 << constants.CAUSE_DROPPED
 REFERENCE_CAUSE = 1 << constants.CAUSE_REFERENCE
 LINK_CAUSES = ((1 << constants.LINKS) - 1) << constants.CAUSE_LINK0
 
@@ -440,8 +441,8 @@ class Board:
             self.quiet(record, record + held + HOST_UNCERTAINTY + ACC_RESTART,
                        "the restart after a reset")
 
-        # A reset well inside a dump cuts off that cycle's update. The next header of the
-        # same integration then closes the update, so the cut must not be in a last cycle.
+        # A reset well inside a dump cuts off that cycle's update, which the next header
+        # ends. After a last cycle that header is of a newer integration.
         for cycle in self.cycles:
             if not cycle.complete:
                 continue
@@ -457,9 +458,6 @@ class Board:
                 elif (header + DEAD_MARGIN <= record
                       and latest <= header + CUT_SAMPLES * (2 if cycle.index else 1)):
                     cycle.cut_by = record + constants.FRAME_READ_DELAY
-                    if cycle.index == self.settings.int_cycles - 1:
-                        self.margin(f"acc reset at record {record} cuts off the dump of "
-                                    f"cycle {cycle.cycle}, the last of its integration")
                     self.log.append(f"acc reset at record {record} cuts off the update of "
                                     f"cycle {cycle.cycle}")
                 elif record <= dump_end and latest >= cycle.end_record:
@@ -529,6 +527,8 @@ class Board:
         self.opened = []
         current = None
         pending = 0
+        next_index = 0
+        cut_last = False
 
         for u, _, kind, item in steps:
             if kind == "reset":
@@ -552,9 +552,12 @@ class Board:
                     pending |= causes
                 continue
 
+            # A header of a newer integration forces the close (cause 8), after the
+            # rest of a cut last update.
             cycle = item
             if current is not None and current.integration != cycle.integration:
-                self.close(current, u)
+                current.causes |= DROPPED_CAUSE
+                self.close(current, u + (self.settings.update if cut_last else 0))
                 current = None
             if current is None:
                 current = Integration(cycle.integration, causes=pending,
@@ -563,6 +566,12 @@ class Board:
                                       imag=np.zeros_like(cycle.imag), opened=u)
                 self.opened.append(current)
                 pending = 0
+                next_index = 0
+            # a gap in the cycle numbers, a first cycle other than 0 included
+            if cycle.index != next_index:
+                current.causes |= DROPPED_CAUSE
+            next_index = cycle.index + 1
+            cut_last = False
             current.cycles += 1
             current.causes |= cycle.causes
             current.real += cycle.real
@@ -574,8 +583,11 @@ class Board:
                 current.cut_real = cycle.real.copy()
                 current.cut_imag = cycle.imag.copy()
             if cycle.index == self.settings.int_cycles - 1:
-                self.close(current, u + self.settings.update)
-                current = None
+                if cycle.cut_by is not None:
+                    cut_last = True
+                else:
+                    self.close(current, u + self.settings.update)
+                    current = None
 
         for integration in self.sent:
             arithmetic.check_width(integration.real, integration.imag, constants.LONG_TERM_BITS,

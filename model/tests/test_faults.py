@@ -25,6 +25,7 @@ CASES = os.path.join(ROOT, "tests", "cases")
 RESET = 1 << constants.CAUSE_RESET
 REFERENCE = 1 << constants.CAUSE_REFERENCE
 CUT_OFF = 1 << constants.CAUSE_CUT_OFF
+DROPPED = 1 << constants.CAUSE_DROPPED
 
 
 def work_folder():
@@ -87,11 +88,12 @@ class DumpCutOff(unittest.TestCase):
     def test_cut_in_both_variants(self):
         self.assertEqual(summary(expand("dump_cut_off", "L")), [(0, 3, RESET | CUT_OFF), (1, 3, 0)])
 
-    def test_cut_in_a_last_cycle_is_refused(self):
+    def test_cut_in_a_last_cycle_forces_the_close(self):
+        # the header of integration 1 ends the cut update and closes integration 0
         case = read_case(os.path.join(CASES, "dump_cut_off", "case.txt"))
         case.values["int_cycles"] = "2"
-        with self.assertRaises(system.MarginError):
-            Expansion(case, "S").run()
+        expansion = Expansion(case, "S").run()
+        self.assertEqual(summary(expansion), [(0, 2, RESET | CUT_OFF | DROPPED), (1, 2, 0)])
 
 
 class GateZeroAlignment(unittest.TestCase):

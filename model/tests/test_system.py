@@ -16,6 +16,7 @@ from tarpon_model.expand import Expansion
 CASES = os.path.join(os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__)))),
                      "tests", "cases")
 RESET = 1 << constants.CAUSE_RESET
+DROPPED = 1 << constants.CAUSE_DROPPED
 
 
 def expand(name, variant="S"):
@@ -53,13 +54,24 @@ class DomainReset(unittest.TestCase):
 
     def test_integrations(self):
         # acc reset loses cycle 1, beam reset loses cycle 3, and each charges its own
-        # integration in progress
-        self.assertEqual(summary(self.expansion), [(0, 1, RESET, 1), (1, 1, RESET, 1)])
+        # integration in progress, which the next integration then closes
+        self.assertEqual(summary(self.expansion),
+                         [(0, 1, RESET | DROPPED, 1), (1, 1, RESET | DROPPED, 1)])
         cycles = self.expansion.board.cycles
         states = {cycle.cycle: (cycle.complete, cycle.lost) for cycle in cycles}
         self.assertEqual(states[1], (True, True))
         self.assertEqual(states[3], (False, False))
         self.assertEqual(min(c.cycle for c in self.expansion.board.cycles if c.segment == 1), 4)
+
+    def test_first_cycle_lost(self):
+        # an acc reset in pulse 0's window leaves cycle 1 to open integration 0
+        case = read_case(os.path.join(CASES, "domain_reset", "case.txt"))
+        case.lists["host"] = case.lists["host"][:2]
+        where, words = case.lists["host"][0]
+        case.lists["host"][0] = (where, ["p0+1000us"] + words[1:])
+        expansion = Expansion(case, "S").run()
+        self.assertEqual(summary(expansion)[0], (0, 1, RESET | DROPPED, 1))
+        self.assertEqual([cycle.cycle for cycle in expansion.board.written][:1], [1])
 
     def test_beam_waits_for_pps(self):
         # reset at u = 41,000, PPS at 48,000, second loaded 8 us later

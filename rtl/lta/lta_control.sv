@@ -164,7 +164,7 @@ module lta_control
   (* fsm_encoding = "none" *) logic [7:0] state;
   logic [15:0] header_integration;
   logic [15:0] header_causes;
-  logic        header_first;
+  logic [15:0] header_cycle;
   logic        header_last;
   logic        header_dropped;
   logic [15:0] header_bins;
@@ -174,6 +174,8 @@ module lta_control
   logic [15:0] open_integration;
   logic [47:0] open_start_time;
   logic [15:0] open_cycles;
+  logic [15:0] next_cycle;
+  logic        cycle_gap;
   logic        cycle_counted;
   logic        own_valid;
   logic        own_buffer;
@@ -262,7 +264,11 @@ module lta_control
             if (seen_header) charge[CAUSE_CUT_OFF] = 1'b1;
           end
 
-        state[HEADER_A]: consume = ~newer;
+        // A header of a newer integration forces the close of the open one.
+        state[HEADER_A]: begin
+          consume = ~newer;
+          if (newer) charge[CAUSE_DROPPED] = 1'b1;
+        end
 
         state[HEADER_B]:
           if (head_valid) begin
@@ -270,11 +276,10 @@ module lta_control
             else                            charge[CAUSE_CUT_OFF] = 1'b1;
           end
 
-        // An integration first seen after its first cycle lost the earlier
-        // ones to a reset.
+        // Cycles missing before this header were lost.
         state[START]: begin
           charge = charge | header_causes;
-          if (!open && !header_first) charge[CAUSE_RESET] = 1'b1;
+          if (cycle_gap) charge[CAUSE_DROPPED] = 1'b1;
           if (header_dropped) begin
             charge[CAUSE_DROPPED] = 1'b1;
           end else begin
@@ -283,10 +288,13 @@ module lta_control
           end
         end
 
+        // A header that cuts the update of a last cycle can only be of a
+        // newer integration, so it forces the close.
         state[BINS]:
           if (head_header) begin
             dump_end = 1'b1;
             dump_cut = 1'b1;
+            if (header_last) charge[CAUSE_DROPPED] = 1'b1;
           end else if (head_bin_ready && skip_mode) begin
             consume = 1'b1;
             if (last_bin || head_kind == DUMP_LAST) begin
@@ -323,6 +331,11 @@ module lta_control
   // header_bins is loaded in HEADER_A, a cycle or more before START, and
   // cfg_bins is a constant of the variant, so the compare is registered.
   always_ff @(posedge clk) bins_differ <= (header_bins != cfg_bins);
+
+  // Cycle numbers run from 0 without a gap. header_cycle is loaded in
+  // HEADER_A and open moves only in START or a close, so the compare is
+  // registered too.
+  always_ff @(posedge clk) cycle_gap <= (header_cycle != (open ? next_cycle : 16'd0));
 
   // ---------------------------------------------------------------- slot ready
   // Taken from the next values of the slot flags, so that a bin is written
@@ -383,7 +396,7 @@ module lta_control
           end else begin
             header_integration <= head_a.integration;
             header_causes      <= head_a.causes;
-            header_first       <= head_a.first_cycle;
+            header_cycle       <= head_a.cycle;
             header_last        <= head_a.last_cycle;
             header_dropped     <= head_a.dropped;
             header_bins        <= head_a.bin_count;
@@ -404,6 +417,7 @@ module lta_control
           rows_left   <= cfg_datagrams;
           rows_done   <= (cfg_datagrams == 16'd0);
           open        <= 1'b1;
+          next_cycle  <= header_cycle + 1'b1;
 
           if (header_dropped) begin
             cycles_dropped <= cycles_dropped + 1'b1;
