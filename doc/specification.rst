@@ -643,8 +643,8 @@ half of sys_clk and 1 in the low half, so it rises at the falling edge of
 sys_clk through the same kind of output path. The SDRAM is assumed to be a -7
 class 256 Mbit x16 part at CAS latency 3, with the figures of the testbench's
 SDRAM model: input setup tIS 1.5 ns, input hold tIH 0.8 ns, access time tAC
-5.4 ns and output hold tOH 2.7 ns. The budget of commands and write data at the
-SDRAM is given below.
+5.4 ns, output hold tOH 2.7 ns and output float tHZ 5.4 ns. The budget of
+commands and write data at the SDRAM is given below.
 
 ==================================================  =============  =============  ==================================
 Item                                                Setup (ns)     Hold (ns)      Source
@@ -659,11 +659,48 @@ SDRAM requirement (tIS, tIH)                        -1.500         -0.800       
 Margin                                              1.572          2.272
 ==================================================  =============  =============  ==================================
 
-The DQ output enable comes from a fabric register (drive_q), not from an I/O
-register, and turns on with the first write beat. That beat meets tIS only if
-the clock to output of the register and its route to the DQ output enables
-take at most 1.97 ns, which leaves 1.57 ns for the route. nextpnr 0.11 does not
-time this path, so it is not checked.
+The DQ output enable comes from a fabric register (drive_q), and nextpnr 0.11
+does not time its path to the 16 output enables. The controller raises it one
+cycle before the first WRITE of a row, and it stays on to the last beat. The
+first beat therefore meets tIS if the clock to output and route of drive_q take
+at most 9.97 ns (3.6 + 8 + 2.558 - 2.542 - 0.1 - 0.05 - 1.5, with the largest
+output enable delay against the smallest clock output path), which leaves
+9.57 ns for the route. With a route under 3.07 ns the enables are already on
+at the SDRAM clock edge before the one that takes the first beat.
+
+The part has floated DQ before the enable rises. The last READ of a read-add-write row is
+issued for word 504. The controller moves the 7 remaining words of that burst,
+waits TURN_WAIT (CL + 2 - 4 = 1) cycles and one more for its timer, and fetches
+4 words, so the first WRITE leaves 13 cycles after the last READ. With the
+READ taken at SDRAM clock edge r, the last read beat is taken at edge r + 10,
+edges r + 11 and r + 12 carry no data and the first write beat is taken at
+edge r + 13. A write-only row starts with a PRECHARGE and an ACTIVE, at least
+15 cycles after any READ. The events of the turnaround are given below,
+counted from the sys_clk rising edge at which the last READ leaves its output
+register.
+
+=================================================  =================  ======================================
+Event                                              Time (ns)          Figures
+=================================================  =================  ======================================
+Last read beat taken at the SDRAM, edge r + 10     87.736 latest      80 + 4.4, 2.936 output path, 0.4 flight
+DQ floated at the SDRAM, tHZ after edge r + 10     93.136 latest      93.536 at the FPGA pads
+drive_q rises                                      96.000             12 cycles
+DQ driven at the FPGA pads                         98.441 earliest    0.328 clock to output, no route, 2.113
+                                                                      output enable, 98.641 at the SDRAM
+First WRITE leaves its output register             104.000            13 cycles
+First write beat taken at the SDRAM, edge r + 13   110.358 earliest   104 + 3.6, 2.558 output path, 0.2 flight
+=================================================  =================  ======================================
+
+The FPGA therefore drives DQ at least 4.905 ns after the part has floated it,
+seen at the FPGA pads, and 5.505 ns after, seen at the SDRAM.
+
+At the end of a row the enable falls one cycle after the last write beat
+leaves. The next READ leaves 5 cycles after that fall at the earliest, because
+tWR, tRP and tRCD take 2 cycles each, and the part drives DQ from edge s + 2
+of a READ taken at edge s. That is no earlier than 62.558 ns after the fall,
+seen at the FPGA pads (40 + 16 + 3.6 + 2.558 and 0.2 ns flight each way, tLZ
+taken as 0). The enable is off at the pads 2.937 ns after the fall plus its
+route, so the route may take up to 59.6 ns.
 
 A word read at SDRAM clock edge r + 3, for a READ taken at edge r, is driven
 tAC after edge r + 2 and held until tOH after edge r + 3. Counted from the
@@ -699,9 +736,7 @@ middles of their ranges from the figures above, 2.758 to 3.336 ns and 1.121 to
 1.370 ns. The unit tests of the long-term accumulator also run at both ends of
 the loop, 3.88 and 4.71 ns, and fail with the falling-edge sample. The
 testbench runs at a 50 % duty cycle and does not check setup and hold at the
-IDDRX1F, so it confirms the choice of sample but not its margins. Bus
-turnaround between reads and writes is set by the controller's idle cycles and
-is not part of this budget.
+IDDRX1F, so it confirms the choice of sample but not its margins.
 
 4.5 PPS, Trigger and Reference
 ------------------------------

@@ -85,8 +85,8 @@ module lta_sdram_ctrl #(
   localparam int FETCH_LEAD      = 4;
   localparam int WRITE_WAIT      = (T_RCD > FETCH_LEAD + 1) ? T_RCD - FETCH_LEAD - 1 : 0;
 
-  // Leaves two idle cycles on DQ after the last read beat, which covers tHZ at
-  // any forwarded clock phase before the first write beat is driven.
+  // Leaves two idle cycles on DQ after the last read beat. DQ is driven from
+  // the second, which comes after tHZ at any forwarded clock phase.
   localparam int TURN_WAIT       = (CAS_LATENCY + 2 > FETCH_LEAD) ? CAS_LATENCY + 2 - FETCH_LEAD : 0;
 
   // The job timer covers the short waits only, so its zero test stays small.
@@ -266,12 +266,14 @@ module lta_sdram_ctrl #(
       WRITE_BURSTS:
         if (timer == 0) begin
           fetch_word <= count[8:0];
-          if (count >= 10'(FETCH_LEAD)) begin
-            sd_drive <= 1'b1;
-            if (beat[2:0] == 0) begin
-              {sd_cs_n, sd_ras_n, sd_cas_n, sd_we_n} <= CMD_WRITE;
-              sd_a <= {4'b0000, beat};
-            end
+
+          // DQ is driven from the cycle before the first WRITE, so the
+          // untimed route to the enables has a whole cycle before the first
+          // beat leaves.
+          if (count >= 10'(FETCH_LEAD - 1)) sd_drive <= 1'b1;
+          if (count >= 10'(FETCH_LEAD) && beat[2:0] == 0) begin
+            {sd_cs_n, sd_ras_n, sd_cas_n, sd_we_n} <= CMD_WRITE;
+            sd_a <= {4'b0000, beat};
           end
           count <= count + 1'b1;
 

@@ -73,8 +73,9 @@ module lta_sdram_io #(
 
   // ---------------------------------------------------------------- data
   // The enable is registered once more in fabric so that it turns with the
-  // ODDRX1F outputs. It has no reset, so a write burst cut by sys_rst stops
-  // being driven in the same cycle as DQM rises and its beats stay masked.
+  // ODDRX1F outputs, a cycle ahead of the first write beat. It has no reset,
+  // so a write burst cut by sys_rst stops being driven in the same cycle as
+  // DQM rises and its beats stay masked.
   logic        drive_q;
   wire  [15:0] data_q;
   wire  [15:0] data_pad;
