@@ -68,6 +68,10 @@ def code_table(text, where):
 # they are.
 RESET_COMMANDS = ("reset", "first_cycle")
 
+# Host actions that the model follows, as opposed to commands copied as they stand
+MODEL_COMMANDS = RESET_COMMANDS + ("swap", "write_weights", "refuse_weights", "clear_counters",
+                                   "check_power", "check_saturation", "check_triggers")
+
 # A block write of 256 words holds the weights of two beams.
 WEIGHT_BLOCKS = range(constants.BEAMS * constants.ELEMENTS // constants.MAX_COUNT)
 
@@ -233,16 +237,25 @@ class Expansion:
 
     # ---------------------------------------------------------------- host actions
     # A relative action follows the previous one by a wait, so it can never be late.
+    # Actions before the arm are sent as they stand, because the model starts at the arm.
     def actions(self):
         actions = []
-        previous_ps = self.arm_ps
+        setup_end_ps = self.host_start_ps + SETUP_PS
+        previous_ps = None
         for where, words in self.case.entries("host"):
             if len(words) < 2:
                 raise CaseError(f"{where}: host needs a time mark and a command")
             mark = parse_mark(words[0], where)
-            time_ps = previous_ps + mark.ps if mark.relative else self.mark_ps(words[0], where)
-            if time_ps < previous_ps:
-                raise CaseError(f"{where}: host actions must be in time order")
+            if mark.relative:
+                time_ps = (self.arm_ps if previous_ps is None else previous_ps) + mark.ps
+                if previous_ps is not None and time_ps >= self.arm_ps > previous_ps:
+                    raise CaseError(f"{where}: the first action after the arm needs a time mark")
+            else:
+                time_ps = self.mark_ps(words[0], where)
+            if time_ps < (setup_end_ps if previous_ps is None else previous_ps):
+                raise CaseError(f"{where}: host actions must be in time order, after the setup")
+            if time_ps < self.arm_ps and words[1] in MODEL_COMMANDS:
+                raise CaseError(f"{where}: {words[1]} must come after the arm")
             wait_ps = mark.ps if mark.relative else None
             actions.append((time_ps, words[1], words[2:], where, wait_ps))
             previous_ps = time_ps
@@ -593,6 +606,16 @@ class Expansion:
         read_expect(constants.STATUS, constants.STATUS_SWAP_PENDING,
                     constants.STATUS_SWAP_PENDING | constants.STATUS_WEIGHT_BUFFER)
 
+        # copied actions before the arm
+        for time_ps, command, words, _, wait_ps in self.actions_list:
+            if time_ps >= self.arm_ps:
+                break
+            if wait_ps is None:
+                lines.append(f"until {time_ps}")
+            elif wait_ps > 0:
+                lines.append(f"wait {wait_ps}")
+            lines.append(" ".join([command] + words))
+
         # arm
         lines.append(f"until {self.arm_ps}")
         write(constants.ARM_SECOND, self.arm_second, self.arm_offset)
@@ -606,6 +629,8 @@ class Expansion:
         # The board answers nothing while sys_clk or rgmii_rxc is in reset.
         cleared = None
         for time_ps, command, words, where, wait_ps in self.actions_list:
+            if time_ps < self.arm_ps:
+                continue
             sample = self.timebase.sample_at(time_ps)
             if command.startswith("check_") and cleared is None:
                 raise CaseError(f"{where}: {command} needs clear_counters before it")

@@ -26,6 +26,8 @@ DEAD_MARGIN        = 400
 BEAM_BLOCK         = 1 << 16
 CUT_SAMPLES        = 2_400     # a reset this soon after a header lands inside a first update,
                                # and twice as soon inside a later one, which also reads
+DROP_SAMPLES       = 2_000     # a first pulse this soon after a header meets a first dump, and
+                               # twice as soon a later one
 
 RESET_CAUSE = 1 << constants.CAUSE_RESET
 REFERENCE_CAUSE = 1 << constants.CAUSE_REFERENCE
@@ -103,6 +105,7 @@ class Cycle:
     start_time: int
     accepted: int
     lost: bool = False
+    dropped: bool = False       # first pulse during the previous cycle's dump
     cut_by: int | None = None   # reset that cut off its cycle-end update
     weight: int = 0
     causes: int = 0
@@ -466,21 +469,49 @@ class Board:
                     self.margin(f"acc reset at record {record} falls in the dump of "
                                 f"cycle {cycle.cycle}")
 
+    # A cycle whose first pulse comes while the previous dump runs is dropped whole
+    # (cause 8). Its header reaches the long-term side once that dump has ended.
+    def drop_cycles(self, kept):
+        written, previous = [], None
+        for cycle in kept:
+            if previous is not None:
+                header = previous.end_record + HEADER_LAG
+                dump_end = header + self.settings.update + DEAD_MARGIN
+                busy = header + DROP_SAMPLES * (2 if previous.index else 1)
+                if (previous.segment == cycle.segment
+                        and previous.end_record < cycle.start_record <= busy):
+                    cycle.dropped = True
+                    cycle.header = header + self.settings.update
+                    self.log.append(f"cycle {cycle.cycle} dropped, its first pulse meets the dump "
+                                    f"of cycle {previous.cycle}")
+                    continue
+                if cycle.start_record < dump_end:
+                    self.margin(f"cycle {cycle.cycle} starts before the dump of cycle "
+                                f"{previous.cycle} can finish")
+            written.append(cycle)
+            previous = cycle
+        return written
+
     def correlate(self):
         settings = self.settings
         self.lose_cycles()
-        written = [cycle for cycle in self.cycles if cycle.complete and not cycle.lost]
-        ends = [cycle.end_record for cycle in written]
+        kept = [cycle for cycle in self.cycles if cycle.complete and not cycle.lost]
+        written = self.drop_cycles(kept)
+        self.dropped = [cycle for cycle in kept if cycle.dropped]
+        ends = [cycle.end_record for cycle in kept]
         shape = (constants.BEAMS, settings.gates, settings.lags)
 
-        for cycle in written:
+        for cycle in kept:
             # other causes between cycles belong to the next one
             lower = [end + 1 for end in ends if end < cycle.start_record]
             lower += [start for start in self.acc_restarts if start <= cycle.start_record]
             first = max(lower + [0])
             span = int(np.bitwise_or.reduce(self.causes[first:cycle.end_record + 1]))
             cycle.causes = span & ~LINK_CAUSES
-            cycle.header = cycle.end_record + HEADER_LAG
+            if cycle.dropped:
+                cycle.causes |= 1 << constants.CAUSE_DROPPED
+            else:
+                cycle.header = cycle.end_record + HEADER_LAG
             for record, what in self.uncertain:
                 for edge in (first, cycle.end_record + 1):
                     if edge not in self.acc_restarts and abs(record - edge) <= RECORD_UNCERTAINTY:
@@ -494,14 +525,16 @@ class Board:
                     continue
                 start = event.time + settings.gate_delay
                 stop = start + settings.window
-                for record in self.weight_changes + self.rejoins:
+                # a dropped cycle keeps only its link causes
+                changes = self.rejoins if cycle.dropped else self.weight_changes + self.rejoins
+                for record in changes:
                     if start - RECORD_UNCERTAINTY <= record < stop + RECORD_UNCERTAINTY:
                         self.margin(f"window of pulse {event.pulse} is too close to a change "
                                     f"at record {record}")
                 # link causes only from the cycle's own windows
                 window = int(np.bitwise_or.reduce(self.causes[start:stop]))
                 cycle.causes |= window & LINK_CAUSES
-                if not self.sums:
+                if not self.sums or cycle.dropped:
                     continue
 
                 row = self.stimulus.code_rows[event.pulse % settings.code_length]
@@ -513,15 +546,11 @@ class Board:
             arithmetic.check_width(cycle.real, cycle.imag, constants.SHORT_TERM_BITS,
                                    "short-term bin")
 
-        for previous, cycle in zip(written, written[1:]):
-            if cycle.start_record < previous.header + self.settings.update + DEAD_MARGIN:
-                self.margin(f"cycle {cycle.cycle} starts before the dump of cycle "
-                            f"{previous.cycle} can finish")
         self.written = written
 
     # ---------------------------------------------------------------- long-term
     def long_term(self):
-        steps = [(cycle.header, 1, "header", cycle) for cycle in self.written]
+        steps = [(cycle.header, 1, "header", cycle) for cycle in self.written + self.dropped]
         steps += [(u, 0, "reset", (domain, causes)) for domain, u, _, causes in self.holds]
         steps.sort(key=lambda step: (step[0], step[1]))
 
@@ -556,6 +585,17 @@ class Board:
             if current is not None and current.integration != cycle.integration:
                 self.close(current, u)
                 current = None
+
+            # A dropped header opens no integration and closes a last cycle.
+            if cycle.dropped:
+                if current is None:
+                    pending |= cycle.causes
+                else:
+                    current.causes |= cycle.causes
+                    if cycle.index == self.settings.int_cycles - 1:
+                        self.close(current, u)
+                        current = None
+                continue
             if current is None:
                 current = Integration(cycle.integration, causes=pending,
                                       start_time=cycle.start_time, weight=cycle.weight,
@@ -673,7 +713,8 @@ class Board:
         self.long_term()
 
         for cycle in self.cycles:
-            state = "lost" if cycle.lost else ("written" if cycle.complete else "incomplete")
+            state = ("lost" if cycle.lost else "dropped" if cycle.dropped
+                     else "written" if cycle.complete else "incomplete")
             pulses = " ".join(f"{event.pulse}:{event.kind}@{event.time}" for event in cycle.pulses)
             self.log.append(f"cycle {cycle.cycle} (integration {cycle.integration}.{cycle.index}) "
                             f"{state}, weights {cycle.weight}, causes {cycle.causes:04x}, "

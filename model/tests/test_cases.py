@@ -194,6 +194,19 @@ class SmokeReadBack(unittest.TestCase):
             self.assertEqual(status, 1, name)
             self.assertIn(name, output)
 
+    def test_compare_finds_header_fields_of_a_late_datagram(self):
+        header, sums = self.captured()
+        lines = self.lines(header, sums)
+        changes = (("weight_buffer", 0), ("cycles_planned", 3),
+                   ("code_length", header["code_length"] + 1),
+                   ("gate_delay", header["gate_delay"] + 7))
+        for name, value in changes:
+            late = self.lines(dict(header, **{name: value}), sums)
+            status, output = self.verdict(lines[:300] + late[300:])
+            self.assertEqual(status, 1, name)
+            self.assertIn(f"line 301: {name} is {value}", output)
+            self.assertIn("116 faults", output)
+
     def test_compare_finds_lost_and_reordered_datagrams(self):
         lines = self.lines(*self.captured())
         status, _ = self.verdict(lines[:100] + lines[101:])
@@ -207,6 +220,32 @@ class SmokeReadBack(unittest.TestCase):
         self.assertEqual(self.verdict(["54524553zz"])[0], 2)
         self.assertEqual(self.verdict([self.lines(*self.captured())[0][:-32]])[0], 2)
         self.assertEqual(self.verdict([])[0], 1)
+
+
+class ActionsBeforeArm(unittest.TestCase):
+    def test_copied_before_the_arm(self):
+        folder = work_folder()
+        try:
+            case = read_case(os.path.join(ROOT, "tests", "cases", "late_arm", "case.txt"))
+            Expansion(case, "S").run().write_host(folder)
+            lines = read_text(os.path.join(folder, "host.txt")).splitlines()
+        finally:
+            shutil.rmtree(folder, ignore_errors=True)
+        late = lines.index("write 0012 00000000 00005244")
+        reset = lines.index("write 0010 00000100")
+        arm = lines.index("write 0012 00000003 00001770")
+        self.assertLess(late, reset)
+        self.assertLess(reset, arm)
+        self.assertEqual(lines[late - 1], "until 11530000000")
+        self.assertEqual(lines[arm - 1], "until 36500000000")
+        self.assertEqual(lines[arm + 1:arm + 3],
+                         ["write 0010 00000001", "read_expect 0011 00000001 00000001"])
+
+    def test_model_commands_wait_for_the_arm(self):
+        case = read_case(os.path.join(ROOT, "tests", "cases", "late_arm", "case.txt"))
+        case.lists["host"].insert(0, ("test", ["t11ms", "swap"]))
+        with self.assertRaisesRegex(ValueError, "swap must come after the arm"):
+            Expansion(case, "S").actions()
 
 
 if __name__ == "__main__":

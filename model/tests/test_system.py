@@ -133,5 +133,39 @@ class PpsCross(unittest.TestCase):
             self.assertEqual(summary(expansion), [(0, 2, 0, 1)])
 
 
+class HeaderDropped(unittest.TestCase):
+    def test_dropped_cycle_keeps_first_buffer(self):
+        # cycle 1 takes buffer 0 and is dropped in the dump of cycle 0, cycle 2 is summed
+        # on buffer 0, and the header names the buffer of cycle 0
+        dropped = 1 << constants.CAUSE_DROPPED
+        weights = 1 << constants.CAUSE_WEIGHTS
+        for variant in ("S", "L"):
+            expansion = expand("header_dropped", variant)
+            states = [(cycle.cycle, cycle.dropped, cycle.weight)
+                      for cycle in expansion.board.cycles[:3]]
+            self.assertEqual(states, [(0, False, 1), (1, True, 0), (2, False, 0)], variant)
+            self.assertEqual(summary(expansion), [(0, 2, dropped | weights, 1)], variant)
+            self.assertEqual(expansion.captured[0].cycle_numbers, [0, 2])
+            self.assertEqual(expansion.captured[0].terms, 4 * constants.SAMPLES_PER_GATE)
+
+    def test_drop_needs_a_clear_margin(self):
+        # a first pulse between the drop limit and the end of the dump is refused
+        case = read_case(os.path.join(CASES, "header_dropped", "case.txt"))
+        case.values["pulse_period"] = "7000"
+        with self.assertRaisesRegex(ValueError, "before the dump of cycle 0 can finish"):
+            Expansion(case, "S").run()
+
+
+class HeaderFields(unittest.TestCase):
+    def test_header_of_the_integration(self):
+        for name, planned, length, delay in (("header_weights", 2, 1, 0),
+                                             ("header_rearm", 1, 1, 20)):
+            header = expand(name).header(expand(name).captured[0])
+            self.assertEqual((header["integration"], header["weight_buffer"],
+                              header["cycles_planned"], header["code_length"],
+                              header["gate_delay"], header["causes"]),
+                             (0, 1, planned, length, delay, 0), name)
+
+
 if __name__ == "__main__":
     unittest.main()

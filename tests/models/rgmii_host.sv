@@ -834,6 +834,15 @@ module rgmii_host #(
           end
         end
 
+        "led_expect": begin
+          good = words.size() == 3 && parse_dec(words[1], value) && value >= 0 && value < 4
+                 && (words[2] == "0" || words[2] == "1");
+          if (good)
+            check(board_led[value] === (words[2] == "1"),
+                  $sformatf("%s: led %0d is %b, expected %s", command, value, board_led[value],
+                            words[2]));
+        end
+
         "first_cycle": begin
           good = words.size() == 2 && domain_index(words[1]) >= 0;
           if (good) first_cycle(domain_index(words[1]), command);

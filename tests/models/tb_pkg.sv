@@ -34,6 +34,9 @@ package tb_pkg;
   longint        pps_edges [$];
   longint        trigger_edges [$];
 
+  // board LEDs, for the host script's led_expect
+  logic [3:0]    board_led;
+
   // Lane l of frame k of link n is lane_bits[n][5k + l], first bit in bit 255.
   bit [255:0]    lane_bits [4][$];
   longint        frame_times [4][$];

@@ -363,7 +363,10 @@ module tb_top #(
     end
   always @(posedge phy_mdc) mdc_toggled = 1;
   always @(negedge phy_mdio) mdio_driven = 1;
-  always @(led) note($sformatf("led %04b", led));
+  always @(led) begin
+    board_led = led;
+    note($sformatf("led %04b", led));
+  end
 
   // ---------------------------------------------------------------- run
   initial begin
