@@ -45,7 +45,7 @@ DEFAULTS = {
 
 REQUIRED = ("arm_offset",)
 
-LIST_KEYWORDS = ("echo", "trigger", "burst", "clock_stop", "clock_start", "host", "weightset",
+LIST_KEYWORDS = ("echo", "trigger", "burst", "index", "clock_stop", "clock_start", "host", "weightset",
                  "lane_skew", "reference")
 
 

@@ -303,7 +303,7 @@ class Expansion:
     # ---------------------------------------------------------------- link faults
     def link_faults(self, actions):
         faults, events = [], []
-        for keyword in ("burst", "clock_stop", "clock_start"):
+        for keyword in ("burst", "index", "clock_stop", "clock_start"):
             for where, words in self.case.entries(keyword):
                 options, _ = parse_options(words)
                 number = int(options["link"])
@@ -312,6 +312,14 @@ class Expansion:
                     frames = int(options["frames"])
                     faults.append(("burst", number, sample, sample + frames))
                     events.append((sample, number, "burst", frames))
+                elif keyword == "index":
+                    sample = self.mark_sample(options["at"], where)
+                    offset = int(options["offset"])
+                    if not 0 < offset < self.second_samples:
+                        raise CaseError(f"{where}: index offset must lie in 1 to "
+                                        f"{self.second_samples - 1}")
+                    faults.append(("index", number, sample, sample + 1))
+                    events.append((sample, number, "index", offset))
                 else:
                     sample = self.timebase.sample_at(self.mark_ps(options["at"], where))
                     events.append((sample, number, keyword, 0))
@@ -452,6 +460,7 @@ class Expansion:
         self.frames = max(math.ceil((self.sim_end_ps - start) / length) + 2
                           for start, length in zip(self.link_start_ps, frame_ps))
         bursts = [fault for fault in self.board.stimulus.link_faults if fault[0] == "burst"]
+        indices = [event for event in self.events if event[2] == "index"]
 
         for number in range(constants.LINKS):
             first = self.link_first[number]
@@ -473,7 +482,11 @@ class Expansion:
             with open(os.path.join(folder, f"link{number}.hex"), "wb") as handle:
                 for low in range(0, self.frames, FRAME_BLOCK):
                     block = slice(low, min(low + FRAME_BLOCK, self.frames))
-                    lanes = link.frame_words(samples[block] % self.second_samples,
+                    index = samples[block].copy()
+                    for sample, which, _, offset in indices:
+                        if which == number and low <= sample - first < block.stop:
+                            index[sample - first - low] += offset
+                    lanes = link.frame_words(index % self.second_samples,
                                              self.element_i[rows[block], columns],
                                              self.element_q[rows[block], columns])
                     for _, which, begin, stop in bursts:
@@ -489,7 +502,7 @@ class Expansion:
         for sample, number, kind, frames in sorted(self.events):
             index = sample - self.link_first[number]
             time_ps = round(self.link_start_ps[number] + index * frame_ps[number]) - 50_000
-            count = f" {frames}" if kind == "burst" else ""
+            count = f" {frames}" if kind in ("burst", "index") else ""
             lines.append((time_ps, f"{number} {kind}{count}"))
         for stop, start in self.outages():
             lines += [(stop, "ref stop"), (start, "ref start")]

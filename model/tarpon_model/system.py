@@ -28,6 +28,7 @@ CUT_SAMPLES        = 2_400     # a reset this soon after a header lands inside a
                                # and twice as soon inside a later one, which also reads
 
 RESET_CAUSE = 1 << constants.CAUSE_RESET
+DROPPED_CAUSE = 1 << constants.CAUSE_DROPPED
 REFERENCE_CAUSE = 1 << constants.CAUSE_REFERENCE
 LINK_CAUSES = ((1 << constants.LINKS) - 1) << constants.CAUSE_LINK0
 
@@ -325,6 +326,8 @@ class Board:
         for kind, link, begin, end in self.stimulus.link_faults:
             if kind == "burst":
                 bad[begin - origin:end - origin, link] = True
+            elif kind == "index":
+                absent[begin - origin:end - origin, link] = True
             elif kind == "clock":
                 absent[begin - origin:end - origin, link] = True
                 losses.append((link, begin, end))
@@ -457,9 +460,6 @@ class Board:
                 elif (header + DEAD_MARGIN <= record
                       and latest <= header + CUT_SAMPLES * (2 if cycle.index else 1)):
                     cycle.cut_by = record + constants.FRAME_READ_DELAY
-                    if cycle.index == self.settings.int_cycles - 1:
-                        self.margin(f"acc reset at record {record} cuts off the dump of "
-                                    f"cycle {cycle.cycle}, the last of its integration")
                     self.log.append(f"acc reset at record {record} cuts off the update of "
                                     f"cycle {cycle.cycle}")
                 elif record <= dump_end and latest >= cycle.end_record:
@@ -552,8 +552,11 @@ class Board:
                     pending |= causes
                 continue
 
+            # rule 12: a close forced by a newer integration and a gap in the cycle
+            # numbers, a first header with a cycle other than 0 included, set cause 8
             cycle = item
             if current is not None and current.integration != cycle.integration:
+                current.causes |= DROPPED_CAUSE
                 self.close(current, u)
                 current = None
             if current is None:
@@ -563,6 +566,10 @@ class Board:
                                       imag=np.zeros_like(cycle.imag), opened=u)
                 self.opened.append(current)
                 pending = 0
+                if cycle.index != 0:
+                    current.causes |= DROPPED_CAUSE
+            elif cycle.cycle != current.cycle_numbers[-1] + 1:
+                current.causes |= DROPPED_CAUSE
             current.cycles += 1
             current.causes |= cycle.causes
             current.real += cycle.real
@@ -573,7 +580,8 @@ class Board:
                 current.causes |= 1 << constants.CAUSE_CUT_OFF
                 current.cut_real = cycle.real.copy()
                 current.cut_imag = cycle.imag.copy()
-            if cycle.index == self.settings.int_cycles - 1:
+            # A cut update never ends, so its integration stays open until the next header.
+            if cycle.index == self.settings.int_cycles - 1 and cycle.cut_by is None:
                 self.close(current, u + self.settings.update)
                 current = None
 

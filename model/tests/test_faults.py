@@ -25,6 +25,7 @@ CASES = os.path.join(ROOT, "tests", "cases")
 RESET = 1 << constants.CAUSE_RESET
 REFERENCE = 1 << constants.CAUSE_REFERENCE
 CUT_OFF = 1 << constants.CAUSE_CUT_OFF
+DROPPED = 1 << constants.CAUSE_DROPPED
 
 
 def work_folder():
@@ -87,11 +88,23 @@ class DumpCutOff(unittest.TestCase):
     def test_cut_in_both_variants(self):
         self.assertEqual(summary(expand("dump_cut_off", "L")), [(0, 3, RESET | CUT_OFF), (1, 3, 0)])
 
-    def test_cut_in_a_last_cycle_is_refused(self):
+    def test_cut_in_a_last_cycle_waits_for_a_newer_header(self):
+        # the cut update never ends, so the header of cycle 2 closes integration 0
         case = read_case(os.path.join(CASES, "dump_cut_off", "case.txt"))
         case.values["int_cycles"] = "2"
-        with self.assertRaises(system.MarginError):
-            Expansion(case, "S").run()
+        expansion = Expansion(case, "S").run()
+        self.assertEqual(summary(expansion), [(0, 2, DROPPED | RESET | CUT_OFF), (1, 2, 0)])
+        header = [cycle.header for cycle in expansion.board.written if cycle.cycle == 2]
+        self.assertEqual(expansion.captured[0].closed, header[0])
+
+
+class NewerClose(unittest.TestCase):
+    def test_cut_first_update_closed_by_the_next_integration(self):
+        for variant in ("S", "L"):
+            expansion = expand(f"newer_close_{variant.lower()}", variant)
+            self.assertEqual(summary(expansion), [(0, 1, DROPPED | RESET | CUT_OFF), (1, 1, 0)],
+                             variant)
+            self.assertIsNotNone(expansion.captured[0].cut_real)
 
 
 class GateZeroAlignment(unittest.TestCase):

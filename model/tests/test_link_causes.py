@@ -11,6 +11,7 @@ import unittest
 import numpy as np
 
 from tarpon_model import constants
+from tarpon_model import link
 from tarpon_model.casefile import read_case
 from tarpon_model.expand import Expansion
 
@@ -108,6 +109,46 @@ class LinkRejoin(unittest.TestCase):
                 self.assertFalse((missing & windows).any(), variant)
                 for cycle in board.written:
                     self.assertEqual(link_bits(cycle.causes, link), 0, variant)
+
+
+class WrongIndex(unittest.TestCase):
+    @classmethod
+    def setUpClass(cls):
+        path = os.path.join(CASES, "link_wrong_index", "case.txt")
+        cls.expansions = {variant: Expansion(read_case(path), variant).run()
+                          for variant in ("S", "L")}
+        build = os.path.join(ROOT, "build")
+        os.makedirs(os.path.join(build, "model"), exist_ok=True)
+        cls.folder = tempfile.mkdtemp(dir=os.path.join(build, "model"))
+        cls.expansions["S"].write(cls.folder)
+
+    @classmethod
+    def tearDownClass(cls):
+        shutil.rmtree(cls.folder, ignore_errors=True)
+
+    def test_one_period_missing_before_the_window(self):
+        for variant, expansion in self.expansions.items():
+            board = expansion.board
+            missing = np.flatnonzero(~board.present[-board.stimulus.first:, 2])
+            window = board.cycles[0].start_record
+            self.assertEqual(missing.tolist(), [window - 1], variant)
+            self.assertEqual(summary(expansion)[0], (0, 1, 0x0000), variant)
+
+    def test_frame_carries_the_moved_index_with_good_crcs(self):
+        expansion = self.expansions["S"]
+        sample = expansion.board.cycles[0].start_record - 1
+        with open(os.path.join(self.folder, "link2.hex")) as handle:
+            lines = handle.readlines()
+        first = expansion.link_first[2]
+        for row, moved in ((sample - first - 1, 0), (sample - first, 1612),
+                           (sample - first + 1, 0)):
+            time, lanes = link.parse_hex_line(lines[row])
+            index, _, _ = link.unpack(lanes[None])
+            sync, crc = link.check_lanes(lanes[None])
+            self.assertTrue(sync[0] and crc[0])
+            self.assertEqual(int(index[0]), (time + moved) % expansion.second_samples)
+        with open(os.path.join(self.folder, "link_events.txt")) as handle:
+            self.assertEqual(handle.read().split()[1:], ["2", "index", "1612"])
 
 
 if __name__ == "__main__":

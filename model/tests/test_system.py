@@ -16,6 +16,7 @@ from tarpon_model.expand import Expansion
 CASES = os.path.join(os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__)))),
                      "tests", "cases")
 RESET = 1 << constants.CAUSE_RESET
+DROPPED = 1 << constants.CAUSE_DROPPED
 
 
 def expand(name, variant="S"):
@@ -53,8 +54,9 @@ class DomainReset(unittest.TestCase):
 
     def test_integrations(self):
         # acc reset loses cycle 1, beam reset loses cycle 3, and each charges its own
-        # integration in progress
-        self.assertEqual(summary(self.expansion), [(0, 1, RESET, 1), (1, 1, RESET, 1)])
+        # integration in progress, which a header of the next integration then closes
+        self.assertEqual(summary(self.expansion),
+                         [(0, 1, RESET | DROPPED, 1), (1, 1, RESET | DROPPED, 1)])
         cycles = self.expansion.board.cycles
         states = {cycle.cycle: (cycle.complete, cycle.lost) for cycle in cycles}
         self.assertEqual(states[1], (True, True))
@@ -64,6 +66,14 @@ class DomainReset(unittest.TestCase):
     def test_beam_waits_for_pps(self):
         # reset at u = 41,000, PPS at 48,000, second loaded 8 us later
         self.assertEqual(self.expansion.board.segments[1][:2], (48_016, self.expansion.board.end))
+
+
+class FirstHeaderGap(unittest.TestCase):
+    def test_first_header_of_cycle_one(self):
+        for variant in ("S", "L"):
+            expansion = expand("first_header_gap", variant)
+            self.assertEqual(summary(expansion), [(0, 1, RESET | DROPPED, 1)], variant)
+            self.assertEqual(expansion.captured[0].cycle_numbers, [1], variant)
 
 
 class TriggerFaults(unittest.TestCase):

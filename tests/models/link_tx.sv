@@ -143,6 +143,19 @@ module link_tx #(
                 $sformatf("link %0d burst at %0d ps: %0d of %0d frames have a bad CRC",
                           item.link, item.time_ps, bad, item.frames));
         end
+        EVENT_INDEX: begin
+          int moved = 0;
+          from = longint'($ceil((real'(item.time_ps) - start_ps[item.link])
+                                / frame_ps[item.link])) - 1;
+          for (longint k = (from < 0) ? 0 : from; k <= from + 2; k++)
+            if (k < longint'(frame_times[item.link].size()) && !frame_bad(item.link, int'(k))
+                && frame_index(item.link, int'(k))
+                   == (frame_times[item.link][k] + longint'(item.offset)) % param("second_samples"))
+              moved++;
+          check(moved == 1,
+                $sformatf("link %0d index event at %0d ps: %0d frames with good CRCs %s %0d",
+                          item.link, item.time_ps, moved, "carry an index moved by", item.offset));
+        end
         default: ;
       endcase
     end
@@ -154,6 +167,12 @@ module link_tx #(
     for (int lane = 0; lane < LANES; lane++)
       if (!lane_crc_good(lane_bits[link][LANES * frame + lane])) return 1;
     return 0;
+  endfunction
+
+  // Data words 0 and 1, the sample index, are the first data words of lanes 0 and 1.
+  function automatic longint frame_index(int link, int frame);
+    return longint'({lane_bits[link][LANES * frame][239:224],
+                     lane_bits[link][LANES * frame + 1][239:224]});
   endfunction
 
   function automatic bit clock_stopped(int link, longint time_ps);

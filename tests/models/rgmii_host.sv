@@ -150,8 +150,14 @@ module rgmii_host #(
   longint   align_armed_ps;
   longint   aligned_rise_ps;
   longint   send_not_before;
+  longint   frame_start_ps;
+  longint   held_after_ps;
+  longint   link_read_offset_ps;
 
+  // A read of a link block follows the frame before it by a set time.
   function automatic bit aligned_start(real rise_ps, bit reset_before, bit reset_now);
+    if (align_domain >= DOMAIN_LINK0)
+      return rise_ps >= real'(frame_start_ps + link_read_offset_ps);
     if (align_domain == DOMAIN_RGMII)
       return align_asserted && !reset_now && reset_before;
     if (sys_root_fall_ps <= align_armed_ps || sys_period_ps == 0) return 0;
@@ -189,11 +195,13 @@ module rgmii_host #(
         send_queue = held_queue;
         held_queue.delete();
         aligned_rise_ps = longint'(rise_ps);
+        held_after_ps = frame_start_ps;
       end
       if (!sending && phy_reset_n && idle >= MIN_IDLE && send_queue.size() > 0
           && rise_ps >= real'(send_not_before)) begin
         sending = 1;
         send_not_before = 0;
+        frame_start_ps = longint'(rise_ps);
       end
       if (sending) item = send_queue.pop_front();
 
@@ -663,6 +671,144 @@ module rgmii_host #(
     align_domain = -1;
   endtask
 
+  // A link reset by CONTROL bit 12 + l with a read of the link block held behind
+  // it. The read follows the write by a set time, so that the bridge decides on it
+  // in the first sys_clk cycle in which the link reports up. The time is corrected
+  // by the measured miss and the reset is sent again until a read lands there. A
+  // read served at or soon after the link reports up must show the link as its
+  // reset left it: no alignment or lock bits, no counts, and LINK_MISSING at
+  // most the few sample periods since the reset.
+  //
+  // The bridge takes the read only after the write's reply has left, so a read
+  // that comes late cannot always be moved earlier. The reset then starts at
+  // another osc_clk phase, which moves the release, so each late attempt sends
+  // the write one rxc period later than the 20 us step.
+  localparam longint LINK_READ_PS  = 800_000;
+  localparam longint LINK_NEAR_PS  = 200_000;
+  localparam longint LINK_STEP_PS  = 8_000;
+  localparam int     LINK_WORDS    = 6;
+  localparam int     LINK_ATTEMPTS = 8;
+
+  task automatic link_read(int domain, string command, logic [31:0] block, longint offset,
+                           output logic [7:0] status, output logic [31:0] words [LINK_WORDS]);
+    bytes_t      payload;
+    logic [15:0] sequences [2];
+    int          replies_before;
+    string       why;
+    logic [31:0] addresses [2];
+    logic [7:0]  opcodes [2] = '{8'd2, 8'd1};
+    logic [15:0] counts [2] = '{16'd1, 16'(LINK_WORDS)};
+
+    addresses = '{CONTROL, block};
+    status = 8'hFF;
+    wait (phy_reset_n);
+    align_domain = domain;
+    link_read_offset_ps = offset;
+    for (int i = 0; i < 2; i++) begin
+      payload.delete();
+      sequence_number++;
+      sequences[i] = sequence_number;
+      put32(payload, {MAGIC, opcodes[i], 8'h00});
+      put32(payload, {sequence_number, counts[i]});
+      put32(payload, addresses[i]);
+      if (i == 0) put32(payload, 32'h1 << (8 + domain));
+      hold_frame = i == 1;
+      send_udp(payload);
+    end
+    hold_frame = 0;
+
+    for (int i = 0; i < 2; i++) begin
+      replies_before = reply_count;
+      expected_sequence = sequences[i];
+      reply_expected = 1;
+      request_id++;
+      fork
+        timer(request_id);
+      join_none
+      wait (reply_count != replies_before || expired_id == request_id);
+      reply_expected = 0;
+      if (reply_count == replies_before) begin
+        fail($sformatf("%s: no reply to request %0d", command, i));
+        held_queue.delete();
+        break;
+      end
+      if (i == 0) begin
+        if (reply_good(opcodes[0], addresses[0], counts[0], 8'd0, command, why))
+          track_write(CONTROL, '{32'h1 << (8 + domain)});
+        else fail(why);
+      end else begin
+        status = reply_payload[3];
+        if (!reply_good(opcodes[1], addresses[1], counts[1], status, command, why)) fail(why);
+        else if (status == 8'd0)
+          for (int w = 0; w < LINK_WORDS; w++) words[w] = reply_word(w);
+      end
+    end
+    align_domain = -1;
+  endtask
+
+  task automatic link_first_cycle(int domain, string command);
+    int          link;
+    int          releases_seen;
+    int          rises_seen;
+    int          classifies_seen;
+    bit          released;
+    bit          landed;
+    longint      offset;
+    longint      miss;
+    longint      limit;
+    logic [7:0]  status;
+    logic [31:0] words [LINK_WORDS];
+
+    link = domain - DOMAIN_LINK0;
+    offset = LINK_READ_PS;
+    landed = 0;
+    send_not_before = now();
+    for (int attempt = 0; attempt < LINK_ATTEMPTS && !landed; attempt++) begin
+      releases_seen = releases[domain];
+      rises_seen = link_up_rises[link];
+      classifies_seen = link_classifies[link];
+      link_read(domain, command, 32'h80 + 32'h10 * 32'(link), offset, status, words);
+      await_release(domain, releases_seen, command, released);
+      if (!released) return;
+      check(access_landed[domain],
+            $sformatf("%s: access not in the first cycle after the release at %0d ps",
+                      command, reset_fall_ps[domain]));
+      limit = now() + RELEASE_TIMEOUT_PS;
+      while (link_up_rises[link] == rises_seen && now() < limit) #(100_000);
+      if (link_up_rises[link] == rises_seen || link_classifies[link] == classifies_seen) begin
+        fail($sformatf("%s: the link did not report up again, or the read was not seen",
+                       command));
+        return;
+      end
+
+      // misses are measured in sys_clk falling edges
+      miss = link_classify_ps[link] - link_up_rise_ps[link];
+      landed = miss == 0;
+      if (status == 8'd0 && miss >= 0 && miss <= LINK_NEAR_PS) begin
+        check(words[0][3:0] == 4'd0,
+              $sformatf("%s: LINK_STATE %08h, read %0d ps after up", command, words[0], miss));
+        for (int w = 1; w < LINK_WORDS - 1; w++)
+          check(words[w] == 32'd0,
+                $sformatf("%s: link block word %0d %08h, read %0d ps after up", command, w,
+                          words[w], miss));
+        check(words[LINK_WORDS - 1] < 32'd4,
+              $sformatf("%s: LINK_MISSING %0d, read %0d ps after up", command,
+                        words[LINK_WORDS - 1], miss));
+      end
+      if (!landed) begin
+        note($sformatf("%s: link block read %0d ps from the first cycle up (status %0d), again",
+                       command, miss, status));
+        offset = aligned_rise_ps - held_after_ps - miss;
+        send_not_before = held_after_ps + RETRY_PS + ((miss > 0) ? LINK_STEP_PS : 0);
+      end
+    end
+    check(landed, $sformatf("%s: no link block read in the first cycle up in %0d attempts",
+                            command, LINK_ATTEMPTS));
+    if (landed)
+      note($sformatf("%s: link block read at %0d ps, in the first cycle up", command,
+                     link_classify_ps[link]));
+  endtask
+
   task automatic first_cycle(int domain, string command);
     int     releases_seen;
     bit     released;
@@ -672,6 +818,10 @@ module rgmii_host #(
     case (domain)
       DOMAIN_SYS, DOMAIN_RGMII: begin
         aligned_request(domain, command);
+      end
+
+      DOMAIN_LINK0, DOMAIN_LINK1, DOMAIN_LINK2, DOMAIN_LINK3: begin
+        link_first_cycle(domain, command);
       end
 
       DOMAIN_ACC: begin

@@ -20,13 +20,14 @@ package tb_pkg;
 
   // ---------------------------------------------------------------- case data
   typedef enum int {EVENT_CLOCK_STOP, EVENT_CLOCK_START, EVENT_BURST,
-                    EVENT_REF_STOP, EVENT_REF_START} event_kind_t;
+                    EVENT_REF_STOP, EVENT_REF_START, EVENT_INDEX} event_kind_t;
 
   typedef struct {
     longint      time_ps;
     int          link;            // -1 for the reference
     event_kind_t kind;
     int          frames;
+    int          offset;          // index offset of a frame with another index
   } link_event_t;
 
   string         params [string];
@@ -58,6 +59,14 @@ package tb_pkg;
   longint sys_root_fall_ps;
   longint sys_period_ps;
   bit     trigger_armed;            // beam: a trigger in the first cycle after the release
+
+  // Link l as the register bridge sees it: the sys_clk falling edge that first found
+  // the link up after it was down, and the falling edge before the bridge took its
+  // last read of link block l. The read lands in the first cycle when the two agree.
+  longint link_up_rise_ps [4];
+  int     link_up_rises [4];
+  longint link_classify_ps [4];
+  int     link_classifies [4];
 
   function automatic int domain_index(string name);
     string names [DOMAINS] = '{"beam", "acc", "sys", "rgmii", "link0", "link1", "link2", "link3"};
@@ -249,6 +258,7 @@ package tb_pkg;
       if (words.size() == 0) continue;
       good = words.size() >= 3 && parse_dec(words[0], item.time_ps);
       item.frames = 0;
+      item.offset = 0;
       item.link = -1;
       if (good && words[1] == "ref") begin
         good = words.size() == 3 && (words[2] == "stop" || words[2] == "start");
@@ -264,6 +274,10 @@ package tb_pkg;
                  && count > 0) begin
           item.kind = EVENT_BURST;
           item.frames = int'(count);
+        end else if (words[2] == "index" && words.size() == 4 && parse_dec(words[3], count)
+                     && count > 0) begin
+          item.kind = EVENT_INDEX;
+          item.offset = int'(count);
         end else
           good = 0;
       end

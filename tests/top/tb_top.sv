@@ -312,6 +312,35 @@ module tb_top #(
     end
 `endif
 
+  // link block reads: the bridge takes link_up in its CLASSIFY state (4)
+  wire [3:0]  bridge_link_up;
+  wire        bridge_classify;
+  wire [1:0]  bridge_link;
+  logic [3:0] bridge_link_up_before;
+
+`ifndef TB_NO_PROBES
+  assign bridge_link_up  = board.shell.eth.bridge.link_up;
+  assign bridge_classify = board.shell.eth.bridge.state == 4'd4 && board.shell.eth.bridge.link_block;
+  assign bridge_link     = board.shell.eth.bridge.link_index;
+`else
+  assign bridge_link_up  = '0;
+  assign bridge_classify = 1'b0;
+  assign bridge_link     = '0;
+`endif
+
+  always @(negedge domain_clk[DOMAIN_SYS]) begin
+    for (int l = 0; l < 4; l++)
+      if (bridge_link_up[l] && !bridge_link_up_before[l]) begin
+        link_up_rise_ps[l] = now();
+        link_up_rises[l]++;
+      end
+    if (bridge_classify) begin
+      link_classify_ps[bridge_link] = now();
+      link_classifies[bridge_link]++;
+    end
+    bridge_link_up_before = bridge_link_up;
+  end
+
   // ---------------------------------------------------------------- link training record
   // links.txt gives each lock and loss of each link with its time, and the taps and
   // counters at the end, so that two runs of a case with the serial and word-level link
