@@ -2082,9 +2082,10 @@ M1 is not run, because the close is carried out a cycle after its decision,
 by when the cycle count has stepped. M17 is not run, because rows land in the
 order in which they are streamed. M20 is not run, because no readout can start
 before the next pop, which takes the reset copy of the halves again. The
-scenario newer_cause (``make -C tests/unit/lta departures``, outside
-``make test``) fails its close_fields check, because an integration closed by a
-header of a newer integration carries no cause 8, against rule 12.
+scenarios newer, newer_cause and closes fail their header or close_fields
+check, because an integration closed by a header of a newer integration
+carries no cause 8, and reset fails its header check, because a first header
+that is not cycle 0 carries cause 9 instead of 8, both against rule 12.
 
 A case is defined in a small file, ``tests/cases/<case>/case.txt``. The model
 expands it for each variant into ``build/cases/<variant>/<case>/``, which is

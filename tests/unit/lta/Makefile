@@ -13,10 +13,8 @@ CELLS := $(addprefix $(ROOT)/sim/ecp5/,ODDRX1F.v IDDRX1F.v OB.v BB.v)
 TB    := $(CELLS) $(addprefix $(ROOT)/tests/models/,tb_pkg.sv sdram_model.sv) \
          $(HERE)/tb_long_term.sv
 
-SCENARIOS := basic cutoff dropped newer skip reset stop closes held queue readout_reset full_s full_l
-
-# Scenarios that fail because the RTL departs from the specification
-DEPARTURES := newer_cause
+SCENARIOS := basic cutoff dropped newer skip reset stop closes held queue readout_reset full_s full_l \
+             newer_cause
 
 # Behavioural code in the testbench and model uses blocking timing on purpose. No
 # delay in either is ever zero. Verilator 5.046 loses the join of the main fork
@@ -25,7 +23,7 @@ WARNINGS := -Wno-WIDTHEXPAND -Wno-WIDTHTRUNC -Wno-INITIALDLY -Wno-SYMRSVDWORD
 VERILATE := verilator --binary --timing --no-sched-zero-delay --timescale 1ps/1ps -j 4 \
             --output-split-cfuncs 0 $(WARNINGS) --top-module tb_long_term -o tb
 
-.PHONY: test lint plant mutants unmutated departures timing clean
+.PHONY: test lint plant mutants unmutated timing clean
 
 # ---------------------------------------------------------------- lint
 # Warnings from the shared package and cell models belong to their own lint run.
@@ -152,17 +150,6 @@ mutant-%: unmutated
 	    echo "mutant $* caught in $$s: $$(grep -m1 "ERROR $$check:" $$log)"; exit 0; fi; \
 	done; \
 	echo "mutant $* NOT CAUGHT by $$check:"; grep -h -m1 "ERROR" $(MUTANTS)/$*/*.log; exit 1
-
-# ---------------------------------------------------------------- departures
-# Kept out of test: each of these runs fails until the RTL follows the rule
-# that it checks.
-departures: $(BUILD)/obj_default/tb
-	@failed=0; \
-	for s in $(DEPARTURES); do \
-	  if $(BUILD)/obj_default/tb +scenario=$$s > $(BUILD)/departure-$$s.log 2>&1; then echo "PASS $$s"; \
-	  else grep -m2 "ERROR" $(BUILD)/departure-$$s.log; echo "FAIL $$s"; failed=$$((failed + 1)); fi; \
-	done; \
-	test $$failed -eq 0
 
 # ---------------------------------------------------------------- timing
 # Out-of-context placement at a third above sys_clk, with the SDRAM pins put

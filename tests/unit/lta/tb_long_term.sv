@@ -598,6 +598,7 @@ module tb_long_term
     push_dump(1, 2, 0, 1, 16'h0000, second.start_time, 0, 55, 640);
     first.add(51, 640);
     first.add(52, 640);
+    first.cause_bits = 16'h0100;
     if (planted("newer")) first.cycles++;
     second.add(53, 640);
     second.add(54, 640);
@@ -665,11 +666,11 @@ module tb_long_term
     check_value("cycles dropped", cycles_dropped, 0);
 
     // The rest of that dump is discarded, and the integration resumes from
-    // its last cycle as a first write.
+    // its last cycle as a first write. Its first header is not cycle 0.
     push_dump(0, 2, 0, 1, 16'h0000, first.start_time, 0, 73, 640);
     first.add(73, 640);
     if (planted("reset")) first.add(72, 640);
-    first.cause_bits = 16'h0200;
+    first.cause_bits = 16'h0100;
     expected.push_back(first);
     wait_results(1);
 
@@ -736,7 +737,7 @@ module tb_long_term
     third  = make(2, 64'h0009_0000_2000);
     first.add(101, 640);
     first.add(102, 128);
-    first.cause_bits  = 16'h0400;
+    first.cause_bits  = 16'h0500;
     second.add(104, 640);
     second.cause_bits = 16'h0100;
     third.add(105, 640);
