@@ -233,6 +233,40 @@ module sdram_model #(
   always @(dq_enable or part_host_drives)
     if (dq_enable != 2'b00 && part_host_drives) violation("DQ driven by both sides");
 
+  // ---------------------------------------------------------------- write drive lead
+  // The controller must drive DQ from the clock edge before each WRITE edge, so
+  // that the routed delay of its output enables never reaches the first beat.
+  // With host_drives wired, its output enable tells. Otherwise every pin must
+  // be driven and not by the part, which only a four-state simulator can see.
+  // A floating pin reads as 0 in Verilator, so there the check needs the wire.
+  wire [15:0] dq_floating;
+  wire        pins_driven;
+  wire        part_pins_driven;
+  bit         host_drove_before;
+  bit         lead_unchecked;
+
+  for (genvar i = 0; i < 16; i++) begin : pin_state
+    assign dq_floating[i] = dq[i] === 1'bz;
+  end
+
+  assign pins_driven = dq_floating == 16'h0000 && pin_enable == 2'b00;
+  assign #(DELAY_OUT) part_pins_driven = pins_driven;
+
+  function automatic void check_write_lead();
+`ifdef VERILATOR
+    if (!HOST_DRIVE_WIRED) begin
+      if (!lead_unchecked) note("SDRAM: DQ drive before WRITE not checked, host_drives not wired");
+      lead_unchecked = 1;
+      return;
+    end
+`endif
+    if (!host_drove_before) begin
+      violation("WRITE with DQ not driven by the controller at the clock edge before it");
+      note("SDRAM: the DQ output enables must rise a clock before the WRITE command edge");
+      finish();
+    end
+  endfunction
+
   // ---------------------------------------------------------------- command checks
   function automatic void check_common(command_t command);
     if (edge_count - mode_edge < T_MRD_CLOCKS)
@@ -438,6 +472,7 @@ module sdram_model #(
           start_read(bank, int'(address[8:0]), address[10], period_ps);
         end else begin
           write_commands++;
+          check_write_lead();
           if (WHOLE_BURSTS && reads_due(edge_count, -1))
             violation("read burst cut by WRITE");
           cut_reads(edge_count, 1);
@@ -543,6 +578,7 @@ module sdram_model #(
     if (command != NOP && command != DESELECT)
       process_command(command, bank, address, data_in, mask_in, period_ps);
     if (write_active && command != WRITE) take_write_word(data_in, mask_in);
+    host_drove_before = HOST_DRIVE_WIRED ? part_host_drives : part_pins_driven;
 
     // rows open too long
     for (int b = 0; b < 4; b++)

@@ -130,17 +130,35 @@ module tb_top #(
     .done        (host_done)
   );
 
-  sdram_model sdram (
-    .clk   (sdram_clk),
-    .cke   (sdram_cke),
-    .cs_n  (sdram_cs_n),
-    .ras_n (sdram_ras_n),
-    .cas_n (sdram_cas_n),
-    .we_n  (sdram_we_n),
-    .ba    (sdram_ba),
-    .addr  (sdram_a),
-    .dqm   (sdram_dqm),
-    .dq    (sdram_dq)
+  // The SDRAM model reads the controller's DQ output enable where the design is
+  // at hand, to check that DQ is driven a clock before each WRITE.
+  wire sdram_drive;
+
+`ifdef TB_STUB
+  localparam bit SDRAM_DRIVE_WIRED = 1'b0;
+  assign sdram_drive = 1'b0;
+`elsif NETLIST_VARIANT
+  localparam bit SDRAM_DRIVE_WIRED = 1'b0;
+  assign sdram_drive = 1'b0;
+`else
+  localparam bit SDRAM_DRIVE_WIRED = 1'b1;
+  assign sdram_drive = board.shell.long_term.pins.drive_q;
+`endif
+
+  sdram_model #(
+    .HOST_DRIVE_WIRED (SDRAM_DRIVE_WIRED)
+  ) sdram (
+    .clk         (sdram_clk),
+    .cke         (sdram_cke),
+    .cs_n        (sdram_cs_n),
+    .ras_n       (sdram_ras_n),
+    .cas_n       (sdram_cas_n),
+    .we_n        (sdram_we_n),
+    .ba          (sdram_ba),
+    .addr        (sdram_a),
+    .dqm         (sdram_dqm),
+    .dq          (sdram_dq),
+    .host_drives (sdram_drive)
   );
 
   // ---------------------------------------------------------------- domain reset probes

@@ -175,7 +175,10 @@ Each release is named by its commit and its release record.
 | Planted-fault coverage | the link receivers' CLKDIVF divide is not read by the clock rate check |
 | Cell facts | IDDRX2F bit order and DELAYF step direction agree with the vendor's simulation library; the copies of the high-speed I/O technical note that were read lack the pages that would confirm them. ECLKSYNCB STOP and the CLKDIVF and IDDRX2F resets are tied off, so no start-up sequence aligns the divided clock, which has not been checked (specification, section 4.2) |
 | Link receiver size | about 1,900 LUTs each against the estimate of 900 |
-| Close by a newer integration | the long-term accumulator closes an integration on a header of a newer one without cause 8, against rule 12 of the specification's section 5.6; the scenario newer_cause (`make -C tests/unit/lta departures`) fails and is kept out of `make test` |
+| Close by a newer integration | the long-term accumulator closes an integration on a header of a newer one without cause 8, and marks a first header that is not cycle 0 with cause 9 instead of 8, both against rule 12 of the specification's section 5.6; the long-term unit's scenarios newer, newer_cause, closes and reset and the cases domain_reset, first_header_gap, newer_close_s and newer_close_l fail (tests/top/known_misses.txt) |
+| SDRAM DQ enable | the controller raises the 16 DQ output enables with the first write beat of each row, so the first word depends on the routed delay of one enable net that no flow script reports; the SDRAM model requires DQ driven by the controller from the clock edge before each WRITE and stops the run, so every top-level case and every long-term unit scenario fail until the enables rise a clock earlier. The model reads the enable from the design, so the netlist smoke run, which has no such reference and runs in Verilator, does not make this check |
+| Link frame store | a frame with good CRCs but another index moves the expected slot, so the next good frame is lost as well (case link_wrong_index) |
+| Link status after a link reset | LINK_MISSING is not cleared by a reset of its link (case link_reset_missing). The link reports up before the bridge can take the read that follows the reset command, 32 to 80 ns earlier, so no read of the link block lands in the first sys_clk cycle after it, and those reads show LINK_MISSING counted from before the reset (case first_cycle_links) |
 | Release 1.2 | not made: the release run of commit 1ca2908 lost its coverage, netlist smoke, four-state and full-length steps when memory and then the disk ran out beside other work. With the record of L seed 2 the shell meets every clock with its uncertainty in every build, but acc_clk (the correlator) misses its 94.94 MHz on S seeds 3 and 4 and on L seed 1, the committed seed, so the release rule is met in S and missed in L (runs/2026-12-24-release-1.2.md, section 3) |
 | Recording build's margin | of four unlocked builds of the revised shell only L seed 2 meets every clock with its uncertainty; the pulse unit's row reset and link 0's training control paths are the ones to pipeline if the shell is revised again |
 | LINK_TAP during centring | shows the sweep count rather than each lane's tap for up to about 512 link_sclk cycles before lock, where the interface document names the DELAYF tap |
