@@ -329,6 +329,8 @@ class Board:
         for kind, link, begin, end in self.stimulus.link_faults:
             if kind == "burst":
                 bad[begin - origin:end - origin, link] = True
+            elif kind == "index":
+                absent[begin - origin:end - origin, link] = True
             elif kind == "clock":
                 absent[begin - origin:end - origin, link] = True
                 losses.append((link, begin, end))

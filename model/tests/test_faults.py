@@ -96,6 +96,15 @@ class DumpCutOff(unittest.TestCase):
         self.assertEqual(summary(expansion), [(0, 2, RESET | CUT_OFF | DROPPED), (1, 2, 0)])
 
 
+class NewerClose(unittest.TestCase):
+    def test_cut_first_update_closed_by_the_next_integration(self):
+        for variant in ("S", "L"):
+            expansion = expand(f"newer_close_{variant.lower()}", variant)
+            self.assertEqual(summary(expansion), [(0, 1, DROPPED | RESET | CUT_OFF), (1, 1, 0)],
+                             variant)
+            self.assertIsNotNone(expansion.captured[0].cut_real)
+
+
 class GateZeroAlignment(unittest.TestCase):
     def test_same_gate_zero_after_a_variant_load(self):
         # S at 208 gates, then L, from the same triggers

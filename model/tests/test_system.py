@@ -78,6 +78,14 @@ class DomainReset(unittest.TestCase):
         self.assertEqual(self.expansion.board.segments[1][:2], (48_016, self.expansion.board.end))
 
 
+class FirstHeaderGap(unittest.TestCase):
+    def test_first_header_of_cycle_one(self):
+        for variant in ("S", "L"):
+            expansion = expand("first_header_gap", variant)
+            self.assertEqual(summary(expansion), [(0, 1, RESET | DROPPED, 1)], variant)
+            self.assertEqual(expansion.captured[0].cycle_numbers, [1], variant)
+
+
 class TriggerFaults(unittest.TestCase):
     @classmethod
     def setUpClass(cls):

@@ -130,17 +130,35 @@ module tb_top #(
     .done        (host_done)
   );
 
-  sdram_model sdram (
-    .clk   (sdram_clk),
-    .cke   (sdram_cke),
-    .cs_n  (sdram_cs_n),
-    .ras_n (sdram_ras_n),
-    .cas_n (sdram_cas_n),
-    .we_n  (sdram_we_n),
-    .ba    (sdram_ba),
-    .addr  (sdram_a),
-    .dqm   (sdram_dqm),
-    .dq    (sdram_dq)
+  // The SDRAM model reads the controller's DQ output enable where the design is
+  // at hand, to check that DQ is driven a clock before each WRITE.
+  wire sdram_drive;
+
+`ifdef TB_STUB
+  localparam bit SDRAM_DRIVE_WIRED = 1'b0;
+  assign sdram_drive = 1'b0;
+`elsif NETLIST_VARIANT
+  localparam bit SDRAM_DRIVE_WIRED = 1'b0;
+  assign sdram_drive = 1'b0;
+`else
+  localparam bit SDRAM_DRIVE_WIRED = 1'b1;
+  assign sdram_drive = board.shell.long_term.pins.drive_q;
+`endif
+
+  sdram_model #(
+    .HOST_DRIVE_WIRED (SDRAM_DRIVE_WIRED)
+  ) sdram (
+    .clk         (sdram_clk),
+    .cke         (sdram_cke),
+    .cs_n        (sdram_cs_n),
+    .ras_n       (sdram_ras_n),
+    .cas_n       (sdram_cas_n),
+    .we_n        (sdram_we_n),
+    .ba          (sdram_ba),
+    .addr        (sdram_a),
+    .dqm         (sdram_dqm),
+    .dq          (sdram_dq),
+    .host_drives (sdram_drive)
   );
 
   // ---------------------------------------------------------------- domain reset probes
@@ -311,6 +329,35 @@ module tb_top #(
       if (sequencer_valid && sequencer_kind == tarpon_pkg::REC_PULSE) pulse_seen = 1;
     end
 `endif
+
+  // link block reads: the bridge takes link_up in its CLASSIFY state (4)
+  wire [3:0]  bridge_link_up;
+  wire        bridge_classify;
+  wire [1:0]  bridge_link;
+  logic [3:0] bridge_link_up_before;
+
+`ifndef TB_NO_PROBES
+  assign bridge_link_up  = board.shell.eth.bridge.link_up;
+  assign bridge_classify = board.shell.eth.bridge.state == 4'd4 && board.shell.eth.bridge.link_block;
+  assign bridge_link     = board.shell.eth.bridge.link_index;
+`else
+  assign bridge_link_up  = '0;
+  assign bridge_classify = 1'b0;
+  assign bridge_link     = '0;
+`endif
+
+  always @(negedge domain_clk[DOMAIN_SYS]) begin
+    for (int l = 0; l < 4; l++)
+      if (bridge_link_up[l] && !bridge_link_up_before[l]) begin
+        link_up_rise_ps[l] = now();
+        link_up_rises[l]++;
+      end
+    if (bridge_classify) begin
+      link_classify_ps[bridge_link] = now();
+      link_classifies[bridge_link]++;
+    end
+    bridge_link_up_before = bridge_link_up;
+  end
 
   // ---------------------------------------------------------------- link training record
   // links.txt gives each lock and loss of each link with its time, and the taps and
