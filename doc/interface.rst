@@ -456,6 +456,12 @@ Offset  Size  Field            Contents
 44      4     reserved         zero
 ======  ====  ===============  ==============================================
 
+The header fields belong to the integration. weight_buffer is the buffer taken
+at the boundary of the first cycle whose dump reached the long-term
+accumulator, and cycles_planned, code_length and gate_delay are the values
+armed for the integration, so a register write, swap or arm during its readout
+changes no datagram of it.
+
 The integration is bad when any of bits 0 to 10 of causes is set. The cause
 bits are listed below.
 

@@ -913,7 +913,8 @@ correlator. The words are listed below.
 Word   Kind                          Contents
 =====  ============================  ==============================================
 0      pulse (4'h8)                  window start, missing, row, first and last
-                                     pulse, first and last cycle, abort, causes
+                                     pulse, first and last cycle, abort, weight
+                                     buffer, causes
 1      numbers (4'h9)                integration and cycle within it
 2      time high (4'hA)              trigger sample time, bits 47:32
 3      time low (4'hB)               trigger sample time, bits 31:0
@@ -923,9 +924,10 @@ Word   Kind                          Contents
 Pulse, numbers and time fields are zero unless the record starts a window or
 reports a missing pulse. The window start is set in the record of sample
 W = T + D, and a missing pulse in the record being formed when it is declared.
-The causes are those seen in that period. The pulse word is the package
-record ``rec_pulse_t`` (36 bits, with a 3-bit reserved field), written by the
-beamformer and read by the sequencer.
+The causes are those seen in that period. The weight buffer is set only in a
+first pulse, to the select that the beamformer takes at that boundary. The
+pulse word is the package record ``rec_pulse_t`` (36 bits, with a 2-bit
+reserved field), written by the beamformer and read by the sequencer.
 
 5.4 Delay Lines and Lag Lanes
 -----------------------------
@@ -975,8 +977,8 @@ and the next update of that bin comes one period (45 cycles) later.
 
 At the end of a cycle each bin is read and cleared in canonical order
 (b G + g) K + k. The dump is preceded by header A (integration, cycle, causes,
-first and last cycle, dropped flag, bin count) and header B (start time), and
-its last bin is marked. The dump waits while dump_ready is low.
+first and last cycle, dropped flag, bin count) and header B (start time and
+weight buffer of the cycle), and its last bin is marked. The dump waits while dump_ready is low.
 
 The sequencer gathers the causes of header A from every record since the
 previous cycle closed, or since an acc_clk reset or a stop. The link bits (0 to
@@ -1088,7 +1090,10 @@ Each adds one cycle, against a dead time and a readout time of milliseconds
 (sections 7.4 and 7.5).
 
 An integration closed with no cycle written is sent as zeros with a cycle count
-of 0. The causes of an integration are the OR of its headers' causes and of
+of 0. The header that opens an integration latches its weight buffer from
+header B and the armed INT_CYCLES, C and D from the register file. These pass
+with the closed buffer to the readout, so every datagram of the integration
+carries them whatever the host writes or arms during the readout. The causes of an integration are the OR of its headers' causes and of
 the sys_clk events charged to it, which are domain resets and reference loss.
 
 The long-term accumulator RTL departs from rules 12 and 19 at this revision.

@@ -69,7 +69,13 @@ module eth_unit_pads
   input  wire  [47:0]  res_start_time,
   input  wire  [15:0]  res_cycles,
   input  wire  [15:0]  res_causes,
-  output wire  [15:0]  int_cycles_armed
+  input  wire          res_weight_buffer,
+  input  wire  [15:0]  res_cycles_planned,
+  input  wire  [6:0]   res_code_length,
+  input  wire  [19:0]  res_gate_delay,
+  output wire  [15:0]  int_cycles_armed,
+  output wire  [6:0]   code_length_armed,
+  output wire  [19:0]  gate_delay_armed
 );
 
   // ---------------------------------------------------------------- pads

@@ -12,6 +12,7 @@ module beam_record (
   input  wire                   extra_trigger,
   input  wire                   pps_fault,
   input  wire                   weights_changed,
+  input  wire                   weight_select,
 
   input  wire                   word_valid,      // beams 0 to 7 on consecutive cycles
   input  wire  [31:0]           word,
@@ -31,6 +32,7 @@ module beam_record (
 
   // ---------------------------------------------------------------- event queue
   beam_pkg::beam_event_t queue [QUEUE_DEPTH];
+  logic                  queue_buffer [QUEUE_DEPTH];
   logic [1:0]            write_pointer;
   logic [1:0]            read_pointer;
   logic [2:0]            queue_count;
@@ -54,9 +56,13 @@ module beam_record (
     head_due       <= head_present && (head_immediate || beam_pkg::not_before(word_sample, head_time));
   end
 
+  // The select is taken in the cycle that the beamformer takes it at a
+  // boundary, so a first pulse carries the buffer of its own cycle.
   always_ff @(posedge clk)
-    if (event_valid && queue_count != 3'(QUEUE_DEPTH))
-      queue[write_pointer] <= event_data;
+    if (event_valid && queue_count != 3'(QUEUE_DEPTH)) begin
+      queue[write_pointer]        <= event_data;
+      queue_buffer[write_pointer] <= weight_select;
+    end
 
   // An event that finds the queue full is dropped. Four entries cover a gate
   // delay of up to three pulse periods.
@@ -136,14 +142,16 @@ module beam_record (
   /* verilator lint_off UNUSEDSIGNAL */
   beam_pkg::beam_event_t taken;
   /* verilator lint_on UNUSEDSIGNAL */
+  logic                  taken_buffer;
   logic [15:0]           causes;
   logic [3:0][35:0]      header;
   logic [3:0]            word_index;
   logic                  writing;
   logic                  write_word;
 
-  assign pop   = record_due & head_due;
-  assign taken = pop ? head : '0;
+  assign pop          = record_due & head_due;
+  assign taken        = pop ? head : '0;
+  assign taken_buffer = pop & head.first_pulse & queue_buffer[read_pointer];
 
   always_comb begin
     causes                   = '0;
@@ -154,17 +162,18 @@ module beam_record (
     causes[CAUSE_SATURATED]  = saturated;
     causes[CAUSE_WEIGHTS]    = weights_seen;
 
-    pulse_word              = '0;
-    pulse_word.kind         = REC_PULSE;
-    pulse_word.window_start = taken.window_start;
-    pulse_word.missing      = taken.missing;
-    pulse_word.row          = taken.row;
-    pulse_word.first_pulse  = taken.first_pulse;
-    pulse_word.last_pulse   = taken.last_pulse;
-    pulse_word.first_cycle  = taken.first_cycle;
-    pulse_word.last_cycle   = taken.last_cycle;
-    pulse_word.stop         = taken.stop;
-    pulse_word.causes       = causes;
+    pulse_word               = '0;
+    pulse_word.kind          = REC_PULSE;
+    pulse_word.window_start  = taken.window_start;
+    pulse_word.missing       = taken.missing;
+    pulse_word.row           = taken.row;
+    pulse_word.first_pulse   = taken.first_pulse;
+    pulse_word.last_pulse    = taken.last_pulse;
+    pulse_word.first_cycle   = taken.first_cycle;
+    pulse_word.last_cycle    = taken.last_cycle;
+    pulse_word.stop          = taken.stop;
+    pulse_word.weight_buffer = taken_buffer;
+    pulse_word.causes        = causes;
 
     numbers_word             = '0;
     numbers_word.kind        = REC_NUMBERS;

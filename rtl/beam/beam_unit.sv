@@ -279,6 +279,7 @@ module beam_unit #(
     .extra_trigger  (extra_trigger),
     .pps_fault      (pps_fault),
     .weights_changed(weights_changed),
+    .weight_select  (cfg.weight_select),
     .word_valid     (word_valid),
     .word           (word),
     .word_saturated (word_saturated),

@@ -70,7 +70,8 @@ package tarpon_pkg;
     logic        first_cycle;     // of its integration
     logic        last_cycle;      // of its integration
     logic        stop;            // discard the cycle in progress
-    logic [2:0]  reserved;
+    logic        weight_buffer;   // taken at the boundary, with first_pulse
+    logic [1:0]  reserved;
     logic [15:0] causes;          // seen during this sample period
   } rec_pulse_t;                  // 36 bits, one record word
 
@@ -101,7 +102,8 @@ package tarpon_pkg;
 
   typedef struct packed {
     logic [1:0]  kind;            // DUMP_HEADER_B
-    logic [23:0] reserved;
+    logic [22:0] reserved;
+    logic        weight_buffer;   // taken at the cycle's boundary
     logic [47:0] start_time;      // trigger sample time of the cycle's first pulse
   } dump_header_b_t;
 

@@ -156,9 +156,10 @@ module corr_dump
     header_a.last_cycle  = item.last_cycle;
     header_a.dropped     = item.kind == WORK_DROP;
     header_a.bin_count   = item.kind == WORK_DROP ? 16'd0 : 16'(TOTAL_BINS);
-    header_b             = '0;
-    header_b.kind        = DUMP_HEADER_B;
-    header_b.start_time  = item.start_time;
+    header_b               = '0;
+    header_b.kind          = DUMP_HEADER_B;
+    header_b.weight_buffer = item.weight_buffer;
+    header_b.start_time    = item.start_time;
   end
 
   always_ff @(posedge clk) begin

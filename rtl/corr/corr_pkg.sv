@@ -65,6 +65,7 @@ package corr_pkg;
     logic        first_cycle;
     logic        last_cycle;
     logic [47:0] start_time;
+    logic        weight_buffer;
   } work_t;
 
   // ---------------------------------------------------------------- bank operation

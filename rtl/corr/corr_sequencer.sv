@@ -217,6 +217,7 @@ module corr_sequencer
   logic         cycle_first;
   logic         cycle_last;
   logic [47:0]  cycle_start;
+  logic         cycle_buffer;
 
   assign pulse_event = pulse.window_start || pulse.missing;
 
@@ -297,16 +298,18 @@ module corr_sequencer
       cycle_first       <= pulse.first_cycle;
       cycle_last        <= pulse.last_cycle;
       cycle_start       <= trigger_time;
+      cycle_buffer      <= pulse.weight_buffer;
     end
 
-    work.kind        <= clear_banks ? WORK_CLEAR : (closing == DROPPING ? WORK_DROP : WORK_DUMP);
-    work.integration <= start_cycle ? integration        : cycle_integration;
-    work.cycle       <= start_cycle ? cycle_number       : cycle_count;
-    work.first_cycle <= start_cycle ? pulse.first_cycle  : cycle_first;
-    work.last_cycle  <= start_cycle ? pulse.last_cycle   : cycle_last;
-    work.start_time  <= start_cycle ? trigger_time       : cycle_start;
-    work.causes      <= (causes | charged) |
-                        (closing == DROPPING ? 16'(1) << CAUSE_DROPPED : 16'h0);
+    work.kind          <= clear_banks ? WORK_CLEAR : (closing == DROPPING ? WORK_DROP : WORK_DUMP);
+    work.integration   <= start_cycle ? integration         : cycle_integration;
+    work.cycle         <= start_cycle ? cycle_number        : cycle_count;
+    work.first_cycle   <= start_cycle ? pulse.first_cycle   : cycle_first;
+    work.last_cycle    <= start_cycle ? pulse.last_cycle    : cycle_last;
+    work.start_time    <= start_cycle ? trigger_time        : cycle_start;
+    work.weight_buffer <= start_cycle ? pulse.weight_buffer : cycle_buffer;
+    work.causes        <= (causes | charged) |
+                          (closing == DROPPING ? 16'(1) << CAUSE_DROPPED : 16'h0);
   end
 
   // ---------------------------------------------------------------- job queue

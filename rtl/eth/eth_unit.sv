@@ -67,7 +67,13 @@ module eth_unit
   input  wire  [47:0]  res_start_time,
   input  wire  [15:0]  res_cycles,
   input  wire  [15:0]  res_causes,
-  output logic [15:0]  int_cycles_armed
+  input  wire          res_weight_buffer,
+  input  wire  [15:0]  res_cycles_planned,
+  input  wire  [6:0]   res_code_length,
+  input  wire  [19:0]  res_gate_delay,
+  output logic [15:0]  int_cycles_armed,
+  output logic [6:0]   code_length_armed,
+  output logic [19:0]  gate_delay_armed
 );
 
   // ---------------------------------------------------------------- receive
@@ -187,10 +193,6 @@ module eth_unit
     .reply_sent      (reply_sent)
   );
 
-  logic [6:0]  code_length_armed;
-  logic [19:0] gate_delay_armed;
-  logic        weight_select_armed;
-
   register_file registers (
     .clk                 (sys_clk),
     .rst                 (sys_rst[3 % RESETS]),
@@ -234,7 +236,6 @@ module eth_unit
     .int_cycles_armed    (int_cycles_armed),
     .code_length_armed   (code_length_armed),
     .gate_delay_armed    (gate_delay_armed),
-    .weight_select_armed (weight_select_armed),
     .swap_pending        (swap_pending),
     .request_block       (request_block),
     .write_valid         (write_valid),
@@ -269,37 +270,37 @@ module eth_unit
   logic [1:0]  datagram_sent;
 
   result_framer framer (
-    .clk               (sys_clk),
-    .rst               (sys_rst[4 % RESETS]),
-    .res_valid         (res_valid),
-    .res_ready         (res_ready),
-    .res_data          (res_data),
-    .res_bin           (res_bin),
-    .res_last          (res_last),
-    .res_integration   (res_integration),
-    .res_start_time    (res_start_time),
-    .res_cycles        (res_cycles),
-    .res_causes        (res_causes),
-    .cycles_planned    (int_cycles_armed),
-    .code_length       (code_length_armed),
-    .gate_delay        (gate_delay_armed),
-    .weight_buffer     (weight_select_armed),
-    .cfg_variant       (cfg_variant),
-    .cfg_gates         (cfg_gates),
-    .cfg_lags          (cfg_lags),
-    .cfg_datagrams     (cfg_datagrams),
-    .board_mac         (board_mac),
-    .board_ip          (board_ip),
-    .dest_mac          (dest_mac),
-    .dest_ip           (dest_ip),
-    .dest_port         (dest_port),
-    .buffer_we         (buffer_we),
-    .buffer_waddr      (buffer_waddr),
-    .buffer_wdata      (buffer_wdata),
-    .datagram_full     (datagram_full),
-    .datagram_length_0 (datagram_length_0),
-    .datagram_length_1 (datagram_length_1),
-    .datagram_sent     (datagram_sent)
+    .clk                (sys_clk),
+    .rst                (sys_rst[4 % RESETS]),
+    .res_valid          (res_valid),
+    .res_ready          (res_ready),
+    .res_data           (res_data),
+    .res_bin            (res_bin),
+    .res_last           (res_last),
+    .res_integration    (res_integration),
+    .res_start_time     (res_start_time),
+    .res_cycles         (res_cycles),
+    .res_causes         (res_causes),
+    .res_weight_buffer  (res_weight_buffer),
+    .res_cycles_planned (res_cycles_planned),
+    .res_code_length    (res_code_length),
+    .res_gate_delay     (res_gate_delay),
+    .cfg_variant        (cfg_variant),
+    .cfg_gates          (cfg_gates),
+    .cfg_lags           (cfg_lags),
+    .cfg_datagrams      (cfg_datagrams),
+    .board_mac          (board_mac),
+    .board_ip           (board_ip),
+    .dest_mac           (dest_mac),
+    .dest_ip            (dest_ip),
+    .dest_port          (dest_port),
+    .buffer_we          (buffer_we),
+    .buffer_waddr       (buffer_waddr),
+    .buffer_wdata       (buffer_wdata),
+    .datagram_full      (datagram_full),
+    .datagram_length_0  (datagram_length_0),
+    .datagram_length_1  (datagram_length_1),
+    .datagram_sent      (datagram_sent)
   );
 
   eth_ram #(.ADDR_WIDTH(10)) datagram_buffer (

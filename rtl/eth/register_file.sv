@@ -63,7 +63,6 @@ module register_file
   output logic [15:0]  int_cycles_armed,
   output logic [6:0]   code_length_armed,
   output logic [19:0]  gate_delay_armed,
-  output logic         weight_select_armed,
 
   output logic         swap_pending,
   input  block_t       request_block,         // block of every word of the request
@@ -108,8 +107,6 @@ module register_file
   logic [15:0] armed_cycles     = 16'd1;
   logic [6:0]  armed_length     = 7'd16;
   logic [19:0] armed_delay      = 20'd0;
-  logic        armed_buffer     = 1'b0;
-  logic [15:0] integration_last = '0;
   /* verilator lint_on PROCASSINIT */
 
   localparam logic [31:0] SECOND_LIMIT = 32'((64'd1 << 48) / SAMPLES_PER_SECOND);
@@ -141,7 +138,6 @@ module register_file
   assign int_cycles_armed    = armed_cycles;
   assign code_length_armed   = armed_length;
   assign gate_delay_armed    = armed_delay;
-  assign weight_select_armed = armed_buffer;
   assign swap_pending        = pending;
 
   // ---------------------------------------------------------------- writes
@@ -262,16 +258,7 @@ module register_file
       armed_cycles <= int_cycles;
       armed_length <= code_length;
       armed_delay  <= gate_delay;
-      armed_buffer <= weight_select;
     end
-
-    // The result header names the buffer in use at the integration's first
-    // cycle. A swap takes effect only at a cycle boundary, so the buffer in use
-    // when the integration's first dump arrives is the one its first cycle used.
-    // The arm covers integration 0, whose number does not change.
-    integration_last <= integration;
-    if (integration != integration_last && !arm)
-      armed_buffer <= beam_status.weight_in_use;
 
     if (command && data[2] && !pending) begin
       weight_select <= ~weight_select;

@@ -18,11 +18,11 @@ module result_framer
   input  wire  [47:0]  res_start_time,
   input  wire  [15:0]  res_cycles,
   input  wire  [15:0]  res_causes,
+  input  wire          res_weight_buffer,
+  input  wire  [15:0]  res_cycles_planned,
+  input  wire  [6:0]   res_code_length,
+  input  wire  [19:0]  res_gate_delay,
 
-  input  wire  [15:0]  cycles_planned,
-  input  wire  [6:0]   code_length,
-  input  wire  [19:0]  gate_delay,
-  input  wire          weight_buffer,
   input  wire  [7:0]   cfg_variant,
   input  wire  [15:0]  cfg_gates,
   input  wire  [7:0]   cfg_lags,
@@ -160,10 +160,10 @@ module result_framer
       start_time        <= res_start_time;
       cycles            <= res_cycles;
       causes            <= res_causes;
-      planned           <= cycles_planned;
-      code_cycle_length <= code_length;
-      delay             <= gate_delay;
-      buffer            <= weight_buffer;
+      planned           <= res_cycles_planned;
+      code_cycle_length <= res_code_length;
+      delay             <= res_gate_delay;
+      buffer            <= res_weight_buffer;
       to_mac            <= dest_mac;
       to_ip             <= dest_ip;
       to_port           <= dest_port;

@@ -33,11 +33,9 @@ module long_term #(
 
   input  wire  [15:0]  cfg_bins,
   input  wire  [15:0]  cfg_datagrams,
-  // The header's cycles field counts cycles summed, and the planned count is
-  // not carried through the accumulator.
-  /* verilator lint_off UNUSEDSIGNAL */
   input  wire  [15:0]  int_cycles,
-  /* verilator lint_on UNUSEDSIGNAL */
+  input  wire  [6:0]   code_length,
+  input  wire  [19:0]  gate_delay,
   input  wire  [15:0]  cause_set,
   input  wire          running,
 
@@ -50,6 +48,10 @@ module long_term #(
   output logic [47:0]  res_start_time,
   output logic [15:0]  res_cycles,
   output logic [15:0]  res_causes,
+  output logic         res_weight_buffer,
+  output logic [15:0]  res_cycles_planned,
+  output logic [6:0]   res_code_length,
+  output logic [19:0]  res_gate_delay,
 
   output logic [15:0]  integration,
   output logic [15:0]  causes,
@@ -75,12 +77,18 @@ module long_term #(
   logic [15:0] datagram_count;
   logic [15:0] causes_in;
   logic        run;
+  logic [15:0] armed_cycles;
+  logic [6:0]  armed_length;
+  logic [19:0] armed_delay;
 
   always_ff @(posedge sys_clk) begin
     bin_count      <= cfg_bins;
     datagram_count <= cfg_datagrams;
     causes_in      <= sys_rst[0] ? 16'h0 : cause_set;
     run            <= running & ~sys_rst[0];
+    armed_cycles   <= int_cycles;
+    armed_length   <= code_length;
+    armed_delay    <= gate_delay;
   end
 
   // ---------------------------------------------------------------- dump side
@@ -104,43 +112,54 @@ module long_term #(
   logic [47:0] close_start_time;
   logic [15:0] close_cycles;
   logic [15:0] close_causes;
+  logic        close_weight_buffer;
+  logic [15:0] close_cycles_planned;
+  logic [6:0]  close_code_length;
+  logic [19:0] close_gate_delay;
   logic        release_valid;
   logic        release_buffer;
 
   lta_control control (
-    .clk               (sys_clk),
-    .rst               (sys_rst[0]),
-    .input_rst         (sys_rst_dump),
-    .running           (run),
-    .cfg_bins          (bin_count),
-    .cfg_datagrams     (datagram_count),
-    .cause_set         (causes_in),
-    .dump_valid        (dump_valid),
-    .dump_data         (dump_data),
-    .dump_read         (dump_read),
-    .bin_we            (bin_we),
-    .bin_addr          (bin_addr),
-    .bin_data          (bin_data),
-    .upd_valid         (upd_valid),
-    .upd_add           (upd_add),
-    .upd_bank          (upd_bank),
-    .upd_row           (upd_row),
-    .upd_tag           (upd_tag),
-    .upd_ack           (upd_ack),
-    .upd_done          (upd_done),
-    .close_valid       (close_valid),
-    .close_ready       (close_ready),
-    .close_has_buffer  (close_has_buffer),
-    .close_buffer      (close_buffer),
-    .close_integration (close_integration),
-    .close_start_time  (close_start_time),
-    .close_cycles      (close_cycles),
-    .close_causes      (close_causes),
-    .release_valid     (release_valid),
-    .release_buffer    (release_buffer),
-    .integration       (integration),
-    .causes            (causes),
-    .cycles_dropped    (cycles_dropped)
+    .clk                  (sys_clk),
+    .rst                  (sys_rst[0]),
+    .input_rst            (sys_rst_dump),
+    .running              (run),
+    .cfg_bins             (bin_count),
+    .cfg_datagrams        (datagram_count),
+    .cause_set            (causes_in),
+    .cycles_planned       (armed_cycles),
+    .code_length          (armed_length),
+    .gate_delay           (armed_delay),
+    .dump_valid           (dump_valid),
+    .dump_data            (dump_data),
+    .dump_read            (dump_read),
+    .bin_we               (bin_we),
+    .bin_addr             (bin_addr),
+    .bin_data             (bin_data),
+    .upd_valid            (upd_valid),
+    .upd_add              (upd_add),
+    .upd_bank             (upd_bank),
+    .upd_row              (upd_row),
+    .upd_tag              (upd_tag),
+    .upd_ack              (upd_ack),
+    .upd_done             (upd_done),
+    .close_valid          (close_valid),
+    .close_ready          (close_ready),
+    .close_has_buffer     (close_has_buffer),
+    .close_buffer         (close_buffer),
+    .close_integration    (close_integration),
+    .close_start_time     (close_start_time),
+    .close_cycles         (close_cycles),
+    .close_causes         (close_causes),
+    .close_weight_buffer  (close_weight_buffer),
+    .close_cycles_planned (close_cycles_planned),
+    .close_code_length    (close_code_length),
+    .close_gate_delay     (close_gate_delay),
+    .release_valid        (release_valid),
+    .release_buffer       (release_buffer),
+    .integration          (integration),
+    .causes               (causes),
+    .cycles_dropped       (cycles_dropped)
   );
 
   // ---------------------------------------------------------------- SDRAM sequencer
@@ -236,40 +255,48 @@ module long_term #(
 
   // ---------------------------------------------------------------- readout
   lta_readout readout (
-    .clk               (sys_clk),
-    .rst               (sys_rst[2 % RESETS]),
-    .cfg_bins          (bin_count),
-    .cfg_datagrams     (datagram_count),
-    .close_valid       (close_valid),
-    .close_ready       (close_ready),
-    .close_has_buffer  (close_has_buffer),
-    .close_buffer      (close_buffer),
-    .close_integration (close_integration),
-    .close_start_time  (close_start_time),
-    .close_cycles      (close_cycles),
-    .close_causes      (close_causes),
-    .release_valid     (release_valid),
-    .release_buffer    (release_buffer),
-    .ro_valid          (ro_valid),
-    .ro_bank           (ro_bank),
-    .ro_row            (ro_row),
-    .ro_tag            (ro_tag),
-    .ro_ack            (ro_ack),
-    .rd_valid          (rd_valid),
-    .rd_readout        (rd_readout),
-    .rd_tag            (rd_tag),
-    .rd_word           (rd_word),
-    .rd_data           (rd_data),
-    .res_valid         (res_valid),
-    .res_ready         (res_ready),
-    .res_data          (res_data),
-    .res_bin           (res_bin),
-    .res_last          (res_last),
-    .res_integration   (res_integration),
-    .res_start_time    (res_start_time),
-    .res_cycles        (res_cycles),
-    .res_causes        (res_causes),
-    .results_sent      (results_sent)
+    .clk                  (sys_clk),
+    .rst                  (sys_rst[2 % RESETS]),
+    .cfg_bins             (bin_count),
+    .cfg_datagrams        (datagram_count),
+    .close_valid          (close_valid),
+    .close_ready          (close_ready),
+    .close_has_buffer     (close_has_buffer),
+    .close_buffer         (close_buffer),
+    .close_integration    (close_integration),
+    .close_start_time     (close_start_time),
+    .close_cycles         (close_cycles),
+    .close_causes         (close_causes),
+    .close_weight_buffer  (close_weight_buffer),
+    .close_cycles_planned (close_cycles_planned),
+    .close_code_length    (close_code_length),
+    .close_gate_delay     (close_gate_delay),
+    .release_valid        (release_valid),
+    .release_buffer       (release_buffer),
+    .ro_valid             (ro_valid),
+    .ro_bank              (ro_bank),
+    .ro_row               (ro_row),
+    .ro_tag               (ro_tag),
+    .ro_ack               (ro_ack),
+    .rd_valid             (rd_valid),
+    .rd_readout           (rd_readout),
+    .rd_tag               (rd_tag),
+    .rd_word              (rd_word),
+    .rd_data              (rd_data),
+    .res_valid            (res_valid),
+    .res_ready            (res_ready),
+    .res_data             (res_data),
+    .res_bin              (res_bin),
+    .res_last             (res_last),
+    .res_integration      (res_integration),
+    .res_start_time       (res_start_time),
+    .res_cycles           (res_cycles),
+    .res_causes           (res_causes),
+    .res_weight_buffer    (res_weight_buffer),
+    .res_cycles_planned   (res_cycles_planned),
+    .res_code_length      (res_code_length),
+    .res_gate_delay       (res_gate_delay),
+    .results_sent         (results_sent)
   );
 
   // ---------------------------------------------------------------- pins

@@ -13,6 +13,9 @@ module lta_control
   input  wire  [15:0] cfg_bins,
   input  wire  [15:0] cfg_datagrams,
   input  wire  [15:0] cause_set,
+  input  wire  [15:0] cycles_planned,
+  input  wire  [6:0]  code_length,
+  input  wire  [19:0] gate_delay,
 
   input  wire         dump_valid,
   input  wire  [73:0] dump_data,
@@ -38,6 +41,10 @@ module lta_control
   output logic [47:0] close_start_time,
   output logic [15:0] close_cycles,
   output logic [15:0] close_causes,
+  output logic        close_weight_buffer,
+  output logic [15:0] close_cycles_planned,
+  output logic [6:0]  close_code_length,
+  output logic [19:0] close_gate_delay,
   input  wire         release_valid,
   input  wire         release_buffer,
 
@@ -169,11 +176,16 @@ module lta_control
   logic        header_dropped;
   logic [15:0] header_bins;
   logic [47:0] header_time;
+  logic        header_weight_buffer;
   logic        seen_header;
   logic        open;
   logic [15:0] open_integration;
   logic [47:0] open_start_time;
   logic [15:0] open_cycles;
+  logic        open_weight_buffer;
+  logic [15:0] open_cycles_planned;
+  logic [6:0]  open_code_length;
+  logic [19:0] open_gate_delay;
   logic        cycle_counted;
   logic        own_valid;
   logic        own_buffer;
@@ -356,11 +368,16 @@ module lta_control
     if (cycle_counted) open_cycles <= open_cycles + 1'b1;
 
     // A load while running falls in START is harmless, because the fields are
-    // read only while open is set.
+    // read only while open is set. The arm settings are taken here and not at
+    // the readout, because the host may arm again while this one is sent.
     if (open_load) begin
-      open_integration <= header_integration;
-      open_start_time  <= header_time;
-      open_cycles      <= '0;
+      open_integration    <= header_integration;
+      open_start_time     <= header_time;
+      open_cycles         <= '0;
+      open_weight_buffer  <= header_weight_buffer;
+      open_cycles_planned <= cycles_planned;
+      open_code_length    <= code_length;
+      open_gate_delay     <= gate_delay;
     end
 
     // A fall of running discards the open integration. Jobs already queued
@@ -393,8 +410,9 @@ module lta_control
 
         state[HEADER_B]:
           if (head_valid) begin
-            header_time <= head_b.start_time;
-            state       <= step((head_kind == DUMP_HEADER_B) ? START : IDLE);
+            header_time          <= head_b.start_time;
+            header_weight_buffer <= head_b.weight_buffer;
+            state                <= step((head_kind == DUMP_HEADER_B) ? START : IDLE);
           end
 
         state[START]: begin
@@ -474,6 +492,14 @@ module lta_control
       own_valid         <= 1'b0;
       open              <= 1'b0;
       state             <= step(IDLE);
+    end
+
+    // header settings of the closed integration
+    if (close_now) begin
+      close_weight_buffer  <= open_weight_buffer;
+      close_cycles_planned <= open_cycles_planned;
+      close_code_length    <= open_code_length;
+      close_gate_delay     <= open_gate_delay;
     end
 
     // The last-bin flag follows the count, so no wide compare sits in the

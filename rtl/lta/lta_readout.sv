@@ -17,6 +17,10 @@ module lta_readout (
   input  wire  [47:0]  close_start_time,
   input  wire  [15:0]  close_cycles,
   input  wire  [15:0]  close_causes,
+  input  wire          close_weight_buffer,
+  input  wire  [15:0]  close_cycles_planned,
+  input  wire  [6:0]   close_code_length,
+  input  wire  [19:0]  close_gate_delay,
   output logic         release_valid,
   output logic         release_buffer,
 
@@ -41,6 +45,10 @@ module lta_readout (
   output logic [47:0]  res_start_time,
   output logic [15:0]  res_cycles,
   output logic [15:0]  res_causes,
+  output logic         res_weight_buffer,
+  output logic [15:0]  res_cycles_planned,
+  output logic [6:0]   res_code_length,
+  output logic [19:0]  res_gate_delay,
   output logic [31:0]  results_sent
 );
 
@@ -53,6 +61,10 @@ module lta_readout (
     logic [47:0] start_time;
     logic [15:0] cycles;
     logic [15:0] causes;
+    logic        weight_buffer;
+    logic [15:0] cycles_planned;
+    logic [6:0]  code_length;
+    logic [19:0] gate_delay;
   } closed_t;
 
   closed_t    queue [2];
@@ -64,7 +76,9 @@ module lta_readout (
 
   assign close_ready = (queue_count != 2'd2);
   assign arriving    = '{close_has_buffer, close_buffer, close_integration,
-                         close_start_time, close_cycles, close_causes};
+                         close_start_time, close_cycles, close_causes,
+                         close_weight_buffer, close_cycles_planned,
+                         close_code_length, close_gate_delay};
 
   // Two slots in turn, so an entry is written once and never shifted, and the
   // pop decision stays off the entries' enables.
@@ -128,6 +142,22 @@ module lta_readout (
       res_start_time  <= '0;
       res_cycles      <= '0;
       res_causes      <= '0;
+    end
+  end
+
+  // header settings of the integration sent
+  always_ff @(posedge clk) begin
+    if (queue_pop) begin
+      res_weight_buffer  <= queue[read_slot].weight_buffer;
+      res_cycles_planned <= queue[read_slot].cycles_planned;
+      res_code_length    <= queue[read_slot].code_length;
+      res_gate_delay     <= queue[read_slot].gate_delay;
+    end
+    if (rst) begin
+      res_weight_buffer  <= 1'b0;
+      res_cycles_planned <= '0;
+      res_code_length    <= '0;
+      res_gate_delay     <= '0;
     end
   end
 

@@ -497,10 +497,14 @@ module tarpon_shell #(
   logic [47:0]  res_start_time;
   logic [15:0]  res_cycles;
   logic [15:0]  res_causes;
+  logic         res_weight_buffer;
+  logic [15:0]  res_cycles_planned;
+  logic [6:0]   res_code_length;
+  logic [19:0]  res_gate_delay;
 
   // Results cross the die from the long-term accumulator to the framer on
   // credits, so that no decision at either end waits on a net from the other.
-  localparam int RESULT_BITS = 128 + 16 + 1 + 16 + 48 + 16 + 16;
+  localparam int RESULT_BITS = 128 + 16 + 1 + 16 + 48 + 16 + 16 + 1 + 16 + 7 + 20;
 
   logic         frame_valid;
   logic         frame_ready;
@@ -511,23 +515,31 @@ module tarpon_shell #(
   logic [47:0]  frame_start_time;
   logic [15:0]  frame_cycles;
   logic [15:0]  frame_causes;
+  logic         frame_weight_buffer;
+  logic [15:0]  frame_cycles_planned;
+  logic [6:0]   frame_code_length;
+  logic [19:0]  frame_gate_delay;
 
   stream_credit #(.WIDTH(RESULT_BITS), .STAGES(2), .DEPTH(2)) result_path (
     .clk       (sys_clk),
     .rst       (sys_rst_result),
     .in_valid  (res_valid),
     .in_ready  (res_ready),
-    .in_data   ({res_data, res_bin, res_last, res_integration, res_start_time, res_cycles, res_causes}),
+    .in_data   ({res_data, res_bin, res_last, res_integration, res_start_time, res_cycles, res_causes,
+                 res_weight_buffer, res_cycles_planned, res_code_length, res_gate_delay}),
     .out_valid (frame_valid),
     .out_ready (frame_ready),
     .out_data  ({frame_data, frame_bin, frame_last, frame_integration, frame_start_time,
-                 frame_cycles, frame_causes})
+                 frame_cycles, frame_causes, frame_weight_buffer, frame_cycles_planned,
+                 frame_code_length, frame_gate_delay})
   );
   logic [15:0]  integration;
   logic [15:0]  causes;
   logic [31:0]  cycles_dropped;
   logic [31:0]  results_sent;
   logic [15:0]  int_cycles_armed;
+  logic [6:0]   code_length_armed;
+  logic [19:0]  gate_delay_armed;
 
   long_term #(.RESETS(3)) long_term (
     .sys_clk           (sys_clk),
@@ -539,6 +551,8 @@ module tarpon_shell #(
     .cfg_bins          (cfg_bins_sys),
     .cfg_datagrams     (cfg_datagrams_sys),
     .int_cycles        (int_cycles_armed),
+    .code_length       (code_length_armed),
+    .gate_delay        (gate_delay_armed),
     .cause_set         (cause_set),
     .running           (cfg_sys.run),
     .res_valid         (res_valid),
@@ -550,6 +564,10 @@ module tarpon_shell #(
     .res_start_time    (res_start_time),
     .res_cycles        (res_cycles),
     .res_causes        (res_causes),
+    .res_weight_buffer (res_weight_buffer),
+    .res_cycles_planned (res_cycles_planned),
+    .res_code_length   (res_code_length),
+    .res_gate_delay    (res_gate_delay),
     .integration       (integration),
     .causes            (causes),
     .cycles_dropped    (cycles_dropped),
@@ -744,7 +762,13 @@ module tarpon_shell #(
     .res_start_time   (frame_start_time),
     .res_cycles       (frame_cycles),
     .res_causes       (frame_causes),
-    .int_cycles_armed (int_cycles_armed)
+    .res_weight_buffer (frame_weight_buffer),
+    .res_cycles_planned (frame_cycles_planned),
+    .res_code_length  (frame_code_length),
+    .res_gate_delay   (frame_gate_delay),
+    .int_cycles_armed (int_cycles_armed),
+    .code_length_armed (code_length_armed),
+    .gate_delay_armed (gate_delay_armed)
   );
 
   always_ff @(posedge sys_clk) begin

@@ -298,7 +298,7 @@ module tb_beam_unit;
     // Word kinds
     check(pulse_word[35:32] == REC_PULSE && numbers_word[35:32] == REC_NUMBERS &&
           record_words[2][35:32] == REC_TIME_HI && record_words[3][35:32] == REC_TIME_LO &&
-          record_words[2][31:16] == 16'h0 && pulse_word[18:16] == 3'b000,
+          record_words[2][31:16] == 16'h0 && pulse_word[17:16] == 2'b00,
           $sformatf("record %0d header kinds", sample));
 
     // Beams
@@ -360,9 +360,13 @@ module tb_beam_unit;
                         want.integration, want.cycle_number));
       end
     end else begin
-      check(pulse_word[29:19] == '0 && numbers_word[31:0] == '0 && time_field == '0 || stop,
+      check(pulse_word[29:18] == '0 && numbers_word[31:0] == '0 && time_field == '0 || stop,
             $sformatf("sample %0d pulse fields not zero", sample));
     end
+
+    // The buffer taken at a boundary is carried by its first pulse alone.
+    check(pulse_word[23] ? (!window_start || pulse_word[18] == 1'(buffer)) : !pulse_word[18],
+          $sformatf("sample %0d weight buffer bit %b, buffer %0d", sample, pulse_word[18], buffer));
 
     if (stop) begin
       check(stop_after >= 0 && sample >= stop_after && !stop_seen && pulse_word[29:20] == '0 &&

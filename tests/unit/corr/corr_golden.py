@@ -46,11 +46,11 @@ def variant_sizes(variant):
 
 # ---------------------------------------------------------------- record words
 def pulse_word(window_start=0, missing=0, row=0, first_pulse=0, last_pulse=0,
-               first_cycle=0, last_cycle=0, abort=0, causes=0):
+               first_cycle=0, last_cycle=0, abort=0, weight_buffer=0, causes=0):
     word = 0x8
     for value, width in ((window_start, 1), (missing, 1), (row, 6), (first_pulse, 1),
                          (last_pulse, 1), (first_cycle, 1), (last_cycle, 1),
-                         (abort, 1), (0, 3), (causes, 16)):
+                         (abort, 1), (weight_buffer, 1), (0, 2), (causes, 16)):
         word = (word << width) | (value & ((1 << width) - 1))
     return word
 
@@ -80,8 +80,8 @@ def header_a(integration, cycle, causes, first_cycle, last_cycle, dropped, bins)
     return word
 
 
-def header_b(start_time):
-    return (DUMP_HEADER_B << 72) | (start_time & ((1 << 48) - 1))
+def header_b(start_time, weight_buffer):
+    return (DUMP_HEADER_B << 72) | (weight_buffer << 48) | (start_time & ((1 << 48) - 1))
 
 
 def bin_word(kind, re, im):
@@ -168,9 +168,11 @@ class Scenario:
 
     def pulse(self, row, length, cycle_fields, missing=False, drop=False, samples=None,
               causes=None):
+        # odd cycles of an integration take buffer 1
         fields = dict(row=row, first_pulse=int(row == 0), last_pulse=int(row == length - 1),
                       first_cycle=cycle_fields[2], last_cycle=cycle_fields[3],
-                      numbers=cycle_fields[:2], drop=drop)
+                      weight_buffer=int(row == 0) & cycle_fields[1], numbers=cycle_fields[:2],
+                      drop=drop)
         if causes is not None:
             fields["causes"] = causes
         if missing:
@@ -238,7 +240,7 @@ class Reference:
         bins = 0 if dropped else BEAMS * self.gates * self.lags
         words = [header_a(cycle["integration"], cycle["cycle"], causes, cycle["first_cycle"],
                           cycle["last_cycle"], int(dropped), bins),
-                 header_b(cycle["start"])]
+                 header_b(cycle["start"], cycle["weight_buffer"])]
         if not dropped:
             sums_re = np.zeros((BEAMS, self.gates, self.lags), dtype=np.int64)
             sums_im = np.zeros((BEAMS, self.gates, self.lags), dtype=np.int64)
@@ -296,6 +298,7 @@ class Reference:
             self.cycle = {"integration": integration, "cycle": cycle,
                           "first_cycle": pulse.get("first_cycle", 0),
                           "last_cycle": pulse.get("last_cycle", 0),
+                          "weight_buffer": pulse.get("weight_buffer", 0),
                           "start": item["time"], "windows": []}
         if window_start:
             self.owned = self.state != "idle"

@@ -102,7 +102,13 @@ module eth_unit_tb #(
   logic [47:0]   res_start_time = '0;
   logic [15:0]   res_cycles = '0;
   logic [15:0]   res_causes = '0;
+  logic          res_weight_buffer = 1'b0;
+  logic [15:0]   res_cycles_planned = '0;
+  logic [6:0]    res_code_length = '0;
+  logic [19:0]   res_gate_delay = '0;
   logic [15:0]   int_cycles_armed;
+  logic [6:0]    code_length_armed;
+  logic [19:0]   gate_delay_armed;
 
   eth_unit dut (
     .sys_clk, .sys_rst, .rgmii_rst_async,
@@ -118,7 +124,8 @@ module eth_unit_tb #(
     .domain_reset, .clear_counters,
     .integration, .causes, .cycles_dropped, .results_sent,
     .res_valid, .res_ready, .res_data, .res_bin, .res_last, .res_integration,
-    .res_start_time, .res_cycles, .res_causes, .int_cycles_armed
+    .res_start_time, .res_cycles, .res_causes, .res_weight_buffer, .res_cycles_planned,
+    .res_code_length, .res_gate_delay, .int_cycles_armed, .code_length_armed, .gate_delay_armed
   );
 
   // ---------------------------------------------------------------- shell models
@@ -478,7 +485,8 @@ module eth_unit_tb #(
 
   // Inputs change at the falling edge, clear of the edge where the unit samples.
   task automatic stream_integration(int integration_number, logic [47:0] start_time,
-                                    int cycles_done, logic [15:0] cause_bits);
+                                    int cycles_done, logic [15:0] cause_bits, int planned,
+                                    int buffer, int code_length, int gate_delay);
     for (int b = 0; b < BINS; b++) begin
       @(negedge sys_clk);
       if ($urandom_range(0, 2) == 0) begin
@@ -496,6 +504,10 @@ module eth_unit_tb #(
       res_start_time  = start_time;
       res_cycles      = 16'(cycles_done);
       res_causes      = cause_bits;
+      res_weight_buffer  = 1'(buffer);
+      res_cycles_planned = 16'(planned);
+      res_code_length    = 7'(code_length);
+      res_gate_delay     = 20'(gate_delay);
       do @(negedge sys_clk); while (!res_ready);
       @(posedge sys_clk);
     end
@@ -757,7 +769,7 @@ module eth_unit_tb #(
     // result datagrams, whole headers and bins
     expect_write(32'h0010, '{32'h1}, "datagrams: arm");
     fork
-      stream_integration(4, 48'h0000_0ABC_DEF0, 2, 16'h2005);
+      stream_integration(4, 48'h0000_0ABC_DEF0, 2, 16'h2005, 2, 0, 16, 777);
     join_none
     begin
       int waited = 0;
@@ -1036,7 +1048,8 @@ module eth_unit_tb #(
       epoch = cfg.arm_epoch;
       expect_write(32'h0010, '{32'h1}, "arm");
       check(cfg.run && cfg.arm_epoch == epoch + 1, "arm sets run and advances the epoch");
-      check(int_cycles_armed == 3, "cycles latched at arming");
+      check(int_cycles_armed == 3 && code_length_armed == 32 && gate_delay_armed == 1_234,
+            "settings latched at arming");
       expect_status(request(8'd2, next_sequence++, 16'd1, 32'h0010,
                             '{plant == "refused_arm" ? 32'h8 : 32'h1}), 6, "arm while running");
       check(cfg.arm_epoch == epoch + 1, "refused arm left the epoch");
@@ -1048,6 +1061,7 @@ module eth_unit_tb #(
       check(code_writes == writes_before, "refused code write wrote nothing");
     end
     expect_write(32'h0018, '{32'd999}, "gate delay changed after arming");
+    check(gate_delay_armed == 1_234, "armed gate delay kept");
 
     // request errors counter
     expect_read(32'h002C, '{32'd28}, "REQUEST_ERRORS");
@@ -1123,8 +1137,8 @@ module eth_unit_tb #(
     // result datagrams of two integrations, with a request among them
     fork
       begin
-        stream_integration(0, 48'h0000_0100_0000, 3, 16'h0021);
-        stream_integration(1, 48'h0000_0100_EA60, 2, 16'h1000);
+        stream_integration(0, 48'h0000_0100_0000, 3, 16'h0021, 3, 1, 32, 1_234);
+        stream_integration(1, 48'h0000_0100_EA60, 2, 16'h1000, 5, 0, 7, 77);
       end
     join_none
 
@@ -1157,7 +1171,7 @@ module eth_unit_tb #(
                      plant == "result_planned" ? 2 : 3, 1, 32, 1_234);
     for (int d = 0; d < DATAGRAMS && datagrams.size() != 0; d++)
       check_datagram(datagrams.pop_front(), 1, d, 48'h0000_0100_EA60, 2, 16'h1000,
-                     3, 1, 32, 1_234);
+                     5, 0, 7, 77);
     expect_write(32'h0010, '{32'h2}, "stop");
     check(!cfg.run, "stop clears run");
 

@@ -31,6 +31,8 @@ module eth_unit_xcheck_tb;
   logic         clear_counters;
   logic         res_ready;
   logic [15:0]  int_cycles_armed;
+  logic [6:0]   code_length_armed;
+  logic [19:0]  gate_delay_armed;
 
   // Every input is driven to a known value, as the shell will do.
   eth_unit dut (
@@ -49,7 +51,9 @@ module eth_unit_xcheck_tb;
     .integration(16'h0), .causes(16'h0), .cycles_dropped(32'h0), .results_sent(32'h0),
     .res_valid(1'b0), .res_ready, .res_data(128'h0), .res_bin(16'h0), .res_last(1'b0),
     .res_integration(16'h0), .res_start_time(48'h0), .res_cycles(16'h0),
-    .res_causes(16'h0), .int_cycles_armed
+    .res_causes(16'h0), .res_weight_buffer(1'b0), .res_cycles_planned(16'h0),
+    .res_code_length(7'h0), .res_gate_delay(20'h0),
+    .int_cycles_armed, .code_length_armed, .gate_delay_armed
   );
 
   initial begin
@@ -60,11 +64,13 @@ module eth_unit_xcheck_tb;
 
     // +plant adds weight_addr, which stays unknown until the first weight write.
     if ($isunknown({rgmii_txc, rgmii_tx_ctl, rgmii_txd, cfg, weight_we, code_we,
-                    domain_reset, clear_counters, res_ready, int_cycles_armed})
+                    domain_reset, clear_counters, res_ready, int_cycles_armed,
+                    code_length_armed, gate_delay_armed})
         || ($test$plusargs("plant") && $isunknown(weight_addr))) begin
-      $display("FAIL eth_unit_xcheck_tb: unknown control output %b %b %h %h %b %b %h %b %b %h",
+      $display("FAIL eth_unit_xcheck_tb: unknown control output %b %b %h %h %b %b %h %b %b %h %h %h",
                rgmii_txc, rgmii_tx_ctl, rgmii_txd, cfg, weight_we, code_we,
-               domain_reset, clear_counters, res_ready, int_cycles_armed);
+               domain_reset, clear_counters, res_ready, int_cycles_armed,
+               code_length_armed, gate_delay_armed);
       $fatal(1);
     end
     $display("PASS eth_unit_xcheck_tb");

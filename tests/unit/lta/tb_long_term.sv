@@ -53,6 +53,10 @@ module tb_long_term
   wire  [47:0]   res_start_time;
   wire  [15:0]   res_cycles;
   wire  [15:0]   res_causes;
+  wire           res_weight_buffer;
+  wire  [15:0]   res_cycles_planned;
+  wire  [6:0]    res_code_length;
+  wire  [19:0]   res_gate_delay;
   wire  [15:0]   integration;
   wire  [15:0]   causes;
   wire  [31:0]   cycles_dropped;
@@ -81,40 +85,46 @@ module tb_long_term
     .CAPTURE_FALL (RTL_CAPTURE_FALL),
     .CLOCK_FALL   (RTL_CLOCK_FALL)
   ) dut (
-    .sys_clk           (sys_clk),
-    .sys_rst           (sys_rst),
-    .sys_rst_dump      (sys_rst),
-    .dump_valid        (dump_valid),
-    .dump_data         (dump_data),
-    .dump_read         (dump_read),
-    .cfg_bins          (cfg_bins),
-    .cfg_datagrams     (cfg_datagrams),
-    .int_cycles        (16'd3),
-    .cause_set         (cause_set),
-    .running           (running),
-    .res_valid         (res_valid),
-    .res_ready         (res_ready),
-    .res_data          (res_data),
-    .res_bin           (res_bin),
-    .res_last          (res_last),
-    .res_integration   (res_integration),
-    .res_start_time    (res_start_time),
-    .res_cycles        (res_cycles),
-    .res_causes        (res_causes),
-    .integration       (integration),
-    .causes            (causes),
-    .cycles_dropped    (cycles_dropped),
-    .results_sent      (results_sent),
-    .sdram_clk         (sdram_clk),
-    .sdram_cke         (sdram_cke),
-    .sdram_cs_n        (sdram_cs_n),
-    .sdram_ras_n       (sdram_ras_n),
-    .sdram_cas_n       (sdram_cas_n),
-    .sdram_we_n        (sdram_we_n),
-    .sdram_ba          (sdram_ba),
-    .sdram_a           (sdram_a),
-    .sdram_dqm         (sdram_dqm),
-    .sdram_dq          (sdram_dq)
+    .sys_clk            (sys_clk),
+    .sys_rst            (sys_rst),
+    .sys_rst_dump       (sys_rst),
+    .dump_valid         (dump_valid),
+    .dump_data          (dump_data),
+    .dump_read          (dump_read),
+    .cfg_bins           (cfg_bins),
+    .cfg_datagrams      (cfg_datagrams),
+    .int_cycles         (16'd3),
+    .code_length        (7'd16),
+    .gate_delay         (20'd40),
+    .cause_set          (cause_set),
+    .running            (running),
+    .res_valid          (res_valid),
+    .res_ready          (res_ready),
+    .res_data           (res_data),
+    .res_bin            (res_bin),
+    .res_last           (res_last),
+    .res_integration    (res_integration),
+    .res_start_time     (res_start_time),
+    .res_cycles         (res_cycles),
+    .res_causes         (res_causes),
+    .res_weight_buffer  (res_weight_buffer),
+    .res_cycles_planned (res_cycles_planned),
+    .res_code_length    (res_code_length),
+    .res_gate_delay     (res_gate_delay),
+    .integration        (integration),
+    .causes             (causes),
+    .cycles_dropped     (cycles_dropped),
+    .results_sent       (results_sent),
+    .sdram_clk          (sdram_clk),
+    .sdram_cke          (sdram_cke),
+    .sdram_cs_n         (sdram_cs_n),
+    .sdram_ras_n        (sdram_ras_n),
+    .sdram_cas_n        (sdram_cas_n),
+    .sdram_we_n         (sdram_we_n),
+    .sdram_ba           (sdram_ba),
+    .sdram_a            (sdram_a),
+    .sdram_dqm          (sdram_dqm),
+    .sdram_dq           (sdram_dq)
   );
 
   // ---------------------------------------------------------------- SDRAM
@@ -315,6 +325,10 @@ module tb_long_term
       if ({res_integration, res_start_time, res_cycles, res_causes} !=
           {first_integration, first_start, first_cycles, first_causes})
         fail("header fields changed within an integration", "header");
+      if ({res_weight_buffer, res_cycles_planned, res_code_length, res_gate_delay} !=
+          {1'b0, 16'd3, 7'd16, 20'd40})
+        fail($sformatf("integration %0d settings %0d %0d %0d %0d, expected 0 3 16 40", res_integration,
+                       res_weight_buffer, res_cycles_planned, res_code_length, res_gate_delay), "header");
       if (res_bin != 16'(result_bin + int'(planted("bin"))))
         fail($sformatf("bin number %0d, expected %0d", res_bin, result_bin + int'(planted("bin"))), "bin");
       if (res_last != (result_bin == int'(cfg_bins) - 1 - int'(planted("last"))))
