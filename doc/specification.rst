@@ -825,12 +825,17 @@ E(p) and is rejected.
 Pulse p has row j = p mod C, cycle c = p div C and integration c div N, and
 integrations run back to back until the host stops them. A stop (CONTROL bit
 1) ends pulse tracking and sends one record with its abort bit set, and the
-correlator then clears its banks without a dump. A cycle boundary is a pulse
+correlator then clears its banks without a dump. A dropped arm clears the
+sys_clk run flag (STATUS bit 0) as a stop does, once the status copy shows the
+drop with the epoch of the arm last given, so a code table write and a new arm
+are accepted afterwards. A cycle boundary is a pulse
 with j = 0, accepted or missing. Gate g covers
 samples W + 20 g to W + 20 g + 19, so gate 0 lies D samples after the trigger
 after every reset, retrain and variant load. After a beam_clk reset the next
 index is the first p with E(p) + tol at least n + 8, and cycles start only at
-the next boundary.
+the next boundary. This restart is made only for the arm that the pulse unit
+last accepted, whose epoch it keeps through the reset. A run flag set for any
+other arm is tested as a new arm, so a dropped arm is never taken up.
 
 The pulse unit's trigger window test, arm test and restart test each compare
 48-bit times in two register stages (``beam_compare``: the low halves' borrow,

@@ -99,6 +99,14 @@ module beam_pulse #(
   logic        started;
   logic        epoch_known;
 
+  // Epoch of the arm last accepted, kept through a reset. A restart after a
+  // reset takes up only that arm, because a run flag still set may belong to
+  // an arm whose drop sys_clk has not seen, or to one not yet tested.
+  /* verilator lint_off PROCASSINIT */
+  logic        arm_accepted   = 1'b0;
+  logic [3:0]  accepted_epoch = 4'd0;
+  /* verilator lint_on PROCASSINIT */
+
   logic        trigger_pending;
   logic [47:0] trigger_held;
   logic        check_due;
@@ -307,14 +315,20 @@ module beam_pulse #(
           if (!epoch_known) begin
             epoch_known <= 1'b1;
             arm_epoch   <= cfg.arm_epoch;
-            if (cfg.run) begin
+            if (cfg.run && arm_accepted && accepted_epoch == cfg.arm_epoch) begin
               scale_start <= 1'b1;
               state       <= RESTART_SCALE;
+            end else if (cfg.run) begin
+              arm_accepted <= 1'b0;
+              scale_start  <= 1'b1;
+              state        <= ARM_SCALE;
             end
           end else if (cfg.run && cfg.arm_epoch != arm_epoch) begin
-            arm_epoch   <= cfg.arm_epoch;
-            scale_start <= 1'b1;
-            state       <= ARM_SCALE;
+            arm_epoch    <= cfg.arm_epoch;
+            arm_late     <= 1'b0;
+            arm_accepted <= 1'b0;
+            scale_start  <= 1'b1;
+            state        <= ARM_SCALE;
           end
         end
         code_length <= cfg.code_length;
@@ -343,13 +357,15 @@ module beam_pulse #(
 
       ARM_CHECK:
         if (arm_in_time) begin
-          arm_late <= 1'b0;
-          running  <= 1'b1;
-          expected <= arm_time;
-          row      <= '0;
-          cycle    <= '0;
-          integ    <= '0;
-          state    <= SETTLE;
+          arm_late       <= 1'b0;
+          arm_accepted   <= 1'b1;
+          accepted_epoch <= arm_epoch;
+          running        <= 1'b1;
+          expected       <= arm_time;
+          row            <= '0;
+          cycle          <= '0;
+          integ          <= '0;
+          state          <= SETTLE;
         end else begin
           arm_late <= 1'b1;
           state    <= IDLE;

@@ -32,7 +32,7 @@ module register_file
   input  wire          reference_present,
   input  wire  [3:0]   link_clock_ok,
 
-  /* verilator lint_off UNUSEDSIGNAL */  // sample time, running and epoch are not mapped
+  /* verilator lint_off UNUSEDSIGNAL */  // sample time and running are not mapped
   input  beam_status_t beam_status,
   /* verilator lint_on UNUSEDSIGNAL */
   input  wire  [3:0][10:0][31:0] link_status,
@@ -249,11 +249,29 @@ module register_file
 
   logic        arm;
   logic        stop;
+  logic        dropped;
+  logic        late_copy;
+  logic [3:0]  late_epoch;
 
   assign stop = command && data[1];
   assign arm  = command && data[0] && !data[1] && !run;
 
+  // late arm
+  // The beam status names the epoch of the arm that its late flag belongs to,
+  // and only a drop of the arm last given ends the run. An older arm's flag
+  // can still be in the status for a while after the next arm.
   always_ff @(posedge clk) begin
+    late_copy  <= beam_status.arm_late;
+    late_epoch <= beam_status.arm_epoch;
+  end
+
+  assign dropped = late_copy && late_epoch == arm_epoch;
+
+  always_ff @(posedge clk) begin
+    // An arm in the same cycle overrides this, below.
+    if (dropped)
+      run <= 1'b0;
+
     if (stop)
       run <= 1'b0;
     else if (arm) begin
