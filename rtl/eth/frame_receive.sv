@@ -217,7 +217,7 @@ module frame_receive
   assign ring_distance = write_ptr - ring_read_ptr;
 
   always_ff @(posedge clk)
-    ring_full <= ring_distance[10];
+    ring_full <= ring_distance >= 11'd1024;
 
   assign store = take && payload_byte;
 
