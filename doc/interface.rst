@@ -505,7 +505,9 @@ code table write while running              refused (REFUSED), the table is unch
 register access to a domain in reset        answered RESET at once, nothing is carried out
 register access to a domain with no clock   answered NOCLOCK at once, nothing is carried out
 access in the first cycle after a reset     served normally: a domain reports up only after
-                                            every crossing it owns has left reset
+                                            every crossing it owns has left reset and any
+                                            status block it owns holds a copy from after
+                                            the reset
 readout against the next integration end    the readout goes on; a cycle-end update that
                                             would write the buffer still being read is not
                                             started, and its cycle is dropped (cause 8)

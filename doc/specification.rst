@@ -382,7 +382,10 @@ that enforce this are listed below.
 - The register bridge answers RESET at once for a block whose domain is in
   reset, and NOCLOCK for a block whose domain has no clock. A domain reports
   up only after its reset is released and the crossings it owns report
-  ready, so a request in the first cycle after that is served normally. It
+  ready, so a request in the first cycle after that is served normally. The
+  up level is formed in the domain's own clock from its released reset. The
+  beam and link blocks are read from status snapshots, so each reports up
+  only once a copy taken after that release has reached sys_clk. A domain
   reports down as soon as its reset is asserted, also when its clock has
   stopped, as beam_clk and acc_clk can while the reference is lost.
 - A snapshot whose source is reset keeps its last good copy at the
@@ -759,14 +762,28 @@ A frame whose five lane CRCs are good is written into a frame store of 16
 slots, indexed by its sample index modulo 16. Since 2,000,000 is a multiple of
 16, the slot is also n mod 16. Element data are written as they arrive, and the
 slot's stored index only after all five CRCs have passed, so a slot whose CRC
-failed keeps an index from 16 periods earlier that cannot match. A frame is
-written only into the slot after the last good frame.
+failed keeps an index from 16 periods earlier that cannot match.
+
+A frame is written only into the expected slot, which advances by one every
+frame period. After the link locks, the first good frame sets the expected
+slot to the one after its own, and frames are stored from the next one on. A
+good frame in another slot is refused without moving the expected slot, so
+the next frame in sequence is stored and LINK_MISSING grows by exactly 1. A
+new index sequence is taken up when the frame right after a refused one is
+good and lies in the slot that follows it. That frame is stored, and the
+expected slot follows it. At a PPS edge the receivers restart the index at 0,
+which keeps the slot sequence because 2,000,000 is a multiple of 16. At the
+first edge after a receiver has run from an arbitrary index, the frame of
+index 0 is refused and the frame of index 1 is stored.
 
 The beamformer reads slot n mod 16 of each link at local time n + 8 and
 compares the stored index with the index of n. A mismatch is a missing
 frame. That link's 32 elements are zero for sample n, its cause bit is raised
 for that period, and its LINK_MISSING counter advances. Link latency,
 retraining and skew between links therefore do not move a sample in time.
+LINK_MISSING is counted in beam_clk, so the shell takes a base of it in
+sys_clk while the link reads down, and the host count of that link restarts
+from 0 when a link reset is released.
 
 A link is lost when more than LINK_ERROR_LIMIT of its last 256 frames had a
 CRC or sync error, or after 4 consecutive frames with a sync error. It then

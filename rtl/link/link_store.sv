@@ -35,13 +35,20 @@ module link_store (
   logic [1:0]       write_step;
 
   // ---------------------------------------------------------------- frame slot
-  // A frame is written only into the slot that follows the last good frame,
-  // so a corrupt index can never overwrite a slot waiting to be read.
+  // A frame is written only into the slot expected after the last stored
+  // frame, so a corrupt index can never overwrite a slot waiting to be read.
+  // A good frame with another index is refused, and the expected slot
+  // advances as for a missing frame. A good frame in the slot after the
+  // refused one takes up the new sequence, as at the index restart of a PPS
+  // edge.
   logic [31:0] frame_index;
   logic [3:0]  slot;
   logic        frame_write;
   logic [3:0]  next_slot;
   logic        next_known;
+  logic [3:0]  restart_slot;
+  logic        restart_known;
+  logic        restart_match;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -55,6 +62,9 @@ module link_store (
       frame_write     <= 1'b0;
       next_slot       <= '0;
       next_known      <= 1'b0;
+      restart_slot    <= '0;
+      restart_known   <= 1'b0;
+      restart_match   <= 1'b0;
       frame_stored    <= 1'b0;
     end else begin
       frame_stored <= 1'b0;
@@ -77,17 +87,35 @@ module link_store (
         end
       end
 
+      // The restart compare has a register of its own and opens the write a
+      // cycle late. The lanes give the first element three cycles after the
+      // index word, so none is lost.
+      restart_match <= word_valid && word_index == 4'd1 && locked && (&sync_good) &&
+                       restart_known && words[1][3:0] == restart_slot;
+      if (restart_match) frame_write <= 1'b1;
+
       if (frame_checked) begin
         if (frame_good) begin
-          next_slot    <= slot + 4'd1;
-          next_known   <= 1'b1;
           frame_stored <= frame_write;
+          if (frame_write || !next_known) begin
+            next_slot     <= slot + 4'd1;
+            next_known    <= 1'b1;
+            restart_known <= 1'b0;
+          end else begin
+            next_slot     <= next_slot + 4'd1;
+            restart_slot  <= slot + 4'd1;
+            restart_known <= 1'b1;
+          end
         end else begin
-          next_slot    <= next_slot + 4'd1;
+          next_slot     <= next_slot + 4'd1;
+          restart_known <= 1'b0;
         end
       end
 
-      if (!locked) next_known <= 1'b0;
+      if (!locked) begin
+        next_known    <= 1'b0;
+        restart_known <= 1'b0;
+      end
     end
 
   // ---------------------------------------------------------------- element writes

@@ -233,7 +233,8 @@ module tarpon_shell #(
   logic [3:0]             fs_locked;
   logic [3:0][10:0][31:0] link_status_link;
   logic [3:0][10:0][31:0] link_status_sys;
-  logic [3:0]             link_status_valid;
+  logic [3:0]             link_status_update;
+  logic [3:0]             link_up_link;
 
   for (genvar l = 0; l < LINKS; l++) begin : link
     link_rx receiver (
@@ -253,8 +254,15 @@ module tarpon_shell #(
     );
 
     logic link_rst;
+    logic up_level;
 
     reset_sync link_reset (.clk(link_sclk[l]), .rst_async(link_rst_async[l]), .rst(link_rst));
+
+    always_ff @(posedge link_sclk[l] or posedge link_rst)
+      if (link_rst) up_level <= 1'b0;
+      else          up_level <= 1'b1;
+
+    assign link_up_link[l] = up_level;
 
     cdc_snapshot #(.WIDTH(11 * 32)) status_crossing (
       .src_clk    (link_sclk[l]),
@@ -263,15 +271,15 @@ module tarpon_shell #(
       .dst_clk    (sys_clk),
       .dst_rst    (sys_rst_cross[l]),
       .dst_data   (link_status_sys[l]),
-      .dst_valid  (link_status_valid[l]),
-      .dst_update ()
+      .dst_valid  (),
+      .dst_update (link_status_update[l])
     );
   end
 
   // ---------------------------------------------------------------- beam unit
   beam_status_t beam_status_beam;
   beam_status_t beam_status_sys;
-  logic         beam_status_valid;
+  logic         beam_status_update;
   logic         weight_we;
   logic [10:0]  weight_addr;
   logic [31:0]  weight_data;
@@ -313,8 +321,8 @@ module tarpon_shell #(
     .dst_clk    (sys_clk),
     .dst_rst    (sys_rst_cross[5]),
     .dst_data   (beam_status_sys),
-    .dst_valid  (beam_status_valid),
-    .dst_update ()
+    .dst_valid  (),
+    .dst_update (beam_status_update)
   );
 
   // ---------------------------------------------------------------- beam to acc records
@@ -395,7 +403,9 @@ module tarpon_shell #(
 
   // The up levels are formed in their own domains, so the synchronizers take
   // a register output and never a glitch of the gate. Their resets act at once,
-  // because a lost reference stops beam_clk and acc_clk while they are in reset.
+  // because a lost reference stops beam_clk and acc_clk, and a lost link clock
+  // its link_sclk, while they are in reset. The link levels are formed beside
+  // the status crossings.
   logic beam_up_beam;
   logic acc_up_acc;
 
@@ -410,7 +420,7 @@ module tarpon_shell #(
   sync_bit #(.WIDTH(1)) beam_up_sync  (.clk(sys_clk), .rst(sys_rst_sync), .d(beam_up_beam), .q(beam_up_sys));
   sync_bit #(.WIDTH(1)) acc_up_sync   (.clk(sys_clk), .rst(sys_rst_sync), .d(acc_up_acc), .q(acc_ready_sys));
   sync_bit #(.WIDTH(1)) rgmii_up_sync (.clk(sys_clk), .rst(sys_rst_sync), .d(~rgmii_rst_async), .q(rgmii_ready_sys));
-  sync_bit #(.WIDTH(4)) link_up_sync  (.clk(sys_clk), .rst(sys_rst_sync), .d(~link_rst_async), .q(link_up_sys));
+  sync_bit #(.WIDTH(4)) link_up_sync  (.clk(sys_clk), .rst(sys_rst_sync), .d(link_up_link), .q(link_up_sys));
   // Leaves reset reading good, so a sys_clk reset is not taken for a reference loss.
   sync_bit #(.WIDTH(1), .RESET_VALUE(1'b1)) ref_ok_sync (.clk(sys_clk), .rst(sys_rst_sync), .d(~reference_lost), .q(beam_clock_ok_sys));
   sync_bit #(.WIDTH(2)) ref_state_sync (.clk(sys_clk), .rst(sys_rst_sync), .d({pll_a_locked, ref_present}),
@@ -577,21 +587,25 @@ module tarpon_shell #(
   beam_status_t           beam_base;
   logic                   beam_base_clear;
   logic                   beam_status_host_valid;
+  logic                   beam_block_up;
   logic [3:0][10:0][31:0] link_status_difference;
   logic [3:0][10:0][31:0] link_status_host;
   logic [3:0][3:0][31:0]  link_base;
   logic [3:0]             link_base_clear;
+  logic [3:0]             link_missing_rebase;
   logic [3:0]             link_status_host_valid;
+  logic [3:0]             link_block_up;
 
   // The clears are registered to keep the reset and up levels off the bases'
   // own reset. A domain reset holds its up level low for many cycles, so the
   // cycle that the register adds is harmless. The bases hold 1,024 flip-flops
   // across the middle of the die, so the beam base takes three copies of its
-  // clear and of the command (trigger, PPS and missing-frame words; saturation
-  // of beams 0 to 3; of beams 4 to 7) and each link base one of each, every
-  // copy in a block of its own so that synthesis keeps it. The command copies
-  // add a cycle between the CONTROL write and the base load; a host read of
-  // the difference comes many cycles after the write's reply.
+  // clear and of the command (trigger and PPS words; saturation of beams 0 to
+  // 3; of beams 4 to 7) and each link base one of each, which also loads the
+  // link's missing-frame word. Every copy sits in a block of its own so that
+  // synthesis keeps it. The command copies add a cycle between the CONTROL
+  // write and the base load; a host read of the difference comes many cycles
+  // after the write's reply.
   logic [2:0] beam_base_clear_part;
   logic [2:0] beam_clear_part;
   logic [3:0] link_clear_part;
@@ -600,7 +614,7 @@ module tarpon_shell #(
     logic base_clear_q, clear_q;
 
     (* keep *) always_ff @(posedge sys_clk) begin
-      base_clear_q <= sys_rst_status | ~beam_up_sys;
+      base_clear_q <= sys_rst_status | ~beam_block_up;
       clear_q      <= clear_counters;
     end
 
@@ -611,15 +625,17 @@ module tarpon_shell #(
   assign beam_base_clear = beam_base_clear_part[0];
 
   for (genvar l = 0; l < LINKS; l++) begin : link_clear_copy
-    logic base_clear_q, clear_q;
+    logic base_clear_q, clear_q, rebase_q;
 
     (* keep *) always_ff @(posedge sys_clk) begin
-      base_clear_q <= sys_rst_status | ~link_up_sys[l];
+      base_clear_q <= sys_rst_status | ~link_block_up[l];
       clear_q      <= clear_counters;
+      rebase_q     <= ~link_up_sys[l];
     end
 
-    assign link_base_clear[l] = base_clear_q;
-    assign link_clear_part[l] = clear_q;
+    assign link_base_clear[l]     = base_clear_q;
+    assign link_clear_part[l]     = clear_q;
+    assign link_missing_rebase[l] = rebase_q;
   end
 
   always_ff @(posedge sys_clk)
@@ -628,13 +644,11 @@ module tarpon_shell #(
       beam_base.trig_missing <= '0;
       beam_base.trig_extra   <= '0;
       beam_base.pps_missing  <= '0;
-      beam_base.link_missing <= '0;
     end else if (beam_clear_part[0]) begin
       beam_base.trig_count   <= beam_status_sys.trig_count;
       beam_base.trig_missing <= beam_status_sys.trig_missing;
       beam_base.trig_extra   <= beam_status_sys.trig_extra;
       beam_base.pps_missing  <= beam_status_sys.pps_missing;
-      beam_base.link_missing <= beam_status_sys.link_missing;
     end
 
   for (genvar half = 0; half < 2; half++) begin : saturation_base
@@ -657,12 +671,22 @@ module tarpon_shell #(
       beam_status_difference.saturation[b] = beam_status_sys.saturation[b] - beam_base.saturation[b];
   end
 
+  // LINK_MISSING is counted in beam_clk but cleared with its link block, so
+  // its base follows the count while the link is down. After a sys_clk reset
+  // the beam base stays clear for longer than the link reads down, so the
+  // count is then shown whole, as are the link's own counters.
   for (genvar l = 0; l < LINKS; l++) begin : link_clear
     always_ff @(posedge sys_clk)
       if (link_base_clear[l])
         link_base[l] <= '0;
       else if (link_clear_part[l])
         link_base[l] <= link_status_sys[l][4:1];
+
+    always_ff @(posedge sys_clk)
+      if (beam_base_clear_part[0])
+        beam_base.link_missing[l] <= '0;
+      else if (link_missing_rebase[l] || link_clear_part[l])
+        beam_base.link_missing[l] <= beam_status_sys.link_missing[l];
 
     always_comb begin
       link_status_difference[l] = link_status_sys[l];
@@ -678,14 +702,20 @@ module tarpon_shell #(
     link_status_host <= link_status_difference;
   end
 
+  // A block counts as up once a status copy has arrived after its domain
+  // came up. The copy held from before a domain reset is stale, and a read
+  // in the first cycle after up must see the new one.
   always_ff @(posedge sys_clk)
     if (sys_rst_status) begin
       beam_status_host_valid <= 1'b0;
       link_status_host_valid <= '0;
     end else begin
-      beam_status_host_valid <= beam_status_valid;
-      link_status_host_valid <= link_status_valid;
+      beam_status_host_valid <= beam_up_sys & (beam_status_host_valid | beam_status_update);
+      link_status_host_valid <= link_up_sys & (link_status_host_valid | link_status_update);
     end
+
+  assign beam_block_up = beam_up_sys & beam_status_host_valid;
+  assign link_block_up = link_up_sys & link_status_host_valid;
 
   // ---------------------------------------------------------------- Ethernet and registers
   logic        code_we_sys;
@@ -711,10 +741,10 @@ module tarpon_shell #(
     .build_id         (build_id),
     .cfg              (cfg_sys),
     .pps_sys          (pps_sys),
-    .beam_up          (beam_up_sys & beam_status_host_valid),
+    .beam_up          (beam_block_up),
     .acc_up           (acc_up_sys),
     .rgmii_up         (rgmii_up_sys),
-    .link_up          (link_up_sys & link_status_host_valid),
+    .link_up          (link_block_up),
     .beam_clock_ok    (beam_clock_ok_sys),
     .pll_a_locked     (pll_a_locked_sys),
     .reference_present (ref_present_sys),
