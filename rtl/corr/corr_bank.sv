@@ -183,8 +183,10 @@ module corr_bank
     forward_im <= old_im;
   end
 
-  assign busy = stage0.valid || stage1.valid || stage2.valid || stage3.valid || stage4.valid ||
-                |write;
+  // Registered for the drain check, and set by an arriving operation as well.
+  always_ff @(posedge clk)
+    busy <= op.valid || stage0.valid || stage1.valid || stage2.valid || stage3.valid ||
+            stage4.valid || |write;
 
 `ifndef SYNTHESIS
   // ---------------------------------------------------------------- hazard check

@@ -242,8 +242,10 @@ module corr_lane
     product_im      <= round_sign(im5, stage5.negate);
   end
 
-  assign busy = active || stage1.valid || stage2.valid || stage3.valid ||
-                stage4.valid || stage5.valid || product_valid_a || product_valid_b;
+  // Registered for the drain check, and set by an arriving job as well.
+  always_ff @(posedge clk)
+    busy <= job_start || active || stage1.valid || stage2.valid || stage3.valid ||
+            stage4.valid || stage5.valid || product_valid_a || product_valid_b;
 
 `ifndef SYNTHESIS
   // ---------------------------------------------------------------- checks

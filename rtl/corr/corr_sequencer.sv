@@ -40,23 +40,50 @@ module corr_sequencer
   localparam int JOB_CYCLES = 44;
   localparam int JOB_DEPTH  = 4;
 
-  // ---------------------------------------------------------------- word decode
+  // ---------------------------------------------------------------- word stage
+  // The record word is registered once more with its kind decoded, so the
+  // window and cycle decisions start from flip-flops beside them and not from
+  // the region boundary. The whole sequencer runs a cycle behind the record.
+  logic [35:0]  word;
   rec_pulse_t   word_pulse;
   /* verilator lint_off UNUSEDSIGNAL */
-  // The kind field is decoded from the live word.
+  // The kind field is decoded from the incoming word.
   rec_numbers_t word_numbers;
   /* verilator lint_on UNUSEDSIGNAL */
   logic         is_pulse;
   logic         is_numbers;
+  logic         is_time_hi;
+  logic         is_time_lo;
   logic         is_beam;
+  logic         is_last_beam;
+  logic         pulse_stop;
+  logic         pulse_open;
+  logic         pulse_step;
   logic [2:0]   beam;
+  /* verilator lint_off UNUSEDSIGNAL */
+  rec_pulse_t   incoming;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic         incoming_pulse;
 
-  assign word_pulse   = rec_pulse_t'(rec_data);
-  assign word_numbers = rec_numbers_t'(rec_data);
-  assign is_pulse     = rec_valid && rec_data[35:32] == REC_PULSE;
-  assign is_numbers   = rec_valid && rec_data[35:32] == REC_NUMBERS;
-  assign is_beam      = rec_valid && !rec_data[35];
-  assign beam         = rec_data[34:32];
+  assign incoming       = rec_pulse_t'(rec_data);
+  assign incoming_pulse = rec_valid && incoming.kind == REC_PULSE;
+
+  always_ff @(posedge clk) begin
+    word         <= rec_data;
+    is_pulse     <= incoming_pulse;
+    is_numbers   <= rec_valid && rec_data[35:32] == REC_NUMBERS;
+    is_time_hi   <= rec_valid && rec_data[35:32] == REC_TIME_HI;
+    is_time_lo   <= rec_valid && rec_data[35:32] == REC_TIME_LO;
+    is_beam      <= rec_valid && !rec_data[35];
+    is_last_beam <= rec_valid && !rec_data[35] && rec_data[34:32] == 3'd7;
+    pulse_stop   <= incoming_pulse && incoming.stop;
+    pulse_open   <= incoming_pulse && !incoming.stop && incoming.window_start;
+    pulse_step   <= incoming_pulse && !incoming.stop && !incoming.window_start;
+  end
+
+  assign word_pulse   = rec_pulse_t'(word);
+  assign word_numbers = rec_numbers_t'(word);
+  assign beam         = word[34:32];
 
   // ---------------------------------------------------------------- record fields
   logic             synced;
@@ -76,9 +103,9 @@ module corr_sequencer
       integration  <= word_numbers.integration;
       cycle_number <= word_numbers.cycle;
     end
-    if (rec_valid && rec_data[35:32] == REC_TIME_HI) trigger_time[47:32] <= rec_data[15:0];
-    if (rec_valid && rec_data[35:32] == REC_TIME_LO) trigger_time[31:0]  <= rec_data[31:0];
-    if (is_beam && beam != 3'd7) samples[beam] <= rec_data[31:0];
+    if (is_time_hi) trigger_time[47:32] <= word[15:0];
+    if (is_time_lo) trigger_time[31:0]  <= word[31:0];
+    if (is_beam && beam != 3'd7) samples[beam] <= word[31:0];
   end
 
   // Words before the first pulse word after reset belong to a cut record.
@@ -86,7 +113,7 @@ module corr_sequencer
     if (rst)           synced <= 1'b0;
     else if (is_pulse) synced <= 1'b1;
 
-  assign record_done = is_beam && synced && beam == 3'd7;
+  assign record_done = is_last_beam && synced;
 
   // ---------------------------------------------------------------- window position
   logic                   window_active;
@@ -118,21 +145,21 @@ module corr_sequencer
   always_ff @(posedge clk) begin
     if (rst) begin
       window_active <= 1'b0;
-    end else if (is_pulse) begin
-      if (word_pulse.stop) begin
-        window_active <= 1'b0;
-      end else if (word_pulse.window_start) begin
-        window_active <= 1'b1;
-        window_last   <= word_pulse.last_pulse;
-        gate          <= '0;
-        position      <= '0;
-        gate_group    <= '0;
-        gate_residue  <= '0;
-        slot          <= '0;
-        slot_prev     <= SLOT_WIDTH'(SLOTS - 1);
-        base          <= '0;
-        base_prev     <= DELAY_WIDTH'((SLOTS - 1) * SLOT_STEP);
-      end else if (last_sample) begin
+    end else if (pulse_stop) begin
+      window_active <= 1'b0;
+    end else if (pulse_open) begin
+      window_active <= 1'b1;
+      window_last   <= word_pulse.last_pulse;
+      gate          <= '0;
+      position      <= '0;
+      gate_group    <= '0;
+      gate_residue  <= '0;
+      slot          <= '0;
+      slot_prev     <= SLOT_WIDTH'(SLOTS - 1);
+      base          <= '0;
+      base_prev     <= DELAY_WIDTH'((SLOTS - 1) * SLOT_STEP);
+    end else if (pulse_step) begin
+      if (last_sample) begin
         window_active <= 1'b0;
       end else if (window_active) begin
         if (position_last) begin
@@ -175,17 +202,22 @@ module corr_sequencer
         delay_write[{gate_residue, beam[2]}] <= 1'b1;
     end
     delay_address <= {sample_address[DELAY_WIDTH-1:2], beam[1:0]};
-    delay_data    <= rec_data[31:0];
+    delay_data    <= word[31:0];
   end
 
   // ---------------------------------------------------------------- code row
   logic [31:0] window_code;
+  logic [31:0] row_code;
   logic [31:0] record_code;
 
   always_ff @(posedge clk)
     if (is_pulse && word_pulse.window_start) code_address <= word_pulse.row;
 
-  assign record_code = pulse.window_start ? code_row : window_code;
+  // The table RAM sits in the correlator row, away from the sequencer, so its
+  // row is registered here. It is used at the beam 7 word, 11 words on.
+  always_ff @(posedge clk) row_code <= code_row;
+
+  assign record_code = pulse.window_start ? row_code : window_code;
 
   always_ff @(posedge clk)
     if (record_done) window_code <= record_code;
@@ -220,6 +252,13 @@ module corr_sequencer
 
   assign pulse_event = pulse.window_start || pulse.missing;
 
+  // The dump's busy flag is registered because the dump sits away from the
+  // sequencer. work_valid covers the cycles before the flag is seen, and a
+  // settled record is at least 12 cycles after the one that closed a cycle.
+  logic dump_busy;
+
+  always_ff @(posedge clk) dump_busy <= banks_busy;
+
   // Every record is settled when its beam 7 word arrives.
   always_comb begin
     state_next  = state;
@@ -247,7 +286,7 @@ module corr_sequencer
             state_next  = IDLE;
           end else begin
             start_cycle = 1'b1;
-            drop_cycle  = banks_busy || work_valid;
+            drop_cycle  = dump_busy || work_valid;
             state_next  = drop_cycle ? DROPPING : ACTIVE;
           end
         end
@@ -329,7 +368,7 @@ module corr_sequencer
                                          read_pointer[$clog2(JOB_DEPTH)-1:0]};
 
   always_comb begin
-    new_job.sample = {rec_data[31:0], samples};
+    new_job.sample = {word[31:0], samples};
     new_job.code   = record_code;
     new_job.position.gate_group   = gate_group;
     new_job.position.gate_residue = gate_residue;
@@ -381,7 +420,10 @@ module corr_sequencer
     if (pop_taken) job <= queue[pop_slot];
   end
 
-  assign jobs_idle = queue_empty && !serving && !job_start && !push && !pop_taken;
+  // Registered for the drain check, and cleared by a job being pushed as well.
+  always_ff @(posedge clk)
+    jobs_idle <= queue_empty && !serving && !job_start && !push && !pop_taken &&
+                 !(push_job && !rst);
 
 `ifndef SYNTHESIS
   // ---------------------------------------------------------------- checks

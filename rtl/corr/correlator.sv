@@ -245,6 +245,9 @@ module correlator
   always_comb
     for (int b = 0; b < BANKS; b++) transport_busy[b] = product_op[b].valid;
 
+  // The queue, lane and bank flags are registered at their units and each
+  // also covers the work arriving there, so drained is never early, only a
+  // cycle late.
   always_ff @(posedge acc_clk)
     drained <= jobs_idle && job_start == '0 && lane_busy == '0 && transport_busy == '0 &&
                bank_busy == '0;
