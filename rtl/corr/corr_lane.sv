@@ -19,6 +19,7 @@ module corr_lane
   input  wire                             rst,
 
   input  wire                             job_start,
+  input  wire                             job_load,
   input  job_t                            job,
 
   output logic [DELAY_WIDTH-1:0]          delay_address,
@@ -118,8 +119,9 @@ module corr_lane
     if (rst) active <= 1'b0;
   end
 
+  // job_load is a copy of job_start for the sample registers.
   always_ff @(posedge clk)
-    if (job_start) begin
+    if (job_load) begin
       for (int i = 0; i < 4; i++) begin
         lane_sample[0][i] <= job.sample[HALF_A * 4 + i];
         lane_sample[1][i] <= job.sample[HALF_B * 4 + i];

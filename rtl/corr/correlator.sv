@@ -110,7 +110,8 @@ module correlator
   logic                   queue_job_start;
   job_t                   queue_job;
   logic [LAG_LANES-1:0]   job_start;
-  job_t                   job [LAG_LANES];
+  logic [LAG_LANES-1:0]   job_load;
+  job_t [LAG_LANES-1:0]   job;
   logic                   jobs_idle;
   logic                   work_valid;
   work_t                  work;
@@ -161,10 +162,15 @@ module correlator
 
   // Each lane takes the job from its own register, a cycle after the queue,
   // so the queue's enable and the job bits cross to the lanes register to
-  // register. Every lane sees the same extra cycle.
+  // register. Every lane sees the same extra cycle. A lane's schedule
+  // registers drive the delay line addresses and its sample registers the
+  // multipliers, and the two are placed apart, so each group has a start copy
+  // of its own. The copies are packed vectors, because synthesis merged the
+  // registers of an unpacked array across lanes in spite of keep.
   for (genvar l = 0; l < LAG_LANES; l++) begin : job_copy
     (* keep *) always_ff @(posedge acc_clk) begin
       job_start[l] <= queue_job_start & ~rst;
+      job_load[l]  <= queue_job_start & ~rst;
       job[l]       <= queue_job;
     end
   end
@@ -185,6 +191,7 @@ module correlator
       .clk             (acc_clk),
       .rst             (rst),
       .job_start       (job_start[l]),
+      .job_load        (job_load[l]),
       .job             (job[l]),
       .delay_address   (lane_delay_address[l]),
       .delay_data_a    (delay_read_data[BANK_A]),
