@@ -1474,24 +1474,19 @@ Review). ``make shell-check`` compares the shell cells of both merged variants
 and of a merge under a second build identifier with the shell netlist
 (section 10.5).
 
-The shell was revised once for the clock uncertainty of section 2.5 (beam
-lanes, weight writes and time copies, long-term control and readout, the
-Ethernet unit, the link training control and the Gray-pointer FIFO's full
-test) and is closed with that revision. The closed shell of release 1.2 has
-the digest ``05540065d29e02d1bdec6de1a2db5573f9a8a3ddb7f910428d0933a11b4fef23``
-(63,137 shell cells), and ``make shell-check`` fails unless the shell
-netlist has it. From then on the shell does not change. The recording build
-carries its shell timing into every locked build, so it must meet every clock
-with the uncertainty of section 2.5. Built alone on the release commit, L on
-seed 1 missed beam_clk (123.79 MHz, 117.95 MHz with its uncertainty, on a
-pulse unit reset term) and link_sclk[0] (130.75 MHz, 124.25 MHz with it, on
-the link training control), while L on seed 2 met every clock with it
-(beam_clk 128.57 MHz, 122.28 MHz with it), so LOCK_RUN is L-2 from release
-1.2 on. With that record, S on seeds 1 to 4 and L on seeds 1 and 3 carried
-the shell's routing in mode route without a stall, 92,271 to 92,289 of the
-92,303 shell nets as recorded, each shell clock at the recording build's
-figure (run record Release 1.2: Clock Uncertainty and the Revised Shell,
-section 3).
+The shell was revised for the clock uncertainty of section 2.5 (beam lanes,
+weight writes and time copies, long-term control and readout, the Ethernet
+unit, the link training control and the Gray-pointer FIFO's full test), and
+again for release 1.3 (the late arm, the result header fields carried with
+their integration, the frame store's index take-up, the link status after a
+link reset, the causes of rule 12, the SDRAM DQ output enables and the
+request ring's full test). The closed shell of release 1.3 has the digest
+``3ab65fce77a3e4e82ccbf6f81b030ded92f69fdfedcdd2dbb3d802ae32478d78``
+(63,633 shell cells), and ``make shell-check`` fails unless the shell
+netlist has it. The recording build carries its shell timing into every
+locked build, so it must meet every clock with the uncertainty of section
+2.5, and ``make locked-seeds`` takes the record from the first of four
+candidate builds that does (section 10.5).
 
 The shell is to be closed once, and its placement and routing carried into
 each later build, locked, and checked unchanged, with every shell clock still
