@@ -1787,12 +1787,12 @@ more).
 ==========  ===========  =====  =====  =======
 Unit        Cells        192    208    Growth
 ==========  ===========  =====  =====  =======
-Bank        LUT4         242    247    2.1 %
+Bank        LUT4         243    247    1.6 %
 Bank        CCU2C        36     36     0.0 %
-Bank        TRELLIS_FF   1240   1315   6.0 %
+Bank        TRELLIS_FF   1241   1316   6.0 %
 Bank        DP16KD       16     18     12.5 %
-Sequencer   LUT4         164    167    1.8 %
-Sequencer   TRELLIS_FF   1237   1237   0.0 %
+Sequencer   LUT4         165    168    1.8 %
+Sequencer   TRELLIS_FF   1315   1315   0.0 %
 Dump        LUT4         614    616    0.3 %
 Dump        TRELLIS_FF   436    436    0.0 %
 ==========  ===========  =====  =====  =======

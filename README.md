@@ -147,7 +147,7 @@ Each release is named by its commit and its release record.
 | Release 1.1: shell placement carried | all 68,406 shell cells on their recorded sites in the seven locked builds of release 1.1 (mode place); 40,284 to 40,499 of the 89,347 shell nets routed afresh | `make locked-seeds`, `make lock-check`, runs/2026-12-23-release-1.1.md, section 2 |
 | Release 1.1: every clock with hold and crossings on the committed seed and one other, one shell | release 1.1 with the record of L seed 1 (mode place): S meets on seeds 1, 2 and 3, L on seeds 1 to 4, hold and crossings passing on all eight; S seed 4 misses sys_clk (124.39 MHz) | `make locked-seeds`, runs/2026-12-23-release-1.1.md, section 2 |
 | Release 1.1 RTL: shell routing carried, all eight locked builds meeting | commit 16a8d05 (RTL of release 1.1) with the same record: all eight builds meet every clock with hold and crossings; S on seeds 1 to 4 and L on seed 2 carry the shell's routing (each shell clock at the recording build's figure, 89,310 to 89,335 of the 89,347 shell nets as recorded, 12 to 37 left to router2), L on seeds 3 and 4 stalled in mode route and were built again with the shell placed only (below) | `make locked-seeds LOCKED_MODE=route`, runs/2026-12-23-release-1.1.md, section 7 |
-| Bank and sequencer growth from 192 to 208 gates | bank LUT4 2.1 %, flip-flops 6.0 %, sequencer 1.8 % and 0 %, dump 0.3 % and 0 % (RAMs 12.5 %, below) | `make growth`, specification, section 9.2 |
+| Bank and sequencer growth from 192 to 208 gates | bank LUT4 1.6 %, flip-flops 6.0 %, sequencer 1.8 % and 0 %, dump 0.3 % and 0 % (RAMs 12.5 %, below) | `make growth`, specification, section 9.2 |
 | SDRAM update against the dead time | 416 rows updated in 3.474 ms against the line of 3.496 ms, ending 3.476 ms after the last window sample, 4.28 ms inside the dead time of 7.76 ms | `make fulllength`, runs/2026-12-23-release-1.1.md, section 5 |
 | Full-length rate runs | S at 208 gates: 1,294.1 ms of board time, 416 datagrams equal to the model in every bin, 56 of 56 rate figures, readout of 416 datagrams in 3.783 ms; L: 1,292.6 ms, 384 datagrams, 0 bins differ, 62 of 62 | `make fulllength`, runs/2026-12-23-release-1.1.md, section 5 |
 | Line coverage | 3,393 of 3,537 RTL lines, 95.93 % against 90 %, with all 40 runs of the 20 cases in S at 208 gates and L equal to the model | `make coverage`, runs/2026-12-23-release-1.1.md, section 4 |
@@ -176,7 +176,7 @@ Each release is named by its commit and its release record.
 | Cell facts | IDDRX2F bit order and DELAYF step direction agree with the vendor's simulation library; the copies of the high-speed I/O technical note that were read lack the pages that would confirm them. ECLKSYNCB STOP and the CLKDIVF and IDDRX2F resets are tied off, so no start-up sequence aligns the divided clock, which has not been checked (specification, section 4.2) |
 | Link receiver size | about 1,900 LUTs each against the estimate of 900 |
 | Close by a newer integration | the long-term accumulator closes an integration on a header of a newer one without cause 8, against rule 12 of the specification's section 5.6; the scenario newer_cause (`make -C tests/unit/lta departures`) fails and is kept out of `make test` |
-| Release 1.2 | not made: the release run of commit 1ca2908 lost its coverage, netlist smoke, four-state and full-length steps when memory and then the disk ran out beside other work. With the record of L seed 2 the shell meets every clock with its uncertainty in every build, but acc_clk (the correlator) misses its 94.94 MHz on S seeds 3 and 4 and on L seed 1, the committed seed, so the release rule is met in S and missed in L (runs/2026-12-24-release-1.2.md, section 3) |
+| Release 1.2 | not made: the release run of commit 1ca2908 lost its coverage, netlist smoke, four-state and full-length steps when memory and then the disk ran out beside other work. With the record of L seed 2 the shell meets every clock with its uncertainty in every build, but acc_clk (the correlator) misses its 94.94 MHz on S seeds 3 and 4 and on L seed 1, the committed seed, so the release rule is met in S and missed in L (runs/2026-12-24-release-1.2.md, section 3). With the correlator's record stage and lane start copies (commit c98eb13), unlocked builds reach acc_clk 109.13 to 120.80 MHz as routed against the 94.94 MHz needed (102.66 to 112.92 MHz with the uncertainty taken off) on S seeds 1 and 3 and L seed 1 (runs/2026-12-25-acc-timing.md); the locked builds have not been made again |
 | Recording build's margin | of four unlocked builds of the revised shell only L seed 2 meets every clock with its uncertainty; the pulse unit's row reset and link 0's training control paths are the ones to pipeline if the shell is revised again |
 | LINK_TAP during centring | shows the sweep count rather than each lane's tap for up to about 512 link_sclk cycles before lock, where the interface document names the DELAYF tap |
 | Bitstreams | written by ecppack, never loaded on a board |
