@@ -1161,8 +1161,9 @@ An integration closed with no cycle written is sent as zeros with a cycle count
 of 0. The header that opens an integration latches its weight buffer from
 header B and the armed INT_CYCLES, C and D from the register file. These pass
 with the closed buffer to the readout, so every datagram of the integration
-carries them whatever the host writes or arms during the readout. The causes of an integration are the OR of its headers' causes and of
-the sys_clk events charged to it, which are domain resets and reference loss.
+carries them whatever the host writes or arms during the readout. The causes
+of an integration are the OR of its headers' causes and of the sys_clk events
+charged to it, which are domain resets and reference loss.
 
 The long-term accumulator RTL departs from rule 19 at this revision. It charges
 a beam_clk or acc_clk reset when the synchronized reset reaches sys_clk, a few
