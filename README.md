@@ -106,16 +106,17 @@ Outside CI:
 Both variants are built in full: 128 elements, 8 beams, every gate and lag,
 36-bit short-term and 64-bit long-term sums. Variant S has 208 gates (gate
 revision 1) from commit ec419c2. Each figure below names its run record and
-commit, and the history of each item is kept in runs/. Release 1.1 is the
-release run of commit c8a20c9 (runs/2026-12-23-release-1.1.md).
+commit, and the history of each item is kept in runs/.
 
-Since release 1.1 every timing verdict includes the clock uncertainty of the
-specification, section 2.5 (assumed skew and jitter figures), and the shell
-was revised once to meet it and closed with the digest 05540065 (commit
-1ca2908, RTL of 9a1847d). The release run of that commit did not complete,
-so release 1.2 is not made yet (runs/2026-12-24-release-1.2.md). Figures
-below that come from the revised shell name commit 1ca2908 or its RTL;
-the others name the release 1.1 run.
+Release 1.3 is the release run of commit edf51a5 (runs/2026-12-25-release-1.3.md).
+Its shell carries the repairs of the late arm, the result header fields, the
+frame store's index take-up, the link status after a link reset, the causes
+of rule 12, the SDRAM DQ output enables and the request ring's full test,
+and it is closed with the digest 3ab65fce (63,633 shell cells). Every timing
+verdict includes the clock uncertainty of the specification, section 2.5
+(assumed skew and jitter figures). Figures below that name no other commit
+come from release 1.3; commit edf51a5 and the later commits up to the one
+that adds its record differ only in documents and run records.
 
 ### Releases
 
@@ -126,58 +127,57 @@ Each release is named by its commit and its release record.
 | 1.0 | 3ec21b7 (RTL of ed7436f), seeds with the record of L seed 1 as in f267e94 | 192 gates | runs/2026-12-23-release.md | every release check passed |
 | 1.1 | c8a20c9 (RTL of 951de0b), seeds with the record of L seed 1 | 208 gates | runs/2026-12-23-release-1.1.md | every release check passed (`make release` on a clean clone) |
 | 1.2 | 1ca2908 (RTL of 9a1847d), revised shell, clock uncertainty in every verdict | 208 gates | runs/2026-12-24-release-1.2.md | not made: the release run ended without results in coverage, netlist smoke, four-state and the full-length runs (memory and disk exhausted beside other work), and its seeds used a record that misses two clocks with their uncertainty |
+| 1.3 | edf51a5, repairs of the late arm, header fields, frame store, link status, rule 12, DQ enable and request ring; correlator acc_clk stages; record chosen among four candidates | 208 gates | runs/2026-12-25-release-1.3.md | every release check passed (`make release` on a clean clone); the release rule met in S on seeds 1, 3 and 4 and in L on seeds 1 to 4 |
 
 ### What is met
 
 | Item | Figure | Evidence |
 |------|--------|----------|
-| Interface, specification, review table | review of the 208-gate change: R20 to R22 found and fixed; review of the shell timing revision: no fault in the RTL, R23 (document merge) fixed | doc/ |
+| Interface, specification, review table | the register map, protocol, causes and resets settled so that the board can be verified from the interface document (block sizes, clamped ranges, ACCESS on read-only blocks, the request ring's 1024 words, cause charging, STATUS bit 0, INTEGRATION and BAD_CAUSES timing, LEDs); earlier reviews R20 to R23 fixed | doc/ |
 | Clock uncertainty in the verdicts | setup (skew 0.300 ns plus jitter), hold (0.300 ns between tiles, from the earliest database and pip figures) and crossing bounds less 0.60 ns, each rule seen to fail on stand-in figures or a small design | `flow/report.py`, `flow/check_hold.py`, `flow/check_crossings.py`; specification, sections 2.5 and 10.5 |
-| Revised shell closed | 63,137 shell cells, digest 05540065 stated in the specification and compared by `make shell-check` in S, L and a second identifier | `make shell-check`, runs/2026-12-24-release-1.2.md, section 1 |
-| Shell timing with uncertainty, recording build | L seed 2 of commit 1ca2908 meets every clock with its uncertainty, with hold and crossings: beam_clk 128.57 MHz (122.28 with it), sys_clk 139.35 (131.99), link_sclk 144.86 to 160.28 (136.93 to 150.62); it is the lock record's build from commit 116a1ee | `make fullsize VARIANT=L SEED=2`, runs/2026-12-24-release-1.2.md, section 2 |
-| Revised shell carried into every build | record of L seed 2: S seeds 1 to 4, L seeds 1 and 3 locked in mode route, every shell clock with its uncertainty at the recording build's figure, hold and crossings passing in all seven; the release rule met in S (seeds 1 and 2) | `make seed-L-2 SHELL_LOCK=write`, seven builds in mode route, runs/2026-12-24-release-1.2.md, section 3 |
-| Bit-exact model | 80 unit tests pass, among them the width bounds and datagram 415 at 208 gates | `make model-test`, commit f1b6a4a |
+| Shell closed | 63,633 shell cells, digest 3ab65fce stated in the specification and compared by `make shell-check` in S, L and a second identifier | release 1.3, shell-check step |
+| Recording build chosen by its timing | of the candidates L seed 2, S seed 1, L seed 1 and S seed 2, L seed 2 and S seed 1 meet every clock with its uncertainty and L seed 2 is recorded: beam_clk 126.34 MHz (120.26 with it), sys_clk 139.90 (132.49), link_sclk 142.09 to 175.99 (134.45 to 164.42) | `make locked-seeds` (`flow/pick_record.py`, unit check on four candidate sets), runs/2026-12-25-release-1.3.md, section 2 |
+| Every clock with hold and crossings on the committed seed and others, one shell | release rule met in both variants: S on seeds 1, 3 and 4, L on seeds 1 to 4; all seven locked builds carry every shell cell on its recorded site and 92,159 to 92,899 of the 92,911 shell nets as recorded (L seed 4 after shell nets near its stalled tiles were given back), every shell clock at the recording build's figure; hold and crossings pass on all eight | `make locked-seeds`, runs/2026-12-25-release-1.3.md, section 2 |
+| acc_clk with its uncertainty | 97.89 to 108.37 MHz as routed on seven of eight builds against the 94.94 needed (registered record stage and per-lane job copies in the correlator) | runs/2026-12-25-release-1.3.md, section 2; runs/2026-12-25-acc-timing.md |
+| Bit-exact model | 91 unit tests pass, among them the width bounds, datagram 415 at 208 gates, rule 12, the dropped first cycle and the per-integration header fields | `make model-test` |
 | Murphi models | each catches its planted faults | `make model`, runs/model-checking.md |
-| Unit testbenches | every RTL unit, with the bank at 4480 bins, windows of 224 gates and 416 datagrams each seen to fail on a planted fault | `make unit-test`, runs/2026-12-23-s208.md, section 2 |
-| Top-level testbench, both variants, bit by bit | 20 cases in S at 208 gates and in L, and smoke in both link forms, 44 runs, each equal to the model in every bin and header field (CI on clean clones of commits 8efbc44, 2582386 and 0db00a5; runs/2026-12-23-s208.md, section 7) | `make tb`, runs/2026-12-23-s208.md, sections 3 and 7 |
+| Unit testbenches | every RTL unit, with the bank at 4480 bins, windows of 224 gates and 416 datagrams each seen to fail on a planted fault; the request ring held at 1014 to 1024 words (fails on the equality full test), rule 12 in all long-term scenarios | `make unit-test`, CI on a clean clone of commit 054a8ee |
+| Top-level testbench, both variants, bit by bit | 29 cases in S at 208 gates and in L (two of them in one variant each), smoke in both link forms, 60 runs, each equal to the model in every bin and header field, no listed misses; the ten new cases (late arm, three header cases, wrong index, LINK_MISSING after a link reset, first-cycle link block read, first header gap, close by a newer integration in S and L) and the SDRAM model's DQ enable check each failed on the RTL before its repair | `make tb`, CI on a clean clone of commit 054a8ee |
 | Serial and word-level link inputs agree | smoke in S and L gives the same replies, results and link events byte for byte in both forms | `make tb` (tests/top/link_models.txt, specification, section 10.9) |
-| Compare checks seen to fail | pulse unit window, arm and restart checks (runs/2026-12-23-release.md, section 5), sequencer window compare (runs/2026-12-23-s208.md, section 2), and the revision checks on faults planted in the changed logic of the revised shell: link training 12 of 12 (one more listed as equivalent), Ethernet unit and Gray-pointer FIFO 17 of 17, beamformer pipeline 21 of 21 (four reset-strobe faults equivalent), long-term control and readout 24 of 24 (three equivalent), each caught by its named check (specification, section 10.1) | `make -C tests/unit/link test`, `eth`, `beam`, `lta` |
-| Clock rates | PLL dividers agree with the clock plan, constraints and pin plan, twelve altered copies fail | `make pins`, runs/2026-12-23-release.md, section 5 |
+| Compare checks seen to fail | pulse unit window, arm and restart checks (runs/2026-12-23-release.md, section 5), sequencer window compare (runs/2026-12-23-s208.md, section 2), and the revision checks on faults planted in the changed logic of the shell: link training 12 of 12, Ethernet unit and Gray-pointer FIFO 17 of 17 (20 mutant runs), beamformer pipeline 21 of 21, long-term control and readout 24 of 24, each caught by its named check (specification, section 10.1) | `make -C tests/unit/link test`, `eth`, `beam`, `lta` |
+| Clock rates | PLL dividers agree with the clock plan, constraints and pin plan, twelve altered copies fail | `make pins` |
 | Lint | Verilator -Wall and slang, both variants; every reStructuredText document parses with docutils without a message | `make lint` |
-| Synthesis and packing | S 155 of 208 DP16KD and 81 of 156 multipliers, L 149 and 90 | `make pack`, runs/2026-12-23-s208.md, section 8 |
-| Release 1.1: shell placement carried | all 68,406 shell cells on their recorded sites in the seven locked builds of release 1.1 (mode place); 40,284 to 40,499 of the 89,347 shell nets routed afresh | `make locked-seeds`, `make lock-check`, runs/2026-12-23-release-1.1.md, section 2 |
-| Release 1.1: every clock with hold and crossings on the committed seed and one other, one shell | release 1.1 with the record of L seed 1 (mode place): S meets on seeds 1, 2 and 3, L on seeds 1 to 4, hold and crossings passing on all eight; S seed 4 misses sys_clk (124.39 MHz) | `make locked-seeds`, runs/2026-12-23-release-1.1.md, section 2 |
-| Release 1.1 RTL: shell routing carried, all eight locked builds meeting | commit 16a8d05 (RTL of release 1.1) with the same record: all eight builds meet every clock with hold and crossings; S on seeds 1 to 4 and L on seed 2 carry the shell's routing (each shell clock at the recording build's figure, 89,310 to 89,335 of the 89,347 shell nets as recorded, 12 to 37 left to router2), L on seeds 3 and 4 stalled in mode route and were built again with the shell placed only (below) | `make locked-seeds LOCKED_MODE=route`, runs/2026-12-23-release-1.1.md, section 7 |
+| Synthesis and packing | S 155 of 208 DP16KD and 81 of 156 multipliers, L 149 and 90; S 39,400 and L 40,385 LUT cells placed | `make pack`, release 1.3 |
 | Bank and sequencer growth from 192 to 208 gates | bank LUT4 1.6 %, flip-flops 6.0 %, sequencer 1.8 % and 0 %, dump 0.3 % and 0 % (RAMs 12.5 %, below) | `make growth`, specification, section 9.2 |
-| SDRAM update against the dead time | 416 rows updated in 3.474 ms against the line of 3.496 ms, ending 3.476 ms after the last window sample, 4.28 ms inside the dead time of 7.76 ms | `make fulllength`, runs/2026-12-23-release-1.1.md, section 5 |
-| Full-length rate runs | S at 208 gates: 1,294.1 ms of board time, 416 datagrams equal to the model in every bin, 56 of 56 rate figures, readout of 416 datagrams in 3.783 ms; L: 1,292.6 ms, 384 datagrams, 0 bins differ, 62 of 62 | `make fulllength`, runs/2026-12-23-release-1.1.md, section 5 |
-| Line coverage | 3,393 of 3,537 RTL lines, 95.93 % against 90 %, with all 40 runs of the 20 cases in S at 208 gates and L equal to the model | `make coverage`, runs/2026-12-23-release-1.1.md, section 4 |
-| Netlist smoke test | S at 208 gates: 416 datagrams, L: 384, equal to the model in every bin on the merged netlists | `make netlist-smoke`, runs/2026-12-23-release-1.1.md, section 5 |
-| Four-state run | no x or z on a control output of S at 208 gates or of L from the reset point (10.408 us) to 230 us | `make fourstate`, runs/2026-12-23-release-1.1.md, section 4 |
-| Out-of-context bank at 4480 bins | 164.7 MHz against the third above acc_clk (120 MHz); 170.3 at 4096 bins | `make ooc` on the tree of commit c8a20c9, runs/2026-12-23-release-1.1.md, section 6 |
-| Out-of-context shell units after the revision | eth_unit 168.0 to 187.7 MHz on sys_clk and 253.5 to 319.9 on rgmii_rxc (seeds 1 to 4), link_core 182.7 to 198.7 against 171 (seeds 1 to 3), long_term 174.3 and 175.0 on seeds 1 and 2 against 167 | runs/2026-12-24-release-1.2.md, section 4 |
+| SDRAM update against the dead time | S: 416 rows updated in 3.474 ms against the line of 3.496 ms, 4.28 ms inside the dead time of 7.76 ms; L: 3.207 ms against 3.227 | `make fulllength`, release 1.3 |
+| Full-length rate runs | S at 208 gates: 1,294.1 ms of board time, 416 datagrams equal to the model in every bin, 58 of 58 rate figures, readout in 3.783 ms; S as two integrations: 832 datagrams, 61 of 61; L: 1,292.6 ms, 384 datagrams, 0 bins differ, 64 of 64 | `make fulllength`, runs/2026-12-25-release-1.3.md, section 1 |
+| Line coverage | 3,635 of 3,764 RTL lines, 96.57 % against 90 %, with all 56 runs in S at 208 gates and L equal to the model | `make coverage`, release 1.3 |
+| Netlist smoke test | S at 208 gates: 416 datagrams, L: 384, equal to the model in every bin on the merged netlists | `make netlist-smoke`, release 1.3 |
+| Four-state run | no x or z on a control output of S at 208 gates or of L from the reset point (10.408 us) to 230 us | `make fourstate`, release 1.3 (run again alone after being stopped for memory, runs/2026-12-25-release-1.3.md, section 1) |
 | Planted faults in CI | 5 of 5 caught | `make faults` |
-| I/O timing budgets | all positive on assumed external figures | specification, sections 4.1 to 4.5 |
+| I/O timing budgets | all positive on assumed external figures; the SDRAM DQ output enables rise one clock before the first write beat, so their net has 9.57 ns for its route (section 4.4) | specification, sections 4.1 to 4.5 |
 
 ### What is open (known issues)
 
 | Issue | State |
 |-------|-------|
 | Bank RAM growth | the banks grow from 16 to 18 block RAMs (12.5 %) against the requirement's tenth, because 26,624 bins in six banks need more than 8 x 512 in one; recorded as a departure (specification, section 9.2) |
-| Shell routing carried | on the revised shell with the record of L seed 2 (commit 1ca2908), all six locked builds made converged in mode route and carried 92,271 to 92,289 of the 92,303 shell nets as recorded, every shell clock at the recording build's figure; L seed 4 was not built (runs/2026-12-24-release-1.2.md, section 3). A build that stalls is now built again with the shell nets near the stalled tiles given back, twice, before mode place; no build has needed it yet |
-| CI time | CI on a clean clone of commit 116a1ee with an empty HOME passed in 2,152 s (36 min) beside six place-and-route runs, against the aim of twenty minutes; earlier 1,697 s on commit 469f3fd on a quieter machine. The 42 testbench runs need about 19,000 to 20,000 s of CPU time, over 21 minutes on 15 cores, and about half of a run is Verilator re-evaluating clock and reset triggers at each time step; the revision tests with planted faults add several minutes of unit testbench builds (runs/2026-12-24-ci-time.md) |
-| Out-of-context timing | after the shell revision beam_unit reaches 140.4 MHz on beam_clk against 160 (107.0 before; one lane's weight pre-add placed far from its multiplier and the saturation of the rounded beam sum limit it, and three of six runs did not route), and long_term misses on one seed of three (166.2 MHz against 167); eth_unit and link_core meet (runs/2026-12-24-release-1.2.md, section 4). The other shell units meet their clocks at full size |
+| Rule 19 | the long-term accumulator charges a beam_clk or acc_clk reset when the synchronized reset reaches sys_clk, a few cycles before the dump crossing's read side is flushed, rather than when the crossing drops ready; recorded as a departure (specification, section 5.6) |
+| beam_clk margin of the recording build | the recorded L seed 2 reaches 126.34 MHz against the 126.05 needed with the uncertainty; its worst path runs from the pulse unit's state through the pulse report terms into the row register's reset (7.91 ns against 7.93 ns). Two of the four candidates missed beam_clk (118.71 and 116.92 MHz), L seed 1 also sys_clk (129.87). The pulse unit's row reset is the path to pipeline at the next shell revision |
+| acc_clk on S seed 2 | 90.97 MHz against 94.94: lane 0's beam register reaches its delay-line select across the die (10.99 ns, 9.88 ns of routing); the other seven builds meet (runs/2026-12-25-release-1.3.md, section 2) |
+| CI time | CI on a clean clone of commit 054a8ee with an empty HOME passed in 3,902 s beside the release run, against the aim of twenty minutes; 1,697 s on commit 469f3fd on a quieter machine. The 60 testbench runs need over 20,000 s of CPU time, about half of it Verilator re-evaluating clock and reset triggers (runs/2026-12-24-ci-time.md) |
+| Out-of-context timing | not run on the shell of release 1.3. On the shell of release 1.2 beam_unit reached 140.4 MHz on beam_clk against 160, and long_term missed on one seed of three (166.2 MHz against 167); eth_unit and link_core met (runs/2026-12-24-release-1.2.md, section 4). The link unit alone after the frame store change: link_sclk 198.41 MHz against 170 on one seed |
 | Crossing bound with timing-driven rip-up | router2 does not time crossing paths, so a build can meet every clock and still fail a crossing bound (round 17, L seed 2, runs/2026-12-23-timing-rounds-16-19.md, section 4); none since |
 | router2's own verdict | router2 ends without a failing arc on runs that then miss by up to 0.2 ns; only `flow/report.py` judges a run (specification, section 10.5) |
 | Floorplan regions | HeAP cannot legalise region strips, and flow/regions.py is kept unused (runs/2026-12-21-floorplan.md) |
-| I/O timing | no simulation checks setup and hold at the SDRAM IDDRX1F; the RGMII receive hold margin leaves out the RXC insertion delay |
+| I/O timing | no simulation checks setup and hold at the SDRAM IDDRX1F; the RGMII receive hold margin leaves out the RXC insertion delay. The DQ output enable net is still not timed by nextpnr; its budget is 9.57 ns of route. The SDRAM model checks the enables a clock ahead of each WRITE in RTL simulation only, not on the netlist |
 | Clock uncertainty figures | the primary clock skew (0.300 ns) and the PLL jitter (0.100 ns, 0.025 UI below 100 MHz) are assumed, because no readable copy of the data sheet's tables gave them; the board's clock jitters are assumed too (specification, section 2.5). Hold between registers of one tile takes no skew, by the tile's shared clock branch, not by a figure |
-| Full-length runs | not run on the revised shell: the three runs of the release run of commit 1ca2908 ended without results when the disk filled. The two-integration run has passed only in its 2-pulse form (832 datagrams equal to the model, 61 of 61 figures); its first readout ends 2.22 ms before the second integration's first window, so it shows a readout beside arriving samples but not beside a window being summed (runs/2026-12-24-two-integrations.md) |
+| Frame store | a frame that fails its CRC but whose index matches the slot remembered after a refused good frame can still be written over a slot waiting to be read, as before this revision; a frame right after a new index sequence that fails its CRC now costs one more frame |
+| Arm epoch | the 4-bit arm epoch that ties a late flag to its arm wraps after 16 arms; a stale drop could end a newer arm only after 16 arms given while the beam domain stays in reset |
+| Two-integration run | the readout of the first integration ends 2.223 ms before the second integration's first window, so the run shows a readout beside arriving samples but not beside a window being summed (release 1.3) |
+| Header case timing | header_weights shows a wrong weight buffer only while the readout of integration 0 still runs when integration 1's first header arrives (about 1,000 samples of margin in L) |
 | Planted-fault coverage | the link receivers' CLKDIVF divide is not read by the clock rate check |
 | Cell facts | IDDRX2F bit order and DELAYF step direction agree with the vendor's simulation library; the copies of the high-speed I/O technical note that were read lack the pages that would confirm them. ECLKSYNCB STOP and the CLKDIVF and IDDRX2F resets are tied off, so no start-up sequence aligns the divided clock, which has not been checked (specification, section 4.2) |
 | Link receiver size | about 1,900 LUTs each against the estimate of 900 |
-| Release 1.2 | not made: the release run of commit 1ca2908 lost its coverage, netlist smoke, four-state and full-length steps when memory and then the disk ran out beside other work. With the record of L seed 2 the shell meets every clock with its uncertainty in every build, but acc_clk (the correlator) misses its 94.94 MHz on S seeds 3 and 4 and on L seed 1, the committed seed, so the release rule is met in S and missed in L (runs/2026-12-24-release-1.2.md, section 3) |
-| Recording build's margin | of four unlocked builds of the revised shell only L seed 2 meets every clock with its uncertainty; the pulse unit's row reset and link 0's training control paths are the ones to pipeline if the shell is revised again |
 | LINK_TAP during centring | shows the sweep count rather than each lane's tap for up to about 512 link_sclk cycles before lock, where the interface document names the DELAYF tap |
 | Bitstreams | written by ecppack, never loaded on a board |
-
