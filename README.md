@@ -147,7 +147,7 @@ Each release is named by its commit and its release record.
 | Compare checks seen to fail | pulse unit window, arm and restart checks (runs/2026-12-23-release.md, section 5), sequencer window compare (runs/2026-12-23-s208.md, section 2), and the revision checks on faults planted in the changed logic of the shell: link training 12 of 12, Ethernet unit and Gray-pointer FIFO 17 of 17 (20 mutant runs), beamformer pipeline 21 of 21, long-term control and readout 24 of 24, each caught by its named check (specification, section 10.1) | `make -C tests/unit/link test`, `eth`, `beam`, `lta` |
 | Clock rates | PLL dividers agree with the clock plan, constraints and pin plan, twelve altered copies fail | `make pins` |
 | Lint | Verilator -Wall and slang, both variants; every reStructuredText document parses with docutils without a message | `make lint` |
-| Synthesis and packing | S 155 of 208 DP16KD and 81 of 156 multipliers, L 149 and 90; S 39,400 and L 40,385 LUT cells placed | `make pack`, release 1.3 |
+| Synthesis and packing | S 155 of 208 DP16KD and 81 of 156 multipliers, L 149 and 90; S 39,400 and L 40,385 of 83,640 TRELLIS_COMB cells placed (S seed 1 and L seed 2) | `make pack`, release 1.3 |
 | Bank and sequencer growth from 192 to 208 gates | bank LUT4 1.6 %, flip-flops 6.0 %, sequencer 1.8 % and 0 %, dump 0.3 % and 0 % (RAMs 12.5 %, below) | `make growth`, specification, section 9.2 |
 | SDRAM update against the dead time | S: 416 rows updated in 3.474 ms against the line of 3.496 ms, 4.28 ms inside the dead time of 7.76 ms; L: 3.207 ms against 3.227 | `make fulllength`, release 1.3 |
 | Full-length rate runs | S at 208 gates: 1,294.1 ms of board time, 416 datagrams equal to the model in every bin, 58 of 58 rate figures, readout in 3.783 ms; S as two integrations: 832 datagrams, 61 of 61; L: 1,292.6 ms, 384 datagrams, 0 bins differ, 64 of 64 | `make fulllength`, runs/2026-12-25-release-1.3.md, section 1 |
