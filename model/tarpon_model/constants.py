@@ -97,6 +97,7 @@ WEIGHT_BASE      = 0x1000
 CODE_BASE        = 0x2000
 
 CONTROL_ARM   = 1 << 0
+CONTROL_STOP  = 1 << 1
 CONTROL_SWAP  = 1 << 2
 CONTROL_CLEAR = 1 << 3
 CONTROL_RESET = {"beam": 1 << 8, "acc": 1 << 9, "sys": 1 << 10, "rgmii": 1 << 11,

@@ -69,8 +69,9 @@ def code_table(text, where):
 RESET_COMMANDS = ("reset", "first_cycle")
 
 # Host actions that the model follows, as opposed to commands copied as they stand
-MODEL_COMMANDS = RESET_COMMANDS + ("swap", "write_weights", "refuse_weights", "clear_counters",
-                                   "check_power", "check_saturation", "check_triggers")
+MODEL_COMMANDS = RESET_COMMANDS + ("stop", "swap", "write_weights", "refuse_weights",
+                                   "clear_counters", "check_power", "check_saturation",
+                                   "check_triggers")
 
 # A block write of 256 words holds the weights of two beams.
 WEIGHT_BLOCKS = range(constants.BEAMS * constants.ELEMENTS // constants.MAX_COUNT)
@@ -404,6 +405,8 @@ class Expansion:
                 if words[0] not in constants.CONTROL_RESET:
                     raise CaseError(f"{where}: no domain {words[0]}")
                 stimulus.resets.append((words[0], sample))
+            elif command == "stop":
+                stimulus.stops.append(sample)
             elif command == "swap":
                 stimulus.swaps.append(sample)
             elif command in ("write_weights", "refuse_weights"):
@@ -434,7 +437,11 @@ class Expansion:
             raise CaseError("the case never sends the requested number of integrations")
         wanted = board.sent[:self.integrations]
         last = max(integration.readout_end for integration in wanted)
-        self.sim_end_ps = round(self.timebase.boundary_ps(last)) + END_MARGIN_PS
+
+        # The run also lasts past the last host action, which may check that nothing follows.
+        last_action_ps = max([time_ps for time_ps, *_ in actions] + [0])
+        self.sim_end_ps = (max(round(self.timebase.boundary_ps(last)), last_action_ps)
+                           + END_MARGIN_PS)
 
         # The board stops when its count reaches the limit, which the model does not follow.
         last_second = (self.timebase.first_second
@@ -666,6 +673,8 @@ class Expansion:
                 read_words(constants.SATURATION_BASE, self.board.saturation_counts(cleared, sample))
             elif command == "check_triggers":
                 read_words(constants.TRIG_COUNT, self.board.trigger_counts(cleared, sample))
+            elif command == "stop":
+                write(constants.CONTROL, constants.CONTROL_STOP)
             elif command == "swap":
                 write(constants.CONTROL, constants.CONTROL_SWAP)
             elif command == "write_weights":

@@ -87,6 +87,7 @@ class Stimulus:
     link_faults: list = field(default_factory=list)     # (kind, link, first u, end u)
     resets: list = field(default_factory=list)          # (domain, u)
     outages: list = field(default_factory=list)         # reference (stop u, start u)
+    stops: list = field(default_factory=list)           # u of CONTROL bit 1
     swaps: list = field(default_factory=list)           # u
     weight_writes: list = field(default_factory=list)   # (u, name, expect OK, blocks)
     end: int = 0
@@ -188,26 +189,33 @@ class Board:
             self.margin("arm is less than 1 ms plus margin ahead of pulse 0")
 
         # A beam reset ends a segment. The next one starts when the second has been
-        # loaded after the following PPS, at the next cycle boundary.
+        # loaded after the following PPS, at the next cycle boundary. A stop ends
+        # the run, and no later reset takes it up again.
         self.segments = []
+        self.run_end = min([u for u in self.stimulus.stops if u >= settings.arm] + [self.end])
         begin, start = settings.arm, 0
-        for reset, release in beam_resets + [(self.end, self.end)]:
-            self.segments.append((begin, reset, start))
-            if reset >= self.end:
+        for reset, release in beam_resets + [(self.run_end, self.run_end)]:
+            if reset >= self.run_end:
+                if begin < self.run_end or self.run_end == self.end:
+                    self.segments.append((begin, self.run_end, start))
                 break
+            self.segments.append((begin, reset, start))
+            for trigger in self.stimulus.triggers:
+                if -RECORD_UNCERTAINTY <= trigger - reset <= HOST_UNCERTAINTY + RECORD_UNCERTAINTY:
+                    self.margin(f"trigger at u={trigger} meets the beam reset at u={reset}")
             pps = -(-release // settings.second_samples) * settings.second_samples
+            begin = pps + constants.SECOND_LOAD_SAMPLES
+            if begin >= self.run_end:
+                self.log.append(f"beam reset at u={reset}: stopped at u={self.run_end}")
+                break
             if pps - release < 2 * HOST_UNCERTAINTY:
                 self.margin(f"beam reset at u={reset} ends too close to the PPS at u={pps}")
-            begin = pps + constants.SECOND_LOAD_SAMPLES
             start = restart_pulse(settings.first_expected, settings.period, settings.tolerance,
                                   settings.code_length, begin)
             for pulse in (start - 1, start):
                 edge = settings.expected(pulse) + settings.tolerance
                 if abs(edge - begin) < 2 * HOST_UNCERTAINTY:
                     self.margin(f"pulse {pulse} is too close to the restart at u={begin}")
-            for trigger in self.stimulus.triggers:
-                if -RECORD_UNCERTAINTY <= trigger - reset <= HOST_UNCERTAINTY + RECORD_UNCERTAINTY:
-                    self.margin(f"trigger at u={trigger} meets the beam reset at u={reset}")
             self.log.append(f"beam reset at u={reset}: restart at u={begin}, first pulse {start} "
                             f"expected at u={settings.expected(start)}")
 
@@ -259,6 +267,14 @@ class Board:
                 boundary=first.local, start_record=self.record_of(first), end_record=end_record,
                 complete=complete, start_time=self.timebase.sample_time(first.time),
                 accepted=sum(event.kind == "accepted" for event in events)))
+
+        # The model does not follow a stop that cuts off a cycle or its dump.
+        if self.run_end < self.end:
+            for cycle in self.cycles:
+                last = (cycle.end_record + settings.update + DEAD_MARGIN if cycle.complete
+                        else self.end)
+                if cycle.start_record - DEAD_MARGIN <= self.run_end <= last:
+                    self.margin(f"stop at u={self.run_end} meets cycle {cycle.cycle}")
 
         # records carry causes from the start boundary of each segment on
         self.boundaries = [cycle.boundary for cycle in self.cycles]

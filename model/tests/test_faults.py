@@ -75,6 +75,50 @@ class ReferenceLoss(unittest.TestCase):
         self.assertEqual(self.expansion.board.segments[1][0], 48_016)
 
 
+class ArmsDuringReferenceLoss(unittest.TestCase):
+    def test_arms_after_the_stop_not_followed(self):
+        # stop at u = 15,900 before the loss, and the case's own run has no other cycle
+        for variant in ("S", "L"):
+            expansion = expand("arms_in_reset", variant)
+            board = expansion.board
+            self.assertEqual(board.run_end, 15_900, variant)
+            self.assertEqual([cycle.cycle for cycle in board.cycles], [0], variant)
+            self.assertEqual(summary(expansion), [(0, 1, 0)], variant)
+
+    def test_stop_ends_the_run(self):
+        # stop at u = 16,700 inside the loss, so nothing restarts at the PPS of u = 24,000
+        for variant in ("S", "L"):
+            board = expand("restart_new_arm", variant).board
+            self.assertEqual(board.run_end, 16_700, variant)
+            self.assertEqual([segment[:2] for segment in board.segments], [(1000, 15_900)],
+                             variant)
+            self.assertEqual([cycle.cycle for cycle in board.cycles], [0], variant)
+
+    def test_stop_written_to_control(self):
+        expansion = expand("restart_new_arm")
+        folder = work_folder()
+        try:
+            expansion.write_host(folder)
+            with open(os.path.join(folder, "host.txt")) as handle:
+                lines = handle.read().splitlines()
+        finally:
+            shutil.rmtree(folder)
+        self.assertEqual(lines.count("write 0010 00000002"), 16)
+
+    def test_run_lasts_past_the_last_host_action(self):
+        expansion = expand("restart_new_arm", "L")
+        last = max(time_ps for time_ps, *_ in expansion.actions_list)
+        self.assertGreater(last, expansion.timebase.boundary_ps(expansion.captured[0].readout_end))
+        self.assertEqual(expansion.sim_end_ps, last + 3_000_000_000)
+
+    def test_stop_in_a_dump_is_refused(self):
+        case = read_case(os.path.join(CASES, "restart_new_arm", "case.txt"))
+        where, _ = case.lists["host"][0]
+        case.lists["host"] = [(where, ["p0+6000", "stop"])]
+        with self.assertRaisesRegex(ValueError, "stop at u=10000 meets cycle 0"):
+            Expansion(case, "S").run()
+
+
 class DumpCutOff(unittest.TestCase):
     @classmethod
     def setUpClass(cls):
