@@ -143,18 +143,33 @@ module link_tx #(
                 $sformatf("link %0d burst at %0d ps: %0d of %0d frames have a bad CRC",
                           item.link, item.time_ps, bad, item.frames));
         end
+        // The frames of an index event carry the moved index and no other frame
+        // next to them does. Those not named by a flip event have good CRCs.
         EVENT_INDEX: begin
           int moved = 0;
+          int good = 0;
           from = longint'($ceil((real'(item.time_ps) - start_ps[item.link])
                                 / frame_ps[item.link])) - 1;
-          for (longint k = (from < 0) ? 0 : from; k <= from + 2; k++)
-            if (k < longint'(frame_times[item.link].size()) && !frame_bad(item.link, int'(k))
-                && frame_index(item.link, int'(k))
-                   == (frame_times[item.link][k] + longint'(item.offset)) % param("second_samples"))
+          for (longint k = (from < 0) ? 0 : from; k <= from + longint'(item.frames) + 1; k++)
+            if (k < longint'(frame_times[item.link].size())
+                && frame_index(item.link, int'(k)) == (frame_times[item.link][k]
+                   + longint'(item.offset)) % param("second_samples")) begin
               moved++;
-          check(moved == 1,
-                $sformatf("link %0d index event at %0d ps: %0d frames with good CRCs %s %0d",
-                          item.link, item.time_ps, moved, "carry an index moved by", item.offset));
+              if (!frame_bad(item.link, int'(k)) || frame_flipped(item.link, k)) good++;
+            end
+          check(moved == item.frames && good == moved,
+                $sformatf("link %0d index event at %0d ps: %0d of %0d frames %s %0d, %0d %s",
+                          item.link, item.time_ps, moved, item.frames, "carry an index moved by",
+                          item.offset, good, "of them with good CRCs or a flip event"));
+        end
+        EVENT_FLIP: begin
+          longint frame;
+          frame = longint'($ceil((real'(item.time_ps) - start_ps[item.link])
+                                 / frame_ps[item.link]));
+          check(frame < longint'(frame_times[item.link].size())
+                && lane_flipped(item.link, int'(frame), item.lane),
+                $sformatf("link %0d flip event at %0d ps: frame %0d fails other than in lane %0d",
+                          item.link, item.time_ps, frame, item.lane));
         end
         default: ;
       endcase
@@ -166,6 +181,22 @@ module link_tx #(
   function automatic bit frame_bad(int link, int frame);
     for (int lane = 0; lane < LANES; lane++)
       if (!lane_crc_good(lane_bits[link][LANES * frame + lane])) return 1;
+    return 0;
+  endfunction
+
+  function automatic bit lane_flipped(int link, int frame, int lane);
+    for (int other = 0; other < LANES; other++)
+      if (lane_crc_good(lane_bits[link][LANES * frame + other]) == (other == lane)) return 0;
+    return 1;
+  endfunction
+
+  function automatic bit frame_flipped(int link, longint frame);
+    longint named;
+    foreach (link_events[i])
+      if (link_events[i].kind == EVENT_FLIP && link_events[i].link == link) begin
+        named = longint'($ceil((real'(link_events[i].time_ps) - start_ps[link]) / frame_ps[link]));
+        if (named == frame && lane_flipped(link, int'(frame), link_events[i].lane)) return 1;
+      end
     return 0;
   endfunction
 

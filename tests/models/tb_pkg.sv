@@ -20,14 +20,15 @@ package tb_pkg;
 
   // ---------------------------------------------------------------- case data
   typedef enum int {EVENT_CLOCK_STOP, EVENT_CLOCK_START, EVENT_BURST,
-                    EVENT_REF_STOP, EVENT_REF_START, EVENT_INDEX} event_kind_t;
+                    EVENT_REF_STOP, EVENT_REF_START, EVENT_INDEX, EVENT_FLIP} event_kind_t;
 
   typedef struct {
     longint      time_ps;
     int          link;            // -1 for the reference
     event_kind_t kind;
     int          frames;
-    int          offset;          // index offset of a frame with another index
+    int          offset;          // index offset of frames with another index
+    int          lane;            // lane of a flipped data bit
   } link_event_t;
 
   string         params [string];
@@ -262,6 +263,7 @@ package tb_pkg;
       good = words.size() >= 3 && parse_dec(words[0], item.time_ps);
       item.frames = 0;
       item.offset = 0;
+      item.lane = 0;
       item.link = -1;
       if (good && words[1] == "ref") begin
         good = words.size() == 3 && (words[2] == "stop" || words[2] == "start");
@@ -277,10 +279,19 @@ package tb_pkg;
                  && count > 0) begin
           item.kind = EVENT_BURST;
           item.frames = int'(count);
-        end else if (words[2] == "index" && words.size() == 4 && parse_dec(words[3], count)
-                     && count > 0) begin
+        end else if (words[2] == "index" && words.size() inside {4, 5}
+                     && parse_dec(words[3], count) && count > 0) begin
           item.kind = EVENT_INDEX;
           item.offset = int'(count);
+          item.frames = 1;
+          if (words.size() == 5) begin
+            good = parse_dec(words[4], count) && count > 0;
+            item.frames = int'(count);
+          end
+        end else if (words[2] == "flip" && words.size() == 4 && parse_dec(words[3], count)
+                     && count >= 0 && count < 5) begin
+          item.kind = EVENT_FLIP;
+          item.lane = int'(count);
         end else
           good = 0;
       end
