@@ -45,8 +45,8 @@ DEFAULTS = {
 
 REQUIRED = ("arm_offset",)
 
-LIST_KEYWORDS = ("echo", "trigger", "burst", "index", "clock_stop", "clock_start", "host", "weightset",
-                 "lane_skew", "reference")
+LIST_KEYWORDS = ("echo", "trigger", "burst", "index", "flip", "clock_stop", "clock_start", "host",
+                 "weightset", "lane_skew", "reference")
 
 
 @dataclass

@@ -315,8 +315,8 @@ class Expansion:
 
     # ---------------------------------------------------------------- link faults
     def link_faults(self, actions):
-        faults, events = [], []
-        for keyword in ("burst", "index", "clock_stop", "clock_start"):
+        faults, events, moved = [], [], []
+        for keyword in ("burst", "index", "flip", "clock_stop", "clock_start"):
             for where, words in self.case.entries(keyword):
                 options, _ = parse_options(words)
                 number = int(options["link"])
@@ -328,11 +328,22 @@ class Expansion:
                 elif keyword == "index":
                     sample = self.mark_sample(options["at"], where)
                     offset = int(options["offset"])
+                    frames = int(options.get("frames", 1))
                     if not 0 < offset < self.second_samples:
                         raise CaseError(f"{where}: index offset must lie in 1 to "
                                         f"{self.second_samples - 1}")
-                    faults.append(("index", number, sample, sample + 1))
-                    events.append((sample, number, "index", offset))
+                    if frames < 1:
+                        raise CaseError(f"{where}: index needs at least one frame")
+                    moved.append((number, sample, sample + frames, offset))
+                    events.append((sample, number, "index", (offset, frames)))
+                elif keyword == "flip":
+                    sample = self.mark_sample(options["at"], where)
+                    lane = int(options["lane"])
+                    if not 0 <= lane < constants.LANES:
+                        raise CaseError(f"{where}: flip lane must lie in 0 to "
+                                        f"{constants.LANES - 1}")
+                    faults.append(("flip", number, sample, sample + 1))
+                    events.append((sample, number, "flip", lane))
                 else:
                     sample = self.timebase.sample_at(self.mark_ps(options["at"], where))
                     events.append((sample, number, keyword, 0))
@@ -346,7 +357,7 @@ class Expansion:
         for time_ps, command, words, *_ in actions:
             if command in RESET_COMMANDS and words[0].startswith("link"):
                 faults.append(("reset", int(words[0][4:]), self.timebase.sample_at(time_ps), 0))
-        return faults, events
+        return faults, events, moved
 
     # ---------------------------------------------------------------- reference
     # The reference is held low from stop to start. Its edges keep their grid.
@@ -381,11 +392,12 @@ class Expansion:
         else:
             first, element_i, element_q = self.elements_first(), None, None
             end = self.timebase.sample_at(horizon_ps) + 1
-        faults, events = self.link_faults(actions)
+        faults, events, moved = self.link_faults(actions)
         stimulus = system.Stimulus(
             first=first, element_i=element_i, element_q=element_q,
             triggers=[self.timebase.sample_at(edge) for edge in edges],
-            weight_sets=self.weight_sets, code_rows=self.code_rows, link_faults=faults, end=end,
+            weight_sets=self.weight_sets, code_rows=self.code_rows, link_faults=faults,
+            indices=moved, end=end,
             outages=[(self.timebase.sample_at(stop), self.timebase.sample_at(start))
                      for stop, start in self.outages()])
 
@@ -473,7 +485,8 @@ class Expansion:
         self.frames = max(math.ceil((self.sim_end_ps - start) / length) + 2
                           for start, length in zip(self.link_start_ps, frame_ps))
         bursts = [fault for fault in self.board.stimulus.link_faults if fault[0] == "burst"]
-        indices = [event for event in self.events if event[2] == "index"]
+        moved = self.board.stimulus.indices
+        flips = [event for event in self.events if event[2] == "flip"]
 
         for number in range(constants.LINKS):
             first = self.link_first[number]
@@ -496,12 +509,18 @@ class Expansion:
                 for low in range(0, self.frames, FRAME_BLOCK):
                     block = slice(low, min(low + FRAME_BLOCK, self.frames))
                     index = samples[block].copy()
-                    for sample, which, _, offset in indices:
-                        if which == number and low <= sample - first < block.stop:
-                            index[sample - first - low] += offset
+                    for which, begin, stop, offset in moved:
+                        if which == number:
+                            begin = max(begin - first, block.start) - block.start
+                            stop = min(stop - first, block.stop) - block.start
+                            if begin < stop:
+                                index[begin:stop] += offset
                     lanes = link.frame_words(index % self.second_samples,
                                              self.element_i[rows[block], columns],
                                              self.element_q[rows[block], columns])
+                    for sample, which, _, lane in flips:
+                        if which == number and block.start <= sample - first < block.stop:
+                            link.flip_bit(lanes, sample - first - block.start, lane)
                     for _, which, begin, stop in bursts:
                         if which == number:
                             begin = max(begin - first, block.start) - block.start
@@ -515,7 +534,11 @@ class Expansion:
         for sample, number, kind, frames in sorted(self.events):
             index = sample - self.link_first[number]
             time_ps = round(self.link_start_ps[number] + index * frame_ps[number]) - 50_000
-            count = f" {frames}" if kind in ("burst", "index") else ""
+            if kind == "index":
+                offset, moved_frames = frames
+                count = f" {offset}" + (f" {moved_frames}" if moved_frames > 1 else "")
+            else:
+                count = f" {frames}" if kind in ("burst", "flip") else ""
             lines.append((time_ps, f"{number} {kind}{count}"))
         for stop, start in self.outages():
             lines += [(stop, "ref stop"), (start, "ref start")]

@@ -96,6 +96,89 @@ def unpack(lanes):
     return index, element_i, element_q
 
 
+def flip_bit(lanes, frame, lane):
+    """Invert bit 0 of lane word 2, a data word, so that only that lane's CRC fails."""
+    lanes[frame, lane, 2] ^= 1
+
+
+# ---------------------------------------------------------------- frame store
+# Frame p arrives in period p and is read for sample m at m + FRAME_READ_DELAY.
+# Its write ends before that read when p <= m + 1 and starts after it when
+# p >= m + 8, so in between the order is open.
+WRITE_BEFORE_READ = 1
+WRITE_AFTER_READ  = constants.FRAME_READ_DELAY
+MISSING           = -1
+TWO_FRAMES        = -2
+
+
+class Way:
+    __slots__ = ("index", "frame", "usable")
+
+    def __init__(self, index=None, frame=None, usable=False):
+        self.index, self.frame, self.usable = index, frame, usable
+
+
+def next_slot(slot):
+    return None if slot is None else (slot + 1) % constants.FRAME_SLOTS
+
+
+def store_frames(own, carried, good):
+    """Frame taken for each sample period of one link from its lock on.
+
+    own[m] is the index of sample m, carried[p] the index that frame p carries
+    and good[p] whether its CRCs and sync words passed. Each period gets the
+    frame it takes, MISSING, or TWO_FRAMES when both ways hold its index. The
+    second result lists the samples whose outcome depends on the order of a
+    write and a read. The last period has no outcome.
+    """
+    periods = len(own)
+    ways = [[Way(), Way()] for _ in range(constants.FRAME_SLOTS)]
+    last_stored = [0] * constants.FRAME_SLOTS
+    expected = take_up = None
+    taken = np.full(periods, MISSING, dtype=np.int64)
+    open_order = set()
+
+    def lookup(sample):
+        slot = ways[int(own[sample]) % constants.FRAME_SLOTS]
+        frames = {way.frame for way in slot if way.usable and way.index == own[sample]}
+        if len(frames) > 1:
+            return TWO_FRAMES
+        return frames.pop() if frames else MISSING
+
+    for frame in range(periods):
+        index, passed = int(carried[frame]), bool(good[frame])
+        slot = index % constants.FRAME_SLOTS
+
+        # slot sequence
+        write = expected is not None and slot in (expected, take_up)
+        if expected is None:
+            if passed:
+                expected = next_slot(slot)
+        elif passed and write:
+            expected, take_up = next_slot(slot), None
+        elif passed:
+            expected, take_up = next_slot(expected), next_slot(slot)
+        else:
+            expected, take_up = next_slot(expected), next_slot(take_up)
+
+        # The last stored frame of a slot is kept until a newer one passes.
+        if write:
+            way = 1 - last_stored[slot]
+            ways[slot][way] = Way(index, frame, passed)
+            if passed:
+                last_stored[slot] = way
+
+        # reads this write may come before or after
+        settled = frame - WRITE_BEFORE_READ
+        if settled >= 0:
+            taken[settled] = lookup(settled)
+        for sample in range(max(frame - WRITE_AFTER_READ + 1, 0), settled):
+            if lookup(sample) != taken[sample]:
+                open_order.add(sample)
+
+    return taken, sorted(open_order)
+
+
 # ---------------------------------------------------------------- frame file
 _HEX = np.frombuffer(b"0123456789abcdef", dtype=np.uint8)
 _WORD_TEXT = np.stack([_HEX[(np.arange(1 << 16) >> shift) & 0xF] for shift in (12, 8, 4, 0)]

@@ -9,6 +9,7 @@ import numpy as np
 
 from . import arithmetic
 from . import constants
+from . import link as frames
 from .timebase import index_pulses, pulse_numbers, restart_pulse
 
 # ---------------------------------------------------------------- timing estimates
@@ -28,6 +29,7 @@ CUT_SAMPLES        = 2_400     # a reset this soon after a header lands inside a
                                # and twice as soon inside a later one, which also reads
 DROP_SAMPLES       = 2_000     # a first pulse this soon after a header meets a first dump, and
                                # twice as soon a later one
+STORE_SETTLE       = 48        # clean frames around moved indices, from a lock to a steady store
 
 RESET_CAUSE = 1 << constants.CAUSE_RESET
 DROPPED_CAUSE = 1 << constants.CAUSE_DROPPED
@@ -85,6 +87,7 @@ class Stimulus:
     weight_sets: dict           # name to (I, Q), each (8, 128)
     code_rows: list
     link_faults: list = field(default_factory=list)     # (kind, link, first u, end u)
+    indices: list = field(default_factory=list)         # moved index (link, first u, end u, offset)
     resets: list = field(default_factory=list)          # (domain, u)
     outages: list = field(default_factory=list)         # reference (stop u, start u)
     swaps: list = field(default_factory=list)           # u
@@ -145,6 +148,8 @@ def written_blocks(buffer, weights, blocks):
 
 
 class Board:
+    substitutes = ()            # (link, sample row, row of the frame it takes)
+
     def __init__(self, settings, stimulus, timebase):
         self.settings = settings
         self.stimulus = stimulus
@@ -327,10 +332,8 @@ class Board:
         absent = np.zeros((frames, constants.LINKS), dtype=bool)
         losses = []
         for kind, link, begin, end in self.stimulus.link_faults:
-            if kind == "burst":
+            if kind in ("burst", "flip"):
                 bad[begin - origin:end - origin, link] = True
-            elif kind == "index":
-                absent[begin - origin:end - origin, link] = True
             elif kind == "clock":
                 absent[begin - origin:end - origin, link] = True
                 losses.append((link, begin, end))
@@ -369,6 +372,73 @@ class Board:
                             f"included again from u={until}")
 
         self.present = ~(bad | absent | excluded)
+        self.store(bad, losses)
+
+    # Frames with moved indices go through the frame store, from a lock some way
+    # before them until it is steady again. A sample may then take the frame of
+    # another period, whose elements the beams and power sums use.
+    def store(self, bad, losses):
+        origin = self.stimulus.first
+        second = self.settings.second_samples
+        self.substitutes = []
+        for link in range(constants.LINKS):
+            moved = sorted((begin, end, offset) for number, begin, end, offset
+                           in self.stimulus.indices if number == link)
+            spans = []
+            for begin, end, offset in moved:
+                if spans and begin - spans[-1][1] < 2 * STORE_SETTLE:
+                    spans[-1][1] = max(spans[-1][1], end)
+                    spans[-1][2].append((begin, end, offset))
+                else:
+                    spans.append([begin, end, [(begin, end, offset)]])
+
+            for begin, end, runs in spans:
+                first, last = begin - 2 * STORE_SETTLE, end + 2 * STORE_SETTLE
+                if first < origin or last > self.end:
+                    self.margin(f"moved indices of link {link} at u={begin} lie too close to "
+                                f"the ends of the run")
+                    continue
+                for number, lost, clear in losses:
+                    if number == link and lost < last and clear + 2 * STORE_SETTLE > first:
+                        self.margin(f"link {link} is lost near its moved indices at u={begin}")
+                samples = np.arange(first, last)
+                own = samples % second
+                carried = own.copy()
+                for run_begin, run_end, offset in runs:
+                    carried[run_begin - first:run_end - first] += offset
+                taken, open_order = frames.store_frames(own, carried % second,
+                                                        ~bad[first - origin:last - origin, link])
+                inner = slice(STORE_SETTLE, len(samples) - STORE_SETTLE)
+                for sample in open_order:
+                    if inner.start <= sample < inner.stop:
+                        self.margin(f"link {link} sample u={first + sample} depends on the order "
+                                    f"of a frame write and its read")
+                for sample in np.flatnonzero(taken[inner] == frames.TWO_FRAMES) + STORE_SETTLE:
+                    self.margin(f"both ways of link {link} hold the index of u={first + sample}")
+                steady = np.arange(inner.stop - constants.FRAME_SLOTS, inner.stop)
+                if np.any((taken[steady] != steady) & ~bad[steady + first - origin, link]):
+                    self.margin(f"the frame store of link {link} is not steady after u={end}")
+                rows = samples[inner] - origin
+                self.present[rows, link] &= taken[inner] != frames.MISSING
+                for sample in range(inner.start, inner.stop):
+                    if taken[sample] >= 0 and taken[sample] != sample:
+                        self.substitutes.append((link, first - origin + sample,
+                                                 first - origin + int(taken[sample])))
+                        self.log.append(f"link {link} sample u={first + sample} takes the "
+                                        f"frame of u={first + int(taken[sample])}")
+
+    # Elements as the beamformer receives them, rows of the stimulus
+    def received(self, rows):
+        element_i, element_q = self.stimulus.element_i[rows], self.stimulus.element_q[rows]
+        moved = [(link, sample - rows.start, frame) for link, sample, frame in self.substitutes
+                 if rows.start <= sample < rows.stop]
+        if moved:
+            element_i, element_q = element_i.copy(), element_q.copy()
+        for link, row, frame in moved:
+            columns = slice(constants.LINK_ELEMENTS * link, constants.LINK_ELEMENTS * (link + 1))
+            element_i[row, columns] = self.stimulus.element_i[frame, columns]
+            element_q[row, columns] = self.stimulus.element_q[frame, columns]
+        return element_i, element_q
 
     # ---------------------------------------------------------------- beams
     # Formed a block of samples at a time to bound the memory of long runs.
@@ -389,8 +459,7 @@ class Board:
             for low in range(max(start, 0), min(stop, length), BEAM_BLOCK):
                 high = min(low + BEAM_BLOCK, stop, length)
                 element_i, element_q = arithmetic.zero_links(
-                    self.stimulus.element_i[origin + low:origin + high],
-                    self.stimulus.element_q[origin + low:origin + high],
+                    *self.received(slice(origin + low, origin + high)),
                     self.present[origin + low:origin + high])
                 beam_i, beam_q, flags = arithmetic.form_beams(
                     element_i, element_q, weight_i, weight_q, self.settings.beam_shift)
@@ -687,8 +756,7 @@ class Board:
 
     def power_samples(self, first, last):
         rows = slice(first - self.stimulus.first, last - self.stimulus.first)
-        element_i, element_q = arithmetic.zero_links(self.stimulus.element_i[rows],
-                                                     self.stimulus.element_q[rows],
+        element_i, element_q = arithmetic.zero_links(*self.received(rows),
                                                      self.present[rows])
         # samples are held as 16-bit integers, so square them in 64 bits
         element_i, element_q = element_i.astype(np.int64), element_q.astype(np.int64)

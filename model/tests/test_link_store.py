@@ -1,0 +1,219 @@
+# ============================================================================
+# test_link_store.py
+# Frame store take-up and its two ways
+# ============================================================================
+
+import os
+import shutil
+import tempfile
+import unittest
+
+import numpy as np
+
+from tarpon_model import constants
+from tarpon_model import link
+from tarpon_model import system
+from tarpon_model.casefile import read_case
+from tarpon_model.expand import Expansion
+
+ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
+CASES = os.path.join(ROOT, "tests", "cases")
+SECOND = 24_000
+PERIODS = 200
+START = 23_950          # the second wraps inside the run
+
+
+def store(moved=(), failed=(), periods=PERIODS):
+    """Taken frames, missing periods after the lock settles and open samples."""
+    own = (START + np.arange(periods)) % SECOND
+    carried = own.copy()
+    for first, count, offset in moved:
+        carried[first:first + count] = (own[first:first + count] + offset) % SECOND
+    good = np.ones(periods, dtype=bool)
+    good[list(failed)] = False
+    taken, open_order = link.store_frames(own, carried, good)
+    missing = [sample for sample in range(40, periods - 1) if taken[sample] == link.MISSING]
+    return taken, missing, open_order
+
+
+class TakeUp(unittest.TestCase):
+    def test_clean_frames_take_their_own_period(self):
+        taken, missing, open_order = store()
+        self.assertEqual(taken[2:PERIODS - 1].tolist(), list(range(2, PERIODS - 1)))
+        self.assertEqual((missing, open_order), ([], []))
+
+    def test_lock_stores_from_the_second_good_frame(self):
+        taken, _, _ = store()
+        self.assertEqual(taken[:2].tolist(), [link.MISSING, 1])
+
+    def test_single_moved_frame_misses_one_period(self):
+        _, missing, _ = store(moved=[(100, 1, 1612)])
+        self.assertEqual(missing, [100])
+
+    def test_failed_frames_miss_their_periods(self):
+        _, missing, _ = store(failed=[100, 101, 102])
+        self.assertEqual(missing, [100, 101, 102])
+
+    def test_failed_second_moved_frame_keeps_the_slot_before(self):
+        # frame n + 1 lies in slot n - 1, which is read after it arrives
+        n, offset = 100, 16 * 100 + 14
+        taken, missing, open_order = store(moved=[(n, 2, offset)], failed=[n + 1])
+        self.assertEqual(missing, [n, n + 1])
+        self.assertEqual(taken[n - 1], n - 1)
+        self.assertEqual(taken[n + 2], n + 2)
+        self.assertEqual(open_order, [])
+
+    def test_good_second_moved_frame_takes_up_the_moved_sequence(self):
+        n, offset = 100, 16 * 100 + 14
+        taken, missing, _ = store(moved=[(n, 2, offset)])
+        self.assertEqual(missing, [n, n + 1, n + 2])
+        self.assertEqual(taken[n - 1], n - 1)
+        self.assertEqual(taken[n + 3], n + 3)
+
+    def test_failed_frame_moves_the_take_up_slot_on(self):
+        for first, count, offset in ((60, 24, 165), (60, 40, 327), (70, 20, 16 * 3 + 1),
+                                     (70, 60, 16 * 5 + 7)):
+            n = first + count
+            taken, missing, _ = store(moved=[(first, count, offset)], failed=[n + 1])
+            self.assertEqual(missing, list(range(first, n + 2)), (count, offset))
+            self.assertEqual(taken[n + 2], n + 2, (count, offset))
+
+    def test_take_up_needs_the_next_slot(self):
+        # a good frame off the take-up slot starts a take-up of its own
+        n = 100
+        _, missing, _ = store(moved=[(n, 1, 16 * 20 + 3), (n + 1, 2, 16 * 20 + 9)])
+        self.assertEqual(missing, [n, n + 1, n + 2, n + 3])
+
+    def test_good_frame_in_the_expected_slot_ends_the_take_up(self):
+        n = 100
+        _, missing, _ = store(moved=[(n, 1, 16 * 20 + 3), (n + 2, 1, 16 * 20 + 3)])
+        self.assertEqual(missing, [n, n + 2])
+
+
+class TwoWays(unittest.TestCase):
+    def test_failed_write_leaves_the_last_stored_frame(self):
+        # a failed frame in the expected slot costs its own period only
+        _, missing, _ = store(failed=[100])
+        self.assertEqual(missing, [100])
+
+    def test_moved_frame_read_for_the_sample_its_index_names(self):
+        # with 16k + r below 24 the moved frame outlives the next write of its slot
+        taken, _, _ = store(moved=[(60, 24, 21)], failed=[85])
+        self.assertEqual(taken[82], 61)
+
+    def test_both_ways_with_one_index(self):
+        taken, _, _ = store(moved=[(60, 24, 21)], failed=[85])
+        self.assertIn(link.TWO_FRAMES, taken.tolist())
+
+    def test_write_into_a_slot_waiting_to_be_read(self):
+        # two take-ups write slot m twice before it is read for m
+        m = 100
+        _, _, open_order = store(moved=[(m + 1, 2, 14), (m + 3, 2, 12)])
+        self.assertIn(m, open_order)
+
+
+# The moved frames outlive their slot's next write and meet the own frames
+# of the same index in the other way.
+BOTH_WAYS_CASE = """
+code_length      = 1
+int_cycles       = 1
+pulse_period     = 12000
+gate_delay       = 200
+arm_offset       = 4000
+code             = random 5
+index link=2 at=p0+1000 offset=21 frames=24
+flip  link=2 at=p0+1025 lane=3
+"""
+
+
+class Refused(unittest.TestCase):
+    def test_both_ways_with_one_index(self):
+        build = os.path.join(ROOT, "build")
+        os.makedirs(os.path.join(build, "model"), exist_ok=True)
+        folder = tempfile.mkdtemp(dir=os.path.join(build, "model"))
+        try:
+            path = os.path.join(folder, "case.txt")
+            with open(path, "w") as handle:
+                handle.write(BOTH_WAYS_CASE)
+            with self.assertRaisesRegex(system.MarginError, "both ways of link 2"):
+                Expansion(read_case(path), "L").run()
+        finally:
+            shutil.rmtree(folder, ignore_errors=True)
+
+
+class Cases(unittest.TestCase):
+    @classmethod
+    def setUpClass(cls):
+        cls.boards = {}
+        for name in ("link_take_up", "link_take_up_crc"):
+            path = os.path.join(CASES, name, "case.txt")
+            for variant in ("S", "L"):
+                expansion = Expansion(read_case(path), variant).run()
+                cls.boards[name, variant] = expansion.board
+                if (name, variant) == ("link_take_up", "S"):
+                    cls.expansion = expansion
+        build = os.path.join(ROOT, "build")
+        os.makedirs(os.path.join(build, "model"), exist_ok=True)
+        cls.folder = tempfile.mkdtemp(dir=os.path.join(build, "model"))
+        cls.expansion.write(cls.folder)
+
+    @classmethod
+    def tearDownClass(cls):
+        shutil.rmtree(cls.folder, ignore_errors=True)
+
+    def test_frames_of_the_moved_pair(self):
+        expansion = self.expansion
+        n = expansion.board.settings.expected(0) + 4740
+        with open(os.path.join(self.folder, "link1.hex")) as handle:
+            lines = handle.readlines()
+        first = expansion.link_first[1]
+        for sample, moved, failed in ((n - 1, 0, []), (n, 1614, []), (n + 1, 1614, [3]),
+                                      (n + 2, 0, [])):
+            time, lanes = link.parse_hex_line(lines[sample - first])
+            index, _, _ = link.unpack(lanes[None])
+            self.assertEqual(int(index[0]), (time + moved) % expansion.second_samples)
+            crc = link.crc16_words(lanes[:, :15]) == lanes[:, 15]
+            self.assertEqual(np.flatnonzero(~crc).tolist(), failed)
+
+    def missing(self, board, link_number):
+        present = board.present[-board.stimulus.first:board.end - board.stimulus.first]
+        return np.flatnonzero(~present[:, link_number])
+
+    def test_moved_sequence_with_a_crc_error(self):
+        for variant in ("S", "L"):
+            board = self.boards["link_take_up", variant]
+            pulse = board.settings.expected(0)
+            for number, extra in ((0, 1), (1, 0), (2, 0), (3, 1)):
+                expected = [pulse + n + step for n in (1500, 4740) for step in range(2 + extra)]
+                self.assertEqual(self.missing(board, number).tolist(), expected, variant)
+
+    def test_power_leaves_out_the_missing_periods(self):
+        board = self.boards["link_take_up", "S"]
+        boundary = board.settings.expected(1) + 1000
+        power = board.element_power(boundary)
+        n = board.settings.expected(0) + 4740
+        columns = slice(constants.LINK_ELEMENTS, 3 * constants.LINK_ELEMENTS)
+        origin = board.stimulus.first
+        element_i = board.stimulus.element_i[:, columns].astype(np.int64) >> 8
+        element_q = board.stimulus.element_q[:, columns].astype(np.int64) >> 8
+        sums = (element_i ** 2 + element_q ** 2)
+        kept = np.ones(len(sums), dtype=bool)
+        pulse = board.settings.expected(0)
+        for start in (pulse + 1500, n):
+            kept[start - origin:start + 2 - origin] = False
+        first, last = pulse - constants.FRAME_READ_DELAY, board.settings.expected(1) - 8
+        expected = sums[first - origin:last - origin][kept[first - origin:last - origin]].sum(0)
+        self.assertEqual(power[constants.LINK_ELEMENTS:3 * constants.LINK_ELEMENTS],
+                         expected.tolist())
+
+    def test_return_with_a_crc_error_misses_l_plus_2(self):
+        for variant in ("S", "L"):
+            board = self.boards["link_take_up_crc", variant]
+            pulse = board.settings.expected(0)
+            for number, count in ((0, 40), (1, 24), (2, 24), (3, 40)):
+                expected = [pulse + a + step for a in (1000, 4700) for step in range(count + 2)]
+                self.assertEqual(self.missing(board, number).tolist(), expected, variant)
+
+
+if __name__ == "__main__":
+    unittest.main()
