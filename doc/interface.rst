@@ -307,7 +307,8 @@ the next datagram sent, also in the middle of an integration's readout.
 
 STATUS bit 0 is set by an accepted arm, before pulse 0. It is cleared by a
 stop, by an arm dropped as late (bit 5), or when the second count reaches its
-limit.
+limit. Bit 5 is set when the arm last given has been dropped as late, and the
+next arm clears it.
 
 ARM_SECOND and SECOND_COUNT must stay below 140,737,488 (2^48 / 2,000,000),
 because sample time (section 3.3) is a 48-bit count that wraps at that second.

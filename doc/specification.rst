@@ -886,7 +886,12 @@ integrations run back to back until the host stops them. A stop (CONTROL bit
 correlator then clears its banks without a dump. A dropped arm clears the
 sys_clk run flag (STATUS bit 0) as a stop does, once the status copy shows the
 drop with the epoch of the arm last given, so a code table write and a new arm
-are accepted afterwards. A cycle boundary is a pulse
+are accepted afterwards. The arm epoch is a 48-bit count advanced by each
+accepted arm. Each arm is a register command of at least 84 bytes on the
+wire (672 ns at 1 Gb/s), so the count returns to a value only after 6 years
+of nothing but arms. A late flag therefore belongs
+to exactly one arm, also in a status copy held while the beam domain is in
+reset, and STATUS bit 5 shows it only for the arm last given. A cycle boundary is a pulse
 with j = 0, accepted or missing. Gate g covers
 samples W + 20 g to W + 20 g + 19, so gate 0 lies D samples after the trigger
 after every reset, retrain and variant load. After a beam_clk reset the next

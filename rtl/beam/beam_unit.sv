@@ -133,7 +133,7 @@ module beam_unit #(
   logic                  active;
   logic                  running;
   logic                  arm_late;
-  logic [3:0]            arm_epoch;
+  logic [47:0]           arm_epoch;
   logic [15:0]           integration;
   logic [31:0]           missing_count;
   logic [31:0]           extra_count;
