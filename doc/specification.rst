@@ -49,7 +49,7 @@ from the RTL structure and agree with the synthesis of each unit on its own.
 ======================================  ======  ======  ===========  ===================================
 Unit                                    RAM S   RAM L   Multipliers  Contents of the block RAM
 ======================================  ======  ======  ===========  ===================================
-Link receivers (4)                      4       4       0            one 512 x 32 frame store each
+Link receivers (4)                      8       8       0            a frame store of two 512 x 32 ways each
 Beamformer                              28      28      72           24 weight RAMs, 4 element buffers
 Delay lines, lag lanes, code table      7       13      9 / 18       6 delay RAMs of 480 or 880 words,
                                                                      code table
@@ -58,11 +58,11 @@ Long-term accumulator and SDRAM         3       3       0            bin, row an
 Ethernet, framing, register bridge      5       5       0            request ring, reply and datagram
                                                                      buffers
 Timing and health                       0       0       0            distributed RAM only
-Total                                   155     149     81 / 90      of 208 and 156
+Total                                   159     153     81 / 90      of 208 and 156
 ======================================  ======  ======  ===========  ===================================
 
-Variant S uses 155 block RAMs (74.5 %) and 81 multipliers (51.9 %), and
-variant L uses 149 (71.6 %) and 90 (57.7 %). With 192 gates variant S used
+Variant S uses 159 block RAMs (76.4 %) and 81 multipliers (51.9 %), and
+variant L uses 153 (73.6 %) and 90 (57.7 %). With 192 gates variant S used
 143 block RAMs (68.8 %). Section 9 compares these counts with the
 requirements.
 
@@ -175,9 +175,9 @@ the crossing safe. The crossings are listed below.
 ====================  ===============  ==========================  ===========================  ==================================
 From                  To               Structure                   What crosses                 Bound
 ====================  ===============  ==========================  ===========================  ==================================
-link_sclk[l]          beam_clk         frame store, dual-clock     32 elements and the stored   slot written at least one period
-                                       block RAM and 16-word       sample index of each frame   before it is read at n + 8
-                                       index table
+link_sclk[l]          beam_clk         frame store, dual-clock     32 elements and the stored   way written at least one period
+                                       block RAMs and 16-word      sample index of each frame   before it is read at n + 8
+                                       index tables, two ways
 link_sclk[l]          beam_clk         two-flop synchronizer       locked                       2 beam_clk cycles
 link_sclk[l]          sys_clk          handshake snapshot          11 link status words         data path below 2 sys_clk periods
 sys_clk               link_sclk[l]     two-flop synchronizer,      link error limit             quasi-static, one mixed value for
@@ -211,9 +211,9 @@ several               sys_clk          two-flop synchronizers      domain up, re
                                                                    reference lost
 ====================  ===============  ==========================  ===========================  ==================================
 
-The index table of a frame store is written in link_sclk and read without a
-clock in beam_clk. Its word for a slot settles at least one sample period
-before the slot is read, so the read needs no handshake. The element power
+The index tables of a frame store are written in link_sclk and read without
+a clock in beam_clk. A way's word settles at least one sample period before
+the slot is read, so the read needs no handshake. The element power
 RAM is read by sys_clk while beam_clk may latch the same word. The mixed word
 that can result is accepted because power sums are health data only.
 
@@ -799,29 +799,40 @@ the centre of its error-free window, which must be at least 16 taps wide. Word
 alignment finds the sync word, and deskew lines up the five lanes within one
 word. A lane passes on two consecutive good frames.
 
-A frame whose five lane CRCs and sync words are good is written into a frame
-store of 16 slots, indexed by its sample index modulo 16. Since 2,000,000 is a
-multiple of 16, the slot is also n mod 16. Element data are written as they arrive, and the
-slot's stored index only after all five CRCs have passed, so a slot whose CRC
-failed keeps an index from 16 periods earlier that cannot match.
+The frames of each link are written into a frame store of 16 slots, indexed
+by the sample index modulo 16. Since 2,000,000 is a multiple of 16, the slot
+is also n mod 16. Each slot has two ways of 32 elements, each with its stored
+index. A frame is written into the way that does not hold the slot's last
+stored frame. Element data are written as they arrive, and the way's stored
+index only after all five CRCs and sync words have passed, when the way
+becomes the one that holds the slot's last stored frame. A frame that fails
+therefore leaves the last stored frame of its slot untouched. A stored frame
+also clears the other way's index when it is the same, so a slot never holds
+two frames of one index. The other way is written only when its frame was
+stored at least 9 frame periods before, so it has been read (section 7.1). A
+frame that would be written over a younger one is not written.
 
 A frame is written only into the expected slot, which advances by one every
 frame period. After the link locks, the first good frame sets the expected
 slot to the one after its own, and frames are stored from the next one on. A
-good frame in another slot is refused without moving the expected slot, so
-the next frame in sequence is stored and LINK_MISSING grows by exactly 1. A
-new index sequence is taken up when the frame right after a refused one is
-good and lies in the slot that follows it. That frame is stored, and the
-expected slot follows it. At a PPS edge the receivers restart the index at 0,
-which keeps the slot sequence because 2,000,000 is a multiple of 16. At the
-first edge after a receiver has run from an arbitrary index, the frame of
-index 0 is refused and the frame of index 1 is stored.
+good frame in another slot is refused, so LINK_MISSING grows by exactly 1 for
+it, and the slot after its own becomes the take-up slot. The take-up slot
+advances by one every frame period, like the expected slot. A good frame in
+the take-up slot takes up the new index sequence. It is stored, and the
+expected slot follows it. A good frame in the expected slot ends the take-up,
+a good frame in a third slot is refused and starts a new one, and a frame
+that fails its CRCs or a sync word leaves it running, so a new sequence costs
+its first frame and the failed frames. At a PPS edge the receivers restart
+the index at 0, which keeps the slot sequence because 2,000,000 is a
+multiple of 16. At the first edge after a receiver has run from an arbitrary
+index, the frame of index 0 is refused and the frame of index 1 is stored.
 
 The beamformer reads slot n mod 16 of each link at local time n + 8 and
-compares the stored index with the index of n. A mismatch is a missing
-frame. That link's 32 elements are zero for sample n, its cause bit is raised
-for that period, and its LINK_MISSING counter advances. Link latency,
-retraining and skew between links therefore do not move a sample in time.
+takes the way whose stored index is the index of n. A slot with no such way
+is a missing frame. That link's 32 elements are zero for sample n, its cause
+bit is raised for that period, and its LINK_MISSING counter advances. Link
+latency, retraining and skew between links therefore do not move a sample in
+time.
 LINK_MISSING is counted in beam_clk, so the shell takes a base of it in
 sys_clk while the link reads down, and the host count of that link restarts
 from 0 when a link reset is released.
@@ -1260,10 +1271,11 @@ The bit-exact model defines the rounding. It is listed below.
 
 A frame for sample n is complete no earlier than n + 1 and is read at n + 8, so
 a link may be up to 7 periods (3.5 us) late, latency and skew between links
-included. Its slot is next overwritten by the frame for n + 16, and that frame
-cannot start before n + 16, so the early side has 8 periods of margin. Lane
-skew within a link is taken up by DELAYF and word alignment, up to one word
-(4 link_sclk cycles).
+included. A frame is therefore read within 7 frame periods of being stored.
+Its way is written again only when it is 9 frame periods old, so 2 periods of
+margin remain. In normal operation that happens when the frame for n + 32
+comes. Lane skew within a link is taken up by DELAYF and word alignment, up
+to one word (4 link_sclk cycles).
 
 7.2 Beamformer and Lag Lanes
 ----------------------------
@@ -1370,7 +1382,7 @@ carry the cause. The Tarpon ISR Correlator Design Review records this as R17.
 
 The device database gives multiplier rows at 10, 34 and 58 and block RAM rows
 at 22, 46, 70 and 82, each of 52 sites. The design uses 81 (S) or 90 (L) of
-the 156 multipliers and 155 (S) or 149 (L) of the 208 block RAMs, and the
+the 156 multipliers and 159 (S) or 153 (L) of the 208 block RAMs, and the
 routing around a hard-block row is the scarce resource: every multiplier has
 about 75 signal pins and every bank RAM about 110. Without a floorplan the
 placer put about 50 of the beamformer's multipliers on the right halves of
@@ -1817,8 +1829,8 @@ follows from its memories, each built from DP16KD blocks of 16 kbit
 ===================  =========================================================  ====  ====  ===========
 Unit                 Memories                                                   S     L     Requirement
 ===================  =========================================================  ====  ====  ===========
-Link receivers       one frame store of 16 slots of 32 elements (512 x 32)      4     4     4
-                     each
+Link receivers       one frame store of 16 slots of two ways of 32 elements     8     8     4
+                     (two blocks of 512 x 32) each
 Beamformer           24 weight RAMs of 128 x 32, 4 element buffer banks of      28    28    18
                      64 x 32
 Delay lines and      6 delay RAMs of 480 x 32 (S, one block each) or 880 x 32   7     13    18
@@ -1829,18 +1841,20 @@ accumulator          buffer of 1024 x 16
 Ethernet             request ring of 1024 x 32 (2 blocks), reply buffer of      5     5     6
                      512 x 32, datagram buffer of 1024 x 32 (2 blocks)
 Timing and health    distributed RAM only                                       0     0     2
-Total                                                                           155   149   148
+Total                                                                           159   153   148
 ===================  =========================================================  ====  ====  ===========
 
 The totals agree with the DP16KD count that ``make pack`` reports for each
-variant (155 and 149). The beamformer needs more than the estimate because
+variant (159 and 153). The beamformer needs more than the estimate because
 each of its 24 lanes reads one 32-bit weight per cycle, a block RAM port gives
 one such word per cycle, and the second port of each weight RAM is the sys_clk
 write port. The delay lines need fewer, because six RAMs of one reader and one
-writer each hold all eight beams. Variant L therefore uses 149 (71.6 %), one
-above the requirement's figure. Variant S used 143 (68.8 %) with 192 gates,
-and with 208 gates each bank needs 18 blocks (section 9.2), 12 more in all, so
-it uses 155 (74.5 %).
+writer each hold all eight beams. The frame stores need twice the estimate,
+because each keeps a slot's last stored frame in one way while the next is
+written into the other (section 5.1). Variant L therefore uses 153 (73.6 %),
+5 above the requirement's figure. Variant S used 143 (68.8 %) with 192 gates
+and one-way frame stores, and with 208 gates each bank needs 18 blocks
+(section 9.2), 12 more in all, so it uses 159 (76.4 %).
 
 9.2 Bank Growth of the Change
 -----------------------------
