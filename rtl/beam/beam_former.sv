@@ -24,6 +24,7 @@ module beam_former #(
 
   output logic [3:0][3:0]                    fs_rd_slot,
   output logic [3:0][4:0]                    fs_rd_element,
+  output logic [3:0][20:0]                   fs_rd_want,
   input  wire  [3:0][31:0]                   fs_rd_sample,
   input  wire  [3:0][31:0]                   fs_rd_index,
 
@@ -154,8 +155,8 @@ module beam_former #(
   logic [4:0]  read_element;
   logic [47:0] read_sample;
   logic [3:0]  read_included;
-  logic [1:0]      issue_valid;
-  logic [1:0][4:0] issue_element;
+  logic [2:0]      issue_valid;
+  logic [2:0][4:0] issue_element;
 
   always_ff @(posedge clk)
     if (rst_read) begin
@@ -201,11 +202,12 @@ module beam_former #(
       read_included <= included_q;
     end
 
-  // One copy of the index for each link's mismatch test, because the four
-  // tests sit by their frame stores on both sides of the die. The copies
-  // follow the job's index a cycle later with no enable: they change two
-  // cycles before the first test of a job and 15 cycles after the last test
-  // of the job before (32 elements in a job spacing of at least 48 cycles).
+  // One copy of the index for each link's frame store and mismatch test,
+  // because the four sit on both sides of the die. The copies follow the
+  // job's index a cycle later with no enable: they change a cycle before a
+  // frame store first compares them in a job and 13 cycles after the last
+  // test of the job before (32 elements in a job spacing of at least 48
+  // cycles).
   logic [20:0]            job_read_index;
   logic [LINKS-1:0][20:0] read_index;
 
@@ -215,7 +217,9 @@ module beam_former #(
   (* keep *) always_ff @(posedge clk)
     for (int link = 0; link < LINKS; link++) read_index[link] <= job_read_index;
 
-  // Frame store data follows the address by two cycles and is registered here.
+  assign fs_rd_want = read_index;
+
+  // Frame store data follows the address by three cycles and is registered here.
   logic [LINKS-1:0][31:0] arrive_sample;
   logic [LINKS-1:0][31:0] arrive_index;
   logic                   arrive_valid;
@@ -224,12 +228,12 @@ module beam_former #(
   logic                   read_complete;
 
   always_ff @(posedge clk) begin
-    issue_valid      <= {issue_valid[0], read_active & ~rst_read};
-    issue_element    <= {issue_element[0], read_element};
+    issue_valid      <= {issue_valid[1:0], read_active & ~rst_read};
+    issue_element    <= {issue_element[1:0], read_element};
     arrive_sample    <= fs_rd_sample;
     arrive_index     <= fs_rd_index;
-    arrive_valid     <= issue_valid[1] & ~rst_read;
-    arrive_element   <= issue_element[1];
+    arrive_valid     <= issue_valid[2] & ~rst_read;
+    arrive_element   <= issue_element[2];
   end
 
   // The stream logic and the beam unit each take their own copy.
@@ -251,8 +255,8 @@ module beam_former #(
     logic [4:0] element_copy;
 
     (* keep *) always_ff @(posedge clk) begin
-      valid_copy   <= issue_valid[1] & ~rst_link[link];
-      element_copy <= issue_element[1];
+      valid_copy   <= issue_valid[2] & ~rst_link[link];
+      element_copy <= issue_element[2];
     end
 
     always_ff @(posedge clk)

@@ -28,7 +28,7 @@ module beam_pulse #(
   output logic                  active,
   output logic                  running,
   output logic                  arm_late,
-  output logic [3:0]            arm_epoch,
+  output logic [47:0]           arm_epoch,
   output logic [15:0]           integration,
   output logic [31:0]           missing_count,
   output logic [31:0]           extra_count
@@ -104,8 +104,13 @@ module beam_pulse #(
   // an arm whose drop sys_clk has not seen, or to one not yet tested.
   /* verilator lint_off PROCASSINIT */
   logic        arm_accepted   = 1'b0;
-  logic [3:0]  accepted_epoch = 4'd0;
+  logic [47:0] accepted_epoch = 48'd0;
   /* verilator lint_on PROCASSINIT */
+
+  // The 48-bit epoch compares are registered, a cycle behind cfg.
+  logic        epoch_moved;
+  logic        epoch_accepted;
+  logic        cfg_steady;
 
   logic        trigger_pending;
   logic [47:0] trigger_held;
@@ -303,19 +308,22 @@ module beam_pulse #(
     scale_start   <= 1'b0;
     divide_start  <= 1'b0;
 
-    // A cycle late, which is harmless: arming and restarting take many
+    // Two cycles late, which is harmless: arming and restarting take many
     // cycles before pulses are watched.
-    stop_request <= !cfg.run || cfg.arm_epoch != arm_epoch;
+    epoch_moved    <= cfg.arm_epoch != arm_epoch;
+    epoch_accepted <= cfg.arm_epoch == accepted_epoch;
+    cfg_steady     <= cfg_valid;
+    stop_request   <= !cfg.run || epoch_moved;
 
     case (state)
       IDLE: begin
         running <= 1'b0;
         started <= 1'b0;
-        if (cfg_valid && time_valid) begin
+        if (cfg_valid && cfg_steady && time_valid) begin
           if (!epoch_known) begin
             epoch_known <= 1'b1;
             arm_epoch   <= cfg.arm_epoch;
-            if (cfg.run && arm_accepted && accepted_epoch == cfg.arm_epoch) begin
+            if (cfg.run && arm_accepted && epoch_accepted) begin
               scale_start <= 1'b1;
               state       <= RESTART_SCALE;
             end else if (cfg.run) begin
@@ -323,7 +331,7 @@ module beam_pulse #(
               scale_start  <= 1'b1;
               state        <= ARM_SCALE;
             end
-          end else if (cfg.run && cfg.arm_epoch != arm_epoch) begin
+          end else if (cfg.run && epoch_moved) begin
             arm_epoch    <= cfg.arm_epoch;
             arm_late     <= 1'b0;
             arm_accepted <= 1'b0;
@@ -512,6 +520,7 @@ module beam_pulse #(
     if (rst) begin
       state                <= IDLE;
       epoch_known          <= 1'b0;
+      cfg_steady           <= 1'b0;
       arm_epoch            <= '0;
       arm_late             <= 1'b0;
       running              <= 1'b0;

@@ -18,6 +18,7 @@ module beam_unit #(
   input  wire                      cfg_valid,
   output logic [3:0][3:0]          fs_rd_slot,
   output logic [3:0][4:0]          fs_rd_element,
+  output logic [3:0][20:0]         fs_rd_want,
   input  wire  [3:0][31:0]         fs_rd_sample,
   input  wire  [3:0][31:0]         fs_rd_index,
   input  wire  [3:0]               fs_locked,
@@ -133,7 +134,7 @@ module beam_unit #(
   logic                  active;
   logic                  running;
   logic                  arm_late;
-  logic [3:0]            arm_epoch;
+  logic [47:0]           arm_epoch;
   logic [15:0]           integration;
   logic [31:0]           missing_count;
   logic [31:0]           extra_count;
@@ -213,6 +214,7 @@ module beam_unit #(
     .boundary_first_cycle(boundary_first_cycle),
     .fs_rd_slot          (fs_rd_slot),
     .fs_rd_element       (fs_rd_element),
+    .fs_rd_want          (fs_rd_want),
     .fs_rd_sample        (fs_rd_sample),
     .fs_rd_index         (fs_rd_index),
     .weight_address      (weight_address),

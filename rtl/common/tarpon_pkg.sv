@@ -116,7 +116,7 @@ package tarpon_pkg;
   // ---------------------------------------------------------------- configuration
   // Held in sys_clk in registers cleared only by configuration, copied to each domain.
   typedef struct packed {
-    logic [3:0]  arm_epoch;       // advanced by each accepted arm
+    logic [47:0] arm_epoch;       // advanced by each accepted arm
     logic        run;             // armed and not stopped
     logic [31:0] arm_second;
     logic [20:0] arm_offset;
@@ -151,7 +151,7 @@ package tarpon_pkg;
     logic              running;
     logic              arm_late;
     logic              weight_in_use;
-    logic [3:0]        arm_epoch;       // epoch of the arm last taken
+    logic [47:0]       arm_epoch;       // epoch of the arm last taken
     logic [15:0]       integration;     // in progress
   } beam_status_t;
 

@@ -80,7 +80,7 @@ module register_file
   // ---------------------------------------------------------------- configuration
   // Cleared only by device configuration, so every value here survives a sys_clk reset.
   /* verilator lint_off PROCASSINIT */
-  logic [3:0]  arm_epoch        = 4'd0;
+  logic [47:0] arm_epoch        = 48'd0;
   logic        run              = 1'b0;
   logic [31:0] arm_second       = 32'd0;
   logic [20:0] arm_offset       = 21'd0;
@@ -245,23 +245,23 @@ module register_file
 
   logic        arm;
   logic        stop;
-  logic        dropped;
   logic        late_copy;
-  logic [3:0]  late_epoch;
+  logic [47:0] late_epoch;
+  logic        dropped;
 
   assign stop = command && data[1];
   assign arm  = command && data[0] && !data[1] && !run;
 
   // late arm
-  // The beam status names the epoch of the arm that its late flag belongs to,
-  // and only a drop of the arm last given ends the run. An older arm's flag
-  // can still be in the status for a while after the next arm.
+  // Only a drop of the arm last given counts. The epoch is wide enough never
+  // to return, so a stale status copy, held while the beam domain is in
+  // reset, cannot name a newer arm. The compare is registered, and an arm
+  // masks it for the cycle in which the epoch moves on.
   always_ff @(posedge clk) begin
     late_copy  <= beam_status.arm_late;
     late_epoch <= beam_status.arm_epoch;
+    dropped    <= late_copy && late_epoch == arm_epoch && !arm;
   end
-
-  assign dropped = late_copy && late_epoch == arm_epoch;
 
   always_ff @(posedge clk) begin
     // An arm in the same cycle overrides this, below.
@@ -379,7 +379,7 @@ module register_file
 
   assign status_word = {8'h0, link_up, 1'b0, rgmii_up, acc_up, beam_up,
                         link_clock_ok, beam_status.link_included,
-                        2'b0, beam_status.arm_late, reference_present, pll_a_locked,
+                        2'b0, dropped, reference_present, pll_a_locked,
                         beam_status.weight_in_use, pending, run};
 
   // Each 16-word block is read as two 8-word halves, every word under its own

@@ -19,6 +19,7 @@ module link_core
   input  wire               beam_rst,
   input  wire  [3:0]        rd_slot,
   input  wire  [4:0]        rd_element,
+  input  wire  [20:0]       rd_want,
   output logic [31:0]       rd_sample,
   output logic [31:0]       rd_index,
   output logic              rd_locked
@@ -95,7 +96,7 @@ module link_core
   link_store store (
     .clk(sclk), .rst(rst_store), .locked, .word_valid(&word_valid && locked),
     .word_index(position[0][5:2]), .words, .sync_good, .frame_checked, .frame_good, .frame_stored,
-    .beam_clk, .beam_rst, .rd_slot, .rd_element, .rd_sample, .rd_index);
+    .beam_clk, .beam_rst, .rd_slot, .rd_element, .rd_want, .rd_sample, .rd_index);
 
   sync_bit lock_sync (.clk(beam_clk), .rst(beam_rst), .d(locked), .q(rd_locked));
 

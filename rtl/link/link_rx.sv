@@ -15,6 +15,7 @@ module link_rx (
   input  wire               beam_rst,
   input  wire  [3:0]        rd_slot,
   input  wire  [4:0]        rd_element,
+  input  wire  [20:0]       rd_want,
   output logic [31:0]       rd_sample,
   output logic [31:0]       rd_index,
   output logic              rd_locked
@@ -51,7 +52,7 @@ module link_rx (
   // ---------------------------------------------------------------- fabric
   link_core core (
     .sclk, .rst_async, .captured, .delay_loadn, .delay_move, .delay_direction,
-    .error_limit, .status, .beam_clk, .beam_rst, .rd_slot, .rd_element,
+    .error_limit, .status, .beam_clk, .beam_rst, .rd_slot, .rd_element, .rd_want,
     .rd_sample, .rd_index, .rd_locked);
 
 endmodule

@@ -19,6 +19,7 @@ module link_store (
   input  wire              beam_rst,
   input  wire  [3:0]       rd_slot,
   input  wire  [4:0]       rd_element,
+  input  wire  [20:0]      rd_want,
   output logic [31:0]      rd_sample,
   output logic [31:0]      rd_index
 );
@@ -40,15 +41,24 @@ module link_store (
   // A good frame with another index is refused, and the expected slot
   // advances as for a missing frame. A good frame in the slot after the
   // refused one takes up the new sequence, as at the index restart of a PPS
-  // edge.
+  // edge. A failed frame moves that take-up slot on with the expected slot.
   logic [31:0] frame_index;
   logic [3:0]  slot;
   logic        frame_write;
+  logic        frame_open;
   logic [3:0]  next_slot;
   logic        next_known;
   logic [3:0]  restart_slot;
   logic        restart_known;
   logic        restart_match;
+
+  // Two ways a slot. A frame goes into the way that does not hold the slot's
+  // last stored frame, which is kept until the new one has passed its CRCs.
+  /* verilator lint_off PROCASSINIT */
+  logic [15:0]      kept   = '0;
+  logic [1:0][15:0] usable = '0;
+  /* verilator lint_on PROCASSINIT */
+  logic             way;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -59,7 +69,9 @@ module link_store (
       write_step      <= '0;
       frame_index     <= '0;
       slot            <= '0;
+      way             <= 1'b0;
       frame_write     <= 1'b0;
+      frame_open      <= 1'b0;
       next_slot       <= '0;
       next_known      <= 1'b0;
       restart_slot    <= '0;
@@ -83,7 +95,9 @@ module link_store (
         if (word_index == 4'd1) begin
           frame_index <= {words[0], words[1]};
           slot        <= words[1][3:0];
+          way         <= ~kept[words[1][3:0]];
           frame_write <= locked && (&sync_good) && next_known && words[1][3:0] == next_slot;
+          frame_open  <= locked && (&sync_good) && next_known && words[1][3:0] == next_slot;
         end
       end
 
@@ -92,9 +106,13 @@ module link_store (
       // index word, so none is lost.
       restart_match <= word_valid && word_index == 4'd1 && locked && (&sync_good) &&
                        restart_known && words[1][3:0] == restart_slot;
-      if (restart_match) frame_write <= 1'b1;
+      if (restart_match) begin
+        frame_write <= 1'b1;
+        frame_open  <= 1'b1;
+      end
 
       if (frame_checked) begin
+        frame_open <= 1'b0;
         if (frame_good) begin
           frame_stored <= frame_write;
           if (frame_write || !next_known) begin
@@ -107,8 +125,8 @@ module link_store (
             restart_known <= 1'b1;
           end
         end else begin
-          next_slot     <= next_slot + 4'd1;
-          restart_known <= 1'b0;
+          next_slot    <= next_slot + 4'd1;
+          restart_slot <= restart_slot + 4'd1;
         end
       end
 
@@ -117,6 +135,17 @@ module link_store (
         restart_known <= 1'b0;
       end
     end
+
+  // The way being written holds no usable frame from the opening of the write
+  // until its CRCs have passed. Neither flag is reset, like the store.
+  always_ff @(posedge clk) begin
+    if (frame_open && !rst)
+      usable[way][slot] <= 1'b0;
+    if (frame_checked && frame_good && frame_write && !rst) begin
+      usable[way][slot] <= 1'b1;
+      kept[slot]        <= way;
+    end
+  end
 
   // ---------------------------------------------------------------- element writes
   logic [2:0]  q_lane;
@@ -158,38 +187,66 @@ module link_store (
     end
 
   // ---------------------------------------------------------------- frame store
-  logic [31:0] samples [512];
-  logic [31:0] sample_read;
+  logic [31:0]      samples_0 [512];
+  logic [31:0]      samples_1 [512];
+  logic [1:0][31:0] sample_read;
 
   always_ff @(posedge clk)
-    if (sample_write) samples[sample_address] <= sample_data;
+    if (sample_write && !way) samples_0[sample_address] <= sample_data;
 
-  always_ff @(posedge beam_clk)
-    sample_read <= samples[{rd_slot, rd_element}];
+  always_ff @(posedge clk)
+    if (sample_write && way) samples_1[sample_address] <= sample_data;
+
+  always_ff @(posedge beam_clk) begin
+    sample_read[0] <= samples_0[{rd_slot, rd_element}];
+    sample_read[1] <= samples_1[{rd_slot, rd_element}];
+  end
 
   // ---------------------------------------------------------------- index table
-  // Written in link_sclk, read without a clock in beam_clk. A slot's index is
-  // written at least a sample period before the slot is read, so the word
-  // taken by rd_index is settled.
-  logic [31:0] indices [16];
+  // Written in link_sclk, read without a clock in beam_clk. A way's index and
+  // flag are written at least a sample period before the slot is read, so
+  // the words taken here are settled.
+  logic [31:0] indices_0 [16];
+  logic [31:0] indices_1 [16];
   logic [3:0]  index_address;
 
   initial
-    for (int i = 0; i < 16; i++) indices[i] = '1;
+    for (int i = 0; i < 16; i++) begin
+      indices_0[i] = '1;
+      indices_1[i] = '1;
+    end
 
   always_ff @(posedge clk)
-    if (frame_checked && frame_good && frame_write) indices[slot] <= frame_index;
+    if (frame_checked && frame_good && frame_write && !way) indices_0[slot] <= frame_index;
+
+  always_ff @(posedge clk)
+    if (frame_checked && frame_good && frame_write && way) indices_1[slot] <= frame_index;
 
   always_ff @(posedge beam_clk)
     index_address <= rd_slot;
+
+  // way select
+  // Each way is tested against the wanted index in a stage of its own, and
+  // the way that holds it is taken a cycle later.
+  logic [1:0][31:0] sample_held;
+  logic [1:0][31:0] index_held;
+  logic [1:0]       found;
+
+  always_ff @(posedge beam_clk) begin
+    sample_held   <= sample_read;
+    index_held[0] <= indices_0[index_address];
+    index_held[1] <= indices_1[index_address];
+    found[0]      <= usable[0][index_address] && indices_0[index_address] == 32'(rd_want);
+    found[1]      <= usable[1][index_address] && indices_1[index_address] == 32'(rd_want);
+  end
 
   always_ff @(posedge beam_clk or posedge beam_rst)
     if (beam_rst) begin
       rd_sample <= '0;
       rd_index  <= '1;
     end else begin
-      rd_sample <= sample_read;
-      rd_index  <= indices[index_address];
+      rd_sample <= found[1] ? sample_held[1] : sample_held[0];
+      rd_index  <= found[0] ? index_held[0] : found[1] ? index_held[1] : '1;
     end
 
 endmodule

@@ -228,6 +228,7 @@ module tarpon_shell #(
   // ---------------------------------------------------------------- links
   logic [3:0][3:0]        fs_rd_slot;
   logic [3:0][4:0]        fs_rd_element;
+  logic [3:0][20:0]       fs_rd_want;
   logic [3:0][31:0]       fs_rd_sample;
   logic [3:0][31:0]       fs_rd_index;
   logic [3:0]             fs_locked;
@@ -248,6 +249,7 @@ module tarpon_shell #(
       .beam_rst    (beam_rst_store[l]),
       .rd_slot     (fs_rd_slot[l]),
       .rd_element  (fs_rd_element[l]),
+      .rd_want     (fs_rd_want[l]),
       .rd_sample   (fs_rd_sample[l]),
       .rd_index    (fs_rd_index[l]),
       .rd_locked   (fs_locked[l])
@@ -298,6 +300,7 @@ module tarpon_shell #(
     .cfg_valid     (cfg_beam_valid),
     .fs_rd_slot    (fs_rd_slot),
     .fs_rd_element (fs_rd_element),
+    .fs_rd_want    (fs_rd_want),
     .fs_rd_sample  (fs_rd_sample),
     .fs_rd_index   (fs_rd_index),
     .fs_locked     (fs_locked),

@@ -42,6 +42,7 @@ module tb_beam_unit;
   logic               cfg_valid = 1'b0;
   logic [3:0][3:0]    fs_rd_slot;
   logic [3:0][4:0]    fs_rd_element;
+  logic [3:0][20:0]   fs_rd_want;
   logic [3:0][31:0]   fs_rd_sample;
   logic [3:0][31:0]   fs_rd_index;
   logic [3:0]         fs_locked = 4'hF;
@@ -107,6 +108,9 @@ module tb_beam_unit;
   logic [31:0]      store_index  [4][16];
   logic [3:0][31:0] read_sample_stage;
   logic [3:0][31:0] read_index_stage;
+  logic [3:0][31:0] held_sample;
+  logic [3:0][31:0] held_index;
+  logic [3:0]       found;
   longint           frames_written = 0;
   bit [3:0]         bad_index [longint];
 
@@ -118,9 +122,12 @@ module tb_beam_unit;
     for (int link = 0; link < 4; link++) begin
       read_sample_stage[link] <= store_sample[link][fs_rd_slot[link]][fs_rd_element[link]];
       read_index_stage[link]  <= store_index[link][fs_rd_slot[link]];
+      found[link]             <= read_index_stage[link] == 32'(fs_rd_want[link]);
+      fs_rd_index[link]       <= found[link] ? held_index[link] : '1;
     end
-    fs_rd_sample <= read_sample_stage;
-    fs_rd_index  <= read_index_stage;
+    held_sample  <= read_sample_stage;
+    held_index   <= read_index_stage;
+    fs_rd_sample <= held_sample;
   end
 
   // Frame k after the first PPS arrives three periods after its sample.

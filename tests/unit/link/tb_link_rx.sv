@@ -30,6 +30,7 @@ module tb_link_rx;
   logic        beam_rst  = 1'b1;
   logic [3:0]  rd_slot   = '0;
   logic [4:0]  rd_element = '0;
+  logic [20:0] rd_want   = '0;
   wire         sclk;
   wire  [10:0][31:0] status;
   wire  [31:0] rd_sample;
@@ -38,7 +39,7 @@ module tb_link_rx;
 
   link_rx dut (
     .clk_pad, .data_pad, .rst_async, .sclk, .error_limit(8'(LIMIT)), .status,
-    .beam_clk, .beam_rst, .rd_slot, .rd_element, .rd_sample, .rd_index, .rd_locked);
+    .beam_clk, .beam_rst, .rd_slot, .rd_element, .rd_want, .rd_sample, .rd_index, .rd_locked);
 
   // ---------------------------------------------------------------- frame contents
   bit corrupt   [longint];
@@ -178,7 +179,7 @@ module tb_link_rx;
     int     element;
   } read_t;
 
-  read_t reads [3];
+  read_t reads [4];
   logic  reset_seen = 1'b1;
 
   always @(posedge beam_clk) begin
@@ -193,17 +194,19 @@ module tb_link_rx;
     if (beam_rst) begin
       reads[0].valid = 1'b0;
       reads[1].valid = 1'b0;
+      reads[2].valid = 1'b0;
     end else if (reset_seen) begin
       reads[0].probe = 1'b1;
     end
     reset_seen <= beam_rst;
 
     // beam_rst clears the outputs at once, so no read is checked while it is asserted.
-    done = reads[2];
+    done = reads[3];
     if (done.valid && !beam_rst) check_read(done);
 
     // The rest of the period reads random elements of the seven samples
     // before, which are still in the store, so the slot changes every cycle.
+    reads[3] = reads[2];
     reads[2] = reads[1];
     reads[1] = reads[0];
     if (cycle < 32)
@@ -213,6 +216,7 @@ module tb_link_rx;
                    element: int'($urandom_range(0, 31))};
     rd_slot    <= 4'(reads[0].index);
     rd_element <= 5'(reads[0].element);
+    rd_want    <= 21'(reads[1].index);
   end
 
   task automatic check_read(read_t done);
@@ -223,10 +227,9 @@ module tb_link_rx;
       else
         samples_good++;
       if (done.element == 31) frames_good++;
-    end else if (done.index >= 16 && corrupt.exists(done.index) && must_be_present(done.index - 16)) begin
-      if (rd_index != 32'(done.index - 16))
-        fail($sformatf("slot of bad frame %0d holds index %0d, expected the old %0d",
-             done.index, rd_index, done.index - 16));
+    end else if (corrupt.exists(done.index)) begin
+      if (rd_index != 32'hFFFF_FFFF)
+        fail($sformatf("read of bad frame %0d gives index %0d", done.index, rd_index));
     end else if (must_be_present(done.index) && !corrupt.exists(done.index)) begin
       fail($sformatf("frame %0d missing, slot holds index %0d", done.index, rd_index));
     end else if (done.index < index_before_lock && rd_index != 32'hFFFF_FFFF) begin
@@ -294,7 +297,7 @@ module tb_link_rx;
   longint bad;
 
   initial begin
-    for (int k = 0; k < 3; k++) reads[k] = '{valid: 1'b0, probe: 1'b0, index: 0, element: 0};
+    for (int k = 0; k < 4; k++) reads[k] = '{valid: 1'b0, probe: 1'b0, index: 0, element: 0};
 
     #(3_000_000);
     rst_async = 1'b0;

@@ -38,7 +38,7 @@ module tb_link_train;
   link_core dut (
     .sclk, .rst_async, .captured, .delay_loadn, .delay_move, .delay_direction,
     .error_limit(8'(LIMIT)), .status, .beam_clk(1'b0), .beam_rst(1'b1),
-    .rd_slot(4'd0), .rd_element(5'd0), .rd_sample, .rd_index, .rd_locked);
+    .rd_slot(4'd0), .rd_element(5'd0), .rd_want(21'd0), .rd_sample, .rd_index, .rd_locked);
 
   always #4 sclk = ~sclk;
 
