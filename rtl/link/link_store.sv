@@ -45,7 +45,6 @@ module link_store (
   logic [31:0] frame_index;
   logic [3:0]  slot;
   logic        frame_write;
-  logic        frame_open;
   logic [3:0]  next_slot;
   logic        next_known;
   logic [3:0]  restart_slot;
@@ -54,11 +53,15 @@ module link_store (
 
   // Two ways a slot. A frame goes into the way that does not hold the slot's
   // last stored frame, which is kept until the new one has passed its CRCs.
+  // The other way is written only once its frame is 9 frame periods old, so
+  // no frame is written over one that the beamformer has still to read.
   /* verilator lint_off PROCASSINIT */
-  logic [15:0]      kept   = '0;
-  logic [1:0][15:0] usable = '0;
+  logic [15:0]           kept = '0;
+  logic [1:0][15:0][3:0] age  = {32{4'd9}};
   /* verilator lint_on PROCASSINIT */
-  logic             way;
+  logic [15:0]           other_settled;
+  logic                  way;
+  logic                  way_settled;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -70,8 +73,8 @@ module link_store (
       frame_index     <= '0;
       slot            <= '0;
       way             <= 1'b0;
+      way_settled     <= 1'b0;
       frame_write     <= 1'b0;
-      frame_open      <= 1'b0;
       next_slot       <= '0;
       next_known      <= 1'b0;
       restart_slot    <= '0;
@@ -96,8 +99,9 @@ module link_store (
           frame_index <= {words[0], words[1]};
           slot        <= words[1][3:0];
           way         <= ~kept[words[1][3:0]];
-          frame_write <= locked && (&sync_good) && next_known && words[1][3:0] == next_slot;
-          frame_open  <= locked && (&sync_good) && next_known && words[1][3:0] == next_slot;
+          way_settled <= other_settled[words[1][3:0]];
+          frame_write <= locked && (&sync_good) && next_known && words[1][3:0] == next_slot &&
+                         other_settled[words[1][3:0]];
         end
       end
 
@@ -106,13 +110,9 @@ module link_store (
       // index word, so none is lost.
       restart_match <= word_valid && word_index == 4'd1 && locked && (&sync_good) &&
                        restart_known && words[1][3:0] == restart_slot;
-      if (restart_match) begin
-        frame_write <= 1'b1;
-        frame_open  <= 1'b1;
-      end
+      if (restart_match && way_settled) frame_write <= 1'b1;
 
       if (frame_checked) begin
-        frame_open <= 1'b0;
         if (frame_good) begin
           frame_stored <= frame_write;
           if (frame_write || !next_known) begin
@@ -136,14 +136,20 @@ module link_store (
       end
     end
 
-  // The way being written holds no usable frame from the opening of the write
-  // until its CRCs have passed. Neither flag is reset, like the store.
+  // way ages, in frame periods, held at 9
   always_ff @(posedge clk) begin
-    if (frame_open && !rst)
-      usable[way][slot] <= 1'b0;
+    for (int slot_number = 0; slot_number < 16; slot_number++)
+      other_settled[slot_number] <= age[~kept[slot_number]][slot_number] == 4'd9;
+
+    if (frame_checked && !rst)
+      for (int way_number = 0; way_number < 2; way_number++)
+        for (int slot_number = 0; slot_number < 16; slot_number++)
+          if (age[way_number][slot_number] != 4'd9)
+            age[way_number][slot_number] <= age[way_number][slot_number] + 4'd1;
+
     if (frame_checked && frame_good && frame_write && !rst) begin
-      usable[way][slot] <= 1'b1;
-      kept[slot]        <= way;
+      age[way][slot] <= '0;
+      kept[slot]     <= way;
     end
   end
 
@@ -203,9 +209,9 @@ module link_store (
   end
 
   // ---------------------------------------------------------------- index table
-  // Written in link_sclk, read without a clock in beam_clk. A way's index and
-  // flag are written at least a sample period before the slot is read, so
-  // the words taken here are settled.
+  // Written in link_sclk, read without a clock in beam_clk. A way's index is
+  // written at least a sample period before the slot is read, so the words
+  // taken here are settled.
   logic [31:0] indices_0 [16];
   logic [31:0] indices_1 [16];
   logic [3:0]  index_address;
@@ -236,8 +242,8 @@ module link_store (
     sample_held   <= sample_read;
     index_held[0] <= indices_0[index_address];
     index_held[1] <= indices_1[index_address];
-    found[0]      <= usable[0][index_address] && indices_0[index_address] == 32'(rd_want);
-    found[1]      <= usable[1][index_address] && indices_1[index_address] == 32'(rd_want);
+    found[0]      <= indices_0[index_address] == 32'(rd_want);
+    found[1]      <= indices_1[index_address] == 32'(rd_want);
   end
 
   always_ff @(posedge beam_clk or posedge beam_rst)
@@ -245,7 +251,7 @@ module link_store (
       rd_sample <= '0;
       rd_index  <= '1;
     end else begin
-      rd_sample <= found[1] ? sample_held[1] : sample_held[0];
+      rd_sample <= found[0] ? sample_held[0] : sample_held[1];
       rd_index  <= found[0] ? index_held[0] : found[1] ? index_held[1] : '1;
     end
 
