@@ -302,10 +302,13 @@ configuration.
 A value written outside the range of a register is clamped to the nearest
 limit of that range and answered OK. Bits 31:16 of BOARD_MAC_HI, DEST_MAC_HI
 and DEST_PORT are ignored. Only ARM_SECOND and SECOND_COUNT refuse a value.
+A write of DEST_MAC_HI, DEST_MAC_LO, DEST_IP or DEST_PORT takes effect from
+the next datagram sent, also in the middle of an integration's readout.
 
 STATUS bit 0 is set by an accepted arm, before pulse 0. It is cleared by a
 stop, by an arm dropped as late (bit 5), or when the second count reaches its
-limit.
+limit. Bit 5 is set when the arm last given has been dropped as late, and the
+next arm clears it.
 
 ARM_SECOND and SECOND_COUNT must stay below 140,737,488 (2^48 / 2,000,000),
 because sample time (section 3.3) is a 48-bit count that wraps at that second.
@@ -489,8 +492,9 @@ Offset  Size  Field            Contents
 The header fields belong to the integration. weight_buffer is the buffer taken
 at the boundary of the first cycle whose dump reached the long-term
 accumulator, and cycles_planned, code_length and gate_delay are the values
-armed for the integration, so a register write, swap or arm during its readout
-changes no datagram of it.
+armed for the integration, so a swap, an arm or a write of a configuration
+register during its readout changes no header field of it. The destination
+is not a header field (section 3.2).
 
 The integration is bad when any of bits 0 to 10 of causes is set. The cause
 bits are listed below.

@@ -799,29 +799,40 @@ the centre of its error-free window, which must be at least 16 taps wide. Word
 alignment finds the sync word, and deskew lines up the five lanes within one
 word. A lane passes on two consecutive good frames.
 
-A frame whose five lane CRCs and sync words are good is written into a frame
-store of 16 slots, indexed by its sample index modulo 16. Since 2,000,000 is a
-multiple of 16, the slot is also n mod 16. Element data are written as they arrive, and the
-slot's stored index only after all five CRCs have passed, so a slot whose CRC
-failed keeps an index from 16 periods earlier that cannot match.
+The frames of each link are written into a frame store of 16 slots, indexed
+by the sample index modulo 16. Since 2,000,000 is a
+multiple of 16, the slot is also n mod 16. Each slot has two ways of 32
+elements, each with its stored index. A frame is written into the way that
+does not hold the slot's last stored frame. Element data are written as they
+arrive, and the way's stored index only after all five CRCs and sync words
+have passed, when the way becomes the one that holds the slot's last stored
+frame. A frame that fails therefore leaves the last stored frame of its slot
+untouched. The other
+way is written only when its frame was stored at least 9 frame periods
+before, so it has been read (section 7.1). A frame that would be written
+over a younger one is not written.
 
 A frame is written only into the expected slot, which advances by one every
 frame period. After the link locks, the first good frame sets the expected
 slot to the one after its own, and frames are stored from the next one on. A
-good frame in another slot is refused without moving the expected slot, so
-the next frame in sequence is stored and LINK_MISSING grows by exactly 1. A
-new index sequence is taken up when the frame right after a refused one is
-good and lies in the slot that follows it. That frame is stored, and the
-expected slot follows it. At a PPS edge the receivers restart the index at 0,
-which keeps the slot sequence because 2,000,000 is a multiple of 16. At the
-first edge after a receiver has run from an arbitrary index, the frame of
-index 0 is refused and the frame of index 1 is stored.
+good frame in another slot is refused, so LINK_MISSING grows by exactly 1 for
+it, and the slot after its own becomes the take-up slot. The take-up slot
+advances by one every frame period, like the expected slot. A good frame in
+the take-up slot takes up the new index sequence. It is stored, and the
+expected slot follows it. A good frame in the expected slot ends the take-up,
+a good frame in a third slot is refused and starts a new one, and a frame
+that fails its CRCs or a sync word leaves it running, so a new sequence costs
+its first frame and the failed frames. At a PPS edge the receivers restart
+the index at 0, which keeps the slot sequence because 2,000,000 is a
+multiple of 16. At the first edge after a receiver has run from an arbitrary
+index, the frame of index 0 is refused and the frame of index 1 is stored.
 
 The beamformer reads slot n mod 16 of each link at local time n + 8 and
-compares the stored index with the index of n. A mismatch is a missing
-frame. That link's 32 elements are zero for sample n, its cause bit is raised
-for that period, and its LINK_MISSING counter advances. Link latency,
-retraining and skew between links therefore do not move a sample in time.
+takes the way whose stored index is the index of n. A slot with no such way
+is a missing frame. That link's 32 elements are zero for sample n, its cause
+bit is raised for that period, and its LINK_MISSING counter advances. Link
+latency, retraining and skew between links therefore do not move a sample in
+time.
 LINK_MISSING is counted in beam_clk, so the shell takes a base of it in
 sys_clk while the link reads down, and the host count of that link restarts
 from 0 when a link reset is released.
@@ -886,7 +897,12 @@ integrations run back to back until the host stops them. A stop (CONTROL bit
 correlator then clears its banks without a dump. A dropped arm clears the
 sys_clk run flag (STATUS bit 0) as a stop does, once the status copy shows the
 drop with the epoch of the arm last given, so a code table write and a new arm
-are accepted afterwards. A cycle boundary is a pulse
+are accepted afterwards. The arm epoch is a 48-bit count advanced by each
+accepted arm. Each arm is a register command of at least 84 bytes on the
+wire (672 ns at 1 Gb/s), so the count returns to a value only after 6 years
+of nothing but arms. A late flag therefore belongs
+to exactly one arm, also in a status copy held while the beam domain is in
+reset, and STATUS bit 5 shows it only for the arm last given. A cycle boundary is a pulse
 with j = 0, accepted or missing. Gate g covers
 samples W + 20 g to W + 20 g + 19, so gate 0 lies D samples after the trigger
 after every reset, retrain and variant load. After a beam_clk reset the next
@@ -1255,10 +1271,11 @@ The bit-exact model defines the rounding. It is listed below.
 
 A frame for sample n is complete no earlier than n + 1 and is read at n + 8, so
 a link may be up to 7 periods (3.5 us) late, latency and skew between links
-included. Its slot is next overwritten by the frame for n + 16, and that frame
-cannot start before n + 16, so the early side has 8 periods of margin. Lane
-skew within a link is taken up by DELAYF and word alignment, up to one word
-(4 link_sclk cycles).
+included. A frame is therefore read within 7 frame periods of being stored.
+Its way is written again only when it is 9 frame periods old, so 2 periods of
+margin remain. In normal operation that happens when the frame for n + 32
+comes. Lane skew within a link is taken up by DELAYF and word alignment, up
+to one word (4 link_sclk cycles).
 
 7.2 Beamformer and Lag Lanes
 ----------------------------
