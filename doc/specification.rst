@@ -49,7 +49,7 @@ from the RTL structure and agree with the synthesis of each unit on its own.
 ======================================  ======  ======  ===========  ===================================
 Unit                                    RAM S   RAM L   Multipliers  Contents of the block RAM
 ======================================  ======  ======  ===========  ===================================
-Link receivers (4)                      4       4       0            one 512 x 32 frame store each
+Link receivers (4)                      8       8       0            a frame store of two 512 x 32 ways each
 Beamformer                              28      28      72           24 weight RAMs, 4 element buffers
 Delay lines, lag lanes, code table      7       13      9 / 18       6 delay RAMs of 480 or 880 words,
                                                                      code table
@@ -58,11 +58,11 @@ Long-term accumulator and SDRAM         3       3       0            bin, row an
 Ethernet, framing, register bridge      5       5       0            request ring, reply and datagram
                                                                      buffers
 Timing and health                       0       0       0            distributed RAM only
-Total                                   155     149     81 / 90      of 208 and 156
+Total                                   159     153     81 / 90      of 208 and 156
 ======================================  ======  ======  ===========  ===================================
 
-Variant S uses 155 block RAMs (74.5 %) and 81 multipliers (51.9 %), and
-variant L uses 149 (71.6 %) and 90 (57.7 %). With 192 gates variant S used
+Variant S uses 159 block RAMs (76.4 %) and 81 multipliers (51.9 %), and
+variant L uses 153 (73.6 %) and 90 (57.7 %). With 192 gates variant S used
 143 block RAMs (68.8 %). Section 9 compares these counts with the
 requirements.
 
@@ -175,9 +175,9 @@ the crossing safe. The crossings are listed below.
 ====================  ===============  ==========================  ===========================  ==================================
 From                  To               Structure                   What crosses                 Bound
 ====================  ===============  ==========================  ===========================  ==================================
-link_sclk[l]          beam_clk         frame store, dual-clock     32 elements and the stored   slot written at least one period
-                                       block RAM and 16-word       sample index of each frame   before it is read at n + 8
-                                       index table
+link_sclk[l]          beam_clk         frame store, dual-clock     32 elements and the stored   way written at least one period
+                                       block RAMs and 16-word      sample index of each frame   before it is read at n + 8
+                                       index tables, two ways
 link_sclk[l]          beam_clk         two-flop synchronizer       locked                       2 beam_clk cycles
 link_sclk[l]          sys_clk          handshake snapshot          11 link status words         data path below 2 sys_clk periods
 sys_clk               link_sclk[l]     two-flop synchronizer,      link error limit             quasi-static, one mixed value for
@@ -211,9 +211,9 @@ several               sys_clk          two-flop synchronizers      domain up, re
                                                                    reference lost
 ====================  ===============  ==========================  ===========================  ==================================
 
-The index table of a frame store is written in link_sclk and read without a
-clock in beam_clk. Its word for a slot settles at least one sample period
-before the slot is read, so the read needs no handshake. The element power
+The index tables of a frame store are written in link_sclk and read without
+a clock in beam_clk. A way's word settles at least one sample period before
+the slot is read, so the read needs no handshake. The element power
 RAM is read by sys_clk while beam_clk may latch the same word. The mixed word
 that can result is accepted because power sums are health data only.
 
@@ -1382,7 +1382,7 @@ carry the cause. The Tarpon ISR Correlator Design Review records this as R17.
 
 The device database gives multiplier rows at 10, 34 and 58 and block RAM rows
 at 22, 46, 70 and 82, each of 52 sites. The design uses 81 (S) or 90 (L) of
-the 156 multipliers and 155 (S) or 149 (L) of the 208 block RAMs, and the
+the 156 multipliers and 159 (S) or 153 (L) of the 208 block RAMs, and the
 routing around a hard-block row is the scarce resource: every multiplier has
 about 75 signal pins and every bank RAM about 110. Without a floorplan the
 placer put about 50 of the beamformer's multipliers on the right halves of
@@ -1829,8 +1829,8 @@ follows from its memories, each built from DP16KD blocks of 16 kbit
 ===================  =========================================================  ====  ====  ===========
 Unit                 Memories                                                   S     L     Requirement
 ===================  =========================================================  ====  ====  ===========
-Link receivers       one frame store of 16 slots of 32 elements (512 x 32)      4     4     4
-                     each
+Link receivers       one frame store of 16 slots of two ways of 32 elements     8     8     4
+                     (two blocks of 512 x 32) each
 Beamformer           24 weight RAMs of 128 x 32, 4 element buffer banks of      28    28    18
                      64 x 32
 Delay lines and      6 delay RAMs of 480 x 32 (S, one block each) or 880 x 32   7     13    18
@@ -1841,18 +1841,20 @@ accumulator          buffer of 1024 x 16
 Ethernet             request ring of 1024 x 32 (2 blocks), reply buffer of      5     5     6
                      512 x 32, datagram buffer of 1024 x 32 (2 blocks)
 Timing and health    distributed RAM only                                       0     0     2
-Total                                                                           155   149   148
+Total                                                                           159   153   148
 ===================  =========================================================  ====  ====  ===========
 
 The totals agree with the DP16KD count that ``make pack`` reports for each
-variant (155 and 149). The beamformer needs more than the estimate because
+variant (159 and 153). The beamformer needs more than the estimate because
 each of its 24 lanes reads one 32-bit weight per cycle, a block RAM port gives
 one such word per cycle, and the second port of each weight RAM is the sys_clk
 write port. The delay lines need fewer, because six RAMs of one reader and one
-writer each hold all eight beams. Variant L therefore uses 149 (71.6 %), one
-above the requirement's figure. Variant S used 143 (68.8 %) with 192 gates,
-and with 208 gates each bank needs 18 blocks (section 9.2), 12 more in all, so
-it uses 155 (74.5 %).
+writer each hold all eight beams. The frame stores need twice the estimate,
+because each keeps a slot's last stored frame in one way while the next is
+written into the other (section 5.1). Variant L therefore uses 153 (73.6 %),
+5 above the requirement's figure. Variant S used 143 (68.8 %) with 192 gates
+and one-way frame stores, and with 208 gates each bank needs 18 blocks
+(section 9.2), 12 more in all, so it uses 159 (76.4 %).
 
 9.2 Bank Growth of the Change
 -----------------------------
