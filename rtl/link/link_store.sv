@@ -137,19 +137,33 @@ module link_store (
     end
 
   // way ages, in frame periods, held at 9
+  // The ages follow a registered copy of the frame's end, because the store
+  // sits by its block RAMs away from the link control. The next index word
+  // comes 6 cycles after frame_checked, and kept and other_settled are
+  // current 2 and 3 cycles after it.
+  logic       ended;
+  logic       ended_stored;
+  logic       ended_way;
+  logic [3:0] ended_slot;
+
   always_ff @(posedge clk) begin
+    ended        <= frame_checked && !rst;
+    ended_stored <= frame_checked && frame_good && frame_write && !rst;
+    ended_way    <= way;
+    ended_slot   <= slot;
+
     for (int slot_number = 0; slot_number < 16; slot_number++)
       other_settled[slot_number] <= age[~kept[slot_number]][slot_number] == 4'd9;
 
-    if (frame_checked && !rst)
+    if (ended)
       for (int way_number = 0; way_number < 2; way_number++)
         for (int slot_number = 0; slot_number < 16; slot_number++)
           if (age[way_number][slot_number] != 4'd9)
             age[way_number][slot_number] <= age[way_number][slot_number] + 4'd1;
 
-    if (frame_checked && frame_good && frame_write && !rst) begin
-      age[way][slot] <= '0;
-      kept[slot]     <= way;
+    if (ended_stored) begin
+      age[ended_way][ended_slot] <= '0;
+      kept[ended_slot]           <= ended_way;
     end
   end
 
@@ -222,11 +236,36 @@ module link_store (
       indices_1[i] = '1;
     end
 
-  always_ff @(posedge clk)
-    if (frame_checked && frame_good && frame_write && !way) indices_0[slot] <= frame_index;
+  // A stored frame clears an entry of the same index in the other way, so
+  // the reader never finds two. Copies of the tables in link_sclk give the
+  // compare, which holds from the index word to the frame's end.
+  logic [31:0] local_0 [16];
+  logic [31:0] local_1 [16];
+  logic        storing;
+  logic        duplicate;
+
+  initial
+    for (int i = 0; i < 16; i++) begin
+      local_0[i] = '1;
+      local_1[i] = '1;
+    end
+
+  assign storing = frame_checked && frame_good && frame_write;
 
   always_ff @(posedge clk)
-    if (frame_checked && frame_good && frame_write && way) indices_1[slot] <= frame_index;
+    duplicate <= (way ? local_0[slot] : local_1[slot]) == frame_index;
+
+  always_ff @(posedge clk)
+    if (storing && (!way || duplicate)) begin
+      indices_0[slot] <= way ? '1 : frame_index;
+      local_0[slot]   <= way ? '1 : frame_index;
+    end
+
+  always_ff @(posedge clk)
+    if (storing && (way || duplicate)) begin
+      indices_1[slot] <= way ? frame_index : '1;
+      local_1[slot]   <= way ? frame_index : '1;
+    end
 
   always_ff @(posedge beam_clk)
     index_address <= rd_slot;
