@@ -800,17 +800,17 @@ alignment finds the sync word, and deskew lines up the five lanes within one
 word. A lane passes on two consecutive good frames.
 
 The frames of each link are written into a frame store of 16 slots, indexed
-by the sample index modulo 16. Since 2,000,000 is a
-multiple of 16, the slot is also n mod 16. Each slot has two ways of 32
-elements, each with its stored index. A frame is written into the way that
-does not hold the slot's last stored frame. Element data are written as they
-arrive, and the way's stored index only after all five CRCs and sync words
-have passed, when the way becomes the one that holds the slot's last stored
-frame. A frame that fails therefore leaves the last stored frame of its slot
-untouched. The other
-way is written only when its frame was stored at least 9 frame periods
-before, so it has been read (section 7.1). A frame that would be written
-over a younger one is not written.
+by the sample index modulo 16. Since 2,000,000 is a multiple of 16, the slot
+is also n mod 16. Each slot has two ways of 32 elements, each with its stored
+index. A frame is written into the way that does not hold the slot's last
+stored frame. Element data are written as they arrive, and the way's stored
+index only after all five CRCs and sync words have passed, when the way
+becomes the one that holds the slot's last stored frame. A frame that fails
+therefore leaves the last stored frame of its slot untouched. A stored frame
+also clears the other way's index when it is the same, so a slot never holds
+two frames of one index. The other way is written only when its frame was
+stored at least 9 frame periods before, so it has been read (section 7.1). A
+frame that would be written over a younger one is not written.
 
 A frame is written only into the expected slot, which advances by one every
 frame period. After the link locks, the first good frame sets the expected
