@@ -108,14 +108,18 @@ def flip_bit(lanes, frame, lane):
 WRITE_BEFORE_READ = 1
 WRITE_AFTER_READ  = constants.FRAME_READ_DELAY
 MISSING           = -1
-TWO_FRAMES        = -2
+FAILED_DATA       = -2
+
+# A way is written again only when its last store lies this many frame ends
+# before the index word of the new frame.
+WAY_SETTLE        = 9
 
 
 class Way:
-    __slots__ = ("index", "frame", "usable")
+    __slots__ = ("index", "frame", "usable", "stored")
 
-    def __init__(self, index=None, frame=None, usable=False):
-        self.index, self.frame, self.usable = index, frame, usable
+    def __init__(self, index=None, frame=None, usable=True, stored=None):
+        self.index, self.frame, self.usable, self.stored = index, frame, usable, stored
 
 
 def next_slot(slot):
@@ -127,9 +131,10 @@ def store_frames(own, carried, good):
 
     own[m] is the index of sample m, carried[p] the index that frame p carries
     and good[p] whether its CRCs and sync words passed. Each period gets the
-    frame it takes, MISSING, or TWO_FRAMES when both ways hold its index. The
-    second result lists the samples whose outcome depends on the order of a
-    write and a read. The last period has no outcome.
+    frame it takes, MISSING, or FAILED_DATA when its way holds the elements of
+    a failed frame under the index of an older one. The second result lists
+    the samples whose outcome depends on the order of a write and a read. The
+    last period has no outcome.
     """
     periods = len(own)
     ways = [[Way(), Way()] for _ in range(constants.FRAME_SLOTS)]
@@ -140,17 +145,23 @@ def store_frames(own, carried, good):
 
     def lookup(sample):
         slot = ways[int(own[sample]) % constants.FRAME_SLOTS]
-        frames = {way.frame for way in slot if way.usable and way.index == own[sample]}
-        if len(frames) > 1:
-            return TWO_FRAMES
-        return frames.pop() if frames else MISSING
+        found = [way for way in slot if way.index == own[sample]]
+        if not found:
+            return MISSING
+        return found[0].frame if found[0].usable else FAILED_DATA
 
     for frame in range(periods):
         index, passed = int(carried[frame]), bool(good[frame])
         slot = index % constants.FRAME_SLOTS
+        way = 1 - last_stored[slot]
+
+        # A frame is not written over one stored fewer than WAY_SETTLE frame
+        # ends before, and a good one is then refused.
+        stored = ways[slot][way].stored
+        old = stored is None or frame - 1 - stored >= WAY_SETTLE
+        write = expected is not None and slot in (expected, take_up) and old
 
         # slot sequence
-        write = expected is not None and slot in (expected, take_up)
         if expected is None:
             if passed:
                 expected = next_slot(slot)
@@ -161,12 +172,15 @@ def store_frames(own, carried, good):
         else:
             expected, take_up = next_slot(expected), next_slot(take_up)
 
-        # The last stored frame of a slot is kept until a newer one passes.
-        if write:
-            way = 1 - last_stored[slot]
-            ways[slot][way] = Way(index, frame, passed)
-            if passed:
-                last_stored[slot] = way
+        # The last stored frame of a slot is kept until a newer one passes,
+        # which also clears the other way when it holds the same index.
+        if write and passed:
+            ways[slot][way] = Way(index, frame, True, frame)
+            last_stored[slot] = way
+            if ways[slot][1 - way].index == index:
+                ways[slot][1 - way].index = None
+        elif write:
+            ways[slot][way] = Way(ways[slot][way].index, frame, False, stored)
 
         # reads this write may come before or after
         settled = frame - WRITE_BEFORE_READ

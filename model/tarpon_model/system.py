@@ -388,12 +388,13 @@ class Board:
                             f"included again from u={until}")
 
         self.present = ~(bad | absent | excluded)
-        self.store(bad, losses)
+        self.store(bad, losses, ~(absent | excluded))
 
     # Frames with moved indices go through the frame store, from a lock some way
     # before them until it is steady again. A sample may then take the frame of
-    # another period, whose elements the beams and power sums use.
-    def store(self, bad, losses):
+    # another period, whose elements the beams and power sums use, even when
+    # its own frame failed.
+    def store(self, bad, losses, received):
         origin = self.stimulus.first
         second = self.settings.second_samples
         self.substitutes = []
@@ -429,13 +430,14 @@ class Board:
                     if inner.start <= sample < inner.stop:
                         self.margin(f"link {link} sample u={first + sample} depends on the order "
                                     f"of a frame write and its read")
-                for sample in np.flatnonzero(taken[inner] == frames.TWO_FRAMES) + STORE_SETTLE:
-                    self.margin(f"both ways of link {link} hold the index of u={first + sample}")
+                for sample in np.flatnonzero(taken[inner] == frames.FAILED_DATA) + STORE_SETTLE:
+                    self.margin(f"link {link} sample u={first + sample} takes the elements of a "
+                                f"failed frame")
                 steady = np.arange(inner.stop - constants.FRAME_SLOTS, inner.stop)
                 if np.any((taken[steady] != steady) & ~bad[steady + first - origin, link]):
                     self.margin(f"the frame store of link {link} is not steady after u={end}")
                 rows = samples[inner] - origin
-                self.present[rows, link] &= taken[inner] != frames.MISSING
+                self.present[rows, link] = received[rows, link] & (taken[inner] != frames.MISSING)
                 for sample in range(inner.start, inner.stop):
                     if taken[sample] >= 0 and taken[sample] != sample:
                         self.substitutes.append((link, first - origin + sample,

@@ -101,20 +101,68 @@ class TwoWays(unittest.TestCase):
         taken, _, _ = store(moved=[(60, 24, 21)], failed=[85])
         self.assertEqual(taken[82], 61)
 
-    def test_both_ways_with_one_index(self):
+
+class OneIndexASlot(unittest.TestCase):
+    def test_own_frame_clears_the_moved_one(self):
+        # frames 61 to 83 hold the indices of 78 to 100, whose own frames from
+        # 86 on are stored into the other way of each slot
+        taken, missing, open_order = store(moved=[(60, 24, 17)], failed=[85])
+        self.assertEqual(missing, list(range(60, 78)))
+        self.assertEqual(taken[78:86].tolist(), list(range(61, 69)))
+        self.assertEqual(taken[86:PERIODS - 1].tolist(), list(range(86, PERIODS - 1)))
+        self.assertEqual(open_order, [])
+
+    def test_moved_one_stays_without_its_own_frame(self):
+        taken, _, _ = store(moved=[(60, 24, 17)], failed=[85, 90])
+        self.assertEqual(taken[90], 73)
+        self.assertEqual(taken[91], 91)
+
+    def test_failed_frame_over_a_moved_index(self):
+        # frame 85 fails in the way that holds index 85 from frame 64, which
+        # keeps its index with the failed frame's elements
         taken, _, _ = store(moved=[(60, 24, 21)], failed=[85])
-        self.assertIn(link.TWO_FRAMES, taken.tolist())
+        self.assertEqual(taken[85], link.FAILED_DATA)
+        self.assertEqual(taken[86], 86)
 
-    def test_write_into_a_slot_waiting_to_be_read(self):
-        # two take-ups write slot m twice before it is read for m
+
+class WayAge(unittest.TestCase):
+    # Take-ups at 102 and at q both write index 116 into slot 4. The second
+    # goes into the way of frame 100, stored at its end.
+    def second_take_up(self, q):
         m = 100
-        _, _, open_order = store(moved=[(m + 1, 2, 14), (m + 3, 2, 12)])
-        self.assertIn(m, open_order)
+        return store(moved=[(m + 1, 2, 14), (q - 1, 2, 116 - q)])
+
+    def test_young_way_is_not_written(self):
+        taken, missing, open_order = self.second_take_up(104)
+        self.assertEqual(taken[100], 100)
+        self.assertEqual(missing, [101, 102, 103, 104, 105])
+        self.assertEqual(open_order, [])
+
+    def test_frame_refused_for_age_moves_the_take_up_on(self):
+        # frame 109 is refused, so frame 110 in the expected slot is stored
+        taken, missing, _ = self.second_take_up(109)
+        self.assertEqual(missing, [101, 102, 103, 108, 109])
+        self.assertEqual(taken[116], 116)
+
+    def test_way_written_after_nine_frame_ends(self):
+        # frame 110 takes up the moved sequence and frame 111 is refused
+        taken, missing, _ = self.second_take_up(110)
+        self.assertEqual(missing, [101, 102, 103, 109, 110, 111])
+        self.assertEqual(taken[116], 116)
+
+    def test_way_never_written_counts_as_old(self):
+        # frame 5 takes up index 8 in way 1 right after the lock, and frame 8
+        # is stored three frame ends later into way 0, which was never written
+        own = np.arange(40)
+        carried = own.copy()
+        carried[4:6] += 3
+        taken, _ = link.store_frames(own, carried, np.ones(40, dtype=bool))
+        self.assertEqual(taken[8], 8)
 
 
-# The moved frames outlive their slot's next write and meet the own frames
-# of the same index in the other way.
-BOTH_WAYS_CASE = """
+# The moved frames hold index n + 1, into whose way the failed frame n + 1 is
+# written.
+FAILED_OVER_MOVED_CASE = """
 code_length      = 1
 int_cycles       = 1
 pulse_period     = 12000
@@ -127,15 +175,16 @@ flip  link=2 at=p0+1025 lane=3
 
 
 class Refused(unittest.TestCase):
-    def test_both_ways_with_one_index(self):
+    def test_failed_frame_over_a_moved_index(self):
         build = os.path.join(ROOT, "build")
         os.makedirs(os.path.join(build, "model"), exist_ok=True)
         folder = tempfile.mkdtemp(dir=os.path.join(build, "model"))
         try:
             path = os.path.join(folder, "case.txt")
             with open(path, "w") as handle:
-                handle.write(BOTH_WAYS_CASE)
-            with self.assertRaisesRegex(system.MarginError, "both ways of link 2"):
+                handle.write(FAILED_OVER_MOVED_CASE)
+            with self.assertRaisesRegex(system.MarginError,
+                                        "link 2 sample u=5025 takes the elements of a failed"):
                 Expansion(read_case(path), "L").run()
         finally:
             shutil.rmtree(folder, ignore_errors=True)
@@ -145,7 +194,7 @@ class Cases(unittest.TestCase):
     @classmethod
     def setUpClass(cls):
         cls.boards = {}
-        for name in ("link_take_up", "link_take_up_crc"):
+        for name in ("link_take_up", "link_take_up_crc", "link_take_up_near"):
             path = os.path.join(CASES, name, "case.txt")
             for variant in ("S", "L"):
                 expansion = Expansion(read_case(path), variant).run()
@@ -213,6 +262,20 @@ class Cases(unittest.TestCase):
             for number, count in ((0, 40), (1, 24), (2, 24), (3, 40)):
                 expected = [pulse + a + step for a in (1000, 4700) for step in range(count + 2)]
                 self.assertEqual(self.missing(board, number).tolist(), expected, variant)
+
+    def test_return_near_the_moved_indices(self):
+        # a failed frame whose sample takes a moved frame is not missed
+        for variant in ("S", "L"):
+            board = self.boards["link_take_up_near", variant]
+            pulse = board.settings.expected(0)
+            for number, first, second in ((0, 22, 18), (1, 18, 24), (2, 18, 24), (3, 22, 18)):
+                expected = ([pulse + 1000 + step for step in range(first)]
+                            + [pulse + 4700 + step for step in range(second)])
+                self.assertEqual(self.missing(board, number).tolist(), expected, variant)
+            rows = {(link_number, sample + board.stimulus.first)
+                    for link_number, sample, _ in board.substitutes}
+            self.assertIn((1, pulse + 1025), rows)
+            self.assertNotIn((1, pulse + 1026), rows)
 
 
 if __name__ == "__main__":
