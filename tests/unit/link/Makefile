@@ -17,9 +17,9 @@ RTL      := $(PACKAGES) $(ROOT)/rtl/cdc/reset_sync.sv $(ROOT)/rtl/cdc/reset_fano
             $(ROOT)/rtl/link/link_store.sv $(ROOT)/rtl/link/link_core.sv $(ROOT)/rtl/link/link_rx.sv
 CELLS    := $(MODELS)/ECLKSYNCB.v $(MODELS)/CLKDIVF.v $(MODELS)/DELAYF.v $(MODELS)/IDDRX2F.v
 
-.PHONY: test crc link_rx train mutants
+.PHONY: test crc link_rx store train mutants
 
-test: crc link_rx train mutants
+test: crc link_rx store train mutants
 	@echo "link receiver tests passed"
 
 crc:
@@ -33,6 +33,12 @@ link_rx:
 	cd $(BUILD)/link_rx && $(VERILATOR) -O3 --timescale 1ps/1ps --top-module tb_link_rx -Mdir obj -o tb \
 	  $(RTL) $(CELLS) $(HERE)/tb_link_rx.sv
 	$(BUILD)/link_rx/obj/tb
+
+store:
+	mkdir -p $(BUILD)/store
+	cd $(BUILD)/store && $(VERILATOR) --timescale 1ns/1ps --top-module tb_link_store -Mdir obj -o tb \
+	  $(ROOT)/rtl/link/link_store.sv $(HERE)/tb_link_store.sv > build.log 2>&1 || { tail -20 build.log; exit 1; }
+	$(BUILD)/store/obj/tb
 
 # ---------------------------------------------------------------- training and loss
 # The training testbench drives link_core with nibbles, so it needs no cell
