@@ -1915,8 +1915,11 @@ under ``tests/unit``. Simulation checks in the correlator stop a run when a bin
 is read before its last write has landed, when a product meets a dump
 operation on its bank, or when a job or dump work queue overflows.
 
-The link receiver has two unit testbenches. ``tb_link_rx`` drives ``link_rx``
-bit by bit through the cell models. ``tb_link_train`` drives ``link_core``
+The link receiver has three unit testbenches. ``tb_link_rx`` drives ``link_rx``
+bit by bit through the cell models. ``tb_link_store`` drives ``link_store`` at
+its word interface and reads every element back, with take-ups that write a
+slot again 3, 8 and 9 frame ends after its last store (section 5.1).
+``tb_link_train`` drives ``link_core``
 with nibbles from its own model of the input delays, in which LOADN returns a
 lane to tap 0, each rising edge of MOVE adds a tap, and a lane delivers random
 bits while its tap is outside its error-free window. The lanes end their
