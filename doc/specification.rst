@@ -802,15 +802,17 @@ word. A lane passes on two consecutive good frames.
 The frames of each link are written into a frame store of 16 slots, indexed
 by the sample index modulo 16. Since 2,000,000 is a multiple of 16, the slot
 is also n mod 16. Each slot has two ways of 32 elements, each with its stored
-index. A frame is written into the way that does not hold the slot's last
-stored frame. Element data are written as they arrive, and the way's stored
-index only after all five CRCs and sync words have passed, when the way
-becomes the one that holds the slot's last stored frame. A frame that fails
-therefore leaves the last stored frame of its slot untouched. A stored frame
-also clears the other way's index when it is the same, so a slot never holds
-two frames of one index. The other way is written only when its frame was
-stored at least 9 frame periods before, so it has been read (section 7.1). A
-frame that would be written over a younger one is not written.
+index and a usable flag. A frame is written into the way that does not hold
+the slot's last stored frame. That way is marked unusable as the write
+opens, its element data are written as they arrive, and its index is written
+and the way marked usable only after all five CRCs and sync words have
+passed. The way then holds the slot's last stored frame. A frame that fails
+therefore leaves its way with no usable frame and the slot's last stored
+frame untouched. A stored frame also marks the other way unusable when it
+holds the same index, so the beamformer never finds two. The other way is
+written only when its frame was stored at least 9 frame periods before, so
+an aligned frame has been read (section 7.1). A frame that would be written
+over a younger one is not written.
 
 A frame is written only into the expected slot, which advances by one every
 frame period. After the link locks, the first good frame sets the expected
@@ -828,8 +830,8 @@ multiple of 16. At the first edge after a receiver has run from an arbitrary
 index, the frame of index 0 is refused and the frame of index 1 is stored.
 
 The beamformer reads slot n mod 16 of each link at local time n + 8 and
-takes the way whose stored index is the index of n. A slot with no such way
-is a missing frame. That link's 32 elements are zero for sample n, its cause
+takes the usable way whose stored index is the index of n. A slot with no
+such way is a missing frame. That link's 32 elements are zero for sample n, its cause
 bit is raised for that period, and its LINK_MISSING counter advances. Link
 latency, retraining and skew between links therefore do not move a sample in
 time.
@@ -1498,9 +1500,10 @@ unit, the link training control and the Gray-pointer FIFO's full test), and
 again for release 1.3 (the late arm, the result header fields carried with
 their integration, the frame store's index take-up, the link status after a
 link reset, the causes of rule 12, the SDRAM DQ output enables and the
-request ring's full test). The closed shell of release 1.3 has the digest
-``3ab65fce77a3e4e82ccbf6f81b030ded92f69fdfedcdd2dbb3d802ae32478d78``
-(63,633 shell cells), and ``make shell-check`` fails unless the shell
+request ring's full test), and for release 1.4 (the 48-bit arm epoch and the
+frame store's two ways). The closed shell of release 1.4 has the digest
+``1eae3d1a9792e43554b512915d9ee907cfe24f8973549d71de8bdaaa7ccb895c``
+(68,079 shell cells), and ``make shell-check`` fails unless the shell
 netlist has it. The recording build carries its shell timing into every
 locked build, so it must meet every clock with the uncertainty of section
 2.5, and ``make locked-seeds`` takes the record from the first of four
@@ -1902,8 +1905,8 @@ A bit-exact Python model (``model/tarpon_model``) forms beams, lag products,
 short-term and long-term sums and the decoded lag profiles. It expands each
 case of ``tests/cases`` into link frames, PPS, triggers and a host script, and
 it compares the captured result datagrams with its sums bit by bit. Its
-unit tests (``make model-test``, 80 tests) cover the rounding, the width bounds,
-the link frame, the protocol and the fault rules.
+unit tests (``make model-test``, 120 tests) cover the rounding, the width bounds,
+the link frame, the frame store, the protocol and the fault rules.
 
 The top-level testbench drives the four links bit by bit with lane skew and
 drifting clocks in the cases that lose, stop or reset a link, and with

@@ -108,7 +108,6 @@ def flip_bit(lanes, frame, lane):
 WRITE_BEFORE_READ = 1
 WRITE_AFTER_READ  = constants.FRAME_READ_DELAY
 MISSING           = -1
-FAILED_DATA       = -2
 
 # A way is written again only when its last store lies this many frame ends
 # before the index word of the new frame.
@@ -131,10 +130,10 @@ def store_frames(own, carried, good):
 
     own[m] is the index of sample m, carried[p] the index that frame p carries
     and good[p] whether its CRCs and sync words passed. Each period gets the
-    frame it takes, MISSING, or FAILED_DATA when its way holds the elements of
-    a failed frame under the index of an older one. The second result lists
-    the samples whose outcome depends on the order of a write and a read. The
-    last period has no outcome.
+    frame it takes or MISSING. A written frame leaves its way unusable until
+    it passes, so a failed one leaves no usable frame there. The second result
+    lists the samples whose outcome depends on the order of a write and a
+    read. The last period has no outcome.
     """
     periods = len(own)
     ways = [[Way(), Way()] for _ in range(constants.FRAME_SLOTS)]
@@ -145,10 +144,8 @@ def store_frames(own, carried, good):
 
     def lookup(sample):
         slot = ways[int(own[sample]) % constants.FRAME_SLOTS]
-        found = [way for way in slot if way.index == own[sample]]
-        if not found:
-            return MISSING
-        return found[0].frame if found[0].usable else FAILED_DATA
+        found = [way for way in slot if way.index == own[sample] and way.usable]
+        return found[0].frame if found else MISSING
 
     for frame in range(periods):
         index, passed = int(carried[frame]), bool(good[frame])

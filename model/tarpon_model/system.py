@@ -430,9 +430,6 @@ class Board:
                     if inner.start <= sample < inner.stop:
                         self.margin(f"link {link} sample u={first + sample} depends on the order "
                                     f"of a frame write and its read")
-                for sample in np.flatnonzero(taken[inner] == frames.FAILED_DATA) + STORE_SETTLE:
-                    self.margin(f"link {link} sample u={first + sample} takes the elements of a "
-                                f"failed frame")
                 steady = np.arange(inner.stop - constants.FRAME_SLOTS, inner.stop)
                 if np.any((taken[steady] != steady) & ~bad[steady + first - origin, link]):
                     self.margin(f"the frame store of link {link} is not steady after u={end}")

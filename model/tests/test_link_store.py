@@ -119,9 +119,9 @@ class OneIndexASlot(unittest.TestCase):
 
     def test_failed_frame_over_a_moved_index(self):
         # frame 85 fails in the way that holds index 85 from frame 64, which
-        # keeps its index with the failed frame's elements
+        # is left unusable, so sample 85 is missing
         taken, _, _ = store(moved=[(60, 24, 21)], failed=[85])
-        self.assertEqual(taken[85], link.FAILED_DATA)
+        self.assertEqual(taken[85], link.MISSING)
         self.assertEqual(taken[86], 86)
 
 
@@ -174,8 +174,8 @@ flip  link=2 at=p0+1025 lane=3
 """
 
 
-class Refused(unittest.TestCase):
-    def test_failed_frame_over_a_moved_index(self):
+class FailedOverMoved(unittest.TestCase):
+    def test_case_is_predicted(self):
         build = os.path.join(ROOT, "build")
         os.makedirs(os.path.join(build, "model"), exist_ok=True)
         folder = tempfile.mkdtemp(dir=os.path.join(build, "model"))
@@ -183,9 +183,8 @@ class Refused(unittest.TestCase):
             path = os.path.join(folder, "case.txt")
             with open(path, "w") as handle:
                 handle.write(FAILED_OVER_MOVED_CASE)
-            with self.assertRaisesRegex(system.MarginError,
-                                        "link 2 sample u=5025 takes the elements of a failed"):
-                Expansion(read_case(path), "L").run()
+            board = Expansion(read_case(path), "L").run().board
+            self.assertIsNotNone(board)
         finally:
             shutil.rmtree(folder, ignore_errors=True)
 

@@ -50,6 +50,7 @@ module link_store (
   logic [3:0]  restart_slot;
   logic        restart_known;
   logic        restart_match;
+  logic        opening;
 
   // Two ways a slot. A frame goes into the way that does not hold the slot's
   // last stored frame, which is kept until the new one has passed its CRCs.
@@ -80,9 +81,11 @@ module link_store (
       restart_slot    <= '0;
       restart_known   <= 1'b0;
       restart_match   <= 1'b0;
+      opening         <= 1'b0;
       frame_stored    <= 1'b0;
     end else begin
       frame_stored <= 1'b0;
+      opening      <= 1'b0;
 
       if (writing) begin
         write_step <= write_step + 2'd1;
@@ -102,6 +105,8 @@ module link_store (
           way_settled <= other_settled[words[1][3:0]];
           frame_write <= locked && (&sync_good) && next_known && words[1][3:0] == next_slot &&
                          other_settled[words[1][3:0]];
+          opening     <= locked && (&sync_good) && next_known && words[1][3:0] == next_slot &&
+                         other_settled[words[1][3:0]];
         end
       end
 
@@ -110,7 +115,10 @@ module link_store (
       // index word, so none is lost.
       restart_match <= word_valid && word_index == 4'd1 && locked && (&sync_good) &&
                        restart_known && words[1][3:0] == restart_slot;
-      if (restart_match && way_settled) frame_write <= 1'b1;
+      if (restart_match && way_settled) begin
+        frame_write <= 1'b1;
+        opening     <= 1'b1;
+      end
 
       if (frame_checked) begin
         if (frame_good) begin
@@ -223,22 +231,26 @@ module link_store (
   end
 
   // ---------------------------------------------------------------- index table
-  // Written in link_sclk, read without a clock in beam_clk. A way's index is
-  // written at least a sample period before the slot is read, so the words
-  // taken here are settled.
-  logic [31:0] indices_0 [16];
-  logic [31:0] indices_1 [16];
+  // Written in link_sclk, read without a clock in beam_clk. Each entry holds
+  // a usable flag over the index. A way is marked unusable as its write opens,
+  // two cycles before its first element, and usable with its index once its
+  // CRCs have passed, so a failed frame leaves no usable frame in its way. A
+  // way's entry changes at least a sample period before the slot is read, so
+  // the words taken here are settled.
+  logic [32:0] indices_0 [16];
+  logic [32:0] indices_1 [16];
   logic [3:0]  index_address;
 
   initial
     for (int i = 0; i < 16; i++) begin
-      indices_0[i] = '1;
-      indices_1[i] = '1;
+      indices_0[i] = {1'b0, 32'hFFFF_FFFF};
+      indices_1[i] = {1'b0, 32'hFFFF_FFFF};
     end
 
-  // A stored frame clears an entry of the same index in the other way, so
-  // the reader never finds two. Copies of the tables in link_sclk give the
-  // compare, which holds from the index word to the frame's end.
+  // A stored frame also marks the other way unusable when it holds the same
+  // index, so the reader never finds two. Copies of the indices in link_sclk
+  // give that compare, which holds from the index word to the frame's end,
+  // and the index bits that a flag write keeps.
   logic [31:0] local_0 [16];
   logic [31:0] local_1 [16];
   logic        storing;
@@ -256,16 +268,18 @@ module link_store (
     duplicate <= (way ? local_0[slot] : local_1[slot]) == frame_index;
 
   always_ff @(posedge clk)
-    if (storing && (!way || duplicate)) begin
-      indices_0[slot] <= way ? '1 : frame_index;
-      local_0[slot]   <= way ? '1 : frame_index;
-    end
+    if (storing && !way) begin
+      indices_0[slot] <= {1'b1, frame_index};
+      local_0[slot]   <= frame_index;
+    end else if ((storing && duplicate) || (opening && !way))
+      indices_0[slot] <= {1'b0, local_0[slot]};
 
   always_ff @(posedge clk)
-    if (storing && (way || duplicate)) begin
-      indices_1[slot] <= way ? frame_index : '1;
-      local_1[slot]   <= way ? frame_index : '1;
-    end
+    if (storing && way) begin
+      indices_1[slot] <= {1'b1, frame_index};
+      local_1[slot]   <= frame_index;
+    end else if ((storing && duplicate) || (opening && way))
+      indices_1[slot] <= {1'b0, local_1[slot]};
 
   always_ff @(posedge beam_clk)
     index_address <= rd_slot;
@@ -276,13 +290,18 @@ module link_store (
   logic [1:0][31:0] sample_held;
   logic [1:0][31:0] index_held;
   logic [1:0]       found;
+  logic [32:0]      entry_0;
+  logic [32:0]      entry_1;
+
+  assign entry_0 = indices_0[index_address];
+  assign entry_1 = indices_1[index_address];
 
   always_ff @(posedge beam_clk) begin
     sample_held   <= sample_read;
-    index_held[0] <= indices_0[index_address];
-    index_held[1] <= indices_1[index_address];
-    found[0]      <= indices_0[index_address] == 32'(rd_want);
-    found[1]      <= indices_1[index_address] == 32'(rd_want);
+    index_held[0] <= entry_0[31:0];
+    index_held[1] <= entry_1[31:0];
+    found[0]      <= entry_0[32] && entry_0[31:0] == 32'(rd_want);
+    found[1]      <= entry_1[32] && entry_1[31:0] == 32'(rd_want);
   end
 
   always_ff @(posedge beam_clk or posedge beam_rst)
