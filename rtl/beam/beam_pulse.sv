@@ -112,6 +112,11 @@ module beam_pulse #(
   logic        epoch_accepted;
   logic        cfg_steady;
 
+  // One flag for each act state, set as it is entered, so a taken pulse's
+  // wide loads see no state decode.
+  logic        act_trigger;
+  logic        act_late;
+
   logic        trigger_pending;
   logic [47:0] trigger_held;
   logic        check_due;
@@ -314,6 +319,8 @@ module beam_pulse #(
     epoch_accepted <= cfg.arm_epoch == accepted_epoch;
     cfg_steady     <= cfg_valid;
     stop_request   <= !cfg.run || epoch_moved;
+    act_trigger    <= 1'b0;
+    act_late       <= 1'b0;
 
     case (state)
       IDLE: begin
@@ -473,12 +480,13 @@ module beam_pulse #(
           state <= LATE_TEST;
         end
 
-      TRIGGER_TEST:
-        state <= TRIGGER_ACT;
+      TRIGGER_TEST: begin
+        state       <= TRIGGER_ACT;
+        act_trigger <= 1'b1;
+      end
 
       TRIGGER_ACT:
         if (window_above && window_below) begin
-          take_pulse(trigger_held, held_window, 1'b1);
           state <= SETTLE;
         end else begin
           if (started) begin
@@ -489,20 +497,22 @@ module beam_pulse #(
         end
 
       LATE_TEST: begin
-        late  <= !beam_pkg::not_before(window_high, now_late);
-        state <= LATE_ACT;
+        late     <= !beam_pkg::not_before(window_high, now_late);
+        state    <= LATE_ACT;
+        act_late <= 1'b1;
       end
 
       LATE_ACT:
-        if (late) begin
-          take_pulse(expected, expected_window, 1'b0);
-          state <= SETTLE;
-        end else begin
-          state <= WATCH;
-        end
+        state <= late ? SETTLE : WATCH;
 
       default: state <= IDLE;
     endcase
+
+    // pulses taken
+    if (act_trigger && window_above && window_below)
+      take_pulse(trigger_held, held_window, 1'b1);
+    if (act_late && late)
+      take_pulse(expected, expected_window, 1'b0);
 
     // Triggers are held only while pulses are being followed.
     if (state == TRIGGER_ACT)
@@ -521,6 +531,8 @@ module beam_pulse #(
       state                <= IDLE;
       epoch_known          <= 1'b0;
       cfg_steady           <= 1'b0;
+      act_trigger          <= 1'b0;
+      act_late             <= 1'b0;
       arm_epoch            <= '0;
       arm_late             <= 1'b0;
       running              <= 1'b0;
@@ -560,6 +572,8 @@ module beam_pulse #(
         $error("%m: arm test read before its operands held for two cycles");
       if (state == RESTART_SETUP && restart_in_time != beam_pkg::not_before(arm_time_compare, restart_low))
         $error("%m: restart test read before its operands held for two cycles");
+      if (act_trigger != (state == TRIGGER_ACT) || act_late != (state == LATE_ACT))
+        $error("%m: act flags disagree with the state");
     end
 `endif
 

@@ -55,7 +55,7 @@ module link_store (
   // Two ways a slot. A frame goes into the way that does not hold the slot's
   // last stored frame, which is kept until the new one has passed its CRCs.
   // The other way is written only once its frame is 9 frame periods old, so
-  // no frame is written over one that the beamformer has still to read.
+  // no frame is written over an aligned one that is still to be read.
   /* verilator lint_off PROCASSINIT */
   logic [15:0]           kept = '0;
   logic [1:0][15:0][3:0] age  = {32{4'd9}};
@@ -249,11 +249,13 @@ module link_store (
 
   // A stored frame also marks the other way unusable when it holds the same
   // index, so the reader never finds two. Copies of the indices in link_sclk
-  // give that compare, which holds from the index word to the frame's end,
-  // and the index bits that a flag write keeps.
+  // give that compare, registered in two stages and settled from the third
+  // cycle after the index word to the frame's end, and the index bits that a
+  // flag write keeps.
   logic [31:0] local_0 [16];
   logic [31:0] local_1 [16];
   logic        storing;
+  logic [31:0] other_index;
   logic        duplicate;
 
   initial
@@ -264,8 +266,10 @@ module link_store (
 
   assign storing = frame_checked && frame_good && frame_write;
 
-  always_ff @(posedge clk)
-    duplicate <= (way ? local_0[slot] : local_1[slot]) == frame_index;
+  always_ff @(posedge clk) begin
+    other_index <= way ? local_0[slot] : local_1[slot];
+    duplicate   <= other_index == frame_index;
+  end
 
   always_ff @(posedge clk)
     if (storing && !way) begin
