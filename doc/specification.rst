@@ -1502,8 +1502,8 @@ their integration, the frame store's index take-up, the link status after a
 link reset, the causes of rule 12, the SDRAM DQ output enables and the
 request ring's full test), and for release 1.4 (the 48-bit arm epoch and the
 frame store's two ways). The closed shell of release 1.4 has the digest
-``1eae3d1a9792e43554b512915d9ee907cfe24f8973549d71de8bdaaa7ccb895c``
-(68,079 shell cells), and ``make shell-check`` fails unless the shell
+``fc4accfb19f863acce11dfc215c0766de15b54234ad5f44ebd29d0ae301e9274``
+(68,682 shell cells), and ``make shell-check`` fails unless the shell
 netlist has it. The recording build carries its shell timing into every
 locked build, so it must meet every clock with the uncertainty of section
 2.5, and ``make locked-seeds`` takes the record from the first of four

@@ -204,7 +204,7 @@ module beam_former #(
 
   // One copy of the index for each link's frame store and mismatch test,
   // because the four sit on both sides of the die. The copies follow the
-  // job's index a cycle later with no enable: they change a cycle before a
+  // job's index a cycle later with no enable: they change two cycles before a
   // frame store first compares them in a job and 13 cycles after the last
   // test of the job before (32 elements in a job spacing of at least 48
   // cycles).

@@ -247,6 +247,8 @@ module register_file
   logic        stop;
   logic        late_copy;
   logic [47:0] late_epoch;
+  logic        late_match;
+  logic        arm_taken;
   logic        dropped;
 
   assign stop = command && data[1];
@@ -255,13 +257,16 @@ module register_file
   // late arm
   // Only a drop of the arm last given counts. The epoch is wide enough never
   // to return, so a stale status copy, held while the beam domain is in
-  // reset, cannot name a newer arm. The compare is registered, and an arm
-  // masks it for the cycle in which the epoch moves on.
+  // reset, cannot name a newer arm. The compare is registered, so it is
+  // masked in the cycle after an arm, when it still holds the old epoch.
   always_ff @(posedge clk) begin
     late_copy  <= beam_status.arm_late;
     late_epoch <= beam_status.arm_epoch;
-    dropped    <= late_copy && late_epoch == arm_epoch && !arm;
+    late_match <= late_copy && late_epoch == arm_epoch;
+    arm_taken  <= arm;
   end
+
+  assign dropped = late_match && !arm_taken;
 
   always_ff @(posedge clk) begin
     // An arm in the same cycle overrides this, below.

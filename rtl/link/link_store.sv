@@ -145,20 +145,22 @@ module link_store (
     end
 
   // way ages, in frame periods, held at 9
-  // The ages follow a registered copy of the frame's end, because the store
-  // sits by its block RAMs away from the link control. The next index word
-  // comes 6 cycles after frame_checked, and kept and other_settled are
-  // current 2 and 3 cycles after it.
-  logic       ended;
-  logic       ended_stored;
-  logic       ended_way;
-  logic [3:0] ended_slot;
+  // The ages and the index tables follow a registered copy of the frame's
+  // end, because the store sits by its block RAMs away from the link control.
+  // The next index word comes 6 cycles after frame_checked, and kept and
+  // other_settled are current 2 and 3 cycles after it.
+  logic        ended;
+  logic        ended_stored;
+  logic        ended_way;
+  logic [3:0]  ended_slot;
+  logic [31:0] ended_index;
 
   always_ff @(posedge clk) begin
     ended        <= frame_checked && !rst;
     ended_stored <= frame_checked && frame_good && frame_write && !rst;
     ended_way    <= way;
     ended_slot   <= slot;
+    ended_index  <= frame_index;
 
     for (int slot_number = 0; slot_number < 16; slot_number++)
       other_settled[slot_number] <= age[~kept[slot_number]][slot_number] == 4'd9;
@@ -254,7 +256,6 @@ module link_store (
   // flag write keeps.
   logic [31:0] local_0 [16];
   logic [31:0] local_1 [16];
-  logic        storing;
   logic [31:0] other_index;
   logic        duplicate;
 
@@ -264,49 +265,44 @@ module link_store (
       local_1[i] = '1;
     end
 
-  assign storing = frame_checked && frame_good && frame_write;
-
   always_ff @(posedge clk) begin
     other_index <= way ? local_0[slot] : local_1[slot];
     duplicate   <= other_index == frame_index;
   end
 
   always_ff @(posedge clk)
-    if (storing && !way) begin
-      indices_0[slot] <= {1'b1, frame_index};
-      local_0[slot]   <= frame_index;
-    end else if ((storing && duplicate) || (opening && !way))
+    if (ended_stored && !ended_way) begin
+      indices_0[ended_slot] <= {1'b1, ended_index};
+      local_0[ended_slot]   <= ended_index;
+    end else if ((ended_stored && duplicate) || (opening && !way))
       indices_0[slot] <= {1'b0, local_0[slot]};
 
   always_ff @(posedge clk)
-    if (storing && way) begin
-      indices_1[slot] <= {1'b1, frame_index};
-      local_1[slot]   <= frame_index;
-    end else if ((storing && duplicate) || (opening && way))
+    if (ended_stored && ended_way) begin
+      indices_1[ended_slot] <= {1'b1, ended_index};
+      local_1[ended_slot]   <= ended_index;
+    end else if ((ended_stored && duplicate) || (opening && way))
       indices_1[slot] <= {1'b0, local_1[slot]};
 
   always_ff @(posedge beam_clk)
     index_address <= rd_slot;
 
   // way select
-  // Each way is tested against the wanted index in a stage of its own, and
-  // the way that holds it is taken a cycle later.
+  // The entries are registered with the samples, and the way that holds the
+  // wanted index is tested and taken in the next stage.
   logic [1:0][31:0] sample_held;
-  logic [1:0][31:0] index_held;
-  logic [1:0]       found;
   logic [32:0]      entry_0;
   logic [32:0]      entry_1;
-
-  assign entry_0 = indices_0[index_address];
-  assign entry_1 = indices_1[index_address];
+  logic [1:0]       found;
 
   always_ff @(posedge beam_clk) begin
-    sample_held   <= sample_read;
-    index_held[0] <= entry_0[31:0];
-    index_held[1] <= entry_1[31:0];
-    found[0]      <= entry_0[32] && entry_0[31:0] == 32'(rd_want);
-    found[1]      <= entry_1[32] && entry_1[31:0] == 32'(rd_want);
+    sample_held <= sample_read;
+    entry_0     <= indices_0[index_address];
+    entry_1     <= indices_1[index_address];
   end
+
+  assign found[0] = entry_0[32] && entry_0[31:0] == 32'(rd_want);
+  assign found[1] = entry_1[32] && entry_1[31:0] == 32'(rd_want);
 
   always_ff @(posedge beam_clk or posedge beam_rst)
     if (beam_rst) begin
@@ -314,7 +310,7 @@ module link_store (
       rd_index  <= '1;
     end else begin
       rd_sample <= found[0] ? sample_held[0] : sample_held[1];
-      rd_index  <= found[0] ? index_held[0] : found[1] ? index_held[1] : '1;
+      rd_index  <= found[0] ? entry_0[31:0] : found[1] ? entry_1[31:0] : '1;
     end
 
 endmodule

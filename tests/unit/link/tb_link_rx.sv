@@ -216,7 +216,7 @@ module tb_link_rx;
                    element: int'($urandom_range(0, 31))};
     rd_slot    <= 4'(reads[0].index);
     rd_element <= 5'(reads[0].element);
-    rd_want    <= 21'(reads[1].index);
+    rd_want    <= 21'(reads[2].index);
   end
 
   task automatic check_read(read_t done);
