@@ -108,15 +108,27 @@ Both variants are built in full: 128 elements, 8 beams, every gate and lag,
 revision 1) from commit ec419c2. Each figure below names its run record and
 commit, and the history of each item is kept in runs/.
 
-Release 1.3 is the release run of commit edf51a5 (runs/2026-12-25-release-1.3.md).
-Its shell carries the repairs of the late arm, the result header fields, the
-frame store's index take-up, the link status after a link reset, the causes
-of rule 12, the SDRAM DQ output enables and the request ring's full test,
-and it is closed with the digest 3ab65fce (63,633 shell cells). Every timing
-verdict includes the clock uncertainty of the specification, section 2.5
-(assumed skew and jitter figures). Figures below that name no other commit
-come from release 1.3; commit edf51a5 and the later commits up to the one
-that adds its record differ only in documents and run records.
+The RTL on main is revision 1.4. It adds to release 1.3 a 48-bit arm
+epoch, so a late flag belongs to exactly one arm, and a frame store of two
+ways a slot with way ages, usable flags and a take-up that a failed frame
+does not end (specification, section 5.1), and then two rounds of timing
+changes at the paths that the first layout named. Release 1.4 is not made:
+the release run of commit 5b713bd (runs/2026-12-25-release-1.4.md) found no
+candidate recording build that meets every shell clock with the clock
+uncertainty of the specification, section 2.5 (assumed skew and jitter
+figures), so no shell was recorded and no locked build was made. Its
+simulation steps ran on that commit: the three full-length runs passed with
+0 bins differing, and coverage, the netlist smoke test and the four-state
+run had not finished when the record was written. The timing changes of
+commits f0180ec and 5a68acf were measured on unlocked builds only: S seed 1
+on 5a68acf meets sys_clk and three of the four link_sclk but misses
+beam_clk (124.18 MHz against 126.05) and link_sclk 0 (134.41 against 134.93).
+
+Release 1.3 (commit edf51a5) is the last release that meets the release
+rule, on an RTL without the repairs of revision 1.4. Figures below name their
+commit or run; those that name release 1.3 come from commit edf51a5. The
+figures of main's RTL come from commit 5a68acf and CI on it, and the later
+commits differ only in documents and run records.
 
 ### Releases
 
@@ -128,6 +140,7 @@ Each release is named by its commit and its release record.
 | 1.1 | c8a20c9 (RTL of 951de0b), seeds with the record of L seed 1 | 208 gates | runs/2026-12-23-release-1.1.md | every release check passed (`make release` on a clean clone) |
 | 1.2 | 1ca2908 (RTL of 9a1847d), revised shell, clock uncertainty in every verdict | 208 gates | runs/2026-12-24-release-1.2.md | not made: the release run ended without results in coverage, netlist smoke, four-state and the full-length runs (memory and disk exhausted beside other work), and its seeds used a record that misses two clocks with their uncertainty |
 | 1.3 | edf51a5, repairs of the late arm, header fields, frame store, link status, rule 12, DQ enable and request ring; correlator acc_clk stages; record chosen among four candidates | 208 gates | runs/2026-12-25-release-1.3.md | every release check passed (`make release` on a clean clone); the release rule met in S on seeds 1, 3 and 4 and in L on seeds 1 to 4 |
+| 1.4 | 5b713bd, 48-bit arm epoch, two-way frame store with usable flags and way ages, take-up through a failed frame | 208 gates | runs/2026-12-25-release-1.4.md | not made: none of the four candidate recording builds met every shell clock (L seed 2 and S seed 1 missed beam_clk, link_sclk and sys_clk; L seed 1 and S seed 2 stopped in routing), so no locked build exists; the full-length runs passed on it, and coverage, netlist smoke and four-state did not finish before the record was written |
 
 ### What is met
 
@@ -135,25 +148,23 @@ Each release is named by its commit and its release record.
 |------|--------|----------|
 | Interface, specification, review table | the register map, protocol, causes and resets settled so that the board can be verified from the interface document (block sizes, clamped ranges, ACCESS on read-only blocks, the request ring's 1024 words, cause charging, STATUS bit 0, INTEGRATION and BAD_CAUSES timing, LEDs); earlier reviews R20 to R23 fixed | doc/ |
 | Clock uncertainty in the verdicts | setup (skew 0.300 ns plus jitter), hold (0.300 ns between tiles, from the earliest database and pip figures) and crossing bounds less 0.60 ns, each rule seen to fail on stand-in figures or a small design | `flow/report.py`, `flow/check_hold.py`, `flow/check_crossings.py`; specification, sections 2.5 and 10.5 |
-| Shell closed | 63,633 shell cells, digest 3ab65fce stated in the specification and compared by `make shell-check` in S, L and a second identifier | release 1.3, shell-check step |
-| Recording build chosen by its timing | of the candidates L seed 2, S seed 1, L seed 1 and S seed 2, L seed 2 and S seed 1 meet every clock with its uncertainty and L seed 2 is recorded: beam_clk 126.34 MHz (120.26 with it), sys_clk 139.90 (132.49), link_sclk 142.09 to 175.99 (134.45 to 164.42) | `make locked-seeds` (`flow/pick_record.py`, unit check on four candidate sets), runs/2026-12-25-release-1.3.md, section 2 |
-| Every clock with hold and crossings on the committed seed and others, one shell | release rule met in both variants: S on seeds 1, 3 and 4, L on seeds 1 to 4; all seven locked builds carry every shell cell on its recorded site and 92,159 to 92,899 of the 92,911 shell nets as recorded (L seed 4 after shell nets near its stalled tiles were given back), every shell clock at the recording build's figure; hold and crossings pass on all eight | `make locked-seeds`, runs/2026-12-25-release-1.3.md, section 2 |
-| acc_clk with its uncertainty | 97.89 to 108.37 MHz as routed on seven of eight builds against the 94.94 needed (registered record stage and per-lane job copies in the correlator) | runs/2026-12-25-release-1.3.md, section 2; runs/2026-12-25-acc-timing.md |
-| Bit-exact model | 91 unit tests pass, among them the width bounds, datagram 415 at 208 gates, rule 12, the dropped first cycle and the per-integration header fields | `make model-test` |
+| Shell digest | main's shell: 68,682 cells, digest fc4accfb stated in the specification and compared by `make shell-check` in S, L and a second identifier; not laid out under the release rule. Release 1.3's closed shell: 63,633 cells, digest 3ab65fce | `make shell-check`, CI on a clean clone of commit 5a68acf; release 1.3 |
+| Release rule on release 1.3 | on RTL edf51a5, without the repairs of revision 1.4: of the candidates L seed 2, S seed 1, L seed 1 and S seed 2, L seed 2 and S seed 1 met every clock with its uncertainty and L seed 2 was recorded; the rule met in S on seeds 1, 3 and 4 and in L on seeds 1 to 4, hold and crossings on all eight | `make locked-seeds`, runs/2026-12-25-release-1.3.md, section 2 |
+| Bit-exact model | 120 unit tests pass, among them the width bounds, datagram 415 at 208 gates, rule 12, the dropped first cycle, the per-integration header fields, the stop action and the two-way frame store (take-up, way ages, usable flags, equal-index clear), the way age and equal-index groups seen to fail with their rule taken out of the model | `make model-test` |
 | Murphi models | each catches its planted faults | `make model`, runs/model-checking.md |
-| Unit testbenches | every RTL unit, with the bank at 4480 bins, windows of 224 gates and 416 datagrams each seen to fail on a planted fault; the request ring held at 1014 to 1024 words (fails on the equality full test), rule 12 in all long-term scenarios | `make unit-test`, CI on a clean clone of commit 054a8ee |
-| Top-level testbench, both variants, bit by bit | 29 cases in S at 208 gates and in L (two of them in one variant each), smoke in both link forms, 60 runs, each equal to the model in every bin and header field, no listed misses; the ten new cases (late arm, three header cases, wrong index, LINK_MISSING after a link reset, first-cycle link block read, first header gap, close by a newer integration in S and L) and the SDRAM model's DQ enable check each failed on the RTL before its repair | `make tb`, CI on a clean clone of commit 054a8ee |
+| Unit testbenches | every RTL unit, with the bank at 4480 bins, windows of 224 gates and 416 datagrams each seen to fail on a planted fault; the request ring held at 1014 to 1024 words (fails on the equality full test), rule 12 in all long-term scenarios; the frame store alone (tb_link_store: take-ups 3, 8 and 9 frame ends after a store, failed frames, the equal-index clear), seen to fail without the way ages and without the clear | `make unit-test`, CI on a clean clone of commit 5a68acf |
+| Top-level testbench, both variants, bit by bit | 35 cases in S at 208 gates and in L (two of them in one variant each), smoke in both link forms, 72 runs, each equal to the model in every bin and header field, no listed misses; the new cases arms_in_reset, restart_new_arm, link_take_up, link_take_up_crc and link_moved_failed each failed on the RTL before its repair (runs/2026-12-25-release-1.4.md, section 3), link_take_up_near checks a moved sequence meeting its own frames | `make tb`, CI on clean clones of commits 5b713bd and 5a68acf |
 | Serial and word-level link inputs agree | smoke in S and L gives the same replies, results and link events byte for byte in both forms | `make tb` (tests/top/link_models.txt, specification, section 10.9) |
-| Compare checks seen to fail | pulse unit window, arm and restart checks (runs/2026-12-23-release.md, section 5), sequencer window compare (runs/2026-12-23-s208.md, section 2), and the revision checks on faults planted in the changed logic of the shell: link training 12 of 12, Ethernet unit and Gray-pointer FIFO 17 of 17 (20 mutant runs), beamformer pipeline 21 of 21, long-term control and readout 24 of 24, each caught by its named check (specification, section 10.1) | `make -C tests/unit/link test`, `eth`, `beam`, `lta` |
+| Compare checks seen to fail | pulse unit window, arm and restart checks (runs/2026-12-23-release.md, section 5), sequencer window compare (runs/2026-12-23-s208.md, section 2), and the revision checks on faults planted in the changed logic of the shell: link training 12 of 12, Ethernet unit and Gray-pointer FIFO 17 of 17 (20 mutant runs), beamformer pipeline 21 of 21, long-term control and readout 24 of 24, each caught by its named check (specification, section 10.1); the pulse unit's act flags check, seen to fail with the late flag left unset (runs/2026-12-25-release-1.4.md, section 4) | `make -C tests/unit/link test`, `eth`, `beam`, `lta` |
 | Clock rates | PLL dividers agree with the clock plan, constraints and pin plan, twelve altered copies fail | `make pins` |
 | Lint | Verilator -Wall and slang, both variants; every reStructuredText document parses with docutils without a message | `make lint` |
-| Synthesis and packing | S 155 of 208 DP16KD and 81 of 156 multipliers, L 149 and 90; S 39,400 and L 40,385 of 83,640 TRELLIS_COMB cells placed (S seed 1 and L seed 2) | `make pack`, release 1.3 |
+| Synthesis and packing | S 159 of 208 DP16KD and 81 of 156 multipliers, L 153 and 90; S 43,097 of 83,640 TRELLIS_COMB cells placed (unlocked S seed 1 on commit 5a68acf), L 43,689 (L seed 2 candidate on commit 5b713bd) | `make pack`; runs/2026-12-25-release-1.4.md |
 | Bank and sequencer growth from 192 to 208 gates | bank LUT4 1.6 %, flip-flops 6.0 %, sequencer 1.8 % and 0 %, dump 0.3 % and 0 % (RAMs 12.5 %, below) | `make growth`, specification, section 9.2 |
-| SDRAM update against the dead time | S: 416 rows updated in 3.474 ms against the line of 3.496 ms, 4.28 ms inside the dead time of 7.76 ms; L: 3.207 ms against 3.227 | `make fulllength`, release 1.3 |
-| Full-length rate runs | S at 208 gates: 1,294.1 ms of board time, 416 datagrams equal to the model in every bin, 58 of 58 rate figures, readout in 3.783 ms; S as two integrations: 832 datagrams, 61 of 61; L: 1,292.6 ms, 384 datagrams, 0 bins differ, 64 of 64 | `make fulllength`, runs/2026-12-25-release-1.3.md, section 1 |
-| Line coverage | 3,635 of 3,764 RTL lines, 96.57 % against 90 %, with all 56 runs in S at 208 gates and L equal to the model | `make coverage`, release 1.3 |
-| Netlist smoke test | S at 208 gates: 416 datagrams, L: 384, equal to the model in every bin on the merged netlists | `make netlist-smoke`, release 1.3 |
-| Four-state run | no x or z on a control output of S at 208 gates or of L from the reset point (10.408 us) to 230 us | `make fourstate`, release 1.3 (run again alone after being stopped for memory, runs/2026-12-25-release-1.3.md, section 1) |
+| SDRAM update against the dead time | S: 416 rows updated in 3.474 ms against the line of 3.496 ms, 4.28 ms inside the dead time of 7.76 ms; L: 3.207 ms against 3.227 | `make fulllength`, commit 5b713bd (runs/2026-12-25-release-1.4.md, section 1), the same as release 1.3 |
+| Full-length rate runs | S at 208 gates: 1,294.1 ms of board time, 416 datagrams equal to the model in every bin, 58 of 58 rate figures, readout in 3.783 ms; S as two integrations: 832 datagrams, 61 of 61; L: 1,292.6 ms, 384 datagrams, 0 bins differ, 64 of 64 | `make fulllength`, commit 5b713bd (runs/2026-12-25-release-1.4.md, section 1), the same figures as release 1.3 |
+| Line coverage | 3,635 of 3,764 RTL lines, 96.57 % against 90 %, with all 56 runs in S at 208 gates and L equal to the model | `make coverage`, release 1.3; not finished on revision 1.4 |
+| Netlist smoke test | S at 208 gates: 416 datagrams, L: 384, equal to the model in every bin on the merged netlists | `make netlist-smoke`, release 1.3; not finished on revision 1.4 |
+| Four-state run | no x or z on a control output of S at 208 gates or of L from the reset point (10.408 us) to 230 us | `make fourstate`, release 1.3 (run again alone after being stopped for memory, runs/2026-12-25-release-1.3.md, section 1); not finished on revision 1.4 |
 | Planted faults in CI | 5 of 5 caught | `make faults` |
 | I/O timing budgets | all positive on assumed external figures; the SDRAM DQ output enables rise one clock before the first write beat, so their net has 9.57 ns for its route (section 4.4) | specification, sections 4.1 to 4.5 |
 
@@ -161,23 +172,23 @@ Each release is named by its commit and its release record.
 
 | Issue | State |
 |-------|-------|
+| Release rule on revision 1.4 | not met. Release run of commit 5b713bd: L seed 2 reached beam_clk 119.96 MHz, link_sclk 125.96 to 142.71 and sys_clk 127.31 as routed, S seed 1 123.73, 127.99 to 142.92 and 127.94, against 126.05, 134.93 and 131.58 needed with the uncertainty; L seed 1 and S seed 2 were stopped in routing. After two rounds of changes at the named paths, unlocked S seed 1 on commit 5a68acf meets sys_clk (144.13) and link_sclk 1 to 3 but misses beam_clk (124.18, a beamformer tail compare routed across the die) and link_sclk 0 (134.41, the frame store's index table write address), and acc_clk has 0.3 MHz to spare (95.23 against 94.94). The larger link blocks (4,446 more shell cells than release 1.3) spread logic that this revision did not change (runs/2026-12-25-release-1.4.md, sections 2 and 4) |
 | Bank RAM growth | the banks grow from 16 to 18 block RAMs (12.5 %) against the requirement's tenth, because 26,624 bins in six banks need more than 8 x 512 in one; recorded as a departure (specification, section 9.2) |
 | Rule 19 | the long-term accumulator charges a beam_clk or acc_clk reset when the synchronized reset reaches sys_clk, a few cycles before the dump crossing's read side is flushed, rather than when the crossing drops ready; recorded as a departure (specification, section 5.6) |
-| beam_clk margin of the recording build | the recorded L seed 2 reaches 126.34 MHz against the 126.05 needed with the uncertainty; its worst path runs from the pulse unit's state through the pulse report terms into the row register's reset (7.91 ns against 7.93 ns). Two of the four candidates missed beam_clk (118.71 and 116.92 MHz), L seed 1 also sys_clk (129.87). The pulse unit's row reset is the path to pipeline at the next shell revision |
-| acc_clk on S seed 2 | 90.97 MHz against 94.94: lane 0's beam register reaches its delay-line select across the die (10.99 ns, 9.88 ns of routing); the other seven builds meet (runs/2026-12-25-release-1.3.md, section 2) |
-| CI time | CI on a clean clone of commit 054a8ee with an empty HOME passed in 3,902 s beside the release run, against the aim of twenty minutes; 1,697 s on commit 469f3fd on a quieter machine. The 60 testbench runs need over 20,000 s of CPU time, about half of it Verilator re-evaluating clock and reset triggers (runs/2026-12-24-ci-time.md) |
-| Out-of-context timing | not run on the shell of release 1.3. On the shell of release 1.2 beam_unit reached 140.4 MHz on beam_clk against 160, and long_term missed on one seed of three (166.2 MHz against 167); eth_unit and link_core met (runs/2026-12-24-release-1.2.md, section 4). The link unit alone after the frame store change: link_sclk 198.41 MHz against 170 on one seed |
+| CI time | CI on a clean clone of commit 5b713bd with an empty HOME passed in 6,308 s beside the release run (21 minutes of it paused by hand), and on commit 054a8ee in 3,902 s, against the aim of twenty minutes; 1,697 s on commit 469f3fd on a quieter machine. The 60 testbench runs measured in runs/2026-12-24-ci-time.md needed over 20,000 s of CPU time, about half of it Verilator re-evaluating clock and reset triggers; the 72 runs of revision 1.4 were not measured |
+| Out-of-context timing | `make ooc` for beam_unit, long_term, eth_unit and the banks on the RTL of commit 5b713bd in those units (one seed each; the pulse unit and the register file changed after it): beam_unit reached 109.1 MHz on beam_clk against 160, its worst path from the pulse unit's state into the reset of its event word with 7.76 ns of routing; long_term 166.3 MHz against 167; eth_unit 149.4 MHz on sys_clk against 167, its worst path in the frame receiver's header checks; the banks met. link_core on commit 5b713bd: link_sclk 188.64 MHz against 170, beam_clk 192.68 against 160 (`make -C tests/unit/link timing`); not run on commit 5a68acf. The full-size builds, not these, decide the release rule |
 | Crossing bound with timing-driven rip-up | router2 does not time crossing paths, so a build can meet every clock and still fail a crossing bound (round 17, L seed 2, runs/2026-12-23-timing-rounds-16-19.md, section 4); none since |
 | router2's own verdict | router2 ends without a failing arc on runs that then miss by up to 0.2 ns; only `flow/report.py` judges a run (specification, section 10.5) |
 | Floorplan regions | HeAP cannot legalise region strips, and flow/regions.py is kept unused (runs/2026-12-21-floorplan.md) |
 | I/O timing | no simulation checks setup and hold at the SDRAM IDDRX1F; the RGMII receive hold margin leaves out the RXC insertion delay. The DQ output enable net is still not timed by nextpnr; its budget is 9.57 ns of route. The SDRAM model checks the enables a clock ahead of each WRITE in RTL simulation only, not on the netlist |
 | Clock uncertainty figures | the primary clock skew (0.300 ns) and the PLL jitter (0.100 ns, 0.025 UI below 100 MHz) are assumed, because no readable copy of the data sheet's tables gave them; the board's clock jitters are assumed too (specification, section 2.5). Hold between registers of one tile takes no skew, by the tile's shared clock branch, not by a figure |
-| Frame store | a frame that fails its CRC but whose index matches the slot remembered after a refused good frame can still be written over a slot waiting to be read, as before this revision; a frame right after a new index sequence that fails its CRC now costs one more frame |
-| Arm epoch | the 4-bit arm epoch that ties a late flag to its arm wraps after 16 arms; a stale drop could end a newer arm only after 16 arms given while the beam domain stays in reset |
+| Rule 19 with no run armed | a beam_clk or acc_clk reset that comes while no run is armed is not charged to the next integration opened, as rule 19 of the specification, section 5.6 asks, because the long-term control charges causes only while the run flag is set; a first version of the arms_in_reset case, which stopped the reference before any arm, gave causes 0x0030 on the RTL against the model's 0x0230, and the committed case no longer depends on it |
+| Frame identity by index | a frame that passes its CRCs is taken for the sample that its index names, so a frame that carries the index of a sample 16 + r periods later (r from 1 to 15) is used for that sample when the sample's own frame fails, as with the one-way store; link_take_up_near shows it for r = 1 |
+| Frame store order in the model | the model refuses a case in which a frame is written in periods m + 2 to m + 7 into a slot whose read for sample m at m + 8 its write can change, because it does not predict the order of that write and read; the cases keep clear of such timings, so none shows that order |
 | Two-integration run | the readout of the first integration ends 2.223 ms before the second integration's first window, so the run shows a readout beside arriving samples but not beside a window being summed (release 1.3) |
 | Header case timing | header_weights shows a wrong weight buffer only while the readout of integration 0 still runs when integration 1's first header arrives (about 1,000 samples of margin in L) |
 | Planted-fault coverage | the link receivers' CLKDIVF divide is not read by the clock rate check |
 | Cell facts | IDDRX2F bit order and DELAYF step direction agree with the vendor's simulation library; the copies of the high-speed I/O technical note that were read lack the pages that would confirm them. ECLKSYNCB STOP and the CLKDIVF and IDDRX2F resets are tied off, so no start-up sequence aligns the divided clock, which has not been checked (specification, section 4.2) |
-| Link receiver size | about 1,900 LUTs each against the estimate of 900 |
+| Link receiver size | link_core alone packs to 2,637 LUT4s and 1,632 flip-flops with two block RAMs (commit 5b713bd, `make -C tests/unit/link timing`), against the estimate of 900 LUTs and about 1,900 before the frame store had two ways, way ages and index copies |
 | LINK_TAP during centring | shows the sweep count rather than each lane's tap for up to about 512 link_sclk cycles before lock, where the interface document names the DELAYF tap |
 | Bitstreams | written by ecppack, never loaded on a board |
