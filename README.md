@@ -118,8 +118,8 @@ candidate recording build that meets every shell clock with the clock
 uncertainty of the specification, section 2.5 (assumed skew and jitter
 figures), so no shell was recorded and no locked build was made. Its
 simulation steps ran on that commit: the three full-length runs passed with
-0 bins differing, and coverage, the netlist smoke test and the four-state
-run had not finished when the record was written. The timing changes of
+0 bins differing and the four-state run passed, while coverage and the
+netlist smoke test had not finished when the record was written. The timing changes of
 commits f0180ec and 5a68acf were measured on unlocked builds only: S seed 1
 on 5a68acf meets sys_clk and three of the four link_sclk but misses
 beam_clk (124.18 MHz against 126.05) and link_sclk 0 (134.41 against 134.93).
@@ -164,7 +164,7 @@ Each release is named by its commit and its release record.
 | Full-length rate runs | S at 208 gates: 1,294.1 ms of board time, 416 datagrams equal to the model in every bin, 58 of 58 rate figures, readout in 3.783 ms; S as two integrations: 832 datagrams, 61 of 61; L: 1,292.6 ms, 384 datagrams, 0 bins differ, 64 of 64 | `make fulllength`, commit 5b713bd (runs/2026-12-25-release-1.4.md, section 1), the same figures as release 1.3 |
 | Line coverage | 3,635 of 3,764 RTL lines, 96.57 % against 90 %, with all 56 runs in S at 208 gates and L equal to the model | `make coverage`, release 1.3; not finished on revision 1.4 |
 | Netlist smoke test | S at 208 gates: 416 datagrams, L: 384, equal to the model in every bin on the merged netlists | `make netlist-smoke`, release 1.3; not finished on revision 1.4 |
-| Four-state run | no x or z on a control output of S at 208 gates or of L from the reset point (10.408 us) to 230 us | `make fourstate`, release 1.3 (run again alone after being stopped for memory, runs/2026-12-25-release-1.3.md, section 1); not finished on revision 1.4 |
+| Four-state run | no x or z on a control output of S at 208 gates or of L from the reset point (10.408 us) to 230 us | `make fourstate`, commit 5b713bd (runs/2026-12-25-release-1.4.md, section 1) and release 1.3 |
 | Planted faults in CI | 5 of 5 caught | `make faults` |
 | I/O timing budgets | all positive on assumed external figures; the SDRAM DQ output enables rise one clock before the first write beat, so their net has 9.57 ns for its route (section 4.4) | specification, sections 4.1 to 4.5 |
 
@@ -175,7 +175,7 @@ Each release is named by its commit and its release record.
 | Release rule on revision 1.4 | not met. Release run of commit 5b713bd: L seed 2 reached beam_clk 119.96 MHz, link_sclk 125.96 to 142.71 and sys_clk 127.31 as routed, S seed 1 123.73, 127.99 to 142.92 and 127.94, against 126.05, 134.93 and 131.58 needed with the uncertainty; L seed 1 and S seed 2 were stopped in routing. After two rounds of changes at the named paths, unlocked S seed 1 on commit 5a68acf meets sys_clk (144.13) and link_sclk 1 to 3 but misses beam_clk (124.18, a beamformer tail compare routed across the die) and link_sclk 0 (134.41, the frame store's index table write address), and acc_clk has 0.3 MHz to spare (95.23 against 94.94). The larger link blocks (4,446 more shell cells than release 1.3) spread logic that this revision did not change (runs/2026-12-25-release-1.4.md, sections 2 and 4) |
 | Bank RAM growth | the banks grow from 16 to 18 block RAMs (12.5 %) against the requirement's tenth, because 26,624 bins in six banks need more than 8 x 512 in one; recorded as a departure (specification, section 9.2) |
 | Rule 19 | the long-term accumulator charges a beam_clk or acc_clk reset when the synchronized reset reaches sys_clk, a few cycles before the dump crossing's read side is flushed, rather than when the crossing drops ready; recorded as a departure (specification, section 5.6) |
-| CI time | CI on a clean clone of commit 5b713bd with an empty HOME passed in 6,308 s beside the release run (21 minutes of it paused by hand), and on commit 054a8ee in 3,902 s, against the aim of twenty minutes; 1,697 s on commit 469f3fd on a quieter machine. The 60 testbench runs measured in runs/2026-12-24-ci-time.md needed over 20,000 s of CPU time, about half of it Verilator re-evaluating clock and reset triggers; the 72 runs of revision 1.4 were not measured |
+| CI time | CI on clean clones with an empty HOME passed in 3,754 s on commit 5a68acf and in 6,308 s on commit 5b713bd (21 minutes of it paused by hand), both beside the release run, and in 3,902 s on commit 054a8ee, against the aim of twenty minutes; 1,697 s on commit 469f3fd on a quieter machine. The 60 testbench runs measured in runs/2026-12-24-ci-time.md needed over 20,000 s of CPU time, about half of it Verilator re-evaluating clock and reset triggers; the 72 runs of revision 1.4 were not measured |
 | Out-of-context timing | `make ooc` for beam_unit, long_term, eth_unit and the banks on the RTL of commit 5b713bd in those units (one seed each; the pulse unit and the register file changed after it): beam_unit reached 109.1 MHz on beam_clk against 160, its worst path from the pulse unit's state into the reset of its event word with 7.76 ns of routing; long_term 166.3 MHz against 167; eth_unit 149.4 MHz on sys_clk against 167, its worst path in the frame receiver's header checks; the banks met. link_core on commit 5b713bd: link_sclk 188.64 MHz against 170, beam_clk 192.68 against 160 (`make -C tests/unit/link timing`); not run on commit 5a68acf. The full-size builds, not these, decide the release rule |
 | Crossing bound with timing-driven rip-up | router2 does not time crossing paths, so a build can meet every clock and still fail a crossing bound (round 17, L seed 2, runs/2026-12-23-timing-rounds-16-19.md, section 4); none since |
 | router2's own verdict | router2 ends without a failing arc on runs that then miss by up to 0.2 ns; only `flow/report.py` judges a run (specification, section 10.5) |

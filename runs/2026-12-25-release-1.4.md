@@ -18,7 +18,8 @@ and each variant uses 4 more block RAMs (S 159, L 153).
 ## 1 Release run
 
 `make release` from a clean clone of commit 5b713bd (tree.txt empty),
-started at 12:19 UTC beside a CI run on a clean clone of the same commit
+started at 12:19 UTC beside a CI run on a clean clone of the same commit,
+which passed in 6,308 s with 72 testbench runs
 (paused by hand from 12:59 to 13:20 so that placement could go on) and, from
 13:21, beside unlocked builds of the later timing changes (section 4).
 
@@ -31,13 +32,13 @@ started at 12:19 UTC beside a CI run on a clean clone of the same commit
 | fulllength-S | pass | 11,915 s | 1,294.1 ms of board time, 416 datagrams, 0 bins differ, 58 of 58 figures; SDRAM update 3.474 ms against 3.496, readout 3.783 ms |
 | fulllength-S-two | pass | 12,120 s | two integrations of one cycle, 832 datagrams, 0 bins differ, 61 of 61 figures; each readout ends 5.537 ms after its last window |
 | fulllength-L | pass | 11,639 s | 1,292.6 ms of board time, 384 datagrams, 0 bins differ, 64 of 64 figures; SDRAM update 3.207 ms against 3.227 |
-| coverage | not finished | | 30 runs passed and none failed by 15:46 UTC, when this record was written |
-| netlist-smoke | not finished | | the S netlist run was still simulating at 15:46 UTC |
-| fourstate | not finished | | both Icarus runs were still simulating at 15:46 UTC |
+| coverage | not finished | | 34 runs passed and none failed by 15:55 UTC, when this record was written |
+| netlist-smoke | not finished | | the S netlist run was still simulating at 15:55 UTC |
+| fourstate | pass | 12,499 s | no x or z on a control output of S or L from the reset point (10.408 us) to 230 us, 54,898 output changes after it in each |
 
 The release summary (build/release/summary.txt) is written only when every
 step has ended, so this record was written from the step status files and
-logs. The three unfinished steps have no result for commit 5b713bd.
+logs. The two unfinished steps have no result for commit 5b713bd.
 
 `flow/pick_record.py` found no candidate that meets every shell clock and
 none that misses acc_clk alone, so it exited with 1 and named L seed 2 as a
