@@ -12,7 +12,6 @@ import numpy as np
 
 from tarpon_model import constants
 from tarpon_model import link
-from tarpon_model import system
 from tarpon_model.casefile import read_case
 from tarpon_model.expand import Expansion
 
