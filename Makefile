@@ -135,18 +135,23 @@ SHELL_LOCK ?=
 # iteration is stopped (flow/bounded_route.sh writes route_stalled); the
 # builds that converged took 38 to 45 iterations (specification, section 8.3).
 ROUTE_ITER_LIMIT ?= 300
+# In every mode, a build whose router2 has no overused wire but still has
+# arcs failing their constraint at this iteration is stopped
+# (flow/bounded_route.sh writes route_failing) and misses its clocks.
+ARC_ITER_LIMIT ?= 400
 LOCK_HOOKS := $(if $(SHELL_LOCK),$(foreach hook,pre-pack pre-place pre-route post-route,--$(hook) flow/shell_lock.py))
 
 fullsize: $(BUILD)/$(VARIANT)/tarpon.json
 	mkdir -p $(FULL)
-	rm -rf $(FULL)/crossings.txt $(FULL)/wide_nets.txt $(FULL)/slack.txt $(FULL)/shell_record $(FULL)/shell_lock.txt $(FULL)/shell_lock.failed $(FULL)/heatmap
+	rm -rf $(FULL)/route_failing $(FULL)/crossings.txt $(FULL)/wide_nets.txt $(FULL)/slack.txt $(FULL)/shell_record $(FULL)/shell_lock.txt $(FULL)/shell_lock.failed $(FULL)/heatmap
 	$(if $(filter route,$(SHELL_LOCK)),mkdir -p $(FULL)/heatmap)
 	GLOBALS_REPORT=$(FULL)/globals.txt HARDBLOCKS_REPORT=$(FULL)/hardblocks.txt \
 	PLACEMENT_PNG=$(FULL)/placement.png CONGESTION_PNG=$(FULL)/congestion.png \
 	CONGESTION_REPORT=$(FULL)/congestion.txt CROSSINGS_REPORT=$(FULL)/crossings.txt \
 	WIDE_NETS_REPORT=$(FULL)/wide_nets.txt SLACK_REPORT=$(FULL)/slack.txt RESET_REGIONS_REPORT=$(FULL)/reset_regions.txt \
 	SHELL_LOCK_MODE=$(SHELL_LOCK) SHELL_LOCK_DIR=$(LOCK_DIR) SHELL_LOCK_OUT=$(FULL)/shell_record SHELL_LOCK_FREE="$(SHELL_LOCK_FREE)" \
-	flow/bounded_route.sh $(if $(filter route,$(SHELL_LOCK)),$(ROUTE_ITER_LIMIT),0) $(FULL)/nextpnr.log $(FULL)/route_stalled -- \
+	flow/bounded_route.sh $(if $(filter route,$(SHELL_LOCK)),$(ROUTE_ITER_LIMIT),0) $(ARC_ITER_LIMIT) \
+	  $(FULL)/nextpnr.log $(FULL)/route_stalled $(FULL)/route_failing -- \
 	nextpnr-ecp5 --85k --package CABGA554 --speed 8 --lpf constraints/tarpon.lpf \
 	  --json $< --placer $(PLACER) --router $(ROUTER) $(ROUTER_OPTS) --seed $(SEED) $(PNR_OPTS) \
 	  $(if $(filter route,$(SHELL_LOCK)),--router2-heatmap $(FULL)/heatmap/iter) \

@@ -804,7 +804,7 @@ by the sample index modulo 16. Since 2,000,000 is a multiple of 16, the slot
 is also n mod 16. Each slot has two ways of 32 elements, each with its stored
 index and a usable flag. A frame is written into the way that does not hold
 the slot's last stored frame. That way is marked unusable as the write
-opens, its element data are written as they arrive, and its index is written
+opens, before its first element, its element data are written as they arrive, and its index is written
 and the way marked usable only after all five CRCs and sync words have
 passed. The way then holds the slot's last stored frame. A frame that fails
 therefore leaves its way with no usable frame and the slot's last stored
@@ -952,7 +952,9 @@ and the low four time bits and its own count since the last job, next to its
 store. In simulation a check stops the run when a copy's job start differs
 from the beamformer's; it was seen to stop the beam unit testbench on a copy
 held from starting. After the beam sums are formed, each pair of beams is
-chosen into a register of its own before the pick for rounding.
+chosen into a register of its own before the pick for rounding, and the
+rounding decision tests each group of eight dropped bits into a register
+before the groups are combined.
 
 Each stream feeds one complex multiply-accumulate lane per beam, which gives
 8 x 3 = 24 lanes. A lane forms the complex product with three MULT18X18D, so
@@ -1500,10 +1502,12 @@ unit, the link training control and the Gray-pointer FIFO's full test), and
 again for release 1.3 (the late arm, the result header fields carried with
 their integration, the frame store's index take-up, the link status after a
 link reset, the causes of rule 12, the SDRAM DQ output enables and the
-request ring's full test), and for release 1.4 (the 48-bit arm epoch and the
-frame store's two ways). The closed shell of release 1.4 has the digest
-``fc4accfb19f863acce11dfc215c0766de15b54234ad5f44ebd29d0ae301e9274``
-(68,682 shell cells), and ``make shell-check`` fails unless the shell
+request ring's full test), and for release 1.4 (the 48-bit arm epoch, the
+frame store's two ways, and the timing of the pulse unit's event word, the
+beamformer's rounding decision and the frame store's index table writes).
+The closed shell of release 1.4 has the digest
+``47204ab9e2cc7ff5904b40d53ceb6f5ce1c3f3c2fbfe999224ca8072379d17f8``
+(68,844 shell cells), and ``make shell-check`` fails unless the shell
 netlist has it. The recording build carries its shell timing into every
 locked build, so it must meet every clock with the uncertainty of section
 2.5, and ``make locked-seeds`` takes the record from the first of four
@@ -1804,6 +1808,14 @@ shell's routing carried as above, L on seeds 3 and 4 stopped at iterations
 Release 1.1: Release Run of Commit c8a20c9, section 7). Mode route is now
 the default of LOCKED_MODE; the release run of commit c8a20c9 used mode
 place.
+
+With timing-driven rip-up, router2 also goes on without end while an arc
+fails its constraint. In every mode, ``flow/bounded_route.sh`` stops a build
+whose router2 has no overused wire but still has failing arcs at an
+iteration at or past ARC_ITER_LIMIT (400) and writes ``route_failing``; the
+build has no timing report and misses its clocks, since its arcs fail the
+clock targets before the uncertainty of section 2.5 is taken off. Candidate
+builds of the lock record stopped this way are counted as missed.
 
 A stalled build is not taken to mode place at once. Mode route runs router2
 with its congestion files (``--router2-heatmap``), and ``flow/stall_tiles.py``

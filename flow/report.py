@@ -171,6 +171,12 @@ def full(arguments):
         lines.append("bitstream: not written")
         failed = True
 
+    for name in ("route_stalled", "route_failing"):
+        stop_path = os.path.join(run, name)
+        if os.path.exists(stop_path):
+            lines.append(open(stop_path).read().strip())
+            failed = True
+
     report_path = os.path.join(run, "report.json")
     if os.path.exists(report_path):
         report = json.load(open(report_path))

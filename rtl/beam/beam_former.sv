@@ -612,6 +612,11 @@ module beam_former #(
       if (readout_beam == 3'd7) readout_active <= 1'b0;
     end
 
+  // The rounding decision is split over two stages: each group of eight
+  // dropped bits is tested against the three masks into a register, and the
+  // groups are combined in the next stage.
+  localparam int TAIL_GROUPS = SUM_BITS / 8;
+
   logic                   pick_valid;
   logic [2:0]             pick_beam;
   logic signed [SUM_TOP:0] pick_re, pick_im;
@@ -619,7 +624,8 @@ module beam_former #(
   logic                   coarse_valid;
   logic [2:0]             coarse_beam;
   logic signed [SUM_TOP:0] coarse_re, coarse_im;
-  logic [2:0]             tail_hit_re, tail_hit_im;
+  logic [TAIL_GROUPS-1:0] half_hit_re, low_hit_re, odd_hit_re;
+  logic [TAIL_GROUPS-1:0] half_hit_im, low_hit_im, odd_hit_im;
   logic                   shifted_valid;
   logic [2:0]             shifted_beam;
   logic signed [SUM_TOP:0] shifted_re, shifted_im;
@@ -687,8 +693,14 @@ module beam_former #(
     coarse_beam  <= pick_beam;
     coarse_re    <= pick_re >>> {shift[4:3], 3'b000};
     coarse_im    <= pick_im >>> {shift[4:3], 3'b000};
-    tail_hit_re  <= {|(tail_re & half_mask), |(tail_re & low_mask), |(tail_re & odd_mask)};
-    tail_hit_im  <= {|(tail_im & half_mask), |(tail_im & low_mask), |(tail_im & odd_mask)};
+    for (int group = 0; group < TAIL_GROUPS; group++) begin
+      half_hit_re[group] <= |(tail_re[8 * group +: 8] & half_mask[8 * group +: 8]);
+      low_hit_re[group]  <= |(tail_re[8 * group +: 8] & low_mask[8 * group +: 8]);
+      odd_hit_re[group]  <= |(tail_re[8 * group +: 8] & odd_mask[8 * group +: 8]);
+      half_hit_im[group] <= |(tail_im[8 * group +: 8] & half_mask[8 * group +: 8]);
+      low_hit_im[group]  <= |(tail_im[8 * group +: 8] & low_mask[8 * group +: 8]);
+      odd_hit_im[group]  <= |(tail_im[8 * group +: 8] & odd_mask[8 * group +: 8]);
+    end
   end
 
   // The shift is split in two to keep each stage within a cycle.
@@ -697,8 +709,8 @@ module beam_former #(
     shifted_beam  <= coarse_beam;
     shifted_re    <= coarse_re >>> shift[2:0];
     shifted_im    <= coarse_im >>> shift[2:0];
-    up_re         <= tail_hit_re[2] && (tail_hit_re[1] || tail_hit_re[0]);
-    up_im         <= tail_hit_im[2] && (tail_hit_im[1] || tail_hit_im[0]);
+    up_re         <= (|half_hit_re) && ((|low_hit_re) || (|odd_hit_re));
+    up_im         <= (|half_hit_im) && ((|low_hit_im) || (|odd_hit_im));
   end
 
   always_ff @(posedge clk) begin

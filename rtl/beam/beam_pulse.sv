@@ -98,6 +98,8 @@ module beam_pulse #(
   logic [15:0] integ;
   logic        started;
   logic        epoch_known;
+  logic [47:0] held_window;
+  logic [47:0] expected_window;
 
   // Epoch of the arm last accepted, kept through a reset. A restart after a
   // reset takes up only that arm, because a run flag still set may belong to
@@ -169,32 +171,44 @@ module beam_pulse #(
                         (state == TRIGGER_ACT) || (state == LATE_TEST) || (state == LATE_ACT);
   assign active       = running & started;
 
+  // The event word of a taken pulse is put together a cycle ahead, in the
+  // test state before its act state, from values that have held since SETTLE
+  // (row, cycle, integration and the flags) or since the trigger's arrival
+  // (the held trigger and its window time), so the take loads it whole. The
+  // check at the end of this unit compares the word with the live values
+  // whenever a pulse is taken.
+  beam_pkg::beam_event_t act_word;
+  logic                  test_trigger;
+
+  always_ff @(posedge clk) begin
+    act_word              <= '0;
+    act_word.window_start <= test_trigger;
+    act_word.missing      <= !test_trigger;
+    act_word.row          <= row;
+    act_word.first_pulse  <= first_row;
+    act_word.last_pulse   <= last_row;
+    act_word.first_cycle  <= first_cycle;
+    act_word.last_cycle   <= last_cycle;
+    act_word.integration  <= integ;
+    act_word.cycle        <= cycle;
+    act_word.trigger_time <= test_trigger ? trigger_held : expected;
+    act_word.window_time  <= test_trigger ? held_window : expected_window;
+  end
+
   // Accepted or missing pulse p_next: report it once the cycles have started,
   // then move on to the next expected time.
-  task automatic take_pulse(input logic [47:0] pulse_time, input logic [47:0] pulse_window,
-                            input logic accepted);
+  task automatic take_pulse(input logic accepted);
     if (report_pulse) begin
-      event_valid              <= 1'b1;
-      event_data               <= '0;
-      event_data.window_start  <= accepted;
-      event_data.missing       <= ~accepted;
-      event_data.row           <= row;
-      event_data.first_pulse   <= first_row;
-      event_data.last_pulse    <= last_row;
-      event_data.first_cycle   <= first_cycle;
-      event_data.last_cycle    <= last_cycle;
-      event_data.integration   <= integ;
-      event_data.cycle         <= cycle;
-      event_data.trigger_time  <= pulse_time;
-      event_data.window_time   <= pulse_window;
-      integration              <= integ;
+      event_valid <= 1'b1;
+      event_data  <= act_word;
+      integration <= act_word.integration;
       if (!accepted) missing_count <= missing_count + 1'b1;
     end
 
     if (first_row) begin
       boundary             <= 1'b1;
-      boundary_time        <= pulse_time;
-      boundary_first_cycle <= first_cycle;
+      boundary_time        <= act_word.trigger_time;
+      boundary_first_cycle <= act_word.first_cycle;
       started              <= 1'b1;
     end
 
@@ -244,9 +258,6 @@ module beam_pulse #(
   // Worked out every cycle. Both times hold still for at least two cycles
   // before a pulse is taken: the held trigger from its arrival, and the
   // expected time from the SETTLE state that follows every change.
-  logic [47:0] held_window;
-  logic [47:0] expected_window;
-
   always_ff @(posedge clk) begin
     held_window     <= trigger_held + 48'(gate_delay);
     expected_window <= expected + 48'(gate_delay);
@@ -321,6 +332,7 @@ module beam_pulse #(
     stop_request   <= !cfg.run || epoch_moved;
     act_trigger    <= 1'b0;
     act_late       <= 1'b0;
+    test_trigger   <= 1'b0;
 
     case (state)
       IDLE: begin
@@ -475,7 +487,8 @@ module beam_pulse #(
           event_data.stop  <= 1'b1;
           state             <= IDLE;
         end else if (trigger_pending) begin
-          state <= TRIGGER_TEST;
+          state        <= TRIGGER_TEST;
+          test_trigger <= 1'b1;
         end else if (check_due) begin
           state <= LATE_TEST;
         end
@@ -510,9 +523,9 @@ module beam_pulse #(
 
     // pulses taken
     if (act_trigger && window_above && window_below)
-      take_pulse(trigger_held, held_window, 1'b1);
+      take_pulse(1'b1);
     if (act_late && late)
-      take_pulse(expected, expected_window, 1'b0);
+      take_pulse(1'b0);
 
     // Triggers are held only while pulses are being followed.
     if (state == TRIGGER_ACT)
@@ -533,6 +546,7 @@ module beam_pulse #(
       cfg_steady           <= 1'b0;
       act_trigger          <= 1'b0;
       act_late             <= 1'b0;
+      test_trigger         <= 1'b0;
       arm_epoch            <= '0;
       arm_late             <= 1'b0;
       running              <= 1'b0;
@@ -572,8 +586,18 @@ module beam_pulse #(
         $error("%m: arm test read before its operands held for two cycles");
       if (state == RESTART_SETUP && restart_in_time != beam_pkg::not_before(arm_time_compare, restart_low))
         $error("%m: restart test read before its operands held for two cycles");
-      if (act_trigger != (state == TRIGGER_ACT) || act_late != (state == LATE_ACT))
+      if (act_trigger != (state == TRIGGER_ACT) || act_late != (state == LATE_ACT) ||
+          test_trigger != (state == TRIGGER_TEST))
         $error("%m: act flags disagree with the state");
+      if ((act_trigger || act_late) &&
+          (act_word.window_start != act_trigger || act_word.missing != act_late ||
+           act_word.stop || act_word.row != row || act_word.first_pulse != first_row ||
+           act_word.last_pulse != last_row || act_word.first_cycle != first_cycle ||
+           act_word.last_cycle != last_cycle || act_word.integration != integ ||
+           act_word.cycle != cycle ||
+           act_word.trigger_time != (act_trigger ? trigger_held : expected) ||
+           act_word.window_time != (act_trigger ? held_window : expected_window)))
+        $error("%m: event word put together a cycle ahead differs from the live values");
     end
 `endif
 

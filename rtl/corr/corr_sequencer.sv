@@ -142,13 +142,21 @@ module corr_sequencer
 
   assign last_sample = window_active && gate_last && position_last;
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
+  // Only the window flag takes the reset. The counters and bases are loaded
+  // at every window's open before they are read, so the reset stays off their
+  // enables.
+  always_ff @(posedge clk)
+    if (rst)
       window_active <= 1'b0;
-    end else if (pulse_stop) begin
+    else if (pulse_stop)
       window_active <= 1'b0;
-    end else if (pulse_open) begin
+    else if (pulse_open)
       window_active <= 1'b1;
+    else if (pulse_step && last_sample)
+      window_active <= 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (pulse_open && !pulse_stop) begin
       window_last   <= word_pulse.last_pulse;
       gate          <= '0;
       position      <= '0;
@@ -158,10 +166,8 @@ module corr_sequencer
       slot_prev     <= SLOT_WIDTH'(SLOTS - 1);
       base          <= '0;
       base_prev     <= DELAY_WIDTH'((SLOTS - 1) * SLOT_STEP);
-    end else if (pulse_step) begin
-      if (last_sample) begin
-        window_active <= 1'b0;
-      end else if (window_active) begin
+    end else if (pulse_step && !pulse_stop) begin
+      if (!last_sample && window_active) begin
         if (position_last) begin
           position <= '0;
           gate     <= gate + 1'b1;

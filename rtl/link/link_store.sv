@@ -234,9 +234,9 @@ module link_store (
 
   // ---------------------------------------------------------------- index table
   // Written in link_sclk, read without a clock in beam_clk. Each entry holds
-  // a usable flag over the index. A way is marked unusable as its write opens,
-  // two cycles before its first element, and usable with its index once its
-  // CRCs have passed, so a failed frame leaves no usable frame in its way. A
+  // a usable flag over the index. A way is marked unusable a cycle after its
+  // write opens, before its first element is written, and usable with its
+  // index a cycle after its CRCs have passed, so a failed frame leaves no usable frame in its way. A
   // way's entry changes at least a sample period before the slot is read, so
   // the words taken here are settled.
   logic [32:0] indices_0 [16];
@@ -271,18 +271,33 @@ module link_store (
   end
 
   always_ff @(posedge clk)
-    if (ended_stored && !ended_way) begin
-      indices_0[ended_slot] <= {1'b1, ended_index};
-      local_0[ended_slot]   <= ended_index;
-    end else if ((ended_stored && duplicate) || (opening && !way))
-      indices_0[slot] <= {1'b0, local_0[slot]};
+    if (ended_stored && !ended_way) local_0[ended_slot] <= ended_index;
 
   always_ff @(posedge clk)
-    if (ended_stored && ended_way) begin
-      indices_1[ended_slot] <= {1'b1, ended_index};
-      local_1[ended_slot]   <= ended_index;
-    end else if ((ended_stored && duplicate) || (opening && way))
-      indices_1[slot] <= {1'b0, local_1[slot]};
+    if (ended_stored && ended_way) local_1[ended_slot] <= ended_index;
+
+  // Each table's write is put together in a register of its own and made a
+  // cycle later, so its address and data come straight from registers. The
+  // slot holds from its index word to the next index word, which comes after
+  // the frame's end, so the slot addresses the opening and the end alike.
+  logic        put_0, put_1;
+  logic [3:0]  put_slot_0, put_slot_1;
+  logic [32:0] put_entry_0, put_entry_1;
+
+  always_ff @(posedge clk) begin
+    put_0       <= (ended_stored && (!ended_way || duplicate)) || (opening && !way);
+    put_slot_0  <= slot;
+    put_entry_0 <= (ended_stored && !ended_way) ? {1'b1, ended_index} : {1'b0, local_0[slot]};
+    put_1       <= (ended_stored && (ended_way || duplicate)) || (opening && way);
+    put_slot_1  <= slot;
+    put_entry_1 <= (ended_stored && ended_way) ? {1'b1, ended_index} : {1'b0, local_1[slot]};
+  end
+
+  always_ff @(posedge clk)
+    if (put_0) indices_0[put_slot_0] <= put_entry_0;
+
+  always_ff @(posedge clk)
+    if (put_1) indices_1[put_slot_1] <= put_entry_1;
 
   always_ff @(posedge beam_clk)
     index_address <= rd_slot;

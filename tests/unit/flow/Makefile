@@ -93,23 +93,34 @@ seed-table:
 # flow/bounded_route.sh on a stand-in for nextpnr that writes router2's
 # iteration lines: one that keeps a wire overused past the limit is stopped
 # (terminated, exit 143) and leaves the stall file; one that converges past
-# the limit and one without a limit run to their end.
+# the limit and one without a limit run to their end. One that keeps arcs
+# failing with no wire overused past the arc limit is stopped and leaves the
+# failing file; one whose arcs pass runs to its end.
 BOUND := $(BUILD)/bounded
-ITERS  = for i in $$(seq 1 $(1)); do echo "Info:     iter=$$i wires=1000 overused=$(2) overuse=$(2) tmgfail=0 archfail=NA"; done
+ITERS  = for i in $$(seq 1 $(1)); do echo "Info:     iter=$$i wires=1000 overused=$(2) overuse=$(2) tmgfail=$(or $(3),0) archfail=NA"; done
 
 bounded-route:
 	rm -rf $(BOUND)
 	mkdir -p $(BOUND)
-	status=0; $(ROOT)/flow/bounded_route.sh 300 $(BOUND)/stall.log $(BOUND)/stall.stalled -- \
+	status=0; $(ROOT)/flow/bounded_route.sh 300 0 $(BOUND)/stall.log $(BOUND)/stall.stalled $(BOUND)/stall.failing -- \
 	  bash -c '{ $(call ITERS,310,1); } > $(BOUND)/stall.log; exec sleep 60' || status=$$?; \
 	  test $$status -eq 143
 	grep -q "^router2 stopped at iteration 310 with 1 wires overused (limit 300)" $(BOUND)/stall.stalled
-	$(ROOT)/flow/bounded_route.sh 300 $(BOUND)/done.log $(BOUND)/done.stalled -- \
+	test ! -f $(BOUND)/stall.failing
+	$(ROOT)/flow/bounded_route.sh 300 0 $(BOUND)/done.log $(BOUND)/done.stalled $(BOUND)/done.failing -- \
 	  bash -c '{ $(call ITERS,320,0); } > $(BOUND)/done.log; sleep 6'
 	test ! -f $(BOUND)/done.stalled
-	$(ROOT)/flow/bounded_route.sh 0 $(BOUND)/free.log $(BOUND)/free.stalled -- \
+	$(ROOT)/flow/bounded_route.sh 0 0 $(BOUND)/free.log $(BOUND)/free.stalled $(BOUND)/free.failing -- \
 	  bash -c '{ $(call ITERS,400,1); } > $(BOUND)/free.log; sleep 6'
 	test ! -f $(BOUND)/free.stalled
+	status=0; $(ROOT)/flow/bounded_route.sh 0 400 $(BOUND)/arcs.log $(BOUND)/arcs.stalled $(BOUND)/arcs.failing -- \
+	  bash -c '{ $(call ITERS,410,0,3); } > $(BOUND)/arcs.log; exec sleep 60' || status=$$?; \
+	  test $$status -eq 143
+	grep -q "^router2 stopped at iteration 410 with 3 arcs failing and no wire overused (limit 400)" $(BOUND)/arcs.failing
+	test ! -f $(BOUND)/arcs.stalled
+	$(ROOT)/flow/bounded_route.sh 0 400 $(BOUND)/met.log $(BOUND)/met.stalled $(BOUND)/met.failing -- \
+	  bash -c '{ $(call ITERS,420,0,0); } > $(BOUND)/met.log; sleep 6'
+	test ! -f $(BOUND)/met.failing
 	@echo "router bound checks passed"
 
 # ---------------------------------------------------------------- clock uncertainty
