@@ -954,7 +954,8 @@ from the beamformer's; it was seen to stop the beam unit testbench on a copy
 held from starting. After the beam sums are formed, each pair of beams is
 chosen into a register of its own before the pick for rounding, and the
 rounding decision tests each group of eight dropped bits into a register
-before the groups are combined.
+before the groups are combined. Whether the rounded value saturates is
+decided beside the rounding add from the shifted value and the round-up bit.
 
 Each stream feeds one complex multiply-accumulate lane per beam, which gives
 8 x 3 = 24 lanes. A lane forms the complex product with three MULT18X18D, so
@@ -1504,10 +1505,11 @@ their integration, the frame store's index take-up, the link status after a
 link reset, the causes of rule 12, the SDRAM DQ output enables and the
 request ring's full test), and for release 1.4 (the 48-bit arm epoch, the
 frame store's two ways, and the timing of the pulse unit's event word, the
-beamformer's rounding decision and the frame store's index table writes).
+beamformer's rounding, saturation and weight switch tests, the frame store's
+index table writes and the frame store's reset).
 The closed shell of release 1.4 has the digest
-``47204ab9e2cc7ff5904b40d53ceb6f5ce1c3f3c2fbfe999224ca8072379d17f8``
-(68,844 shell cells), and ``make shell-check`` fails unless the shell
+``bc98adcd625d57a887b92be2cc7227ba00cd27825f178e5cf93e62d24a139f53``
+(68,908 shell cells), and ``make shell-check`` fails unless the shell
 netlist has it. The recording build carries its shell timing into every
 locked build, so it must meet every clock with the uncertainty of section
 2.5, and ``make locked-seeds`` takes the record from the first of four

@@ -279,7 +279,23 @@ module beam_former #(
   logic switch_now;
   logic fresh;
 
-  assign switch_now    = pending && not_before(read_sample, pending_time);
+  // The switch test is registered. Each cycle compares the read sample with
+  // the pending time and with the boundary time that a boundary in this cycle
+  // loads, so the result of the next cycle follows whichever the pending time
+  // holds then. The read sample changes at a job start, at least 32 cycles
+  // before the job's read_complete reads the test. The check at the end of
+  // this unit compares the test read with the one-stage compare.
+  logic ready_pending;
+  logic ready_boundary;
+  logic boundary_taken;
+
+  always_ff @(posedge clk) begin
+    ready_pending  <= not_before(read_sample, pending_time);
+    ready_boundary <= not_before(read_sample, boundary_time);
+    boundary_taken <= boundary;
+  end
+
+  assign switch_now    = pending && (boundary_taken ? ready_boundary : ready_pending);
   assign weight_in_use = select;
 
   always_ff @(posedge clk)
@@ -713,21 +729,60 @@ module beam_former #(
     up_im         <= (|half_hit_im) && ((|low_hit_im) || (|odd_hit_im));
   end
 
-  always_ff @(posedge clk) begin
-    rounded_valid <= shifted_valid & ~rst_readout;
-    rounded_beam  <= shifted_beam;
-    rounded_re    <= shifted_re + SUM_BITS'(up_re);
-    rounded_im    <= shifted_im + SUM_BITS'(up_im);
-  end
+  // The saturation of the rounded value is decided beside the rounding add,
+  // from the shifted value and the round-up bit, so the clip that follows
+  // reads two flags from registers rather than a compare of the sum.
+  // Above 32,767: a positive value with a bit set above bit 14, or 32,767
+  // rounded up. Below -32,767: a negative value whose bits above bit 14 are
+  // not all set, or all set over a zero low part, or -32,768 not rounded up.
+  logic over_re, over_im, under_re, under_im;
 
-  function automatic logic [16:0] clip(input logic signed [SUM_TOP:0] value);
-    if (value > SUM_BITS'(32767))       return {1'b1, 16'sd32767};
-    else if (value < -SUM_BITS'(32767)) return {1'b1, -16'sd32767};
-    else                                return {1'b0, value[15:0]};
+  function automatic logic [1:0] beyond(input logic signed [SUM_TOP:0] value, input logic up);
+    logic high_any, high_all, low_ones, low_zero;
+    high_any = |value[SUM_TOP-1:15];
+    high_all = &value[SUM_TOP-1:15];
+    low_ones = &value[14:0];
+    low_zero = ~|value[14:0];
+    if (!value[SUM_TOP])
+      return {high_any || (low_ones && up), 1'b0};
+    else if (up)
+      return {1'b0, !high_all};
+    else
+      return {1'b0, !high_all || low_zero};
   endfunction
 
-  assign {saturated_re, clipped_re} = clip(rounded_re);
-  assign {saturated_im, clipped_im} = clip(rounded_im);
+  always_ff @(posedge clk) begin
+    rounded_valid        <= shifted_valid & ~rst_readout;
+    rounded_beam         <= shifted_beam;
+    rounded_re           <= shifted_re + SUM_BITS'(up_re);
+    rounded_im           <= shifted_im + SUM_BITS'(up_im);
+    {over_re, under_re}  <= beyond(shifted_re, up_re);
+    {over_im, under_im}  <= beyond(shifted_im, up_im);
+  end
+
+  function automatic logic [16:0] clip(input logic [15:0] low, input logic over, input logic under);
+    if (over)       return {1'b1, 16'sd32767};
+    else if (under) return {1'b1, -16'sd32767};
+    else            return {1'b0, low};
+  endfunction
+
+  assign {saturated_re, clipped_re} = clip(rounded_re[15:0], over_re, under_re);
+  assign {saturated_im, clipped_im} = clip(rounded_im[15:0], over_im, under_im);
+
+`ifndef SYNTHESIS
+  // The registered switch test agrees, where it is read, with the compare of
+  // the read sample and pending time of that cycle.
+  always_ff @(posedge clk)
+    if (!rst_weight && read_complete && switch_now != (pending && not_before(read_sample, pending_time)))
+      $error("%m: switch test read before its operands held for a cycle");
+
+  // The flags agree with the compare of the rounded value itself.
+  always_ff @(posedge clk)
+    if (rounded_valid &&
+        (over_re != (rounded_re > SUM_BITS'(32767)) || under_re != (rounded_re < -SUM_BITS'(32767)) ||
+         over_im != (rounded_im > SUM_BITS'(32767)) || under_im != (rounded_im < -SUM_BITS'(32767))))
+      $error("%m: saturation flags differ from the rounded value's compare");
+`endif
 
   always_ff @(posedge clk) begin
     word_valid     <= rounded_valid & ~rst_readout;

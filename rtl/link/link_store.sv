@@ -64,14 +64,22 @@ module link_store (
   logic                  way;
   logic                  way_settled;
 
+  // The staged words, the data word number and the frame's index take no
+  // reset: each is loaded with the word that the writes below follow, and
+  // the write flags, which are reset, keep them unread until then. This keeps
+  // the store's reset to its control registers.
+  always_ff @(posedge clk)
+    if (word_valid) begin
+      staged_word     <= word_index;
+      first_data_word <= {1'b0, word_index, 2'b00} + {3'b000, word_index} - 7'd5;
+      if (!word_index[0]) carried_i <= words[4];
+      if (word_index == 4'd1) frame_index <= {words[0], words[1]};
+    end
+
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      carried_i       <= '0;
-      staged_word     <= '0;
-      first_data_word <= '0;
       writing         <= 1'b0;
       write_step      <= '0;
-      frame_index     <= '0;
       slot            <= '0;
       way             <= 1'b0;
       way_settled     <= 1'b0;
@@ -93,13 +101,9 @@ module link_store (
       end
 
       if (word_valid) begin
-        staged_word     <= word_index;
-        first_data_word <= {1'b0, word_index, 2'b00} + {3'b000, word_index} - 7'd5;
         writing         <= 1'b1;
         write_step      <= '0;
-        if (!word_index[0]) carried_i <= words[4];
         if (word_index == 4'd1) begin
-          frame_index <= {words[0], words[1]};
           slot        <= words[1][3:0];
           way         <= ~kept[words[1][3:0]];
           way_settled <= other_settled[words[1][3:0]];
@@ -199,22 +203,23 @@ module link_store (
   logic [8:0]  sample_address;
   logic [31:0] sample_data;
 
+  // Only the two write flags take the reset; the word number, address and
+  // data are read only under them.
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      candidate      <= 1'b0;
-      data_word      <= '0;
-      candidate_data <= '0;
-      sample_write   <= 1'b0;
-      sample_address <= '0;
-      sample_data    <= '0;
+      candidate    <= 1'b0;
+      sample_write <= 1'b0;
     end else begin
-      candidate      <= lane_valid;
-      data_word      <= first_data_word + {4'b0000, q_lane};
-      candidate_data <= {i_part, q_part};
-      sample_write   <= candidate && data_word >= 7'd4 && data_word <= 7'd66;
-      sample_address <= {slot, 5'((data_word - 7'd4) >> 1)};
-      sample_data    <= candidate_data;
+      candidate    <= lane_valid;
+      sample_write <= candidate && data_word >= 7'd4 && data_word <= 7'd66;
     end
+
+  always_ff @(posedge clk) begin
+    data_word      <= first_data_word + {4'b0000, q_lane};
+    candidate_data <= {i_part, q_part};
+    sample_address <= {slot, 5'((data_word - 7'd4) >> 1)};
+    sample_data    <= candidate_data;
+  end
 
   // ---------------------------------------------------------------- frame store
   logic [31:0]      samples_0 [512];
