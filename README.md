@@ -111,23 +111,24 @@ commit, and the history of each item is kept in runs/.
 The RTL on main is revision 1.4. It adds to release 1.3 a 48-bit arm
 epoch, so a late flag belongs to exactly one arm, and a frame store of two
 ways a slot with way ages, usable flags and a take-up that a failed frame
-does not end (specification, section 5.1), and then two rounds of timing
-changes at the paths that the first layout named. Release 1.4 is not made:
-the release run of commit 5b713bd (runs/2026-12-25-release-1.4.md) found no
-candidate recording build that meets every shell clock with the clock
-uncertainty of the specification, section 2.5 (assumed skew and jitter
-figures), so no shell was recorded and no locked build was made. Its
-simulation steps ran on that commit: the three full-length runs passed with
-0 bins differing and the four-state run passed, while coverage and the
-netlist smoke test had not finished when the record was written. The timing changes of
-commits f0180ec and 5a68acf were measured on unlocked builds only: S seed 1
-on 5a68acf meets sys_clk and three of the four link_sclk but misses
-beam_clk (124.18 MHz against 126.05) and link_sclk 0 (134.41 against 134.93).
+does not end (specification, section 5.1), and then four rounds of timing
+changes at the paths that the layouts named. Release 1.4 is not made: two
+release runs, of commits 5b713bd (runs/2026-12-25-release-1.4.md) and
+4b3e185 (runs/2026-12-25-release-1.4-second.md), found no candidate
+recording build that meets every shell clock with the clock uncertainty of
+the specification, section 2.5 (assumed skew and jitter figures), so no
+shell was recorded and no locked build was made. Every candidate of the
+second run missed beam_clk (119.50 to 121.58 MHz against 126.05). The fourth
+round, on main as commit 2034874, was measured on unlocked builds only, and
+none meets the rule: the best, L seed 2, reached beam_clk 124.50 MHz against
+126.05 and link_sclk 1 130.12 against 134.93; of the eight seeds built,
+four were routed (beam_clk 120.69 to 124.50) and four stopped by the
+router's arc bound.
 
 Release 1.3 (commit edf51a5) is the last release that meets the release
 rule, on an RTL without the repairs of revision 1.4. Figures below name their
 commit or run; those that name release 1.3 come from commit edf51a5. The
-figures of main's RTL come from commit 5a68acf and CI on it, and the later
+figures of main's RTL come from commit 2034874 and CI on it, and the later
 commits differ only in documents and run records.
 
 ### Releases
@@ -141,6 +142,7 @@ Each release is named by its commit and its release record.
 | 1.2 | 1ca2908 (RTL of 9a1847d), revised shell, clock uncertainty in every verdict | 208 gates | runs/2026-12-24-release-1.2.md | not made: the release run ended without results in coverage, netlist smoke, four-state and the full-length runs (memory and disk exhausted beside other work), and its seeds used a record that misses two clocks with their uncertainty |
 | 1.3 | edf51a5, repairs of the late arm, header fields, frame store, link status, rule 12, DQ enable and request ring; correlator acc_clk stages; record chosen among four candidates | 208 gates | runs/2026-12-25-release-1.3.md | every release check passed (`make release` on a clean clone); the release rule met in S on seeds 1, 3 and 4 and in L on seeds 1 to 4 |
 | 1.4 | 5b713bd, 48-bit arm epoch, two-way frame store with usable flags and way ages, take-up through a failed frame | 208 gates | runs/2026-12-25-release-1.4.md | not made: none of the four candidate recording builds met every shell clock (L seed 2 and S seed 1 missed beam_clk, link_sclk and sys_clk; L seed 1 and S seed 2 stopped in routing), so no locked build exists; the full-length runs passed on it, and coverage, netlist smoke and four-state did not finish before the record was written |
+| 1.4, second run | 4b3e185, revision 1.4 with three rounds of timing changes | 208 gates | runs/2026-12-25-release-1.4-second.md | not made: all four candidates were routed and all missed beam_clk (119.50 to 121.58 MHz), so no locked build exists; shell check, four-state and the three full-length runs passed on it (0 bins differ), and coverage and netlist smoke had not finished when the record was written |
 
 ### What is met
 
@@ -148,23 +150,23 @@ Each release is named by its commit and its release record.
 |------|--------|----------|
 | Interface, specification, review table | the register map, protocol, causes and resets settled so that the board can be verified from the interface document (block sizes, clamped ranges, ACCESS on read-only blocks, the request ring's 1024 words, cause charging, STATUS bit 0, INTEGRATION and BAD_CAUSES timing, LEDs); earlier reviews R20 to R23 fixed | doc/ |
 | Clock uncertainty in the verdicts | setup (skew 0.300 ns plus jitter), hold (0.300 ns between tiles, from the earliest database and pip figures) and crossing bounds less 0.60 ns, each rule seen to fail on stand-in figures or a small design | `flow/report.py`, `flow/check_hold.py`, `flow/check_crossings.py`; specification, sections 2.5 and 10.5 |
-| Shell digest | main's shell: 68,682 cells, digest fc4accfb stated in the specification and compared by `make shell-check` in S, L and a second identifier; not laid out under the release rule. Release 1.3's closed shell: 63,633 cells, digest 3ab65fce | `make shell-check`, CI on a clean clone of commit 5a68acf; release 1.3 |
+| Shell digest | main's shell: 68,908 cells, digest bc98adcd stated in the specification and compared by `make shell-check` in S, L and a second identifier; not laid out under the release rule. Release 1.3's closed shell: 63,633 cells, digest 3ab65fce | `make shell-check`, CI on a clean clone of commit 2034874; release 1.3 |
 | Release rule on release 1.3 | on RTL edf51a5, without the repairs of revision 1.4: of the candidates L seed 2, S seed 1, L seed 1 and S seed 2, L seed 2 and S seed 1 met every clock with its uncertainty and L seed 2 was recorded; the rule met in S on seeds 1, 3 and 4 and in L on seeds 1 to 4, hold and crossings on all eight | `make locked-seeds`, runs/2026-12-25-release-1.3.md, section 2 |
 | Bit-exact model | 120 unit tests pass, among them the width bounds, datagram 415 at 208 gates, rule 12, the dropped first cycle, the per-integration header fields, the stop action and the two-way frame store (take-up, way ages, usable flags, equal-index clear), the way age and equal-index groups seen to fail with their rule taken out of the model | `make model-test` |
 | Murphi models | each catches its planted faults | `make model`, runs/model-checking.md |
 | Unit testbenches | every RTL unit, with the bank at 4480 bins, windows of 224 gates and 416 datagrams each seen to fail on a planted fault; the request ring held at 1014 to 1024 words (fails on the equality full test), rule 12 in all long-term scenarios; the frame store alone (tb_link_store: take-ups 3, 8 and 9 frame ends after a store, failed frames, the equal-index clear), seen to fail without the way ages and without the clear | `make unit-test`, CI on a clean clone of commit 5a68acf |
-| Top-level testbench, both variants, bit by bit | 35 cases in S at 208 gates and in L (two of them in one variant each), smoke in both link forms, 72 runs, each equal to the model in every bin and header field, no listed misses; the new cases arms_in_reset, restart_new_arm, link_take_up, link_take_up_crc and link_moved_failed each failed on the RTL before its repair (runs/2026-12-25-release-1.4.md, section 3), link_take_up_near checks a moved sequence meeting its own frames | `make tb`, CI on clean clones of commits 5b713bd and 5a68acf |
+| Top-level testbench, both variants, bit by bit | 35 cases in S at 208 gates and in L (two of them in one variant each), smoke in both link forms, 72 runs, each equal to the model in every bin and header field, no listed misses; the new cases arms_in_reset, restart_new_arm, link_take_up, link_take_up_crc and link_moved_failed each failed on the RTL before its repair (runs/2026-12-25-release-1.4.md, section 3), link_take_up_near checks a moved sequence meeting its own frames | `make tb` on commit 4b3e185 (72 passed, runs/2026-12-25-release-1.4-second.md, section 1), CI on clean clones of commits 5b713bd, 5a68acf and 2034874 |
 | Serial and word-level link inputs agree | smoke in S and L gives the same replies, results and link events byte for byte in both forms | `make tb` (tests/top/link_models.txt, specification, section 10.9) |
-| Compare checks seen to fail | pulse unit window, arm and restart checks (runs/2026-12-23-release.md, section 5), sequencer window compare (runs/2026-12-23-s208.md, section 2), and the revision checks on faults planted in the changed logic of the shell: link training 12 of 12, Ethernet unit and Gray-pointer FIFO 17 of 17 (20 mutant runs), beamformer pipeline 21 of 21, long-term control and readout 24 of 24, each caught by its named check (specification, section 10.1); the pulse unit's act flags check, seen to fail with the late flag left unset (runs/2026-12-25-release-1.4.md, section 4) | `make -C tests/unit/link test`, `eth`, `beam`, `lta` |
+| Compare checks seen to fail | pulse unit window, arm and restart checks (runs/2026-12-23-release.md, section 5), sequencer window compare (runs/2026-12-23-s208.md, section 2), and the revision checks on faults planted in the changed logic of the shell: link training 12 of 12, Ethernet unit and Gray-pointer FIFO 17 of 17 (20 mutant runs), beamformer pipeline 21 of 21, long-term control and readout 24 of 24, each caught by its named check (specification, section 10.1); the pulse unit's act flags check, seen to fail with the late flag left unset (runs/2026-12-25-release-1.4.md, section 4); the pulse unit's event word check, the beamformer's weight switch check and its saturation flag check, each seen to fail on a planted fault (runs/2026-12-25-release-1.4-second.md, sections 1 and 3; commit messages of 4b3e185 and 2034874) | `make -C tests/unit/link test`, `eth`, `beam`, `lta` |
 | Clock rates | PLL dividers agree with the clock plan, constraints and pin plan, twelve altered copies fail | `make pins` |
 | Lint | Verilator -Wall and slang, both variants; every reStructuredText document parses with docutils without a message | `make lint` |
-| Synthesis and packing | S 159 of 208 DP16KD and 81 of 156 multipliers, L 153 and 90; S 43,097 of 83,640 TRELLIS_COMB cells placed (unlocked S seed 1 on commit 5a68acf), L 43,689 (L seed 2 candidate on commit 5b713bd) | `make pack`; runs/2026-12-25-release-1.4.md |
+| Synthesis and packing | S 159 of 208 DP16KD and 81 of 156 multipliers, L 153 and 90; S 42,878 of 83,640 TRELLIS_COMB cells placed, L 43,862 (unlocked S seed 2 and L seed 2 on commit 2034874) | `make pack`; runs/2026-12-25-release-1.4-second.md, section 3 |
 | Bank and sequencer growth from 192 to 208 gates | bank LUT4 1.6 %, flip-flops 6.0 %, sequencer 1.8 % and 0 %, dump 0.3 % and 0 % (RAMs 12.5 %, below) | `make growth`, specification, section 9.2 |
-| SDRAM update against the dead time | S: 416 rows updated in 3.474 ms against the line of 3.496 ms, 4.28 ms inside the dead time of 7.76 ms; L: 3.207 ms against 3.227 | `make fulllength`, commit 5b713bd (runs/2026-12-25-release-1.4.md, section 1), the same as release 1.3 |
-| Full-length rate runs | S at 208 gates: 1,294.1 ms of board time, 416 datagrams equal to the model in every bin, 58 of 58 rate figures, readout in 3.783 ms; S as two integrations: 832 datagrams, 61 of 61; L: 1,292.6 ms, 384 datagrams, 0 bins differ, 64 of 64 | `make fulllength`, commit 5b713bd (runs/2026-12-25-release-1.4.md, section 1), the same figures as release 1.3 |
+| SDRAM update against the dead time | S: 416 rows updated in 3.474 ms against the line of 3.496 ms, 4.28 ms inside the dead time of 7.76 ms; L: 3.207 ms against 3.227 | `make fulllength`, commits 5b713bd and 4b3e185 (runs/2026-12-25-release-1.4.md and runs/2026-12-25-release-1.4-second.md, section 1 of each), the same as release 1.3 |
+| Full-length rate runs | S at 208 gates: 1,294.1 ms of board time, 416 datagrams equal to the model in every bin, 58 of 58 rate figures, readout in 3.783 ms; S as two integrations: 832 datagrams, 61 of 61; L: 1,292.6 ms, 384 datagrams, 0 bins differ, 64 of 64 | `make fulllength`, commits 5b713bd and 4b3e185 (runs/2026-12-25-release-1.4.md and runs/2026-12-25-release-1.4-second.md, section 1 of each), the same figures as release 1.3 |
 | Line coverage | 3,635 of 3,764 RTL lines, 96.57 % against 90 %, with all 56 runs in S at 208 gates and L equal to the model | `make coverage`, release 1.3; not finished on revision 1.4 |
 | Netlist smoke test | S at 208 gates: 416 datagrams, L: 384, equal to the model in every bin on the merged netlists | `make netlist-smoke`, release 1.3; not finished on revision 1.4 |
-| Four-state run | no x or z on a control output of S at 208 gates or of L from the reset point (10.408 us) to 230 us | `make fourstate`, commit 5b713bd (runs/2026-12-25-release-1.4.md, section 1) and release 1.3 |
+| Four-state run | no x or z on a control output of S at 208 gates or of L from the reset point (10.408 us) to 230 us | `make fourstate`, commits 5b713bd and 4b3e185 (runs/2026-12-25-release-1.4.md and runs/2026-12-25-release-1.4-second.md, section 1 of each) and release 1.3 |
 | Planted faults in CI | 5 of 5 caught | `make faults` |
 | I/O timing budgets | all positive on assumed external figures; the SDRAM DQ output enables rise one clock before the first write beat, so their net has 9.57 ns for its route (section 4.4) | specification, sections 4.1 to 4.5 |
 
@@ -172,12 +174,14 @@ Each release is named by its commit and its release record.
 
 | Issue | State |
 |-------|-------|
-| Release rule on revision 1.4 | not met. Release run of commit 5b713bd: L seed 2 reached beam_clk 119.96 MHz, link_sclk 125.96 to 142.71 and sys_clk 127.31 as routed, S seed 1 123.73, 127.99 to 142.92 and 127.94, against 126.05, 134.93 and 131.58 needed with the uncertainty; L seed 1 and S seed 2 were stopped in routing. After two rounds of changes at the named paths, unlocked S seed 1 on commit 5a68acf meets sys_clk (144.13) and link_sclk 1 to 3 but misses beam_clk (124.18, a beamformer tail compare routed across the die) and link_sclk 0 (134.41, the frame store's index table write address), and acc_clk has 0.3 MHz to spare (95.23 against 94.94). The larger link blocks (4,446 more shell cells than release 1.3) spread logic that this revision did not change (runs/2026-12-25-release-1.4.md, sections 2 and 4) |
+| Release rule on revision 1.4 | not met. Release run of commit 5b713bd: L seed 2 reached beam_clk 119.96 MHz, link_sclk 125.96 to 142.71 and sys_clk 127.31 as routed, S seed 1 123.73, 127.99 to 142.92 and 127.94, against 126.05, 134.93 and 131.58 needed with the uncertainty; L seed 1 and S seed 2 were stopped in routing. Release run of commit 4b3e185, after three rounds of changes at the named paths: all four candidates routed, all missed beam_clk (119.50 to 121.58); S seed 1 missed only beam_clk, at the weight switch test. Fourth round (commit 2034874, main), unlocked on seeds 1 to 4 of both variants: L seed 2 beam_clk 124.50, link_sclk 1 130.12, the rest met; S seed 2 beam_clk 120.69, link_sclk 0 and 1 131.11 and 132.59, sys_clk 127.75; S seed 4 beam_clk 122.62, L seed 3 122.56, each with a link_sclk and sys_clk short; S seeds 1 and 3 and L seeds 1 and 4 stopped by the arc bound. A fifth round (resets off the readout registers and the frame receiver's ring writes, the event word loaded in every act state) made all four seeds stop with failing arcs and was not kept. What limits it: each layout moves the worst beam_clk path to another place (weight switch compare, saturation into a word register 40 columns away, a beam sum hop of 72 columns, the pulse unit's take decision into the 130-bit event word, and single registers, reset copies' last hops among them, that the placer leaves 80 or more columns from their loads); the larger link blocks (4,446 more shell cells than release 1.3) spread the die (runs/2026-12-25-release-1.4.md, sections 2 and 4; runs/2026-12-25-release-1.4-second.md, sections 2 to 4) |
 | Bank RAM growth | the banks grow from 16 to 18 block RAMs (12.5 %) against the requirement's tenth, because 26,624 bins in six banks need more than 8 x 512 in one; recorded as a departure (specification, section 9.2) |
 | Rule 19 | the long-term accumulator charges a beam_clk or acc_clk reset when the synchronized reset reaches sys_clk, a few cycles before the dump crossing's read side is flushed, rather than when the crossing drops ready; recorded as a departure (specification, section 5.6) |
-| CI time | CI on clean clones with an empty HOME passed in 3,754 s on commit 5a68acf and in 6,308 s on commit 5b713bd (21 minutes of it paused by hand), both beside the release run, and in 3,902 s on commit 054a8ee, against the aim of twenty minutes; 1,697 s on commit 469f3fd on a quieter machine. The 60 testbench runs measured in runs/2026-12-24-ci-time.md needed over 20,000 s of CPU time, about half of it Verilator re-evaluating clock and reset triggers; the 72 runs of revision 1.4 were not measured |
+| CI time | CI on clean clones with an empty HOME passed in 3,306 s on commit 2034874 beside the release run's simulations and four unlocked builds, in 3,754 s on commit 5a68acf and in 6,308 s on commit 5b713bd (21 minutes of it paused by hand), both beside the release run, and in 3,902 s on commit 054a8ee, against the aim of twenty minutes; 1,697 s on commit 469f3fd on a quieter machine. The 60 testbench runs measured in runs/2026-12-24-ci-time.md needed over 20,000 s of CPU time, about half of it Verilator re-evaluating clock and reset triggers; the 72 runs of revision 1.4 were not measured |
 | Out-of-context timing | `make ooc` for beam_unit, long_term, eth_unit and the banks on the RTL of commit 5b713bd in those units (one seed each; the pulse unit and the register file changed after it): beam_unit reached 109.1 MHz on beam_clk against 160, its worst path from the pulse unit's state into the reset of its event word with 7.76 ns of routing; long_term 166.3 MHz against 167; eth_unit 149.4 MHz on sys_clk against 167, its worst path in the frame receiver's header checks; the banks met. link_core on commit 5b713bd: link_sclk 188.64 MHz against 170, beam_clk 192.68 against 160 (`make -C tests/unit/link timing`); not run on commit 5a68acf. The full-size builds, not these, decide the release rule |
 | Crossing bound with timing-driven rip-up | router2 does not time crossing paths, so a build can meet every clock and still fail a crossing bound (round 17, L seed 2, runs/2026-12-23-timing-rounds-16-19.md, section 4); none since |
+| Registers far from their loads | the placer leaves some single registers 80 or more columns from their loads, among them the last register of a reset copy (rtl/cdc/reset_fanout.sv: beamformer readout and pulse unit resets, link control and frame store resets, the system reset into the frame receiver), the beam base clear copy and the beamformer's word valid flag, so one net takes 4.4 to 7.3 ns; flow/reset_regions.py holds only the synchronizers and the register file's read front, not these |
+| Arc bound leaves no report | a build stopped by ARC_ITER_LIMIT has no timing report, so its failing arcs are not known; its summary lists the placer's estimates, which are not results |
 | router2's own verdict | router2 ends without a failing arc on runs that then miss by up to 0.2 ns; only `flow/report.py` judges a run (specification, section 10.5) |
 | Floorplan regions | HeAP cannot legalise region strips, and flow/regions.py is kept unused (runs/2026-12-21-floorplan.md) |
 | I/O timing | no simulation checks setup and hold at the SDRAM IDDRX1F; the RGMII receive hold margin leaves out the RXC insertion delay. The DQ output enable net is still not timed by nextpnr; its budget is 9.57 ns of route. The SDRAM model checks the enables a clock ahead of each WRITE in RTL simulation only, not on the netlist |
