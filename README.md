@@ -142,7 +142,7 @@ Each release is named by its commit and its release record.
 | 1.2 | 1ca2908 (RTL of 9a1847d), revised shell, clock uncertainty in every verdict | 208 gates | runs/2026-12-24-release-1.2.md | not made: the release run ended without results in coverage, netlist smoke, four-state and the full-length runs (memory and disk exhausted beside other work), and its seeds used a record that misses two clocks with their uncertainty |
 | 1.3 | edf51a5, repairs of the late arm, header fields, frame store, link status, rule 12, DQ enable and request ring; correlator acc_clk stages; record chosen among four candidates | 208 gates | runs/2026-12-25-release-1.3.md | every release check passed (`make release` on a clean clone); the release rule met in S on seeds 1, 3 and 4 and in L on seeds 1 to 4 |
 | 1.4 | 5b713bd, 48-bit arm epoch, two-way frame store with usable flags and way ages, take-up through a failed frame | 208 gates | runs/2026-12-25-release-1.4.md | not made: none of the four candidate recording builds met every shell clock (L seed 2 and S seed 1 missed beam_clk, link_sclk and sys_clk; L seed 1 and S seed 2 stopped in routing), so no locked build exists; the full-length runs passed on it, and coverage, netlist smoke and four-state did not finish before the record was written |
-| 1.4, second run | 4b3e185, revision 1.4 with three rounds of timing changes | 208 gates | runs/2026-12-25-release-1.4-second.md | not made: all four candidates were routed and all missed beam_clk (119.50 to 121.58 MHz), so no locked build exists; shell check, four-state and the three full-length runs passed on it (0 bins differ), and coverage and netlist smoke had not finished when the record was written |
+| 1.4, second run | 4b3e185, revision 1.4 with three rounds of timing changes | 208 gates | runs/2026-12-25-release-1.4-second.md | not made: all four candidates were routed and all missed beam_clk (119.50 to 121.58 MHz), so no locked build exists; every other step passed on it: shell check, coverage (96.72 %), netlist smoke, four-state and the three full-length runs (0 bins differ) |
 
 ### What is met
 
@@ -164,8 +164,8 @@ Each release is named by its commit and its release record.
 | Bank and sequencer growth from 192 to 208 gates | bank LUT4 1.6 %, flip-flops 6.0 %, sequencer 1.8 % and 0 %, dump 0.3 % and 0 % (RAMs 12.5 %, below) | `make growth`, specification, section 9.2 |
 | SDRAM update against the dead time | S: 416 rows updated in 3.474 ms against the line of 3.496 ms, 4.28 ms inside the dead time of 7.76 ms; L: 3.207 ms against 3.227 | `make fulllength`, commits 5b713bd and 4b3e185 (runs/2026-12-25-release-1.4.md and runs/2026-12-25-release-1.4-second.md, section 1 of each), the same as release 1.3 |
 | Full-length rate runs | S at 208 gates: 1,294.1 ms of board time, 416 datagrams equal to the model in every bin, 58 of 58 rate figures, readout in 3.783 ms; S as two integrations: 832 datagrams, 61 of 61; L: 1,292.6 ms, 384 datagrams, 0 bins differ, 64 of 64 | `make fulllength`, commits 5b713bd and 4b3e185 (runs/2026-12-25-release-1.4.md and runs/2026-12-25-release-1.4-second.md, section 1 of each), the same figures as release 1.3 |
-| Line coverage | 3,635 of 3,764 RTL lines, 96.57 % against 90 %, with all 56 runs in S at 208 gates and L equal to the model | `make coverage`, release 1.3; not finished on revision 1.4 |
-| Netlist smoke test | S at 208 gates: 416 datagrams, L: 384, equal to the model in every bin on the merged netlists | `make netlist-smoke`, release 1.3; not finished on revision 1.4 |
+| Line coverage | 3,719 of 3,845 RTL lines, 96.72 % against 90 %, with all 68 runs in S at 208 gates and L equal to the model | `make coverage`, commit 4b3e185 (runs/2026-12-25-release-1.4-second.md, section 1); not run on commit 2034874 |
+| Netlist smoke test | S at 208 gates: 416 datagrams, L: 384, equal to the model in every bin on the merged netlists | `make netlist-smoke`, commit 4b3e185 (runs/2026-12-25-release-1.4-second.md, section 1) and release 1.3; not run on commit 2034874 |
 | Four-state run | no x or z on a control output of S at 208 gates or of L from the reset point (10.408 us) to 230 us | `make fourstate`, commits 5b713bd and 4b3e185 (runs/2026-12-25-release-1.4.md and runs/2026-12-25-release-1.4-second.md, section 1 of each) and release 1.3 |
 | Planted faults in CI | 5 of 5 caught | `make faults` |
 | I/O timing budgets | all positive on assumed external figures; the SDRAM DQ output enables rise one clock before the first write beat, so their net has 9.57 ns for its route (section 4.4) | specification, sections 4.1 to 4.5 |

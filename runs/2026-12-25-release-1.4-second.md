@@ -36,8 +36,11 @@ sections 3 and 4 and, from 19:25, a CI run on a clean clone of commit
 | fulllength-S | pass | 10,328 s | 1,294.1 ms of board time, 416 datagrams, 0 bins differ, 58 of 58 figures; SDRAM update 3.474 ms against 3.496, readout 3.783 ms |
 | fulllength-S-two | pass | 10,201 s | two integrations of one cycle, 832 datagrams, 0 bins differ, 61 of 61 figures; each readout ends 5.537 ms after its last window |
 | fulllength-L | pass | 10,337 s | 1,292.6 ms of board time, 384 datagrams, 0 bins differ, 64 of 64 figures; SDRAM update 3.207 ms against 3.227 |
-| coverage | not finished | | 60 runs passed and none failed by 20:50 UTC, when this record was written |
-| netlist-smoke | not finished | | S passed its smoke run on the merged netlist (simulation 4,684 s); L was still simulating at 20:50 UTC |
+| coverage | pass | 12,542 s | 68 runs passed, each with its coverage data; 3,719 of 3,845 RTL lines, 96.72 % against 90 % |
+| netlist-smoke | pass | 12,225 s | merged netlists: S 416 datagrams, L 384, 0 bins differ |
+
+The release summary (build/release/summary.txt) lists every step as above,
+with locked-seeds the only failure.
 
 `flow/pick_record.py` found no candidate that meets every shell clock and
 none that misses acc_clk alone, so it named L seed 2 as a stand-in and the
@@ -103,8 +106,9 @@ The placement picture is that of S seed 1
 - The frame store's staged words, word number, address, data and frame index
   take no reset, which keeps its reset copy to its control registers.
 
-Beam, link and Ethernet unit tests and `make lint` pass. Shell digest
-bc98adcd (68,908 cells). Unlocked builds on the four candidate seeds:
+Beam, link and Ethernet unit tests and `make lint` pass, and CI on a clean
+clone of commit 2034874 with an empty HOME passed in 3,306 s with 72
+testbench runs. Shell digest bc98adcd (68,908 cells). Unlocked builds on the four candidate seeds:
 
 | Build | beam_clk | link_sclk | sys_clk | acc_clk | hold | Verdict |
 |-------|----------|-----------|---------|---------|------|---------|
