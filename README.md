@@ -155,7 +155,7 @@ Each release is named by its commit and its release record.
 | Bit-exact model | 120 unit tests pass, among them the width bounds, datagram 415 at 208 gates, rule 12, the dropped first cycle, the per-integration header fields, the stop action and the two-way frame store (take-up, way ages, usable flags, equal-index clear), the way age and equal-index groups seen to fail with their rule taken out of the model | `make model-test` |
 | Murphi models | each catches its planted faults | `make model`, runs/model-checking.md |
 | Unit testbenches | every RTL unit, with the bank at 4480 bins, windows of 224 gates and 416 datagrams each seen to fail on a planted fault; the request ring held at 1014 to 1024 words (fails on the equality full test), rule 12 in all long-term scenarios; the frame store alone (tb_link_store: take-ups 3, 8 and 9 frame ends after a store, failed frames, the equal-index clear), seen to fail without the way ages and without the clear | `make unit-test`, CI on a clean clone of commit 5a68acf |
-| Top-level testbench, both variants, bit by bit | 35 cases in S at 208 gates and in L (two of them in one variant each), smoke in both link forms, 72 runs, each equal to the model in every bin and header field, no listed misses; the new cases arms_in_reset, restart_new_arm, link_take_up, link_take_up_crc and link_moved_failed each failed on the RTL before its repair (runs/2026-12-25-release-1.4.md, section 3), link_take_up_near checks a moved sequence meeting its own frames | `make tb` on commit 4b3e185 (72 passed, runs/2026-12-25-release-1.4-second.md, section 1), CI on clean clones of commits 5b713bd, 5a68acf and 2034874 |
+| Top-level testbench, both variants, bit by bit | 35 cases in S at 208 gates and in L (two of them in one variant each), smoke in both link forms, 72 runs, each equal to the model in every bin and header field, no listed misses; the new cases arms_in_reset, restart_new_arm, link_take_up, link_take_up_crc and link_moved_failed each failed on the RTL before its repair (runs/2026-12-25-release-1.4.md, section 3), link_take_up_near checks a moved sequence meeting its own frames | `make tb` on commit 4b3e185 (72 passed, runs/2026-12-25-release-1.4-second.md, section 1), CI on clean clones of commits 5b713bd, 5a68acf, 2034874 and 68c0442 |
 | Serial and word-level link inputs agree | smoke in S and L gives the same replies, results and link events byte for byte in both forms | `make tb` (tests/top/link_models.txt, specification, section 10.9) |
 | Compare checks seen to fail | pulse unit window, arm and restart checks (runs/2026-12-23-release.md, section 5), sequencer window compare (runs/2026-12-23-s208.md, section 2), and the revision checks on faults planted in the changed logic of the shell: link training 12 of 12, Ethernet unit and Gray-pointer FIFO 17 of 17 (20 mutant runs), beamformer pipeline 21 of 21, long-term control and readout 24 of 24, each caught by its named check (specification, section 10.1); the pulse unit's act flags check, seen to fail with the late flag left unset (runs/2026-12-25-release-1.4.md, section 4); the pulse unit's event word check, the beamformer's weight switch check and its saturation flag check, each seen to fail on a planted fault (runs/2026-12-25-release-1.4-second.md, sections 1 and 3; commit messages of 4b3e185 and 2034874) | `make -C tests/unit/link test`, `eth`, `beam`, `lta` |
 | Clock rates | PLL dividers agree with the clock plan, constraints and pin plan, twelve altered copies fail | `make pins` |
@@ -177,7 +177,7 @@ Each release is named by its commit and its release record.
 | Release rule on revision 1.4 | not met. Release run of commit 5b713bd: L seed 2 reached beam_clk 119.96 MHz, link_sclk 125.96 to 142.71 and sys_clk 127.31 as routed, S seed 1 123.73, 127.99 to 142.92 and 127.94, against 126.05, 134.93 and 131.58 needed with the uncertainty; L seed 1 and S seed 2 were stopped in routing. Release run of commit 4b3e185, after three rounds of changes at the named paths: all four candidates routed, all missed beam_clk (119.50 to 121.58); S seed 1 missed only beam_clk, at the weight switch test. Fourth round (commit 2034874, main), unlocked on seeds 1 to 4 of both variants: L seed 2 beam_clk 124.50, link_sclk 1 130.12, the rest met; S seed 2 beam_clk 120.69, link_sclk 0 and 1 131.11 and 132.59, sys_clk 127.75; S seed 4 beam_clk 122.62, L seed 3 122.56, each with a link_sclk and sys_clk short; S seeds 1 and 3 and L seeds 1 and 4 stopped by the arc bound. A fifth round (resets off the readout registers and the frame receiver's ring writes, the event word loaded in every act state) made all four seeds stop with failing arcs and was not kept. What limits it: each layout moves the worst beam_clk path to another place (weight switch compare, saturation into a word register 40 columns away, a beam sum hop of 72 columns, the pulse unit's take decision into the 130-bit event word, and single registers, reset copies' last hops among them, that the placer leaves 80 or more columns from their loads); the larger link blocks (4,446 more shell cells than release 1.3) spread the die (runs/2026-12-25-release-1.4.md, sections 2 and 4; runs/2026-12-25-release-1.4-second.md, sections 2 to 4) |
 | Bank RAM growth | the banks grow from 16 to 18 block RAMs (12.5 %) against the requirement's tenth, because 26,624 bins in six banks need more than 8 x 512 in one; recorded as a departure (specification, section 9.2) |
 | Rule 19 | the long-term accumulator charges a beam_clk or acc_clk reset when the synchronized reset reaches sys_clk, a few cycles before the dump crossing's read side is flushed, rather than when the crossing drops ready; recorded as a departure (specification, section 5.6) |
-| CI time | CI on clean clones with an empty HOME passed in 3,306 s on commit 2034874 beside the release run's simulations and four unlocked builds, in 3,754 s on commit 5a68acf and in 6,308 s on commit 5b713bd (21 minutes of it paused by hand), both beside the release run, and in 3,902 s on commit 054a8ee, against the aim of twenty minutes; 1,697 s on commit 469f3fd on a quieter machine. The 60 testbench runs measured in runs/2026-12-24-ci-time.md needed over 20,000 s of CPU time, about half of it Verilator re-evaluating clock and reset triggers; the 72 runs of revision 1.4 were not measured |
+| CI time | CI on clean clones with an empty HOME passed in 2,248 s on commit 68c0442 (documents after 2034874), in 3,306 s on commit 2034874 beside the release run's simulations and four unlocked builds, in 3,754 s on commit 5a68acf and in 6,308 s on commit 5b713bd (21 minutes of it paused by hand), both beside the release run, and in 3,902 s on commit 054a8ee, against the aim of twenty minutes; 1,697 s on commit 469f3fd on a quieter machine. The 60 testbench runs measured in runs/2026-12-24-ci-time.md needed over 20,000 s of CPU time, about half of it Verilator re-evaluating clock and reset triggers; the 72 runs of revision 1.4 were not measured |
 | Out-of-context timing | `make ooc` for beam_unit, long_term, eth_unit and the banks on the RTL of commit 5b713bd in those units (one seed each; the pulse unit and the register file changed after it): beam_unit reached 109.1 MHz on beam_clk against 160, its worst path from the pulse unit's state into the reset of its event word with 7.76 ns of routing; long_term 166.3 MHz against 167; eth_unit 149.4 MHz on sys_clk against 167, its worst path in the frame receiver's header checks; the banks met. link_core on commit 5b713bd: link_sclk 188.64 MHz against 170, beam_clk 192.68 against 160 (`make -C tests/unit/link timing`); not run on commit 5a68acf. The full-size builds, not these, decide the release rule |
 | Crossing bound with timing-driven rip-up | router2 does not time crossing paths, so a build can meet every clock and still fail a crossing bound (round 17, L seed 2, runs/2026-12-23-timing-rounds-16-19.md, section 4); none since |
 | Registers far from their loads | the placer leaves some single registers 80 or more columns from their loads, among them the last register of a reset copy (rtl/cdc/reset_fanout.sv: beamformer readout and pulse unit resets, link control and frame store resets, the system reset into the frame receiver), the beam base clear copy and the beamformer's word valid flag, so one net takes 4.4 to 7.3 ns; flow/reset_regions.py holds only the synchronizers and the register file's read front, not these |
