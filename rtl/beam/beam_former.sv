@@ -734,7 +734,7 @@ module beam_former #(
   // reads two flags from registers rather than a compare of the sum.
   // Above 32,767: a positive value with a bit set above bit 14, or 32,767
   // rounded up. Below -32,767: a negative value whose bits above bit 14 are
-  // not all set, or all set over a zero low part, or -32,768 not rounded up.
+  // not all set, or -32,768 (all set over a zero low part) not rounded up.
   logic over_re, over_im, under_re, under_im;
 
   function automatic logic [1:0] beyond(input logic signed [SUM_TOP:0] value, input logic up);
