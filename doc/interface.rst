@@ -303,7 +303,9 @@ A value written outside the range of a register is clamped to the nearest
 limit of that range and answered OK. Bits 31:16 of BOARD_MAC_HI, DEST_MAC_HI
 and DEST_PORT are ignored. Only ARM_SECOND and SECOND_COUNT refuse a value.
 A write of DEST_MAC_HI, DEST_MAC_LO, DEST_IP or DEST_PORT takes effect from
-the next datagram sent, also in the middle of an integration's readout.
+the next datagram formed, also in the middle of an integration's readout. A
+datagram is formed while the one before it is sent, so the datagram sent right
+after the write's reply can still go to the old destination.
 
 STATUS bit 0 is set by an accepted arm, before pulse 0. It is cleared by a
 stop, by an arm dropped as late (bit 5), or when the second count reaches its
@@ -519,7 +521,9 @@ Bit     Cause
 
 A cause is charged to the cycle in progress, or between cycles to the next
 one, and through it to its integration. A domain reset, a link reset included,
-is charged when it is asserted, and a sys_clk reset when it ends. One that
+is charged when it is asserted, and a sys_clk reset when it ends. A reset
+asserted while no run is armed (STATUS bit 0 clear), and a sys_clk reset that
+ends then, is charged to no integration. One that
 comes after a cycle's last window, while that cycle's dump is under way, is
 charged to the integration being dumped. A link held in reset since power-up,
 before its forwarded clock first arrives, charges no cause 9.

@@ -1168,8 +1168,10 @@ The rules below govern the long-term accumulator and the readout.
 18. The readout takes the oldest full buffer. A sys_clk reset stops a readout,
     loses it and frees both buffers.
 19. A beam_clk or acc_clk reset is charged when the dump crossing drops ready,
-    to the open integration or, if none is open, to the next one opened. A
-    sys_clk reset charges the first integration opened after it.
+    to the open integration or, if none is open, to the next one opened, while
+    a run is armed. A sys_clk reset that ends while a run is armed charges the
+    first integration opened after it. A reset while no run is armed is
+    charged to none.
 20. After a beam_clk reset the time base resumes at a cycle boundary after the
     last one it produced, and cycles in between are never produced.
 

@@ -635,7 +635,8 @@ class Board:
     # ---------------------------------------------------------------- long-term
     def long_term(self):
         steps = [(cycle.header, 1, "header", cycle) for cycle in self.written + self.dropped]
-        steps += [(u, 0, "reset", (domain, causes)) for domain, u, _, causes in self.holds]
+        steps += [(u, 0, "reset", (domain, release, causes))
+                  for domain, u, release, causes in self.holds]
         steps.sort(key=lambda step: (step[0], step[1]))
 
         self.sent = []
@@ -647,7 +648,7 @@ class Board:
 
         for u, _, kind, item in steps:
             if kind == "reset":
-                domain, causes = item
+                domain, release, causes = item
                 latest = self.settings.update + HOST_UNCERTAINTY
                 for cycle in self.written:
                     if cycle.cut_by == u:
@@ -655,12 +656,26 @@ class Board:
                     if -HOST_UNCERTAINTY <= u - cycle.header <= latest:
                         self.margin(f"{domain} reset at u={u} meets the dump of cycle "
                                     f"{cycle.cycle}")
+                # A reset is charged only while a run is armed: from its
+                # assertion, or for sys_clk from its end. A reference loss is
+                # charged as before.
+                charged = release if domain == "sys" else u
+                armed = causes != RESET_CAUSE or self.settings.arm <= charged < self.run_end
+                for edge, what in ((self.settings.arm, "arm"), (self.run_end, "stop")):
+                    if causes == RESET_CAUSE and abs(charged - edge) <= HOST_UNCERTAINTY:
+                        self.margin(f"{domain} reset at u={u} meets the {what} at u={edge}")
+                if not armed:
+                    self.log.append(f"{domain} reset at u={u} while no run is armed: "
+                                    f"charged to no integration")
                 if domain == "sys":
                     if current is not None:
                         self.log.append(f"sys reset at u={u} loses integration "
                                         f"{current.integration}")
                     current = None
-                    pending |= causes
+                    if armed:
+                        pending |= causes
+                elif not armed:
+                    pass
                 elif current is not None:
                     current.causes |= causes
                 else:

@@ -73,6 +73,17 @@ class DomainReset(unittest.TestCase):
         self.assertEqual(summary(expansion)[0], (0, 1, RESET | DROPPED, 1))
         self.assertEqual([cycle.cycle for cycle in expansion.board.written][:1], [1])
 
+    def test_no_charge_while_unarmed(self):
+        # The same resets with the run taken as stopped before each: the
+        # long-term control charges neither.
+        board = expand("domain_reset").board
+        resets = [u for domain, u, _, _ in board.holds if domain in ("acc", "beam")]
+        self.assertEqual(len(resets), 2)
+        board.run_end, board.problems = resets[0] - 1000, []
+        board.long_term()
+        self.assertEqual([item.causes & RESET for item in board.opened], [0] * len(board.opened))
+        self.assertEqual(sum("while no run is armed" in line for line in board.log), 2)
+
     def test_beam_waits_for_pps(self):
         # reset at u = 41,000, PPS at 48,000, second loaded 8 us later
         self.assertEqual(self.expansion.board.segments[1][:2], (48_016, self.expansion.board.end))

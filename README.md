@@ -186,7 +186,6 @@ Each release is named by its commit and its release record.
 | Floorplan regions | HeAP cannot legalise region strips, and flow/regions.py is kept unused (runs/2026-12-21-floorplan.md) |
 | I/O timing | no simulation checks setup and hold at the SDRAM IDDRX1F; the RGMII receive hold margin leaves out the RXC insertion delay. The DQ output enable net is still not timed by nextpnr; its budget is 9.57 ns of route. The SDRAM model checks the enables a clock ahead of each WRITE in RTL simulation only, not on the netlist |
 | Clock uncertainty figures | the primary clock skew (0.300 ns) and the PLL jitter (0.100 ns, 0.025 UI below 100 MHz) are assumed, because no readable copy of the data sheet's tables gave them; the board's clock jitters are assumed too (specification, section 2.5). Hold between registers of one tile takes no skew, by the tile's shared clock branch, not by a figure |
-| Rule 19 with no run armed | a beam_clk or acc_clk reset that comes while no run is armed is not charged to the next integration opened, as rule 19 of the specification, section 5.6 asks, because the long-term control charges causes only while the run flag is set; a first version of the arms_in_reset case, which stopped the reference before any arm, gave causes 0x0030 on the RTL against the model's 0x0230, and the committed case no longer depends on it |
 | Frame identity by index | a frame that passes its CRCs is taken for the sample that its index names, so a frame that carries the index of a sample 16 + r periods later (r from 1 to 15) is used for that sample when the sample's own frame fails, as with the one-way store; link_take_up_near shows it for r = 1 |
 | Frame store order in the model | the model refuses a case in which a frame is written in periods m + 2 to m + 7 into a slot whose read for sample m at m + 8 its write can change, because it does not predict the order of that write and read; the cases keep clear of such timings, so none shows that order |
 | Two-integration run | the readout of the first integration ends 2.223 ms before the second integration's first window, so the run shows a readout beside arriving samples but not beside a window being summed (release 1.3) |
