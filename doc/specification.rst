@@ -177,7 +177,8 @@ From                  To               Structure                   What crosses 
 ====================  ===============  ==========================  ===========================  ==================================
 link_sclk[l]          beam_clk         frame store, dual-clock     32 elements and the stored   way written at least one period
                                        block RAMs and 16-word      sample index of each frame   before it is read at n + 8
-                                       index tables, two ways
+                                       index and flag tables,
+                                       two ways
 link_sclk[l]          beam_clk         two-flop synchronizer       locked                       2 beam_clk cycles
 link_sclk[l]          sys_clk          handshake snapshot          11 link status words         data path below 2 sys_clk periods
 sys_clk               link_sclk[l]     two-flop synchronizer,      link error limit             quasi-static, one mixed value for
@@ -211,9 +212,10 @@ several               sys_clk          two-flop synchronizers      domain up, re
                                                                    reference lost
 ====================  ===============  ==========================  ===========================  ==================================
 
-The index tables of a frame store are written in link_sclk and read without
-a clock in beam_clk. A way's word settles at least one sample period before
-the slot is read, so the read needs no handshake. The element power
+The index and flag tables of a frame store are written in link_sclk and read
+without a clock in beam_clk. An index is written only while its usable flag
+is clear, and a flag write changes one bit. A way's words settle at least
+one sample period before the slot is read, so the read needs no handshake. The element power
 RAM is read by sys_clk while beam_clk may latch the same word. The mixed word
 that can result is accepted because power sums are health data only.
 
@@ -812,7 +814,11 @@ frame untouched. A stored frame also marks the other way unusable when it
 holds the same index, so the beamformer never finds two. The other way is
 written only when its frame was stored at least 9 frame periods before, so
 an aligned frame has been read (section 7.1). A frame that would be written
-over a younger one is not written.
+over a younger one is not written. A way is marked unusable at the 16th
+frame end of its link after its store, counting every frame checked, so no
+frame stored 16 or more periods before a read can serve it, as with a store
+of one way. A frame that carries an index 16 or more periods ahead is
+therefore never read, and the link is missing for those periods.
 
 A frame is written only into the expected slot, which advances by one every
 frame period. After the link locks, the first good frame sets the expected
@@ -1281,7 +1287,8 @@ a link may be up to 7 periods (3.5 us) late, latency and skew between links
 included. A frame is therefore read within 7 frame periods of being stored.
 Its way is written again only when it is 9 frame periods old, so 2 periods of
 margin remain. In normal operation that happens when the frame for n + 32
-comes. Lane skew within a link is taken up by DELAYF and word alignment, up
+comes. A stored frame stays usable for 16 frame periods, which covers the
+read of a frame stored up to 7 periods before it with 8 periods to spare. Lane skew within a link is taken up by DELAYF and word alignment, up
 to one word (4 link_sclk cycles).
 
 7.2 Beamformer and Lag Lanes

@@ -55,10 +55,16 @@ module link_store (
   // Two ways a slot. A frame goes into the way that does not hold the slot's
   // last stored frame, which is kept until the new one has passed its CRCs.
   // The other way is written only once its frame is 9 frame periods old, so
-  // no frame is written over an aligned one that is still to be read.
+  // no frame is written over an aligned one that is still to be read. A way
+  // is usable for 16 frame periods after its store, as long as a store of
+  // one way would have held it, so a frame that carries an index 16 or more
+  // periods ahead is never read.
+  localparam logic [4:0] SETTLED = 5'd9;
+  localparam logic [4:0] EXPIRED = 5'd16;
+
   /* verilator lint_off PROCASSINIT */
   logic [15:0]           kept = '0;
-  logic [1:0][15:0][3:0] age  = {32{4'd9}};
+  logic [1:0][15:0][4:0] age  = {32{EXPIRED}};
   /* verilator lint_on PROCASSINIT */
   logic [15:0]           other_settled;
   logic                  way;
@@ -148,7 +154,7 @@ module link_store (
       end
     end
 
-  // way ages, in frame periods, held at 9
+  // way ages, in frame ends, held at 16
   // The ages and the index tables follow a registered copy of the frame's
   // end, because the store sits by its block RAMs away from the link control.
   // The next index word comes 6 cycles after frame_checked, and kept and
@@ -158,6 +164,7 @@ module link_store (
   logic        ended_way;
   logic [3:0]  ended_slot;
   logic [31:0] ended_index;
+  logic [1:0][15:0] expiring;
 
   always_ff @(posedge clk) begin
     ended        <= frame_checked && !rst;
@@ -167,13 +174,17 @@ module link_store (
     ended_index  <= frame_index;
 
     for (int slot_number = 0; slot_number < 16; slot_number++)
-      other_settled[slot_number] <= age[~kept[slot_number]][slot_number] == 4'd9;
+      other_settled[slot_number] <= age[~kept[slot_number]][slot_number] >= SETTLED;
+
+    for (int way_number = 0; way_number < 2; way_number++)
+      for (int slot_number = 0; slot_number < 16; slot_number++)
+        expiring[way_number][slot_number] <= ended && age[way_number][slot_number] == EXPIRED - 5'd1;
 
     if (ended)
       for (int way_number = 0; way_number < 2; way_number++)
         for (int slot_number = 0; slot_number < 16; slot_number++)
-          if (age[way_number][slot_number] != 4'd9)
-            age[way_number][slot_number] <= age[way_number][slot_number] + 4'd1;
+          if (age[way_number][slot_number] != EXPIRED)
+            age[way_number][slot_number] <= age[way_number][slot_number] + 5'd1;
 
     if (ended_stored) begin
       age[ended_way][ended_slot] <= '0;
@@ -238,27 +249,29 @@ module link_store (
   end
 
   // ---------------------------------------------------------------- index table
-  // Written in link_sclk, read without a clock in beam_clk. Each entry holds
-  // a usable flag over the index. A way is marked unusable a cycle after its
-  // write opens, before its first element is written, and usable with its
-  // index a cycle after its CRCs have passed, so a failed frame leaves no usable frame in its way. A
-  // way's entry changes at least a sample period before the slot is read, so
-  // the words taken here are settled.
-  logic [32:0] indices_0 [16];
-  logic [32:0] indices_1 [16];
+  // Written in link_sclk, read without a clock in beam_clk. Each way has a
+  // table of indices and one of usable flags. An index is written only while
+  // its flag is clear, and each flag write changes that bit alone, so a read
+  // sees either word. A way's entries change at least a sample period before
+  // the slot is read, so the words taken here are settled.
+  logic [31:0] indices_0 [16];
+  logic [31:0] indices_1 [16];
+  logic        usable_0 [16];
+  logic        usable_1 [16];
   logic [3:0]  index_address;
 
   initial
     for (int i = 0; i < 16; i++) begin
-      indices_0[i] = {1'b0, 32'hFFFF_FFFF};
-      indices_1[i] = {1'b0, 32'hFFFF_FFFF};
+      indices_0[i] = '1;
+      indices_1[i] = '1;
+      usable_0[i]  = 1'b0;
+      usable_1[i]  = 1'b0;
     end
 
   // A stored frame also marks the other way unusable when it holds the same
   // index, so the reader never finds two. Copies of the indices in link_sclk
   // give that compare, registered in two stages and settled from the third
-  // cycle after the index word to the frame's end, and the index bits that a
-  // flag write keeps.
+  // cycle after the index word to the frame's end.
   logic [31:0] local_0 [16];
   logic [31:0] local_1 [16];
   logic [31:0] other_index;
@@ -281,28 +294,56 @@ module link_store (
   always_ff @(posedge clk)
     if (ended_stored && ended_way) local_1[ended_slot] <= ended_index;
 
-  // Each table's write is put together in a register of its own and made a
-  // cycle later, so its address and data come straight from registers. The
+  // A stored index is written a cycle after the frame's end. The flags take
+  // one write a cycle, each from registers: the duplicate's clear a cycle
+  // after the end, the expiry's clear a cycle later, the stored way's mark
+  // after both, and the clear of an opening write with the next frame. The
   // slot holds from its index word to the next index word, which comes after
   // the frame's end, so the slot addresses the opening and the end alike.
   logic        put_0, put_1;
-  logic [3:0]  put_slot_0, put_slot_1;
-  logic [32:0] put_entry_0, put_entry_1;
+  logic [3:0]  put_slot;
+  logic [31:0] put_index;
+  logic        marking;
+  logic        flag_0, flag_1;
+  logic [3:0]  flag_slot_0, flag_slot_1;
+  logic        flag_value_0, flag_value_1;
 
   always_ff @(posedge clk) begin
-    put_0       <= (ended_stored && (!ended_way || duplicate)) || (opening && !way);
-    put_slot_0  <= slot;
-    put_entry_0 <= (ended_stored && !ended_way) ? {1'b1, ended_index} : {1'b0, local_0[slot]};
-    put_1       <= (ended_stored && (ended_way || duplicate)) || (opening && way);
-    put_slot_1  <= slot;
-    put_entry_1 <= (ended_stored && ended_way) ? {1'b1, ended_index} : {1'b0, local_1[slot]};
+    put_0     <= ended_stored && !ended_way;
+    put_1     <= ended_stored && ended_way;
+    put_slot  <= ended_slot;
+    put_index <= ended_index;
+    marking   <= put_0 || put_1;
   end
 
   always_ff @(posedge clk)
-    if (put_0) indices_0[put_slot_0] <= put_entry_0;
+    if (put_0) indices_0[put_slot] <= put_index;
 
   always_ff @(posedge clk)
-    if (put_1) indices_1[put_slot_1] <= put_entry_1;
+    if (put_1) indices_1[put_slot] <= put_index;
+
+  function automatic logic [3:0] slot_of(input logic [15:0] one_hot);
+    slot_of = '0;
+    for (int slot_number = 0; slot_number < 16; slot_number++)
+      if (one_hot[slot_number]) slot_of = slot_of | 4'(slot_number);
+  endfunction
+
+  always_ff @(posedge clk) begin
+    flag_0       <= (ended_stored && ended_way && duplicate) || |expiring[0] ||
+                    (marking && !ended_way) || (opening && !way);
+    flag_slot_0  <= |expiring[0] ? slot_of(expiring[0]) : (opening ? slot : ended_slot);
+    flag_value_0 <= marking;
+    flag_1       <= (ended_stored && !ended_way && duplicate) || |expiring[1] ||
+                    (marking && ended_way) || (opening && way);
+    flag_slot_1  <= |expiring[1] ? slot_of(expiring[1]) : (opening ? slot : ended_slot);
+    flag_value_1 <= marking;
+  end
+
+  always_ff @(posedge clk)
+    if (flag_0) usable_0[flag_slot_0] <= flag_value_0;
+
+  always_ff @(posedge clk)
+    if (flag_1) usable_1[flag_slot_1] <= flag_value_1;
 
   always_ff @(posedge beam_clk)
     index_address <= rd_slot;
@@ -317,8 +358,8 @@ module link_store (
 
   always_ff @(posedge beam_clk) begin
     sample_held <= sample_read;
-    entry_0     <= indices_0[index_address];
-    entry_1     <= indices_1[index_address];
+    entry_0     <= {usable_0[index_address], indices_0[index_address]};
+    entry_1     <= {usable_1[index_address], indices_1[index_address]};
   end
 
   assign found[0] = entry_0[32] && entry_0[31:0] == 32'(rd_want);
