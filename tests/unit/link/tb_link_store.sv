@@ -38,8 +38,11 @@ module tb_link_store;
   localparam int BASE = 4096;
 
   int moved [int];
+  bit failing [int];
+  bit refused [int];
   int errors = 0;
   int checks = 0;
+  int shown [string];
 
   function automatic int carried(int frame);
     return BASE + frame + (moved.exists(frame) ? moved[frame] : 0);
@@ -59,16 +62,21 @@ module tb_link_store;
     return {data_word(frame, 3 + 2 * e), data_word(frame, 4 + 2 * e)};
   endfunction
 
-  task automatic fail(string text);
-    if (errors < 20) $display("FAIL %s", text);
+  // A few failures of each check are shown, and the rest counted.
+  task automatic fail(string name, string text);
+    if (!shown.exists(name)) shown[name] = 0;
+    if (shown[name] < 3) $display("FAIL %s: %s", name, text);
+    shown[name]++;
     errors++;
   endtask
 
   // ---------------------------------------------------------------- frame driver
   // Inputs change on falling edges. A frame takes 64 cycles with a word every
-  // 4th cycle. As from link_align,
-  // the check of a frame comes in the next one, 6 cycles before its index
-  // word, and frame_stored follows it by a cycle.
+  // 4th cycle. As from link_align, the check of a frame comes in the next
+  // one, 6 cycles before its index word, and frame_stored follows it by a
+  // cycle. No frame ends while the reads run, so after send_until(last) the
+  // ends of frames 0 to last - 1 have passed, and a frame stored at its own
+  // end has seen last - 1 - frame ends since.
   int frame_count   = 0;
   bit check_pending = 1'b0;
   bit pending_good  = 1'b0;
@@ -96,8 +104,17 @@ module tb_link_store;
   endtask
 
   task automatic send_until(int last);
-    while (frame_count <= last) send_frame(1'b1);
+    while (frame_count <= last) send_frame(!failing.exists(frame_count));
   endtask
+
+  // Newest frame that carries index, passes and is taken, among those that
+  // have seen fewer than 16 ends by the reads after send_until(last). This
+  // holds only while no frame is written over a way younger than 16 ends.
+  function automatic int holder(int index, int last);
+    for (int frame = last - 1; frame >= 0 && frame >= last - 16; frame--)
+      if (carried(frame) == index && !failing.exists(frame) && !refused.exists(frame)) return frame;
+    return -1;
+  endfunction
 
   // ---------------------------------------------------------------- reads
   task automatic read(int index, int e, output logic [31:0] sample, output logic [31:0] found);
@@ -112,7 +129,7 @@ module tb_link_store;
 
   // The way holding index must give all 32 elements of frame, or none if
   // frame is negative.
-  task automatic expect_frame(string name, int index, int frame);
+  task automatic expect_frame(string name, int index, int frame, string when = "");
     logic [31:0] sample;
     logic [31:0] found;
     checks++;
@@ -120,15 +137,15 @@ module tb_link_store;
       read(index, e, sample, found);
       if (frame < 0) begin
         if (found != '1) begin
-          fail($sformatf("%s: index %0d found, none expected", name, index));
+          fail(name, $sformatf("index %0d found, none expected%s", index, when));
           return;
         end
       end else if (found != 32'(index)) begin
-        fail($sformatf("%s: index %0d missing, frame %0d expected", name, index, frame));
+        fail(name, $sformatf("index %0d missing, frame %0d expected%s", index, frame, when));
         return;
       end else if (sample != element(frame, e)) begin
-        fail($sformatf("%s: index %0d element %0d is %h, frame %0d gives %h", name, index, e,
-                       sample, frame, element(frame, e)));
+        fail(name, $sformatf("index %0d element %0d is %h, frame %0d gives %h%s", index, e,
+                             sample, frame, element(frame, e), when));
         return;
       end
     end
@@ -136,9 +153,13 @@ module tb_link_store;
 
   task automatic expect_stored(string name, int frame, bit value);
     checks++;
-    if (stored[frame] && !value) fail($sformatf("%s: frame %0d stored", name, frame));
-    if (!stored[frame] && value) fail($sformatf("%s: frame %0d not stored", name, frame));
+    if (stored[frame] && !value) fail(name, $sformatf("frame %0d stored", frame));
+    if (!stored[frame] && value) fail(name, $sformatf("frame %0d not stored", frame));
   endtask
+
+  function automatic string ends(int frame, int last);
+    return $sformatf(", %0d ends after frame %0d", last - 1 - frame, frame);
+  endfunction
 
   // ---------------------------------------------------------------- second take-up
   // Frames m + 1 and m + 2 carry their index plus 14, so frame m + 2 takes up
@@ -172,6 +193,77 @@ module tb_link_store;
     expect_frame({name, ", settled"}, BASE + q + 32, q + 32);
   endtask
 
+  // ---------------------------------------------------------------- failed take-up
+  // As in the second take-up, frame m + 2 takes up index m + 16 into slot m.
+  // Frames m + 9 and m + 10 carry m + 15 and m + 16, so frame m + 10 is in
+  // the take-up slot again. It fails, and its write clears the way of frame
+  // m, 9 ends old. Frame m + 2, which is read only at m + 24, stays usable.
+  task automatic failed_take_up(int m);
+    string name;
+    name = $sformatf("failed take-up after %0d", m);
+    moved[m + 1]    = 14;
+    moved[m + 2]    = 14;
+    moved[m + 9]    = 6;
+    moved[m + 10]   = 6;
+    failing[m + 10] = 1'b1;
+    send_until(m + 9);
+    expect_stored(name, m + 2, 1'b1);
+    expect_frame(name, BASE + m, m, ends(m, m + 9));
+
+    send_until(m + 11);
+    expect_stored(name, m + 9, 1'b0);
+    expect_stored(name, m + 10, 1'b0);
+    expect_frame(name, BASE + m + 16, m + 2, ends(m + 2, m + 11));
+    expect_frame(name, BASE + m, -1, ends(m, m + 11));
+
+    // own frame of m + 16 into the failed frame's way
+    send_until(m + 17);
+    expect_stored(name, m + 11, 1'b1);
+    expect_frame(name, BASE + m + 16, m + 16, ends(m + 16, m + 17));
+  endtask
+
+  // ---------------------------------------------------------------- expiry
+  // The 16th end after a frame's store leaves its way unusable, failed and
+  // refused frames counted. In a clean run the way keeps its data until the
+  // write of frame + 32.
+  task automatic expiry(string name, int frame);
+    send_until(frame + 16);
+    expect_frame(name, BASE + frame, frame, ends(frame, frame + 16));
+    send_until(frame + 17);
+    expect_frame(name, BASE + frame, -1, ends(frame, frame + 17));
+    send_until(frame + 31);
+    expect_frame(name, BASE + frame, -1, ends(frame, frame + 31));
+  endtask
+
+  // ---------------------------------------------------------------- moved stretch
+  // Frames first to first + length - 1 carry their index plus 16 + ahead. The
+  // first of them is refused and the second takes up the moved sequence, and
+  // the return to the own index costs its first frame in the same way. After
+  // every frame the index of last - 8 is read, as by the beamformer, and so
+  // is the index of every moved frame 16 to 40 ends after it. A moved frame
+  // keeps its data until the second write into its slot after it, at most
+  // 31 + ahead ends.
+  task automatic moved_stretch(int first, int length, int ahead);
+    string name;
+    string late;
+    name = $sformatf("index 16 + %0d ahead for %0d frames", ahead, length);
+    late = {name, ", 16 to 40 ends"};
+    for (int frame = first; frame < first + length; frame++) moved[frame] = 16 + ahead;
+    refused[first]          = 1'b1;
+    refused[first + length] = 1'b1;
+
+    for (int last = first + 1; last <= first + length + 41; last++) begin
+      send_until(last);
+      expect_frame(name, BASE + last - 8, holder(BASE + last - 8, last), ", read at n + 8");
+      for (int frame = first; frame < first + length; frame++)
+        if (last - 1 - frame >= 16 && last - 1 - frame <= 40)
+          expect_frame(late, carried(frame), holder(carried(frame), last), ends(frame, last));
+    end
+
+    for (int frame = first - 1; frame <= first + length + 40; frame++)
+      expect_stored(name, frame, !refused.exists(frame));
+  endtask
+
   // ---------------------------------------------------------------- sequence
   initial begin
     repeat (10) @(negedge clk);
@@ -192,13 +284,33 @@ module tb_link_store;
     second_take_up(180, 190);
 
     // The write of a failed frame leaves the last stored one.
-    send_until(239);
-    send_frame(1'b0);
-    send_until(242);
-    expect_stored("failed frame", 240, 1'b0);
-    expect_frame("failed frame", BASE + 224, 224);
-    expect_frame("failed frame", BASE + 241, 241);
+    failed_take_up(240);
 
+    // 16 frame ends
+    expiry("expiry, clean", 280);
+
+    // failed and refused frames among the 16 ends, the 16th a failed write
+    // into the slot
+    moved[325]   = 3;
+    refused[325] = 1'b1;
+    failing[329] = 1'b1;
+    failing[336] = 1'b1;
+    expiry("expiry, failed and refused ends", 320);
+    expect_stored("expiry, failed and refused ends", 325, 1'b0);
+    expect_stored("expiry, failed and refused ends", 329, 1'b0);
+    expect_stored("expiry, failed and refused ends", 336, 1'b0);
+
+    // index 17 to 23 ahead
+    moved_stretch(400, 30, 1);
+    moved_stretch(500, 44, 2);
+    moved_stretch(620, 36, 3);
+    moved_stretch(730, 60, 4);
+    moved_stretch(860, 33, 5);
+    moved_stretch(960, 40, 6);
+    moved_stretch(1070, 50, 7);
+
+    foreach (shown[name])
+      if (shown[name] > 3) $display("FAIL %s: %0d failures", name, shown[name]);
     $display("%0d checks, %0d frames", checks, frame_count);
     if (errors == 0) $display("PASS: tb_link_store");
     $display("%0d passed, %0d failed", errors == 0, errors != 0);
