@@ -113,6 +113,10 @@ MISSING           = -1
 # before the index word of the new frame.
 WAY_SETTLE        = 9
 
+# A stored frame is found only while fewer than WAY_LIFE frame ends have
+# passed since the one that stored it, as it would be with one way a slot.
+WAY_LIFE          = 16
+
 
 class Way:
     __slots__ = ("index", "frame", "usable", "stored")
@@ -142,9 +146,10 @@ def store_frames(own, carried, good):
     taken = np.full(periods, MISSING, dtype=np.int64)
     open_order = set()
 
-    def lookup(sample):
+    def lookup(sample, frame):
         slot = ways[int(own[sample]) % constants.FRAME_SLOTS]
-        found = [way for way in slot if way.index == own[sample] and way.usable]
+        found = [way for way in slot if way.index == own[sample] and way.usable
+                 and frame - way.stored < WAY_LIFE]
         return found[0].frame if found else MISSING
 
     for frame in range(periods):
@@ -182,9 +187,9 @@ def store_frames(own, carried, good):
         # reads this write may come before or after
         settled = frame - WRITE_BEFORE_READ
         if settled >= 0:
-            taken[settled] = lookup(settled)
+            taken[settled] = lookup(settled, frame)
         for sample in range(max(frame - WRITE_AFTER_READ + 1, 0), settled):
-            if lookup(sample) != taken[sample]:
+            if lookup(sample, frame) != taken[sample]:
                 open_order.add(sample)
 
     return taken, sorted(open_order)

@@ -95,26 +95,20 @@ class TwoWays(unittest.TestCase):
         _, missing, _ = store(failed=[100])
         self.assertEqual(missing, [100])
 
-    def test_moved_frame_read_for_the_sample_its_index_names(self):
-        # with 16k + r below 24 the moved frame outlives the next write of its slot
-        taken, _, _ = store(moved=[(60, 24, 21)], failed=[85])
-        self.assertEqual(taken[82], 61)
-
-
 class OneIndexASlot(unittest.TestCase):
     def test_own_frame_clears_the_moved_one(self):
-        # frames 61 to 83 hold the indices of 78 to 100, whose own frames from
+        # frames 61 to 83 hold the indices of 66 to 88, whose own frames from
         # 86 on are stored into the other way of each slot
-        taken, missing, open_order = store(moved=[(60, 24, 17)], failed=[85])
-        self.assertEqual(missing, list(range(60, 78)))
-        self.assertEqual(taken[78:86].tolist(), list(range(61, 69)))
+        taken, missing, open_order = store(moved=[(60, 24, 5)], failed=[85])
+        self.assertEqual(missing, list(range(60, 66)))
+        self.assertEqual(taken[66:86].tolist(), list(range(61, 81)))
         self.assertEqual(taken[86:PERIODS - 1].tolist(), list(range(86, PERIODS - 1)))
         self.assertEqual(open_order, [])
 
     def test_moved_one_stays_without_its_own_frame(self):
-        taken, _, _ = store(moved=[(60, 24, 17)], failed=[85, 90])
-        self.assertEqual(taken[90], 73)
-        self.assertEqual(taken[91], 91)
+        taken, _, _ = store(moved=[(60, 24, 5)], failed=[85, 87])
+        self.assertEqual(taken[87], 82)
+        self.assertEqual(taken[88], 88)
 
     def test_failed_frame_over_a_moved_index(self):
         # frame 85 fails in the way that holds index 85 from frame 64, which
@@ -122,6 +116,35 @@ class OneIndexASlot(unittest.TestCase):
         taken, _, _ = store(moved=[(60, 24, 21)], failed=[85])
         self.assertEqual(taken[85], link.MISSING)
         self.assertEqual(taken[86], 86)
+
+
+class WayLife(unittest.TestCase):
+    def test_moved_frames_ahead_miss_until_the_return(self):
+        # each moved frame is read 17 + r or more frame ends after its store
+        for count in (30, 44, 60):
+            for r in range(1, 8):
+                taken, missing, open_order = store(moved=[(60, count, 16 + r)], periods=260)
+                self.assertEqual(missing, list(range(60, 61 + count)), (count, r))
+                self.assertEqual(open_order, [], (count, r))
+                self.assertEqual(taken[61 + count], 61 + count, (count, r))
+
+    def test_failed_return_after_moved_frames_ahead(self):
+        taken, missing, open_order = store(moved=[(60, 24, 21)], failed=[85])
+        self.assertEqual(missing, list(range(60, 86)))
+        self.assertEqual(open_order, [])
+
+    def test_frame_read_within_fifteen_frame_ends(self):
+        # frame 61 holds index 69, read for it after frame ends 70 to 76
+        taken, missing, open_order = store(moved=[(60, 24, 8)])
+        self.assertEqual(missing, list(range(60, 69)))
+        self.assertEqual(taken[69:85].tolist(), list(range(61, 77)))
+        self.assertEqual(open_order, [])
+
+    def test_read_across_the_sixteenth_frame_end_is_open(self):
+        # frame 61 holds index 70, read for it after frame ends 71 to 77
+        _, missing, open_order = store(moved=[(60, 24, 9)])
+        self.assertEqual(missing, list(range(60, 70)))
+        self.assertEqual(open_order, list(range(70, 85)))
 
 
 class WayAge(unittest.TestCase):
@@ -192,7 +215,8 @@ class Cases(unittest.TestCase):
     @classmethod
     def setUpClass(cls):
         cls.boards = {}
-        for name in ("link_take_up", "link_take_up_crc", "link_take_up_near"):
+        for name in ("link_take_up", "link_take_up_crc", "link_take_up_near", "link_moved_failed",
+                     "link_moved_ahead"):
             path = os.path.join(CASES, name, "case.txt")
             for variant in ("S", "L"):
                 expansion = Expansion(read_case(path), variant).run()
@@ -262,19 +286,38 @@ class Cases(unittest.TestCase):
                 self.assertEqual(self.missing(board, number).tolist(), expected, variant)
 
     def test_return_near_the_moved_indices(self):
-        # a failed frame whose sample takes a moved frame is not missed
+        # the own frames clear moved ones that could no longer be read
         for variant in ("S", "L"):
             board = self.boards["link_take_up_near", variant]
             pulse = board.settings.expected(0)
-            for number, first, second in ((0, 22, 18), (1, 18, 24), (2, 18, 24), (3, 22, 18)):
-                expected = ([pulse + 1000 + step for step in range(first)]
-                            + [pulse + 4700 + step for step in range(second)])
+            for number, first, second in ((0, 20, 40), (1, 24, 22), (2, 24, 22), (3, 20, 40)):
+                expected = ([pulse + 1000 + step for step in range(first + 2)]
+                            + [pulse + 4700 + step for step in range(second + 2)])
                 self.assertEqual(self.missing(board, number).tolist(), expected, variant)
-            rows = {(link_number, sample + board.stimulus.first)
-                    for link_number, sample, _ in board.substitutes}
-            self.assertIn((1, pulse + 1025), rows)
-            self.assertNotIn((1, pulse + 1026), rows)
+            self.assertEqual(board.substitutes, [])
 
+    def test_failed_frame_over_a_moved_frame_ahead(self):
+        for variant in ("S", "L"):
+            board = self.boards["link_moved_failed", variant]
+            pulse = board.settings.expected(0)
+            for number, first, second in ((0, 24, 20), (1, 24, 30), (2, 24, 30), (3, 24, 20)):
+                expected = ([pulse + 1000 + step for step in range(first + 2)]
+                            + [pulse + 4700 + step for step in range(second + 2)])
+                self.assertEqual(self.missing(board, number).tolist(), expected, variant)
+            self.assertEqual(board.substitutes, [])
+
+    def test_moved_frames_ahead_in_and_after_the_window(self):
+        for variant in ("S", "L"):
+            board = self.boards["link_moved_ahead", variant]
+            pulse = board.settings.expected(0)
+            spans = {0: [(4720, 44)], 1: [(4760, 30)], 2: [(155, 686), (4700, 60)],
+                     3: [(4740, 40)]}
+            for number, runs in spans.items():
+                expected = [pulse + begin + step for begin, count in runs
+                            for step in range(count + 1)]
+                self.assertEqual(self.missing(board, number).tolist(), expected, variant)
+            self.assertEqual(board.substitutes, [])
+            self.assertEqual(board.sent[0].causes, 0x0004)
 
 if __name__ == "__main__":
     unittest.main()
