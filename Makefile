@@ -141,7 +141,17 @@ ROUTE_ITER_LIMIT ?= 300
 ARC_ITER_LIMIT ?= 400
 LOCK_HOOKS := $(if $(SHELL_LOCK),$(foreach hook,pre-pack pre-place pre-route post-route,--$(hook) flow/shell_lock.py))
 
-fullsize: $(BUILD)/$(VARIANT)/tarpon.json
+# With PNR_TARGETS=1, nextpnr takes each clock at the Fmax that the release
+# rule needs rather than the rate derived from its source, so its
+# timing-driven placement and rip-up work to the judged figure. Off by
+# default: no L build so constrained was routed (specification, section 10.5).
+PNR_TARGETS ?=
+
+$(BUILD)/pnr_targets.lpf: flow/pnr_targets.py flow/report.py flow/uncertainty.py
+	mkdir -p $(@D)
+	python3 flow/pnr_targets.py $@
+
+fullsize: $(BUILD)/$(VARIANT)/tarpon.json $(if $(PNR_TARGETS),$(BUILD)/pnr_targets.lpf)
 	mkdir -p $(FULL)
 	rm -rf $(FULL)/route_failing $(FULL)/crossings.txt $(FULL)/wide_nets.txt $(FULL)/slack.txt $(FULL)/shell_record $(FULL)/shell_lock.txt $(FULL)/shell_lock.failed $(FULL)/heatmap
 	$(if $(filter route,$(SHELL_LOCK)),mkdir -p $(FULL)/heatmap)
@@ -152,7 +162,7 @@ fullsize: $(BUILD)/$(VARIANT)/tarpon.json
 	SHELL_LOCK_MODE=$(SHELL_LOCK) SHELL_LOCK_DIR=$(LOCK_DIR) SHELL_LOCK_OUT=$(FULL)/shell_record SHELL_LOCK_FREE="$(SHELL_LOCK_FREE)" \
 	flow/bounded_route.sh $(if $(filter route,$(SHELL_LOCK)),$(ROUTE_ITER_LIMIT),0) $(ARC_ITER_LIMIT) \
 	  $(FULL)/nextpnr.log $(FULL)/route_stalled $(FULL)/route_failing -- \
-	nextpnr-ecp5 --85k --package CABGA554 --speed 8 --lpf constraints/tarpon.lpf \
+	nextpnr-ecp5 --85k --package CABGA554 --speed 8 --lpf constraints/tarpon.lpf $(if $(PNR_TARGETS),--lpf $(BUILD)/pnr_targets.lpf) \
 	  --json $< --placer $(PLACER) --router $(ROUTER) $(ROUTER_OPTS) --seed $(SEED) $(PNR_OPTS) \
 	  $(if $(filter route,$(SHELL_LOCK)),--router2-heatmap $(FULL)/heatmap/iter) \
 	  $(if $(HARDBLOCKS),--pre-place $(HARDBLOCKS)) --pre-place flow/check_globals.py --pre-place flow/reset_regions.py \
