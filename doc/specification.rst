@@ -1515,10 +1515,11 @@ link reset, the causes of rule 12, the SDRAM DQ output enables and the
 request ring's full test), and for release 1.4 (the 48-bit arm epoch, the
 frame store's two ways, and the timing of the pulse unit's event word, the
 beamformer's rounding, saturation and weight switch tests, the frame store's
-index table writes and the frame store's reset).
+index table writes and the frame store's reset, and the 16-frame life of a
+stored frame).
 The closed shell of release 1.4 has the digest
-``bc98adcd625d57a887b92be2cc7227ba00cd27825f178e5cf93e62d24a139f53``
-(68,908 shell cells), and ``make shell-check`` fails unless the shell
+``7166c11486e20e975790126974cd3a22acda2bc7f46f300e3f9fcfcf0bf5e654``
+(69,566 shell cells), and ``make shell-check`` fails unless the shell
 netlist has it. The recording build carries its shell timing into every
 locked build, so it must meet every clock with the uncertainty of section
 2.5, and ``make locked-seeds`` takes the record from the first of four
