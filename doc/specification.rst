@@ -2473,11 +2473,12 @@ nextpnr times each clock at the rate derived from its source. With the make
 variable PNR_TARGETS set, ``flow/pnr_targets.py`` writes a second constraint
 file that gives each clock net the Fmax needed (section 2.5) instead, so
 placement and rip-up work to the figure by which the run is judged. It is off
-by default. Of four L builds so constrained, two did not end the static
-placer's strict legalisation within 30 minutes and two did not route (a wire
-still overused at iteration 1,000, arcs failing at iteration 400). Three of
-four S builds routed, at beam_clk 120.35 to 125.55 MHz, within the spread of
-unconstrained builds (run record Timing Round 6 Trials).
+by default. Of four L builds so constrained, none routed: two did not end the
+static placer's strict legalisation, one of them on a netlist and seed whose
+unconstrained build stalls at the same step, and two did not converge (a
+wire still overused at iteration 1,000, arcs failing at iteration 400).
+Three of four S builds routed, at beam_clk 120.35 to 125.55 MHz, within the
+spread of unconstrained builds (run record Timing Round 6 Trials).
 
 nextpnr names one critical path per clock, so each run also writes two lists
 from the routed design. ``flow/wide_nets.py`` lists every net with 4 ns or

@@ -81,9 +81,13 @@ stage does not pull the placer to the middle.
   within 0.04 ns of beam_clk, but no L build so constrained routed: two did
   not end the static placer's strict legalisation within 24 and 35 minutes,
   one kept a wire overused for more than 1,000 iterations while rip-up
-  chased 300 to 600 failing arcs, and one stopped at the arc bound. It is
-  kept as `make fullsize PNR_TARGETS=1`, off by default (specification,
-  section 10.5).
+  chased 300 to 600 failing arcs, and one stopped at the arc bound. The
+  stall of set a on L seed 2 is not the constraint's: the release run of
+  commit eb0b2ab, on the same RTL without it, stalled at the same step of
+  the same seed after the same placement figures ("system potential:
+  3553.235840 hpwl: 474013.625000"). The option is kept as
+  `make fullsize PNR_TARGETS=1`, off by default (specification, section
+  10.5).
 - Without timing-driven rip-up (set c) link_sclk fell to 97 to 119 MHz on
   three builds, so rip-up stays on.
 - Sets b and d, on the derived rates or the Fmax needed, gave beam_clk 119.39
