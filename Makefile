@@ -139,6 +139,10 @@ ROUTE_ITER_LIMIT ?= 300
 # arcs failing their constraint at this iteration is stopped
 # (flow/bounded_route.sh writes route_failing) and misses its clocks.
 ARC_ITER_LIMIT ?= 400
+# In every mode, a build whose static placer spends this many seconds of CPU
+# time in its strict legalisation is stopped (flow/bounded_route.sh writes
+# place_stalled); the legalisation otherwise ends within seconds.
+PLACE_CPU_LIMIT ?= 600
 LOCK_HOOKS := $(if $(SHELL_LOCK),$(foreach hook,pre-pack pre-place pre-route post-route,--$(hook) flow/shell_lock.py))
 
 # With PNR_TARGETS=1, nextpnr takes each clock at the Fmax that the release
@@ -161,7 +165,7 @@ fullsize: $(BUILD)/$(VARIANT)/tarpon.json $(if $(PNR_TARGETS),$(BUILD)/pnr_targe
 	WIDE_NETS_REPORT=$(FULL)/wide_nets.txt SLACK_REPORT=$(FULL)/slack.txt RESET_REGIONS_REPORT=$(FULL)/reset_regions.txt \
 	SHELL_LOCK_MODE=$(SHELL_LOCK) SHELL_LOCK_DIR=$(LOCK_DIR) SHELL_LOCK_OUT=$(FULL)/shell_record SHELL_LOCK_FREE="$(SHELL_LOCK_FREE)" \
 	flow/bounded_route.sh $(if $(filter route,$(SHELL_LOCK)),$(ROUTE_ITER_LIMIT),0) $(ARC_ITER_LIMIT) \
-	  $(FULL)/nextpnr.log $(FULL)/route_stalled $(FULL)/route_failing -- \
+	  $(FULL)/nextpnr.log $(FULL)/route_stalled $(FULL)/route_failing $(PLACE_CPU_LIMIT) $(FULL)/place_stalled -- \
 	nextpnr-ecp5 --85k --package CABGA554 --speed 8 --lpf constraints/tarpon.lpf $(if $(PNR_TARGETS),--lpf $(BUILD)/pnr_targets.lpf) \
 	  --json $< --placer $(PLACER) --router $(ROUTER) $(ROUTER_OPTS) --seed $(SEED) $(PNR_OPTS) \
 	  $(if $(filter route,$(SHELL_LOCK)),--router2-heatmap $(FULL)/heatmap/iter) \

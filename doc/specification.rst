@@ -1829,6 +1829,14 @@ build has no timing report and misses its clocks, since its arcs fail the
 clock targets before the uncertainty of section 2.5 is taken off. Candidate
 builds of the lock record stopped this way are counted as missed.
 
+The static placer's strict legalisation ends within seconds on most builds,
+but on L seed 2 of revision 1.4 with the 16-frame life it did not end in 35
+minutes. In every mode, ``flow/bounded_route.sh`` therefore stops a build that
+spends PLACE_CPU_LIMIT (600) seconds of its own CPU time in the legalisation,
+with that step still the last line of its log, and writes
+``place_stalled``. CPU time decides, not wall time, so the machine's load
+does not. Such a build has no report and is counted as missed.
+
 A stalled build is not taken to mode place at once. Mode route runs router2
 with its congestion files (``--router2-heatmap``), and ``flow/stall_tiles.py``
 names the tiles still overused at the last iteration. The build is made again

@@ -171,7 +171,7 @@ def full(arguments):
         lines.append("bitstream: not written")
         failed = True
 
-    for name in ("route_stalled", "route_failing"):
+    for name in ("place_stalled", "route_stalled", "route_failing"):
         stop_path = os.path.join(run, name)
         if os.path.exists(stop_path):
             lines.append(open(stop_path).read().strip())

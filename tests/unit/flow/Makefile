@@ -95,7 +95,11 @@ seed-table:
 # (terminated, exit 143) and leaves the stall file; one that converges past
 # the limit and one without a limit run to their end. One that keeps arcs
 # failing with no wire overused past the arc limit is stopped and leaves the
-# failing file; one whose arcs pass runs to its end.
+# failing file; one whose arcs pass runs to its end. One that spends its
+# CPU time in strict legalisation past the placer limit is stopped and
+# leaves the placer file (a stand-in that is not stopped ends by itself
+# after 40 s, and the check fails); one that spends its CPU time after the
+# legalisation is not stopped.
 BOUND := $(BUILD)/bounded
 ITERS  = for i in $$(seq 1 $(1)); do echo "Info:     iter=$$i wires=1000 overused=$(2) overuse=$(2) tmgfail=$(or $(3),0) archfail=NA"; done
 
@@ -121,6 +125,18 @@ bounded-route:
 	$(ROOT)/flow/bounded_route.sh 0 400 $(BOUND)/met.log $(BOUND)/met.stalled $(BOUND)/met.failing -- \
 	  bash -c '{ $(call ITERS,420,0,0); } > $(BOUND)/met.log; sleep 6'
 	test ! -f $(BOUND)/met.failing
+	status=0; $(ROOT)/flow/bounded_route.sh 0 0 $(BOUND)/legal.log $(BOUND)/legal.stalled $(BOUND)/legal.failing \
+	  3 $(BOUND)/legal.placed -- \
+	  bash -c 'echo "Info: Strict legalising 100 cells..." > $(BOUND)/legal.log; \
+	    end=$$((SECONDS + 40)); while [ $$SECONDS -lt $$end ]; do :; done' || status=$$?; \
+	  test $$status -eq 143
+	grep -q "^placer stopped in strict legalisation after [0-9]* s of CPU time (limit 3)" $(BOUND)/legal.placed
+	$(ROOT)/flow/bounded_route.sh 0 0 $(BOUND)/moved.log $(BOUND)/moved.stalled $(BOUND)/moved.failing \
+	  3 $(BOUND)/moved.placed -- \
+	  bash -c 'echo "Info: Strict legalising 100 cells..." > $(BOUND)/moved.log; sleep 7; \
+	    echo "Info: HPWL after legalise: 1" >> $(BOUND)/moved.log; \
+	    end=$$((SECONDS + 8)); while [ $$SECONDS -lt $$end ]; do :; done'
+	test ! -f $(BOUND)/moved.placed
 	@echo "router bound checks passed"
 
 # ---------------------------------------------------------------- clock uncertainty
