@@ -2468,7 +2468,9 @@ stays in the table with its figures.
 Every full-size run routes with router2 and its timing-driven rip-up
 (``--tmg-ripup``, make variable ROUTER_OPTS). Once no wire is overused,
 router2 rips up and routes again the nets of every arc that fails its setup
-slack, and it stops when none fails or gives up at iteration 1,000. On the
+slack, and it stops when none fails. It has no iteration limit of its own:
+two builds with failing arcs and ARC_ITER_LIMIT off went past iteration
+1,300 (run record Timing Round 6 Trials). On the
 netlists of the early routed runs it did not stop, because some arcs failed
 whatever their route (run record Full-Size Runs on Four Seeds: Timing Rounds
 5 and 6, section 2).

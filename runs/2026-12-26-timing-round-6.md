@@ -95,7 +95,22 @@ stage does not pull the placer to the middle.
   2034874 (120.69 to 124.50), so no change of the round is shown to help and
   none was kept.
 
-## 4 Not checked
+## 4 Two clocks above their Fmax needed
+
+Since the static placer gave the same placement with and without the
+constraint (S seed 1: the same placement figures, "system potential:
+3639.985352 hpwl: 466949.781250", and the same placement picture as the
+release run's S seed 1 candidate, which routed to beam_clk 119.16 MHz), the
+gain of set a on S seed 1 came from the router's target alone. Two more
+builds of main's RTL on S and L seed 1 constrained only beam_clk and sys_clk,
+2 % above their Fmax needed (128.57 and 134.21 MHz), and left the other
+clocks at their derived rates. Both stopped at the arc bound (16 and 105
+arcs failing at iteration 404). Built again with ARC_ITER_LIMIT=0, they
+still had 16 and 82 arcs failing at iterations 1,312 and 1,278 and were
+stopped by hand, so router2 sets no iteration limit of its own, and neither
+gave a report.
+
+## 5 Not checked
 
 The builds of sets b to d were made from local branches that are not kept;
 their RTL changes are described above only. Set b passed the beam, Ethernet
