@@ -146,9 +146,10 @@ PLACE_CPU_LIMIT ?= 600
 LOCK_HOOKS := $(if $(SHELL_LOCK),$(foreach hook,pre-pack pre-place pre-route post-route,--$(hook) flow/shell_lock.py))
 
 # With PNR_TARGETS=1, nextpnr takes each clock at the Fmax that the release
-# rule needs rather than the rate derived from its source, so its
-# timing-driven placement and rip-up work to the judged figure. Off by
-# default: no L build so constrained was routed (specification, section 10.5).
+# rule needs rather than the rate derived from its source, so router2's
+# timing costs and rip-up work to the judged figure; the static placer's
+# placement does not change. Off by default: no L build so constrained was
+# routed (specification, section 10.5).
 PNR_TARGETS ?=
 
 $(BUILD)/pnr_targets.lpf: flow/pnr_targets.py flow/report.py flow/uncertainty.py

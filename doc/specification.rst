@@ -1282,14 +1282,15 @@ The bit-exact model defines the rounding. It is listed below.
 7.1 Frame Store Depth
 ---------------------
 
-A frame for sample n is complete no earlier than n + 1 and is read at n + 8, so
-a link may be up to 7 periods (3.5 us) late, latency and skew between links
+A frame for sample n is complete no earlier than n + 1 and is read at n + 8,
+so a link may be up to 7 periods (3.5 us) late, latency and skew between links
 included. A frame is therefore read within 7 frame periods of being stored.
 Its way is written again only when it is 9 frame periods old, so 2 periods of
 margin remain. In normal operation that happens when the frame for n + 32
-comes. A stored frame stays usable for 16 frame periods, which covers the
-read of a frame stored up to 7 periods before it with 8 periods to spare. Lane skew within a link is taken up by DELAYF and word alignment, up
-to one word (4 link_sclk cycles).
+comes. A stored frame stays usable for 16 frame periods, which covers the read
+of a frame stored up to 7 periods before it with 8 periods to spare. Lane skew
+within a link is taken up by DELAYF and word alignment, up to one word (4
+link_sclk cycles).
 
 7.2 Beamformer and Lag Lanes
 ----------------------------
@@ -2482,13 +2483,17 @@ nothing, and ``flow/report.py`` judges the run.
 nextpnr times each clock at the rate derived from its source. With the make
 variable PNR_TARGETS set, ``flow/pnr_targets.py`` writes a second constraint
 file that gives each clock net the Fmax needed (section 2.5) instead, so
-placement and rip-up work to the figure by which the run is judged. It is off
-by default. Of four L builds so constrained, none routed: two did not end the
-static placer's strict legalisation, one of them on a netlist and seed whose
-unconstrained build stalls at the same step, and two did not converge (a
-wire still overused at iteration 1,000, arcs failing at iteration 400).
-Three of four S builds routed, at beam_clk 120.35 to 125.55 MHz, within the
-spread of unconstrained builds (run record Timing Round 6 Trials).
+router2's timing costs and rip-up work to the figure by which the run is
+judged. The static placer's placement does not change with it. On S seed 1
+of revision 1.4 with the 16-frame life, the same placement routed to
+beam_clk 125.55 MHz and sys_clk 134.16 with the option against 119.16 and
+123.23 without it, while link_sclk 0 and 2 fell from 136.18 and 140.83 to
+133.23 and 132.82. It is off by default, because of four L builds so
+constrained none routed: two did not end the static placer's strict
+legalisation, one of them on a netlist and seed whose unconstrained build
+stalls at the same step, and two did not converge (a wire still overused at
+iteration 1,000, arcs failing at iteration 400) (run record Timing Round 6
+Trials).
 
 nextpnr names one critical path per clock, so each run also writes two lists
 from the routed design. ``flow/wide_nets.py`` lists every net with 4 ns or

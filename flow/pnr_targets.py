@@ -6,8 +6,8 @@
 """Writes an LPF that constrains each clock net at the Fmax that the release
 rule needs (specification, section 2.5): the reciprocal of the period less
 the setup uncertainty. nextpnr keeps a user constraint on a PLL or divider
-output in place of the derived one, so its timing-driven placement and
-rip-up work to the figure that the run is judged by."""
+output in place of the derived one, so router2's timing costs and rip-up
+work to the figure that the run is judged by."""
 
 import sys
 
