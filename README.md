@@ -75,6 +75,8 @@ Outside CI:
                                     # timing-driven rip-up), ecppack;
                                     # summary, worst paths, crossing and hold verdicts, placement
                                     # and congestion pictures in build/S/seed1/
+    make fullsize VARIANT=S SEED=1 PNR_TARGETS=1  # the same with every clock constrained at its
+                                    # Fmax needed (specification, section 10.5); not used by default
     make seeds                      # both variants on seeds 1 to 4 side by side, one table with the
                                     # release rule's verdict per variant (committed seed and one other)
     make locked-seeds               # the same with one shell: of the candidates L-2, S-1, L-1, S-2 the first
@@ -110,26 +112,30 @@ commit, and the history of each item is kept in runs/.
 
 The RTL on main is revision 1.4. It adds to release 1.3 a 48-bit arm
 epoch, so a late flag belongs to exactly one arm, and a frame store of two
-ways a slot with way ages, usable flags and a take-up that a failed frame
-does not end (specification, section 5.1), and then four rounds of timing
-changes at the paths that the layouts named. Release 1.4 is not made: two
-release runs, of commits 5b713bd (runs/2026-12-25-release-1.4.md) and
-4b3e185 (runs/2026-12-25-release-1.4-second.md), found no candidate
-recording build that meets every shell clock with the clock uncertainty of
-the specification, section 2.5 (assumed skew and jitter figures), so no
-shell was recorded and no locked build was made. Every candidate of the
-second run missed beam_clk (119.50 to 121.58 MHz against 126.05). The fourth
-round, on main as commit 2034874, was measured on unlocked builds only, and
-none meets the rule: the best, L seed 2, reached beam_clk 124.50 MHz against
-126.05 and link_sclk 1 130.12 against 134.93; of the eight seeds built,
-four were routed (beam_clk 120.69 to 124.50) and four stopped by the
-router's arc bound.
+ways a slot with way ages, usable flags, a take-up that a failed frame does
+not end and a life of 16 frame periods for each stored frame (specification,
+section 5.1), and four rounds of timing changes at the paths that the
+layouts named. Release 1.4 is not made: three release runs, of commits
+5b713bd (runs/2026-12-25-release-1.4.md), 4b3e185
+(runs/2026-12-25-release-1.4-second.md) and eb0b2ab
+(runs/2026-12-26-release-1.4-third.md), found no candidate recording build
+that meets every shell clock with the clock uncertainty of the
+specification, section 2.5 (assumed skew and jitter figures), so no shell
+was recorded and no locked build was made. In the third run, on main's RTL,
+S seed 1 reached beam_clk 119.16 MHz and sys_clk 123.23 against 126.05 and
+131.58, L seed 1 and S seed 2 stopped at the router's arc bound, and L seed
+2 stayed in the placer's strict legalisation. Timing round 6
+(runs/2026-12-26-timing-round-6.md) kept no RTL change. With every clock
+constrained at its Fmax needed (`make fullsize PNR_TARGETS=1`), S seed 1 of
+main's RTL, on the same placement as the release run's, reached beam_clk
+125.55 MHz; no L build so constrained was routed.
 
 Release 1.3 (commit edf51a5) is the last release that meets the release
 rule, on an RTL without the repairs of revision 1.4. Figures below name their
 commit or run; those that name release 1.3 come from commit edf51a5. The
-figures of main's RTL come from commit 2034874 and CI on it, and the later
-commits differ only in documents and run records.
+figures of main's RTL come from commit eb0b2ab, its release run and CI on
+commits eb0b2ab and d550d4c, and the later commits differ only in documents
+and run records.
 
 ### Releases
 
@@ -143,6 +149,7 @@ Each release is named by its commit and its release record.
 | 1.3 | edf51a5, repairs of the late arm, header fields, frame store, link status, rule 12, DQ enable and request ring; correlator acc_clk stages; record chosen among four candidates | 208 gates | runs/2026-12-25-release-1.3.md | every release check passed (`make release` on a clean clone); the release rule met in S on seeds 1, 3 and 4 and in L on seeds 1 to 4 |
 | 1.4 | 5b713bd, 48-bit arm epoch, two-way frame store with usable flags and way ages, take-up through a failed frame | 208 gates | runs/2026-12-25-release-1.4.md | not made: none of the four candidate recording builds met every shell clock (L seed 2 and S seed 1 missed beam_clk, link_sclk and sys_clk; L seed 1 and S seed 2 stopped in routing), so no locked build exists; the full-length runs passed on it, and coverage, netlist smoke and four-state did not finish before the record was written |
 | 1.4, second run | 4b3e185, revision 1.4 with three rounds of timing changes | 208 gates | runs/2026-12-25-release-1.4-second.md | not made: all four candidates were routed and all missed beam_clk (119.50 to 121.58 MHz), so no locked build exists; every other step passed on it: shell check, coverage (96.72 %), netlist smoke, four-state and the three full-length runs (0 bins differ) |
+| 1.4, third run | eb0b2ab, revision 1.4 with the 16-frame life of a stored frame | 208 gates | runs/2026-12-26-release-1.4-third.md | not made: S seed 1 missed beam_clk (119.16 MHz) and sys_clk, L seed 1 and S seed 2 stopped at the arc bound and L seed 2 in the placer's strict legalisation, so no locked build exists; shell check, four-state, coverage (96.63 %) and the three full-length runs passed (0 bins differ), the netlist smoke test passed in S, and that of L did not finish before the stop |
 
 ### What is met
 
@@ -150,23 +157,23 @@ Each release is named by its commit and its release record.
 |------|--------|----------|
 | Interface, specification, review table | the register map, protocol, causes and resets settled so that the board can be verified from the interface document (block sizes, clamped ranges, ACCESS on read-only blocks, the request ring's 1024 words, cause charging, STATUS bit 0, INTEGRATION and BAD_CAUSES timing, LEDs); earlier reviews R20 to R23 fixed | doc/ |
 | Clock uncertainty in the verdicts | setup (skew 0.300 ns plus jitter), hold (0.300 ns between tiles, from the earliest database and pip figures) and crossing bounds less 0.60 ns, each rule seen to fail on stand-in figures or a small design | `flow/report.py`, `flow/check_hold.py`, `flow/check_crossings.py`; specification, sections 2.5 and 10.5 |
-| Shell digest | main's shell: 68,908 cells, digest bc98adcd stated in the specification and compared by `make shell-check` in S, L and a second identifier; not laid out under the release rule. Release 1.3's closed shell: 63,633 cells, digest 3ab65fce | `make shell-check`, CI on a clean clone of commit 2034874; release 1.3 |
+| Shell digest | main's shell: 69,566 cells, digest 7166c114 stated in the specification and compared by `make shell-check` in S, L and a second identifier; not laid out under the release rule. Release 1.3's closed shell: 63,633 cells, digest 3ab65fce | `make shell-check`, CI on a clean clone of commit eb0b2ab and its release run; release 1.3 |
 | Release rule on release 1.3 | on RTL edf51a5, without the repairs of revision 1.4: of the candidates L seed 2, S seed 1, L seed 1 and S seed 2, L seed 2 and S seed 1 met every clock with its uncertainty and L seed 2 was recorded; the rule met in S on seeds 1, 3 and 4 and in L on seeds 1 to 4, hold and crossings on all eight | `make locked-seeds`, runs/2026-12-25-release-1.3.md, section 2 |
-| Bit-exact model | 120 unit tests pass, among them the width bounds, datagram 415 at 208 gates, rule 12, the dropped first cycle, the per-integration header fields, the stop action and the two-way frame store (take-up, way ages, usable flags, equal-index clear), the way age and equal-index groups seen to fail with their rule taken out of the model | `make model-test` |
+| Bit-exact model | 126 unit tests pass, among them the width bounds, datagram 415 at 208 gates, rule 12, the dropped first cycle, the per-integration header fields, the stop action, the two-way frame store (take-up, way ages, usable flags, equal-index clear, the 16-frame life of a stored frame) and the charge of a reset while no run is armed; the way age, equal-index, frame life and unarmed-reset tests each seen to fail with their rule taken out of the model | `make model-test` |
 | Murphi models | each catches its planted faults | `make model`, runs/model-checking.md |
-| Unit testbenches | every RTL unit, with the bank at 4480 bins, windows of 224 gates and 416 datagrams each seen to fail on a planted fault; the request ring held at 1014 to 1024 words (fails on the equality full test), rule 12 in all long-term scenarios; the frame store alone (tb_link_store: take-ups 3, 8 and 9 frame ends after a store, failed frames, the equal-index clear), seen to fail without the way ages and without the clear | `make unit-test`, CI on a clean clone of commit 5a68acf |
-| Top-level testbench, both variants, bit by bit | 35 cases in S at 208 gates and in L (two of them in one variant each), smoke in both link forms, 72 runs, each equal to the model in every bin and header field, no listed misses; the new cases arms_in_reset, restart_new_arm, link_take_up, link_take_up_crc and link_moved_failed each failed on the RTL before its repair (runs/2026-12-25-release-1.4.md, section 3), link_take_up_near checks a moved sequence meeting its own frames | `make tb` on commit 4b3e185 (72 passed, runs/2026-12-25-release-1.4-second.md, section 1), CI on clean clones of commits 5b713bd, 5a68acf, 2034874 and 68c0442 |
+| Unit testbenches | every RTL unit, with the bank at 4480 bins, windows of 224 gates and 416 datagrams each seen to fail on a planted fault; the request ring held at 1014 to 1024 words (fails on the equality full test), rule 12 in all long-term scenarios; the frame store alone (tb_link_store: take-ups 3, 8 and 9 frame ends after a store, a failed frame during a take-up, the equal-index clear, and a stored frame found 15 frame ends after its store and not at 16, also across failed and refused frames and over stretches of 30 to 60 frames 17 to 23 periods ahead), seen to fail without the way ages, without the clear and without the 16-end life | `make unit-test`, CI on a clean clone of commit eb0b2ab |
+| Top-level testbench, both variants, bit by bit | 36 cases in S at 208 gates and in L (two of them in one variant each), smoke in both link forms, 74 runs, each equal to the model in every bin and header field, no listed misses; the cases arms_in_reset, restart_new_arm, link_take_up, link_take_up_crc and link_moved_failed each failed on the RTL before its repair (runs/2026-12-25-release-1.4.md, section 3), and link_moved_ahead, link_moved_failed and link_take_up_near on the frame store without the 16-frame life (LINK_MISSING grew by 17 + r rather than L + 1 or L + 2, element power and bins took moved frames) | CI on clean clones of commits eb0b2ab (74 passed, 3,549 s) and d550d4c |
 | Serial and word-level link inputs agree | smoke in S and L gives the same replies, results and link events byte for byte in both forms | `make tb` (tests/top/link_models.txt, specification, section 10.9) |
 | Compare checks seen to fail | pulse unit window, arm and restart checks (runs/2026-12-23-release.md, section 5), sequencer window compare (runs/2026-12-23-s208.md, section 2), and the revision checks on faults planted in the changed logic of the shell: link training 12 of 12, Ethernet unit and Gray-pointer FIFO 17 of 17 (20 mutant runs), beamformer pipeline 21 of 21, long-term control and readout 24 of 24, each caught by its named check (specification, section 10.1); the pulse unit's act flags check, seen to fail with the late flag left unset (runs/2026-12-25-release-1.4.md, section 4); the pulse unit's event word check, the beamformer's weight switch check and its saturation flag check, each seen to fail on a planted fault (runs/2026-12-25-release-1.4-second.md, sections 1 and 3; commit messages of 4b3e185 and 2034874) | `make -C tests/unit/link test`, `eth`, `beam`, `lta` |
 | Clock rates | PLL dividers agree with the clock plan, constraints and pin plan, twelve altered copies fail | `make pins` |
 | Lint | Verilator -Wall and slang, both variants; every reStructuredText document parses with docutils without a message | `make lint` |
-| Synthesis and packing | S 159 of 208 DP16KD and 81 of 156 multipliers, L 153 and 90; S 42,878 of 83,640 TRELLIS_COMB cells placed, L 43,862 (unlocked S seed 2 and L seed 2 on commit 2034874) | `make pack`; runs/2026-12-25-release-1.4-second.md, section 3 |
+| Synthesis and packing | S 159 of 208 DP16KD and 81 of 156 multipliers, L 153 and 90; S 44,632 of 83,640 TRELLIS_COMB cells placed, L 45,616 (release run of commit eb0b2ab, S seed 1 and L seed 1 candidates) | `make pack`; runs/2026-12-26-release-1.4-third.md |
 | Bank and sequencer growth from 192 to 208 gates | bank LUT4 1.6 %, flip-flops 6.0 %, sequencer 1.8 % and 0 %, dump 0.3 % and 0 % (RAMs 12.5 %, below) | `make growth`, specification, section 9.2 |
-| SDRAM update against the dead time | S: 416 rows updated in 3.474 ms against the line of 3.496 ms, 4.28 ms inside the dead time of 7.76 ms; L: 3.207 ms against 3.227 | `make fulllength`, commits 5b713bd and 4b3e185 (runs/2026-12-25-release-1.4.md and runs/2026-12-25-release-1.4-second.md, section 1 of each), the same as release 1.3 |
-| Full-length rate runs | S at 208 gates: 1,294.1 ms of board time, 416 datagrams equal to the model in every bin, 58 of 58 rate figures, readout in 3.783 ms; S as two integrations: 832 datagrams, 61 of 61; L: 1,292.6 ms, 384 datagrams, 0 bins differ, 64 of 64 | `make fulllength`, commits 5b713bd and 4b3e185 (runs/2026-12-25-release-1.4.md and runs/2026-12-25-release-1.4-second.md, section 1 of each), the same figures as release 1.3 |
-| Line coverage | 3,719 of 3,845 RTL lines, 96.72 % against 90 %, with all 68 runs in S at 208 gates and L equal to the model | `make coverage`, commit 4b3e185 (runs/2026-12-25-release-1.4-second.md, section 1); not run on commit 2034874 |
-| Netlist smoke test | S at 208 gates: 416 datagrams, L: 384, equal to the model in every bin on the merged netlists | `make netlist-smoke`, commit 4b3e185 (runs/2026-12-25-release-1.4-second.md, section 1) and release 1.3; not run on commit 2034874 |
-| Four-state run | no x or z on a control output of S at 208 gates or of L from the reset point (10.408 us) to 230 us | `make fourstate`, commits 5b713bd and 4b3e185 (runs/2026-12-25-release-1.4.md and runs/2026-12-25-release-1.4-second.md, section 1 of each) and release 1.3 |
+| SDRAM update against the dead time | S: 416 rows updated in 3.474 ms against the line of 3.496 ms, 4.28 ms inside the dead time of 7.76 ms; L: 3.207 ms against 3.227 | `make fulllength`, commits 5b713bd, 4b3e185 and eb0b2ab (runs/2026-12-25-release-1.4.md, runs/2026-12-25-release-1.4-second.md and runs/2026-12-26-release-1.4-third.md, section 1 of each), the same as release 1.3 |
+| Full-length rate runs | S at 208 gates: 1,294.1 ms of board time, 416 datagrams equal to the model in every bin, 58 of 58 rate figures, readout in 3.783 ms; S as two integrations: 832 datagrams, 61 of 61; L: 1,292.6 ms, 384 datagrams, 0 bins differ, 64 of 64 | `make fulllength`, commits 5b713bd, 4b3e185 and eb0b2ab (runs/2026-12-25-release-1.4.md, runs/2026-12-25-release-1.4-second.md and runs/2026-12-26-release-1.4-third.md, section 1 of each), the same figures as release 1.3 |
+| Line coverage | 3,751 of 3,882 RTL lines, 96.63 % against 90 %, with all 70 runs in S at 208 gates and L equal to the model | `make coverage`, commit eb0b2ab (runs/2026-12-26-release-1.4-third.md, section 1) |
+| Netlist smoke test | S at 208 gates: 416 datagrams, L: 384, equal to the model in every bin on the merged netlists | `make netlist-smoke`, commit 4b3e185 (runs/2026-12-25-release-1.4-second.md, section 1) and release 1.3; on commit eb0b2ab S passed (416 datagrams, 0 bins differ) and L did not finish before the stop (runs/2026-12-26-release-1.4-third.md) |
+| Four-state run | no x or z on a control output of S at 208 gates or of L from the reset point (10.408 us) to 230 us | `make fourstate`, commits 5b713bd, 4b3e185 and eb0b2ab (runs/2026-12-25-release-1.4.md, runs/2026-12-25-release-1.4-second.md and runs/2026-12-26-release-1.4-third.md, section 1 of each) and release 1.3 |
 | Planted faults in CI | 5 of 5 caught | `make faults` |
 | I/O timing budgets | all positive on assumed external figures; the SDRAM DQ output enables rise one clock before the first write beat, so their net has 9.57 ns for its route (section 4.4) | specification, sections 4.1 to 4.5 |
 
@@ -174,19 +181,21 @@ Each release is named by its commit and its release record.
 
 | Issue | State |
 |-------|-------|
-| Release rule on revision 1.4 | not met. Release run of commit 5b713bd: L seed 2 reached beam_clk 119.96 MHz, link_sclk 125.96 to 142.71 and sys_clk 127.31 as routed, S seed 1 123.73, 127.99 to 142.92 and 127.94, against 126.05, 134.93 and 131.58 needed with the uncertainty; L seed 1 and S seed 2 were stopped in routing. Release run of commit 4b3e185, after three rounds of changes at the named paths: all four candidates routed, all missed beam_clk (119.50 to 121.58); S seed 1 missed only beam_clk, at the weight switch test. Fourth round (commit 2034874, main), unlocked on seeds 1 to 4 of both variants: L seed 2 beam_clk 124.50, link_sclk 1 130.12, the rest met; S seed 2 beam_clk 120.69, link_sclk 0 and 1 131.11 and 132.59, sys_clk 127.75; S seed 4 beam_clk 122.62, L seed 3 122.56, each with a link_sclk and sys_clk short; S seeds 1 and 3 and L seeds 1 and 4 stopped by the arc bound. A fifth round (resets off the readout registers and the frame receiver's ring writes, the event word loaded in every act state) made all four seeds stop with failing arcs and was not kept. What limits it: each layout moves the worst beam_clk path to another place (weight switch compare, saturation into a word register 40 columns away, a beam sum hop of 72 columns, the pulse unit's take decision into the 130-bit event word, and single registers, reset copies' last hops among them, that the placer leaves 80 or more columns from their loads); the larger link blocks (4,446 more shell cells than release 1.3) spread the die (runs/2026-12-25-release-1.4.md, sections 2 and 4; runs/2026-12-25-release-1.4-second.md, sections 2 to 4) |
+| Release rule on revision 1.4 | not met. Release run of commit eb0b2ab (main's RTL): S seed 1 beam_clk 119.16 MHz and sys_clk 123.23, link_sclk and acc_clk met; L seed 1 and S seed 2 stopped by the arc bound; L seed 2 stopped by hand in the placer's strict legalisation (runs/2026-12-26-release-1.4-third.md). Timing round 6 (runs/2026-12-26-timing-round-6.md): sixteen unlocked builds with four sets of changes kept none; with every clock constrained at its Fmax needed the same S seed 1 placement routed to beam_clk 125.55, sys_clk 134.16 and link_sclk 0 and 2 133.23 and 132.82, so the router's target, not the placement, set beam_clk there. Earlier: Release run of commit 5b713bd: L seed 2 reached beam_clk 119.96 MHz, link_sclk 125.96 to 142.71 and sys_clk 127.31 as routed, S seed 1 123.73, 127.99 to 142.92 and 127.94, against 126.05, 134.93 and 131.58 needed with the uncertainty; L seed 1 and S seed 2 were stopped in routing. Release run of commit 4b3e185, after three rounds of changes at the named paths: all four candidates routed, all missed beam_clk (119.50 to 121.58); S seed 1 missed only beam_clk, at the weight switch test. Fourth round (commit 2034874, main), unlocked on seeds 1 to 4 of both variants: L seed 2 beam_clk 124.50, link_sclk 1 130.12, the rest met; S seed 2 beam_clk 120.69, link_sclk 0 and 1 131.11 and 132.59, sys_clk 127.75; S seed 4 beam_clk 122.62, L seed 3 122.56, each with a link_sclk and sys_clk short; S seeds 1 and 3 and L seeds 1 and 4 stopped by the arc bound. A fifth round (resets off the readout registers and the frame receiver's ring writes, the event word loaded in every act state) made all four seeds stop with failing arcs and was not kept. What limits it: each layout moves the worst beam_clk path to another place (weight switch compare, saturation into a word register 40 columns away, a beam sum hop of 72 columns, the pulse unit's take decision into the 130-bit event word, and single registers, reset copies' last hops among them, that the placer leaves 80 or more columns from their loads); the larger link blocks (4,446 more shell cells than release 1.3) spread the die (runs/2026-12-25-release-1.4.md, sections 2 and 4; runs/2026-12-25-release-1.4-second.md, sections 2 to 4); in every routed S build of main's RTL the worst beam_clk path is the frame store's way select (the 32-bit index compare and the way choice into rd_index) |
 | Bank RAM growth | the banks grow from 16 to 18 block RAMs (12.5 %) against the requirement's tenth, because 26,624 bins in six banks need more than 8 x 512 in one; recorded as a departure (specification, section 9.2) |
 | Rule 19 | the long-term accumulator charges a beam_clk or acc_clk reset when the synchronized reset reaches sys_clk, a few cycles before the dump crossing's read side is flushed, rather than when the crossing drops ready; recorded as a departure (specification, section 5.6) |
-| CI time | CI on clean clones with an empty HOME passed in 2,248 s on commit 68c0442 (documents after 2034874), in 3,306 s on commit 2034874 beside the release run's simulations and four unlocked builds, in 3,754 s on commit 5a68acf and in 6,308 s on commit 5b713bd (21 minutes of it paused by hand), both beside the release run, and in 3,902 s on commit 054a8ee, against the aim of twenty minutes; 1,697 s on commit 469f3fd on a quieter machine. The 60 testbench runs measured in runs/2026-12-24-ci-time.md needed over 20,000 s of CPU time, about half of it Verilator re-evaluating clock and reset triggers; the 72 runs of revision 1.4 were not measured |
-| Out-of-context timing | `make ooc` for beam_unit, long_term, eth_unit and the banks on the RTL of commit 5b713bd in those units (one seed each; the pulse unit and the register file changed after it): beam_unit reached 109.1 MHz on beam_clk against 160, its worst path from the pulse unit's state into the reset of its event word with 7.76 ns of routing; long_term 166.3 MHz against 167; eth_unit 149.4 MHz on sys_clk against 167, its worst path in the frame receiver's header checks; the banks met. link_core on commit 5b713bd: link_sclk 188.64 MHz against 170, beam_clk 192.68 against 160 (`make -C tests/unit/link timing`); not run on commit 5a68acf. The full-size builds, not these, decide the release rule |
+| CI time | CI on clean clones with an empty HOME passed in 3,549 s on commit eb0b2ab beside its release run and the out-of-context runs, in 3,876 s on commit d550d4c beside the release run and two unlocked builds, in 2,248 s on commit 68c0442 (documents after 2034874), in 3,306 s on commit 2034874 beside the release run's simulations and four unlocked builds, in 3,754 s on commit 5a68acf and in 6,308 s on commit 5b713bd (21 minutes of it paused by hand), both beside the release run, and in 3,902 s on commit 054a8ee, against the aim of twenty minutes; 1,697 s on commit 469f3fd on a quieter machine. The 60 testbench runs measured in runs/2026-12-24-ci-time.md needed over 20,000 s of CPU time, about half of it Verilator re-evaluating clock and reset triggers; the 74 runs of main's revision were not measured |
+| Out-of-context timing | `make ooc` on the RTL of commit 91e2efb (main's RTL), one seed each: eth_unit 171.67 MHz on sys_clk against 167 and 235.96 on rgmii_rxc; link_core 172.92 on link_sclk against 171 and 161.08 on beam_clk against 160; the banks 166.17 and 168.80 against 120; long_term 166.33 against 167; beam_unit placed (placer estimate 119.40 MHz on beam_clk against 160) but not routed, stopped by hand with 1,439 wires overused at iteration 36 after about three hours beside the release run (runs/2026-12-26-release-1.4-third.md, section 3). The full-size builds, not these, decide the release rule |
 | Crossing bound with timing-driven rip-up | router2 does not time crossing paths, so a build can meet every clock and still fail a crossing bound (round 17, L seed 2, runs/2026-12-23-timing-rounds-16-19.md, section 4); none since |
 | Registers far from their loads | the placer leaves some single registers 80 or more columns from their loads, among them the last register of a reset copy (rtl/cdc/reset_fanout.sv: beamformer readout and pulse unit resets, link control and frame store resets, the system reset into the frame receiver), the beam base clear copy and the beamformer's word valid flag, so one net takes 4.4 to 7.3 ns; flow/reset_regions.py holds only the synchronizers and the register file's read front, not these |
 | Arc bound leaves no report | a build stopped by ARC_ITER_LIMIT has no timing report, so its failing arcs are not known; its summary lists the placer's estimates, which are not results |
+| Placer stall | the static placer's strict legalisation did not end on L seed 2 of main's RTL (35 minutes, with or without the Fmax-needed constraint, the same placement figures each time) nor on L seed 1 of a timing round 6 set; the cause is not known. From commit d550d4c `flow/bounded_route.sh` stops such a build after 600 s of CPU time in that step (PLACE_CPU_LIMIT) and the build counts as missed, so L seed 2, the first candidate of `make locked-seeds`, cannot give the record on this RTL |
 | router2's own verdict | router2 ends without a failing arc on runs that then miss by up to 0.2 ns; only `flow/report.py` judges a run (specification, section 10.5) |
 | Floorplan regions | HeAP cannot legalise region strips, and flow/regions.py is kept unused (runs/2026-12-21-floorplan.md) |
 | I/O timing | no simulation checks setup and hold at the SDRAM IDDRX1F; the RGMII receive hold margin leaves out the RXC insertion delay. The DQ output enable net is still not timed by nextpnr; its budget is 9.57 ns of route. The SDRAM model checks the enables a clock ahead of each WRITE in RTL simulation only, not on the netlist |
 | Clock uncertainty figures | the primary clock skew (0.300 ns) and the PLL jitter (0.100 ns, 0.025 UI below 100 MHz) are assumed, because no readable copy of the data sheet's tables gave them; the board's clock jitters are assumed too (specification, section 2.5). Hold between registers of one tile takes no skew, by the tile's shared clock branch, not by a figure |
-| Frame identity by index | a frame that passes its CRCs is taken for the sample that its index names, so a frame that carries the index of a sample 16 + r periods later (r from 1 to 15) is used for that sample when the sample's own frame fails, as with the one-way store; link_take_up_near shows it for r = 1 |
+| Frame identity by index | a frame that passes its CRCs is taken for the sample that its index names if it was stored fewer than 16 frame periods before that sample's read, so a link whose index runs ahead by up to about 8 periods plus its latency in periods is used with its samples shifted, as with a store of one way; a frame that carries an index 16 or more periods ahead is never used (specification, section 5.1) |
+| Equal-index clear at the ports | no top-level case shows a stored frame clearing the other way's frame of the same index, because moved frames 16 or more periods ahead now expire first; the model's unit test (offset 5) and tb_link_store show it |
 | Frame store order in the model | the model refuses a case in which a frame is written in periods m + 2 to m + 7 into a slot whose read for sample m at m + 8 its write can change, because it does not predict the order of that write and read; the cases keep clear of such timings, so none shows that order |
 | Two-integration run | the readout of the first integration ends 2.223 ms before the second integration's first window, so the run shows a readout beside arriving samples but not beside a window being summed (release 1.3) |
 | Header case timing | header_weights shows a wrong weight buffer only while the readout of integration 0 still runs when integration 1's first header arrives (about 1,000 samples of margin in L) |

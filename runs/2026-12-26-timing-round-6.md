@@ -108,7 +108,10 @@ clocks at their derived rates. Both stopped at the arc bound (16 and 105
 arcs failing at iteration 404). Built again with ARC_ITER_LIMIT=0, they
 still had 16 and 82 arcs failing at iterations 1,312 and 1,278 and were
 stopped by hand, so router2 sets no iteration limit of its own, and neither
-gave a report.
+gave a report. A third build of S seed 1 with beam_clk and sys_clk at exactly
+their Fmax needed and the other clocks at their derived rates stopped at the
+arc bound with 9 arcs failing at iteration 401. Only set a, with every clock
+constrained, routed S seed 1 to the end.
 
 ## 5 Not checked
 
