@@ -36,11 +36,12 @@ pid=$!
 
 # utime and stime (fields 14 and 15 of /proc/PID/stat), read after the
 # command name, which may hold spaces
+ticks=$(getconf CLK_TCK)
 cpu_seconds() {
   local stat fields
   stat=$(cat /proc/"$1"/stat 2>/dev/null) || return 1
   read -ra fields <<< "${stat##*) }"
-  echo $(( (fields[11] + fields[12]) / $(getconf CLK_TCK) ))
+  echo $(( (fields[11] + fields[12]) / ticks ))
 }
 
 legalising_since=
