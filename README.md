@@ -134,8 +134,9 @@ Release 1.3 (commit edf51a5) is the last release that meets the release
 rule, on an RTL without the repairs of revision 1.4. Figures below name their
 commit or run; those that name release 1.3 come from commit edf51a5. The
 figures of main's RTL come from commit eb0b2ab, its release run and CI on
-commits eb0b2ab and d550d4c, and the later commits differ only in documents,
-comments and run records.
+commits eb0b2ab and d550d4c. The later commits change documents, comments
+and run records, and flow/bounded_route.sh reads the clock tick rate once
+(its flow check passed).
 
 ### Releases
 
