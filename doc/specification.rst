@@ -840,7 +840,12 @@ takes the usable way whose stored index is the index of n. A slot with no
 such way is a missing frame. That link's 32 elements are zero for sample n, its cause
 bit is raised for that period, and its LINK_MISSING counter advances. Link
 latency, retraining and skew between links therefore do not move a sample in
-time.
+time. A read gives its element four beam_clk cycles after its slot and
+element: the store registers the address, then both ways' elements with
+their index and flag entries, then the test of each way against the wanted
+index, and last the element of the way found with the wanted index, or all
+ones in the index when neither way holds it. The test and the way choice
+thus each have a cycle of their own.
 LINK_MISSING is counted in beam_clk, so the shell takes a base of it in
 sys_clk while the link reads down, and the host count of that link restarts
 from 0 when a link reset is released.
@@ -1516,11 +1521,11 @@ link reset, the causes of rule 12, the SDRAM DQ output enables and the
 request ring's full test), and for release 1.4 (the 48-bit arm epoch, the
 frame store's two ways, and the timing of the pulse unit's event word, the
 beamformer's rounding, saturation and weight switch tests, the frame store's
-index table writes and the frame store's reset, and the 16-frame life of a
-stored frame).
+index table writes and the frame store's reset, the 16-frame life of a
+stored frame, and the frame store's way select in two stages).
 The closed shell of release 1.4 has the digest
-``7166c11486e20e975790126974cd3a22acda2bc7f46f300e3f9fcfcf0bf5e654``
-(69,566 shell cells), and ``make shell-check`` fails unless the shell
+``44e37da1803e0a8145cc78e5f8d05d31a9c93898b7a4bf2b19c891ebb7e59034``
+(69,908 shell cells), and ``make shell-check`` fails unless the shell
 netlist has it. The recording build carries its shell timing into every
 locked build, so it must meet every clock with the uncertainty of section
 2.5, and ``make locked-seeds`` takes the record from the first of four

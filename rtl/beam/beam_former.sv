@@ -155,8 +155,8 @@ module beam_former #(
   logic [4:0]  read_element;
   logic [47:0] read_sample;
   logic [3:0]  read_included;
-  logic [2:0]      issue_valid;
-  logic [2:0][4:0] issue_element;
+  logic [3:0]      issue_valid;
+  logic [3:0][4:0] issue_element;
 
   always_ff @(posedge clk)
     if (rst_read) begin
@@ -205,7 +205,7 @@ module beam_former #(
   // One copy of the index for each link's frame store and mismatch test,
   // because the four sit on both sides of the die. The copies follow the
   // job's index a cycle later with no enable: they change two cycles before a
-  // frame store first compares them in a job and 13 cycles after the last
+  // frame store first compares them in a job and 12 cycles after the last
   // test of the job before (32 elements in a job spacing of at least 48
   // cycles).
   logic [20:0]            job_read_index;
@@ -219,7 +219,7 @@ module beam_former #(
 
   assign fs_rd_want = read_index;
 
-  // Frame store data follows the address by three cycles and is registered here.
+  // Frame store data follows the address by four cycles and is registered here.
   logic [LINKS-1:0][31:0] arrive_sample;
   logic [LINKS-1:0][31:0] arrive_index;
   logic                   arrive_valid;
@@ -228,12 +228,12 @@ module beam_former #(
   logic                   read_complete;
 
   always_ff @(posedge clk) begin
-    issue_valid      <= {issue_valid[1:0], read_active & ~rst_read};
-    issue_element    <= {issue_element[1:0], read_element};
+    issue_valid      <= {issue_valid[2:0], read_active & ~rst_read};
+    issue_element    <= {issue_element[2:0], read_element};
     arrive_sample    <= fs_rd_sample;
     arrive_index     <= fs_rd_index;
-    arrive_valid     <= issue_valid[2] & ~rst_read;
-    arrive_element   <= issue_element[2];
+    arrive_valid     <= issue_valid[3] & ~rst_read;
+    arrive_element   <= issue_element[3];
   end
 
   // The stream logic and the beam unit each take their own copy.
@@ -255,8 +255,8 @@ module beam_former #(
     logic [4:0] element_copy;
 
     (* keep *) always_ff @(posedge clk) begin
-      valid_copy   <= issue_valid[2] & ~rst_link[link];
-      element_copy <= issue_element[2];
+      valid_copy   <= issue_valid[3] & ~rst_link[link];
+      element_copy <= issue_element[3];
     end
 
     always_ff @(posedge clk)

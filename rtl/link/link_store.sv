@@ -349,29 +349,35 @@ module link_store (
     index_address <= rd_slot;
 
   // way select
-  // The entries are registered with the samples, and the way that holds the
-  // wanted index is tested and taken in the next stage.
+  // The entries are registered with the samples. The next stage tests the
+  // entries against the wanted index into registers, and the stage after it
+  // takes the way found, so the compare and the way choice each have a cycle.
+  // A found entry equals the wanted index, so the index given is the wanted
+  // index held with the test, and all ones when neither way holds it.
   logic [1:0][31:0] sample_held;
   logic [32:0]      entry_0;
   logic [32:0]      entry_1;
+  logic [1:0][31:0] sample_tested;
+  logic [20:0]      want_tested;
   logic [1:0]       found;
 
   always_ff @(posedge beam_clk) begin
-    sample_held <= sample_read;
-    entry_0     <= {usable_0[index_address], indices_0[index_address]};
-    entry_1     <= {usable_1[index_address], indices_1[index_address]};
+    sample_held   <= sample_read;
+    entry_0       <= {usable_0[index_address], indices_0[index_address]};
+    entry_1       <= {usable_1[index_address], indices_1[index_address]};
+    sample_tested <= sample_held;
+    want_tested   <= rd_want;
+    found[0]      <= entry_0[32] && entry_0[31:0] == 32'(rd_want);
+    found[1]      <= entry_1[32] && entry_1[31:0] == 32'(rd_want);
   end
-
-  assign found[0] = entry_0[32] && entry_0[31:0] == 32'(rd_want);
-  assign found[1] = entry_1[32] && entry_1[31:0] == 32'(rd_want);
 
   always_ff @(posedge beam_clk or posedge beam_rst)
     if (beam_rst) begin
       rd_sample <= '0;
       rd_index  <= '1;
     end else begin
-      rd_sample <= found[0] ? sample_held[0] : sample_held[1];
-      rd_index  <= found[0] ? entry_0[31:0] : found[1] ? entry_1[31:0] : '1;
+      rd_sample <= found[0] ? sample_tested[0] : sample_tested[1];
+      rd_index  <= |found ? 32'(want_tested) : '1;
     end
 
 endmodule

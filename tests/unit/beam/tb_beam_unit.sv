@@ -110,6 +110,8 @@ module tb_beam_unit;
   logic [3:0][31:0] read_index_stage;
   logic [3:0][31:0] held_sample;
   logic [3:0][31:0] held_index;
+  logic [3:0][31:0] tested_sample;
+  logic [3:0][31:0] tested_index;
   logic [3:0]       found;
   longint           frames_written = 0;
   bit [3:0]         bad_index [longint];
@@ -122,12 +124,14 @@ module tb_beam_unit;
     for (int link = 0; link < 4; link++) begin
       read_sample_stage[link] <= store_sample[link][fs_rd_slot[link]][fs_rd_element[link]];
       read_index_stage[link]  <= store_index[link][fs_rd_slot[link]];
-      found[link]             <= read_index_stage[link] == 32'(fs_rd_want[link]);
-      fs_rd_index[link]       <= found[link] ? held_index[link] : '1;
+      found[link]             <= held_index[link] == 32'(fs_rd_want[link]);
+      tested_index[link]      <= held_index[link];
+      fs_rd_index[link]       <= found[link] ? tested_index[link] : '1;
     end
-    held_sample  <= read_sample_stage;
-    held_index   <= read_index_stage;
-    fs_rd_sample <= held_sample;
+    held_sample   <= read_sample_stage;
+    held_index    <= read_index_stage;
+    tested_sample <= held_sample;
+    fs_rd_sample  <= tested_sample;
   end
 
   // Frame k after the first PPS arrives three periods after its sample.

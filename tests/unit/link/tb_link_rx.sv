@@ -169,9 +169,11 @@ module tb_link_rx;
     errors++;
   endtask
 
-  // A read is checked three edges after it is presented: the store takes it at
-  // the next edge and gives its result at the one after. A read that met
-  // beam_rst at either of those edges is not checked.
+  // A read is checked five edges after it is presented: the store registers
+  // its address, the table entries, the index test and the result at the four
+  // edges after it, and the check reads the result at the fifth. The wanted
+  // index is presented for the index test. A read that met beam_rst at any of
+  // those edges is not checked.
   typedef struct {
     bit     valid;
     bit     probe;
@@ -179,7 +181,7 @@ module tb_link_rx;
     int     element;
   } read_t;
 
-  read_t reads [4];
+  read_t reads [5];
   logic  reset_seen = 1'b1;
 
   always @(posedge beam_clk) begin
@@ -195,17 +197,19 @@ module tb_link_rx;
       reads[0].valid = 1'b0;
       reads[1].valid = 1'b0;
       reads[2].valid = 1'b0;
+      reads[3].valid = 1'b0;
     end else if (reset_seen) begin
       reads[0].probe = 1'b1;
     end
     reset_seen <= beam_rst;
 
     // beam_rst clears the outputs at once, so no read is checked while it is asserted.
-    done = reads[3];
+    done = reads[4];
     if (done.valid && !beam_rst) check_read(done);
 
     // The rest of the period reads random elements of the seven samples
     // before, which are still in the store, so the slot changes every cycle.
+    reads[4] = reads[3];
     reads[3] = reads[2];
     reads[2] = reads[1];
     reads[1] = reads[0];
@@ -297,7 +301,7 @@ module tb_link_rx;
   longint bad;
 
   initial begin
-    for (int k = 0; k < 4; k++) reads[k] = '{valid: 1'b0, probe: 1'b0, index: 0, element: 0};
+    for (int k = 0; k < 5; k++) reads[k] = '{valid: 1'b0, probe: 1'b0, index: 0, element: 0};
 
     #(3_000_000);
     rst_async = 1'b0;
