@@ -156,9 +156,13 @@ $(BUILD)/pnr_targets.lpf: flow/pnr_targets.py flow/report.py flow/uncertainty.py
 	mkdir -p $(@D)
 	python3 flow/pnr_targets.py $@
 
+# The outputs of an earlier build in the run folder are removed first, so a
+# build that nextpnr ends early leaves no earlier report, configuration or
+# bitstream to be read as its own.
 fullsize: $(BUILD)/$(VARIANT)/tarpon.json $(if $(PNR_TARGETS),$(BUILD)/pnr_targets.lpf)
 	mkdir -p $(FULL)
-	rm -rf $(FULL)/route_failing $(FULL)/crossings.txt $(FULL)/wide_nets.txt $(FULL)/slack.txt $(FULL)/shell_record $(FULL)/shell_lock.txt $(FULL)/shell_lock.failed $(FULL)/heatmap
+	rm -rf $(FULL)/route_failing $(FULL)/crossings.txt $(FULL)/wide_nets.txt $(FULL)/slack.txt $(FULL)/shell_record $(FULL)/shell_lock.txt $(FULL)/shell_lock.failed $(FULL)/heatmap \
+	  $(FULL)/report.json $(FULL)/paths.txt $(FULL)/summary.txt $(FULL)/tarpon.config $(FULL)/tarpon.bit
 	$(if $(filter route,$(SHELL_LOCK)),mkdir -p $(FULL)/heatmap)
 	GLOBALS_REPORT=$(FULL)/globals.txt HARDBLOCKS_REPORT=$(FULL)/hardblocks.txt \
 	PLACEMENT_PNG=$(FULL)/placement.png CONGESTION_PNG=$(FULL)/congestion.png \
