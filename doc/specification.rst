@@ -1852,7 +1852,13 @@ again, with the tiles of both stalls and twice the reach. ``make lock-check``
 lists the nets given back with the reason ``near``, and the run's summary
 gives its shell timing. Only a build that stalls a third time is made in
 mode LOCK_FALLBACK. The attempts are written to ``route_freed.txt``, and the
-table shows such a run as ``freed``.
+table shows such a run as ``freed``. A build that ends in neither a stall nor
+a routed design, as when nextpnr stops on an assertion, is not made again
+and is counted as missed. In the release run of commit 8e810bd, nextpnr
+stopped on "w2n_entry == nullptr" (ecp5/arch.h, line 807) at router2's
+iteration 60 to 70 in all three S builds made again with 474 to 996 nets
+given back; the cause is not known (run record Release 1.4, Fourth Run,
+section 2).
 
 9 Departures From the Requirements' Figures
 ===========================================
@@ -2498,7 +2504,11 @@ constrained none routed: two did not end the static placer's strict
 legalisation, one of them on a netlist and seed whose unconstrained build
 stalls at the same step, and two did not converge (a wire still overused at
 iteration 1,000, arcs failing at iteration 400) (run record Timing Round 6
-Trials).
+Trials). On the RTL with the frame store's way select in two stages, the
+same S seed 1 placement routed worse with the option (beam_clk 127.15, sys_clk
+131.16 MHz) than without it (130.58 and 135.56), and L seed 1 so
+constrained stopped at the arc bound (run record Release 1.4, Fourth Run,
+section 3).
 
 nextpnr names one critical path per clock, so each run also writes two lists
 from the routed design. ``flow/wide_nets.py`` lists every net with 4 ns or

@@ -114,29 +114,32 @@ The RTL on main is revision 1.4. It adds to release 1.3 a 48-bit arm
 epoch, so a late flag belongs to exactly one arm, and a frame store of two
 ways a slot with way ages, usable flags, a take-up that a failed frame does
 not end and a life of 16 frame periods for each stored frame (specification,
-section 5.1), and four rounds of timing changes at the paths that the
-layouts named. Release 1.4 is not made: three release runs, of commits
-5b713bd (runs/2026-12-25-release-1.4.md), 4b3e185
-(runs/2026-12-25-release-1.4-second.md) and eb0b2ab
-(runs/2026-12-26-release-1.4-third.md), found no candidate recording build
-that meets every shell clock with the clock uncertainty of the
-specification, section 2.5 (assumed skew and jitter figures), so no shell
-was recorded and no locked build was made. In the third run, on main's RTL,
-S seed 1 reached beam_clk 119.16 MHz and sys_clk 123.23 against 126.05 and
-131.58, L seed 1 and S seed 2 stopped at the router's arc bound, and L seed
-2 stayed in the placer's strict legalisation. Timing round 6
-(runs/2026-12-26-timing-round-6.md) kept no RTL change. With every clock
-constrained at its Fmax needed (`make fullsize PNR_TARGETS=1`), S seed 1 of
-main's RTL, on the same placement as the release run's, reached beam_clk
-125.55 MHz; no L build so constrained was routed.
+section 5.1), and rounds of timing changes at the paths that the layouts
+named, the last the frame store's way select in two stages (commit 8e810bd).
+Release 1.4 is not made. Of four release runs, the fourth, of commit 8e810bd
+(runs/2026-12-26-release-1.4-fourth.md), found a recording build: S seed 1
+met every clock with the clock uncertainty of the specification, section
+2.5 (beam_clk 130.58 MHz and sys_clk 135.56 against 126.05 and 131.58
+needed), the first build of revision 1.4 to do so. No build carried its
+shell to the end in mode route: the three S builds stopped on a nextpnr
+assertion after a stall, and in the four L builds the overused wires grew
+for 20 to 30 iterations of about five minutes each, so they were stopped.
+Built by hand in mode place with the same record, S seeds 2 to 4 missed
+beam_clk (122.84 to 124.33 MHz) and the L builds did not converge either.
+So the rule is missed in both variants. Every other check of that run
+passed: shell check, four-state, the three full-length runs, coverage and
+the netlist smoke test (L in a separate run of the same clone, after the
+step's own build of L was stopped for memory). The earlier runs, of commits
+5b713bd, 4b3e185 and eb0b2ab, found no recording build.
 
 Release 1.3 (commit edf51a5) is the last release that meets the release
 rule, on an RTL without the repairs of revision 1.4. Figures below name their
 commit or run; those that name release 1.3 come from commit edf51a5. The
-figures of main's RTL come from commit eb0b2ab, its release run and CI on
-commits eb0b2ab and d550d4c. The later commits change documents, comments
-and run records, and flow/bounded_route.sh reads the clock tick rate once
-(its flow check passed).
+figures of main's RTL come from commit 8e810bd, its release run, the
+out-of-context runs and the top-level testbench on its tree (74 runs passed,
+not on a clean clone). Commit 31dcd5c makes `make fullsize` remove an
+earlier build's outputs before nextpnr starts (flow checks passed); the later
+commits change documents and run records.
 
 ### Releases
 
@@ -151,6 +154,7 @@ Each release is named by its commit and its release record.
 | 1.4 | 5b713bd, 48-bit arm epoch, two-way frame store with usable flags and way ages, take-up through a failed frame | 208 gates | runs/2026-12-25-release-1.4.md | not made: none of the four candidate recording builds met every shell clock (L seed 2 and S seed 1 missed beam_clk, link_sclk and sys_clk; L seed 1 and S seed 2 stopped in routing), so no locked build exists; the full-length runs passed on it, and coverage, netlist smoke and four-state did not finish before the record was written |
 | 1.4, second run | 4b3e185, revision 1.4 with three rounds of timing changes | 208 gates | runs/2026-12-25-release-1.4-second.md | not made: all four candidates were routed and all missed beam_clk (119.50 to 121.58 MHz), so no locked build exists; every other step passed on it: shell check, coverage (96.72 %), netlist smoke, four-state and the three full-length runs (0 bins differ) |
 | 1.4, third run | eb0b2ab, revision 1.4 with the 16-frame life of a stored frame | 208 gates | runs/2026-12-26-release-1.4-third.md | not made: S seed 1 missed beam_clk (119.16 MHz) and sys_clk, L seed 1 and S seed 2 stopped at the arc bound and L seed 2 in the placer's strict legalisation, so no locked build exists; shell check, four-state, coverage (96.63 %) and the three full-length runs passed (0 bins differ), the netlist smoke test passed in S, and that of L did not finish before the stop |
+| 1.4, fourth run | 8e810bd, revision 1.4 with the frame store's way select in two stages | 208 gates | runs/2026-12-26-release-1.4-fourth.md | not made: S seed 1 met every clock and was recorded, but no locked build finished in mode route (S seeds 2 to 4 stopped on a nextpnr assertion after a stall, L seeds 1 to 4 diverged and were stopped); in mode place, built by hand, S seeds 2 to 4 missed beam_clk and L did not converge; shell check, four-state (run again after a stop for memory), coverage, the three full-length runs (0 bins differ) and the netlist smoke test (S in the run, L in a separate run) passed |
 
 ### What is met
 
@@ -158,23 +162,23 @@ Each release is named by its commit and its release record.
 |------|--------|----------|
 | Interface, specification, review table | the register map, protocol, causes and resets settled so that the board can be verified from the interface document (block sizes, clamped ranges, ACCESS on read-only blocks, the request ring's 1024 words, cause charging, STATUS bit 0, INTEGRATION and BAD_CAUSES timing, LEDs); earlier reviews R20 to R23 fixed | doc/ |
 | Clock uncertainty in the verdicts | setup (skew 0.300 ns plus jitter), hold (0.300 ns between tiles, from the earliest database and pip figures) and crossing bounds less 0.60 ns, each rule seen to fail on stand-in figures or a small design | `flow/report.py`, `flow/check_hold.py`, `flow/check_crossings.py`; specification, sections 2.5 and 10.5 |
-| Shell digest | main's shell: 69,566 cells, digest 7166c114 stated in the specification and compared by `make shell-check` in S, L and a second identifier; not laid out under the release rule. Release 1.3's closed shell: 63,633 cells, digest 3ab65fce | `make shell-check`, CI on a clean clone of commit eb0b2ab and its release run; release 1.3 |
+| Shell digest | main's shell: 69,908 cells, digest 44e37da1 stated in the specification and compared by `make shell-check` in S, L and a second identifier; recorded from S seed 1 in the release run of commit 8e810bd, but no locked build met the rule with it. Release 1.3's closed shell: 63,633 cells, digest 3ab65fce | `make shell-check`, the release run of commit 8e810bd; release 1.3 |
 | Release rule on release 1.3 | on RTL edf51a5, without the repairs of revision 1.4: of the candidates L seed 2, S seed 1, L seed 1 and S seed 2, L seed 2 and S seed 1 met every clock with its uncertainty and L seed 2 was recorded; the rule met in S on seeds 1, 3 and 4 and in L on seeds 1 to 4, hold and crossings on all eight | `make locked-seeds`, runs/2026-12-25-release-1.3.md, section 2 |
 | Bit-exact model | 126 unit tests pass, among them the width bounds, datagram 415 at 208 gates, rule 12, the dropped first cycle, the per-integration header fields, the stop action, the two-way frame store (take-up, way ages, usable flags, equal-index clear, the 16-frame life of a stored frame) and the charge of a reset while no run is armed; the way age, equal-index, frame life and unarmed-reset tests each seen to fail with their rule taken out of the model | `make model-test` |
 | Murphi models | each catches its planted faults | `make model`, runs/model-checking.md |
-| Unit testbenches | every RTL unit, with the bank at 4480 bins, windows of 224 gates and 416 datagrams each seen to fail on a planted fault; the request ring held at 1014 to 1024 words (fails on the equality full test), rule 12 in all long-term scenarios; the frame store alone (tb_link_store: take-ups 3, 8 and 9 frame ends after a store, a failed frame during a take-up, the equal-index clear, and a stored frame found 15 frame ends after its store and not at 16, also across failed and refused frames and over stretches of 30 to 60 frames 17 to 23 periods ahead), seen to fail without the way ages, without the clear and without the 16-end life | `make unit-test`, CI on a clean clone of commit eb0b2ab |
-| Top-level testbench, both variants, bit by bit | 36 cases in S at 208 gates and in L (two of them in one variant each), smoke in both link forms, 74 runs, each equal to the model in every bin and header field, no listed misses; the cases arms_in_reset, restart_new_arm, link_take_up, link_take_up_crc and link_moved_failed each failed on the RTL before its repair (runs/2026-12-25-release-1.4.md, section 3), and link_moved_ahead, link_moved_failed and link_take_up_near on the frame store without the 16-frame life (LINK_MISSING grew by 17 + r rather than L + 1 or L + 2, element power and bins took moved frames) | CI on clean clones of commits eb0b2ab (74 passed, 3,549 s) and d550d4c |
+| Unit testbenches | every RTL unit, with the bank at 4480 bins, windows of 224 gates and 416 datagrams each seen to fail on a planted fault; the request ring held at 1014 to 1024 words (fails on the equality full test), rule 12 in all long-term scenarios; the frame store alone (tb_link_store: take-ups 3, 8 and 9 frame ends after a store, a failed frame during a take-up, the equal-index clear, and a stored frame found 15 frame ends after its store and not at 16, also across failed and refused frames and over stretches of 30 to 60 frames 17 to 23 periods ahead), seen to fail without the way ages, without the clear and without the 16-end life | `make unit-test`, CI on a clean clone of commit eb0b2ab; the link receiver and beam unit tests, whose benches follow the read latency of four cycles, again on the tree of commit 8e810bd |
+| Top-level testbench, both variants, bit by bit | 36 cases in S at 208 gates and in L (two of them in one variant each), smoke in both link forms, 74 runs, each equal to the model in every bin and header field, no listed misses; the cases arms_in_reset, restart_new_arm, link_take_up, link_take_up_crc and link_moved_failed each failed on the RTL before its repair (runs/2026-12-25-release-1.4.md, section 3), and link_moved_ahead, link_moved_failed and link_take_up_near on the frame store without the 16-frame life (LINK_MISSING grew by 17 + r rather than L + 1 or L + 2, element power and bins took moved frames) | CI on clean clones of commits eb0b2ab (74 passed, 3,549 s) and d550d4c; `make tb` on the tree of commit 8e810bd (74 passed, 3,619 s, in main's checkout, not a clean clone) |
 | Serial and word-level link inputs agree | smoke in S and L gives the same replies, results and link events byte for byte in both forms | `make tb` (tests/top/link_models.txt, specification, section 10.9) |
 | Compare checks seen to fail | pulse unit window, arm and restart checks (runs/2026-12-23-release.md, section 5), sequencer window compare (runs/2026-12-23-s208.md, section 2), and the revision checks on faults planted in the changed logic of the shell: link training 12 of 12, Ethernet unit and Gray-pointer FIFO 17 of 17 (20 mutant runs), beamformer pipeline 21 of 21, long-term control and readout 24 of 24, each caught by its named check (specification, section 10.1); the pulse unit's act flags check, seen to fail with the late flag left unset (runs/2026-12-25-release-1.4.md, section 4); the pulse unit's event word check, the beamformer's weight switch check and its saturation flag check, each seen to fail on a planted fault (runs/2026-12-25-release-1.4-second.md, sections 1 and 3; commit messages of 4b3e185 and 2034874) | `make -C tests/unit/link test`, `eth`, `beam`, `lta` |
 | Clock rates | PLL dividers agree with the clock plan, constraints and pin plan, twelve altered copies fail | `make pins` |
 | Lint | Verilator -Wall and slang, both variants; every reStructuredText document parses with docutils without a message | `make lint` |
-| Synthesis and packing | S 159 of 208 DP16KD and 81 of 156 multipliers, L 153 and 90; S 44,632 of 83,640 TRELLIS_COMB cells placed, L 45,616 (release run of commit eb0b2ab, S seed 1 and L seed 1 candidates) | `make pack`; runs/2026-12-26-release-1.4-third.md |
+| Synthesis and packing | S 159 of 208 DP16KD and 81 of 156 multipliers, L 153 and 90; S 44,700 of 83,640 TRELLIS_COMB cells placed, L 45,684 (release run of commit 8e810bd, S seed 1 and L seed 1 candidates) | `make pack`; runs/2026-12-26-release-1.4-fourth.md |
 | Bank and sequencer growth from 192 to 208 gates | bank LUT4 1.6 %, flip-flops 6.0 %, sequencer 1.8 % and 0 %, dump 0.3 % and 0 % (RAMs 12.5 %, below) | `make growth`, specification, section 9.2 |
-| SDRAM update against the dead time | S: 416 rows updated in 3.474 ms against the line of 3.496 ms, 4.28 ms inside the dead time of 7.76 ms; L: 3.207 ms against 3.227 | `make fulllength`, commits 5b713bd, 4b3e185 and eb0b2ab (runs/2026-12-25-release-1.4.md, runs/2026-12-25-release-1.4-second.md and runs/2026-12-26-release-1.4-third.md, section 1 of each), the same as release 1.3 |
-| Full-length rate runs | S at 208 gates: 1,294.1 ms of board time, 416 datagrams equal to the model in every bin, 58 of 58 rate figures, readout in 3.783 ms; S as two integrations: 832 datagrams, 61 of 61; L: 1,292.6 ms, 384 datagrams, 0 bins differ, 64 of 64 | `make fulllength`, commits 5b713bd, 4b3e185 and eb0b2ab (runs/2026-12-25-release-1.4.md, runs/2026-12-25-release-1.4-second.md and runs/2026-12-26-release-1.4-third.md, section 1 of each), the same figures as release 1.3 |
-| Line coverage | 3,751 of 3,882 RTL lines, 96.63 % against 90 %, with all 70 runs in S at 208 gates and L equal to the model | `make coverage`, commit eb0b2ab (runs/2026-12-26-release-1.4-third.md, section 1) |
-| Netlist smoke test | S at 208 gates: 416 datagrams, L: 384, equal to the model in every bin on the merged netlists | `make netlist-smoke`, commit 4b3e185 (runs/2026-12-25-release-1.4-second.md, section 1) and release 1.3; on commit eb0b2ab S passed (416 datagrams, 0 bins differ) and L did not finish before the stop (runs/2026-12-26-release-1.4-third.md) |
-| Four-state run | no x or z on a control output of S at 208 gates or of L from the reset point (10.408 us) to 230 us | `make fourstate`, commits 5b713bd, 4b3e185 and eb0b2ab (runs/2026-12-25-release-1.4.md, runs/2026-12-25-release-1.4-second.md and runs/2026-12-26-release-1.4-third.md, section 1 of each) and release 1.3 |
+| SDRAM update against the dead time | S: 416 rows updated in 3.474 ms against the line of 3.496 ms, 4.28 ms inside the dead time of 7.76 ms; L: 3.207 ms against 3.227 | `make fulllength`, commits 5b713bd, 4b3e185, eb0b2ab and 8e810bd (runs/2026-12-25-release-1.4.md, runs/2026-12-25-release-1.4-second.md, runs/2026-12-26-release-1.4-third.md and runs/2026-12-26-release-1.4-fourth.md, section 1 of each), the same as release 1.3 |
+| Full-length rate runs | S at 208 gates: 1,294.1 ms of board time, 416 datagrams equal to the model in every bin, 58 of 58 rate figures, readout in 3.783 ms; S as two integrations: 832 datagrams, 61 of 61; L: 1,292.6 ms, 384 datagrams, 0 bins differ, 64 of 64 | `make fulllength`, commits 5b713bd, 4b3e185, eb0b2ab and 8e810bd (runs/2026-12-25-release-1.4.md, runs/2026-12-25-release-1.4-second.md, runs/2026-12-26-release-1.4-third.md and runs/2026-12-26-release-1.4-fourth.md, section 1 of each), the same figures as release 1.3 |
+| Line coverage | 3,755 of 3,886 RTL lines, 96.63 % against 90 %, with all 70 runs in S at 208 gates and L equal to the model | `make coverage`, commit 8e810bd (runs/2026-12-26-release-1.4-fourth.md, section 1) |
+| Netlist smoke test | S at 208 gates: 416 datagrams, L: 384, equal to the model in every bin on the merged netlists | `make netlist-smoke`, commit 8e810bd (S in its release run, L in a separate run of `make -C tests/netlist VARIANTS=L` from the same clone; runs/2026-12-26-release-1.4-fourth.md, section 1), commit 4b3e185 (runs/2026-12-25-release-1.4-second.md, section 1) and release 1.3 |
+| Four-state run | no x or z on a control output of S at 208 gates or of L from the reset point (10.408 us) to 230 us | `make fourstate`, commits 5b713bd, 4b3e185, eb0b2ab and 8e810bd (runs/2026-12-25-release-1.4.md, runs/2026-12-25-release-1.4-second.md, runs/2026-12-26-release-1.4-third.md and runs/2026-12-26-release-1.4-fourth.md, section 1 of each; on 8e810bd run again after a stop for memory) and release 1.3 |
 | Planted faults in CI | 5 of 5 caught | `make faults` |
 | I/O timing budgets | all positive on assumed external figures; the SDRAM DQ output enables rise one clock before the first write beat, so their net has 9.57 ns for its route (section 4.4) | specification, sections 4.1 to 4.5 |
 
@@ -182,15 +186,16 @@ Each release is named by its commit and its release record.
 
 | Issue | State |
 |-------|-------|
-| Release rule on revision 1.4 | not met. Release run of commit eb0b2ab (main's RTL): S seed 1 beam_clk 119.16 MHz and sys_clk 123.23, link_sclk and acc_clk met; L seed 1 and S seed 2 stopped by the arc bound; L seed 2 stopped by hand in the placer's strict legalisation (runs/2026-12-26-release-1.4-third.md). Timing round 6 (runs/2026-12-26-timing-round-6.md): sixteen unlocked builds with four sets of changes kept none; with every clock constrained at its Fmax needed the same S seed 1 placement routed to beam_clk 125.55, sys_clk 134.16 and link_sclk 0 and 2 133.23 and 132.82, so the router's target, not the placement, set beam_clk there. Earlier: Release run of commit 5b713bd: L seed 2 reached beam_clk 119.96 MHz, link_sclk 125.96 to 142.71 and sys_clk 127.31 as routed, S seed 1 123.73, 127.99 to 142.92 and 127.94, against 126.05, 134.93 and 131.58 needed with the uncertainty; L seed 1 and S seed 2 were stopped in routing. Release run of commit 4b3e185, after three rounds of changes at the named paths: all four candidates routed, all missed beam_clk (119.50 to 121.58); S seed 1 missed only beam_clk, at the weight switch test. Fourth round (commit 2034874, main), unlocked on seeds 1 to 4 of both variants: L seed 2 beam_clk 124.50, link_sclk 1 130.12, the rest met; S seed 2 beam_clk 120.69, link_sclk 0 and 1 131.11 and 132.59, sys_clk 127.75; S seed 4 beam_clk 122.62, L seed 3 122.56, each with a link_sclk and sys_clk short; S seeds 1 and 3 and L seeds 1 and 4 stopped by the arc bound. A fifth round (resets off the readout registers and the frame receiver's ring writes, the event word loaded in every act state) made all four seeds stop with failing arcs and was not kept. What limits it: each layout moves the worst beam_clk path to another place (weight switch compare, saturation into a word register 40 columns away, a beam sum hop of 72 columns, the pulse unit's take decision into the 130-bit event word, and single registers, reset copies' last hops among them, that the placer leaves 80 or more columns from their loads); the larger link blocks (4,446 more shell cells than release 1.3) spread the die (runs/2026-12-25-release-1.4.md, sections 2 and 4; runs/2026-12-25-release-1.4-second.md, sections 2 to 4); in every routed S build of main's RTL the worst beam_clk path is the frame store's way select (the 32-bit index compare and the way choice into rd_index) |
+| Release rule on revision 1.4 | not met. Release run of commit 8e810bd (main's RTL, runs/2026-12-26-release-1.4-fourth.md): S seed 1 met every clock with its uncertainty (beam_clk 130.58 MHz, link_sclk 137.14 to 154.42, sys_clk 135.56, acc_clk 105.60) and was recorded; L seed 1 missed beam_clk (121.26), link_sclk 2 (128.42), sys_clk (130.14) and acc_clk (91.52), S seed 2 missed beam_clk, link_sclk 2 and sys_clk, and L seed 2 stopped at the arc bound. In mode route S seeds 2 to 4 stalled at iteration 300 with one or two wires overused and, built again with the nets near them given back, stopped on a nextpnr assertion; the four L builds diverged (10,462 to 12,358 wires overused at iterations 20 to 31) and were stopped by hand. In mode place, built by hand with the same record, S seeds 2 to 4 reached beam_clk 122.84 to 124.33 MHz (S seed 4 missed beam_clk alone), and the L builds diverged again (13,925 to 15,455 wires overused). What limits it: in L, the shell as placed by an S build leaves the L correlator, with six lag lanes, too little routing room, and no L candidate met every clock unlocked; in every routed build of this RTL the worst acc_clk path starts at the correlator sequencer's window flag (2.6 to 3.8 ns for its first net); in S, after the way select, the worst beam_clk paths are the pulse unit's window test into its event word, the record FIFO's write pointer into its storage and the last hop of the beamformer readout's reset copy (5.1 to 5.4 ns for one net in L seed 1 and S seed 2). Earlier: the release runs of commits 5b713bd, 4b3e185 and eb0b2ab found no recording build (beam_clk 123.73 MHz at best), and six timing rounds moved the worst beam_clk path from one place to another (runs/2026-12-25-release-1.4.md, runs/2026-12-25-release-1.4-second.md, runs/2026-12-26-release-1.4-third.md, runs/2026-12-26-timing-round-6.md). With every clock constrained at its Fmax needed (`make fullsize PNR_TARGETS=1`), S seed 1 of commit eb0b2ab routed to beam_clk 125.55 MHz against 119.16 unconstrained, but that of commit 8e810bd to 127.15 against 130.58, and no L build so constrained routed |
 | Bank RAM growth | the banks grow from 16 to 18 block RAMs (12.5 %) against the requirement's tenth, because 26,624 bins in six banks need more than 8 x 512 in one; recorded as a departure (specification, section 9.2) |
 | Rule 19 | the long-term accumulator charges a beam_clk or acc_clk reset when the synchronized reset reaches sys_clk, a few cycles before the dump crossing's read side is flushed, rather than when the crossing drops ready; recorded as a departure (specification, section 5.6) |
 | CI time | CI on clean clones with an empty HOME passed in 3,549 s on commit eb0b2ab beside its release run and the out-of-context runs, in 3,876 s on commit d550d4c beside the release run and two unlocked builds, in 2,248 s on commit 68c0442 (documents after 2034874), in 3,306 s on commit 2034874 beside the release run's simulations and four unlocked builds, in 3,754 s on commit 5a68acf and in 6,308 s on commit 5b713bd (21 minutes of it paused by hand), both beside the release run, and in 3,902 s on commit 054a8ee, against the aim of twenty minutes; 1,697 s on commit 469f3fd on a quieter machine. The 60 testbench runs measured in runs/2026-12-24-ci-time.md needed over 20,000 s of CPU time, about half of it Verilator re-evaluating clock and reset triggers; the 74 runs of main's revision were not measured |
-| Out-of-context timing | `make ooc` on the RTL of commit 91e2efb (main's RTL), one seed each: eth_unit 171.67 MHz on sys_clk against 167 and 235.96 on rgmii_rxc; link_core 172.92 on link_sclk against 171 and 161.08 on beam_clk against 160; the banks 166.17 and 168.80 against 120; long_term 166.33 against 167; beam_unit placed (placer estimate 119.40 MHz on beam_clk against 160) but not routed, stopped by hand with 1,439 wires overused at iteration 36 after about three hours beside the release run (runs/2026-12-26-release-1.4-third.md, section 3). The full-size builds, not these, decide the release rule |
+| Out-of-context timing | `make ooc` on the RTL of commit 8e810bd (main's RTL), one seed each, beside its release run: beam_unit 137.91 MHz on beam_clk against 160 (one lane's cross product into its register, 6.67 ns for one net with no logic) and 235.96 on sys_clk; long_term 166.33 against 167 (the header compare, 5 logic levels); eth_unit 171.67 on sys_clk against 167 and 235.96 on rgmii_rxc; link_core 181.82 on link_sclk against 171 and 173.10 on beam_clk against 160; the banks 166.17 and 168.80 against 120 (runs/2026-12-26-release-1.4-fourth.md, section 4). beam_unit and long_term miss their targets of a third above their clocks. The full-size builds, not these, decide the release rule |
 | Crossing bound with timing-driven rip-up | router2 does not time crossing paths, so a build can meet every clock and still fail a crossing bound (round 17, L seed 2, runs/2026-12-23-timing-rounds-16-19.md, section 4); none since |
 | Registers far from their loads | the placer leaves some single registers 80 or more columns from their loads, among them the last register of a reset copy (rtl/cdc/reset_fanout.sv: beamformer readout and pulse unit resets, link control and frame store resets, the system reset into the frame receiver), the beam base clear copy and the beamformer's word valid flag, so one net takes 4.4 to 7.3 ns; flow/reset_regions.py holds only the synchronizers and the register file's read front, not these |
 | Arc bound leaves no report | a build stopped by ARC_ITER_LIMIT has no timing report, so its failing arcs are not known; its summary lists the placer's estimates, which are not results |
-| Placer stall | the static placer's strict legalisation did not end on L seed 2 of main's RTL (35 minutes, with or without the Fmax-needed constraint, the same placement figures each time) nor on L seed 1 of a timing round 6 set; the cause is not known. From commit d550d4c `flow/bounded_route.sh` stops such a build after 600 s of CPU time in that step (PLACE_CPU_LIMIT) and the build counts as missed, so L seed 2, the first candidate of `make locked-seeds`, cannot give the record on this RTL |
+| Mode route after a stall | in the release run of commit 8e810bd the three S builds made again in mode route with the shell nets near their stalled tiles given back (474 to 996 nets) stopped on a nextpnr assertion, "w2n_entry == nullptr" (ecp5/arch.h, line 807), at router2's iteration 60 to 70; the cause is not known. `make locked-seeds` makes the place-mode fallback only after a third stall, so such a build is counted as missed (specification, section 8.3; runs/2026-12-26-release-1.4-fourth.md, section 2) |
+| Placer stall | the static placer's strict legalisation did not end on L seed 2 of commit eb0b2ab (35 minutes, with or without the Fmax-needed constraint, the same placement figures each time) nor on L seed 1 of a timing round 6 set; the cause is not known. From commit d550d4c `flow/bounded_route.sh` stops such a build after 600 s of CPU time in that step (PLACE_CPU_LIMIT) and the build counts as missed. On commit 8e810bd no build stalled there |
 | router2's own verdict | router2 ends without a failing arc on runs that then miss by up to 0.2 ns; only `flow/report.py` judges a run (specification, section 10.5) |
 | Floorplan regions | HeAP cannot legalise region strips, and flow/regions.py is kept unused (runs/2026-12-21-floorplan.md) |
 | I/O timing | no simulation checks setup and hold at the SDRAM IDDRX1F; the RGMII receive hold margin leaves out the RXC insertion delay. The DQ output enable net is still not timed by nextpnr; its budget is 9.57 ns of route. The SDRAM model checks the enables a clock ahead of each WRITE in RTL simulation only, not on the netlist |
