@@ -127,9 +127,10 @@ for 20 to 30 iterations of about five minutes each, so they were stopped.
 Built by hand in mode place with the same record, S seeds 2 to 4 missed
 beam_clk (122.84 to 124.33 MHz) and the L builds did not converge either.
 So the rule is missed in both variants. Every other check of that run
-passed: shell check, four-state, the three full-length runs, coverage and
-the netlist smoke test (L in a separate run of the same clone, after the
-step's own build of L was stopped for memory). The earlier runs, of commits
+passed: shell check, four-state (run again with the step's command after a
+stop for memory), the three full-length runs, coverage and the netlist smoke
+test (L in a separate run of the same clone, after the step's own build of L
+was stopped for memory). The earlier runs, of commits
 5b713bd, 4b3e185 and eb0b2ab, found no recording build.
 
 Release 1.3 (commit edf51a5) is the last release that meets the release
