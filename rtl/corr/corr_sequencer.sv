@@ -131,16 +131,22 @@ module corr_sequencer
   logic                   gate_last;
   logic                   position_last;
   logic                   last_sample;
+  logic                   advancing;
 
   // Gate and position change only at a pulse word, and the next pulse word or
   // beam 7 word of a record comes at least 8 cycles later, so their compares
   // are registered to take the long sequencer nets off the window path.
+  // The window flag changes only at a pulse word too, so whether the window
+  // ends at its current sample, or moves on from it, is registered from the
+  // flag and the compares as well, settled from the third cycle after a pulse
+  // word. The flag's nets, which reach the delay lines and the job queue, are
+  // then off the counters' enables.
   always_ff @(posedge clk) begin
     gate_last     <= gate == 8'(LAST_GATE);
     position_last <= position == 5'(LAST_POS);
+    last_sample   <= window_active && gate_last && position_last;
+    advancing     <= window_active && !(gate_last && position_last);
   end
-
-  assign last_sample = window_active && gate_last && position_last;
 
   // Only the window flag takes the reset. The counters and bases are loaded
   // at every window's open before they are read, so the reset stays off their
@@ -167,7 +173,7 @@ module corr_sequencer
       base          <= '0;
       base_prev     <= DELAY_WIDTH'((SLOTS - 1) * SLOT_STEP);
     end else if (pulse_step && !pulse_stop) begin
-      if (!last_sample && window_active) begin
+      if (advancing) begin
         if (position_last) begin
           position <= '0;
           gate     <= gate + 1'b1;
@@ -447,6 +453,14 @@ module corr_sequencer
     if (!rst && window_active && (is_pulse || record_done) &&
         (gate_last != (gate == 8'(LAST_GATE)) || position_last != (position == 5'(LAST_POS))))
       $error("%m: window compare used one cycle after gate %0d position %0d changed", gate, position);
+
+  // The registered window end and advance must agree with the flag and the
+  // compares wherever they are used.
+  always_ff @(posedge clk)
+    if (!rst && (is_pulse || record_done) &&
+        (last_sample != (window_active && gate_last && position_last) ||
+         advancing != (window_active && !(gate_last && position_last))))
+      $error("%m: window end used within two cycles of a change of the window flag or its compares");
 `endif
 
 endmodule
