@@ -1048,6 +1048,16 @@ l + 1, so it does at most 4 x (6 + 5) = 44 products. Each lane takes a job of
 44 cycles against a record every 45 acc_clk cycles, and a queue of four jobs
 absorbs the arrival jitter.
 
+The sequencer moves a window's gate and position, and sets or clears its
+window flag, only at a pulse word, and the next pulse word or beam 7 word
+that reads them comes at least 8 cycles later. The compares of the gate and
+position with their last values are therefore registered, and so are the
+window's end at its current sample and its advance, drawn from the flag and
+those compares and settled from the third cycle after a pulse word, so the
+flag's nets to the delay lines and the job queue stay off the counters. In
+simulation a check stops the run where a registered value differs from its
+source at a pulse word or beam 7 word.
+
 For x(m - 20 k) = a + jb and x(m) = c + jd the product is re = a c + b d and
 im = b c - a d. Each lane forms it with three MULT18X18D, rounds each part half
 to even after dropping 7 bits, and negates it when bit k of code row j is 1. The
