@@ -139,8 +139,13 @@ commit or run; those that name release 1.3 come from commit edf51a5. The
 figures of main's RTL come from commit 8e810bd, its release run, the
 out-of-context runs and the top-level testbench on its tree (74 runs passed,
 not on a clean clone). Commit 31dcd5c makes `make fullsize` remove an
-earlier build's outputs before nextpnr starts (flow checks passed); the later
-commits change documents and run records.
+earlier build's outputs before nextpnr starts (flow checks passed). Commit
+da2378d registers the correlator sequencer's window end and advance (the
+worst acc_clk path of every routed build of 8e810bd starts at its window
+flag; specification, section 5.4); it changes the correlator only, not the
+shell, and is not laid out: the correlator unit tests, lint and the
+top-level testbench (74 runs passed, 6,297 s, on its tree, not a clean
+clone) passed on it. The later commits change documents and run records.
 
 ### Releases
 
