@@ -149,6 +149,12 @@ first net). Unconstrained builds of S and L on seeds 1 and 2 of the same tree
 were stopped when the release run started, since its candidates are the
 same builds.
 
+On the RTL of commit da2378d (the sequencer's registered window end and
+advance, correlator only), two unlocked L builds gave no figure: on seed 1
+the static placer stayed in its strict legalisation (stopped by
+`flow/bounded_route.sh` after 602 s of CPU time), and seed 2 stopped at the
+arc bound with 132 arcs failing at iteration 400.
+
 ## 4 Out-of-context runs
 
 `make ooc` on main's checkout of commit 8e810bd, one seed each, from 06:55
