@@ -201,7 +201,7 @@ Each release is named by its commit and its release record.
 | Registers far from their loads | the placer leaves some single registers 80 or more columns from their loads, among them the last register of a reset copy (rtl/cdc/reset_fanout.sv: beamformer readout and pulse unit resets, link control and frame store resets, the system reset into the frame receiver), the beam base clear copy and the beamformer's word valid flag, so one net takes 4.4 to 7.3 ns; flow/reset_regions.py holds only the synchronizers and the register file's read front, not these |
 | Arc bound leaves no report | a build stopped by ARC_ITER_LIMIT has no timing report, so its failing arcs are not known; its summary lists the placer's estimates, which are not results |
 | Mode route after a stall | in the release run of commit 8e810bd the three S builds made again in mode route with the shell nets near their stalled tiles given back (474 to 996 nets) stopped on a nextpnr assertion, "w2n_entry == nullptr" (ecp5/arch.h, line 807), at router2's iteration 60 to 70; the cause is not known. `make locked-seeds` makes the place-mode fallback only after a third stall, so such a build is counted as missed (specification, section 8.3; runs/2026-12-26-release-1.4-fourth.md, section 2) |
-| Placer stall | the static placer's strict legalisation did not end on L seed 2 of commit eb0b2ab (35 minutes, with or without the Fmax-needed constraint, the same placement figures each time) nor on L seed 1 of a timing round 6 set; the cause is not known. From commit d550d4c `flow/bounded_route.sh` stops such a build after 600 s of CPU time in that step (PLACE_CPU_LIMIT) and the build counts as missed. On commit 8e810bd no build stalled there |
+| Placer stall | the static placer's strict legalisation did not end on L seed 2 of commit eb0b2ab (35 minutes, with or without the Fmax-needed constraint, the same placement figures each time) nor on L seed 1 of a timing round 6 set; the cause is not known. From commit d550d4c `flow/bounded_route.sh` stops such a build after 600 s of CPU time in that step (PLACE_CPU_LIMIT) and the build counts as missed. On commit 8e810bd no build stalled there; an unlocked L seed 1 of commit da2378d did, and was stopped after 602 s (runs/2026-12-26-release-1.4-fourth.md, section 3) |
 | router2's own verdict | router2 ends without a failing arc on runs that then miss by up to 0.2 ns; only `flow/report.py` judges a run (specification, section 10.5) |
 | Floorplan regions | HeAP cannot legalise region strips, and flow/regions.py is kept unused (runs/2026-12-21-floorplan.md) |
 | I/O timing | no simulation checks setup and hold at the SDRAM IDDRX1F; the RGMII receive hold margin leaves out the RXC insertion delay. The DQ output enable net is still not timed by nextpnr; its budget is 9.57 ns of route. The SDRAM model checks the enables a clock ahead of each WRITE in RTL simulation only, not on the netlist |
