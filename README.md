@@ -195,7 +195,7 @@ Each release is named by its commit and its release record.
 | Release rule on revision 1.4 | not met. Release run of commit 8e810bd (main's RTL, runs/2026-12-26-release-1.4-fourth.md): S seed 1 met every clock with its uncertainty (beam_clk 130.58 MHz, link_sclk 137.14 to 154.42, sys_clk 135.56, acc_clk 105.60) and was recorded; L seed 1 missed beam_clk (121.26), link_sclk 2 (128.42), sys_clk (130.14) and acc_clk (91.52), S seed 2 missed beam_clk, link_sclk 2 and sys_clk, and L seed 2 stopped at the arc bound. In mode route S seeds 2 to 4 stalled at iteration 300 with one or two wires overused and, built again with the nets near them given back, stopped on a nextpnr assertion; the four L builds diverged (10,462 to 12,358 wires overused at iterations 20 to 31) and were stopped by hand. In mode place, built by hand with the same record, S seeds 2 to 4 reached beam_clk 122.84 to 124.33 MHz (S seed 4 missed beam_clk alone), and the L builds diverged again (13,925 to 15,455 wires overused). What limits it: in L, the shell as placed by an S build leaves the L correlator, with six lag lanes, too little routing room, and no L candidate met every clock unlocked; in every routed build of this RTL the worst acc_clk path starts at the correlator sequencer's window flag (2.6 to 3.8 ns for its first net); in S, after the way select, the worst beam_clk paths are the pulse unit's window test into its event word, the record FIFO's write pointer into its storage and the last hop of the beamformer readout's reset copy (5.1 to 5.4 ns for one net in L seed 1 and S seed 2). Earlier: the release runs of commits 5b713bd, 4b3e185 and eb0b2ab found no recording build (beam_clk 123.73 MHz at best), and six timing rounds moved the worst beam_clk path from one place to another (runs/2026-12-25-release-1.4.md, runs/2026-12-25-release-1.4-second.md, runs/2026-12-26-release-1.4-third.md, runs/2026-12-26-timing-round-6.md). With every clock constrained at its Fmax needed (`make fullsize PNR_TARGETS=1`), S seed 1 of commit eb0b2ab routed to beam_clk 125.55 MHz against 119.16 unconstrained, but that of commit 8e810bd to 127.15 against 130.58, and no L build so constrained routed |
 | Bank RAM growth | the banks grow from 16 to 18 block RAMs (12.5 %) against the requirement's tenth, because 26,624 bins in six banks need more than 8 x 512 in one; recorded as a departure (specification, section 9.2) |
 | Rule 19 | the long-term accumulator charges a beam_clk or acc_clk reset when the synchronized reset reaches sys_clk, a few cycles before the dump crossing's read side is flushed, rather than when the crossing drops ready; recorded as a departure (specification, section 5.6) |
-| CI time | CI on clean clones with an empty HOME passed in 3,549 s on commit eb0b2ab beside its release run and the out-of-context runs, in 3,876 s on commit d550d4c beside the release run and two unlocked builds, in 2,248 s on commit 68c0442 (documents after 2034874), in 3,306 s on commit 2034874 beside the release run's simulations and four unlocked builds, in 3,754 s on commit 5a68acf and in 6,308 s on commit 5b713bd (21 minutes of it paused by hand), both beside the release run, and in 3,902 s on commit 054a8ee, against the aim of twenty minutes; 1,697 s on commit 469f3fd on a quieter machine. The 60 testbench runs measured in runs/2026-12-24-ci-time.md needed over 20,000 s of CPU time, about half of it Verilator re-evaluating clock and reset triggers; the 74 runs of main's revision were not measured |
+| CI time | CI on clean clones with an empty HOME passed in 3,536 s on commit bac5e26 (RTL of 8e810bd) beside a second CI run and two unlocked builds, in 3,549 s on commit eb0b2ab beside its release run and the out-of-context runs, in 3,876 s on commit d550d4c beside the release run and two unlocked builds, in 2,248 s on commit 68c0442 (documents after 2034874), in 3,306 s on commit 2034874 beside the release run's simulations and four unlocked builds, in 3,754 s on commit 5a68acf and in 6,308 s on commit 5b713bd (21 minutes of it paused by hand), both beside the release run, and in 3,902 s on commit 054a8ee, against the aim of twenty minutes; 1,697 s on commit 469f3fd on a quieter machine. The 60 testbench runs measured in runs/2026-12-24-ci-time.md needed over 20,000 s of CPU time, about half of it Verilator re-evaluating clock and reset triggers; the 74 runs of main's revision were not measured |
 | Out-of-context timing | `make ooc` on the RTL of commit 8e810bd (main's RTL), one seed each, beside its release run: beam_unit 137.91 MHz on beam_clk against 160 (one lane's cross product into its register, 6.67 ns for one net with no logic) and 235.96 on sys_clk; long_term 166.33 against 167 (the header compare, 5 logic levels); eth_unit 171.67 on sys_clk against 167 and 235.96 on rgmii_rxc; link_core 181.82 on link_sclk against 171 and 173.10 on beam_clk against 160; the banks 166.17 and 168.80 against 120 (runs/2026-12-26-release-1.4-fourth.md, section 4). beam_unit and long_term miss their targets of a third above their clocks. The full-size builds, not these, decide the release rule |
 | Crossing bound with timing-driven rip-up | router2 does not time crossing paths, so a build can meet every clock and still fail a crossing bound (round 17, L seed 2, runs/2026-12-23-timing-rounds-16-19.md, section 4); none since |
 | Registers far from their loads | the placer leaves some single registers 80 or more columns from their loads, among them the last register of a reset copy (rtl/cdc/reset_fanout.sv: beamformer readout and pulse unit resets, link control and frame store resets, the system reset into the frame receiver), the beam base clear copy and the beamformer's word valid flag, so one net takes 4.4 to 7.3 ns; flow/reset_regions.py holds only the synchronizers and the register file's read front, not these |
