@@ -145,7 +145,8 @@ worst acc_clk path of every routed build of 8e810bd starts at its window
 flag; specification, section 5.4); it changes the correlator only, not the
 shell, and is not laid out: the correlator unit tests, lint and the
 top-level testbench (74 runs passed, 6,297 s, on its tree, not a clean
-clone) passed on it. The later commits change documents and run records.
+clone) passed on it. CI on a clean clone of commit bac5e26, before it,
+passed. The later commits change documents and run records.
 
 ### Releases
 
@@ -173,7 +174,7 @@ Each release is named by its commit and its release record.
 | Bit-exact model | 126 unit tests pass, among them the width bounds, datagram 415 at 208 gates, rule 12, the dropped first cycle, the per-integration header fields, the stop action, the two-way frame store (take-up, way ages, usable flags, equal-index clear, the 16-frame life of a stored frame) and the charge of a reset while no run is armed; the way age, equal-index, frame life and unarmed-reset tests each seen to fail with their rule taken out of the model | `make model-test` |
 | Murphi models | each catches its planted faults | `make model`, runs/model-checking.md |
 | Unit testbenches | every RTL unit, with the bank at 4480 bins, windows of 224 gates and 416 datagrams each seen to fail on a planted fault; the request ring held at 1014 to 1024 words (fails on the equality full test), rule 12 in all long-term scenarios; the frame store alone (tb_link_store: take-ups 3, 8 and 9 frame ends after a store, a failed frame during a take-up, the equal-index clear, and a stored frame found 15 frame ends after its store and not at 16, also across failed and refused frames and over stretches of 30 to 60 frames 17 to 23 periods ahead), seen to fail without the way ages, without the clear and without the 16-end life | `make unit-test`, CI on a clean clone of commit eb0b2ab; the link receiver and beam unit tests, whose benches follow the read latency of four cycles, again on the tree of commit 8e810bd |
-| Top-level testbench, both variants, bit by bit | 36 cases in S at 208 gates and in L (two of them in one variant each), smoke in both link forms, 74 runs, each equal to the model in every bin and header field, no listed misses; the cases arms_in_reset, restart_new_arm, link_take_up, link_take_up_crc and link_moved_failed each failed on the RTL before its repair (runs/2026-12-25-release-1.4.md, section 3), and link_moved_ahead, link_moved_failed and link_take_up_near on the frame store without the 16-frame life (LINK_MISSING grew by 17 + r rather than L + 1 or L + 2, element power and bins took moved frames) | CI on clean clones of commits eb0b2ab (74 passed, 3,549 s) and d550d4c; `make tb` on the tree of commit 8e810bd (74 passed, 3,619 s, in main's checkout, not a clean clone) |
+| Top-level testbench, both variants, bit by bit | 36 cases in S at 208 gates and in L (two of them in one variant each), smoke in both link forms, 74 runs, each equal to the model in every bin and header field, no listed misses; the cases arms_in_reset, restart_new_arm, link_take_up, link_take_up_crc and link_moved_failed each failed on the RTL before its repair (runs/2026-12-25-release-1.4.md, section 3), and link_moved_ahead, link_moved_failed and link_take_up_near on the frame store without the 16-frame life (LINK_MISSING grew by 17 + r rather than L + 1 or L + 2, element power and bins took moved frames) | CI on clean clones of commits bac5e26 (RTL of 8e810bd, 74 passed), eb0b2ab (74 passed, 3,549 s) and d550d4c; `make tb` on the trees of commits 8e810bd (74 passed, 3,619 s) and da2378d (74 passed, 6,297 s), not clean clones |
 | Serial and word-level link inputs agree | smoke in S and L gives the same replies, results and link events byte for byte in both forms | `make tb` (tests/top/link_models.txt, specification, section 10.9) |
 | Compare checks seen to fail | pulse unit window, arm and restart checks (runs/2026-12-23-release.md, section 5), sequencer window compare (runs/2026-12-23-s208.md, section 2), and the revision checks on faults planted in the changed logic of the shell: link training 12 of 12, Ethernet unit and Gray-pointer FIFO 17 of 17 (20 mutant runs), beamformer pipeline 21 of 21, long-term control and readout 24 of 24, each caught by its named check (specification, section 10.1); the pulse unit's act flags check, seen to fail with the late flag left unset (runs/2026-12-25-release-1.4.md, section 4); the pulse unit's event word check, the beamformer's weight switch check and its saturation flag check, each seen to fail on a planted fault (runs/2026-12-25-release-1.4-second.md, sections 1 and 3; commit messages of 4b3e185 and 2034874) | `make -C tests/unit/link test`, `eth`, `beam`, `lta` |
 | Clock rates | PLL dividers agree with the clock plan, constraints and pin plan, twelve altered copies fail | `make pins` |
