@@ -145,8 +145,7 @@ worst acc_clk path of every routed build of 8e810bd starts at its window
 flag; specification, section 5.4); it changes the correlator only, not the
 shell, and is not laid out: the correlator unit tests, lint and the
 top-level testbench (74 runs passed, 6,297 s, on its tree, not a clean
-clone) passed on it. CI on a clean clone of commit bac5e26, before it,
-passed. The later commits change documents and run records.
+clone) passed on it, and so did CI on a clean clone of commit a3fcb8d (3,507 s). The later commits change documents and run records.
 
 ### Releases
 
@@ -174,7 +173,7 @@ Each release is named by its commit and its release record.
 | Bit-exact model | 126 unit tests pass, among them the width bounds, datagram 415 at 208 gates, rule 12, the dropped first cycle, the per-integration header fields, the stop action, the two-way frame store (take-up, way ages, usable flags, equal-index clear, the 16-frame life of a stored frame) and the charge of a reset while no run is armed; the way age, equal-index, frame life and unarmed-reset tests each seen to fail with their rule taken out of the model | `make model-test` |
 | Murphi models | each catches its planted faults | `make model`, runs/model-checking.md |
 | Unit testbenches | every RTL unit, with the bank at 4480 bins, windows of 224 gates and 416 datagrams each seen to fail on a planted fault; the request ring held at 1014 to 1024 words (fails on the equality full test), rule 12 in all long-term scenarios; the frame store alone (tb_link_store: take-ups 3, 8 and 9 frame ends after a store, a failed frame during a take-up, the equal-index clear, and a stored frame found 15 frame ends after its store and not at 16, also across failed and refused frames and over stretches of 30 to 60 frames 17 to 23 periods ahead), seen to fail without the way ages, without the clear and without the 16-end life | `make unit-test`, CI on a clean clone of commit eb0b2ab; the link receiver and beam unit tests, whose benches follow the read latency of four cycles, again on the tree of commit 8e810bd |
-| Top-level testbench, both variants, bit by bit | 36 cases in S at 208 gates and in L (two of them in one variant each), smoke in both link forms, 74 runs, each equal to the model in every bin and header field, no listed misses; the cases arms_in_reset, restart_new_arm, link_take_up, link_take_up_crc and link_moved_failed each failed on the RTL before its repair (runs/2026-12-25-release-1.4.md, section 3), and link_moved_ahead, link_moved_failed and link_take_up_near on the frame store without the 16-frame life (LINK_MISSING grew by 17 + r rather than L + 1 or L + 2, element power and bins took moved frames) | CI on clean clones of commits bac5e26 (RTL of 8e810bd, 74 passed), eb0b2ab (74 passed, 3,549 s) and d550d4c; `make tb` on the trees of commits 8e810bd (74 passed, 3,619 s) and da2378d (74 passed, 6,297 s), not clean clones |
+| Top-level testbench, both variants, bit by bit | 36 cases in S at 208 gates and in L (two of them in one variant each), smoke in both link forms, 74 runs, each equal to the model in every bin and header field, no listed misses; the cases arms_in_reset, restart_new_arm, link_take_up, link_take_up_crc and link_moved_failed each failed on the RTL before its repair (runs/2026-12-25-release-1.4.md, section 3), and link_moved_ahead, link_moved_failed and link_take_up_near on the frame store without the 16-frame life (LINK_MISSING grew by 17 + r rather than L + 1 or L + 2, element power and bins took moved frames) | CI on clean clones of commits a3fcb8d (main's RTL, 74 passed) and bac5e26 (RTL of 8e810bd, 74 passed), eb0b2ab (74 passed, 3,549 s) and d550d4c; `make tb` on the trees of commits 8e810bd (74 passed, 3,619 s) and da2378d (74 passed, 6,297 s), not clean clones |
 | Serial and word-level link inputs agree | smoke in S and L gives the same replies, results and link events byte for byte in both forms | `make tb` (tests/top/link_models.txt, specification, section 10.9) |
 | Compare checks seen to fail | pulse unit window, arm and restart checks (runs/2026-12-23-release.md, section 5), sequencer window compare (runs/2026-12-23-s208.md, section 2), and the revision checks on faults planted in the changed logic of the shell: link training 12 of 12, Ethernet unit and Gray-pointer FIFO 17 of 17 (20 mutant runs), beamformer pipeline 21 of 21, long-term control and readout 24 of 24, each caught by its named check (specification, section 10.1); the pulse unit's act flags check, seen to fail with the late flag left unset (runs/2026-12-25-release-1.4.md, section 4); the pulse unit's event word check, the beamformer's weight switch check and its saturation flag check, each seen to fail on a planted fault (runs/2026-12-25-release-1.4-second.md, sections 1 and 3; commit messages of 4b3e185 and 2034874) | `make -C tests/unit/link test`, `eth`, `beam`, `lta` |
 | Clock rates | PLL dividers agree with the clock plan, constraints and pin plan, twelve altered copies fail | `make pins` |
@@ -196,7 +195,7 @@ Each release is named by its commit and its release record.
 | Release rule on revision 1.4 | not met. Release run of commit 8e810bd (main's RTL, runs/2026-12-26-release-1.4-fourth.md): S seed 1 met every clock with its uncertainty (beam_clk 130.58 MHz, link_sclk 137.14 to 154.42, sys_clk 135.56, acc_clk 105.60) and was recorded; L seed 1 missed beam_clk (121.26), link_sclk 2 (128.42), sys_clk (130.14) and acc_clk (91.52), S seed 2 missed beam_clk, link_sclk 2 and sys_clk, and L seed 2 stopped at the arc bound. In mode route S seeds 2 to 4 stalled at iteration 300 with one or two wires overused and, built again with the nets near them given back, stopped on a nextpnr assertion; the four L builds diverged (10,462 to 12,358 wires overused at iterations 20 to 31) and were stopped by hand. In mode place, built by hand with the same record, S seeds 2 to 4 reached beam_clk 122.84 to 124.33 MHz (S seed 4 missed beam_clk alone), and the L builds diverged again (13,925 to 15,455 wires overused). What limits it: in L, the shell as placed by an S build leaves the L correlator, with six lag lanes, too little routing room, and no L candidate met every clock unlocked; in every routed build of this RTL the worst acc_clk path starts at the correlator sequencer's window flag (2.6 to 3.8 ns for its first net); in S, after the way select, the worst beam_clk paths are the pulse unit's window test into its event word, the record FIFO's write pointer into its storage and the last hop of the beamformer readout's reset copy (5.1 to 5.4 ns for one net in L seed 1 and S seed 2). Earlier: the release runs of commits 5b713bd, 4b3e185 and eb0b2ab found no recording build (beam_clk 123.73 MHz at best), and six timing rounds moved the worst beam_clk path from one place to another (runs/2026-12-25-release-1.4.md, runs/2026-12-25-release-1.4-second.md, runs/2026-12-26-release-1.4-third.md, runs/2026-12-26-timing-round-6.md). With every clock constrained at its Fmax needed (`make fullsize PNR_TARGETS=1`), S seed 1 of commit eb0b2ab routed to beam_clk 125.55 MHz against 119.16 unconstrained, but that of commit 8e810bd to 127.15 against 130.58, and no L build so constrained routed |
 | Bank RAM growth | the banks grow from 16 to 18 block RAMs (12.5 %) against the requirement's tenth, because 26,624 bins in six banks need more than 8 x 512 in one; recorded as a departure (specification, section 9.2) |
 | Rule 19 | the long-term accumulator charges a beam_clk or acc_clk reset when the synchronized reset reaches sys_clk, a few cycles before the dump crossing's read side is flushed, rather than when the crossing drops ready; recorded as a departure (specification, section 5.6) |
-| CI time | CI on clean clones with an empty HOME passed in 3,536 s on commit bac5e26 (RTL of 8e810bd) beside a second CI run and two unlocked builds, in 3,549 s on commit eb0b2ab beside its release run and the out-of-context runs, in 3,876 s on commit d550d4c beside the release run and two unlocked builds, in 2,248 s on commit 68c0442 (documents after 2034874), in 3,306 s on commit 2034874 beside the release run's simulations and four unlocked builds, in 3,754 s on commit 5a68acf and in 6,308 s on commit 5b713bd (21 minutes of it paused by hand), both beside the release run, and in 3,902 s on commit 054a8ee, against the aim of twenty minutes; 1,697 s on commit 469f3fd on a quieter machine. The 60 testbench runs measured in runs/2026-12-24-ci-time.md needed over 20,000 s of CPU time, about half of it Verilator re-evaluating clock and reset triggers; the 74 runs of main's revision were not measured |
+| CI time | CI on clean clones with an empty HOME passed in 3,507 s on commit a3fcb8d (main's RTL with the sequencer change) and in 3,536 s on commit bac5e26 (RTL of 8e810bd), side by side beside two unlocked builds, in 3,549 s on commit eb0b2ab beside its release run and the out-of-context runs, in 3,876 s on commit d550d4c beside the release run and two unlocked builds, in 2,248 s on commit 68c0442 (documents after 2034874), in 3,306 s on commit 2034874 beside the release run's simulations and four unlocked builds, in 3,754 s on commit 5a68acf and in 6,308 s on commit 5b713bd (21 minutes of it paused by hand), both beside the release run, and in 3,902 s on commit 054a8ee, against the aim of twenty minutes; 1,697 s on commit 469f3fd on a quieter machine. The 60 testbench runs measured in runs/2026-12-24-ci-time.md needed over 20,000 s of CPU time, about half of it Verilator re-evaluating clock and reset triggers; the 74 runs of main's revision were not measured |
 | Out-of-context timing | `make ooc` on the RTL of commit 8e810bd (main's RTL), one seed each, beside its release run: beam_unit 137.91 MHz on beam_clk against 160 (one lane's cross product into its register, 6.67 ns for one net with no logic) and 235.96 on sys_clk; long_term 166.33 against 167 (the header compare, 5 logic levels); eth_unit 171.67 on sys_clk against 167 and 235.96 on rgmii_rxc; link_core 181.82 on link_sclk against 171 and 173.10 on beam_clk against 160; the banks 166.17 and 168.80 against 120 (runs/2026-12-26-release-1.4-fourth.md, section 4). beam_unit and long_term miss their targets of a third above their clocks. The full-size builds, not these, decide the release rule |
 | Crossing bound with timing-driven rip-up | router2 does not time crossing paths, so a build can meet every clock and still fail a crossing bound (round 17, L seed 2, runs/2026-12-23-timing-rounds-16-19.md, section 4); none since |
 | Registers far from their loads | the placer leaves some single registers 80 or more columns from their loads, among them the last register of a reset copy (rtl/cdc/reset_fanout.sv: beamformer readout and pulse unit resets, link control and frame store resets, the system reset into the frame receiver), the beam base clear copy and the beamformer's word valid flag, so one net takes 4.4 to 7.3 ns; flow/reset_regions.py holds only the synchronizers and the register file's read front, not these |
