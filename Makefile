@@ -263,28 +263,42 @@ record-%:
 # its last iteration left to the router (flow/stall_tiles.py, SHELL_LOCK_FREE),
 # first within FREE_REACH tiles and then within twice that, and the attempts
 # are written to route_freed.txt. Only a run that still stalls is built in
-# mode LOCK_FALLBACK, and route_stalled.txt says so.
-LOCK_FALLBACK ?= place
-FREE_REACH    ?= 2
+# mode LOCK_FALLBACK, and route_stalled.txt says so. A freed build that ends
+# in neither a stall nor a result, as when nextpnr stops on an assertion, is
+# built in mode LOCK_FALLBACK at once, and both files give its exit status. A
+# first build that fails without a stall is not built again.
+# The stall file is removed before each freed build, so a build that ends
+# before routing cannot pass the earlier stall off as its own. The flow
+# checks replace the build command (SEED_BUILD) with a stand-in.
+LOCK_FALLBACK   ?= place
+FREE_REACH      ?= 2
 SHELL_LOCK_FREE ?=
+SEED_BUILD      ?= $(MAKE) fullsize
 seed_dir = $(BUILD)/$(word 1,$(subst -, ,$*))/seed$(word 2,$(subst -, ,$*))$(SEED_TAG)
 seed_log = $(BUILD)/$(word 1,$(subst -, ,$*))-seed$(word 2,$(subst -, ,$*))$(SEED_TAG).make.log
-seed_make = $(MAKE) fullsize VARIANT=$(word 1,$(subst -, ,$*)) SEED=$(word 2,$(subst -, ,$*)) \
+seed_make = $(SEED_BUILD) VARIANT=$(word 1,$(subst -, ,$*)) SEED=$(word 2,$(subst -, ,$*)) \
 	  RUN=seed$(word 2,$(subst -, ,$*))$(SEED_TAG)
 
 seed-%:
 	rm -f $(seed_dir)/route_stalled $(seed_dir)/route_stalled.txt $(seed_dir)/route_freed.txt
 	$(seed_make) > $(seed_log) 2>&1 && exit 0; \
-	free=""; \
+	test -f $(seed_dir)/route_stalled || exit 1; \
+	free=""; ended=""; \
 	for reach in $(FREE_REACH) $$(( 2 * $(FREE_REACH) )); do \
-	  test -f $(seed_dir)/route_stalled || exit 1; \
 	  tiles=$$(python3 flow/stall_tiles.py $(seed_dir)/heatmap $$reach) || break; \
 	  free="$$free $$tiles"; \
 	  { cat $(seed_dir)/route_stalled; echo "built again with SHELL_LOCK_FREE=$$free"; } >> $(seed_dir)/route_freed.txt; \
+	  rm $(seed_dir)/route_stalled; \
 	  $(seed_make) SHELL_LOCK_FREE="$$free" >> $(seed_log) 2>&1 && exit 0; \
+	  status=$$?; \
+	  test -f $(seed_dir)/route_stalled && continue; \
+	  ended="freed build ended without a stall or a result (exit $$status)"; \
+	  echo "$$ended" >> $(seed_dir)/route_freed.txt; \
+	  break; \
 	done; \
-	test -f $(seed_dir)/route_stalled && test -n "$(LOCK_FALLBACK)" || exit 1; \
-	mv $(seed_dir)/route_stalled $(seed_dir)/route_stalled.txt; \
+	test -n "$(LOCK_FALLBACK)" || exit 1; \
+	if test -n "$$ended"; then echo "$$ended, built in mode $(LOCK_FALLBACK)" > $(seed_dir)/route_stalled.txt; \
+	else mv $(seed_dir)/route_stalled $(seed_dir)/route_stalled.txt; fi; \
 	$(seed_make) SHELL_LOCK=$(LOCK_FALLBACK) >> $(seed_log) 2>&1
 
 # ---------------------------------------------------------------- growth

@@ -1862,13 +1862,18 @@ again, with the tiles of both stalls and twice the reach. ``make lock-check``
 lists the nets given back with the reason ``near``, and the run's summary
 gives its shell timing. Only a build that stalls a third time is made in
 mode LOCK_FALLBACK. The attempts are written to ``route_freed.txt``, and the
-table shows such a run as ``freed``. A build that ends in neither a stall nor
-a routed design, as when nextpnr stops on an assertion, is not made again
-and is counted as missed. In the release run of commit 8e810bd, nextpnr
-stopped on "w2n_entry == nullptr" (ecp5/arch.h, line 807) at router2's
-iteration 60 to 70 in all three S builds made again with 474 to 996 nets
-given back; the cause is not known (run record Release 1.4, Fourth Run,
-section 2).
+table shows a run that a freed build finished as ``freed``. A freed build
+that ends in neither a stall nor a result, as when nextpnr stops on an
+assertion, is not freed further. The run is then made in mode LOCK_FALLBACK
+at once, and ``route_stalled.txt`` gives the exit status of that build's make
+command, so the table shows the run as ``fallback``. A first build that fails
+without a stall, for example by missing its clocks, is not made again and is
+counted as missed. In the release run of commit 8e810bd, nextpnr stopped on
+"w2n_entry == nullptr" (ecp5/arch.h, line 807) at router2's iteration 60 to
+70 in all three S builds made again with 474 to 996 nets given back, and the
+cause is not known (run record Release 1.4, Fourth Run, section 2). Those
+three runs were counted as missed without a build in mode place, which the
+rule above now prevents.
 
 9 Departures From the Requirements' Figures
 ===========================================

@@ -10,7 +10,7 @@ CASES := $(ROOT)/tests/cases/globals
 CHECK := $(ROOT)/flow/check_globals.py
 PNR   := nextpnr-ecp5 --85k --package CABGA554 --speed 8
 
-.PHONY: test seed-table lock-choice bounded-route clock-uncertainty stall-tiles docs
+.PHONY: test seed-table lock-choice bounded-route clock-uncertainty stall-tiles seed-recipe docs
 
 test:
 	@mkdir -p $(BUILD)
@@ -30,6 +30,7 @@ test:
 	$(MAKE) --no-print-directory bounded-route
 	$(MAKE) --no-print-directory clock-uncertainty
 	$(MAKE) --no-print-directory stall-tiles
+	$(MAKE) --no-print-directory seed-recipe
 	$(MAKE) --no-print-directory docs
 	@echo "flow checks passed"
 
@@ -178,6 +179,35 @@ stall-tiles:
 	@if python3 $(ROOT)/flow/stall_tiles.py $(STALL)/empty 2; then \
 	  echo "stall_tiles passed a folder without congestion files"; exit 1; fi
 	@echo "stalled tile checks passed"
+
+# ---------------------------------------------------------------- seed recipe
+# The seed-% recipe of the top Makefile on each row of
+# tests/cases/seed_recipe/cases.txt, with a stand-in build that ends each
+# attempt as the row gives. The recipe's result, its number of builds and the
+# table's shell column must match the row, and only a run shown as fallback
+# may have a build with SHELL_LOCK=place, as its last. A freed build that
+# crashes must be named with its exit status in route_stalled.txt.
+RECIPE      := $(BUILD)/seed_recipe
+RECIPE_CASE := $(ROOT)/tests/cases/seed_recipe
+
+seed-recipe:
+	rm -rf $(RECIPE) && mkdir -p $(RECIPE)
+	grep -v '^#' $(RECIPE_CASE)/cases.txt | while read name expected builds shell outcomes; do \
+	  run=$(RECIPE)/$$name/S/seed1; mkdir -p $$run; \
+	  if $(MAKE) --no-print-directory -C $(ROOT) seed-S-1 BUILD=$(RECIPE)/$$name SEED_TAG= \
+	    SEED_BUILD="$(RECIPE_CASE)/build.sh $$run $$outcomes" < /dev/null > $(RECIPE)/$$name.log 2>&1; then \
+	    result=met; else result=FAILED; fi; \
+	  state=$$(python3 $(ROOT)/flow/report.py table $$run | awk 'NR == 2 { split(substr($$0, 28), field, " "); print field[1] }'); \
+	  found="$$result $$(wc -l < $$run/calls.txt) $$state"; \
+	  echo "$$name: $$found"; \
+	  [ "$$found" = "$$expected $$builds $$shell" ] || { echo "expected $$expected $$builds $$shell"; cat $(RECIPE)/$$name.log; exit 1; }; \
+	  if [ $$shell = fallback ]; then tail -n 1 $$run/calls.txt | grep -q "SHELL_LOCK=place"; \
+	  else ! grep -q "SHELL_LOCK=place" $$run/calls.txt; fi || { echo "$$name: wrong fallback build"; exit 1; }; \
+	  case $$outcomes in *crash*) \
+	    grep -q "exit 134" $$run/route_stalled.txt || { echo "$$name: crash not recorded"; exit 1; } ;; \
+	  esac; \
+	done
+	@echo "seed recipe checks passed"
 
 # ---------------------------------------------------------------- documents
 # A document with a table whose rules disagree must fail the parse check.
