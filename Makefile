@@ -143,6 +143,9 @@ ARC_ITER_LIMIT ?= 400
 # time in its strict legalisation is stopped (flow/bounded_route.sh writes
 # place_stalled); the legalisation otherwise ends within seconds.
 PLACE_CPU_LIMIT ?= 600
+# RELOCATE moves flip-flops left far from their drivers or loads after
+# placement (flow/relocate.py), before the lock's own pre-route step.
+RELOCATE ?=
 LOCK_HOOKS := $(if $(SHELL_LOCK),$(foreach hook,pre-pack pre-place pre-route post-route,--$(hook) flow/shell_lock.py))
 
 # With PNR_TARGETS=1, nextpnr takes each clock at the Fmax that the release
@@ -161,13 +164,13 @@ $(BUILD)/pnr_targets.lpf: flow/pnr_targets.py flow/report.py flow/uncertainty.py
 # bitstream to be read as its own.
 fullsize: $(BUILD)/$(VARIANT)/tarpon.json $(if $(PNR_TARGETS),$(BUILD)/pnr_targets.lpf)
 	mkdir -p $(FULL)
-	rm -rf $(FULL)/route_failing $(FULL)/crossings.txt $(FULL)/wide_nets.txt $(FULL)/slack.txt $(FULL)/shell_record $(FULL)/shell_lock.txt $(FULL)/shell_lock.failed $(FULL)/heatmap \
+	rm -rf $(FULL)/route_failing $(FULL)/relocate.txt $(FULL)/crossings.txt $(FULL)/wide_nets.txt $(FULL)/slack.txt $(FULL)/shell_record $(FULL)/shell_lock.txt $(FULL)/shell_lock.failed $(FULL)/heatmap \
 	  $(FULL)/report.json $(FULL)/paths.txt $(FULL)/summary.txt $(FULL)/tarpon.config $(FULL)/tarpon.bit
 	$(if $(filter route,$(SHELL_LOCK)),mkdir -p $(FULL)/heatmap)
 	GLOBALS_REPORT=$(FULL)/globals.txt HARDBLOCKS_REPORT=$(FULL)/hardblocks.txt \
 	PLACEMENT_PNG=$(FULL)/placement.png CONGESTION_PNG=$(FULL)/congestion.png \
 	CONGESTION_REPORT=$(FULL)/congestion.txt CROSSINGS_REPORT=$(FULL)/crossings.txt \
-	WIDE_NETS_REPORT=$(FULL)/wide_nets.txt SLACK_REPORT=$(FULL)/slack.txt RESET_REGIONS_REPORT=$(FULL)/reset_regions.txt \
+	RELOCATE_REPORT=$(FULL)/relocate.txt WIDE_NETS_REPORT=$(FULL)/wide_nets.txt SLACK_REPORT=$(FULL)/slack.txt RESET_REGIONS_REPORT=$(FULL)/reset_regions.txt \
 	SHELL_LOCK_MODE=$(SHELL_LOCK) SHELL_LOCK_DIR=$(LOCK_DIR) SHELL_LOCK_OUT=$(FULL)/shell_record SHELL_LOCK_FREE="$(SHELL_LOCK_FREE)" \
 	flow/bounded_route.sh $(if $(filter route,$(SHELL_LOCK)),$(ROUTE_ITER_LIMIT),0) $(ARC_ITER_LIMIT) \
 	  $(FULL)/nextpnr.log $(FULL)/route_stalled $(FULL)/route_failing $(PLACE_CPU_LIMIT) $(FULL)/place_stalled -- \
@@ -175,7 +178,7 @@ fullsize: $(BUILD)/$(VARIANT)/tarpon.json $(if $(PNR_TARGETS),$(BUILD)/pnr_targe
 	  --json $< --placer $(PLACER) --router $(ROUTER) $(ROUTER_OPTS) --seed $(SEED) $(PNR_OPTS) \
 	  $(if $(filter route,$(SHELL_LOCK)),--router2-heatmap $(FULL)/heatmap/iter) \
 	  $(if $(HARDBLOCKS),--pre-place $(HARDBLOCKS)) --pre-place flow/check_globals.py --pre-place flow/reset_regions.py \
-	  $(if $(REGIONS),--pre-place $(REGIONS)) $(LOCK_HOOKS) \
+	  $(if $(REGIONS),--pre-place $(REGIONS)) $(if $(RELOCATE),--pre-route $(RELOCATE)) $(LOCK_HOOKS) \
 	  --pre-route flow/placement.py --post-route flow/wide_nets.py --post-route flow/slack_list.py --post-route flow/check_crossings.py \
 	  --report $(FULL)/report.json --detailed-timing-report \
 	  --textcfg $(FULL)/tarpon.config -l $(FULL)/nextpnr.log || true
@@ -223,7 +226,9 @@ seeds: $(BUILD)/S/tarpon.json $(BUILD)/L/tarpon.json
 	  --committed-seed $(SEED) > $(BUILD)/seeds$(SEED_TAG).txt; status=$$?; cat $(BUILD)/seeds$(SEED_TAG).txt; exit $$status
 
 # The same runs with one shell. The candidates LOCK_RUNS (variant-seed, in
-# order of preference) are built side by side, each writing a lock record of
+# order of preference, the four L seeds first because the shell as placed by
+# an S build leaves the L correlator too little routing room) are built side
+# by side, each writing a lock record of
 # its own, and flow/pick_record.py takes the record of the first that meets
 # every clock, else of the first that misses only acc_clk, which the lock does
 # not carry: the recording build carries its shell timing into every build,
@@ -233,7 +238,7 @@ seeds: $(BUILD)/S/tarpon.json $(BUILD)/L/tarpon.json
 # too; a run whose router2 does not converge by ROUTE_ITER_LIMIT is built
 # again with the shell placed only (LOCK_FALLBACK), and the table's shell
 # column gives each run's lock state ('fallback').
-LOCK_RUNS   ?= L-2 S-1 L-1 S-2
+LOCK_RUNS   ?= L-2 L-1 L-3 L-4 S-1 S-2
 LOCKED_MODE ?= route
 CANDIDATES  := $(BUILD)/lock-candidates$(SEED_TAG)
 

@@ -7,6 +7,7 @@ ROOT  ?= $(abspath .)
 OOC   := $(ROOT)/build/ooc
 SEED  ?= 1
 PLACER ?= static
+RELOCATE ?=
 RTL   := $(addprefix $(ROOT)/,$(shell cat $(ROOT)/rtl/files.f))
 PNR   := nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context \
          --placer $(PLACER) --router router2 --seed $(SEED)
@@ -67,6 +68,6 @@ $(OOC)/eth/unit.json: $(ROOT)/$(eth_EXTRA)
 $(OOC)/%/report.json: $(OOC)/%/unit.json $(ROOT)/flow/ooc_constraints.py
 	rm -f $@
 	echo "$($*_LABEL)" > $(@D)/unit.txt
-	OOC_CLOCKS="$($*_CLOCKS)" $(PNR) --json $< --pre-pack $(ROOT)/flow/ooc_constraints.py \
-	  --report $@ -l $(@D)/nextpnr.log > /dev/null 2>&1 || true
+	OOC_CLOCKS="$($*_CLOCKS)" RELOCATE_REPORT=$(@D)/relocate.txt $(PNR) --json $< --pre-pack $(ROOT)/flow/ooc_constraints.py \
+	  $(if $(RELOCATE),--pre-route $(ROOT)/$(RELOCATE)) --report $@ -l $(@D)/nextpnr.log > /dev/null 2>&1 || true
 	test -f $@

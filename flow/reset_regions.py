@@ -20,6 +20,11 @@
 
 import os
 
+# The region's name is also written to each cell held, because the Python
+# binding cannot read a cell's region, and flow/relocate.py leaves such cells
+# where the placer put them.
+HELD = "REGION_HELD"
+
 GROUPS = [
     # name       x0  y0  x1  y1   prefixes of the domain's reset chains
     ("beam",     52, 28, 76, 42, ["shell.beam_resets.", "shell.beam.resets.", "shell.beam.former.resets."]),
@@ -78,6 +83,7 @@ for name, x0, y0, x1, y1, prefixes in GROUPS:
     ctx.createRectangularRegion("reset_" + name, x0, y0, x1, y1)
     for cell_name in list(copies) + list(stages):
         ctx.constrainCellToRegion(cell_name, "reset_" + name)
+        ctx.cells[cell_name].setAttr(HELD, "reset_" + name)
         held.add(cell_name)
     lines.append(f"reset region {name} X{x0}..{x1} Y{y0}..{y1}: "
                  f"{len(copies)} copies, {len(stages)} stages")
@@ -94,6 +100,7 @@ for name, x0, y0, x1, y1, prefixes in HOLDS:
     ctx.createRectangularRegion("hold_" + name, x0, y0, x1, y1)
     for cell_name in cells:
         ctx.constrainCellToRegion(cell_name, "hold_" + name)
+        ctx.cells[cell_name].setAttr(HELD, "hold_" + name)
     lines.append(f"hold {name} X{x0}..{x1} Y{y0}..{y1}: {len(cells)} flip-flops")
     lines += [f"  {cell_name}" for cell_name in cells]
 

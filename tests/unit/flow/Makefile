@@ -10,7 +10,7 @@ CASES := $(ROOT)/tests/cases/globals
 CHECK := $(ROOT)/flow/check_globals.py
 PNR   := nextpnr-ecp5 --85k --package CABGA554 --speed 8
 
-.PHONY: test seed-table lock-choice bounded-route clock-uncertainty stall-tiles seed-recipe docs
+.PHONY: test seed-table lock-choice bounded-route clock-uncertainty stall-tiles seed-recipe relocate docs
 
 test:
 	@mkdir -p $(BUILD)
@@ -30,6 +30,7 @@ test:
 	$(MAKE) --no-print-directory bounded-route
 	$(MAKE) --no-print-directory clock-uncertainty
 	$(MAKE) --no-print-directory stall-tiles
+	$(MAKE) --no-print-directory relocate
 	$(MAKE) --no-print-directory seed-recipe
 	$(MAKE) --no-print-directory docs
 	@echo "flow checks passed"
@@ -208,6 +209,27 @@ seed-recipe:
 	  esac; \
 	done
 	@echo "seed recipe checks passed"
+
+# ---------------------------------------------------------------- relocation
+# A small design whose reset copy is moved to a far corner after placement
+# (tests/cases/relocate/scatter.py). With flow/relocate.py the copy must come
+# back within 12 tiles of its driver and loads (reach.py after routing); the
+# same build without it must fail that bound.
+RELOCATION := $(BUILD)/relocate
+FAR        := $(ROOT)/tests/cases/relocate
+
+relocate:
+	rm -rf $(RELOCATION) && mkdir -p $(RELOCATION)
+	yosys -q -p "read_verilog -sv $(FAR)/far.v; synth_ecp5 -top relocate_far -json $(RELOCATION)/far.json"
+	RELOCATE_REPORT=$(RELOCATION)/moves.txt $(PNR) --json $(RELOCATION)/far.json --pre-route $(FAR)/scatter.py \
+	  --pre-route $(ROOT)/flow/relocate.py --post-route $(FAR)/reach.py > $(RELOCATION)/with.log 2>&1 \
+	  || { tail -n 20 $(RELOCATION)/with.log; exit 1; }
+	grep -q "^pass 1 *1[0-9][0-9] -> *[0-9] .* rst_copy" $(RELOCATION)/moves.txt
+	grep "^reach:" $(RELOCATION)/with.log
+	@if $(PNR) --json $(RELOCATION)/far.json --pre-route $(FAR)/scatter.py --post-route $(FAR)/reach.py \
+	  > $(RELOCATION)/without.log 2>&1; then echo "reach bound passed without relocation"; exit 1; fi
+	grep -q "^reach: .* reach 1[0-9][0-9] tiles" $(RELOCATION)/without.log
+	@echo "relocation check passed"
 
 # ---------------------------------------------------------------- documents
 # A document with a table whose rules disagree must fail the parse check.
