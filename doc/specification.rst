@@ -928,13 +928,19 @@ The pulse unit's trigger window test, arm test and restart test each compare
 48-bit times in two register stages (``beam_compare``: the low halves' borrow,
 then the upper halves), so a result gives the order of the operands of two
 cycles before. Each is read only in a state that its operands have held still
-for two cycles before: the window test in TRIGGER_ACT, at least two cycles
-after the held trigger and the window times last changed, and the arm and
-restart tests after a hold state of their own, which makes arming and a
-restart one cycle longer. In simulation a check stops the run when a result
-read differs from the one-stage test on the operands of that cycle. With the
+for two cycles before: the window test in TRIGGER_TEST, at least two cycles
+after the held trigger and the window times last changed (WATCH and
+TRIGGER_WAIT lie between), and the arm and restart tests after a hold state
+of their own, which makes arming and a restart one cycle longer. The window
+test is registered in TRIGGER_TEST, so the take in TRIGGER_ACT loads the
+event word under two registers, and a trigger is taken four cycles after it
+is held rather than three. In simulation a check stops the run when a result
+read differs from the one-stage test on the operands of that cycle, and
+another when the registered window test differs in TRIGGER_ACT. With the
 hold state of the arm sequence removed, the beam unit testbench stopped on
-the arm check, and with TRIGGER_TEST skipped, on the window check. With the
+the arm check, and with TRIGGER_WAIT skipped, on the window check in cases
+pulses and interference. With the registered test taken as either bound
+instead of both, case interference stopped on the registered test's check. With the
 restart's hold state removed it stopped on the restart check in case
 reset_early, where a beam_clk reset after arming ends before the next PPS and
 the restart finds pulse 0 about 1000 samples ahead. Only the first restart
@@ -1532,14 +1538,19 @@ request ring's full test), and for release 1.4 (the 48-bit arm epoch, the
 frame store's two ways, and the timing of the pulse unit's event word, the
 beamformer's rounding, saturation and weight switch tests, the frame store's
 index table writes and the frame store's reset, the 16-frame life of a
-stored frame, and the frame store's way select in two stages).
+stored frame, the frame store's way select in two stages, the beamformer
+readout's reset on its active flag alone, the pulse unit's window test
+registered before the take and its idle test from registered flags, and a
+third hop for the register read's source block and index).
 The closed shell of release 1.4 has the digest
-``44e37da1803e0a8145cc78e5f8d05d31a9c93898b7a4bf2b19c891ebb7e59034``
-(69,908 shell cells), and ``make shell-check`` fails unless the shell
+``2a094974051de6dfcdffc444feffcb956a15c04494f0e1180dc3855426fd6623``
+(70,021 shell cells), and ``make shell-check`` fails unless the shell
 netlist has it. The recording build carries its shell timing into every
 locked build, so it must meet every clock with the uncertainty of section
-2.5, and ``make locked-seeds`` takes the record from the first of four
-candidate builds that does (section 10.5).
+2.5, and ``make locked-seeds`` takes the record from the first of six
+candidate builds that does (section 10.5). The L seeds come first, because in
+the release run of commit 8e810bd no L build routed with the shell as placed
+by an S build (run record Release 1.4, Fourth Run, section 2).
 
 The shell is to be closed once, and its placement and routing carried into
 each later build, locked, and checked unchanged, with every shell clock still

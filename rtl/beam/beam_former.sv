@@ -610,12 +610,19 @@ module beam_former #(
     end
   end
 
+  // Only the active flag takes the reset. The reset lasts longer than the
+  // pipeline behind the flag, so every valid stage has emptied when it ends,
+  // and the check below holds that.
   always_ff @(posedge clk)
-    if (rst_readout) begin
+    if (rst_readout)
       readout_active <= 1'b0;
-      readout_beam   <= '0;
-    end else if (readout_start) begin
+    else if (readout_start)
       readout_active <= 1'b1;
+    else if (readout_active && readout_beam == 3'd7)
+      readout_active <= 1'b0;
+
+  always_ff @(posedge clk)
+    if (readout_start) begin
       readout_beam   <= '0;
       readout_sample <= accumulate_sample;
       readout_mask   <= accumulate_mask;
@@ -625,7 +632,6 @@ module beam_former #(
       odd_mask       <= odd_ready;
     end else if (readout_active) begin
       readout_beam <= readout_beam + 1'b1;
-      if (readout_beam == 3'd7) readout_active <= 1'b0;
     end
 
   // The rounding decision is split over two stages: each group of eight
@@ -667,7 +673,7 @@ module beam_former #(
   logic signed [SUM_TOP:0]            chosen_re, chosen_im;
 
   (* keep *) always_ff @(posedge clk)
-    turn <= {turn[BEAMS-2:0], readout_start} & {BEAMS{~rst_readout}};
+    turn <= {turn[BEAMS-2:0], readout_start};
 
   always_ff @(posedge clk)
     for (int pair = 0; pair < PAIRS; pair++) begin
@@ -687,9 +693,9 @@ module beam_former #(
   end
 
   always_ff @(posedge clk) begin
-    pair_valid <= readout_active & ~rst_readout;
+    pair_valid <= readout_active;
     pair_beam  <= readout_beam;
-    pick_valid <= pair_valid & ~rst_readout;
+    pick_valid <= pair_valid;
     pick_beam  <= pair_beam;
     pick_re    <= chosen_re;
     pick_im    <= chosen_im;
@@ -705,7 +711,7 @@ module beam_former #(
   // Round half to even: up when the dropped bits exceed one half, or equal it
   // with an odd quotient.
   always_ff @(posedge clk) begin
-    coarse_valid <= pick_valid & ~rst_readout;
+    coarse_valid <= pick_valid;
     coarse_beam  <= pick_beam;
     coarse_re    <= pick_re >>> {shift[4:3], 3'b000};
     coarse_im    <= pick_im >>> {shift[4:3], 3'b000};
@@ -721,7 +727,7 @@ module beam_former #(
 
   // The shift is split in two to keep each stage within a cycle.
   always_ff @(posedge clk) begin
-    shifted_valid <= coarse_valid & ~rst_readout;
+    shifted_valid <= coarse_valid;
     shifted_beam  <= coarse_beam;
     shifted_re    <= coarse_re >>> shift[2:0];
     shifted_im    <= coarse_im >>> shift[2:0];
@@ -752,7 +758,7 @@ module beam_former #(
   endfunction
 
   always_ff @(posedge clk) begin
-    rounded_valid        <= shifted_valid & ~rst_readout;
+    rounded_valid        <= shifted_valid;
     rounded_beam         <= shifted_beam;
     rounded_re           <= shifted_re + SUM_BITS'(up_re);
     rounded_im           <= shifted_im + SUM_BITS'(up_im);
@@ -776,6 +782,17 @@ module beam_former #(
     if (!rst_weight && read_complete && switch_now != (pending && not_before(read_sample, pending_time)))
       $error("%m: switch test read before its operands held for a cycle");
 
+  // The readout pipeline is empty when its reset ends.
+  logic rst_readout_last;
+
+  always_ff @(posedge clk) begin
+    rst_readout_last <= rst_readout;
+    if (rst_readout_last && !rst_readout &&
+        (readout_active || pair_valid || pick_valid || coarse_valid || shifted_valid ||
+         rounded_valid || word_valid))
+      $error("%m: readout pipeline still valid when its reset ended");
+  end
+
   // The flags agree with the compare of the rounded value itself.
   always_ff @(posedge clk)
     if (rounded_valid &&
@@ -785,11 +802,11 @@ module beam_former #(
 `endif
 
   always_ff @(posedge clk) begin
-    word_valid     <= rounded_valid & ~rst_readout;
+    word_valid     <= rounded_valid;
     word_beam      <= rounded_beam;
     word           <= {clipped_re, clipped_im};
     word_saturated <= saturated_re | saturated_im;
-    word_last      <= rounded_valid & ~rst_readout & (rounded_beam == 3'd7);
+    word_last      <= rounded_valid & (rounded_beam == 3'd7);
   end
 
   assign word_sample = readout_sample;

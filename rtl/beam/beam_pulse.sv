@@ -54,6 +54,7 @@ module beam_pulse #(
     RESTART_CYCLES,
     SETTLE,
     WATCH,
+    TRIGGER_WAIT,
     TRIGGER_TEST,
     TRIGGER_ACT,
     LATE_TEST,
@@ -113,11 +114,14 @@ module beam_pulse #(
   logic        epoch_moved;
   logic        epoch_accepted;
   logic        cfg_steady;
+  logic        idle_ready;
 
   // One flag for each act state, set as it is entered, so a taken pulse's
-  // wide loads see no state decode.
+  // wide loads see no state decode. The window test is registered in
+  // TRIGGER_TEST as well, so the take reads two registers.
   logic        act_trigger;
   logic        act_late;
+  logic        trigger_hit;
 
   logic        trigger_pending;
   logic [47:0] trigger_held;
@@ -167,8 +171,9 @@ module beam_pulse #(
   logic        first_row;
   logic        first_cycle;
 
-  assign watching     = (state == SETTLE) || (state == WATCH) || (state == TRIGGER_TEST) ||
-                        (state == TRIGGER_ACT) || (state == LATE_TEST) || (state == LATE_ACT);
+  assign watching     = (state == SETTLE) || (state == WATCH) || (state == TRIGGER_WAIT) ||
+                        (state == TRIGGER_TEST) || (state == TRIGGER_ACT) || (state == LATE_TEST) ||
+                        (state == LATE_ACT);
   assign active       = running & started;
 
   // The event word of a taken pulse is put together a cycle ahead, in the
@@ -277,8 +282,8 @@ module beam_pulse #(
   // Two-stage compares (beam_compare) that run every cycle. Each result is
   // read in a state that its operands have held still for two cycles before:
   //   window: the held trigger holds from its arrival and the window times
-  //           from SETTLE, and TRIGGER_ACT follows at least two cycles later
-  //           (WATCH, TRIGGER_TEST) after either;
+  //           from SETTLE, and TRIGGER_TEST follows at least two cycles later
+  //           (WATCH, TRIGGER_WAIT) after either;
   //   arm:    the arm time copy and limit hold from the end of ARM_SCALE, and
   //           ARM_CHECK follows ARM_COMPARE and ARM_HOLD;
   //   restart: restart_low holds from RESTART_COMPARE on, and RESTART_SETUP
@@ -330,6 +335,11 @@ module beam_pulse #(
     epoch_accepted <= cfg.arm_epoch == accepted_epoch;
     cfg_steady     <= cfg_valid;
     stop_request   <= !cfg.run || epoch_moved;
+
+    // IDLE reads its valid flags a cycle late as well, because the time base
+    // sits away from this unit; the flags fall only with a reset or a loss of
+    // time, which the unit sees a cycle later in the same way.
+    idle_ready     <= cfg_valid && cfg_steady && time_valid;
     act_trigger    <= 1'b0;
     act_late       <= 1'b0;
     test_trigger   <= 1'b0;
@@ -338,7 +348,7 @@ module beam_pulse #(
       IDLE: begin
         running <= 1'b0;
         started <= 1'b0;
-        if (cfg_valid && cfg_steady && time_valid) begin
+        if (idle_ready) begin
           if (!epoch_known) begin
             epoch_known <= 1'b1;
             arm_epoch   <= cfg.arm_epoch;
@@ -487,19 +497,24 @@ module beam_pulse #(
           event_data.stop  <= 1'b1;
           state             <= IDLE;
         end else if (trigger_pending) begin
-          state        <= TRIGGER_TEST;
-          test_trigger <= 1'b1;
+          state <= TRIGGER_WAIT;
         end else if (check_due) begin
           state <= LATE_TEST;
         end
 
+      TRIGGER_WAIT: begin
+        state        <= TRIGGER_TEST;
+        test_trigger <= 1'b1;
+      end
+
       TRIGGER_TEST: begin
         state       <= TRIGGER_ACT;
         act_trigger <= 1'b1;
+        trigger_hit <= window_above && window_below;
       end
 
       TRIGGER_ACT:
-        if (window_above && window_below) begin
+        if (trigger_hit) begin
           state <= SETTLE;
         end else begin
           if (started) begin
@@ -522,7 +537,7 @@ module beam_pulse #(
     endcase
 
     // pulses taken
-    if (act_trigger && window_above && window_below)
+    if (act_trigger && trigger_hit)
       take_pulse(1'b1);
     if (act_late && late)
       take_pulse(1'b0);
@@ -544,6 +559,7 @@ module beam_pulse #(
       state                <= IDLE;
       epoch_known          <= 1'b0;
       cfg_steady           <= 1'b0;
+      idle_ready           <= 1'b0;
       act_trigger          <= 1'b0;
       act_late             <= 1'b0;
       test_trigger         <= 1'b0;
@@ -578,10 +594,14 @@ module beam_pulse #(
   // the operands of that cycle.
   always_ff @(posedge clk)
     if (!rst) begin
-      if (state == TRIGGER_ACT &&
+      if (state == TRIGGER_TEST &&
           (window_above && window_below) !=
           (beam_pkg::not_before(trigger_held, window_low) && beam_pkg::not_before(window_high, trigger_held)))
         $error("%m: window test read before its operands held for two cycles");
+      if (state == TRIGGER_ACT &&
+          trigger_hit !=
+          (beam_pkg::not_before(trigger_held, window_low) && beam_pkg::not_before(window_high, trigger_held)))
+        $error("%m: registered window test differs from the test on the operands held");
       if (state == ARM_CHECK && arm_in_time != beam_pkg::not_before(arm_time_compare, arm_limit))
         $error("%m: arm test read before its operands held for two cycles");
       if (state == RESTART_SETUP && restart_in_time != beam_pkg::not_before(arm_time_compare, restart_low))

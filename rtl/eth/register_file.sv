@@ -374,10 +374,11 @@ module register_file
   end
 
   // ---------------------------------------------------------------- reads
-  // Six stages: source block, two copies of it for each leaf, word selects,
-  // selected words, then the merge with the element power RAM, whose data
-  // comes two cycles after power_addr. The leaves sit by their status words
-  // across the die, so each takes the source and index in two hops of its own.
+  // Seven stages: source block, three copies of it for each leaf, word
+  // selects, selected words, then the merge with the element power RAM, whose
+  // data comes two cycles after power_addr. The leaves sit by their status
+  // words across the die, up to some hundred tiles from the source block, so
+  // each takes the source and index in three hops of its own.
   assign power_addr = read_address;
 
   logic [31:0] status_word;
@@ -557,14 +558,18 @@ module register_file
 
   // selects and selected words
   logic                    read_valid_near;
+  logic                    read_valid_middle;
   logic                    read_valid_leaf;
   logic                    read_valid_1;
   logic [LEAVES-1:0]       near_hit;
   logic [LEAVES-1:0][2:0]  near_index;
+  logic [LEAVES-1:0]       middle_hit;
+  logic [LEAVES-1:0][2:0]  middle_index;
   logic [LEAVES-1:0]       leaf_hit;
   logic [LEAVES-1:0][2:0]  leaf_index;
   logic [LEAVES-1:0][7:0]  entry_select;
   logic                    power_near;
+  logic                    power_middle;
   logic                    power_leaf;
   logic                    power_1;
   logic                    read_valid_2;
@@ -578,8 +583,13 @@ module register_file
     end
 
     (* keep *) always_ff @(posedge clk) begin
-      leaf_hit[k]   <= near_hit[k];
-      leaf_index[k] <= near_index[k];
+      middle_hit[k]   <= near_hit[k];
+      middle_index[k] <= near_index[k];
+    end
+
+    (* keep *) always_ff @(posedge clk) begin
+      leaf_hit[k]   <= middle_hit[k];
+      leaf_index[k] <= middle_index[k];
     end
 
     for (genvar e = 0; e < 8; e++) begin : entry_pick
@@ -606,35 +616,40 @@ module register_file
   logic [31:0] power_word;
   logic [31:0] power_word_1;
   logic [31:0] power_word_2;
+  logic [31:0] power_word_3;
 
   always_ff @(posedge clk) begin
     power_near   <= source_0 == WORD_POWER;
-    power_leaf   <= power_near;
+    power_middle <= power_near;
+    power_leaf   <= power_middle;
     power_1      <= power_leaf;
     power_2      <= power_1;
     power_word   <= power_data;
     power_word_1 <= power_word;
     power_word_2 <= power_word_1;
+    power_word_3 <= power_word_2;
   end
 
   always_ff @(posedge clk)
-    read_data <= power_2 ? power_word_2 : merged[LEAVES];
+    read_data <= power_2 ? power_word_3 : merged[LEAVES];
 
   always_ff @(posedge clk)
     if (rst) begin
-      read_valid_0    <= 1'b0;
-      read_valid_near <= 1'b0;
-      read_valid_leaf <= 1'b0;
-      read_valid_1    <= 1'b0;
-      read_valid_2    <= 1'b0;
-      read_data_valid <= 1'b0;
+      read_valid_0      <= 1'b0;
+      read_valid_near   <= 1'b0;
+      read_valid_middle <= 1'b0;
+      read_valid_leaf   <= 1'b0;
+      read_valid_1      <= 1'b0;
+      read_valid_2      <= 1'b0;
+      read_data_valid   <= 1'b0;
     end else begin
-      read_valid_0    <= read_valid;
-      read_valid_near <= read_valid_0;
-      read_valid_leaf <= read_valid_near;
-      read_valid_1    <= read_valid_leaf;
-      read_valid_2    <= read_valid_1;
-      read_data_valid <= read_valid_2;
+      read_valid_0      <= read_valid;
+      read_valid_near   <= read_valid_0;
+      read_valid_middle <= read_valid_near;
+      read_valid_leaf   <= read_valid_middle;
+      read_valid_1      <= read_valid_leaf;
+      read_valid_2      <= read_valid_1;
+      read_data_valid   <= read_valid_2;
     end
 
 endmodule
