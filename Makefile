@@ -143,8 +143,9 @@ ARC_ITER_LIMIT ?= 400
 # time in its strict legalisation is stopped (flow/bounded_route.sh writes
 # place_stalled); the legalisation otherwise ends within seconds.
 PLACE_CPU_LIMIT ?= 600
-# RELOCATE moves flip-flops left far from their drivers or loads after
-# placement (flow/relocate.py), before the lock's own pre-route step.
+# RELOCATE=flow/relocate.py moves pass-on flip-flops left far from their
+# drivers or loads after placement, before the lock's own pre-route step.
+# Off by default (specification, section 8.2).
 RELOCATE ?=
 LOCK_HOOKS := $(if $(SHELL_LOCK),$(foreach hook,pre-pack pre-place pre-route post-route,--$(hook) flow/shell_lock.py))
 

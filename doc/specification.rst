@@ -1501,6 +1501,27 @@ sys_clk copy for the snapshot crossings        52-76, 30-44    sys_clk
 register read source block and index           48-68, 16-30    sys_clk
 =============================================  ==============  ========
 
+After placement, ``flow/relocate.py`` moves pass-on flip-flops: a
+flip-flop whose data comes on M from a flip-flop, block RAM or multiplier
+(or which has no data and takes its set from a flip-flop, as a reset copy's
+hop does) and whose output reaches only flip-flop LSR, CE and M pins or hard
+block inputs, all in its own domain, so no logic lies on either side. The
+placers weigh a net by its bounding box, so such a flip-flop can sit
+anywhere inside the boxes of its nets and is often left at one end. One with
+a reach of 24 tiles or more, the largest Manhattan distance to a driver of
+its inputs or a load of its output, is moved to the free site nearest the
+point that halves its reach, when that shortens it by six tiles and a fifth.
+The farthest go first, in four passes, so a chain of hops settles. The hops
+of a reset copy may also reach LUTs, where a reset joins an enable. An
+input net with more than four loads counts only when its driver is not
+itself a pass-on flip-flop. Synchronizer stages, the registers of the clock
+crossings, cells in the boxes above and cells of a locked shell stay where
+they are. ``make fullsize`` and ``make ooc`` run it unless the make
+variable RELOCATE is set empty, and each run lists its moves in
+``relocate.txt``. With RELOCATE_LOGIC set to a weight, a flip-flop whose
+output also reaches LUTs is moved as well, with each distance to a LUT taken
+times that weight, since a LUT path has logic after the net.
+
 All signals between the shell and the correlator region are registered on
 both sides. The one exception is acc_rst, which also stops the correlator's
 dump output directly, so that no dump word leaves after the reset is
@@ -2483,7 +2504,7 @@ ecppack writes the bitstream. The summary gives each clock's Fmax as routed
 and with the uncertainty, and the seed table gives both as two figures. ``make seeds`` runs both
 variants on seeds 1 to 4 side by side and writes one table. ``make
 locked-seeds`` runs the same eight builds with one shell. The candidate
-builds L seed 2, S seed 1, L seed 1 and S seed 2 (make variable LOCK_RUNS, in
+builds L seeds 2, 1, 3 and 4 and S seeds 1 and 2 (make variable LOCK_RUNS, in
 that order of preference) are built side by side, each writing a lock record
 of its own, and ``flow/pick_record.py`` takes the record of the first that
 meets every clock, else of the first whose only miss is acc_clk, which the

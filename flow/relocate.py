@@ -20,10 +20,13 @@
 # reset copies) keep their sites. The hops of a reset copy may also reach
 # LUTs, where a reset joins an enable, since they are released for several
 # cycles before any of that logic acts on them. An input net with more than SHARED_INPUT
-# loads (a reset or enable shared by many flip-flops) does not count, because
-# its driver, not each load, is the one to move. Cells bound at
-# STRENGTH_LOCKED (a locked shell), with a BEL attribute or held in a region
-# are left alone.
+# loads (a reset or enable shared by many flip-flops) does not count when its
+# driver is a pass-on flip-flop too, because that driver, not each load, is
+# the one to move. A driver that stays (a synchronizer, a flip-flop held in a
+# region, a LUT) counts, so its loads come towards it. Cells of a locked shell
+# (which carry their recorded site), with a BEL attribute or held in a region
+# are left alone; the binding strength does not tell them apart, since an
+# out-of-context placement binds every cell at STRENGTH_LOCKED.
 #
 # Environment:
 #   RELOCATE_REPORT  file to write every move to (optional)
@@ -90,7 +93,7 @@ def companion(cell):
     if net is None or not driven_by(net, ("TRELLIS_COMB",)) or len(net.users) != 1:
         return None
     comb = net.driver.cell
-    if not constant(comb) or comb.bel is None or int(comb.belStrength) >= int(STRENGTH_LOCKED):
+    if not constant(comb) or comb.bel is None:
         return None
     return comb
 
@@ -110,8 +113,6 @@ def same_clock(cell, other):
 
 def pass_on(cell):
     if cell.type != "TRELLIS_FF" or cell.bel is None or port_net(cell, "CLK") is None:
-        return False
-    if int(cell.belStrength) >= int(STRENGTH_LOCKED):
         return False
     for attr, _ in cell.attrs:
         if attr in KEPT_ATTRS:
@@ -154,14 +155,16 @@ def ends(cell):
     """Driver locations of the inputs and load locations of the output, each
     with the weight of its distance."""
     points = []
+    hop = "reset_fanout.sv" in source_file(cell)
     for port in ("M", "LSR", "CE"):
         net = port_net(cell, port)
         if net is None or net.driver.cell is None or net.driver.cell.bel is None:
             continue
-        if net.driver.cell.type in ("GND", "VCC") or len(net.users) > SHARED_INPUT:
+        if net.driver.cell.type in ("GND", "VCC"):
+            continue
+        if len(net.users) > SHARED_INPUT and pass_on(net.driver.cell):
             continue
         points.append(location(net.driver.cell) + (1.0,))
-    hop = "reset_fanout.sv" in source_file(cell)
     for user in port_net(cell, "Q").users:
         weight = LOGIC_WEIGHT if user.cell.type == "TRELLIS_COMB" and not hop else 1.0
         points.append(location(user.cell) + (weight,))
@@ -232,9 +235,10 @@ passes = []
 for number in range(PASSES):
     looked = []
     for name, cell in ctx.cells:
-        if pass_on(cell):
+        points = ends(cell) if pass_on(cell) else []
+        if points:
             x, y = location(cell)
-            current = reach(ends(cell), x, y)
+            current = reach(points, x, y)
             if current >= REACH:
                 looked.append((current, name))
     looked.sort(reverse=True)

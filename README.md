@@ -79,7 +79,7 @@ Outside CI:
                                     # Fmax needed (specification, section 10.5); not used by default
     make seeds                      # both variants on seeds 1 to 4 side by side, one table with the
                                     # release rule's verdict per variant (committed seed and one other)
-    make locked-seeds               # the same with one shell: of the candidates L-2, S-1, L-1, S-2 the first
+    make locked-seeds               # the same with one shell: of the candidates L-2, L-1, L-3, L-4, S-1, S-2 the first
                                     # that meets every shell clock writes the lock record, the seven
                                     # others place and route the shell as recorded (mode route; a run whose
                                     # router2 stalls is built again in mode place) and pass make lock-check
