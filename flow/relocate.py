@@ -105,6 +105,10 @@ def source_file(cell):
     return ""
 
 
+def is_hop(cell):
+    return "reset_fanout.sv" in source_file(cell)
+
+
 def same_clock(cell, other):
     if other.type != "TRELLIS_FF":
         return True
@@ -119,7 +123,7 @@ def pass_on(cell):
             return False
     # Synchronizer stages keep their placement, and so do the crossings.
     source = source_file(cell)
-    if "/cdc/" in source and "reset_fanout.sv" not in source:
+    if "/cdc/" in source and not is_hop(cell):
         return False
     for port in ("M", "LSR", "CE"):
         net = port_net(cell, port)
@@ -137,7 +141,7 @@ def pass_on(cell):
     output = port_net(cell, "Q")
     if output is None or not output.users:
         return False
-    hop = "reset_fanout.sv" in source
+    hop = is_hop(cell)
     for user in output.users:
         if user.cell is None or user.cell.bel is None:
             return False
@@ -155,7 +159,7 @@ def ends(cell):
     """Driver locations of the inputs and load locations of the output, each
     with the weight of its distance."""
     points = []
-    hop = "reset_fanout.sv" in source_file(cell)
+    hop = is_hop(cell)
     for port in ("M", "LSR", "CE"):
         net = port_net(cell, port)
         if net is None or net.driver.cell is None or net.driver.cell.bel is None:
